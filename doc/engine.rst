@@ -1,0 +1,189 @@
+Context and statistics engines
+==============================
+
+The context engine tracks exchanges in a table of 512 entries and retires
+one descriptor at a time. The statistics engine keeps a 128-bit record per
+entry and hands ended records to the export buffer. This page fixes their
+tables, pipelines and the rules that keep every read consistent with every
+earlier write.
+
+Table entries
+-------------
+
+An entry has one address in both table SRAMs. C0 holds the key and C1 the
+state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Bits
+     - Field
+   * - C0
+     - ``[63:40]``
+     - ORIG_ID
+   * - C0
+     - ``[39:16]``
+     - RESP_ID
+   * - C0
+     - ``[15:0]``
+     - OX_ID
+   * - C1
+     - ``[63]``
+     - KEY_VALID: the entry holds an open exchange
+   * - C1
+     - ``[62]``
+     - NEXT_VALID: NEXT points to the next entry of a chain
+   * - C1
+     - ``[61]``
+     - BORROWED: a home entry that serves as a chain node of another home
+   * - C1
+     - ``[60]``
+     - PAIR: link pair of the exchange
+   * - C1
+     - ``[59]``
+     - DIR: sender of the current sequence
+   * - C1
+     - ``[58]``
+     - SEQ_OPEN: the current sequence has not ended
+   * - C1
+     - ``[57:50]``
+     - SEQ_ID of the current sequence
+   * - C1
+     - ``[49:34]``
+     - EXPECTED: next SEQ_CNT of the current sequence
+   * - C1
+     - ``[33:25]``
+     - NEXT
+   * - C1
+     - ``[24:17]``
+     - LAST_TICK: tick count of the last frame, modulo 256
+   * - C1
+     - ``[16:0]``
+     - 0
+
+An entry is EMPTY with KEY_VALID and NEXT_VALID both 0, LIVE with
+KEY_VALID 1, and an empty link with only NEXT_VALID 1. Every write carries a
+whole entry, C0 and C1 together.
+
+Entries 0 to 255 are home entries, addressed by the descriptor's HASH.
+Entries 256 to 511 form the cellar. Collisions are chained through NEXT. A
+chain may run through a home entry that was borrowed for another chain,
+so two chains can share a tail. Every entry has at most one predecessor,
+and a key is always reachable from its own home entry.
+
+Free entries
+~~~~~~~~~~~~
+
+Free cellar entries form a free list linked through NEXT. Its head and the
+entry after it are held in registers. A pop takes the head, moves the
+second entry up, and reads the new second entry from the table in the next
+free port cycle. A push writes the pushed entry's NEXT to the old head.
+
+When the free list is empty, a home entry is borrowed. A 256-bit vector
+marks each home entry that is EMPTY and not BORROWED, and the lowest marked
+entry is taken. When neither is available, the exchange is not opened.
+
+Pipeline
+--------
+
+The table SRAMs are single-ported, so each cycle carries one read or one
+write. A descriptor passes four stages:
+
+A
+  The port register at the SRAM pins is loaded with the probe address, the
+  home entry first and then each chain pointer.
+R
+  The SRAMs read, and both outputs are registered at the macro pins.
+D
+  The probe address is compared with the pending writes and the newest
+  match replaces the SRAM data. The engine then decides a hit, a chain
+  step (which loads stage A again), an insert or a miss, checks SEQ_CNT,
+  loads the write-back queue and sends the event to the statistics engine.
+W
+  The port register is loaded from the write-back queue in a cycle in
+  which no read needs the port.
+
+A first-probe hit retires in 4 ``clk_core`` cycles and each chain step
+adds 3. An insert writes the new entry and then the tail's link, which
+costs one more cycle. A read-modify-write takes at most 5 cycles from
+address to write-back.
+
+Write-back bypass
+~~~~~~~~~~~~~~~~~
+
+The write-back queue holds two writes. A read that took the port at edge
+*t* sampled the SRAM at *t* + 1, so it misses every write that entered the
+port register at *t* + 1 or *t* + 2, after it had left the queue. The
+engine therefore keeps each write for two cycles after it leaves the queue,
+in a history of two entries, and stage D compares the probe address with
+the two queued writes and the two history entries. The newest match wins,
+in the order: younger queue entry, older queue entry, newer history entry,
+older history entry. This covers the case in which two frames of one
+exchange arrive back to back and the first one's write reaches the SRAM
+after the second one's read.
+
+Table sweep
+~~~~~~~~~~~
+
+After every ``rst_n`` the engine writes all 512 entries before it takes a
+descriptor: home entries EMPTY, cellar entry *i* an empty link to *i* + 1
+(511 ends the list), the free list head at 256 and its second entry 257,
+and every bit of the home vector set.
+
+Sweep operations
+~~~~~~~~~~~~~~~~
+
+While ``CTRL.SWEEP_EN`` is 1 and no descriptor waits, the engine walks
+every chain from home entries 0 to 255 and back to 0. Each step is one
+operation on the current entry *P* and its successor *N*. An operation
+starts only when no descriptor is in the engine, and the arbiter is held
+off from its first read until its writes are done, so a chain walk of a
+descriptor never meets a half-done unlink. Each operation reads *P* again,
+so a change that a descriptor made in between is seen.
+
+1. *P* is LIVE and older than ``TIMEOUT`` ticks: *P* loses its key (one
+   write), and a time-out event with the key goes to the statistics
+   engine. The walk stays on *P*.
+2. *N* is a cellar entry with no key: *P* takes *N*'s NEXT and NEXT_VALID,
+   and *N* is pushed on the free list (two writes). The walk stays on *P*.
+3. *N* is a home entry with no key, no successor and BORROWED set: *P*
+   loses NEXT_VALID, *N* becomes EMPTY with BORROWED clear, and its vector
+   bit is set (two writes).
+4. *P* is a home entry that is EMPTY and not BORROWED: its vector bit is set.
+5. Otherwise the walk moves to *N*, or to the next home entry at a tail.
+
+A close or abort turns the entry into an empty link with one write. A
+home entry that is left EMPTY and not BORROWED gets its vector bit at once.
+
+Statistics engine
+-----------------
+
+The statistics engine runs on ``clk_stat``. Events from the context engine
+pass through a four-entry FIFO written on ``clk_core`` and read on
+``clk_stat``; the context engine waits at stage D while it is full. Each
+event carries the entry, the first-frame flag, the end kind, LENGTH,
+TIMESTAMP, the lost count, the out-of-order and errored flags, the new
+sequence flag, and the key and pair when the exchange ends.
+
+The record of the entry is read on the read ports of S0 to S3, updated and
+written on the write ports, one event a cycle. An event whose entry is the
+one that the previous event writes in this cycle takes that write's data
+through the bypass. The first event of an exchange overwrites its record
+instead of adding to it. After every ``rst_n`` all 512 records are cleared
+(512 ``clk_stat`` cycles) before ``STATUS.INIT_DONE`` rises. An event that
+ends an exchange sends the updated record and its key to the export
+buffer, or drops it when the buffer is full.
+
+Throughput
+----------
+
+Minimum-size frames have 9 words and 6 idles, 15 words of 18.823 ns, so
+each link delivers a frame every 282 ns, and four links one every 70.6 ns,
+which is 8.47 ``clk_core`` cycles. First-probe hits retire one every 4
+cycles, an insert one every 5, and a chain of *k* steps one every 4 + 3 *k*.
+With 256 open exchanges spread over 256 home entries, the mean chain walk
+stays below one step, so the engine keeps up with the links with room for
+sweep operations in its idle cycles. The statistics engine takes one event
+every ``clk_stat`` cycle (4 ``clk_core`` cycles), and the export port one
+record every 16 ``clk_core`` cycles.
