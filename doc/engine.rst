@@ -80,6 +80,12 @@ entry after it are held in registers. A pop takes the head, moves the
 second entry up, and reads the new second entry from the table in the next
 free port cycle. A push writes the pushed entry's NEXT to the old head.
 
+A new exchange takes the first entry without a key on its walk, in place
+and keeping its link fields, then the tail itself if it has no key, then
+the free-list head, then a borrowed home entry. An exchange that is opened
+and ended by one frame takes no entry and writes nothing; its event carries
+the entry that it would have used.
+
 When the free list is empty, a home entry is borrowed. A 256-bit vector
 marks each home entry that is EMPTY and not BORROWED, and the lowest marked
 entry is taken. When neither is available, the exchange is not opened.
@@ -105,9 +111,18 @@ W
   which no read needs the port.
 
 A first-probe hit retires in 4 ``clk_core`` cycles and each chain step
-adds 3. An insert writes the new entry and then the tail's link, which
-costs one more cycle. A read-modify-write takes at most 5 cycles from
-address to write-back.
+adds 3. An insert places the new entry and then the tail's link in the
+empty write-back queue in one cycle, new entry first, so it also retires in
+4 cycles. A hit update or a sweep write enters the port register at most 5
+cycles after its read. A tail link can take 6, because the next
+descriptor's read takes the fifth cycle, and an entry reused in place is
+written after the rest of its chain walk. The bypass covers both, since
+descriptors are handled one at a time.
+
+Stage D completes only when the event register and the write-back queue are
+empty and no free-list refill is pending. Otherwise it reads the probe
+entry again, which costs 3 cycles, because data held at D would miss the
+writes that leave the history meanwhile.
 
 Write-back bypass
 ~~~~~~~~~~~~~~~~~
@@ -153,6 +168,12 @@ so a change that a descriptor made in between is seen.
 4. *P* is a home entry that is EMPTY and not BORROWED: its vector bit is set.
 5. Otherwise the walk moves to *N*, or to the next home entry at a tail.
 
+Operations 1 to 3 stay on *P* and operation 4 moves to the next home entry.
+No walk starts at a BORROWED home entry, since the home that links it walks
+its chain, so each entry is visited once a round. The arbiter is held off
+until the operation's writes are in the write-back queue, where the bypass
+covers them.
+
 A close or abort turns the entry into an empty link with one write. A
 home entry that is left EMPTY and not BORROWED gets its vector bit at once.
 
@@ -180,8 +201,8 @@ Throughput
 
 Minimum-size frames have 9 words and 6 idles, 15 words of 18.823 ns, so
 each link delivers a frame every 282 ns, and four links one every 70.6 ns,
-which is 8.47 ``clk_core`` cycles. First-probe hits retire one every 4
-cycles, an insert one every 5, and a chain of *k* steps one every 4 + 3 *k*.
+which is 8.47 ``clk_core`` cycles. First-probe hits and inserts retire one
+every 4 cycles, and a chain of *k* steps one every 4 + 3 *k*.
 With 256 open exchanges spread over 256 home entries, the mean chain walk
 stays below one step, so the engine keeps up with the links with room for
 sweep operations in its idle cycles. The statistics engine takes one event

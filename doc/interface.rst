@@ -777,7 +777,7 @@ a clear of one bit fall in the same cycle, the set wins and the bit stays
        while the write is still held or has not yet reached the SRAM.
        Descriptors are handled one at a time in service order. A sweep
        operation runs only while no descriptor is in the engine, and no
-       descriptor is taken until both of its writes are done.
+       descriptor is taken until its writes are in the write-back queue.
    * - Statistics ports
      - One event a ``clk_stat`` cycle. A record that is still being
        written is read through the bypass, so two events of one exchange in

@@ -1,0 +1,485 @@
+module bxtr_ctx
+  import bxtr_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         desc_valid,
+  input  logic [127:0] desc_data,
+  input  logic [1:0]   desc_link,
+  output logic         desc_take,
+
+  input  logic         stat_init_done,
+  output logic         table_init_done,
+  output logic         busy,
+  output logic [9:0]   open_count,
+
+  input  logic         sweep_en,
+  input  logic [23:0]  tick_period,
+  input  logic [6:0]   timeout,
+
+  output logic         evt_valid,
+  input  logic         evt_ready,
+  output logic [8:0]   evt_entry,
+  output logic         evt_first,
+  output logic         evt_frame,
+  output logic [1:0]   evt_end,
+  output logic [9:0]   evt_length,
+  output logic [15:0]  evt_stamp,
+  output logic [15:0]  evt_lost,
+  output logic         evt_out_of_order,
+  output logic         evt_errored,
+  output logic         evt_new_seq,
+  output logic [63:0]  evt_key,
+  output logic         evt_pair,
+
+  output logic         inc_retired,
+  output logic         inc_untracked,
+  output logic         inc_opened,
+  output logic         inc_closed,
+  output logic         inc_aborted,
+  output logic         inc_timed_out,
+  output logic         inc_lost,
+  output logic         inc_out_of_order,
+  output logic         inc_errored
+);
+
+  localparam logic [1:0] READ_PROBE  = 2'd1;
+  localparam logic [1:0] READ_SWEEP  = 2'd2;
+  localparam logic [1:0] READ_REFILL = 2'd3;
+
+  logic        enable;
+  logic        go;
+  logic [7:0]  tick;
+
+  // table sweep
+  logic        init_write;
+  logic [8:0]  init_addr;
+  logic [63:0] init_c1;
+  logic        init_home_set;
+
+  // table port
+  logic        port_enable;
+  logic        port_write;
+  logic [8:0]  port_addr;
+  logic [63:0] port_c0;
+  logic [63:0] port_c1;
+  logic [63:0] sram_c0;
+  logic [63:0] sram_c1;
+  logic        read_request;
+  logic [8:0]  read_addr;
+  logic [1:0]  read_kind;
+  logic        queue_empty;
+  logic        push_first;
+  logic [8:0]  first_addr;
+  logic [63:0] first_c0;
+  logic [63:0] first_c1;
+  logic        push_second;
+  logic [8:0]  second_addr;
+  logic [63:0] second_c0;
+  logic [63:0] second_c1;
+
+  // stage d
+  logic        d_valid;
+  logic [1:0]  d_kind;
+  logic [8:0]  d_addr;
+  logic [63:0] d_c0;
+  logic [63:0] d_c1;
+  logic        probe_d;
+  logic        sweep_d;
+  logic        refill_d;
+
+  // descriptor side
+  logic        desc_read;
+  logic [8:0]  desc_read_addr;
+  logic        desc_push_first;
+  logic [8:0]  desc_first_addr;
+  logic [63:0] desc_first_c0;
+  logic [63:0] desc_first_c1;
+  logic        desc_push_second;
+  logic [8:0]  desc_second_addr;
+  logic [63:0] desc_second_c0;
+  logic [63:0] desc_second_c1;
+  logic        desc_home_set;
+  logic [7:0]  desc_home_set_addr;
+  logic        desc_home_clear;
+  logic [7:0]  desc_home_clear_addr;
+  logic        desc_event;
+  logic [8:0]  desc_entry;
+  logic        desc_first;
+  logic [1:0]  desc_end;
+  logic [15:0] desc_lost;
+  logic        desc_out_of_order;
+  logic        desc_errored;
+  logic        desc_new_seq;
+  logic [63:0] desc_key;
+  logic        desc_pair;
+  logic [9:0]  desc_length;
+  logic [15:0] desc_stamp;
+  logic        count_retired;
+  logic        count_untracked;
+  logic        count_opened;
+  logic        count_closed;
+  logic        count_aborted;
+  logic        count_lost;
+  logic        count_out_of_order;
+  logic        count_errored;
+  logic        open_up;
+  logic        open_down;
+
+  // sweep side
+  logic        sweep_allowed;
+  logic        sweep_active;
+  logic        sweep_read;
+  logic [8:0]  sweep_read_addr;
+  logic        sweep_push_first;
+  logic [8:0]  sweep_first_addr;
+  logic [63:0] sweep_first_c0;
+  logic [63:0] sweep_first_c1;
+  logic        sweep_push_second;
+  logic [8:0]  sweep_second_addr;
+  logic [63:0] sweep_second_c0;
+  logic [63:0] sweep_second_c1;
+  logic        sweep_home_set;
+  logic [7:0]  sweep_home_set_addr;
+  logic        sweep_timed_out;
+
+  // free entries
+  logic        free_pop;
+  logic        free_push;
+  logic [8:0]  free_push_addr;
+  logic        free_head_valid;
+  logic [8:0]  free_head;
+  logic        refill_pending;
+  logic        refill_read;
+  logic [8:0]  refill_read_addr;
+  logic        home_set;
+  logic [7:0]  home_set_addr;
+  logic        home_any;
+  logic [7:0]  home_lowest;
+
+  logic        event_load;
+
+  assign enable = table_init_done & stat_init_done;
+  assign go     = ~evt_valid & queue_empty & ~refill_pending;
+
+  bxtr_ctx_tick u_tick (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .tick_period (tick_period),
+    .tick        (tick)
+  );
+
+  bxtr_ctx_init u_init (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .init_write (init_write),
+    .init_addr  (init_addr),
+    .init_c1    (init_c1),
+    .home_set   (init_home_set),
+    .done       (table_init_done)
+  );
+
+  // table
+  bxtr_sram_1p512x64 u_c0 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (port_enable),
+    .write      (port_write),
+    .addr       (port_addr),
+    .write_data (port_c0),
+    .read_data  (sram_c0)
+  );
+
+  bxtr_sram_1p512x64 u_c1 (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (port_enable),
+    .write      (port_write),
+    .addr       (port_addr),
+    .write_data (port_c1),
+    .read_data  (sram_c1)
+  );
+
+  // reads of the three requesters never fall in one cycle
+  assign read_request = desc_read | sweep_read | refill_read;
+
+  always_comb begin
+    if (desc_read) begin
+      read_addr = desc_read_addr;
+      read_kind = READ_PROBE;
+    end else if (sweep_read) begin
+      read_addr = sweep_read_addr;
+      read_kind = READ_SWEEP;
+    end else begin
+      read_addr = refill_read_addr;
+      read_kind = READ_REFILL;
+    end
+  end
+
+  assign push_first  = desc_push_first | sweep_push_first;
+  assign first_addr  = sweep_active ? sweep_first_addr : desc_first_addr;
+  assign first_c0    = sweep_active ? sweep_first_c0 : desc_first_c0;
+  assign first_c1    = sweep_active ? sweep_first_c1 : desc_first_c1;
+  assign push_second = desc_push_second | sweep_push_second;
+  assign second_addr = sweep_active ? sweep_second_addr : desc_second_addr;
+  assign second_c0   = sweep_active ? sweep_second_c0 : desc_second_c0;
+  assign second_c1   = sweep_active ? sweep_second_c1 : desc_second_c1;
+
+  bxtr_ctx_queue u_queue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .init_write   (init_write),
+    .init_addr    (init_addr),
+    .init_c1      (init_c1),
+    .read_request (read_request),
+    .read_addr    (read_addr),
+    .read_kind    (read_kind),
+    .push_first   (push_first),
+    .first_addr   (first_addr),
+    .first_c0     (first_c0),
+    .first_c1     (first_c1),
+    .push_second  (push_second),
+    .second_addr  (second_addr),
+    .second_c0    (second_c0),
+    .second_c1    (second_c1),
+    .queue_empty  (queue_empty),
+    .port_enable  (port_enable),
+    .port_write   (port_write),
+    .port_addr    (port_addr),
+    .port_c0      (port_c0),
+    .port_c1      (port_c1),
+    .sram_c0      (sram_c0),
+    .sram_c1      (sram_c1),
+    .d_valid      (d_valid),
+    .d_kind       (d_kind),
+    .d_addr       (d_addr),
+    .d_c0         (d_c0),
+    .d_c1         (d_c1)
+  );
+
+  assign probe_d  = d_valid & (d_kind == READ_PROBE);
+  assign sweep_d  = d_valid & (d_kind == READ_SWEEP);
+  assign refill_d = d_valid & (d_kind == READ_REFILL);
+
+  bxtr_ctx_desc u_desc (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .desc_valid         (desc_valid),
+    .desc_data          (desc_data),
+    .desc_link          (desc_link),
+    .desc_take          (desc_take),
+    .enable             (enable),
+    .sweep_active       (sweep_active),
+    .go                 (go),
+    .tick               (tick),
+    .busy               (busy),
+    .probe_d            (probe_d),
+    .d_addr             (d_addr),
+    .d_c0               (d_c0),
+    .d_c1               (d_c1),
+    .free_head_valid    (free_head_valid),
+    .free_head          (free_head),
+    .home_any           (home_any),
+    .home_lowest        (home_lowest),
+    .read_request       (desc_read),
+    .read_addr          (desc_read_addr),
+    .push_first         (desc_push_first),
+    .first_addr         (desc_first_addr),
+    .first_c0           (desc_first_c0),
+    .first_c1           (desc_first_c1),
+    .push_second        (desc_push_second),
+    .second_addr        (desc_second_addr),
+    .second_c0          (desc_second_c0),
+    .second_c1          (desc_second_c1),
+    .free_pop           (free_pop),
+    .home_set           (desc_home_set),
+    .home_set_addr      (desc_home_set_addr),
+    .home_clear         (desc_home_clear),
+    .home_clear_addr    (desc_home_clear_addr),
+    .event_load         (desc_event),
+    .event_entry        (desc_entry),
+    .event_first        (desc_first),
+    .event_end          (desc_end),
+    .event_lost         (desc_lost),
+    .event_out_of_order (desc_out_of_order),
+    .event_errored      (desc_errored),
+    .event_new_seq      (desc_new_seq),
+    .key                (desc_key),
+    .pair               (desc_pair),
+    .length             (desc_length),
+    .stamp              (desc_stamp),
+    .count_retired      (count_retired),
+    .count_untracked    (count_untracked),
+    .count_opened       (count_opened),
+    .count_closed       (count_closed),
+    .count_aborted      (count_aborted),
+    .count_lost         (count_lost),
+    .count_out_of_order (count_out_of_order),
+    .count_errored      (count_errored),
+    .open_up            (open_up),
+    .open_down          (open_down)
+  );
+
+  // a sweep operation starts only with the engine empty and nothing waiting
+  assign sweep_allowed = sweep_en & enable & ~busy & ~desc_valid & ~evt_valid & queue_empty & ~refill_pending;
+
+  bxtr_ctx_sweep u_sweep (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .start_allowed   (sweep_allowed),
+    .timeout         (timeout),
+    .tick            (tick),
+    .sweep_d         (sweep_d),
+    .d_addr          (d_addr),
+    .d_c0            (d_c0),
+    .d_c1            (d_c1),
+    .free_head_valid (free_head_valid),
+    .free_head       (free_head),
+    .active          (sweep_active),
+    .read_request    (sweep_read),
+    .read_addr       (sweep_read_addr),
+    .push_first      (sweep_push_first),
+    .first_addr      (sweep_first_addr),
+    .first_c0        (sweep_first_c0),
+    .first_c1        (sweep_first_c1),
+    .push_second     (sweep_push_second),
+    .second_addr     (sweep_second_addr),
+    .second_c0       (sweep_second_c0),
+    .second_c1       (sweep_second_c1),
+    .free_push       (free_push),
+    .free_push_addr  (free_push_addr),
+    .home_set        (sweep_home_set),
+    .home_set_addr   (sweep_home_set_addr),
+    .timed_out       (sweep_timed_out)
+  );
+
+  bxtr_ctx_free u_free (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pop            (free_pop),
+    .push           (free_push),
+    .push_addr      (free_push_addr),
+    .refill_d       (refill_d),
+    .d_c1           (d_c1),
+    .head_valid     (free_head_valid),
+    .head           (free_head),
+    .refill_pending (refill_pending),
+    .read_request   (refill_read),
+    .read_addr      (refill_read_addr)
+  );
+
+  always_comb begin
+    if (init_home_set) begin
+      home_set      = 1'b1;
+      home_set_addr = init_addr[7:0];
+    end else if (sweep_home_set) begin
+      home_set      = 1'b1;
+      home_set_addr = sweep_home_set_addr;
+    end else begin
+      home_set      = desc_home_set;
+      home_set_addr = desc_home_set_addr;
+    end
+  end
+
+  bxtr_ctx_home u_home (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .set_valid   (home_set),
+    .set_addr    (home_set_addr),
+    .clear_valid (desc_home_clear),
+    .clear_addr  (desc_home_clear_addr),
+    .free_any    (home_any),
+    .free_lowest (home_lowest)
+  );
+
+  // event register, held until the statistics engine takes it
+  assign event_load = desc_event | sweep_timed_out;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evt_valid        <= 1'b0;
+      evt_entry        <= 9'd0;
+      evt_first        <= 1'b0;
+      evt_frame        <= 1'b0;
+      evt_end          <= END_NONE;
+      evt_length       <= 10'd0;
+      evt_stamp        <= 16'd0;
+      evt_lost         <= 16'd0;
+      evt_out_of_order <= 1'b0;
+      evt_errored      <= 1'b0;
+      evt_new_seq      <= 1'b0;
+      evt_key          <= 64'd0;
+      evt_pair         <= 1'b0;
+    end else if (sweep_timed_out) begin
+      evt_valid        <= 1'b1;
+      evt_entry        <= d_addr;
+      evt_first        <= 1'b0;
+      evt_frame        <= 1'b0;
+      evt_end          <= END_TIMEOUT;
+      evt_length       <= 10'd0;
+      evt_stamp        <= 16'd0;
+      evt_lost         <= 16'd0;
+      evt_out_of_order <= 1'b0;
+      evt_errored      <= 1'b0;
+      evt_new_seq      <= 1'b0;
+      evt_key          <= d_c0;
+      evt_pair         <= d_c1[C1_PAIR];
+    end else if (desc_event) begin
+      evt_valid        <= 1'b1;
+      evt_entry        <= desc_entry;
+      evt_first        <= desc_first;
+      evt_frame        <= 1'b1;
+      evt_end          <= desc_end;
+      evt_length       <= desc_length;
+      evt_stamp        <= desc_stamp;
+      evt_lost         <= desc_lost;
+      evt_out_of_order <= desc_out_of_order;
+      evt_errored      <= desc_errored;
+      evt_new_seq      <= desc_new_seq;
+      evt_key          <= desc_key;
+      evt_pair         <= desc_pair;
+    end else if (evt_ready) begin
+      evt_valid <= 1'b0;
+    end
+  end
+
+  // counter pulses and open exchanges
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inc_retired      <= 1'b0;
+      inc_untracked    <= 1'b0;
+      inc_opened       <= 1'b0;
+      inc_closed       <= 1'b0;
+      inc_aborted      <= 1'b0;
+      inc_timed_out    <= 1'b0;
+      inc_lost         <= 1'b0;
+      inc_out_of_order <= 1'b0;
+      inc_errored      <= 1'b0;
+      open_count       <= 10'd0;
+    end else begin
+      inc_retired      <= count_retired;
+      inc_untracked    <= count_untracked;
+      inc_opened       <= count_opened;
+      inc_closed       <= count_closed;
+      inc_aborted      <= count_aborted;
+      inc_timed_out    <= sweep_timed_out;
+      inc_lost         <= count_lost;
+      inc_out_of_order <= count_out_of_order;
+      inc_errored      <= count_errored;
+      if (open_up) begin
+        open_count <= open_count + 10'd1;
+      end else if (open_down | sweep_timed_out) begin
+        open_count <= open_count - 10'd1;
+      end
+    end
+  end
+
+  a_one_read: assert property (@(posedge clk) !((desc_read && sweep_read) || (desc_read && refill_read) || (sweep_read && refill_read)));
+  a_one_event: assert property (@(posedge clk) !(event_load && evt_valid));
+  a_one_writer: assert property (@(posedge clk) !((desc_push_first || desc_event) && sweep_active));
+  a_one_entry_source: assert property (@(posedge clk) !(init_write && (read_request || push_first)));
+  a_open_range: assert property (@(posedge clk) !(open_up && open_count == 10'd512) && !((open_down || sweep_timed_out) && open_count == 10'd0));
+
+endmodule

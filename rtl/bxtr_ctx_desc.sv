@@ -1,0 +1,349 @@
+module bxtr_ctx_desc
+  import bxtr_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         desc_valid,
+  input  logic [127:0] desc_data,
+  input  logic [1:0]   desc_link,
+  output logic         desc_take,
+  input  logic         enable,
+  input  logic         sweep_active,
+  input  logic         go,
+  input  logic [7:0]   tick,
+  output logic         busy,
+
+  input  logic         probe_d,
+  input  logic [8:0]   d_addr,
+  input  logic [63:0]  d_c0,
+  input  logic [63:0]  d_c1,
+
+  input  logic         free_head_valid,
+  input  logic [8:0]   free_head,
+  input  logic         home_any,
+  input  logic [7:0]   home_lowest,
+
+  output logic         read_request,
+  output logic [8:0]   read_addr,
+
+  output logic         push_first,
+  output logic [8:0]   first_addr,
+  output logic [63:0]  first_c0,
+  output logic [63:0]  first_c1,
+  output logic         push_second,
+  output logic [8:0]   second_addr,
+  output logic [63:0]  second_c0,
+  output logic [63:0]  second_c1,
+
+  output logic         free_pop,
+  output logic         home_set,
+  output logic [7:0]   home_set_addr,
+  output logic         home_clear,
+  output logic [7:0]   home_clear_addr,
+
+  output logic         event_load,
+  output logic [8:0]   event_entry,
+  output logic         event_first,
+  output logic [1:0]   event_end,
+  output logic [15:0]  event_lost,
+  output logic         event_out_of_order,
+  output logic         event_errored,
+  output logic         event_new_seq,
+  output logic [63:0]  key,
+  output logic         pair,
+  output logic [9:0]   length,
+  output logic [15:0]  stamp,
+
+  output logic         count_retired,
+  output logic         count_untracked,
+  output logic         count_opened,
+  output logic         count_closed,
+  output logic         count_aborted,
+  output logic         count_lost,
+  output logic         count_out_of_order,
+  output logic         count_errored,
+  output logic         open_up,
+  output logic         open_down
+);
+
+  // descriptor register
+  logic        dir;
+  logic        last_seq;
+  logic [7:0]  seq_id;
+  logic [15:0] seq_cnt;
+  logic        errored;
+  logic        abts;
+  logic        end_seq;
+
+  // first entry without a key met on the walk
+  logic        spare_valid;
+  logic [8:0]  spare_addr;
+  logic        spare_next_valid;
+  logic        spare_borrowed;
+  logic [8:0]  spare_next;
+
+  // entry at stage D
+  logic        e_key_valid;
+  logic        e_next_valid;
+  logic        e_borrowed;
+  logic        e_pair;
+  logic        e_dir;
+  logic        e_seq_open;
+  logic [7:0]  e_seq_id;
+  logic [15:0] e_expected;
+  logic [8:0]  e_next;
+
+  logic        hit;
+  logic        chain;
+  logic        complete;
+  logic        replay;
+  logic        ends;
+  logic        closes;
+  logic        same_seq;
+  logic [15:0] ahead;
+  logic        behind;
+  logic        skipped;
+  logic [15:0] seq_next;
+  logic [15:0] expected_new;
+  logic        sequence_checked;
+  logic [63:0] hit_c1;
+  logic [63:0] new_c1;
+
+  logic        use_spare;
+  logic        use_self;
+  logic        use_pop;
+  logic        use_borrow;
+  logic        no_entry;
+  logic        opens;
+  logic        link_tail;
+  logic [8:0]  target;
+  logic        target_next_valid;
+  logic        target_borrowed;
+  logic [8:0]  target_next;
+
+  assign desc_take = desc_valid & enable & ~busy & ~sweep_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      key      <= 64'd0;
+      pair     <= 1'b0;
+      seq_id   <= 8'd0;
+      seq_cnt  <= 16'd0;
+      length   <= 10'd0;
+      stamp    <= 16'd0;
+      dir      <= 1'b0;
+      last_seq <= 1'b0;
+      errored  <= 1'b0;
+      abts     <= 1'b0;
+      end_seq  <= 1'b0;
+    end else if (desc_take) begin
+      key      <= desc_data[DESC_ORIG_HI:DESC_OXID_LO];
+      pair     <= desc_link[1];
+      seq_id   <= desc_data[DESC_SEQID_HI:DESC_SEQID_LO];
+      seq_cnt  <= desc_data[DESC_SEQCNT_HI:DESC_SEQCNT_LO];
+      length   <= desc_data[DESC_LENGTH_HI:DESC_LENGTH_LO];
+      stamp    <= desc_data[DESC_STAMP_HI:DESC_STAMP_LO];
+      dir      <= desc_data[DESC_DIR];
+      last_seq <= desc_data[DESC_LAST_SEQ];
+      errored  <= desc_data[DESC_KIND_HI];
+      abts     <= (desc_data[DESC_KIND_HI:DESC_KIND_LO] == KIND_ABTS);
+      end_seq  <= (desc_data[DESC_KIND_HI:DESC_KIND_LO] == KIND_END);
+    end
+  end
+
+  assign e_key_valid  = d_c1[C1_KEY_VALID];
+  assign e_next_valid = d_c1[C1_NEXT_VALID];
+  assign e_borrowed   = d_c1[C1_BORROWED];
+  assign e_pair       = d_c1[C1_PAIR];
+  assign e_dir        = d_c1[C1_DIR];
+  assign e_seq_open   = d_c1[C1_SEQ_OPEN];
+  assign e_seq_id     = d_c1[C1_SEQID_HI:C1_SEQID_LO];
+  assign e_expected   = d_c1[C1_EXP_HI:C1_EXP_LO];
+  assign e_next       = d_c1[C1_NEXT_HI:C1_NEXT_LO];
+
+  // hit, chain step or end of chain
+  assign hit      = e_key_valid & (d_c0 == key) & (e_pair == pair);
+  assign chain    = ~hit & e_next_valid;
+  assign complete = probe_d & ~chain & go;
+  assign replay   = probe_d & ~chain & ~go;
+
+  // The engine does not hold stage D while it waits. It reads the probe entry again, because
+  // held data would miss writes that leave the history in the meantime.
+  assign read_request = desc_take | (probe_d & chain) | replay;
+  assign read_addr    = desc_take ? {1'b0, desc_data[DESC_HASH_HI:DESC_HASH_LO]} : (replay ? d_addr : e_next);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy             <= 1'b0;
+      spare_valid      <= 1'b0;
+      spare_addr       <= 9'd0;
+      spare_next_valid <= 1'b0;
+      spare_borrowed   <= 1'b0;
+      spare_next       <= 9'd0;
+    end else begin
+      if (desc_take) begin
+        busy        <= 1'b1;
+        spare_valid <= 1'b0;
+      end else if (complete) begin
+        busy <= 1'b0;
+      end
+      if (probe_d & chain & ~e_key_valid & ~spare_valid) begin
+        spare_valid      <= 1'b1;
+        spare_addr       <= d_addr;
+        spare_next_valid <= e_next_valid;
+        spare_borrowed   <= e_borrowed;
+        spare_next       <= e_next;
+      end
+    end
+  end
+
+  // sequence check
+  assign ends             = abts | (end_seq & last_seq);
+  assign closes           = end_seq & last_seq;
+  assign same_seq         = e_seq_open & (e_dir == dir) & (e_seq_id == seq_id);
+  assign ahead            = seq_cnt - e_expected;
+  assign behind           = ahead[15];
+  assign seq_next         = seq_cnt + 16'd1;
+  assign sequence_checked = hit & ~errored & ~abts;
+  assign skipped          = same_seq & ~behind & (ahead != 16'd0);
+  assign expected_new     = (same_seq & behind) ? e_expected : seq_next;
+
+  // place of a new exchange: the first entry without a key on the walk, then the free list,
+  // then a free home entry
+  assign use_spare  = spare_valid;
+  assign use_self   = ~spare_valid & ~e_key_valid;
+  assign use_pop    = ~spare_valid & e_key_valid & free_head_valid;
+  assign use_borrow = ~spare_valid & e_key_valid & ~free_head_valid & home_any;
+  assign no_entry   = ~spare_valid & e_key_valid & ~free_head_valid & ~home_any;
+  assign opens      = ~hit & ~errored & ~no_entry;
+  assign link_tail  = opens & ~ends & (use_pop | use_borrow);
+
+  always_comb begin
+    if (use_spare) begin
+      target            = spare_addr;
+      target_next_valid = spare_next_valid;
+      target_borrowed   = spare_borrowed;
+      target_next       = spare_next;
+    end else if (use_self) begin
+      target            = d_addr;
+      target_next_valid = e_next_valid;
+      target_borrowed   = e_borrowed;
+      target_next       = e_next;
+    end else if (use_pop) begin
+      target            = free_head;
+      target_next_valid = 1'b0;
+      target_borrowed   = 1'b0;
+      target_next       = 9'd0;
+    end else begin
+      target            = {1'b0, home_lowest};
+      target_next_valid = 1'b0;
+      target_borrowed   = 1'b1;
+      target_next       = 9'd0;
+    end
+  end
+
+  // update of the hit entry, or the new entry
+  always_comb begin
+    hit_c1                          = 64'd0;
+    hit_c1[C1_KEY_VALID]            = ~ends;
+    hit_c1[C1_NEXT_VALID]           = e_next_valid;
+    hit_c1[C1_BORROWED]             = e_borrowed;
+    hit_c1[C1_PAIR]                 = pair;
+    hit_c1[C1_DIR]                  = dir;
+    hit_c1[C1_SEQ_OPEN]             = ~end_seq;
+    hit_c1[C1_SEQID_HI:C1_SEQID_LO] = seq_id;
+    hit_c1[C1_EXP_HI:C1_EXP_LO]     = expected_new;
+    hit_c1[C1_NEXT_HI:C1_NEXT_LO]   = e_next;
+    hit_c1[C1_TICK_HI:C1_TICK_LO]   = tick;
+  end
+
+  always_comb begin
+    new_c1                          = 64'd0;
+    new_c1[C1_KEY_VALID]            = 1'b1;
+    new_c1[C1_NEXT_VALID]           = target_next_valid;
+    new_c1[C1_BORROWED]             = target_borrowed;
+    new_c1[C1_PAIR]                 = pair;
+    new_c1[C1_DIR]                  = dir;
+    new_c1[C1_SEQ_OPEN]             = ~end_seq;
+    new_c1[C1_SEQID_HI:C1_SEQID_LO] = seq_id;
+    new_c1[C1_EXP_HI:C1_EXP_LO]     = seq_next;
+    new_c1[C1_NEXT_HI:C1_NEXT_LO]   = target_next;
+    new_c1[C1_TICK_HI:C1_TICK_LO]   = tick;
+  end
+
+  assign first_c1   = hit ? hit_c1 : new_c1;
+  assign push_first = complete & ((hit & ~errored) | (opens & ~ends));
+  assign first_addr = hit ? d_addr : target;
+  assign first_c0   = key;
+
+  // link from the tail, written after the new entry
+  always_comb begin
+    second_c1                        = d_c1;
+    second_c1[C1_NEXT_VALID]         = 1'b1;
+    second_c1[C1_NEXT_HI:C1_NEXT_LO] = target;
+  end
+
+  assign push_second = complete & link_tail;
+  assign second_addr = d_addr;
+  assign second_c0   = d_c0;
+
+  // free entries, none taken by an exchange that ends with its opening frame
+  assign free_pop        = complete & opens & ~ends & use_pop;
+  assign home_clear      = complete & opens & ~ends & ~target[8];
+  assign home_clear_addr = target[7:0];
+  assign home_set        = complete & hit & ~errored & ends & ~d_addr[8] & ~e_next_valid & ~e_borrowed;
+  assign home_set_addr   = d_addr[7:0];
+
+  // event
+  assign event_load         = complete & (hit | opens);
+  assign event_entry        = hit ? d_addr : target;
+  assign event_first        = ~hit;
+  assign event_lost         = (sequence_checked & skipped) ? ahead : 16'd0;
+  assign event_out_of_order = sequence_checked & same_seq & behind;
+  assign event_errored      = errored;
+  assign event_new_seq      = ~hit | (sequence_checked & ~same_seq);
+
+  always_comb begin
+    if (errored) begin
+      event_end = END_NONE;
+    end else if (abts) begin
+      event_end = END_ABORT;
+    end else if (closes) begin
+      event_end = END_CLOSE;
+    end else begin
+      event_end = END_NONE;
+    end
+  end
+
+  // counters
+  assign count_retired      = complete;
+  assign count_untracked    = complete & ~hit & ~errored & no_entry;
+  assign count_opened       = complete & opens;
+  assign count_closed       = complete & (hit | opens) & ~errored & ~abts & closes;
+  assign count_aborted      = complete & (hit | opens) & abts;
+  assign count_lost         = complete & sequence_checked & skipped;
+  assign count_out_of_order = complete & event_out_of_order;
+  assign count_errored      = complete & hit & errored;
+  assign open_up            = complete & opens & ~ends;
+  assign open_down          = complete & hit & ~errored & ends;
+
+  // assertion state only
+  logic event_sent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_sent <= 1'b0;
+    end else if (desc_take) begin
+      event_sent <= 1'b0;
+    end else if (event_load) begin
+      event_sent <= 1'b1;
+    end
+  end
+
+  a_take_idle: assert property (@(posedge clk) !desc_take || (!busy && !probe_d));
+  a_probe_busy: assert property (@(posedge clk) !probe_d || busy);
+  a_one_event: assert property (@(posedge clk) !(event_load && event_sent));
+  a_event_served: assert property (@(posedge clk) !event_load || complete);
+
+endmodule

@@ -1,0 +1,73 @@
+module bxtr_ctx_home (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       set_valid,
+  input  logic [7:0] set_addr,
+  input  logic       clear_valid,
+  input  logic [7:0] clear_addr,
+  output logic       free_any,
+  output logic [7:0] free_lowest
+);
+
+  logic         update_valid;
+  logic         update_set;
+  logic [7:0]   update_addr;
+  logic [255:0] free_mark;
+
+  logic [15:0]  group_any;
+  logic [3:0]   group_index [16];
+  logic [3:0]   lowest_group;
+
+  // one update a cycle, applied a cycle later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+      update_set   <= 1'b0;
+      update_addr  <= 8'd0;
+    end else begin
+      update_valid <= set_valid | clear_valid;
+      update_set   <= set_valid;
+      update_addr  <= set_valid ? set_addr : clear_addr;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_mark <= 256'd0;
+    end else if (update_valid) begin
+      free_mark[update_addr] <= update_set;
+    end
+  end
+
+  // lowest marked entry, in sixteen groups of sixteen
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g]   = |free_mark[16*g +: 16];
+      group_index[g] = 4'd0;
+      for (int b = 15; b >= 0; b--) begin
+        if (free_mark[16*g+b]) begin
+          group_index[g] = 4'(b);
+        end
+      end
+    end
+    lowest_group = 4'd0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        lowest_group = 4'(g);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_any    <= 1'b0;
+      free_lowest <= 8'd0;
+    end else begin
+      free_any    <= |group_any;
+      free_lowest <= {lowest_group, group_index[lowest_group]};
+    end
+  end
+
+  a_one_update: assert property (@(posedge clk) !(set_valid && clear_valid));
+
+endmodule
