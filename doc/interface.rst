@@ -286,10 +286,19 @@ each domain that it resets, through a two-stage synchronizer. With
        reached the core side when ``hresetn`` fell either takes effect or
        does not; which one is free. The register file keeps its contents.
 
-The first transfer on any port after its reset ends is accepted normally:
-an AHB-Lite transfer whose address phase is in the first ``hclk`` cycle
-after release, a word in the first ``rx_wclk`` cycle after release, and an
-export beat in the first ``clk_stat`` cycle in which ``exp_valid`` is 1.
+A reset ends in its domain at the second rising clock edge after its pin
+rises, when the synchronizer releases. The first transfer on a port after
+that is accepted normally: an AHB-Lite transfer whose address phase is at
+the third ``hclk`` edge after ``hresetn`` rises, a word at the third
+``rx_wclk`` edge after ``rx_rst_n`` rises, and an export beat in the first
+``clk_stat`` cycle in which ``exp_valid`` is 1. At the first two edges the
+port still behaves as in reset: an AHB-Lite transfer gets ``hreadyout`` 1
+and OKAY with no effect, and a word is discarded, so the bus master and the
+front end must start no later than the third edge. After ``rst_n`` the
+word FIFOs discard words for up to three more ``rx_wclk`` cycles, while the
+clear reaches their write sides, and AHB-Lite transfers end with ERROR until
+the release has crossed into ``hclk`` (about 2 ``clk_core`` and 3 ``hclk``
+cycles).
 
 Word bus
 --------
