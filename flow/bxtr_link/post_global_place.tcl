@@ -1,0 +1,3 @@
+set flow [file dirname [info script]]
+source $flow/band.tcl
+source $flow/../common/scan_stitch.tcl
