@@ -182,7 +182,9 @@ Statistics engine
 
 The statistics engine runs on ``clk_stat``. Events from the context engine
 pass through a four-entry FIFO written on ``clk_core`` and read on
-``clk_stat``; the context engine waits at stage D while it is full. Each
+``clk_stat``. While it is full the event register stays loaded, so
+stage D reads its entry again instead of waiting (see Pipeline), and no
+sweep operation starts. Each
 event carries the entry, the first-frame flag, the end kind, LENGTH,
 TIMESTAMP, the lost count, the out-of-order and errored flags, the new
 sequence flag, and the key and pair when the exchange ends.

@@ -184,7 +184,9 @@ side needs the divider phase.
   partition holds the next descriptor in a prefetch register, so a new head
   follows a pop at the next ``clk_port`` edge.
 - ``dq_data``, ``dq_more`` and ``dq_valid`` change only together with
-  ``dq_toggle`` or when ``dq_valid`` rises or falls.
+  ``dq_toggle`` or when ``dq_valid`` rises or falls, except that
+  ``dq_more`` also rises while a descriptor is offered, as soon as another
+  enters the queue behind it.
 
 After reset both toggles are 0 and ``dq_valid`` is 0.
 
@@ -466,10 +468,16 @@ two stamps *a* and *b* as *a* older when ``(b - a) mod 2^16`` lies in 1 to
 32767, and taking the lower link number on equal stamps. It waits while a
 link that it has popped with ``dq_more`` = 1 has not yet offered its next
 descriptor. A descriptor reaches the head of an empty queue a fixed number
-of ``clk_port`` cycles after its timestamp, the same on every link, so a
-younger descriptor is never served while an older one is still on its way.
-Descriptors are therefore served in timestamp order, and those of one link
-in queue order. Equal timestamps go to the lower link first.
+of ``clk_port`` cycles after its timestamp, the same on every link, and one
+that enters a queue behind an offered head raises ``dq_more`` at once.
+Descriptors whose timestamps lie more than 24 ``clk_port`` cycles apart
+(400 ns, the spread of that latency with its margin) are therefore served
+in timestamp order, and those of one link always in queue order. Closer
+descriptors of different links may be served in either order, and equal
+timestamps go to the lower link first. A minimum-size frame lasts 10.2
+``clk_port`` cycles on the wire, so a reply that ends within 400 ns of the
+frame that it answers can be served first; Fibre Channel ports answer far
+later than that.
 
 Exchanges
 ~~~~~~~~~

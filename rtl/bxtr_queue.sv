@@ -221,6 +221,10 @@ module bxtr_queue (
       dq_more   <= stored != '0;
     end else if (drain) begin
       dq_valid <= 1'b0;
+    end else if (stored_up && dq_valid) begin
+      // a descriptor queued behind the offered head is announced at once,
+      // so the arbiter waits for it after the pop
+      dq_more <= 1'b1;
     end
   end
 

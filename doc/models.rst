@@ -1,0 +1,365 @@
+Protocol models
+===============
+
+Two Murphi models check the exchange tracking rules and the context engine
+pipeline before the RTL is written. ``model/exchange.m`` holds the frames of
+both directions of one tapped link pair, the partitions' handoff, the arbiter
+and the tracking steps. ``model/pipeline.m`` holds the context engine cycle by
+cycle with every table at its smallest size. Both are checked with Rumur, and
+a frame or state that a model does not expect is an error.
+
+Running the models
+------------------
+
+``make model`` generates each verifier with Rumur, compiles it with
+``cc -O2 -mcx16`` and runs it with 4 threads. A model passes only when its
+verifier reports no error. Rumur counts a cover statement that is never hit as
+an error, so every covered case below is reached. ``make -C model faults``
+runs the fault configurations, each of which must end in a counterexample.
+Outputs are written to ``build/model``. Rumur comes from the Debian package
+``rumur`` (2025.02.02). Its deadlock detection is off, because the clock edge
+rule of the pipeline model is always enabled, and getting back to idle is
+checked as a liveness property instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Run time
+     - Result
+   * - exchange
+     - 11,777,801
+     - 90 s
+     - no error
+   * - pipeline
+     - 8,269,149
+     - 159 s, liveness proof included
+     - no error
+
+Exchange model
+--------------
+
+The originator sends on link 0 and the responder on link 1. The senders
+follow the sequence rules: the holder of the sequence initiative sends a
+sequence, its End_Sequence frame keeps the initiative or passes it, and the
+last sequence carries Last_Sequence. The originator may send an ABTS at any
+time. The responder goes on with its open sequence until the ABTS reaches it,
+then answers with a BA_ACC, which carries End_Sequence and Last_Sequence.
+When an exchange ends, the same key opens a second round.
+
+Time is counted in EOF windows, with one EOF per link in a window. A
+descriptor is offered at the top within SPREAD windows of its EOF, and a
+frame that answers another ends GAP windows or more after it. Each partition
+keeps its descriptors in order through the pipeline, queue and head
+register, with ``dq_valid``, the toggles and ``dq_more`` as in the Handoff
+section of the interface specification. The arbiter serves the oldest
+offered head and waits after a pop with ``dq_more`` = 1. It may also leave
+heads waiting for any number of windows, as when the engine is busy with the
+other pair. The tracker applies steps 1 to 5 of the Exchanges section, and
+the table sweep may retire the exchange at any time when no descriptor
+waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - exchanges
+     - one key, two rounds
+   * - sequences per round
+     - 2, SEQ_ID 0 or 1 at the sender's choice
+   * - frames per sequence
+     - 1 to 3
+   * - SEQ_CNT
+     - modulo 4, starting at 0 or 3
+   * - descriptors per link
+     - 2
+   * - SPREAD, GAP
+     - 1 and 2 windows
+   * - faults
+     - one frame per run dropped or errored (kind CRC)
+   * - table
+     - full or not, chosen at each opening frame
+
+Each descriptor carries the sender's role for the frame: the first frame of
+the exchange, the first frame of a later sequence, a continued frame, the
+ABTS or the BA_ACC. The checks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - the tracker takes the step that the role calls for (open, new sequence, in-order continuation, abort) while no fault, time-out, untracked frame or ABTS has touched the round
+     - holds
+   * - after such a frame the tracker's open state, sender, SEQ_ID, expected count and sequence end equal the sender's
+     - holds
+   * - at rest, the exchange is open in the tracker exactly while it is open at the senders
+     - holds
+   * - a frame that follows a dropped or errored frame of its own sequence is counted in LOST
+     - holds
+   * - no exchange is left open after its BA_ACC
+     - holds
+   * - the arbiter waits only for a link that offers again
+     - holds
+
+Both directions using the same SEQ_ID, a sender reusing its SEQ_ID after
+End_Sequence and SEQ_CNT wrapping in a sequence all start or continue
+sequences without an out-of-order count. A frame after a time-out, after an
+untracked frame or after a crossing ABTS opens the exchange again, and the
+tracker's view agrees with the sender's from that frame on.
+
+The model leaves out the length of ``TIMEOUT`` (a time-out may fall at any
+moment when no descriptor waits), a second exchange (the tracker keeps keys
+apart, and the table is either full or not), ABTS from the responder and
+sequence-level recovery, overlapping sequences of one exchange, the other
+link pair, the wrap of the 16-bit timestamps, and the kinds ABORTED and
+INVALID, which step 1 handles like CRC.
+
+Pipeline model
+--------------
+
+One rule firing is one ``clk_core`` edge. The port register, the SRAM output
+and the output register at the macro pins carry each read through stages A, R
+and D, and the port takes a chain step first, then a first read, then the
+write-back queue, then the free list refill read. Stage D compares the probe
+address with the queue and the history, newest match first, and then decides
+a hit, a chain step, an insert or a miss. The model contains the two-entry
+write-back queue, the two-entry history, the free list head and second
+registers with the refill read, home, cellar and borrowed entries, the home
+vector, empty links, the event FIFO, the table sweep after reset from an
+undefined table, and sweep operations 1 to 5 on the walk position kept
+between operations. A descriptor is a frame or a close of one key. A sweep
+read of a LIVE entry may find it older than ``TIMEOUT`` or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - home entries
+     - 2 (entries 0 and 1)
+   * - cellar
+     - 2 (entries 2 and 3)
+   * - keys
+     - 3, keys 0 and 1 hash to home entry 0 and key 2 to home entry 1
+   * - write-back queue, history
+     - 2 each
+   * - event FIFO
+     - 1
+
+An observer keeps the table as the writes issued so far leave it, and the
+open keys. The checks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - every entry is on the free list, in a chain, or an EMPTY home entry, exactly one of them
+     - holds
+   * - chains and the free list end, free entries lie in the cellar without a key, an entry has one predecessor at most, a linked home entry is BORROWED, a marked home entry is EMPTY
+     - holds
+   * - every read at stage D, the refill read included, sees the latest write
+     - holds
+   * - a key is held once and reached from its home entry, a hit sees the state of the frame before it, an open key is always found and a key that is not open never is
+     - holds
+   * - the second register equals the head's NEXT when no refill is pending, and the SRAM holds every write once the queue is empty
+     - holds
+   * - a walk never reaches a free entry and ends within the table size, the queue and the event FIFO never overflow, each descriptor sends one event
+     - holds
+   * - the engine always gets back to idle (Rumur liveness)
+     - holds
+
+The covered cases include a frame whose read takes the previous frame's write
+from the history (the back-to-back case), a sweep read that takes a
+descriptor's write from the history, a sweep unlink while a descriptor waits
+at the arbiter, a borrowed home entry and its return, two chains sharing a
+tail, a hit after two chain steps, an insert after a chain step, an exchange
+that is not opened, a time-out and the refill read. Descriptors retire in service order because one
+descriptor at a time is in the engine.
+
+At the stated timing only the older history entry ever matches. The queue is
+empty whenever stage D decides, because every read is followed by two cycles
+without reads in which the queued writes leave, and the newer history entry
+never holds the probe address (a copy of the model
+with covers on both paths reaches neither). The refill read always takes the
+port in the cycle of the pop and returns before the next pop or push, and it
+needs no bypass (a copy without its compare passes). A write leaves the queue
+within 3 cycles of its stage D, so the tail link of an insert enters the port
+6 cycles after the tail's address (a copy with a bound of 2 cycles fails, one
+with 3 passes). The hold-off passes both when the arbiter waits until the
+writes of a sweep operation have left the queue and when it waits only until
+the operation's last stage D (8,765,749 states).
+
+The model leaves out the LAST_TICK arithmetic, PAIR in the key compare,
+errored descriptors and ABTS (the first writes nothing, the second writes as
+a close), changes of ``CTRL.SWEEP_EN`` at run time, ``rst_n`` during traffic,
+and the statistics engine beyond its event FIFO.
+
+Findings
+--------
+
+The following rules of the specification are wrong or incomplete. The
+models run with the rule given here, and the fault configurations show the
+rule as written.
+
+1. ``dq_more`` must rise while a descriptor is offered when another enters
+   the queue behind it. The Handoff section lets ``dq_more`` change only with
+   ``dq_toggle``, so a head loaded into an empty queue keeps ``dq_more`` = 0
+   and the arbiter does not wait after popping it (``LIVE_MORE``).
+2. The order of a frame and its reply is kept only when the reply's EOF
+   follows by more than the spread of the EOF-to-offer latency of the
+   partitions (GAP above SPREAD). The Arbitration section gives 24
+   ``clk_port`` cycles and calls that shorter than any frame, but a
+   minimum-size frame of 9 words lasts 169 ns, 10.2 ``clk_port`` cycles, so a
+   reply sent at once can be served first. The section should promise the
+   order only for EOFs more than 24 ``clk_port`` cycles apart, and the
+   partitions must keep their EOF-to-offer spread below that (``GAP``).
+3. Stage D must not wait with a read in hand. While it waits for the event
+   FIFO, as the Statistics engine section states, the earlier write leaves
+   the history and the read uses stale data. A descriptor is instead taken
+   only when the event FIFO has a free place, and the sweep takes operation 1
+   only when the FIFO has a free place, treating the entry as young otherwise
+   (``STALL_AT_D``).
+4. The figure of at most 5 cycles from address to write-back holds for a hit
+   only. A write can wait up to 3 cycles in the queue after stage D, so the
+   tail link of an insert enters the port 6 cycles after the tail's address.
+   The history covers it.
+
+Decisions
+---------
+
+These points are left open by the specification and are fixed in the
+models.
+
+- A new key is written into its home entry when that entry has no key and
+  no successor, keeping BORROWED and clearing its vector bit. Otherwise a
+  popped cellar entry, or the lowest marked home entry with BORROWED set, is
+  appended at the tail with two writes. Keyless entries inside a chain are
+  left to the sweep.
+- A close of a key that is not open, and a frame that opens and closes an
+  exchange at once, write nothing to the table. The event of the second needs
+  a statistics record that no open exchange uses, such as the entry an insert
+  would take, which the model does not check.
+- A free cellar entry is an empty link to the next free entry, the last one
+  has NEXT_VALID 0, and a pushed entry has BORROWED 0.
+- The refill read takes the port only when no read and no queued write needs
+  it.
+- Sweep operations are tried in the order 1 to 5. Operation 1 decides on *P*
+  alone, operation 3 leaves the walk on *P*, operation 4 moves it to the next
+  home entry, and a home entry emptied by operation 1 gets its vector bit from
+  operation 4 on the next visit.
+- The first read of any operation comes one cycle after the previous
+  operation's last stage D, or two cycles after an insert that appends.
+- The writes of a sweep operation are done when they have left the
+  write-back queue. Waiting only for the operation's last stage D passes as
+  well.
+- The BA_ACC of an aborted exchange opens and closes an exchange of one
+  frame, which is exported as a record of its own. Responder frames that
+  cross the ABTS on the wire open an exchange that the BA_ACC closes.
+- An errored frame in the middle of a sequence is counted in ERRORED, and
+  the next frame of the sequence is then counted once in LOST, because step 1
+  leaves the expected count unchanged.
+- A dropped End_Sequence frame is not counted. The next sequence starts by
+  step 3 with nothing recorded.
+
+Counterexamples
+---------------
+
+Each fault configuration and its first counterexample, written as a
+testbench case. Keys A and B share home entry 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setting
+     - First error
+   * - exchange-stale-more
+     - ``LIVE_MORE`` 0
+     - continued sequence not in order
+   * - exchange-no-wait
+     - ``ARB_WAIT`` 0
+     - continued sequence not in order
+   * - exchange-short-reply
+     - ``GAP`` 1
+     - new sequence of an exchange that is not open
+   * - pipeline-no-history
+     - ``HISTORY`` 0, ``SWEEP_EN`` 0
+     - read misses an earlier write
+   * - pipeline-stall-at-d
+     - ``STALL_AT_D`` 1
+     - read misses an earlier write
+   * - pipeline-sweep-in-walk
+     - ``SWEEP_WAITS`` 0, ``QUEUE_DEPTH`` 4
+     - open exchanges are the keys in the table
+   * - pipeline-sweep-in-walk-queue
+     - ``SWEEP_WAITS`` 0
+     - write-back queue overflows
+   * - pipeline-no-arbiter-wait
+     - ``ARBITER_WAITS`` 0
+     - open exchanges are the keys in the table
+
+Stale ``dq_more``
+  Frame 1 of a command is loaded into link 0's head with ``dq_more`` 0.
+  Frame 2, which ends the sequence and passes the initiative, enters the
+  queue behind it a window later. Both wait while the reply's first frame
+  arrives on link 1. The arbiter serves frame 1, does not wait, and serves
+  the reply before link 0 offers frame 2. The record shows SEQUENCES 3
+  instead of 2. With ``ARB_WAIT`` 0 the same happens with ``dq_more`` 1.
+
+Short reply
+  A one-frame command on link 0 is not yet offered when its reply ends one
+  window later on link 1 and is offered at once. The reply opens the
+  exchange and the command counts as a second sequence. A minimum-size reply
+  within 24 ``clk_port`` cycles of the command is such a case.
+
+Back-to-back frames without the history
+  A frame of A opens A in home entry 0. A frame of B walks home entry 0 and
+  appends B in entry 2, writing entry 2 and then the link in entry 0. The
+  next frame of B takes the port one cycle after the write of entry 2, so
+  its read samples entry 0 as the link write enters the port register. At
+  stage D the link is the older history entry. Without the history, B is
+  missed and would be inserted a second time.
+
+Stage D waiting for the event FIFO
+  A frame of A opens A in home entry 0 and its event fills the FIFO. A frame
+  of B takes the port in the next cycle and samples entry 0 before A's write
+  reaches the SRAM. Stage D waits two cycles for the FIFO, A's write leaves
+  the history, and stage D finds entry 0 EMPTY and would write B over A. The
+  statistics engine has to be held back to fill the FIFO, so this is a case
+  for a testbench of the engine alone and an assertion that a descriptor is
+  taken only with a free FIFO place.
+
+Sweep operation during a chain walk
+  Home entry 0 has no key and links to entry 2 (B), which links to the empty
+  link in entry 3. A close of B reads entry 0, and before it reads entry 2 the
+  sweep starts an operation on *P* = 2 and reads entries 2 and 3. The close
+  writes entry 2 without its key, and the sweep then unlinks entry 3 and
+  writes entry 2 from its own read, with B's key, so B stays in the table
+  after its close. With the two-entry queue, the first error is instead an insert
+  and an unlink decided in consecutive cycles, which need four queue places.
+
+Sweep unlink between chain steps
+  Home entry 0 has no key and links to entry 2 (A), which links to entry 3,
+  the empty link left by B's close. A new frame of B walks entries 0, 2 and
+  3. Between its stage D on entry 2 and its stage D on entry 3, the sweep
+  unlinks entry 3 and pushes it on the free list, so the walk reaches the
+  head of the free list. This trace comes from the pipeline-sweep-in-walk
+  configuration in a copy without the two checks that stop it earlier, where
+  it ends at "chain walk reaches a free entry".
+
+Arbiter not held off
+  Home entry 0 holds A and links to the empty link in entry 2. The sweep
+  reads entry 0 to unlink entry 2, a close of A is taken before the
+  operation's writes are done and writes entry 0 without its key, and the
+  sweep then writes entry 0 from its read, with A's key, and frees entry 2.
+
+The passing configurations also give these testbench cases: the same
+SEQ_ID sent from both directions, a sender reusing its SEQ_ID after
+End_Sequence, SEQ_CNT wrapping in a sequence, an ABTS with responder frames
+crossing it and its BA_ACC, an errored frame in the middle of a sequence, a
+dropped End_Sequence frame, and a time-out while a later frame of the
+exchange is still in a partition.
