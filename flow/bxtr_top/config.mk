@@ -1,0 +1,89 @@
+export DESIGN_NAME = bxtr_top
+export DESIGN_NICKNAME = bxtr_top
+export PLATFORM = ihp-sg13g2
+
+TOP_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+TOP_FLOW := $(TOP_ROOT)/flow/bxtr_top
+COMMON_FLOW := $(TOP_ROOT)/flow/common
+SRAM_HOME := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# partition views, written by the partition's abstract step
+LINK_VIEWS ?= $(TOP_ROOT)/build/bxtr_link/results/ihp-sg13g2/bxtr_link/base
+LINK_LEF ?= $(LINK_VIEWS)/bxtr_link.lef
+LINK_SLOW_LIB ?= $(LINK_VIEWS)/bxtr_link_slow.lib
+LINK_FAST_LIB ?= $(LINK_VIEWS)/bxtr_link_fast.lib
+LINK_TYP_LIB ?= $(LINK_VIEWS)/bxtr_link_typ.lib
+LINK_GDS ?= $(LINK_VIEWS)/6_final.gds
+
+export NUM_CORES = 4
+
+# sources
+# the package comes first, and the partition is read as a black box from its Liberty view
+LINK_ONLY := bxtr_link bxtr_word_fifo bxtr_delim bxtr_crc32 bxtr_filter bxtr_desc \
+  bxtr_queue bxtr_link_regs bxtr_sram_2p256x32
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(TOP_ROOT)/rtl/bxtr_pkg.sv \
+  $(filter-out $(foreach name,bxtr_pkg $(LINK_ONLY),$(TOP_ROOT)/rtl/$(name).sv), \
+    $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(TOP_ROOT)/constraints/bxtr_top_func.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# libraries and corners
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lef/$(sram).lef) $(LINK_LEF)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/gds/$(sram).gds) $(LINK_GDS)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_slow_1p08V_125C.lib) $(LINK_SLOW_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_slow_1p08V_125C.lib) $(LINK_SLOW_LIB)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_fast_1p32V_m55C.lib) $(LINK_FAST_LIB)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_typ_1p20V_25C.lib) $(LINK_TYP_LIB)
+# synthesis maps at the slow corner, where the paths are judged
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+# 52% of the core outside the four partitions holds the synthesized cells
+# with scan flops and the six SRAMs, and the die is twice as wide as tall.
+# The partitions sit in the middle of the south row with 39.84 um channels.
+export DIE_AREA = 0 0 3710.40 1855.20
+export CORE_AREA = 10.08 11.34 3700.32 1843.86
+export MAKE_TRACKS = $(COMMON_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/preserve.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
+export LINK_CHANNEL = 39.84
+export SRAM_HALO = 4
+export GROUP_REGION_WIDTH = 400
+export GROUP_REGION_DENSITY = 0.6
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# placement
+# The timing-driven placer's trial buffering stops with RSZ-2008 on the long
+# nets that span the strip, so placement is driven by wire length.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pin_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export SCAN_FIRST_CHAIN = 12
+export SCAN_CLOCKS = clk_core clk_core clk_stat hclk
+export SCAN_BAND = 20
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1

@@ -1,0 +1,138 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set die_middle [expr {[[$block getDieArea] xCenter] / double($dbu)}]
+
+proc snap {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc place_fixed {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "placed %-28s %-3s at %9.2f %9.2f to %9.2f %9.2f" [$inst getName] $orient \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# partitions in one row on the south edge, link order from west to east
+set channel $::env(LINK_CHANNEL)
+if {$channel > 40.0} {
+  error "partition channel of $channel um is wider than 40 um"
+}
+lassign [master_size [$block findInst u_link0]] link_width link_height
+set row_width [expr {4 * $link_width + 3 * $channel}]
+set x [expr {$core_left + [snap [expr {($core_right - $core_left - $row_width) / 2}] 0.48]}]
+for {set link 0} {$link < 4} {incr link} {
+  set inst [$block findInst u_link$link]
+  if {$inst eq "NULL"} {
+    error "partition u_link$link not found"
+  }
+  place_fixed $inst $x $core_bottom R0
+  set link_left($link) $x
+  set x [expr {$x + $link_width + $channel}]
+}
+set link_right [expr {$x - $channel}]
+if {$link_right > $core_right + 1e-6} {
+  error "the partition row ends at $link_right um, beyond the core at $core_right um"
+}
+set link_top [expr {$core_bottom + $link_height}]
+
+# west end of each partition's north pin group
+set link_master [[$block findInst u_link3] getMaster]
+set group_left $link_width
+foreach mterm [$link_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box yMax] / double($dbu) > $link_height / 2} {
+        set group_left [expr {min($group_left, [$box xMin] / double($dbu))}]
+      }
+    }
+  }
+}
+set group_left_3 [expr {$link_left(3) + $group_left}]
+puts "partition 3 pin group starts at x = $group_left_3 um"
+
+# SRAMs by their wrapper instance, u_c0 and u_c1 in the context engine, u_s0 to u_s3 in statistics
+foreach inst [$block getInsts] {
+  if {[regexp {\.u_([cs][0-3])\.u_macro$} [$inst getName] -> key]} {
+    set sram($key) $inst
+  }
+}
+foreach key {c0 c1 s0 s1 s2 s3} {
+  if {![info exists sram($key)]} {
+    error "SRAM $key not found"
+  }
+}
+lassign [master_size $sram(c0)] table_width table_height
+lassign [master_size $sram(s0)] stat_width stat_height
+
+# north row, pins facing south: S0 and S3 at the corners, C0 and C1 either side of the middle gap
+set middle_gap 250.0
+set track 0.48
+set north_table [snap [expr {$core_top - $table_height}] 0.42]
+set north_stat [snap [expr {$core_top - $stat_height}] 0.42]
+place_fixed $sram(s0) $core_left $north_stat R0
+place_fixed $sram(c0) [snap [expr {$die_middle - $middle_gap / 2 - $table_width}] $track] $north_table R0
+place_fixed $sram(c1) [snap [expr {$die_middle + $middle_gap / 2}] $track] $north_table R0
+place_fixed $sram(s3) [snap [expr {$core_right - $stat_width}] $track] $north_stat R0
+
+# south row, mirrored so that the pins face the north row across a band of statistics logic
+# S2 keeps clear of partition 3's pin group, where the handoff wires rise
+set stat_clearance 20.0
+set south_stat [snap [expr {$link_top + $stat_clearance}] 0.42]
+place_fixed $sram(s1) $core_left $south_stat MX
+set s2_left [snap [expr {min($core_right, $group_left_3 - $stat_clearance) - $stat_width}] $track]
+place_fixed $sram(s2) $s2_left $south_stat MX
+
+# a cell group kept inside a box of the given width, sized for its cells at the given density
+proc place_group {name pattern x0 y0 width density} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend members $inst
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  set height [expr {$area / ($density * $width)}]
+  set region [odb::dbRegion_create $block ${name}_region]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round(($x0 + $width) * $dbu)}] [expr {round(($y0 + $height) * $dbu)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${name}_group]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "%s region %.0f by %.0f um at %.2f %.2f for %d cells of %.0f um2" \
+    $name $width $height $x0 $y0 [llength $members] $area]
+}
+
+# The export buffer sits at the top of the channel between partitions 1 and 2,
+# which carries the export port down to the south edge, and reaches east from
+# there. The arbiter takes the same width west of the channel, so that its
+# choice and data multiplexer stay together and the long wires from the far
+# pin groups fall in the handoff paths, which the partitions leave 5 ns of.
+set channel_left [snap [expr {$link_left(2) - $channel}] $track]
+set group_width $::env(GROUP_REGION_WIDTH)
+set group_density $::env(GROUP_REGION_DENSITY)
+place_group export u_export.* $channel_left [expr {$link_top + 2.0}] $group_width $group_density
+place_group arbiter u_arb.* [expr {$channel_left - $group_width}] [expr {$link_top + 2.0}] \
+  $group_width $group_density

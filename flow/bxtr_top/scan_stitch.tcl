@@ -1,0 +1,163 @@
+# Stitch the top's own chains by location once the cells are placed. Chain
+# numbers start at SCAN_FIRST_CHAIN, one clock each from SCAN_CLOCKS, and a
+# clock with two chains is split into a west and an east part. A flop whose
+# output feeds only the next flop of its clock (a synchronizer's first stage)
+# stays right ahead of that flop, so no chain ends on a first stage and no
+# first stage drives anything else.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {round($::env(SCAN_BAND) * $dbu)}]
+
+# scan flops by clock
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrb* [[$inst getMaster] getName]]} continue
+  set clock [get_property [lindex [get_property [sta::find_pin "[$inst getName]/CLK"] clocks] 0] full_name]
+  lappend flops($clock) $inst
+  set ::scan_clock([$inst getName]) $clock
+}
+
+# the flop that a flop alone feeds, on the same clock
+proc sole_successor {flop} {
+  set output [$flop findITerm Q]
+  set net [$output getNet]
+  if {[llength [$net getBTerms]]} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+    return ""
+  }
+  set next [[lindex $loads 0] getInst]
+  if {![info exists ::scan_clock([$next getName])]
+      || $::scan_clock([$next getName]) ne $::scan_clock([$flop getName])} {
+    return ""
+  }
+  return $next
+}
+
+foreach clock [lsort -unique $::env(SCAN_CLOCKS)] {
+  set chains [lsearch -all -exact $::env(SCAN_CLOCKS) $clock]
+
+  # runs of flops that stay together, west to east by their first flop
+  set following {}
+  set led {}
+  foreach flop $flops($clock) {
+    set next [sole_successor $flop]
+    if {$next ne ""} {
+      dict set following [$flop getName] $next
+      dict set led [$next getName] 1
+    }
+  }
+  set leaders {}
+  foreach flop $flops($clock) {
+    if {![dict exists $led [$flop getName]]} {
+      lappend leaders $flop
+    }
+  }
+  set runs {}
+  set taken {}
+  foreach flop [concat $leaders $flops($clock)] {
+    set run {}
+    while {$flop ne "" && ![dict exists $taken [$flop getName]]} {
+      lappend run $flop
+      dict set taken [$flop getName] 1
+      set flop [expr {[dict exists $following [$flop getName]] ? [dict get $following [$flop getName]] : ""}]
+    }
+    if {[llength $run]} {
+      lassign [[lindex $run 0] getLocation] x y
+      lappend runs [list $x $y $run]
+    }
+  }
+  set runs [lsort -integer -index 0 $runs]
+
+  # share the runs out between the clock's chains by count
+  set share [expr {double([llength $flops($clock)]) / [llength $chains]}]
+  set part 0
+  set filled 0
+  foreach index $chains {
+    set members($index) {}
+  }
+  foreach run $runs {
+    if {$filled >= ($part + 1) * $share && $part < [llength $chains] - 1} {
+      incr part
+    }
+    lappend members([lindex $chains $part]) $run
+    incr filled [llength [lindex $run 2]]
+  }
+
+  foreach index $chains {
+    set chain [expr {$::env(SCAN_FIRST_CHAIN) + $index}]
+
+    # serpentine through horizontal bands from the north, where the scan pins are
+    set rows {}
+    foreach run $members($index) {
+      dict lappend rows [expr {-([lindex $run 1] / $band)}] $run
+    }
+    set order {}
+    set eastward 1
+    foreach row [lsort -integer [dict keys $rows]] {
+      set sorted [lsort -integer -index 0 [dict get $rows $row]]
+      if {!$eastward} {
+        set sorted [lreverse $sorted]
+      }
+      foreach run $sorted {
+        lappend order {*}[lindex $run 2]
+      }
+      set eastward [expr {!$eastward}]
+    }
+
+    # scan input port, past its port buffer if it has one
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set source [$bterm getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block "scan_in_$chain"]
+      $bterm connect $source
+    }
+    foreach iterm [$source getITerms] {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set source [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+
+    foreach inst $order {
+      set scan_input [$inst findITerm SCD]
+      $scan_input disconnect
+      $scan_input connect $source
+      set source [[$inst findITerm Q] getNet]
+    }
+
+    # scan output port: the chain's end takes over from the RTL's tie low
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$bterm getNet]
+    set driver ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      set tie_net [[$driver findITerm A] getNet]
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $source
+    } else {
+      set tie_net $port_net
+      $bterm disconnect
+      $bterm connect $source
+    }
+    set tie_terms [$tie_net getITerms]
+    if {[llength $tie_terms] == 1 && [llength [$tie_net getBTerms]] == 0} {
+      set tie [[lindex $tie_terms 0] getInst]
+      if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+      }
+    }
+
+    puts "scan chain $chain on $clock: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  }
+}
