@@ -1,0 +1,236 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it step by step (area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+hazards of the design) and reported each fault that they could show with its
+failing case. The plan was then fixed, and :doc:`specification` carries every
+fix. A later change to the architecture gets the same review.
+
+Findings R1 to R14 come from that review. Findings S1 to S5 come from a second
+review of the plan, made by reading the plan and the requirements. Each of
+them held against the plan, and its fix is now in :doc:`interface` and
+:doc:`engine`.
+
+The status column records the covering test or run once it has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 27 23 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - A new exchange needs two table writes (the new entry and the link from
+       the tail of its chain), but stage D could hold one. A reply probing the
+       home entry right behind the opening frame read the old link, missed,
+       and inserted the exchange a second time, leaking an entry.
+     - high
+     - The write-back queue holds two writes, each read compares with both,
+       and the newer match wins. An insert writes the entry before the link
+       and costs one more cycle.
+     - Pipeline model. Testbench case with two new exchanges on one home
+       entry, each followed at once by its reply.
+     - not yet run
+   * - R2
+     - With round-robin service and uneven queue backlog, an FCP_RSP on link 1
+       reached the engine before its FCP_CMND on link 0. The engine opened,
+       closed and exported a one-frame exchange, then opened one for the
+       command that never closed.
+     - high
+     - The arbiter serves the offered head with the oldest timestamp,
+       compared modulo 2^16, which restores wire order across links.
+     - Testbench case that backs up some queues and sends command and
+       response in the two directions of one pair.
+     - not yet run
+   * - R3
+     - A record of four beats takes 16 ``clk_core`` cycles, and single-frame
+       exchanges of minimum size close one every 8.47 cycles. Export
+       backpressure stalled both engines and the queues dropped about half of
+       all descriptors. The close event also lacked the key.
+     - high
+     - A four-record export buffer drops and counts a record when it is full,
+       so tracking does not wait for export. Close events carry the key. The
+       specification states the close rate that export sustains.
+     - Testbench case of single-frame exchanges at line rate with
+       ``exp_ready`` held low, checking ``EXPORT_DROPS`` and that every
+       descriptor is still tracked.
+     - not yet run
+   * - R4
+     - With 256 home entries and a 256-entry cellar, uniform hashing used up
+       the cellar at about 470 open exchanges while about 40 home entries
+       stayed empty.
+     - medium
+     - With the cellar empty, an EMPTY home entry that is not borrowed is
+       taken, found from a 256-bit vector. With no entry free, the exchange
+       is not tracked and its descriptors are counted.
+     - Testbench case that opens 512 exchanges with colliding hashes.
+       Pipeline model with a full table.
+     - not yet run
+   * - R5
+     - The key (24 + 24 + 16 bits) fills C0 and left no room for the link
+       pair. The same IDs on both tapped pairs matched one entry and were
+       counted twice.
+     - medium
+     - The link pair is kept in C1 and compared with the key in stage D.
+     - Testbench case with the same IDs on both pairs.
+     - not yet run
+   * - R6
+     - An exchange whose closing frame was dropped, corrupted or never sent
+       held its entry for ever, and such exchanges built up until the table
+       was full.
+     - high
+     - C1 keeps a coarse last-activity time, and the sweep retires entries
+       older than a programmable time-out and exports them as timed out.
+     - Testbench case with lost closing frames and a short ``TIMEOUT``,
+       checking that the entries return and the records carry END = 3.
+     - not yet run
+   * - R7
+     - Unlinking a closed cellar entry needed writes to its predecessor and
+       to the free list. The predecessor's write-back came 7 to 8 cycles after
+       its address, beyond the limit of 5, and a probe in between followed a
+       stale link into a freed entry.
+     - high
+     - A close or abort leaves an empty link with one write. The sweep
+       unlinks empty cellar entries as an operation of its own, reading the
+       predecessor again, within 5 cycles and under the same bypass.
+     - Pipeline model. Testbench case that closes a mid-chain entry and then
+       sends a late frame of that exchange.
+     - not yet run
+   * - R8
+     - Neither reset clears the SRAMs. After reset the free list and the home
+       entries held random links, on which a chain walk could loop, and
+       statistics from before the reset were exported under a new exchange.
+     - high
+     - After every ``rst_n`` the engine writes all 512 entries before the
+       arbiter starts, and all statistics records are cleared. The first
+       event of a new exchange overwrites its record.
+     - Gate-level runs from random SRAM contents. Testbench ``rst_n`` in
+       mid-traffic, with a full check of the exchanges that follow.
+       Four-state simulation.
+     - not yet run
+   * - R9
+     - An asynchronous reset of the ``clk_stat`` divider cut ``clk_stat`` and
+       ``exp_clk`` to a runt pulse and left a record half sent, and the
+       capture neighbor framed old and new beats as one record.
+     - medium
+     - The dividers are reset synchronously on ``clk_core``, only where both
+       divided clocks are low. The export port carries ``exp_first``.
+     - Four-state simulation with a reset in each divider phase. Testbench
+       assertions on ``clk_stat`` and ``exp_clk`` pulse widths and on record
+       framing across ``rst_n``.
+     - not yet run
+   * - R10
+     - In ``shift`` the test muxes bypassed the divider flop, so partition and
+       statistics flops were clocked about 0.2 ns earlier than in ``func``,
+       and handoff hold failed by about 0.12 ns at the fast corner. A
+       synchronized reset stitched into a chain reset its domain in
+       mid-shift.
+     - medium
+     - Each bypass input passes a cell matched to the divider's
+       clock-to-output, and hold is repaired with both modes loaded. In
+       ``test_mode`` each reset comes from its pin, and reset synchronizers
+       stay out of the chains.
+     - Sign-off timing of ``shift`` at the fast corner. Scan shift
+       simulation through every chain.
+     - not yet run
+   * - R11
+     - The locked cell figures (32,000 and 30,000) are twice the estimates,
+       and the size check allows 1.5 times its figure, so a netlist of three
+       times the estimate passes.
+     - medium
+     - None. The figure is a ceiling at twice each estimate, because
+       synthesis settings alone move the count by half. The count is recorded
+       against 16,000 and 15,000 at each synthesis, and ``FILTERS`` is set to
+       come nearest.
+     - Size check. Cell counts in the run table at each synthesis.
+     - not yet run
+   * - R12
+     - The first-cut partition of 830 by 1,090 um held 512,533 um² of cells
+       and SRAMs at 57% utilization against 53%, and left the top below 50%
+       against 52%.
+     - high
+     - Both targets with the 2:1 outline give partitions of about 857 by
+       1,151 um, a strip of about 613 um and a die of about 3,570 by 1,785 um,
+       derived again from the first synthesis.
+     - Utilization script in CI at each level.
+     - not yet run
+   * - R13
+     - About 220 partition pins at the north-east could use only Metal2 tracks
+       in a 105 um column beside the SRAMs, which left no spacing between pins
+       and no room for the nets below them.
+     - medium
+     - The pin group uses Metal2 and Metal4, in a column of about 130 um.
+     - Floorplan check in CI (pin sides and layers). Global-route overflow of
+       the partition.
+     - not yet run
+   * - R14
+     - ``irq``, an ``hclk`` output, fell under the catch-all port entry (40% of
+       20 ns, 8 ns) instead of the 10 ns output budget of the AHB-Lite port.
+     - medium
+     - The locked AHB-Lite entry names ``irq`` too.
+     - Sign-off ``sdc`` check of the top.
+     - not yet run
+   * - S1
+     - Frame 2 of an open exchange read the SRAM at edge 6 and got the old
+       entry, because the write of frame 1 reached the SRAM only at edge 7.
+       By the D cycle of frame 2 that write had left the write-back queue, so
+       the bypass missed it.
+     - high
+     - Each write is kept for two cycles after it leaves the queue, in a
+       two-entry history that stage D compares along with the queue
+       (:doc:`engine`, Write-back bypass).
+     - Testbench case with two frames of one open exchange on two links back
+       to back. Pipeline model.
+     - not yet run
+   * - S2
+     - A descriptor walked from home entry H through the closed cellar entry
+       E toward the live entry X. Between two of its chain steps the sweep
+       rewrote H and pushed E on the free list, so the walk followed E into
+       the free list, missed X and allocated a second entry for the exchange.
+     - high
+     - A sweep operation runs only while no descriptor is in the engine, the
+       arbiter is held off until both of its writes are done, and each
+       operation reads *P* again (:doc:`engine`, Sweep operations).
+     - Testbench case with a sweep unlink while a descriptor walks a chain.
+       Pipeline model.
+     - not yet run
+   * - S3
+     - Link 0 held two descriptors of exchange X stamped 100 and 117, and
+       link 1 the closing response of X stamped 130. After popping 100, link 0
+       needed at least 6 ``clk_core`` cycles to show 117, so 130 was served
+       first and 117 opened a false exchange.
+     - high
+     - Each partition holds the next descriptor in a prefetch register and
+       signals ``dq_more``, and the arbiter waits for a link that it popped
+       with ``dq_more`` = 1 (:doc:`interface`, Handoff and Arbitration).
+     - Testbench case on wire order while a link refills its head during the
+       sweep backlog.
+     - not yet run
+   * - S4
+     - The originator sent SEQ_ID 0 with SEQ_CNT 0, and the responder replied
+       with SEQ_ID 0 and SEQ_CNT 0. The reply was taken for the same sequence
+       and flagged out of order.
+     - medium
+     - DIR is stored in C1, and a change of DIR or SEQ_ID starts a new
+       sequence (:doc:`interface`, Exchanges step 3, and :doc:`engine`, Table
+       entries).
+     - Testbench case with both directions using one SEQ_ID.
+     - not yet run
+   * - S5
+     - The descriptor could not mark an ABTS frame (R_CTL 0x81) and had no bit
+       to spare. Key 64, SEQ_ID 8, SEQ_CNT 16, length 10, timestamp 16 and hash
+       8 take 122 bits, which left 6 for direction, first and last sequence,
+       end of sequence, EOF type and CRC status, which needed 7.
+     - high
+     - The partition decodes ABTS, and one 3-bit frame kind replaces the
+       separate EOF, CRC and end-of-sequence fields (:doc:`interface`, Frames
+       and Descriptor).
+     - Testbench case with an ABTS frame.
+     - not yet run
