@@ -41,8 +41,38 @@
   ],
   "bench": {
     "top": "bxtr_tb",
-    "files": [],
-    "inc": [],
+    "files": [
+      "rtl/bxtr_ahb.sv",
+      "rtl/bxtr_ahb_bridge.sv",
+      "rtl/bxtr_arb.sv",
+      "rtl/bxtr_clkgen.sv",
+      "rtl/bxtr_clock_buf.sv",
+      "rtl/bxtr_clock_mux.sv",
+      "rtl/bxtr_ctx.sv",
+      "rtl/bxtr_ctx_desc.sv",
+      "rtl/bxtr_ctx_free.sv",
+      "rtl/bxtr_ctx_home.sv",
+      "rtl/bxtr_ctx_init.sv",
+      "rtl/bxtr_ctx_queue.sv",
+      "rtl/bxtr_ctx_sweep.sv",
+      "rtl/bxtr_ctx_tick.sv",
+      "rtl/bxtr_export.sv",
+      "rtl/bxtr_regs.sv",
+      "rtl/bxtr_reset_sync.sv",
+      "rtl/bxtr_sram_1p512x64.sv",
+      "rtl/bxtr_sram_2p512x32.sv",
+      "rtl/bxtr_stat.sv",
+      "rtl/bxtr_top.sv",
+      "model/bxtr_ref_pkg.sv",
+      "tb/bxtr_tb_pkg.sv",
+      "tb/bxtr_word_driver.sv",
+      "tb/bxtr_export_monitor.sv",
+      "tb/bxtr_ahb_master.sv",
+      "tb/bxtr_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -50,7 +80,8 @@
     "instance": "dut.u_link0",
     "plusargs": [
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/bxtr_ref_pkg.sv",

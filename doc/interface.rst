@@ -297,8 +297,9 @@ the third ``hclk`` edge after ``hresetn`` rises, a word at the third
 port still behaves as in reset: an AHB-Lite transfer gets ``hreadyout`` 1
 and OKAY with no effect, and a word is discarded, so the bus master and the
 front end must start no later than the third edge. After ``rst_n`` the
-word FIFOs discard words for up to three more ``rx_wclk`` cycles, while the
-clear reaches their write sides, and AHB-Lite transfers end with ERROR until
+word FIFOs discard words until the release has crossed into ``rx_wclk``,
+which takes up to five ``rx_wclk`` edges after ``rst_n`` rises (the
+``clk_core`` and ``clk_port`` synchronizers, then the write side's own), and AHB-Lite transfers end with ERROR until
 the release has crossed into ``hclk`` (about 2 ``clk_core`` and 3 ``hclk``
 cycles).
 

@@ -393,6 +393,16 @@ is 847 x 1,141 um (53.0%) and the top core is 3,548 x 1,763 um less the four
 partitions (52.1%). The figures are derived again from the first synthesis,
 before the partition is hardened, and the channels stay at most 40 um.
 
+The first synthesis with ``FILTERS`` = 6 gave the partition 276,440 um² of
+cells with scan flops, which with the two queue SRAMs (192,533 um²) fill 53%
+of a core of 884,860 um². The width stays at the SRAM plus the 130 um pin
+column, so the partition is 857.28 by 1,224.72 um (core 838.08 by 1,209.60
+um, 53.0%). The top's synthesized cells (429,459 um²) and its six SRAMs
+(902,805 um²) then fill 52.2% of a top core of 2,551,656 um² outside the
+partitions, which with the 2:1 outline and 39.84 um channels gives a die of
+3,710.40 by 1,855.20 um. The partitions stand on seven rows of standard cells
+above the south core edge, where the word-bus port buffers sit at their pins.
+
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 

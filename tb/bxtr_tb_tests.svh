@@ -1,0 +1,1193 @@
+  // register map, reset values, sizes and unused addresses
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [15:0] unused [] = '{16'h001C, 16'h0050, 16'h0100, 16'h0FFC, 16'h2000, 16'h2400, 16'h7FF0, 16'hFFFC,
+                             16'h1140, 16'h1D68, 16'h102C, 16'h103C, 16'h1058, 16'h107C, 16'h1138, 16'h13FC, 16'h1400 + 16'h03C};
+    bit [15:0] read_only [] = '{REG_ID, REG_STATUS, REG_RETIRED, REG_WAIT_CYCLES, REG_OPENED, REG_ERRORED,
+                                link_addr(1, LREG_STATUS), link_addr(2, LREG_FRAMES), link_addr(3, LREG_WORD_ERRORS)};
+    bit [2:0] sizes [] = '{3'd0, 3'd1, 3'd3};
+
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CTRL, 32'h1, "CTRL reset");
+    reg_expect(REG_EVENT, 32'h0, "EVENT reset");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset");
+    reg_expect(REG_TICK, 32'd120000, "TICK reset");
+    reg_expect(REG_TIMEOUT, 32'd100, "TIMEOUT reset");
+    for (int l = 0; l < 4; l++) begin
+      reg_expect(link_addr(l, LREG_CTRL), 32'h1, "LINK_CTRL reset");
+      reg_expect(link_addr(l, LREG_EVENT_ENABLE), 32'h0, "LINK_EVENT_ENABLE reset");
+      reg_expect(link_addr(l, 8'h10 + 16 * l + (l % 6)), 32'h0, "FILTER_VALUE reset");
+      reg_expect(link_addr(l, 8'h18 + 16 * (3 - l) + (l % 6)), 32'h0, "FILTER_MASK reset");
+    end
+
+    // writable fields
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    reg_expect(REG_CTRL, 32'h0, "CTRL");
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 32'h1, "CTRL");
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_ENABLE, 32'h0000_0F3F, "IRQ_ENABLE");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_TICK, 32'hA5A5_A5A5);
+    reg_expect(REG_TICK, 32'h00A5_A5A5, "TICK");
+    reg_write(REG_TIMEOUT, 32'hFFFF_FFD5);
+    reg_expect(REG_TIMEOUT, 32'h55, "TIMEOUT");
+    for (int l = 0; l < 4; l++) begin
+      reg_write(link_addr(l, LREG_CTRL), 32'hFFFF_FFFF);
+      reg_expect(link_addr(l, LREG_CTRL), 32'h0000_0F01, "LINK_CTRL");
+      reg_write(link_addr(l, LREG_CTRL), 32'h1);
+      reg_write(link_addr(l, LREG_EVENT_ENABLE), 32'hFFFF_FFFF);
+      reg_expect(link_addr(l, LREG_EVENT_ENABLE), 32'h1F, "LINK_EVENT_ENABLE");
+      reg_write(link_addr(l, LREG_EVENT_ENABLE), 32'h0);
+      for (int f = 0; f < FILTERS; f++)
+        for (int w = 0; w < 6; w++) begin
+          reg_write(link_addr(l, 8'h10 + 16 * f + w), $urandom());
+          reg_write(link_addr(l, 8'h18 + 16 * f + w), $urandom());
+        end
+    end
+    for (int l = 0; l < 4; l++)
+      for (int f = 0; f < FILTERS; f++)
+        for (int w = 0; w < 6; w++) begin
+          reg_expect(link_addr(l, 8'h10 + 16 * f + w), model.link_reg(l, 8'h10 + 16 * f + w), "FILTER_VALUE");
+          reg_expect(link_addr(l, 8'h18 + 16 * f + w), model.link_reg(l, 8'h18 + 16 * f + w), "FILTER_MASK");
+        end
+
+    // unused addresses read 0 and take no write
+    foreach (unused[i]) begin
+      reg_write(unused[i], 32'hFFFF_FFFF);
+      reg_expect(unused[i], 32'h0, "unused address");
+    end
+    foreach (read_only[i]) begin
+      bit [31:0] old_value;
+      reg_read(read_only[i], old_value);
+      reg_write(read_only[i], ~old_value);
+      if (read_only[i] != REG_WAIT_CYCLES && read_only[i] != REG_STATUS)
+        reg_expect(read_only[i], old_value, "read-only register after a write");
+    end
+
+    // sizes other than a word end in ERROR and do nothing
+    foreach (sizes[i]) begin
+      reg_read(REG_ID, data, sizes[i], 1);
+      reg_read(link_addr(0, LREG_CTRL), data, sizes[i], 1);
+      reg_write(REG_TICK, 32'h0000_0001, sizes[i], 1);
+      reg_write(REG_TIMEOUT, 32'h0000_0001, sizes[i], 1);
+      reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, sizes[i], 1);
+      reg_write(link_addr(2, LREG_CTRL), 32'h0, sizes[i], 1);
+      reg_write(link_addr(3, 8'h10), 32'h1234_5678, sizes[i], 1);
+      reg_write(16'h001C, 32'h1, sizes[i], 1);
+    end
+    reg_expect(REG_TICK, 32'h00A5_A5A5, "TICK after ERROR writes");
+    reg_expect(REG_TIMEOUT, 32'h55, "TIMEOUT after ERROR writes");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after ERROR writes");
+    reg_expect(link_addr(2, LREG_CTRL), 32'h1, "LINK_CTRL after ERROR writes");
+    reg_expect(link_addr(3, 8'h10), model.link_reg(3, 8'h10), "FILTER_VALUE after ERROR writes");
+    reg_write(REG_TICK, 32'd120000);
+    reg_write(REG_TIMEOUT, 32'd100);
+  endtask
+
+  // event bits, their clear and irq
+  task automatic test_events();
+    bit [31:0] data;
+    reg_read(REG_EVENT, data);
+    expect_equal("EVENT", data, model.core_reg(REG_EVENT));
+    for (int b = 0; b < 6; b++)
+      if (model.events[b]) begin
+        reg_write(REG_IRQ_ENABLE, 32'h1 << b);
+        repeat (8) @(posedge hclk);
+        expect_equal($sformatf("irq with EVENT bit %0d enabled", b), irq, 1);
+        reg_write(REG_EVENT, 32'h1 << b);
+        reg_expect(REG_EVENT, model.core_reg(REG_EVENT), "EVENT after W1C");
+        repeat (8) @(posedge hclk);
+        expect_equal($sformatf("irq after EVENT bit %0d cleared", b), irq, model.irq());
+      end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    for (int l = 0; l < 4; l++) begin
+      reg_expect(link_addr(l, LREG_EVENT), model.link_reg(l, LREG_EVENT), "LINK_EVENT");
+      if (model.link_event[l] != 0) begin
+        reg_write(link_addr(l, LREG_EVENT_ENABLE), {27'd0, model.link_event[l]});
+        reg_expect(REG_EVENT, model.core_reg(REG_EVENT), "EVENT.LINK");
+        reg_write(REG_IRQ_ENABLE, 32'h100 << l);
+        repeat (8) @(posedge hclk);
+        expect_equal($sformatf("irq from link %0d", l), irq, 1);
+        reg_write(link_addr(l, LREG_EVENT), 32'h1F);
+        reg_expect(link_addr(l, LREG_EVENT), 32'h0, "LINK_EVENT after W1C");
+        reg_expect(REG_EVENT, model.core_reg(REG_EVENT), "EVENT.LINK after W1C");
+        repeat (8) @(posedge hclk);
+        expect_equal($sformatf("irq from link %0d after clear", l), irq, model.irq());
+        reg_write(REG_IRQ_ENABLE, 32'h0);
+        reg_write(link_addr(l, LREG_EVENT_ENABLE), 32'h0);
+      end
+    end
+  endtask
+
+  // run 1: traffic of every kind on all four links
+  task automatic test_basic();
+    exchange_t x [8];
+    exchange_t chain [6];
+    exchange_t y;
+    frame_spec_t s;
+    bit [7:0] hash;
+
+    wait_init_done();
+    test_registers();
+
+    // dialogues on both pairs, either link as originator
+    for (int i = 0; i < 4; i++)
+      x[i] = new_exchange(i / 2, i % 2);
+    for (int i = 0; i < 4; i++)
+      send_dialogue(x[i], 1 + i);
+    drain();
+    check_registers();
+
+    // four keys on one home entry, closed from the middle of the chain
+    hash = 8'h5A;
+    for (int i = 0; i < 6; i++) begin
+      chain[i] = new_exchange(i % 2 ? 1 : 0, 0);
+      chain[i].orig_id = 24'h0C0001;
+      chain[i].resp_id = 24'h0D0002;
+      chain[i].ox_id = ox_with_hash(24'h0C0001, 24'h0D0002, hash, i);
+      chain[i].pair = 0;
+      chain[i].orig_link = i % 2;
+    end
+    for (int i = 0; i < 4; i++)
+      send(spec_of(chain[i], 0, 8'h10, 16'd0, F_FIRST_SEQ | F_END_SEQ, 4));
+    for (int i = 0; i < 4; i++)
+      send(spec_of(chain[i], 1, 8'h11, 16'd0, 24'h0, 4));
+    send(spec_of(chain[2], 1, 8'h11, 16'd1, F_LAST_SEQ | F_END_SEQ, 0));
+    send(spec_of(chain[1], 1, 8'h11, 16'd1, F_LAST_SEQ | F_END_SEQ, 0));
+    send(spec_of(chain[4], 0, 8'h10, 16'd0, F_FIRST_SEQ | F_END_SEQ, 2));
+    send(spec_of(chain[3], 1, 8'h11, 16'd1, 24'h0, 0));
+    send(spec_of(chain[0], 1, 8'h11, 16'd1, F_LAST_SEQ | F_END_SEQ, 0));
+    send(spec_of(chain[4], 1, 8'h12, 16'd0, F_LAST_SEQ | F_END_SEQ, 0));
+    send(spec_of(chain[3], 1, 8'h11, 16'd2, F_LAST_SEQ | F_END_SEQ, 0));
+
+    // abort of an open exchange, and an ABTS that opens one
+    x[4] = new_exchange(1, 0);
+    send(spec_of(x[4], 0, 8'h20, 16'd0, F_FIRST_SEQ | F_END_SEQ, 8));
+    send(spec_of(x[4], 1, 8'h21, 16'd0, 24'h0, 8));
+    s = spec_of(x[4], 0, 8'h22, 16'd0, F_LAST_SEQ | F_END_SEQ, 1);
+    s.r_ctl = 8'h81;
+    send(s);
+    x[5] = new_exchange(0, 1);
+    s = spec_of(x[5], 1, 8'h23, 16'd0, F_LAST_SEQ | F_END_SEQ, 1);
+    s.r_ctl = 8'h81;
+    send(s);
+
+    // lost and out-of-order frames
+    x[6] = new_exchange(0, 0);
+    send(spec_of(x[6], 0, 8'h30, 16'd10, F_FIRST_SEQ, 4));
+    send(spec_of(x[6], 0, 8'h30, 16'd11, 24'h0, 4));
+    send(spec_of(x[6], 0, 8'h30, 16'd14, 24'h0, 4));
+    send(spec_of(x[6], 0, 8'h30, 16'd13, 24'h0, 4));
+    send(spec_of(x[6], 0, 8'h30, 16'd15, 24'h0, 4));
+    send(spec_of(x[6], 0, 8'h30, 16'd9, 24'h0, 4));
+    send(spec_of(x[6], 0, 8'h30, 16'd16, F_END_SEQ, 4));
+    send(spec_of(x[6], 1, 8'h31, 16'hFFFF, 24'h0, 2));
+    send(spec_of(x[6], 1, 8'h31, 16'd0, 24'h0, 2));
+    send(spec_of(x[6], 1, 8'h31, 16'd0, 24'h0, 2));
+    send(spec_of(x[6], 1, 8'h31, 16'd1, F_LAST_SEQ | F_END_SEQ, 2));
+
+    // errored frames inside an open exchange and outside any
+    x[7] = new_exchange(1, 1);
+    send(spec_of(x[7], 0, 8'h40, 16'd0, F_FIRST_SEQ, 4));
+    s = spec_of(x[7], 0, 8'h40, 16'd1, 24'h0, 5);
+    s.bad_crc = 1;
+    send(s);
+    s = spec_of(x[7], 0, 8'h40, 16'd1, 24'h0, 3);
+    s.eof = EOF_A;
+    send(s);
+    s = spec_of(x[7], 1, 8'h41, 16'd0, 24'h0, 3);
+    s.eof = EOF_NI;
+    send(s);
+    s = spec_of(x[7], 1, 8'h41, 16'd0, 24'h0, 7);
+    s.err_at = 4;
+    send(s);
+    s = spec_of(x[7], 1, 8'h41, 16'd0, 24'h0, 2);
+    s.err_at = 8 + 1;
+    send(s);
+    s = spec_of(x[7], 1, 8'h41, 16'd0, 24'h0, 530);
+    send(s);
+    s = spec_of(x[7], 1, 8'h41, 16'd0, 24'h0, 528);
+    send(s);
+    s = spec_of(x[7], 1, 8'h41, 16'd1, 24'h0, 2);
+    s.eof = EOF_T;
+    send(s);
+    s = spec_of(x[7], 1, 8'h41, 16'd2, F_LAST_SEQ, 2);
+    s.eof = EOF_T;
+    s.gaps = 3;
+    send(s);
+    y = new_exchange(1, 0);
+    s = spec_of(y, 0, 8'h42, 16'd0, F_FIRST_SEQ | F_LAST_SEQ | F_END_SEQ, 2);
+    s.bad_crc = 1;
+    send(s);
+    s.bad_crc = 0;
+    s.eof = EOF_A;
+    send(s);
+
+    // frames the delimiter abandons, and ordered sets it ignores
+    for (int l = 0; l < 4; l++) begin
+      y = new_exchange(l / 2, l % 2);
+      s = spec_of(y, 0, 8'h50, 16'd0, F_FIRST_SEQ | F_LAST_SEQ | F_END_SEQ, 4);
+      s.abandon = ABANDON_SHORT;
+      s.abandon_at = 3 + l;
+      send(s);
+      s.abandon = ABANDON_OSET;
+      s.abandon_at = 2 + 2 * l;
+      send(s, 2);
+      s.abandon = ABANDON_SOF;
+      s.abandon_at = 5;
+      send(s, 0);
+      s.abandon = ABANDON_NONE;
+      s.gaps = 2;
+      send(s, 3);
+      u_driver.push(l, '{ordered_set(RRDY_WORD[23:0]), data_word(32'h1234_5678), ordered_set(RRDY_WORD[23:0])});
+      y = new_exchange(l / 2, l % 2);
+      send_single(y);
+    end
+    drain();
+    check_registers();
+
+    // header filters and LINK_CTRL.ENABLE
+    reg_write(link_addr(2, 8'h10 + 0), 32'h0011_2233);
+    reg_write(link_addr(2, 8'h18 + 0), 32'h00FF_FFFF);
+    for (int w = 1; w < 6; w++) begin
+      reg_write(link_addr(2, 8'h18 + w), 32'h0);
+      reg_write(link_addr(2, 8'h18 + 16 + w - 1), 32'h0);
+    end
+    reg_write(link_addr(2, 8'h10 + 16 + 2), 32'h0100_0000);
+    reg_write(link_addr(2, 8'h18 + 16 + 2), 32'hFF00_0000);
+    reg_write(link_addr(2, 8'h18 + 16 + 5), 32'h0);
+    reg_write(link_addr(2, LREG_CTRL), 32'h0000_0301);
+    reg_write(link_addr(3, LREG_CTRL), 32'h0000_0000);
+    for (int i = 0; i < 6; i++) begin
+      y = new_exchange(1, 0);
+      if (i % 3 == 0)
+        y.resp_id = 24'h112233;
+      s = spec_of(y, 0, 8'h60, 16'd0, F_FIRST_SEQ | F_LAST_SEQ | F_END_SEQ, 1);
+      if (i % 3 == 1)
+        s.type_code = 8'h01;
+      send(s);
+      y = new_exchange(1, 1);
+      send_single(y);
+    end
+    drain();
+    check_registers();
+    reg_write(link_addr(2, LREG_CTRL), 32'h0000_0001);
+    reg_write(link_addr(3, LREG_CTRL), 32'h0000_0001);
+
+    test_events();
+    check_wait_cycles();
+    check_registers();
+  endtask
+
+
+  exchange_t fillers [$];
+  exchange_t a;
+  exchange_t b;
+  exchange_t same [2];
+  exchange_t chain [3];
+  exchange_t t;
+  exchange_t u;
+
+  // the review cases, sent once into the queues while the table is swept and once at line rate
+  task automatic review_traffic(input bit backlog);
+    exchange_t x;
+    exchange_t filler;
+    frame_spec_t s;
+    bit [7:0] hash;
+
+    // command and response in wire order behind a backed-up queue
+    fillers.delete();
+    for (int p = 0; p < 2; p++) begin
+      x = new_exchange(p, p);
+      for (int i = 0; i < (backlog ? 24 : 4); i++) begin
+        filler = new_exchange(p, p);
+        send(spec_of(filler, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 0));
+        fillers.push_back(filler);
+      end
+      send(spec_of(x, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 0), 6, 3);
+      send(spec_of(x, 1, 8'h02, 16'd0, F_LAST_SEQ | F_END_SEQ, 0), 6, 3);
+    end
+
+    // two new exchanges on one home entry, each answered at once
+    a = new_exchange(0, 0);
+    hash = hash_of(a.orig_id, a.resp_id, 16'h1234) ^ 8'(backlog);
+    a.ox_id = ox_with_hash(a.orig_id, a.resp_id, hash, 0);
+    b = new_exchange(0, 1);
+    b.orig_id = a.orig_id;
+    b.resp_id = a.resp_id;
+    b.ox_id = ox_with_hash(a.orig_id, a.resp_id, hash, 1);
+    send(spec_of(a, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 0), 6, 3);
+    send(spec_of(a, 1, 8'h02, 16'd0, 24'h0, 0), 6, 3);
+    send(spec_of(b, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 0), 6, 3);
+    send(spec_of(b, 1, 8'h02, 16'd0, 24'h0, 0), 6, 3);
+
+    // identical IDs on both tapped pairs
+    same[0] = new_exchange(0, 0);
+    same[1] = same[0];
+    same[1].pair = 1;
+    same[1].orig_link = 3;
+    for (int i = 0; i < 3; i++)
+      for (int p = 0; p < 2; p++)
+        send(spec_of(same[p], p, 8'h10, 16'(i), 24'h0, i), 6, 3);
+    send(spec_of(same[1], 1, 8'h10, 16'd3, 24'h0, 0), 6, 3);
+
+    // a close in the middle of a chain, then a late frame of that exchange
+    for (int i = 0; i < 3; i++) begin
+      chain[i] = new_exchange(1, i == 1);
+      chain[i].orig_id = 24'h0E0E0E;
+      chain[i].resp_id = 24'h0F0F0F;
+      chain[i].ox_id = ox_with_hash(24'h0E0E0E, 24'h0F0F0F, 8'h33 + 8'(backlog), i);
+      send(spec_of(chain[i], 0, 8'h20, 16'd0, F_FIRST_SEQ | F_END_SEQ, 1), 6, 3);
+    end
+    send(spec_of(chain[1], 1, 8'h21, 16'd0, F_LAST_SEQ | F_END_SEQ, 0), 6, 3);
+    send(spec_of(chain[1], 1, 8'h21, 16'd1, 24'h0, 2), 6, 3);
+    send(spec_of(chain[2], 1, 8'h21, 16'd0, 24'h0, 0), 6, 3);
+
+    // one exchange on both links of its pair, frame after frame
+    t = new_exchange(0, 0);
+    send(spec_of(t, 0, 8'h30, 16'd0, F_FIRST_SEQ, 0), 6, 3);
+    for (int i = 1; i < 8; i++) begin
+      s = spec_of(t, 0, 8'h30, 16'(i), 24'h0, 0);
+      s.link = i % 2;
+      send(s, 6, 3);
+    end
+
+    // both directions on one SEQ_ID
+    u = new_exchange(1, 0);
+    send(spec_of(u, 0, 8'h05, 16'd0, F_FIRST_SEQ, 0), 6, 3);
+    send(spec_of(u, 0, 8'h05, 16'd1, 24'h0, 0), 6, 3);
+    send(spec_of(u, 1, 8'h05, 16'd0, 24'h0, 0), 6, 3);
+    send(spec_of(u, 1, 8'h05, 16'd1, 24'h0, 0), 6, 3);
+    send(spec_of(u, 0, 8'h05, 16'd2, 24'h0, 0), 6, 3);
+
+  endtask
+
+  // closes after the sweep, spaced out so that export keeps up
+  task automatic review_closes();
+    send(spec_of(a, 1, 8'h02, 16'd1, F_LAST_SEQ | F_END_SEQ, 0), 40, 3);
+    send(spec_of(b, 1, 8'h02, 16'd1, F_LAST_SEQ | F_END_SEQ, 0), 40, 3);
+    for (int p = 0; p < 2; p++)
+      send(spec_of(same[p], 1, 8'h11, 16'd0, F_LAST_SEQ | F_END_SEQ, 0), 40, 3);
+    send(spec_of(chain[1], 1, 8'h21, 16'd2, F_LAST_SEQ | F_END_SEQ, 0), 40, 3);
+    send(spec_of(chain[0], 1, 8'h21, 16'd0, F_LAST_SEQ | F_END_SEQ, 0), 40, 3);
+    send(spec_of(chain[2], 1, 8'h21, 16'd1, F_LAST_SEQ | F_END_SEQ, 0), 40, 3);
+    send(spec_of(t, 1, 8'h31, 16'd0, F_LAST_SEQ | F_END_SEQ, 0), 40, 3);
+    send(spec_of(u, 1, 8'h06, 16'd0, F_LAST_SEQ | F_END_SEQ, 0), 40, 3);
+  endtask
+
+  task automatic close_fillers();
+    foreach (fillers[i])
+      send(spec_of(fillers[i], 1, 8'h02, 16'd0, F_LAST_SEQ | F_END_SEQ, 0), 40);
+  endtask
+
+  // run 2: review cases
+  task automatic test_review();
+    bit [31:0] status;
+    bit [31:0] depth;
+    int queued;
+    #1000;
+    review_traffic(1);
+    repeat (200) @(posedge rx_wclk);
+    reg_read(REG_STATUS, status);
+    queued = model.link_queued[0];
+    reg_read(link_addr(0, LREG_STATUS), depth);
+    checks++;
+    if (status[0])
+      fail("INIT_DONE already up, the queues are not backed up");
+    else if (depth > queued || depth + 2 < queued)
+      fail($sformatf("LINK_STATUS of link 0 is %0d with %0d descriptors queued", depth, queued));
+    wait_init_done();
+    drain();
+    close_fillers();
+    review_closes();
+    drain();
+    check_registers();
+    review_traffic(0);
+    close_fillers();
+    review_closes();
+    drain();
+    check_registers();
+  endtask
+
+  task automatic wait_retired(input realtime limit = 400000.0);
+    bit [31:0] retired;
+    realtime start = $realtime;
+    wait_words_sent();
+    repeat (20) @(posedge rx_wclk);
+    do begin
+      read_counter(REG_RETIRED, retired);
+      if ($realtime - start > limit) begin
+        fail($sformatf("RETIRED stays at %0d, model %0d", retired, model.retired));
+        return;
+      end
+    end while (retired != model.retired);
+  endtask
+
+  // run 3: single-frame exchanges at line rate while the export port stalls
+  task automatic test_exportdrop();
+    exchange_t x;
+    bit [31:0] data;
+    int ended;
+    wait_init_done();
+    model.allow_drops = 1;
+    u_export.ready_percent = 0;
+    repeat (4) @(posedge exp_clk);
+    for (int i = 0; i < 40; i++)
+      for (int l = 0; l < 4; l++) begin
+        x = new_exchange(l / 2, l % 2);
+        send_single(x);
+      end
+    wait_retired();
+    repeat (100) @(posedge clk_core);
+    ended = model.expected.size();
+    reg_read(REG_STATUS, data);
+    expect_equal("STATUS.EXPORT_FULL with exp_ready low", data[1], 1);
+    expect_equal("STATUS records buffered with exp_ready low", data[15:8], 4);
+    expect_equal("STATUS.OPEN", data[25:16], model.open_table.num());
+    reg_expect(REG_EXPORT_DROPS, ended - 4, "EXPORT_DROPS with exp_ready low");
+    reg_expect(REG_EXPORTED, 0, "EXPORTED with exp_ready low");
+    reg_expect(REG_CLOSED, model.closed, "CLOSED");
+    reg_expect(REG_RETIRED, model.retired, "RETIRED");
+    for (int l = 0; l < 4; l++)
+      reg_expect(link_addr(l, LREG_QUEUE_DROPS), 0, "QUEUE_DROPS");
+
+    // the four oldest records are the ones kept
+    u_export.ready_percent = 100;
+    while (u_export.records_seen < 4)
+      @(posedge exp_clk);
+    repeat (40) @(posedge exp_clk);
+    expect_equal("records sent after exp_ready rises", u_export.records_seen, 4);
+    for (int i = 0; i < 4; i++)
+      expect_equal($sformatf("record of exchange %0d kept", i), model.expected[i].received, 1);
+    model.settle_drops();
+    check_registers();
+
+    // line rate with exp_ready high, then at random
+    for (int round = 0; round < 2; round++) begin
+      u_export.ready_percent = round ? 50 : 100;
+      for (int i = 0; i < 30; i++)
+        for (int l = 0; l < 4; l++) begin
+          x = new_exchange(l / 2, l % 2);
+          send_single(x);
+        end
+      drain();
+      check_registers();
+    end
+  endtask
+
+  // run 4: 512 exchanges on 32 home entries, then a full table
+  task automatic test_collide();
+    exchange_t pool [$];
+    exchange_t x;
+    frame_spec_t s;
+    int entries_seen [int];
+    bit [31:0] data;
+    wait_init_done();
+    for (int i = 0; i < 512; i++) begin
+      x = new_exchange(i % 2, (i / 2) % 2);
+      x.orig_id = 24'h0A0000 + 24'(i / 16);
+      x.resp_id = 24'h0B0000;
+      x.ox_id = ox_with_hash(x.orig_id, x.resp_id, 8'hE0 + 8'(i % 32), i / 512);
+      pool.push_back(x);
+    end
+    foreach (pool[i]) begin
+      send(spec_of(pool[i], 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 0));
+      if (i % 32 == 31)
+        wait_retired();
+    end
+    reg_read(REG_STATUS, data);
+    expect_equal("STATUS.OPEN with a full table", data[25:16], 512);
+    check_registers(0);
+
+    // no free entry: new keys go untracked, open ones still hit
+    for (int i = 0; i < 6; i++) begin
+      x = new_exchange(i % 2, 0);
+      if (i == 0)
+        x.ox_id = ox_with_hash(x.orig_id, x.resp_id, 8'hE5);
+      if (i == 1)
+        x.ox_id = ox_with_hash(x.orig_id, x.resp_id, 8'h03);
+      send(spec_of(x, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 0));
+    end
+    s = spec_of(x, 0, 8'h01, 16'd1, 24'h0, 0);
+    s.bad_crc = 1;
+    send(s);
+    for (int i = 0; i < 8; i++)
+      send(spec_of(pool[511 - 37 * i], 1, 8'h02, 16'd0, 24'h0, 1));
+    wait_retired();
+    check_registers(0);
+
+    // close every exchange; all 512 entries appear once
+    foreach (pool[i]) begin
+      send(spec_of(pool[i], 1, 8'h03, 16'd0, F_LAST_SEQ | F_END_SEQ, 0), 20);
+      if (i % 32 == 31)
+        wait_retired();
+    end
+    drain();
+    check_registers();
+    foreach (model.entry_uses[i])
+      entries_seen[model.entry_uses[i].entry] = 1;
+    expect_equal("distinct table entries in the records", entries_seen.num(), 512);
+
+    // the sweep frees the entries again
+    repeat (20000) @(posedge clk_core);
+    for (int i = 0; i < 16; i++) begin
+      x = new_exchange(i % 2, 1);
+      send_dialogue(x, 1);
+    end
+    drain();
+    check_registers();
+  endtask
+
+  // run 5: lost closing frames with a short time-out
+  task automatic test_timeout();
+    exchange_t chained [$];
+    exchange_t loose [$];
+    exchange_t group [$];
+    exchange_t x;
+    bit [15:0] count [int];
+    realtime start;
+    int records_before;
+    wait_init_done();
+    reg_write(REG_TICK, 4096);
+    reg_write(REG_TIMEOUT, 2);
+    model.check_timeout_window = 1;
+
+    // twelve on one home entry and twelve elsewhere; every other one loses its close
+    for (int i = 0; i < 12; i++) begin
+      x = new_exchange(0, i % 2);
+      x.orig_id = 24'h070707;
+      x.resp_id = 24'h080808;
+      x.ox_id = ox_with_hash(24'h070707, 24'h080808, 8'h44, i);
+      chained.push_back(x);
+      x = new_exchange(1, i % 2);
+      loose.push_back(x);
+    end
+    foreach (chained[i]) begin
+      send(spec_of(chained[i], 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 2));
+      send(spec_of(loose[i], 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 2));
+      count[i] = 0;
+    end
+
+    // the survivors keep talking while the sweep retires their neighbours
+    start = $realtime;
+    while ($realtime - start < 6.0 * 4096.0 * period_ns) begin
+      foreach (chained[i])
+        if (i % 2 == 1) begin
+          send(spec_of(chained[i], 1, 8'h02, count[i], 24'h0, 0));
+          send(spec_of(loose[i], 1, 8'h02, count[i], 24'h0, 0));
+          count[i]++;
+        end
+      #(1.0 * 4096.0 * period_ns / 3.0);
+    end
+    foreach (chained[i])
+      if (i % 2 == 1) begin
+        send(spec_of(chained[i], 1, 8'h02, count[i], F_LAST_SEQ | F_END_SEQ, 0));
+        send(spec_of(loose[i], 1, 8'h02, count[i], F_LAST_SEQ | F_END_SEQ, 0));
+      end
+    drain();
+    void'(model.overdue($realtime));
+    expect_equal("exchanges timed out", model.timed_out, 12);
+    check_registers();
+
+    // stopped tick, sweep off and time-out off hold every exchange
+    model.check_timeout_window = 0;
+    reg_write(REG_TICK, 0);
+    for (int i = 0; i < 8; i++) begin
+      x = new_exchange(i % 2, 0);
+      send(spec_of(x, 0, 8'h01, 16'd0, F_FIRST_SEQ, 0));
+      group.push_back(x);
+    end
+    drain();
+    repeat (6000) @(posedge clk_core);
+    reg_write(REG_TICK, 1024);
+    reg_write(REG_CTRL, 0);
+    repeat (6 * 1024) @(posedge clk_core);
+    reg_write(REG_TIMEOUT, 0);
+    reg_write(REG_CTRL, 1);
+    repeat (6000) @(posedge clk_core);
+    expect_equal("time-outs while the time-out is off", model.timed_out, 12);
+    records_before = u_export.records_seen;
+    reg_write(REG_TIMEOUT, 2);
+    repeat (4096 + 400) @(posedge clk_core);
+    expect_equal("time-outs within one sweep after TIMEOUT is set", model.timed_out, 20);
+    check_registers();
+  endtask
+
+  // run 7: sustained minimum-size traffic with 320 open exchanges
+  task automatic test_workload();
+    exchange_t pool [$];
+    exchange_t x;
+    bit [31:0] wait_start;
+    bit [31:0] wait_end;
+    bit [31:0] retired_start;
+    bit [31:0] retired_end;
+    real figure;
+    wait_init_done();
+    for (int i = 0; i < 320; i++) begin
+      x = new_exchange((i / 2) % 2, i % 2);
+      pool.push_back(x);
+      send(spec_of(x, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 0));
+    end
+    drain();
+
+    // four rounds of data frames, measured over the middle
+    for (int round = 0; round < 4; round++)
+      foreach (pool[i])
+        send(spec_of(pool[i], 1, 8'h02, 16'(round), 24'h0, 0));
+    repeat (300) @(posedge rx_wclk);
+    read_counter(REG_WAIT_CYCLES, wait_start);
+    read_counter(REG_RETIRED, retired_start);
+    while (u_driver.backlog(0) > 320 * 15 / 4 / 4)
+      @(posedge rx_wclk);
+    read_counter(REG_WAIT_CYCLES, wait_end);
+    read_counter(REG_RETIRED, retired_end);
+    figure = real'(wait_end - wait_start) / real'(retired_end - retired_start);
+    $display("FIGURE retire_cycles %0.3f", figure);
+    $display("bench: workload window %0d descriptors in %0d wait cycles", retired_end - retired_start,
+             wait_end - wait_start);
+    checks++;
+    if (retired_end - retired_start < 600)
+      fail($sformatf("workload window holds only %0d descriptors", retired_end - retired_start));
+    if (figure > 8.47)
+      fail($sformatf("retire_cycles %0.3f does not keep up with four links", figure));
+    drain();
+    for (int l = 0; l < 4; l++)
+      reg_expect(link_addr(l, LREG_QUEUE_DROPS), 0, "QUEUE_DROPS in the workload");
+    foreach (pool[i])
+      send(spec_of(pool[i], 0, 8'h03, 16'd0, F_LAST_SEQ | F_END_SEQ, 0), 30);
+    drain();
+    check_registers();
+  endtask
+
+  // run 8: seeded random traffic
+  typedef struct {
+    exchange_t x;
+    bit        dir;
+    bit [7:0]  seq_id;
+    bit [15:0] seq_cnt;
+  } live_t;
+
+  task automatic test_random();
+    live_t live [$];
+    live_t l;
+    frame_spec_t s;
+    int pick;
+    int frames = 700;
+    void'($value$plusargs("frames=%d", frames));
+    u_export.ready_percent = 70;
+    wait_init_done();
+    for (int n = 0; n < frames; n++) begin
+      int action = $urandom_range(99);
+      if (live.size() == 0 || (action < 18 && live.size() < 60)) begin
+        l.x = new_exchange($urandom_range(1), $urandom_range(1));
+        if ($urandom_range(3) == 0)
+          l.x.ox_id = ox_with_hash(l.x.orig_id, l.x.resp_id, 8'h10 + 8'($urandom_range(3)), $urandom_range(3));
+        l.dir = 0;
+        l.seq_id = $urandom();
+        l.seq_cnt = $urandom_range(3);
+        s = spec_of(l.x, 0, l.seq_id, l.seq_cnt, F_FIRST_SEQ, $urandom_range(20));
+        l.seq_cnt++;
+        live.push_back(l);
+      end
+      else begin
+        pick = $urandom_range(live.size() - 1);
+        l = live[pick];
+        if (action < 30) begin
+          l.dir = !l.dir;
+          l.seq_id = $urandom_range(3) == 0 ? l.seq_id : 8'($urandom());
+          l.seq_cnt = $urandom();
+        end
+        s = spec_of(l.x, l.dir, l.seq_id, l.seq_cnt, 24'h0, $urandom_range(24));
+        if ($urandom_range(9) == 0)
+          s.link = s.link ^ 1;
+        l.seq_cnt += 1;
+        if (action >= 30 && action < 34)
+          l.seq_cnt += $urandom_range(3);
+        if (action >= 34 && action < 37)
+          s.seq_cnt -= $urandom_range(4);
+        if (action >= 37 && action < 45) begin
+          s.f_ctl |= F_END_SEQ;
+          if ($urandom_range(1))
+            s.eof = EOF_T;
+        end
+        if (action >= 45 && action < 50) begin
+          case ($urandom_range(4))
+            0: s.bad_crc = 1;
+            1: s.eof = EOF_A;
+            2: s.eof = EOF_NI;
+            3: s.err_at = $urandom_range(s.payload + 7);
+            default: s.gaps = $urandom_range(3);
+          endcase
+        end
+        if (action >= 50 && action < 62) begin
+          s.f_ctl |= F_LAST_SEQ | F_END_SEQ;
+          live.delete(pick);
+        end
+        else if (action >= 62 && action < 65) begin
+          s.r_ctl = 8'h81;
+          live.delete(pick);
+        end
+        else
+          live[pick] = l;
+      end
+      if ($urandom_range(19) == 0)
+        s.gaps = $urandom_range(4);
+      send(s, 6 + $urandom_range(40));
+      if (n % 100 == 99)
+        wait_retired();
+    end
+    foreach (live[i])
+      send(spec_of(live[i].x, 1, 8'hEE, 16'd0, F_LAST_SEQ | F_END_SEQ, 0), 20);
+    drain();
+    check_registers();
+    test_events();
+  endtask
+
+  // resets held for exactly their minimum length, rounded up to the next edge
+  task automatic hold_low(input int which);
+    realtime start = $realtime;
+    realtime need;
+    case (which)
+      0: begin
+        repeat (16) @(posedge clk_core);
+        need = 16.0 * period_ns;
+      end
+      1: begin
+        repeat (8) @(posedge rx_wclk);
+        need = 8.0 * WCLK_NS;
+      end
+      default: begin
+        repeat (4) @(posedge hclk);
+        need = 4.0 * HCLK_NS;
+      end
+    endcase
+    if ($realtime - start < need)
+      #(need - ($realtime - start));
+    #0.5;
+  endtask
+
+  // a read whose address phase is in the current hclk cycle
+  task automatic ahb_probe(input bit [15:0] addr, input bit [31:0] want, input bit error_ok, input bit error_needed,
+                           input string what);
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    u_ahb.transfer(0, addr, 3'd2, 0, data, error, aborted, 1);
+    checks++;
+    if (aborted)
+      fail($sformatf("%s: cut by hresetn", what));
+    else if (error && !error_ok)
+      fail($sformatf("%s: ERROR", what));
+    else if (!error && error_needed)
+      fail($sformatf("%s: OKAY where the core is in reset", what));
+    else if (!error && data != want)
+      fail($sformatf("%s: read %08h, expected %08h", what, data, want));
+  endtask
+
+  task automatic check_filters();
+    for (int l = 0; l < 4; l++)
+      for (int f = 0; f < FILTERS; f++) begin
+        reg_expect(link_addr(l, 8'h10 + 16 * f + (f + l) % 6), model.link_reg(l, 8'h10 + 16 * f + (f + l) % 6), "FILTER_VALUE");
+        reg_expect(link_addr(l, 8'h18 + 16 * f + (5 - f)), model.link_reg(l, 8'h18 + 16 * f + (5 - f)), "FILTER_MASK");
+      end
+  endtask
+
+  function automatic void send_background(int count, int payload = 4);
+    exchange_t x;
+    for (int i = 0; i < count; i++) begin
+      x = new_exchange(i % 2, (i / 2) % 2);
+      send(spec_of(x, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, payload));
+      send(spec_of(x, 1, 8'h02, 16'd0, F_LAST_SEQ | F_END_SEQ, payload));
+    end
+  endfunction
+
+  // rx_rst_n alone, with a frame starting in the first cycle after it
+  task automatic rx_reset_with_frames(exchange_t x [4], int count);
+    realtime t0;
+    @(posedge rx_wclk);
+    #(WCLK_NS / 2.0 - 0.5);
+    t0 = $realtime;
+    assert_resets(0, 1, 0);
+    for (int l = 0; l < 4; l++)
+      u_driver.flush(l);
+    repeat (7) @(posedge rx_wclk);
+    #1.0;
+    for (int l = 0; l < 4; l++)
+      send(spec_of(x[l], 0, 8'h01, 16'(count), 24'h0, 3), 6, 0);
+    #(t0 + 8.0 * WCLK_NS + 0.5 - $realtime);
+    release_resets(0, 1, 0);
+  endtask
+
+  // run 6: each reset alone and all together, from a random start, with first-cycle accesses
+  task automatic test_reset();
+    exchange_t x [4];
+    exchange_t y;
+    frame_spec_t s;
+    bit [31:0] data;
+    bit [31:0] old_tick;
+    bit error;
+    bit aborted;
+    bit first_ok;
+
+    // random start state, then every reset together at its minimum
+    feeding = 0;
+    u_export.ready_percent = 50;
+    for (int l = 0; l < 4; l++)
+      u_driver.push_random(l, 120);
+    u_ahb.scramble(110);
+    u_driver.idle_valid = 0;
+    @(posedge clk_core);
+    #1.0;
+    assert_resets(1, 1, 1);
+    for (int l = 0; l < 4; l++)
+      u_driver.flush(l);
+    u_driver.idle_valid = 1;
+    fork
+      begin
+        hold_low(0);
+        release_resets(1, 0, 0);
+      end
+      begin
+        hold_low(1);
+        release_resets(0, 1, 0);
+      end
+      begin
+        hold_low(2);
+        release_resets(0, 0, 1);
+        ahb_probe(REG_ID, ID_VALUE, 1, 0, "first access after hresetn while rst_n is low");
+      end
+    join
+    feeding = 1;
+    u_export.ready_percent = 100;
+    wait_init_done();
+    check_registers();
+    check_filters();
+    for (int i = 0; i < 4; i++) begin
+      x[i] = new_exchange(i / 2, i % 2);
+      send_dialogue(x[i], 2);
+    end
+    drain();
+    check_registers();
+
+    // rx_rst_n alone: a frame in each delimiter is cut, queued descriptors and the table stay
+    for (int l = 0; l < 4; l++) begin
+      x[l] = new_exchange(l / 2, l % 2);
+      send(spec_of(x[l], 0, 8'h01, 16'd0, F_FIRST_SEQ, 2));
+    end
+    drain();
+    for (int l = 0; l < 4; l++) begin
+      send(spec_of(x[l], 0, 8'h01, 16'd1, 24'h0, 1), 40);
+      send(spec_of(x[l], 0, 8'h01, 16'd2, 24'h0, 70), 6);
+    end
+    while (u_driver.backlog(0) > 40)
+      @(posedge rx_wclk);
+    rx_reset_with_frames(x, 3);
+    for (int l = 0; l < 4; l++)
+      send(spec_of(x[l], 1, 8'h02, 16'd0, F_LAST_SEQ | F_END_SEQ, 0), 10);
+    drain();
+    check_registers();
+
+    // hresetn alone with the bus idle
+    @(posedge hclk);
+    #1.0;
+    assert_resets(0, 0, 1);
+    hold_low(2);
+    @(posedge hclk);
+    #1.0;
+    release_resets(0, 0, 1);
+    ahb_probe(REG_ID, ID_VALUE, 0, 0, "first access after hresetn");
+    ahb_probe(REG_TICK, model.tick, 0, 0, "second access after hresetn");
+
+    // hresetn alone in the data phase of a write; the write lands or not
+    send_background(8);
+    reg_read(REG_TICK, old_tick);
+    fork
+      begin
+        bit [31:0] unused;
+        u_ahb.transfer(1, REG_TICK, 3'd2, 32'h0000_5555, unused, error, aborted);
+        checks++;
+        if (!aborted && !error)
+          model.reg_write(REG_TICK, 32'h5555);
+      end
+      begin
+        repeat (3) @(posedge hclk);
+        #1.0;
+        assert_resets(0, 0, 1);
+        hold_low(2);
+        @(posedge hclk);
+        #1.0;
+        release_resets(0, 0, 1);
+      end
+    join
+    ahb_probe(REG_ID, ID_VALUE, 0, 0, "first access after hresetn cut a write");
+    reg_read(REG_TICK, data);
+    checks++;
+    if (data != old_tick && data != 32'h5555)
+      fail($sformatf("TICK after a write cut by hresetn is %08h", data));
+    else
+      model.tick = data;
+    drain();
+    check_registers();
+    check_filters();
+
+    // rst_n alone in mid-traffic, with a transfer waiting in the bridge and records on the port
+    u_export.ready_percent = 40;
+    model.allow_drops = 1;
+    for (int i = 0; i < 4; i++) begin
+      x[i] = new_exchange(i / 2, i % 2);
+      send(spec_of(x[i], 0, 8'h01, 16'd0, F_FIRST_SEQ, 2));
+    end
+    send_background(16, 0);
+    repeat (400) @(posedge rx_wclk);
+    fork
+      begin
+        u_ahb.transfer(0, REG_RETIRED, 3'd2, 0, data, error, aborted);
+        checks++;
+        if (aborted || !error)
+          fail("a transfer waiting in the bridge when rst_n falls does not end with ERROR");
+      end
+      begin
+        repeat (3) @(posedge hclk);
+        @(posedge clk_core);
+        #1.0;
+        assert_resets(1, 0, 0);
+        hold_low(0);
+        @(posedge rx_wclk);
+        #1.0;
+        for (int l = 0; l < 4; l++)
+          u_driver.flush(l);
+        y = new_exchange(0, 0);
+        send(spec_of(y, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 2), 6, 0);
+        @(posedge rx_wclk);
+        #(WCLK_NS / 2.0);
+        fork
+          ahb_probe(REG_ID, ID_VALUE, 1, 0, "first access after rst_n");
+          begin
+            #0.5;
+            release_resets(1, 0, 0);
+          end
+        join
+      end
+    join
+    u_export.ready_percent = 100;
+    model.allow_drops = 0;
+    wait_init_done();
+    send(spec_of(y, 1, 8'h02, 16'd0, F_LAST_SEQ | F_END_SEQ, 2));
+    for (int i = 0; i < 4; i++) begin
+      x[i] = new_exchange(i / 2, 1 - i % 2);
+      send_dialogue(x[i], 3);
+    end
+    drain();
+    check_registers();
+    check_filters();
+
+    // a long rst_n: a transfer that starts inside it ends with ERROR
+    @(posedge clk_core);
+    #1.0;
+    assert_resets(1, 0, 0);
+    repeat (10) @(posedge clk_core);
+    u_ahb.transfer(0, REG_ID, 3'd2, 0, data, error, aborted);
+    checks++;
+    if (aborted || !error)
+      fail("a transfer during rst_n does not end with ERROR");
+    #1.0;
+    release_resets(1, 0, 0);
+    wait_init_done();
+
+    // all three together at their minimum in mid-traffic
+    send_background(12, 2);
+    repeat (300) @(posedge rx_wclk);
+    @(posedge rx_wclk);
+    #(WCLK_NS / 2.0 - 0.5);
+    assert_resets(1, 1, 1);
+    for (int l = 0; l < 4; l++)
+      u_driver.flush(l);
+    fork
+      begin
+        hold_low(0);
+        release_resets(1, 0, 0);
+      end
+      begin
+        repeat (7) @(posedge rx_wclk);
+        #1.0;
+        for (int l = 0; l < 4; l++) begin
+          x[l] = new_exchange(l / 2, l % 2);
+          send(spec_of(x[l], 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 1), 6, 0);
+        end
+        @(posedge rx_wclk);
+        #(WCLK_NS / 2.0);
+        release_resets(0, 1, 0);
+      end
+      begin
+        hold_low(2);
+        release_resets(0, 0, 1);
+        ahb_probe(REG_ID, ID_VALUE, 1, 0, "first access after hresetn while rst_n is low");
+      end
+    join
+    wait_init_done();
+    for (int l = 0; l < 4; l++)
+      send(spec_of(x[l], 1, 8'h02, 16'd0, F_LAST_SEQ | F_END_SEQ, 1));
+    drain();
+    check_registers();
+  endtask
+
+  // run 6, second part: reset assertion swept across transfers between clocks
+  task automatic test_reset_sweep();
+    exchange_t x;
+    exchange_t x4 [4];
+    frame_spec_t s;
+    bit [31:0] data;
+    bit [31:0] old_tick;
+    bit error;
+    bit aborted;
+    wait_init_done();
+
+    // rst_n in each clk_core cycle of an AHB read
+    for (int k = 0; k < 24; k++) begin
+      fork
+        begin
+          u_ahb.transfer(0, REG_ID, 3'd2, 0, data, error, aborted);
+          checks++;
+          if (aborted)
+            fail("read cut by rst_n never ends");
+          else if (!error && data != ID_VALUE)
+            fail($sformatf("read of ID across rst_n gave %08h", data));
+        end
+        begin
+          @(posedge hclk);
+          repeat (k) @(posedge clk_core);
+          #0.3;
+          assert_resets(1, 0, 0);
+          hold_low(0);
+          release_resets(1, 0, 0);
+        end
+      join
+      repeat (4) @(posedge hclk);
+      reg_expect(REG_CTRL, 32'h1, "CTRL after rst_n");
+      reg_write(REG_CTRL, 32'h0);
+    end
+    reg_write(REG_CTRL, 32'h1);
+
+    // hresetn at each point of a write
+    for (int k = 0; k < 36; k++) begin
+      reg_read(REG_TICK, old_tick);
+      fork
+        begin
+          bit [31:0] unused;
+          u_ahb.transfer(1, REG_TICK, 3'd2, 32'd2000 + k, unused, error, aborted);
+          if (!aborted && !error)
+            model.reg_write(REG_TICK, 32'd2000 + k);
+        end
+        begin
+          @(posedge hclk);
+          #(1.0 + 7.1 * k);
+          assert_resets(0, 0, 1);
+          hold_low(2);
+          @(posedge hclk);
+          #1.0;
+          release_resets(0, 0, 1);
+        end
+      join
+      ahb_probe(REG_ID, ID_VALUE, 0, 0, "first access after hresetn");
+      reg_read(REG_TICK, data);
+      checks++;
+      if (data != old_tick && data != 32'd2000 + k)
+        fail($sformatf("TICK after a write cut by hresetn is %08h", data));
+      else
+        model.tick = data;
+    end
+    reg_write(REG_TICK, 120000);
+
+    // rx_rst_n across frames that are crossing into clk_port
+    for (int k = 0; k < 14; k++) begin
+      for (int i = 0; i < 3; i++)
+        for (int l = 0; l < 4; l++) begin
+          x = new_exchange(l / 2, l % 2);
+          s = spec_of(x, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_LAST_SEQ | F_END_SEQ, 0);
+          s.uncertain = 1;
+          send(s, 40 + 5 * l);
+        end
+      repeat (16 + 5 * k) @(posedge rx_wclk);
+      #(1.3 * k);
+      assert_resets(0, 1, 0);
+      for (int l = 0; l < 4; l++)
+        u_driver.flush(l);
+      hold_low(1);
+      release_resets(0, 1, 0);
+      repeat (8) @(posedge rx_wclk);
+    end
+    resync_counters();
+    check_registers();
+    for (int l = 0; l < 4; l++) begin
+      x4[l] = new_exchange(l / 2, l % 2);
+      send_dialogue(x4[l], 2);
+    end
+    drain();
+    check_registers();
+
+    // rst_n in each cycle of a record on the export port, with frames in flight
+    for (int k = 0; k < 8; k++) begin
+      x = new_exchange(0, 0);
+      send_single(x);
+      send_background(3, 1 + k);
+      @(posedge exp_valid);
+      repeat (2 * k) @(posedge clk_core);
+      #0.3;
+      assert_resets(1, 0, 0);
+      for (int l = 0; l < 4; l++)
+        u_driver.flush(l);
+      hold_low(0);
+      release_resets(1, 0, 0);
+      wait_init_done();
+    end
+    drain();
+    check_registers();
+    send_background(8, 3);
+    drain();
+    check_registers();
+  endtask
+
+  task automatic test_probe_window();
+    exchange_t x;
+    bit [31:0] frames;
+    int rel;
+    void'($value$plusargs("rel=%d", rel));
+    wait_init_done();
+    for (int n = 1; n <= 12; n++) begin
+      @(posedge clk_core);
+      #1.0;
+      if (rel == 0) assert_resets(1, 0, 0); else assert_resets(0, 1, 0);
+      if (rel == 0) hold_low(0); else hold_low(1);
+      @(posedge rx_wclk);
+      #1.0;
+      for (int l = 0; l < 4; l++) u_driver.flush(l);
+      u_driver.push_idles(0, n - 1);
+      x = new_exchange(0, 0);
+      send(spec_of(x, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 0), 6, 0);
+      @(posedge rx_wclk);
+      #(WCLK_NS / 2.0);
+      if (rel == 0) release_resets(1, 0, 0); else release_resets(0, 1, 0);
+      wait_words_sent();
+      repeat (20) @(posedge rx_wclk);
+      reg_read(link_addr(0, LREG_FRAMES), frames);
+      $display("probe: SOF sampled at rx edge %0d after release: FRAMES %0d", n, frames);
+      if (rel == 0) wait_init_done();
+    end
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "basic": test_basic();
+      "review": test_review();
+      "exportdrop": test_exportdrop();
+      "collide": test_collide();
+      "timeout": test_timeout();
+      "workload": test_workload();
+      "random": test_random();
+      "reset": test_reset();
+      "reset_sweep": test_reset_sweep();
+      "probe_window": test_probe_window();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
