@@ -46,6 +46,11 @@ set_case_analysis 0 [get_ports test_mode]
 # scan paths are timed and get their hold repair at the functional clocks.
 if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en is a constant in both sign-off modes, so its own paths are cut
+  # in the flow. Timed at the functional clocks they fail setup into the
+  # partitions' scan_en pins, and repair then leaves their neighbours' hold.
+  set_false_path -from [get_ports scan_en]
 }
 
 # The timer passes clk_core through the test clock muxes despite the select

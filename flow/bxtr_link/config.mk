@@ -70,7 +70,7 @@ export TAPCELL_TCL = $(LINK_FLOW)/tapcell.tcl
 export PDN_TCL = $(LINK_FLOW)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(LINK_FLOW)/post_global_place.tcl
 export SCAN_CHAINS = 3

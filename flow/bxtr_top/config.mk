@@ -61,6 +61,7 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 export LINK_CHANNEL = 39.84
+export LINK_SOUTH_ROWS = 7
 export SRAM_HALO = 4
 export GROUP_REGION_WIDTH = 400
 export GROUP_REGION_DENSITY = 0.6
@@ -72,18 +73,36 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # nets that span the strip, so placement is driven by wire length.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pin_registers.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_fixed_cells.tcl
+# The placement improver moves members of the arbiter and export regions out
+# of them (DPL-0008), which the legalizer alone does not.
+export ENABLE_DPO = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export CHANNEL_FOOT = 60
 export SCAN_FIRST_CHAIN = 12
 export SCAN_CLOCKS = clk_core clk_core clk_stat hclk
 export SCAN_BAND = 20
 
 # clock tree
+# The clk_port and rx_wclk trunks, the early divider clock and the SRAM
+# clock pins are placed by script around the tree builder, and timing is
+# repaired once the constraints are read again on the built tree.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunks.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export CLOCK_INSERTION_LIMIT = 3.0
+export CLOCK_DELAY_CELL = sg13g2_buf_16
 export HOLD_SLACK_MARGIN = 0.03
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna_diodes.tcl
+
+# finishing
+# Decap cells added after routing can break spacing to the wires, so the
+# fill is plain.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -35,13 +35,19 @@ if {$channel > 40.0} {
 }
 lassign [master_size [$block findInst u_link0]] link_width link_height
 set row_width [expr {4 * $link_width + 3 * $channel}]
+
+# The word bus port buffers, their hold cells and the partitions' input
+# diodes need rows between the die's south edge and the partition pins, so
+# the row of partitions stands on a band of standard-cell rows.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set link_bottom [expr {$core_bottom + $::env(LINK_SOUTH_ROWS) * $row_height / double($dbu)}]
 set x [expr {$core_left + [snap [expr {($core_right - $core_left - $row_width) / 2}] 0.48]}]
 for {set link 0} {$link < 4} {incr link} {
   set inst [$block findInst u_link$link]
   if {$inst eq "NULL"} {
     error "partition u_link$link not found"
   }
-  place_fixed $inst $x $core_bottom R0
+  place_fixed $inst $x $link_bottom R0
   set link_left($link) $x
   set x [expr {$x + $link_width + $channel}]
 }
@@ -49,7 +55,7 @@ set link_right [expr {$x - $channel}]
 if {$link_right > $core_right + 1e-6} {
   error "the partition row ends at $link_right um, beyond the core at $core_right um"
 }
-set link_top [expr {$core_bottom + $link_height}]
+set link_top [expr {$link_bottom + $link_height}]
 
 # west end of each partition's north pin group
 set link_master [[$block findInst u_link3] getMaster]

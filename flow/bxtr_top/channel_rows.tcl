@@ -1,0 +1,31 @@
+# The placer pulled export and arbiter logic down the channels between the
+# partitions, whose tracks the export port and the handoff wires need. Their
+# rows are taken out for global placement only, so that the logic stays out
+# while repair and clock buffers on the long wires down the channels still
+# find a place there. The rows below the partitions and at the foot of each
+# channel stay for the port buffers, which then sit next to their pins.
+set block [ord::get_db_block]
+set outlines {}
+foreach link {0 1 2 3} {
+  set box [[$block findInst u_link$link] getBBox]
+  lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set outlines [lsort -integer -index 0 $outlines]
+
+set foot [expr {round($::env(CHANNEL_FOOT) * [$block getDbUnitsPerMicron])}]
+set ::channel_rows {}
+for {set link 1} {$link < 4} {incr link} {
+  lassign [lindex $outlines [expr {$link - 1}]] x0 y0 left y1
+  lassign [lindex $outlines $link] right
+  set y0 [expr {$y0 + $foot}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      lassign [$row getOrigin] x y
+      lappend ::channel_rows [list [$row getName] [$row getSite] $x $y [$row getOrient] \
+        [$row getSiteCount] [$row getSpacing]]
+      odb::dbRow_destroy $row
+    }
+  }
+}
+puts "rows taken out of the channels between partitions: [llength $::channel_rows]"
