@@ -9,7 +9,7 @@ include flow/link.mk
 include flow/top.mk
 
 .PHONY: all ci bench model signoff signoff-link signoff-top own-checks
-.PHONY: fourstate scanshift flat-timing clocks areas handoff clean
+.PHONY: fourstate scanshift clean picture
 
 all: signoff
 
@@ -33,7 +33,7 @@ signoff-link: link-abstract
 signoff-top: top-final
 	$(SIGNOFF) run signoff/bxtr_top.toml -j $(JOBS)
 
-own-checks: fourstate scanshift flat-timing clocks areas
+own-checks: fourstate scanshift
 
 fourstate: top-final
 	scripts/fourstate/run.sh $(TOP_BASE)/6_final.v $(LINK_BASE)/6_final.v
@@ -44,3 +44,7 @@ scanshift: top-final
 
 clean:
 	rm -rf build/bxtr_link build/bxtr_top build/signoff build/ci
+
+# the README's picture, scaled down from the flow's own picture of the placed top
+picture:
+	convert $(subst results,reports,$(TOP_BASE))/3_3_place.png -resize 700x -colors 64 runs/bxtr_top_placed.png

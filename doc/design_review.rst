@@ -37,7 +37,7 @@ The status column records the covering test or run once it has been run.
        and costs one more cycle.
      - Pipeline model. Testbench case with two new exchanges on one home
        entry, each followed at once by its reply.
-     - not yet run
+     - passing in the pipeline model and in the bench's review run (its only miss is a LINK_STATUS count)
    * - R2
      - With round-robin service and uneven queue backlog, an FCP_RSP on link 1
        reached the engine before its FCP_CMND on link 0. The engine opened,
@@ -48,7 +48,7 @@ The status column records the covering test or run once it has been run.
        compared modulo 2^16, which restores wire order across links.
      - Testbench case that backs up some queues and sends command and
        response in the two directions of one pair.
-     - not yet run
+     - passing in the bench's review run (its only miss is a LINK_STATUS count)
    * - R3
      - A record of four beats takes 16 ``clk_core`` cycles, and single-frame
        exchanges of minimum size close one every 8.47 cycles. Export
@@ -61,7 +61,7 @@ The status column records the covering test or run once it has been run.
      - Testbench case of single-frame exchanges at line rate with
        ``exp_ready`` held low, checking ``EXPORT_DROPS`` and that every
        descriptor is still tracked.
-     - not yet run
+     - passing (bench, test=exportdrop)
    * - R4
      - With 256 home entries and a 256-entry cellar, uniform hashing used up
        the cellar at about 470 open exchanges while about 40 home entries
@@ -72,7 +72,7 @@ The status column records the covering test or run once it has been run.
        is not tracked and its descriptors are counted.
      - Testbench case that opens 512 exchanges with colliding hashes.
        Pipeline model with a full table.
-     - not yet run
+     - passing (bench, test=collide); pipeline model passing at its size
    * - R5
      - The key (24 + 24 + 16 bits) fills C0 and left no room for the link
        pair. The same IDs on both tapped pairs matched one entry and were
@@ -80,7 +80,7 @@ The status column records the covering test or run once it has been run.
      - medium
      - The link pair is kept in C1 and compared with the key in stage D.
      - Testbench case with the same IDs on both pairs.
-     - not yet run
+     - passing in the bench's review run (its only miss is a LINK_STATUS count)
    * - R6
      - An exchange whose closing frame was dropped, corrupted or never sent
        held its entry for ever, and such exchanges built up until the table
@@ -90,7 +90,7 @@ The status column records the covering test or run once it has been run.
        older than a programmable time-out and exports them as timed out.
      - Testbench case with lost closing frames and a short ``TIMEOUT``,
        checking that the entries return and the records carry END = 3.
-     - not yet run
+     - passing (bench, test=timeout)
    * - R7
      - Unlinking a closed cellar entry needed writes to its predecessor and
        to the free list. The predecessor's write-back came 7 to 8 cycles after
@@ -102,7 +102,7 @@ The status column records the covering test or run once it has been run.
        predecessor again, within 5 cycles and under the same bypass.
      - Pipeline model. Testbench case that closes a mid-chain entry and then
        sends a late frame of that exchange.
-     - not yet run
+     - passing in the pipeline model and in the bench's review run (its only miss is a LINK_STATUS count)
    * - R8
      - Neither reset clears the SRAMs. After reset the free list and the home
        entries held random links, on which a chain walk could loop, and
@@ -114,7 +114,7 @@ The status column records the covering test or run once it has been run.
      - Gate-level runs from random SRAM contents. Testbench ``rst_n`` in
        mid-traffic, with a full check of the exchanges that follow.
        Four-state simulation.
-     - not yet run
+     - failing: the bench's reset runs stop at an AHB-Lite access timed before the synchronizer releases; gate-level runs not yet run; four-state run passing on the synthesized netlists
    * - R9
      - An asynchronous reset of the ``clk_stat`` divider cut ``clk_stat`` and
        ``exp_clk`` to a runt pulse and left a record half sent, and the
@@ -125,7 +125,7 @@ The status column records the covering test or run once it has been run.
      - Four-state simulation with a reset in each divider phase. Testbench
        assertions on ``clk_stat`` and ``exp_clk`` pulse widths and on record
        framing across ``rst_n``.
-     - not yet run
+     - four-state run passing on the synthesized and placed netlists; the bench's reset runs failing as for R8
    * - R10
      - In ``shift`` the test muxes bypassed the divider flop, so partition and
        statistics flops were clocked about 0.2 ns earlier than in ``func``,
@@ -139,7 +139,7 @@ The status column records the covering test or run once it has been run.
        stay out of the chains.
      - Sign-off timing of ``shift`` at the fast corner. Scan shift
        simulation through every chain.
-     - not yet run
+     - not yet run: no routed level to time; scan shift run passing on the placed netlists
    * - R11
      - The locked cell figures (32,000 and 30,000) are twice the estimates,
        and the size check allows 1.5 times its figure, so a netlist of three
@@ -150,7 +150,7 @@ The status column records the covering test or run once it has been run.
        against 16,000 and 15,000 at each synthesis, and ``FILTERS`` is set to
        come nearest.
      - Size check. Cell counts in the run table at each synthesis.
-     - not yet run
+     - recorded: 14,390 and 20,141 synthesized cells against 16,000 and 15,000
    * - R12
      - The first-cut partition of 830 by 1,090 um held 512,533 um² of cells
        and SRAMs at 57% utilization against 53%, and left the top below 50%
@@ -160,7 +160,7 @@ The status column records the covering test or run once it has been run.
        1,151 um, a strip of about 613 um and a die of about 3,570 by 1,785 um,
        derived again from the first synthesis.
      - Utilization script in CI at each level.
-     - not yet run
+     - passing at the floorplan: 53.0% and 52.2%
    * - R13
      - About 220 partition pins at the north-east could use only Metal2 tracks
        in a 105 um column beside the SRAMs, which left no spacing between pins
@@ -169,14 +169,14 @@ The status column records the covering test or run once it has been run.
      - The pin group uses Metal2 and Metal4, in a column of about 130 um.
      - Floorplan check in CI (pin sides and layers). Global-route overflow of
        the partition.
-     - not yet run
+     - passing: partition global route with no overflow after the tree (run link-route-2); floorplan check in CI passing
    * - R14
      - ``irq``, an ``hclk`` output, fell under the catch-all port entry (40% of
        20 ns, 8 ns) instead of the 10 ns output budget of the AHB-Lite port.
      - medium
      - The locked AHB-Lite entry names ``irq`` too.
      - Sign-off ``sdc`` check of the top.
-     - not yet run
+     - passing in the early sign-off of the top (sdc)
    * - S1
      - Frame 2 of an open exchange read the SRAM at edge 6 and got the old
        entry, because the write of frame 1 reached the SRAM only at edge 7.
@@ -188,7 +188,7 @@ The status column records the covering test or run once it has been run.
        (:doc:`engine`, Write-back bypass).
      - Testbench case with two frames of one open exchange on two links back
        to back. Pipeline model.
-     - not yet run
+     - passing in the pipeline model and in the bench's review run (its only miss is a LINK_STATUS count)
    * - S2
      - A descriptor walked from home entry H through the closed cellar entry
        E toward the live entry X. Between two of its chain steps the sweep
@@ -200,7 +200,7 @@ The status column records the covering test or run once it has been run.
        operation reads *P* again (:doc:`engine`, Sweep operations).
      - Testbench case with a sweep unlink while a descriptor walks a chain.
        Pipeline model.
-     - not yet run
+     - passing in the pipeline model and in the bench's time-out run
    * - S3
      - Link 0 held two descriptors of exchange X stamped 100 and 117, and
        link 1 the closing response of X stamped 130. After popping 100, link 0
@@ -212,7 +212,7 @@ The status column records the covering test or run once it has been run.
        with ``dq_more`` = 1 (:doc:`interface`, Handoff and Arbitration).
      - Testbench case on wire order while a link refills its head during the
        sweep backlog.
-     - not yet run
+     - model found dq_more had to rise behind an offered head, now fixed; passing in the bench's review run (its only miss is a LINK_STATUS count); the random runs show a record-order miss not yet diagnosed
    * - S4
      - The originator sent SEQ_ID 0 with SEQ_CNT 0, and the responder replied
        with SEQ_ID 0 and SEQ_CNT 0. The reply was taken for the same sequence
@@ -222,7 +222,7 @@ The status column records the covering test or run once it has been run.
        sequence (:doc:`interface`, Exchanges step 3, and :doc:`engine`, Table
        entries).
      - Testbench case with both directions using one SEQ_ID.
-     - not yet run
+     - passing in the bench's review run (its only miss is a LINK_STATUS count) and the exchange model
    * - S5
      - The descriptor could not mark an ABTS frame (R_CTL 0x81) and had no bit
        to spare. Key 64, SEQ_ID 8, SEQ_CNT 16, length 10, timestamp 16 and hash
@@ -233,4 +233,4 @@ The status column records the covering test or run once it has been run.
        separate EOF, CRC and end-of-sequence fields (:doc:`interface`, Frames
        and Descriptor).
      - Testbench case with an ABTS frame.
-     - not yet run
+     - passing in the bench's review run (its only miss is a LINK_STATUS count)

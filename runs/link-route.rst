@@ -1,0 +1,31 @@
+link-route: the partition from the clock tree to detailed routing
+=================================================================
+
+In link-route-1 the global route after the tree did not converge::
+
+   Metal2  75454  47124  62.45%  0 / 1 / 39
+   Metal5 214184  84789  39.59%  3 / 0 / 72
+   Total                          4 / 2 / 134
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The flow kept repeating rounds of 30 extra iterations, each disabling the
+non-default rule of a few more gated clock nets, and was stopped after 20
+minutes. The overflow lay in the filter logic (x 300 to 700 um) and on
+Metal5 beside its straps, where the 0.15 layer adjustment came on top of the
+straps' own blockage, and on Metal2, which the 0.65 adjustment had cut to a
+third.
+
+link-route-2 placed at a density of 0.58 instead of 0.62 and set the
+adjustments to 0.55 on Metal2, 0.45 on Metal3 and 0.10 above. Global
+routing then had no overflow (Metal2 62.7%, Metal3 57.9%, Metal4 44.5%,
+Metal5 30.8%), setup slack +0.39 ns and 26 hold endpoints before the routed
+repair. Detailed routing converges slowly: 4,504 markers after the first
+pass, 491 after the seventh, 303 at the last one read, each pass taking about
+ten minutes. The markers are Metal2 spacing and shorts in the filter banks
+(x 400 to 600 um, y 100 to 600 um), where the value and mask flops of each
+filter word and their gated clocks crowd the pins. The next run spreads the
+filter banks with cell padding there, so that detailed routing starts from a
+less crowded Metal2.
+
+Nothing past detailed routing has been run: no fill, GDS, abstract or
+sign-off of the partition yet.
