@@ -400,8 +400,9 @@ column, so the partition is 857.28 by 1,224.72 um (core 838.08 by 1,209.60
 um, 53.0%). The top's synthesized cells (429,459 um²) and its six SRAMs
 (902,805 um²) then fill 52.2% of a top core of 2,551,656 um² outside the
 partitions, which with the 2:1 outline and 39.84 um channels gives a die of
-3,710.40 by 1,855.20 um. The partitions stand on seven rows of standard cells
-above the south core edge, where the word-bus port buffers sit at their pins.
+3,710.40 by 1,855.20 um. The partitions stand on twelve rows of standard cells
+above the south core edge, where the word-bus port buffers sit at their pins,
+which makes the strip about 45 um shorter than the derivation above.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~

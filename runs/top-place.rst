@@ -123,3 +123,20 @@ The records of the runs follow, in the order they were made.
      to 2,000 um, y = 1,150 to 1,320 um). Detailed routing was not started.
      Fix: a 30 um band above partitions 1 and 2 has no rows during global placement and the arbiter
      and export regions start above it (MOUTH_BAND), tried as FLOW_VARIANT mouth.
+   Run I, mouth (south12 with MOUTH_BAND = 30)
+     Global route: 188 / 183 / 177 / 278 overflow at iterations 5 / 10 / 15 / 20 (Run H: 707 / 488 /
+     526). The mouth of the export channel is clear; what is left is horizontal, x = 2,200 to 2,300 um,
+     y = 1,200 to 1,700 um, at the east edge of the export region, where the handoff wires of
+     partitions 2 and 3 cross it. The router then disabled the non-default rule of the export gated
+     clocks, "[WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_export.g_slot\[0\]...",
+     and started further rounds; see the end of this file for where it stood at the stop.
+     Not tried: moving the export region off the handoff path (east of partition 2's pin group or
+     into the channel's upper end), which changes the floorplan of the specification.
+
+   Open, all runs: no detailed route, fill or GDS (stopped at 09:30 by the schedule); the real
+   partition views did not appear (the partition was still in detailed routing); shift-mode hold not
+   repaired in the flow; crossing skew clk_core to partition flops 1.5 ns on the trial view (limit 0.6).
+   Run I, end: final report Metal2 3 / Metal3 67 / Metal4 1 / Metal5 88 / Total 159, "[ERROR GRT-0116]",
+     total wirelength 4,274,553 um (Run H 4,942,332). After the tree: setup -1.481 ns
+     (u_ctx.u_queue.port_c0[57]), hold -0.613 ns (u_link1/scan_in[1]). Fewer detours, more overflow;
+     config.mk keeps MOUTH_BAND = 2 (off) and LINK_SOUTH_ROWS = 12, the settings of Run H.

@@ -28,4 +28,20 @@ for {set link 1} {$link < 4} {incr link} {
     }
   }
 }
+
+# The handoff wires of partitions 2 and 3 pass over partition 1's pin group
+# at the mouth of the export channel, so a band above partitions 1 and 2
+# stays free of logic too.
+set band [expr {round($::env(MOUTH_BAND) * [$block getDbUnitsPerMicron])}]
+lassign [lindex $outlines 1] left y0 x1 top
+lassign [lindex $outlines 2] x0 y0 right
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > $left && [$box xMin] < $right && [$box yMin] >= $top && [$box yMax] <= $top + $band} {
+    lassign [$row getOrigin] x y
+    lappend ::channel_rows [list [$row getName] [$row getSite] $x $y [$row getOrient] \
+      [$row getSiteCount] [$row getSpacing]]
+    odb::dbRow_destroy $row
+  }
+}
 puts "rows taken out of the channels between partitions: [llength $::channel_rows]"

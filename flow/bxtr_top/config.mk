@@ -51,7 +51,8 @@ export REMOVE_ABC_BUFFERS = 1
 # floorplan
 # 52% of the core outside the four partitions holds the synthesized cells
 # with scan flops and the six SRAMs, and the die is twice as wide as tall.
-# The partitions sit in the middle of the south row with 39.84 um channels.
+# The partitions sit in the middle of the south row with 39.84 um channels,
+# on twelve rows that take the word bus port buffers under their pins.
 export DIE_AREA = 0 0 3710.40 1855.20
 export CORE_AREA = 10.08 11.34 3700.32 1843.86
 export MAKE_TRACKS = $(COMMON_FLOW)/make_tracks.tcl
@@ -61,7 +62,7 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 export LINK_CHANNEL = 39.84
-export LINK_SOUTH_ROWS = 7
+export LINK_SOUTH_ROWS = 12
 export SRAM_HALO = 4
 export GROUP_REGION_WIDTH = 400
 export GROUP_REGION_DENSITY = 0.6
@@ -79,6 +80,7 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_fixed_cells.tcl
 export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export CHANNEL_FOOT = 60
+export MOUTH_BAND = 2
 export SCAN_FIRST_CHAIN = 12
 export SCAN_CLOCKS = clk_core clk_core clk_stat hclk
 export SCAN_BAND = 20

@@ -139,6 +139,7 @@ proc place_group {name pattern x0 y0 width density} {
 set channel_left [snap [expr {$link_left(2) - $channel}] $track]
 set group_width $::env(GROUP_REGION_WIDTH)
 set group_density $::env(GROUP_REGION_DENSITY)
-place_group export u_export.* $channel_left [expr {$link_top + 2.0}] $group_width $group_density
-place_group arbiter u_arb.* [expr {$channel_left - $group_width}] [expr {$link_top + 2.0}] \
+set band $::env(MOUTH_BAND)
+place_group export u_export.* $channel_left [expr {$link_top + $band}] $group_width $group_density
+place_group arbiter u_arb.* [expr {$channel_left - $group_width}] [expr {$link_top + $band}] \
   $group_width $group_density
