@@ -73,6 +73,16 @@ the run did not reach. The record of each run follows the table.
      - -
      - -
 
+   * - top-cts-H
+     - bxtr_top
+     - global route after the tree, trial partition views
+     - clk_core -0.880 after the tree (run G)
+     - -162 (run G)
+     - clk_port -0.650 (run G)
+     - 3
+     - -
+     - 577,152 with 28,331 cells, 58.0% (run G)
+
 .. toctree::
 
    link-place-1

@@ -23,12 +23,12 @@ of its middle.
 The design is not signed off. Both levels are synthesized from the full RTL
 and placed at 120 MHz on their designed floorplans. The partition is in
 detailed routing and the top has been taken through its clock tree to global
-routing, which does not converge yet. No level has a GDS, and `signoff run`
+routing on trial partition views, where 3 gcells still overflow. No level has a GDS, and `signoff run`
 has not been run whole on either. Every open item is listed with its reason
 in `signoff/pending`.
 
-Figures come from the runs named in the table, made at commit `91c32be` and
-the partition RTL of that commit; `runs/index.rst` has the records.
+Figures come from the runs named in the table, made on the RTL of commit `91c32be`
+(the top's clock-tree runs on the flow of commit `0f4efe7`); `runs/index.rst` has the records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,10 +42,14 @@ the partition RTL of that commit; `runs/index.rst` has the records.
 | Placed setup, clk_core (top) | no worse than -0.42 ns | -0.213 ns, estimate on trial views | top-place-1 |
 | Placed setup, clk_stat (top) | within 5% of 33.332 ns | -0.045 ns, estimate on trial views | top-place-1 |
 | Partition global-route overflow after the tree | 0 | 0 | link-route-2 |
+| Top global-route overflow after the tree | 0 | 3, on trial partition views | top-cts-H |
+| Top setup after the tree, clk_core | met at sign-off | -0.880 ns, estimate on trial views | top-cts-G |
+| Insertion delay at top flops | at most 3.0 ns | 3.043 ns worst, 2.757 ns mean, estimate | top-cts-H |
+| Skew clk_core to partition flops | at most 0.6 ns | 1.5 ns, estimate on trial views | top-cts-H |
+| Hold buffers at the top | under 10% of cell area | 7.3%, estimate | top-cts-G |
 | Retire rate (mean clk_core cycles per descriptor) | at most 8.5 | 6.605 | bench, test=workload |
 | Setup and hold, both modes, slow and fast | met | not measured: no routed level | |
-| Skew, insertion delay, clock-pin slew | 0.6 ns, 3.0 / 5.1 ns | not measured: no routed level | |
-| Hold buffers | under 10% of cell area | not measured | |
+| Clock-pin slew, partition insertion | 5.1 ns | not measured: no routed level | |
 | Static IR drop | 1.5% per level | not measured | |
 | Port budgets | 8.5, 13, 11 / 10 ns | constrained; the early sign-off passes at both levels | CI |
 
