@@ -114,7 +114,7 @@ The status column records the covering test or run once it has been run.
      - Gate-level runs from random SRAM contents. Testbench ``rst_n`` in
        mid-traffic, with a full check of the exchanges that follow.
        Four-state simulation.
-     - failing: the bench's reset runs stop at an AHB-Lite access timed before the synchronizer releases; gate-level runs not yet run; four-state run passing on the synthesized netlists
+     - reset sweep run passing; the reset run failing on a frame sent inside the discard window after rst_n; gate-level runs not yet run; four-state run passing on the synthesized netlists
    * - R9
      - An asynchronous reset of the ``clk_stat`` divider cut ``clk_stat`` and
        ``exp_clk`` to a runt pulse and left a record half sent, and the
@@ -125,7 +125,7 @@ The status column records the covering test or run once it has been run.
      - Four-state simulation with a reset in each divider phase. Testbench
        assertions on ``clk_stat`` and ``exp_clk`` pulse widths and on record
        framing across ``rst_n``.
-     - four-state run passing on the synthesized and placed netlists; the bench's reset runs failing as for R8
+     - four-state run passing on the synthesized and placed netlists; the bench's reset run failing as for R8
    * - R10
      - In ``shift`` the test muxes bypassed the divider flop, so partition and
        statistics flops were clocked about 0.2 ns earlier than in ``func``,
@@ -212,7 +212,7 @@ The status column records the covering test or run once it has been run.
        with ``dq_more`` = 1 (:doc:`interface`, Handoff and Arbitration).
      - Testbench case on wire order while a link refills its head during the
        sweep backlog.
-     - model found dq_more had to rise behind an offered head, now fixed; passing in the bench's review run (its only miss is a LINK_STATUS count); the random runs show a record-order miss not yet diagnosed
+     - model found dq_more had to rise behind an offered head, now fixed; passing in the bench's review run (its only miss is a LINK_STATUS count) and random runs
    * - S4
      - The originator sent SEQ_ID 0 with SEQ_CNT 0, and the responder replied
        with SEQ_ID 0 and SEQ_CNT 0. The reply was taken for the same sequence

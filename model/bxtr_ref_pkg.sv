@@ -14,7 +14,7 @@ package bxtr_ref_pkg;
   localparam bit [1:0] END_TIMEOUT = 2'd3;
 
   localparam int ENTRIES = 512;
-  localparam int FILTERS = 4;
+  localparam int FILTERS = 6;
 
   // register addresses
   localparam bit [15:0] REG_ID           = 16'h0000;
@@ -630,7 +630,7 @@ package bxtr_ref_pkg;
         return 0;
       end
       case (word)
-        LREG_CTRL:         return {20'd0, 4'(filter_enable[l]), 7'd0, link_enable[l]};
+        LREG_CTRL:         return {32'(filter_enable[l]) << 8} | {31'd0, link_enable[l]};
         LREG_STATUS:       return 0;
         LREG_EVENT:        return {27'd0, link_event[l]};
         LREG_EVENT_ENABLE: return {27'd0, link_event_enable[l]};

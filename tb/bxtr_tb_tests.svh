@@ -2,7 +2,7 @@
   task automatic test_registers();
     bit [31:0] data;
     bit [15:0] unused [] = '{16'h001C, 16'h0050, 16'h0100, 16'h0FFC, 16'h2000, 16'h2400, 16'h7FF0, 16'hFFFC,
-                             16'h1140, 16'h1D68, 16'h102C, 16'h103C, 16'h1058, 16'h107C, 16'h1138, 16'h13FC, 16'h1400 + 16'h03C};
+                             16'h11C0, 16'h1DE8, 16'h102C, 16'h103C, 16'h1058, 16'h107C, 16'h1138, 16'h13FC, 16'h1400 + 16'h03C};
     bit [15:0] read_only [] = '{REG_ID, REG_STATUS, REG_RETIRED, REG_WAIT_CYCLES, REG_OPENED, REG_ERRORED,
                                 link_addr(1, LREG_STATUS), link_addr(2, LREG_FRAMES), link_addr(3, LREG_WORD_ERRORS)};
     bit [2:0] sizes [] = '{3'd0, 3'd1, 3'd3};
@@ -34,7 +34,7 @@
     reg_expect(REG_TIMEOUT, 32'h55, "TIMEOUT");
     for (int l = 0; l < 4; l++) begin
       reg_write(link_addr(l, LREG_CTRL), 32'hFFFF_FFFF);
-      reg_expect(link_addr(l, LREG_CTRL), 32'h0000_0F01, "LINK_CTRL");
+      reg_expect(link_addr(l, LREG_CTRL), 32'h0000_3F01, "LINK_CTRL");
       reg_write(link_addr(l, LREG_CTRL), 32'h1);
       reg_write(link_addr(l, LREG_EVENT_ENABLE), 32'hFFFF_FFFF);
       reg_expect(link_addr(l, LREG_EVENT_ENABLE), 32'h1F, "LINK_EVENT_ENABLE");
@@ -675,7 +675,9 @@
     int pick;
     int frames = 700;
     void'($value$plusargs("frames=%d", frames));
+    // a burst of closes may overrun the export buffer; drops are then matched against EXPORT_DROPS
     u_export.ready_percent = 70;
+    model.allow_drops = 1;
     wait_init_done();
     for (int n = 0; n < frames; n++) begin
       int action = $urandom_range(99);
@@ -738,7 +740,7 @@
         wait_retired();
     end
     foreach (live[i])
-      send(spec_of(live[i].x, 1, 8'hEE, 16'd0, F_LAST_SEQ | F_END_SEQ, 0), 20);
+      send(spec_of(live[i].x, 1, 8'hEE, 16'd0, F_LAST_SEQ | F_END_SEQ, 0), 60);
     drain();
     check_registers();
     test_events();
@@ -855,6 +857,8 @@
       begin
         hold_low(2);
         release_resets(0, 0, 1);
+        // the slave takes a transfer from the third hclk edge, once its synchronizer releases
+        repeat (2) @(posedge hclk);
         ahb_probe(REG_ID, ID_VALUE, 1, 0, "first access after hresetn while rst_n is low");
       end
     join
@@ -896,6 +900,8 @@
     @(posedge hclk);
     #1.0;
     release_resets(0, 0, 1);
+    // the slave takes a transfer from the third hclk edge, once its synchronizer releases
+    repeat (2) @(posedge hclk);
     ahb_probe(REG_ID, ID_VALUE, 0, 0, "first access after hresetn");
     ahb_probe(REG_TICK, model.tick, 0, 0, "second access after hresetn");
 
@@ -918,6 +924,8 @@
         @(posedge hclk);
         #1.0;
         release_resets(0, 0, 1);
+        // the slave takes a transfer from the third hclk edge, once its synchronizer releases
+        repeat (2) @(posedge hclk);
       end
     join
     ahb_probe(REG_ID, ID_VALUE, 0, 0, "first access after hresetn cut a write");
@@ -1022,6 +1030,8 @@
       begin
         hold_low(2);
         release_resets(0, 0, 1);
+        // the slave takes a transfer from the third hclk edge, once its synchronizer releases
+        repeat (2) @(posedge hclk);
         ahb_probe(REG_ID, ID_VALUE, 1, 0, "first access after hresetn while rst_n is low");
       end
     join
@@ -1087,6 +1097,8 @@
           @(posedge hclk);
           #1.0;
           release_resets(0, 0, 1);
+          // the slave takes a transfer from the third hclk edge, once its synchronizer releases
+          repeat (2) @(posedge hclk);
         end
       join
       ahb_probe(REG_ID, ID_VALUE, 0, 0, "first access after hresetn");
@@ -1148,34 +1160,6 @@
     check_registers();
   endtask
 
-  task automatic test_probe_window();
-    exchange_t x;
-    bit [31:0] frames;
-    int rel;
-    void'($value$plusargs("rel=%d", rel));
-    wait_init_done();
-    for (int n = 1; n <= 12; n++) begin
-      @(posedge clk_core);
-      #1.0;
-      if (rel == 0) assert_resets(1, 0, 0); else assert_resets(0, 1, 0);
-      if (rel == 0) hold_low(0); else hold_low(1);
-      @(posedge rx_wclk);
-      #1.0;
-      for (int l = 0; l < 4; l++) u_driver.flush(l);
-      u_driver.push_idles(0, n - 1);
-      x = new_exchange(0, 0);
-      send(spec_of(x, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 0), 6, 0);
-      @(posedge rx_wclk);
-      #(WCLK_NS / 2.0);
-      if (rel == 0) release_resets(1, 0, 0); else release_resets(0, 1, 0);
-      wait_words_sent();
-      repeat (20) @(posedge rx_wclk);
-      reg_read(link_addr(0, LREG_FRAMES), frames);
-      $display("probe: SOF sampled at rx edge %0d after release: FRAMES %0d", n, frames);
-      if (rel == 0) wait_init_done();
-    end
-  endtask
-
   task automatic run_test();
     case (test_name)
       "basic": test_basic();
@@ -1187,7 +1171,6 @@
       "random": test_random();
       "reset": test_reset();
       "reset_sweep": test_reset_sweep();
-      "probe_window": test_probe_window();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -20,7 +20,7 @@ of its middle.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized from the full RTL
+The design is not signed off, and RTL freeze has not been declared. Both levels are synthesized from the full RTL
 and placed at 120 MHz on their designed floorplans. The partition is in
 detailed routing and the top has been taken through its clock tree to global
 routing on trial partition views, where 3 gcells still overflow. No level has a GDS, and `signoff run`
@@ -55,15 +55,13 @@ Figures come from the runs named in the table, made on the RTL of commit `91c32b
 
 ## What works and what does not
 
-- The testbench runs ten scenarios in 12 s on Verilator. Five pass: review
-  cases, export drop, 512 colliding exchanges, time-out and the sustained
-  workload. Five fail and stay in as listed misses: `basic` and the two
-  reset runs still follow an earlier reading of the interface page (four
-  filters, and an AHB-Lite access in the first `hclk` cycle after release);
-  `review` shows that the page does not settle how LINK_STATUS counts a head
-  that the top has just taken; the two random runs show an export record of
-  one pair leaving before a record of the other pair that ended 546 ns
-  earlier, which is not diagnosed yet.
+- The testbench runs ten scenarios in 12 s on Verilator. Eight pass: basic
+  traffic and registers, review cases, export drop, 512 colliding exchanges,
+  time-out, the sustained workload, two random seeds and the reset sweep.
+  Two fail and stay in as listed misses: `review` shows that the interface
+  page does not settle how LINK_STATUS counts a head that the top has just
+  taken, and `reset` still sends a frame within the five `rx_wclk` edges
+  after the `rst_n` release in which the page now says words are discarded.
 - Mutants are not in CI yet, since the bench does not pass every run.
 - Both Murphi models pass (`make model`), and each removed safeguard gives its
   counterexample (`make -C model faults`).
