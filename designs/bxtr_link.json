@@ -30,13 +30,13 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "more_resets": [
     {
       "port": "rx_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

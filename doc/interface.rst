@@ -724,7 +724,10 @@ Partition registers
    * - 0x01
      - LINK_STATUS
      - RO
-     - ``[7:0]`` descriptors in the queue, head and prefetch included
+     - ``[7:0]`` descriptors in the queue, head and prefetch included. A
+       descriptor counts from the cycle after its last word is written
+       until the pop toggle that takes it has crossed into ``clk_port``,
+       up to three ``clk_port`` cycles after the top takes it
    * - 0x02
      - LINK_EVENT
      - W1C

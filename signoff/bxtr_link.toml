@@ -28,8 +28,8 @@ load_ff = 20.0
 
 [files]
 synth = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/base/1_2_yosys.v"
-odb = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/base/6_final.odb"
-gds = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/base/6_final.gds"
+odb = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco/6_final.odb"
+gds = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -42,8 +42,51 @@ sdc = ["constraints/bxtr_link_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the top's memories, which the bench around the partition needs
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes its resets from the top's reset synchronizers, which hold the test-mode bypass, so the pin is read by nothing and kept only for the specified interface"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# crossings between rx_wclk and clk_port inside the word FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray", "u_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, two stages on the reading side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_alive", "u_fifo.write_alive"]
+reason = "each side's out-of-reset flag, seen by the other side through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_fifo.u_write_alive_sync.q", "u_fifo.u_write_alive_sync.stage1"]
+modes = ["func"]
+reason = "rx_rst_n clears the clk_port side's view of the write side at once, so a write-side reset stops the reads in the same cycle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_fifo.u_read_alive_sync.q", "u_fifo.u_read_alive_sync.stage1"]
+modes = ["func"]
+reason = "rst_n clears the rx_wclk side's view of the read side at once, so a read-side reset stops the writes in the same cycle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].entry_word"]
+to = ["u_fifo.word_data", "u_fifo.word_err", "u_fifo.word_k", "u_fifo.word_loss"]
+reason = "FIFO words, read on clk_port only at addresses below the synchronized write pointer"
