@@ -100,12 +100,14 @@ A
   The port register at the SRAM pins is loaded with the probe address, the
   home entry first and then each chain pointer.
 R
-  The SRAMs read, and both outputs are registered at the macro pins.
+  The SRAMs read, and both outputs are registered at the macro pins. The
+  probe address is compared with the pending writes, and the newest match
+  is registered with its key compare.
 D
-  The probe address is compared with the pending writes and the newest
-  match replaces the SRAM data. The engine then decides a hit, a chain
-  step (which loads stage A again), an insert or a miss, checks SEQ_CNT,
-  loads the write-back queue and sends the event to the statistics engine.
+  The registered match replaces the SRAM data. The engine then decides a
+  hit, a chain step (which loads stage A again), an insert or a miss,
+  checks SEQ_CNT, loads the write-back queue and sends the event to the
+  statistics engine.
 W
   The port register is loaded from the write-back queue in a cycle in
   which no read needs the port.
@@ -131,12 +133,24 @@ The write-back queue holds two writes. A read that took the port at edge
 *t* sampled the SRAM at *t* + 1, so it misses every write that entered the
 port register at *t* + 1 or *t* + 2, after it had left the queue. The
 engine therefore keeps each write for two cycles after it leaves the queue,
-in a history of two entries, and stage D compares the probe address with
-the two queued writes and the two history entries. The newest match wins,
-in the order: younger queue entry, older queue entry, newer history entry,
-older history entry. This covers the case in which two frames of one
-exchange arrive back to back and the first one's write reaches the SRAM
-after the second one's read.
+in a history of two entries. The newest of the two queued writes and the
+two history entries that matches the probe address replaces the SRAM data
+in stage D, in the order: younger queue entry, older queue entry, newer
+history entry, older history entry. This covers the case in which two
+frames of one exchange arrive back to back and the first one's write
+reaches the SRAM after the second one's read.
+
+The compare is made one cycle early, in stage R, so that stage D starts
+from registers. In stage R the older history entry is empty, because the
+port carried the read one cycle earlier, and no write is pushed while a
+read is in flight. The writes that stage D will see are therefore the two
+queued writes and the newer history entry of stage R, in the same order,
+whether or not a write leaves the queue at the next edge. Stage R compares
+the probe address with these three and registers the data of the newest
+match, together with its compare of the key and link pair against the
+descriptor. Stage D then selects the registered match or the SRAM output,
+and the hit is either the registered compare or the compare of the SRAM
+output.
 
 Table sweep
 ~~~~~~~~~~~

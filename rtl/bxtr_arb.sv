@@ -29,10 +29,13 @@ module bxtr_arb
   logic [3:0]   taken;
   logic         desc_more;
   logic         hold;
-  logic [3:0]   beats [4];
+  logic [3:0]   older [4];
   logic [3:0]   winner;
-  logic [1:0]   choice;
-  logic [15:0]  age;
+  logic [3:0]   lowest;
+  logic [3:0]   pick;
+  logic [127:0] pick_data;
+  logic         pick_more;
+  logic         age_negative;
 
   // capture banks, straight from the partition pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -80,41 +83,54 @@ module bxtr_arb
     end
   end
 
+  // a < b over 15 bits, in groups of three bits so that no borrow runs through the word
+  function automatic logic below(input logic [14:0] a, input logic [14:0] b);
+    logic result;
+    logic higher_equal;
+    result       = 1'b0;
+    higher_equal = 1'b1;
+    for (int g = 4; g >= 0; g--) begin
+      result       = result | (higher_equal & (a[3*g +: 3] < b[3*g +: 3]));
+      higher_equal = higher_equal & (a[3*g +: 3] == b[3*g +: 3]);
+    end
+    return result;
+  endfunction
+
   // oldest stamp first, the lower link on equal stamps
+  // One comparison serves both orders of a pair. The sign of the stamp difference is the xor of
+  // both sign bits and the borrow of the lower bits. The higher link is older only when the
+  // difference is negative and not half the range, since equal stamps go to the lower link.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       capture_stamp[i] = capture_data[i][DESC_STAMP_HI:DESC_STAMP_LO];
+      older[i]         = 4'b1111;
+    end
+    for (int i = 0; i < 3; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        age_negative = capture_stamp[j][15] ^ capture_stamp[i][15] ^ below(capture_stamp[j][14:0], capture_stamp[i][14:0]);
+        older[i][j]  = ~age_negative;
+        older[j][i]  = age_negative & (capture_stamp[j][14:0] != capture_stamp[i][14:0]);
+      end
     end
     for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        age        = capture_stamp[j] - capture_stamp[i];
-        beats[i][j] = ~offer[j] | (i == j) | ((age != 16'd0) & ~age[15]) | ((age == 16'd0) & (i < j));
-      end
-      winner[i] = offer[i] & (&beats[i]);
+      winner[i] = offer[i] & (&(older[i] | ~offer));
     end
   end
 
   // stamps more than half the range apart can leave no winner, and the lowest offering link is taken
+  assign lowest[0] = offer[0] | (offer == 4'd0);
+  assign lowest[1] = offer[1] & ~offer[0];
+  assign lowest[2] = offer[2] & ~offer[1] & ~offer[0];
+  assign lowest[3] = offer[3] & ~offer[2] & ~offer[1] & ~offer[0];
+  assign pick      = (winner != 4'd0) ? winner : lowest;
+
+  // one-hot select of the presented head
   always_comb begin
-    choice = 2'd0;
-    if (winner[3]) begin
-      choice = 2'd3;
-    end
-    if (winner[2]) begin
-      choice = 2'd2;
-    end
-    if (winner[1]) begin
-      choice = 2'd1;
-    end
-    if (winner[0]) begin
-      choice = 2'd0;
-    end
-    if (winner == 4'd0) begin
-      for (int i = 3; i >= 0; i--) begin
-        if (offer[i]) begin
-          choice = 2'(i);
-        end
-      end
+    pick_data = 128'd0;
+    pick_more = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      pick_data = pick_data | ({128{pick[i]}} & capture_data[i]);
+      pick_more = pick_more | (pick[i] & capture_more[i]);
     end
   end
 
@@ -132,9 +148,9 @@ module bxtr_arb
       desc_valid <= 1'b0;
     end else begin
       desc_valid <= |offer;
-      desc_data  <= capture_data[choice];
-      desc_link  <= choice;
-      desc_more  <= capture_more[choice];
+      desc_data  <= pick_data;
+      desc_link  <= {pick[3] | pick[2], pick[3] | pick[1]};
+      desc_more  <= pick_more;
     end
   end
 
@@ -143,5 +159,6 @@ module bxtr_arb
   a_take_presented: assert property (@(posedge clk) !desc_take || desc_valid);
   a_take_offered: assert property (@(posedge clk) !desc_take || offer[desc_link]);
   a_one_winner: assert property (@(posedge clk) (winner & (winner - 4'd1)) == 4'd0);
+  a_one_pick: assert property (@(posedge clk) (pick != 4'd0) && ((pick & (pick - 4'd1)) == 4'd0));
 
 endmodule

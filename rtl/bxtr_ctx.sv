@@ -86,6 +86,7 @@ module bxtr_ctx
   logic [8:0]  d_addr;
   logic [63:0] d_c0;
   logic [63:0] d_c1;
+  logic        d_key_hit;
   logic        probe_d;
   logic        sweep_d;
   logic        refill_d;
@@ -236,6 +237,8 @@ module bxtr_ctx
     .read_request (read_request),
     .read_addr    (read_addr),
     .read_kind    (read_kind),
+    .probe_key    (desc_key),
+    .probe_pair   (desc_pair),
     .push_first   (push_first),
     .first_addr   (first_addr),
     .first_c0     (first_c0),
@@ -256,7 +259,8 @@ module bxtr_ctx
     .d_kind       (d_kind),
     .d_addr       (d_addr),
     .d_c0         (d_c0),
-    .d_c1         (d_c1)
+    .d_c1         (d_c1),
+    .d_key_hit    (d_key_hit)
   );
 
   assign probe_d  = d_valid & (d_kind == READ_PROBE);
@@ -279,6 +283,7 @@ module bxtr_ctx
     .d_addr             (d_addr),
     .d_c0               (d_c0),
     .d_c1               (d_c1),
+    .d_key_hit          (d_key_hit),
     .free_head_valid    (free_head_valid),
     .free_head          (free_head),
     .home_any           (home_any),
@@ -395,6 +400,8 @@ module bxtr_ctx
   );
 
   // event register, held until the statistics engine takes it
+  // The loaded values are chosen by sweep_active, which is known early, because a time-out
+  // comes only from a sweep operation and a descriptor's event never during one.
   assign event_load = desc_event | sweep_timed_out;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -412,34 +419,35 @@ module bxtr_ctx
       evt_new_seq      <= 1'b0;
       evt_key          <= 64'd0;
       evt_pair         <= 1'b0;
-    end else if (sweep_timed_out) begin
-      evt_valid        <= 1'b1;
-      evt_entry        <= d_addr;
-      evt_first        <= 1'b0;
-      evt_frame        <= 1'b0;
-      evt_end          <= END_TIMEOUT;
-      evt_length       <= 10'd0;
-      evt_stamp        <= 16'd0;
-      evt_lost         <= 16'd0;
-      evt_out_of_order <= 1'b0;
-      evt_errored      <= 1'b0;
-      evt_new_seq      <= 1'b0;
-      evt_key          <= d_c0;
-      evt_pair         <= d_c1[C1_PAIR];
-    end else if (desc_event) begin
-      evt_valid        <= 1'b1;
-      evt_entry        <= desc_entry;
-      evt_first        <= desc_first;
-      evt_frame        <= 1'b1;
-      evt_end          <= desc_end;
-      evt_length       <= desc_length;
-      evt_stamp        <= desc_stamp;
-      evt_lost         <= desc_lost;
-      evt_out_of_order <= desc_out_of_order;
-      evt_errored      <= desc_errored;
-      evt_new_seq      <= desc_new_seq;
-      evt_key          <= desc_key;
-      evt_pair         <= desc_pair;
+    end else if (event_load) begin
+      evt_valid <= 1'b1;
+      if (sweep_active) begin
+        evt_entry        <= d_addr;
+        evt_first        <= 1'b0;
+        evt_frame        <= 1'b0;
+        evt_end          <= END_TIMEOUT;
+        evt_length       <= 10'd0;
+        evt_stamp        <= 16'd0;
+        evt_lost         <= 16'd0;
+        evt_out_of_order <= 1'b0;
+        evt_errored      <= 1'b0;
+        evt_new_seq      <= 1'b0;
+        evt_key          <= d_c0;
+        evt_pair         <= d_c1[C1_PAIR];
+      end else begin
+        evt_entry        <= desc_entry;
+        evt_first        <= desc_first;
+        evt_frame        <= 1'b1;
+        evt_end          <= desc_end;
+        evt_length       <= desc_length;
+        evt_stamp        <= desc_stamp;
+        evt_lost         <= desc_lost;
+        evt_out_of_order <= desc_out_of_order;
+        evt_errored      <= desc_errored;
+        evt_new_seq      <= desc_new_seq;
+        evt_key          <= desc_key;
+        evt_pair         <= desc_pair;
+      end
     end else if (evt_ready) begin
       evt_valid <= 1'b0;
     end
@@ -478,8 +486,10 @@ module bxtr_ctx
 
   a_one_read: assert property (@(posedge clk) !((desc_read && sweep_read) || (desc_read && refill_read) || (sweep_read && refill_read)));
   a_one_event: assert property (@(posedge clk) !(event_load && evt_valid));
+  a_timeout_in_sweep: assert property (@(posedge clk) !sweep_timed_out || sweep_active);
   a_one_writer: assert property (@(posedge clk) !((desc_push_first || desc_event) && sweep_active));
   a_one_entry_source: assert property (@(posedge clk) !(init_write && (read_request || push_first)));
+  a_probe_hit: assert property (@(posedge clk) !probe_d || d_key_hit == (d_c1[C1_KEY_VALID] && d_c1[C1_PAIR] == desc_pair && d_c0 == desc_key));
   a_open_range: assert property (@(posedge clk) !(open_up && open_count == 10'd512) && !((open_down || sweep_timed_out) && open_count == 10'd0));
 
 endmodule

@@ -18,6 +18,7 @@ module bxtr_ctx_desc
   input  logic [8:0]   d_addr,
   input  logic [63:0]  d_c0,
   input  logic [63:0]  d_c1,
+  input  logic         d_key_hit,
 
   input  logic         free_head_valid,
   input  logic [8:0]   free_head,
@@ -87,7 +88,6 @@ module bxtr_ctx_desc
   logic        e_key_valid;
   logic        e_next_valid;
   logic        e_borrowed;
-  logic        e_pair;
   logic        e_dir;
   logic        e_seq_open;
   logic [7:0]  e_seq_id;
@@ -101,6 +101,10 @@ module bxtr_ctx_desc
   logic        ends;
   logic        closes;
   logic        same_seq;
+  logic [7:0]  ahead_low;
+  logic        low_borrow;
+  logic [7:0]  ahead_high;
+  logic [7:0]  ahead_high_borrowed;
   logic [15:0] ahead;
   logic        behind;
   logic        skipped;
@@ -155,7 +159,6 @@ module bxtr_ctx_desc
   assign e_key_valid  = d_c1[C1_KEY_VALID];
   assign e_next_valid = d_c1[C1_NEXT_VALID];
   assign e_borrowed   = d_c1[C1_BORROWED];
-  assign e_pair       = d_c1[C1_PAIR];
   assign e_dir        = d_c1[C1_DIR];
   assign e_seq_open   = d_c1[C1_SEQ_OPEN];
   assign e_seq_id     = d_c1[C1_SEQID_HI:C1_SEQID_LO];
@@ -163,7 +166,7 @@ module bxtr_ctx_desc
   assign e_next       = d_c1[C1_NEXT_HI:C1_NEXT_LO];
 
   // hit, chain step or end of chain
-  assign hit      = e_key_valid & (d_c0 == key) & (e_pair == pair);
+  assign hit      = d_key_hit;
   assign chain    = ~hit & e_next_valid;
   assign complete = probe_d & ~chain & go;
   assign replay   = probe_d & ~chain & ~go;
@@ -198,16 +201,35 @@ module bxtr_ctx_desc
     end
   end
 
+  // a < b over 8 bits, in groups of two bits so that no borrow runs through the word
+  function automatic logic below(input logic [7:0] a, input logic [7:0] b);
+    logic result;
+    logic higher_equal;
+    result       = 1'b0;
+    higher_equal = 1'b1;
+    for (int g = 3; g >= 0; g--) begin
+      result       = result | (higher_equal & (a[2*g +: 2] < b[2*g +: 2]));
+      higher_equal = higher_equal & (a[2*g +: 2] == b[2*g +: 2]);
+    end
+    return result;
+  endfunction
+
   // sequence check
   assign ends             = abts | (end_seq & last_seq);
   assign closes           = end_seq & last_seq;
   assign same_seq         = e_seq_open & (e_dir == dir) & (e_seq_id == seq_id);
-  assign ahead            = seq_cnt - e_expected;
-  assign behind           = ahead[15];
   assign seq_next         = seq_cnt + 16'd1;
   assign sequence_checked = hit & ~errored & ~abts;
-  assign skipped          = same_seq & ~behind & (ahead != 16'd0);
-  assign expected_new     = (same_seq & behind) ? e_expected : seq_next;
+
+  // distance from the expected count, the upper half formed for both borrows of the lower half
+  assign ahead_low           = seq_cnt[7:0] - e_expected[7:0];
+  assign low_borrow          = below(seq_cnt[7:0], e_expected[7:0]);
+  assign ahead_high          = seq_cnt[15:8] - e_expected[15:8];
+  assign ahead_high_borrowed = seq_cnt[15:8] - e_expected[15:8] - 8'd1;
+  assign ahead               = {low_borrow ? ahead_high_borrowed : ahead_high, ahead_low};
+  assign behind              = ahead[15];
+  assign skipped             = same_seq & ~behind & (seq_cnt != e_expected);
+  assign expected_new        = (same_seq & behind) ? e_expected : seq_next;
 
   // place of a new exchange: the first entry without a key on the walk, then the free list,
   // then a free home entry

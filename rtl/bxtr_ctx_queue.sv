@@ -1,4 +1,6 @@
-module bxtr_ctx_queue (
+module bxtr_ctx_queue
+  import bxtr_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -9,6 +11,8 @@ module bxtr_ctx_queue (
   input  logic        read_request,
   input  logic [8:0]  read_addr,
   input  logic [1:0]  read_kind,
+  input  logic [63:0] probe_key,
+  input  logic        probe_pair,
 
   input  logic        push_first,
   input  logic [8:0]  first_addr,
@@ -32,14 +36,22 @@ module bxtr_ctx_queue (
   output logic [1:0]  d_kind,
   output logic [8:0]  d_addr,
   output logic [63:0] d_c0,
-  output logic [63:0] d_c1
+  output logic [63:0] d_c1,
+  output logic        d_key_hit
 );
 
   logic        old_valid;
+  logic        young_valid;
+  logic        old_in_slot1;
+  logic [8:0]  slot0_addr;
+  logic [63:0] slot0_c0;
+  logic [63:0] slot0_c1;
+  logic [8:0]  slot1_addr;
+  logic [63:0] slot1_c0;
+  logic [63:0] slot1_c1;
   logic [8:0]  old_addr;
   logic [63:0] old_c0;
   logic [63:0] old_c1;
-  logic        young_valid;
   logic [8:0]  young_addr;
   logic [63:0] young_c0;
   logic [63:0] young_c1;
@@ -58,46 +70,67 @@ module bxtr_ctx_queue (
 
   logic        take_write;
   logic        load_data;
-  logic        next_young;
-  logic        next_old;
-  logic        next_port;
-  logic        next_hist;
-  logic        match_young;
-  logic        match_old;
-  logic        match_port;
-  logic        match_hist;
-  logic        match_none;
+
+  logic        select_young;
+  logic        select_old;
+  logic        select_port;
+  logic        young_key_hit;
+  logic        old_key_hit;
+  logic        port_key_hit;
+  logic [63:0] select_c0;
+  logic [46:0] select_c1;
+  logic        select_key_hit;
+  logic        bypass_valid;
+  logic [63:0] bypass_c0;
+  logic [46:0] bypass_c1;
+  logic        bypass_key_hit;
+  logic        read_key_hit;
 
   assign queue_empty = ~old_valid;
 
   // queue, pushed only while empty
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      old_valid   <= 1'b0;
-      old_addr    <= 9'd0;
-      old_c0      <= 64'd0;
-      old_c1      <= 64'd0;
-      young_valid <= 1'b0;
-      young_addr  <= 9'd0;
-      young_c0    <= 64'd0;
-      young_c1    <= 64'd0;
+      old_valid    <= 1'b0;
+      young_valid  <= 1'b0;
+      old_in_slot1 <= 1'b0;
     end else if (push_first) begin
-      old_valid   <= 1'b1;
-      old_addr    <= first_addr;
-      old_c0      <= first_c0;
-      old_c1      <= {first_c1[63:17], 17'd0};
-      young_valid <= push_second;
-      young_addr  <= second_addr;
-      young_c0    <= second_c0;
-      young_c1    <= {second_c1[63:17], 17'd0};
+      old_valid    <= 1'b1;
+      young_valid  <= push_second;
+      old_in_slot1 <= 1'b0;
     end else if (take_write) begin
-      old_valid   <= young_valid;
-      old_addr    <= young_addr;
-      old_c0      <= young_c0;
-      old_c1      <= young_c1;
-      young_valid <= 1'b0;
+      old_valid    <= young_valid;
+      young_valid  <= 1'b0;
+      old_in_slot1 <= 1'b1;
     end
   end
+
+  // The slots load in every cycle in which the queue is empty, so that their load does not
+  // wait for the decision of stage D. A write that leaves moves the head to slot 1.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot0_addr <= 9'd0;
+      slot0_c0   <= 64'd0;
+      slot0_c1   <= 64'd0;
+      slot1_addr <= 9'd0;
+      slot1_c0   <= 64'd0;
+      slot1_c1   <= 64'd0;
+    end else if (!old_valid) begin
+      slot0_addr <= first_addr;
+      slot0_c0   <= first_c0;
+      slot0_c1   <= {first_c1[63:17], 17'd0};
+      slot1_addr <= second_addr;
+      slot1_c0   <= second_c0;
+      slot1_c1   <= {second_c1[63:17], 17'd0};
+    end
+  end
+
+  assign old_addr   = old_in_slot1 ? slot1_addr : slot0_addr;
+  assign old_c0     = old_in_slot1 ? slot1_c0 : slot0_c0;
+  assign old_c1     = old_in_slot1 ? slot1_c1 : slot0_c1;
+  assign young_addr = slot1_addr;
+  assign young_c0   = slot1_c0;
+  assign young_c1   = slot1_c1;
 
   // port register at the sram pins
   assign take_write = old_valid & ~read_request & ~init_write;
@@ -111,7 +144,7 @@ module bxtr_ctx_queue (
       port_kind   <= 2'd0;
     end else begin
       port_enable <= init_write | read_request | old_valid;
-      port_write  <= init_write | take_write;
+      port_write  <= load_data;
       port_kind   <= read_kind;
       if (init_write) begin
         port_addr <= init_addr;
@@ -123,14 +156,18 @@ module bxtr_ctx_queue (
     end
   end
 
-  // the data of a write stays in the port register, where it serves as the newer history entry
+  // The write data is loaded in every cycle, because it is used only while port_write is set.
+  // It then stays in the port register as the newer history entry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_c0 <= 64'd0;
       port_c1 <= 64'd0;
-    end else if (load_data) begin
-      port_c0 <= init_write ? 64'd0 : old_c0;
-      port_c1 <= init_write ? {init_c1[63:17], 17'd0} : old_c1;
+    end else if (init_write) begin
+      port_c0 <= 64'd0;
+      port_c1 <= {init_c1[63:17], 17'd0};
+    end else begin
+      port_c0 <= old_c0;
+      port_c1 <= old_c1;
     end
   end
 
@@ -172,40 +209,53 @@ module bxtr_ctx_queue (
     end
   end
 
-  // Bypass matches are found one cycle early, against the queue and history as they will
-  // stand in stage D. No write is pushed while a read is between the port and stage D.
-  assign next_young = young_valid & ~take_write & (young_addr == r_addr);
-  assign next_old   = take_write ? (young_valid & (young_addr == r_addr)) : (old_valid & (old_addr == r_addr));
-  assign next_port  = take_write & (old_addr == r_addr);
-  assign next_hist  = port_write & (port_addr == r_addr);
+  // The bypass is chosen in stage R. A write that leaves the queue at the next edge moves to the
+  // port register and the port's write moves to the history, so the newest write to the read
+  // address among young, old and port is the one that stage D would find. No write is pushed
+  // while a read is between the port and stage D.
+  assign select_young = young_valid & (young_addr == r_addr);
+  assign select_old   = ~select_young & old_valid & (old_addr == r_addr);
+  assign select_port  = ~select_young & ~select_old & port_write & (port_addr == r_addr);
 
-  // newest match wins, in the order young, old, port, history
+  // key compare of each candidate, for the probe key that stays loaded until stage D
+  assign young_key_hit = young_c1[C1_KEY_VALID] & (young_c1[C1_PAIR] == probe_pair) & (young_c0 == probe_key);
+  assign old_key_hit   = old_c1[C1_KEY_VALID] & (old_c1[C1_PAIR] == probe_pair) & (old_c0 == probe_key);
+  assign port_key_hit  = port_c1[C1_KEY_VALID] & (port_c1[C1_PAIR] == probe_pair) & (port_c0 == probe_key);
+
+  assign select_c0      = ({64{select_young}} & young_c0) | ({64{select_old}} & old_c0) | ({64{select_port}} & port_c0);
+  assign select_c1      = ({47{select_young}} & young_c1[63:17]) | ({47{select_old}} & old_c1[63:17]) | ({47{select_port}} & port_c1[63:17]);
+  assign select_key_hit = (select_young & young_key_hit) | (select_old & old_key_hit) | (select_port & port_key_hit);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      match_young <= 1'b0;
-      match_old   <= 1'b0;
-      match_port  <= 1'b0;
-      match_hist  <= 1'b0;
-      match_none  <= 1'b1;
+      bypass_valid   <= 1'b0;
+      bypass_c0      <= 64'd0;
+      bypass_c1      <= 47'd0;
+      bypass_key_hit <= 1'b0;
     end else begin
-      match_young <= next_young;
-      match_old   <= ~next_young & next_old;
-      match_port  <= ~next_young & ~next_old & next_port;
-      match_hist  <= ~next_young & ~next_old & ~next_port & next_hist;
-      match_none  <= ~next_young & ~next_old & ~next_port & ~next_hist;
+      bypass_valid   <= select_young | select_old | select_port;
+      bypass_c0      <= select_c0;
+      bypass_c1      <= select_c1;
+      bypass_key_hit <= select_key_hit;
     end
   end
 
-  assign d_c0 = ({64{match_young}} & young_c0) | ({64{match_old}} & old_c0) | ({64{match_port}} & port_c0) | ({64{match_hist}} & hist_c0) | ({64{match_none}} & read_c0);
-  assign d_c1 = ({64{match_young}} & young_c1) | ({64{match_old}} & old_c1) | ({64{match_port}} & port_c1) | ({64{match_hist}} & hist_c1) | ({64{match_none}} & {read_c1, 17'd0});
+  // stage D data, the bypass over the sram
+  assign d_c0 = bypass_valid ? bypass_c0 : read_c0;
+  assign d_c1 = bypass_valid ? {bypass_c1, 17'd0} : {read_c1, 17'd0};
+
+  assign read_key_hit = read_c1[C1_KEY_VALID-17] & (read_c1[C1_PAIR-17] == probe_pair) & (read_c0 == probe_key);
+  assign d_key_hit    = bypass_valid ? bypass_key_hit : read_key_hit;
 
   a_one_access: assert property (@(posedge clk) !(init_write && read_request));
   a_push_empty: assert property (@(posedge clk) !push_first || !old_valid);
   a_push_order: assert property (@(posedge clk) !push_second || push_first);
   a_no_push_in_flight: assert property (@(posedge clk) !push_first || !r_valid);
-  a_bypass_young: assert property (@(posedge clk) !d_valid || match_young == (young_valid && young_addr == d_addr));
-  a_bypass_old: assert property (@(posedge clk) !d_valid || match_young || match_old == (old_valid && old_addr == d_addr));
-  a_bypass_port: assert property (@(posedge clk) !d_valid || match_young || match_old || match_port == (port_write && port_addr == d_addr));
-  a_bypass_hist: assert property (@(posedge clk) !d_valid || match_young || match_old || match_port || match_hist == (hist_valid && hist_addr == d_addr));
+  a_no_init_in_flight: assert property (@(posedge clk) !init_write || !r_valid);
+  a_bypass_young: assert property (@(posedge clk) !d_valid || !(young_valid && young_addr == d_addr) || (bypass_valid && d_c0 == young_c0 && d_c1 == young_c1));
+  a_bypass_old: assert property (@(posedge clk) !d_valid || (young_valid && young_addr == d_addr) || !(old_valid && old_addr == d_addr) || (bypass_valid && d_c0 == old_c0 && d_c1 == old_c1));
+  a_bypass_port: assert property (@(posedge clk) !d_valid || (young_valid && young_addr == d_addr) || (old_valid && old_addr == d_addr) || !(port_write && port_addr == d_addr) || (bypass_valid && d_c0 == port_c0 && d_c1 == port_c1));
+  a_bypass_hist: assert property (@(posedge clk) !d_valid || (young_valid && young_addr == d_addr) || (old_valid && old_addr == d_addr) || (port_write && port_addr == d_addr) || ((hist_valid && hist_addr == d_addr) == bypass_valid));
+  a_bypass_hist_data: assert property (@(posedge clk) !d_valid || (young_valid && young_addr == d_addr) || (old_valid && old_addr == d_addr) || (port_write && port_addr == d_addr) || !bypass_valid || (d_c0 == hist_c0 && d_c1 == hist_c1));
 
 endmodule

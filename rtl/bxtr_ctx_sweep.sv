@@ -58,7 +58,12 @@ module bxtr_ctx_sweep
   logic       next_valid;
   logic       borrowed;
   logic [8:0] next;
-  logic [7:0] age;
+  logic [7:0] last_tick;
+  logic [7:0] window_start;
+  logic       window_wraps;
+  logic       after_start;
+  logic       before_end;
+  logic       recent;
   logic       old_entry;
   logic       unlink_cellar;
   logic       unlink_home;
@@ -80,9 +85,30 @@ module bxtr_ctx_sweep
   assign next       = d_c1[C1_NEXT_HI:C1_NEXT_LO];
   assign home_next  = home + 8'd1;
 
+  // a < b over 8 bits, in groups of two bits so that no borrow runs through the word
+  function automatic logic below(input logic [7:0] a, input logic [7:0] b);
+    logic result;
+    logic higher_equal;
+    result       = 1'b0;
+    higher_equal = 1'b1;
+    for (int g = 3; g >= 0; g--) begin
+      result       = result | (higher_equal & (a[2*g +: 2] < b[2*g +: 2]));
+      higher_equal = higher_equal & (a[2*g +: 2] == b[2*g +: 2]);
+    end
+    return result;
+  endfunction
+
   // operation 1: the age is kept modulo 256 ticks
-  assign age       = tick - d_c1[C1_TICK_HI:C1_TICK_LO];
-  assign old_entry = key_valid & (timeout != 7'd0) & (age > {1'b0, timeout});
+  // An age up to TIMEOUT puts LAST_TICK in the window of TIMEOUT + 1 ticks that ends at the
+  // current tick. The window start comes from registers alone, so the read data meets only two
+  // comparators instead of a subtraction and a comparison.
+  assign last_tick    = d_c1[C1_TICK_HI:C1_TICK_LO];
+  assign window_start = tick - {1'b0, timeout};
+  assign window_wraps = (tick < {1'b0, timeout});
+  assign after_start  = ~below(last_tick, window_start);
+  assign before_end   = ~below(tick, last_tick);
+  assign recent       = window_wraps ? (after_start | before_end) : (after_start & before_end);
+  assign old_entry    = key_valid & (timeout != 7'd0) & ~recent;
 
   // operations 2 and 3, decided on N
   assign unlink_cellar = d_addr[8] & ~key_valid;

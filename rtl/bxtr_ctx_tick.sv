@@ -6,9 +6,15 @@ module bxtr_ctx_tick (
 );
 
   logic [23:0] count;
-  logic [24:0] count_next;
+  logic [23:0] count_next;
+  logic [23:0] period_last;
+  logic        wrap;
 
-  assign count_next = {1'b0, count} + 25'd1;
+  // count + 1 reaches the period when the count has reached it or is one below, so the
+  // increment and the compare run side by side
+  assign count_next  = count + 24'd1;
+  assign period_last = tick_period - 24'd1;
+  assign wrap        = (count >= tick_period) | (count == period_last);
 
   // a period lowered below the count wraps at once
   always_ff @(posedge clk or negedge rst_n) begin
@@ -16,11 +22,11 @@ module bxtr_ctx_tick (
       count <= 24'd0;
       tick  <= 8'd0;
     end else if (tick_period != 24'd0) begin
-      if (count_next >= {1'b0, tick_period}) begin
+      if (wrap) begin
         count <= 24'd0;
         tick  <= tick + 8'd1;
       end else begin
-        count <= count_next[23:0];
+        count <= count_next;
       end
     end
   end

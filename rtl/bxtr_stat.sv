@@ -67,6 +67,7 @@ module bxtr_stat
   logic        pop;
   event_t      head;
 
+  logic [3:0]  entry_collides;
   logic        read_skip;
   logic        read_enable;
   logic        read_valid;
@@ -173,7 +174,14 @@ module bxtr_stat
   // read stage
   // an entry written at this edge is not read, since the macro does not resolve the
   // collision, and its record comes from the bypass two stages on
-  assign read_skip   = write_enable && (write_addr == head.entry);
+  // Each fifo entry is compared with the update stage before the read pointer selects one, so the
+  // compare runs beside the selection. Only update writes count, since no event is read during
+  // the clear sweep.
+  for (genvar i = 0; i < 4; i++) begin : g_collide
+    assign entry_collides[i] = (fifo_entry[i].entry == update_event.entry);
+  end
+
+  assign read_skip   = update_valid & entry_collides[read_pointer[1:0]];
   assign read_enable = pop & ~read_skip;
 
   always_ff @(posedge clk_stat or negedge stat_rst_n) begin
@@ -309,5 +317,7 @@ module bxtr_stat
   assign rec_end    = update_event.end_kind;
   assign rec_stamp  = (update_event.end_kind == END_TIMEOUT) ? 16'd0 : update_event.stamp;
   assign rec_record = updated;
+
+  a_read_skip: assert property (@(posedge clk_stat) read_enable == (pop && !(write_enable && write_addr == head.entry)));
 
 endmodule
