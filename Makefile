@@ -2,8 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 SIGNOFF ?= signoff
 JOBS ?= 8
-LINK_BASE := build/bxtr_link/results/ihp-sg13g2/bxtr_link/base
-TOP_BASE := build/bxtr_top/results/ihp-sg13g2/bxtr_top/base
+LINK_FINAL := build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco
+TOP_FINAL := build/bxtr_top/results/ihp-sg13g2/bxtr_top/base
 
 include flow/link.mk
 include flow/top.mk
@@ -33,18 +33,55 @@ signoff-link: link-abstract
 signoff-top: top-final
 	$(SIGNOFF) run signoff/bxtr_top.toml -j $(JOBS)
 
-own-checks: fourstate scanshift
+# the project's own checks: four-state and scan shift simulations of the final
+# netlists, then flat timing across the hierarchy, clock trees and area, which
+# read each level's netlist and parasitics from its sign-off run
+own-checks: fourstate scanshift flat-timing clock-report area-report
 
 fourstate: top-final
-	scripts/fourstate/run.sh $(TOP_BASE)/6_final.v $(LINK_BASE)/6_final.v
+	scripts/fourstate/run.sh $(TOP_FINAL)/6_final.v $(LINK_FINAL)/6_final.v
 
 scanshift: top-final
-	scripts/scanshift/run.sh $(LINK_BASE)/6_final.odb
-	scripts/scanshift/run.sh $(TOP_BASE)/6_final.odb $(LINK_BASE)/6_final.odb
+	scripts/scanshift/run.sh $(LINK_FINAL)/6_final.odb
+	scripts/scanshift/run.sh $(TOP_FINAL)/6_final.odb $(LINK_FINAL)/6_final.odb
 
 clean:
 	rm -rf build/bxtr_link build/bxtr_top build/signoff build/ci
 
 # the README's picture, scaled down from the flow's own picture of the placed top
 picture:
-	convert $(subst results,reports,$(TOP_BASE))/3_3_place.png -resize 700x -colors 64 runs/bxtr_top_placed.png
+	convert $(subst results,reports,$(TOP_FINAL))/3_3_place.png -resize 700x -colors 64 runs/bxtr_top_placed.png
+
+.PHONY: flat-timing clock-report area-report measure-bad-inputs
+.PHONY: measure-trial trial-flat-timing trial-clock-report trial-area-report
+
+flat-timing: signoff-link signoff-top
+	scripts/flat_timing.sh
+
+clock-report: signoff-link signoff-top
+	scripts/clock_report.sh
+
+area-report: top-final
+	scripts/area_report.sh
+
+# each measurement script must fail once on a bad input
+measure-bad-inputs: signoff-link signoff-top
+	sh tests/cases/area_report_bad.sh
+	sh tests/cases/clock_report_bad.sh
+	sh tests/cases/flat_timing_bad.sh
+
+# Until the top is routed, the scripts run on its clock tree database with
+# parasitics estimated from the placement, and on the routed partition.
+TOP_TRIAL ?= $(TOP_FINAL)/4_cts.odb
+
+measure-trial: trial-flat-timing trial-clock-report trial-area-report
+
+trial-flat-timing:
+	scripts/flat_timing.sh --top-odb $(TOP_TRIAL) --out build/measure/trial_flat_timing
+
+trial-clock-report:
+	scripts/clock_report.sh --top-odb $(TOP_TRIAL) --out build/measure/trial_clock_report
+
+trial-area-report:
+	scripts/area_report.sh --top-floorplan $(dir $(TOP_TRIAL))2_floorplan.odb --top-odb $(TOP_TRIAL) \
+	  --out build/measure/trial_area_report
