@@ -3,11 +3,12 @@ FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 LINK_WORK := $(LINK_ROOT)/build/bxtr_link
 LINK_RESULTS := $(LINK_WORK)/results/ihp-sg13g2/bxtr_link/base
+LINK_ECO := $(LINK_WORK)/results/ihp-sg13g2/bxtr_link/eco
 LINK_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(LINK_ROOT)/flow/bxtr_link/config.mk WORK_HOME=$(LINK_WORK) TMPDIR=/tmp
 
 .PHONY: link-synth link-floorplan link-place link-detail-place link-cts link-route link-final
-.PHONY: link-abstract link-check-floorplan link-clean
+.PHONY: link-eco link-abstract link-check-floorplan link-clean
 
 link-synth:
 	$(LINK_ORFS) synth
@@ -31,11 +32,27 @@ link-route:
 link-final:
 	$(LINK_ORFS) finish
 
+# The routed block is repaired on its extracted parasitics as a flow variant
+# of its own, which then gives the final database, GDS and views.
+link-eco: $(LINK_ECO)/6_final.gds
+
+$(LINK_ECO)/6_final.gds: $(LINK_RESULTS)/6_final.gds $(LINK_ROOT)/flow/common/eco.tcl
+	mkdir -p $(LINK_ECO)
+	cp $(LINK_RESULTS)/6_final.odb $(LINK_ECO)/5_eco_start.odb
+	cp $(LINK_RESULTS)/6_final.sdc $(LINK_ECO)/5_eco_start.sdc
+	cp $(LINK_RESULTS)/6_final.sdc $(LINK_ECO)/5_route.sdc
+	$(LINK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(LINK_ROOT)/flow/common/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_eco
+	$(LINK_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+$(LINK_RESULTS)/6_final.gds:
+	$(LINK_ORFS) finish
+
 # Each timing view is written in a session of its own, since with several
 # corners loaded every view takes the slow corner's clock-to-output.
-link-abstract: link-final
+link-abstract: link-eco
 	for corner in fast typ slow; do \
-	  $(LINK_ORFS) run RUN_SCRIPT=$(LINK_ROOT)/flow/common/abstract.tcl \
+	  $(LINK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(LINK_ROOT)/flow/common/abstract.tcl \
 	    CORNERS=$$corner RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \
 	done
 

@@ -26,12 +26,69 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "bxtr_link"
-lef = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/base/bxtr_link.lef"
-gds = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/base/6_final.gds"
-lib = { slow = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/base/bxtr_link_slow.lib", fast = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/base/bxtr_link_fast.lib", typical = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/base/bxtr_link_typ.lib" }
+lef = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco/bxtr_link.lef"
+gds = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco/6_final.gds"
+lib = { slow = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco/bxtr_link_slow.lib", fast = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco/bxtr_link_fast.lib", typical = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco/bxtr_link_typ.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# crossings between unrelated clocks: hclk, rx_wclk and the clk_core family
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.u_bridge.request", "u_ahb.u_regs.core_ack", "u_ahb.u_regs.core_busy", "u_ahb.u_regs.core_irq"]
+reason = "bridge handshake toggles and the interrupt level, two stages on the receiving side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_bridge.request_addr", "u_ahb.u_bridge.request_write", "u_ahb.u_bridge.request_wdata"]
+to = ["u_ahb.u_regs.word_addr", "u_ahb.u_regs.cfg_write", "u_ahb.u_regs.cfg_wdata"]
+reason = "a transfer's address, direction and data are held in hclk until clk_core has seen the request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_regs.core_rdata"]
+to = ["u_ahb.u_bridge.hrdata"]
+reason = "read data is held in clk_core until hclk has seen the acknowledge toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clkgen.u_core_reset.stage1", "u_clkgen.u_core_reset.stage2", "u_clkgen.u_port_reset.stage1", "u_clkgen.u_port_reset.stage2", "u_clkgen.u_stat_reset.stage1", "u_clkgen.u_stat_reset.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two stages in each clk_core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_clkgen.u_rx_reset.stage1", "u_clkgen.u_rx_reset.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two rx_wclk stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_clkgen.u_hclk_reset.stage1", "u_clkgen.u_hclk_reset.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two hclk stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clkgen.u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset clears the bridge's view of the core at once, so a transfer waiting when rst_n falls ends with ERROR"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clkgen.u_port_reset.stage2", "u_clkgen.u_rx_reset.stage2"]
+to = ["u_link*.rst_n", "u_link*.rx_rst_n"]
+reason = "each partition reset is released in its own clock, and inside the partition reaches the other clock only through the word FIFO's two-stage flags, which the partition's own crossing entries cover"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "u_link*.scan_out", "u_ahb.u_bridge.u_core_sync.q"]
+to = ["u_link*.scan_in", "scan_out"]
+reason = "scan data moves only in the shift mode, where every clock is clk_core, and scan_en holds it in the functional mode"

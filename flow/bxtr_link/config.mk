@@ -88,3 +88,13 @@ export HOLD_SLACK_MARGIN = 0.03
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# repair of the routed block
+# Extraction here takes nominal RC, and sign-off's slow corner 12% more
+# capacitance, so setup is repaired with a margin.
+export ECO_START = 5_eco_start
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 20
+export ECO_SETUP_MARGIN = 0.3
+export ECO_HOLD_MARGIN = 0.05
+export ECO_ROUTE_ITERATIONS = 64

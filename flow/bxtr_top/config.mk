@@ -103,6 +103,9 @@ export HOLD_SLACK_MARGIN = 0.03
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna_diodes.tcl
+# A few overflowed gcells below the partition row are left to the detailed
+# router, which has the tracks that global routing keeps back.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # finishing
 # Decap cells added after routing can break spacing to the wires, so the

@@ -207,7 +207,9 @@ proc drive_output {block db name source near} {
     odb::dbInst_destroy $tie
   }
   if {[llength [$net getBTerms]]} {
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "${name}_scan_buffer"]
+    # a bracket in an instance name breaks name matching in the extracted parasitics
+    set buffer_name [string map {[ _ ] {}} $name]_scan_buffer
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $buffer_name]
     [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $net
     $buffer setLocation {*}[$near getLocation]
