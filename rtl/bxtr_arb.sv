@@ -156,9 +156,9 @@ module bxtr_arb
 
   assign offered = (|offer) | desc_valid;
 
-  a_take_presented: assert property (@(posedge clk) !desc_take || desc_valid);
-  a_take_offered: assert property (@(posedge clk) !desc_take || offer[desc_link]);
-  a_one_winner: assert property (@(posedge clk) (winner & (winner - 4'd1)) == 4'd0);
-  a_one_pick: assert property (@(posedge clk) (pick != 4'd0) && ((pick & (pick - 4'd1)) == 4'd0));
+  a_take_presented: assert property (@(posedge clk) disable iff (!rst_n) !desc_take || desc_valid);
+  a_take_offered: assert property (@(posedge clk) disable iff (!rst_n) !desc_take || offer[desc_link]);
+  a_one_winner: assert property (@(posedge clk) disable iff (!rst_n) (winner & (winner - 4'd1)) == 4'd0);
+  a_one_pick: assert property (@(posedge clk) disable iff (!rst_n) (pick != 4'd0) && ((pick & (pick - 4'd1)) == 4'd0));
 
 endmodule

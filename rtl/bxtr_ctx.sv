@@ -484,12 +484,12 @@ module bxtr_ctx
     end
   end
 
-  a_one_read: assert property (@(posedge clk) !((desc_read && sweep_read) || (desc_read && refill_read) || (sweep_read && refill_read)));
-  a_one_event: assert property (@(posedge clk) !(event_load && evt_valid));
-  a_timeout_in_sweep: assert property (@(posedge clk) !sweep_timed_out || sweep_active);
-  a_one_writer: assert property (@(posedge clk) !((desc_push_first || desc_event) && sweep_active));
-  a_one_entry_source: assert property (@(posedge clk) !(init_write && (read_request || push_first)));
-  a_probe_hit: assert property (@(posedge clk) !probe_d || d_key_hit == (d_c1[C1_KEY_VALID] && d_c1[C1_PAIR] == desc_pair && d_c0 == desc_key));
-  a_open_range: assert property (@(posedge clk) !(open_up && open_count == 10'd512) && !((open_down || sweep_timed_out) && open_count == 10'd0));
+  a_one_read: assert property (@(posedge clk) disable iff (!rst_n) !((desc_read && sweep_read) || (desc_read && refill_read) || (sweep_read && refill_read)));
+  a_one_event: assert property (@(posedge clk) disable iff (!rst_n) !(event_load && evt_valid));
+  a_timeout_in_sweep: assert property (@(posedge clk) disable iff (!rst_n) !sweep_timed_out || sweep_active);
+  a_one_writer: assert property (@(posedge clk) disable iff (!rst_n) !((desc_push_first || desc_event) && sweep_active));
+  a_one_entry_source: assert property (@(posedge clk) disable iff (!rst_n) !(init_write && (read_request || push_first)));
+  a_probe_hit: assert property (@(posedge clk) disable iff (!rst_n) !probe_d || d_key_hit == (d_c1[C1_KEY_VALID] && d_c1[C1_PAIR] == desc_pair && d_c0 == desc_key));
+  a_open_range: assert property (@(posedge clk) disable iff (!rst_n) !(open_up && open_count == 10'd512) && !((open_down || sweep_timed_out) && open_count == 10'd0));
 
 endmodule

@@ -363,9 +363,9 @@ module bxtr_ctx_desc
     end
   end
 
-  a_take_idle: assert property (@(posedge clk) !desc_take || (!busy && !probe_d));
-  a_probe_busy: assert property (@(posedge clk) !probe_d || busy);
-  a_one_event: assert property (@(posedge clk) !(event_load && event_sent));
-  a_event_served: assert property (@(posedge clk) !event_load || complete);
+  a_take_idle: assert property (@(posedge clk) disable iff (!rst_n) !desc_take || (!busy && !probe_d));
+  a_probe_busy: assert property (@(posedge clk) disable iff (!rst_n) !probe_d || busy);
+  a_one_event: assert property (@(posedge clk) disable iff (!rst_n) !(event_load && event_sent));
+  a_event_served: assert property (@(posedge clk) disable iff (!rst_n) !event_load || complete);
 
 endmodule

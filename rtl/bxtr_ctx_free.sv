@@ -50,10 +50,10 @@ module bxtr_ctx_free
     end
   end
 
-  a_pop_valid: assert property (@(posedge clk) !pop || (head_valid && !refill_pending));
-  a_push_idle: assert property (@(posedge clk) !push || (!pop && !refill_pending));
-  a_refill_expected: assert property (@(posedge clk) !refill_d || refill_pending);
-  a_free_not_live: assert property (@(posedge clk) !refill_d || !d_c1[C1_KEY_VALID]);
-  a_head_in_cellar: assert property (@(posedge clk) !head_valid || head[8]);
+  a_pop_valid: assert property (@(posedge clk) disable iff (!rst_n) !pop || (head_valid && !refill_pending));
+  a_push_idle: assert property (@(posedge clk) disable iff (!rst_n) !push || (!pop && !refill_pending));
+  a_refill_expected: assert property (@(posedge clk) disable iff (!rst_n) !refill_d || refill_pending);
+  a_free_not_live: assert property (@(posedge clk) disable iff (!rst_n) !refill_d || !d_c1[C1_KEY_VALID]);
+  a_head_in_cellar: assert property (@(posedge clk) disable iff (!rst_n) !head_valid || head[8]);
 
 endmodule

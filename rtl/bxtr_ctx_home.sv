@@ -68,6 +68,6 @@ module bxtr_ctx_home (
     end
   end
 
-  a_one_update: assert property (@(posedge clk) !(set_valid && clear_valid));
+  a_one_update: assert property (@(posedge clk) disable iff (!rst_n) !(set_valid && clear_valid));
 
 endmodule

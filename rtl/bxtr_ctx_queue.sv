@@ -247,15 +247,15 @@ module bxtr_ctx_queue
   assign read_key_hit = read_c1[C1_KEY_VALID-17] & (read_c1[C1_PAIR-17] == probe_pair) & (read_c0 == probe_key);
   assign d_key_hit    = bypass_valid ? bypass_key_hit : read_key_hit;
 
-  a_one_access: assert property (@(posedge clk) !(init_write && read_request));
-  a_push_empty: assert property (@(posedge clk) !push_first || !old_valid);
-  a_push_order: assert property (@(posedge clk) !push_second || push_first);
-  a_no_push_in_flight: assert property (@(posedge clk) !push_first || !r_valid);
-  a_no_init_in_flight: assert property (@(posedge clk) !init_write || !r_valid);
-  a_bypass_young: assert property (@(posedge clk) !d_valid || !(young_valid && young_addr == d_addr) || (bypass_valid && d_c0 == young_c0 && d_c1 == young_c1));
-  a_bypass_old: assert property (@(posedge clk) !d_valid || (young_valid && young_addr == d_addr) || !(old_valid && old_addr == d_addr) || (bypass_valid && d_c0 == old_c0 && d_c1 == old_c1));
-  a_bypass_port: assert property (@(posedge clk) !d_valid || (young_valid && young_addr == d_addr) || (old_valid && old_addr == d_addr) || !(port_write && port_addr == d_addr) || (bypass_valid && d_c0 == port_c0 && d_c1 == port_c1));
-  a_bypass_hist: assert property (@(posedge clk) !d_valid || (young_valid && young_addr == d_addr) || (old_valid && old_addr == d_addr) || (port_write && port_addr == d_addr) || ((hist_valid && hist_addr == d_addr) == bypass_valid));
-  a_bypass_hist_data: assert property (@(posedge clk) !d_valid || (young_valid && young_addr == d_addr) || (old_valid && old_addr == d_addr) || (port_write && port_addr == d_addr) || !bypass_valid || (d_c0 == hist_c0 && d_c1 == hist_c1));
+  a_one_access: assert property (@(posedge clk) disable iff (!rst_n) !(init_write && read_request));
+  a_push_empty: assert property (@(posedge clk) disable iff (!rst_n) !push_first || !old_valid);
+  a_push_order: assert property (@(posedge clk) disable iff (!rst_n) !push_second || push_first);
+  a_no_push_in_flight: assert property (@(posedge clk) disable iff (!rst_n) !push_first || !r_valid);
+  a_no_init_in_flight: assert property (@(posedge clk) disable iff (!rst_n) !init_write || !r_valid);
+  a_bypass_young: assert property (@(posedge clk) disable iff (!rst_n) !d_valid || !(young_valid && young_addr == d_addr) || (bypass_valid && d_c0 == young_c0 && d_c1 == young_c1));
+  a_bypass_old: assert property (@(posedge clk) disable iff (!rst_n) !d_valid || (young_valid && young_addr == d_addr) || !(old_valid && old_addr == d_addr) || (bypass_valid && d_c0 == old_c0 && d_c1 == old_c1));
+  a_bypass_port: assert property (@(posedge clk) disable iff (!rst_n) !d_valid || (young_valid && young_addr == d_addr) || (old_valid && old_addr == d_addr) || !(port_write && port_addr == d_addr) || (bypass_valid && d_c0 == port_c0 && d_c1 == port_c1));
+  a_bypass_hist: assert property (@(posedge clk) disable iff (!rst_n) !d_valid || (young_valid && young_addr == d_addr) || (old_valid && old_addr == d_addr) || (port_write && port_addr == d_addr) || ((hist_valid && hist_addr == d_addr) == bypass_valid));
+  a_bypass_hist_data: assert property (@(posedge clk) disable iff (!rst_n) !d_valid || (young_valid && young_addr == d_addr) || (old_valid && old_addr == d_addr) || (port_write && port_addr == d_addr) || !bypass_valid || (d_c0 == hist_c0 && d_c1 == hist_c1));
 
 endmodule

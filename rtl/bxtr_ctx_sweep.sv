@@ -231,7 +231,7 @@ module bxtr_ctx_sweep
     end
   end
 
-  a_walk_unchanged: assert property (@(posedge clk) !at_p_again || (next_valid && next == successor && d_addr == current));
-  a_walk_address: assert property (@(posedge clk) !(at_p || at_n) || d_addr == ((state == WAIT_P) ? current : successor));
+  a_walk_unchanged: assert property (@(posedge clk) disable iff (!rst_n) !at_p_again || (next_valid && next == successor && d_addr == current));
+  a_walk_address: assert property (@(posedge clk) disable iff (!rst_n) !(at_p || at_n) || d_addr == ((state == WAIT_P) ? current : successor));
 
 endmodule

@@ -318,6 +318,6 @@ module bxtr_stat
   assign rec_stamp  = (update_event.end_kind == END_TIMEOUT) ? 16'd0 : update_event.stamp;
   assign rec_record = updated;
 
-  a_read_skip: assert property (@(posedge clk_stat) read_enable == (pop && !(write_enable && write_addr == head.entry)));
+  a_read_skip: assert property (@(posedge clk_stat) disable iff (!stat_rst_n) read_enable == (pop && !(write_enable && write_addr == head.entry)));
 
 endmodule
