@@ -10,7 +10,7 @@ include $(TOP_ROOT)/flow/link.mk
 endif
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-detail-place
-.PHONY: top-cts top-route top-final top-clean
+.PHONY: top-cts top-route top-route-bounded top-final top-clean
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -32,12 +32,31 @@ top-detail-place:
 top-cts:
 	$(TOP_MAKE) cts
 
-top-route:
+# global routing is the project's own step, which keeps its congestion for
+# the detailed router
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/base
+
+top-route: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_MAKE) route
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROOT)/flow/bxtr_top/global_route.tcl
+	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/bxtr_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+$(TOP_RESULTS)/4_cts.odb:
+	$(TOP_MAKE) cts
+
+# Detailed routing cut off after a few passes gives a first layout whose
+# remaining markers are listed, where the full route would not end in time.
+ROUTE_PASSES ?= 3
+
+top-route-bounded: $(TOP_RESULTS)/5_1_grt.odb
+	ROUTE_PASSES=$(ROUTE_PASSES) $(TOP_MAKE) run \
+	  RUN_SCRIPT=$(TOP_ROOT)/flow/bxtr_top/detail_route_bounded.tcl RUN_LOG_NAME_STEM=5_2_route
+	$(TOP_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The top is built on the partition's final views, so the partition is
 # routed and its views written first.
-top-final: link-abstract
+top-final: link-abstract top-route
 	$(TOP_MAKE) finish
 
 top-clean:

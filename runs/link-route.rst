@@ -27,5 +27,16 @@ filter word and their gated clocks crowd the pins. The next run spreads the
 filter banks with cell padding there, so that detailed routing starts from a
 less crowded Metal2.
 
-Nothing past detailed routing has been run: no fill, GDS, abstract or
-sign-off of the partition yet.
+link-route-2 was let run to the end, without the padding. Detailed
+routing reached 0 markers after 44 passes and 6 hours 55 minutes (15,078
+after the first pass, 303 after the fourteenth, 22 from the twenty-third to
+the twenty-seventh, 4 for four passes before the last), then one round of
+antenna repair put 647 markers back, which six more passes cleared. The
+finish stage gave the GDS in 2 minutes::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   Design area 642513 um^2 63% utilization.
+
+The routed database had 19,178 cells and 2,139,740 um of wire. Its whole
+sign-off run is recorded in link-signoff.

@@ -28,8 +28,8 @@ load_ff = 20.0
 
 [files]
 synth = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/base/1_2_yosys.v"
-odb = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco/6_final.odb"
-gds = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco/6_final.gds"
+odb = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/named/6_final.odb"
+gds = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/named/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -9,7 +9,7 @@ SRAM_HOME := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # partition views, written by the partition's abstract step
-LINK_VIEWS ?= $(TOP_ROOT)/build/bxtr_link/results/ihp-sg13g2/bxtr_link/base
+LINK_VIEWS ?= $(TOP_ROOT)/build/bxtr_link/results/ihp-sg13g2/bxtr_link/named
 LINK_LEF ?= $(LINK_VIEWS)/bxtr_link.lef
 LINK_SLOW_LIB ?= $(LINK_VIEWS)/bxtr_link_slow.lib
 LINK_FAST_LIB ?= $(LINK_VIEWS)/bxtr_link_fast.lib
@@ -105,7 +105,10 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna_diodes.tcl
 # A few overflowed gcells below the partition row are left to the detailed
 # router, which has the tracks that global routing keeps back.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Each incremental global route after a repair ran for over half an hour on
+# one thread here, so the routed top is repaired afterwards instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # finishing
 # Decap cells added after routing can break spacing to the wires, so the

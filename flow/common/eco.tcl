@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# parasitics of the routed wires
+# parasitics of the routed wires, read back so that the repair sees them
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$::env(ECO_START).spef
@@ -77,6 +77,19 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# The router writes off-grid jogs into the wires that reach the SRAM and
+# port pins, and reading them back stops it (DRT-1010), so those nets are
+# routed again too.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set edge [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set edge 1 }
+  }
+  if {$edge} {
+    dict set touched [$net getName] $net
+  }
+}
 set rerouted 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -87,7 +100,10 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets touched, $rerouted wires removed"
 
-global_route -end_incremental
+# Only the nets without wires are routed. Incremental routing takes long on
+# one thread (50 minutes here), but a plain global route ignores the wires
+# that stay, and detailed routing then started with 195,000 markers.
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 
