@@ -173,6 +173,7 @@ package bxtr_ref_pkg;
     bit                  allow_drops;
     bit                  check_timeout_window;
     int                  uncertain_records;
+    int                  known_entry [xkey_t];
 
     // timestamps
     realtime             core_period;
@@ -239,6 +240,7 @@ package bxtr_ref_pkg;
       records_received = 0;
       records_dropped = 0;
       uncertain_records = 0;
+      known_entry.delete();
       stamp_base = release_time;
       stamp_known = 0;
     endfunction
@@ -486,6 +488,12 @@ package bxtr_ref_pkg;
       records_received++;
       if (beat[1][35:0] != 0)
         fail($sformatf("%s beat 1 bits [35:0] are %09h", what, beat[1][35:0]));
+      // an exchange that opened on an empty home entry
+      if (known_entry.exists(key)) begin
+        if (entry != known_entry[key])
+          fail($sformatf("%s in table entry %0d, its home entry is %0d", what, entry, known_entry[key]));
+        known_entry.delete(key);
+      end
 
       if (code == END_TIMEOUT) begin
         exch_t x;

@@ -2,6 +2,11 @@ include = "signoff/bxtr_top.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_port", "clk_stat", "exp_clk"]]
 
+# the partition's views come from its routed database with the scan buffers
+# renamed (named), or from its repaired one (-D link=eco)
+[vars]
+link = "named"
+
 [files]
 synth = "build/bxtr_top/results/ihp-sg13g2/bxtr_top/base/1_2_yosys.v"
 odb = "build/bxtr_top/results/ihp-sg13g2/bxtr_top/base/6_final.odb"
@@ -26,9 +31,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "bxtr_link"
-lef = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco/bxtr_link.lef"
-gds = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco/6_final.gds"
-lib = { slow = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco/bxtr_link_slow.lib", fast = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco/bxtr_link_fast.lib", typical = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco/bxtr_link_typ.lib" }
+lef = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/$link/bxtr_link.lef"
+gds = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/$link/6_final.gds"
+lib = { slow = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/$link/bxtr_link_slow.lib", fast = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/$link/bxtr_link_fast.lib", typical = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/$link/bxtr_link_typ.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -92,3 +97,18 @@ scheme = "other"
 from = ["scan_in", "u_link*.scan_out", "u_ahb.u_bridge.u_core_sync.q"]
 to = ["u_link*.scan_in", "scan_out"]
 reason = "scan data moves only in the shift mode, where every clock is clk_core, and scan_en holds it in the functional mode"
+
+[[coverage.exclude]]
+module = "bxtr_ahb_bridge"
+text = ["default: begin"]
+reason = "the state register holds one of its six codes, and no input leads to the other two"
+
+[[coverage.exclude]]
+module = "bxtr_regs"
+text = ["default: begin"]
+reason = "the state register holds one of its five codes, and no input leads to the other three"
+
+[[coverage.exclude]]
+module = "bxtr_stat"
+text = ["updated.frames = frames_sum[32]", "updated.words = words_sum[32]", "updated.out_of_order = out_of_order_sum[16]"]
+reason = "FRAMES and WORDS saturate only after 2^32 frames or words of one exchange and OUT_OF_ORDER after 2^16 frames, far beyond any bench run"

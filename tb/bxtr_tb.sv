@@ -17,14 +17,30 @@ module bxtr_tb;
   logic rx_rst_n = 1;
   logic hresetn = 1;
 
-  initial begin
+  // the half period is rounded to the time precision here, so that the model counts the same cycles
+  realtime core_half_ns;
+
+  function automatic void set_core_period(realtime period);
+    core_half_ns = $floor(period * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  // +period_ns is the first clock of the level under test, which for a partition is clk_port at
+  // twice the clk_core period, so a period above 12 ns is taken as clk_port
+  function automatic void read_period();
     void'($value$plusargs("period_ns=%f", period_ns));
+    if (period_ns > 12.0)
+      period_ns = period_ns / 2.0;
+  endfunction
+
+  initial begin
+    read_period();
+    set_core_period(period_ns);
     #3.1;
     forever begin
       clk_core = 1;
-      #(period_ns / 2.0);
+      #(core_half_ns);
       clk_core = 0;
-      #(period_ns / 2.0);
+      #(core_half_ns);
     end
   end
 
@@ -163,6 +179,8 @@ module bxtr_tb;
   int            maybe_delims [4];
   int            maybe_served;
   int            next_ox = 16'h0100;
+  longint        core_release_cycle = 0;
+  longint        rx_release_cycle = 0;
   bit            verbose = 0;
 
   function void fail(string text);
@@ -404,6 +422,10 @@ module bxtr_tb;
   endtask
 
   function automatic void release_resets(input bit core, input bit rx, input bit host);
+    if (core)
+      core_release_cycle = u_driver.cycle;
+    if (rx)
+      rx_release_cycle = u_driver.cycle;
     if (core) begin
       rst_n = 1;
       if (model != null)
@@ -418,6 +440,29 @@ module bxtr_tb;
     if (host)
       hresetn = 1;
   endfunction
+
+  // stop every link at once; a frame cut off no longer holds back later frames of its exchange
+  function automatic void flush_words();
+    for (int l = 0; l < 4; l++)
+      u_driver.flush(l);
+    foreach (exchange_eof[key])
+      if (exchange_eof[key] > u_driver.cycle)
+        exchange_eof[key] = u_driver.cycle;
+  endfunction
+
+  // A frame queued on return has its SOF taken at the earliest edge that the page promises after
+  // the last releases, the sixth rx_wclk edge after rst_n rises and the third after rx_rst_n rises.
+  // The driver presents a word in the cycle after the edge that takes it from its queue.
+  task automatic wait_first_word();
+    longint first = (core_release_cycle + 6 > rx_release_cycle + 3) ? core_release_cycle + 6 : rx_release_cycle + 3;
+    if (u_driver.cycle > first - 2)
+      fail("bench: the earliest word after a release has already passed");
+    while (u_driver.cycle < first - 2)
+      @(posedge rx_wclk);
+    #1.0;
+    if (u_driver.busy())
+      fail("bench: words are still queued ahead of the first frame after a release");
+  endtask
 
   task automatic reset_all(input int core_cycles = 20);
     assert_resets(1, 1, 1);
@@ -612,7 +657,7 @@ module bxtr_tb;
 
   // watchdog
   initial begin
-    automatic realtime limit_us = 3000.0;
+    automatic realtime limit_us = 1200.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog at %0t", $realtime);
@@ -624,8 +669,10 @@ module bxtr_tb;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
-    u_export.core_period = period_ns;
-    model = new(period_ns);
+    read_period();
+    set_core_period(period_ns);
+    u_export.core_period = 2.0 * core_half_ns;
+    model = new(2.0 * core_half_ns);
     $display("bench: test %s seed %0d clk_core %0.3f ns", test_name, seed, period_ns);
     #0.5;
     if (test_name != "reset")

@@ -16,7 +16,7 @@ package bxtr_tb_pkg;
     realtime   at;
   } export_record_t;
 
-  typedef enum int {ABANDON_NONE, ABANDON_SHORT, ABANDON_SOF, ABANDON_OSET} abandon_e;
+  typedef enum int {ABANDON_NONE, ABANDON_SHORT, ABANDON_SOF, ABANDON_OSET, ABANDON_LOSS} abandon_e;
 
   // what a test asks for
   typedef struct {
@@ -43,6 +43,7 @@ package bxtr_tb_pkg;
     int          abandon_at;
     bit          uncertain;
     int          gaps;
+    bit [5:0][31:0] flip;
   } frame_spec_t;
 
   localparam bit [31:0] IDLE_WORD = 32'hBC95B5B5;
@@ -104,6 +105,7 @@ package bxtr_tb_pkg;
     s.abandon_at = 0;
     s.uncertain = 0;
     s.gaps = 0;
+    s.flip = '0;
     return s;
   endfunction
 
@@ -118,7 +120,7 @@ package bxtr_tb_pkg;
     h[3] = {s.seq_id, s.df_ctl, s.seq_cnt};
     h[4] = {s.ox_id, s.rx_id};
     h[5] = s.parameter_word;
-    return h;
+    return h ^ s.flip;
   endfunction
 
   function automatic bit [23:0] eof_code(eof_e e, bit positive);
@@ -183,12 +185,14 @@ package bxtr_tb_pkg;
     info.eof_time = 0;
 
     words.push_back(ordered_set({8'hB5, s.sof_code, s.sof_code}));
-    n = (s.abandon == ABANDON_NONE) ? body.size() : s.abandon_at;
+    // a frame that loses words in a full FIFO is sent whole
+    n = (s.abandon == ABANDON_NONE || s.abandon == ABANDON_LOSS) ? body.size() : s.abandon_at;
     for (int i = 0; i < n; i++)
       words.push_back(data_word(body[i]));
     case (s.abandon)
       ABANDON_NONE:  words.push_back(ordered_set(eof_code(s.eof, $urandom_range(1))));
       ABANDON_SHORT: words.push_back(ordered_set(eof_code(s.eof, $urandom_range(1))));
+      ABANDON_LOSS:  words.push_back(ordered_set(eof_code(s.eof, $urandom_range(1))));
       ABANDON_OSET:  words.push_back(idle_word());
       default: ;
     endcase

@@ -16,8 +16,11 @@
     for (int l = 0; l < 4; l++) begin
       reg_expect(link_addr(l, LREG_CTRL), 32'h1, "LINK_CTRL reset");
       reg_expect(link_addr(l, LREG_EVENT_ENABLE), 32'h0, "LINK_EVENT_ENABLE reset");
-      reg_expect(link_addr(l, 8'h10 + 16 * l + (l % 6)), 32'h0, "FILTER_VALUE reset");
-      reg_expect(link_addr(l, 8'h18 + 16 * (3 - l) + (l % 6)), 32'h0, "FILTER_MASK reset");
+      for (int f = 0; f < FILTERS; f++)
+        for (int w = 0; w < 6; w++) begin
+          reg_expect(link_addr(l, 8'h10 + 16 * f + w), 32'h0, "FILTER_VALUE reset");
+          reg_expect(link_addr(l, 8'h18 + 16 * f + w), 32'h0, "FILTER_MASK reset");
+        end
     end
 
     // writable fields
@@ -131,12 +134,23 @@
     wait_init_done();
     test_registers();
 
-    // dialogues on both pairs, either link as originator
-    for (int i = 0; i < 4; i++)
-      x[i] = new_exchange(i / 2, i % 2);
+    // dialogues on both pairs, either link as originator, and single frames; the table is
+    // empty, so each exchange is placed at its home entry
+    for (int i = 0; i < 8; i++) begin
+      x[i] = new_exchange((i / 2) % 2, i % 2);
+      for (int j = 0; j < i; j++)
+        while (hash_of(x[i].orig_id, x[i].resp_id, x[i].ox_id) == hash_of(x[j].orig_id, x[j].resp_id, x[j].ox_id))
+          x[i].ox_id += 16'h1000;
+      model.known_entry[{x[i].pair == 1, x[i].orig_id, x[i].resp_id, x[i].ox_id}] = hash_of(x[i].orig_id, x[i].resp_id, x[i].ox_id);
+    end
     for (int i = 0; i < 4; i++)
       send_dialogue(x[i], 1 + i);
+    for (int i = 4; i < 8; i++)
+      send_single(x[i]);
     drain();
+    checks++;
+    if (model.known_entry.num() != 0)
+      fail($sformatf("%0d records with a known table entry never arrived", model.known_entry.num()));
     check_registers();
 
     // four keys on one home entry, closed from the middle of the chain
@@ -247,6 +261,29 @@
     drain();
     check_registers();
 
+    // counts at their limits: LOST, ERRORED, SEQUENCES and LENGTH
+    y = new_exchange(0, 0);
+    send(spec_of(y, 0, 8'h80, 16'd0, F_FIRST_SEQ, 0));
+    send(spec_of(y, 0, 8'h80, 16'd32768, 24'h0, 0));
+    send(spec_of(y, 0, 8'h80, 16'd0, 24'h0, 0));
+    send(spec_of(y, 0, 8'h80, 16'd32768, 24'h0, 0));
+    send(spec_of(y, 0, 8'h80, 16'd32769, 24'h0, 1030));
+    send(spec_of(y, 1, 8'h81, 16'd0, F_LAST_SEQ | F_END_SEQ, 0));
+    y = new_exchange(1, 0);
+    send(spec_of(y, 0, 8'h82, 16'd0, F_FIRST_SEQ, 0));
+    for (int i = 0; i < 256; i++) begin
+      s = spec_of(y, i % 2, 8'h82, 16'd1, 24'h0, 0);
+      s.bad_crc = 1;
+      send(s);
+    end
+    send(spec_of(y, 1, 8'h83, 16'd0, F_LAST_SEQ | F_END_SEQ, 0));
+    y = new_exchange(0, 1);
+    for (int i = 0; i < 257; i++)
+      send(spec_of(y, i % 2, 8'(i), 16'd0, (i == 0) ? F_FIRST_SEQ : 24'h0, 0));
+    send(spec_of(y, 1, 8'hFF, 16'd1, F_LAST_SEQ | F_END_SEQ, 0));
+    drain();
+    check_registers();
+
     // header filters and LINK_CTRL.ENABLE
     reg_write(link_addr(2, 8'h10 + 0), 32'h0011_2233);
     reg_write(link_addr(2, 8'h18 + 0), 32'h00FF_FFFF);
@@ -275,8 +312,116 @@
     reg_write(link_addr(2, LREG_CTRL), 32'h0000_0001);
     reg_write(link_addr(3, LREG_CTRL), 32'h0000_0001);
 
+    test_filter_bits();
+
     test_events();
     check_wait_cycles();
+    check_registers();
+    test_word_loss();
+
+    // rst_n returns every partition register to its reset value, the filters from non-zero words
+    @(posedge clk_core);
+    #1.0;
+    assert_resets(1, 0, 0);
+    hold_low(0);
+    release_resets(1, 0, 0);
+    wait_init_done();
+    for (int l = 0; l < 4; l++)
+      for (int f = 0; f < FILTERS; f++)
+        for (int w = 0; w < 6; w++) begin
+          reg_expect(link_addr(l, 8'h10 + 16 * f + w), 32'h0, "FILTER_VALUE after rst_n");
+          reg_expect(link_addr(l, 8'h18 + 16 * f + w), 32'h0, "FILTER_MASK after rst_n");
+        end
+    check_registers();
+  endtask
+
+  // every header bit through every filter: each filter alone takes a frame equal to its value,
+  // then one with every header bit inverted
+  task automatic test_filter_bits();
+    exchange_t x [4];
+    frame_spec_t s [4];
+    frame_spec_t t;
+    bit [5:0][31:0] header [4];
+    for (int l = 0; l < 4; l++) begin
+      x[l] = new_exchange(l / 2, l % 2);
+      s[l] = spec_of(x[l], 0, 8'h70, 16'h3C5A, 24'h0, 1);
+      header[l] = header_of(s[l]);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int l = 0; l < 4; l++)
+        for (int f = 0; f < FILTERS; f++)
+          for (int w = 0; w < 6; w++) begin
+            if (pass == 0)
+              reg_write(link_addr(l, 8'h18 + 16 * f + w), 32'hFFFF_FFFF);
+            reg_write(link_addr(l, 8'h10 + 16 * f + w), pass ? ~header[l][w] : header[l][w]);
+          end
+      for (int f = 0; f < FILTERS; f++) begin
+        for (int l = 0; l < 4; l++)
+          reg_write(link_addr(l, LREG_CTRL), 32'h1 | (32'h100 << f));
+        for (int l = 0; l < 4; l++) begin
+          t = s[l];
+          t.flip = pass ? '1 : '0;
+          t.payload = f;
+          send(t);
+          // one bit away from the value is filtered out
+          t.flip[(f + l) % 6] = t.flip[(f + l) % 6] ^ (32'h1 << (f * 5 + l));
+          send(t);
+        end
+        wait_words_sent();
+        repeat (40) @(posedge rx_wclk);
+      end
+    end
+    for (int l = 0; l < 4; l++)
+      reg_write(link_addr(l, LREG_CTRL), 32'h1);
+    for (int l = 0; l < 4; l++)
+      send(spec_of(x[l], 1, 8'h71, 16'd0, F_LAST_SEQ | F_END_SEQ, 0));
+    drain();
+    check_registers();
+  endtask
+
+  // clk_core slowed below the word rate fills the word FIFOs, so a long frame loses words and is
+  // abandoned; short frames with room between them still pass. No frame is queued, since the
+  // timestamps would no longer follow the model's clock.
+  task automatic test_word_loss();
+    exchange_t x;
+    frame_spec_t s;
+    word_t pause [$];
+    word_t hole = idle_word();
+    hole.valid = 0;
+    // an idle after a pause takes any loss flag left over from the frame
+    for (int i = 0; i < 3; i++) begin
+      for (int j = 0; j < 10; j++)
+        pause.push_back(hole);
+      pause.push_back(idle_word());
+    end
+    for (int l = 0; l < 4; l++)
+      reg_write(link_addr(l, LREG_CTRL), 32'h0);
+    wait_words_sent();
+    u_driver.idle_valid = 0;
+    u_export.check_clock = 0;
+    set_core_period(2.0 * period_ns);
+    repeat (20) @(posedge clk_core);
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 3; i++) begin
+        x = new_exchange(l / 2, l % 2);
+        s = spec_of(x, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_LAST_SEQ | F_END_SEQ, i == 1 ? 90 + 7 * l : 0);
+        if (i == 1)
+          s.abandon = ABANDON_LOSS;
+        send(s, 0);
+        u_driver.push(l, pause);
+      end
+      model.link_event[l][3] = 1;
+    end
+    wait_words_sent();
+    repeat (100) @(posedge clk_core);
+    set_core_period(period_ns);
+    repeat (20) @(posedge clk_core);
+    @(negedge exp_clk);
+    #0.1;
+    u_export.check_clock = 1;
+    u_driver.idle_valid = 1;
+    for (int l = 0; l < 4; l++)
+      reg_write(link_addr(l, LREG_CTRL), 32'h1);
     check_registers();
   endtask
 
@@ -321,6 +466,18 @@
     send(spec_of(a, 1, 8'h02, 16'd0, 24'h0, 0), 6, 3);
     send(spec_of(b, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 0), 6, 3);
     send(spec_of(b, 1, 8'h02, 16'd0, 24'h0, 0), 6, 3);
+
+    // eight home entries taken, then eight more exchanges on them from every link, inserted
+    // from the free list while the queues drain
+    if (backlog)
+      for (int i = 0; i < 16; i++) begin
+        filler = new_exchange((i / 2) % 2, i % 2);
+        filler.orig_id = 24'h0B0B0B;
+        filler.resp_id = 24'h0C0C0C;
+        filler.ox_id = ox_with_hash(24'h0B0B0B, 24'h0C0C0C, 8'h90 + 8'(i % 8), i / 8);
+        send(spec_of(filler, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 0));
+        fillers.push_back(filler);
+      end
 
     // identical IDs on both tapped pairs
     same[0] = new_exchange(0, 0);
@@ -383,20 +540,31 @@
 
   // run 2: review cases
   task automatic test_review();
+    exchange_t x;
     bit [31:0] status;
+    bit [31:0] data;
     bit [31:0] depth;
     int queued;
     #1000;
     review_traffic(1);
-    repeat (200) @(posedge rx_wclk);
+
+    // A descriptor counts from its write until its pop has crossed back, so the count is exact
+    // once link 0 has been quiet for longer than a frame takes to reach the queue and nothing
+    // has been taken. INIT_DONE low on both sides of the read shows that no pop was made.
+    while (u_driver.backlog(0) > 0)
+      @(posedge rx_wclk);
+    repeat (40) @(posedge rx_wclk);
     reg_read(REG_STATUS, status);
     queued = model.link_queued[0];
     reg_read(link_addr(0, LREG_STATUS), depth);
+    reg_read(REG_STATUS, data);
     checks++;
-    if (status[0])
+    if (status[0] || data[0])
       fail("INIT_DONE already up, the queues are not backed up");
-    else if (depth > queued || depth + 2 < queued)
-      fail($sformatf("LINK_STATUS of link 0 is %0d with %0d descriptors queued", depth, queued));
+    else if (u_driver.backlog(0) > 0 || queued < 20)
+      fail($sformatf("bench: link 0 not quiet or not backed up at the LINK_STATUS read (%0d queued)", queued));
+    else
+      expect_equal("LINK_STATUS of link 0 with the queue backed up", depth, queued);
     wait_init_done();
     drain();
     close_fillers();
@@ -406,6 +574,25 @@
     review_traffic(0);
     close_fillers();
     review_closes();
+    drain();
+    check_registers();
+
+    // four home entries taken, then a new exchange on each from all four links in the same
+    // cycle, so that inserts from the free list follow each other as closely as the arbiter allows
+    fillers.delete();
+    for (int i = 0; i < 8; i++) begin
+      x = new_exchange((i / 2) % 2, i % 2);
+      x.orig_id = 24'h0D0D0D;
+      x.resp_id = 24'h0E0E0E;
+      x.ox_id = ox_with_hash(24'h0D0D0D, 24'h0E0E0E, 8'hA0 + 8'(i % 4), i / 4);
+      fillers.push_back(x);
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 4 * round; i < 4 * round + 4; i++)
+        send(spec_of(fillers[i], 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 0));
+      drain();
+    end
+    close_fillers();
     drain();
     check_registers();
   endtask
@@ -484,6 +671,9 @@
     int entries_seen [int];
     bit [31:0] data;
     wait_init_done();
+    // with the sweep held off, every borrowed home entry comes from the vector that the
+    // table sweep after rst_n set
+    reg_write(REG_CTRL, 0);
     for (int i = 0; i < 512; i++) begin
       x = new_exchange(i % 2, (i / 2) % 2);
       x.orig_id = 24'h0A0000 + 24'(i / 16);
@@ -530,6 +720,7 @@
     expect_equal("distinct table entries in the records", entries_seen.num(), 512);
 
     // the sweep frees the entries again
+    reg_write(REG_CTRL, 1);
     repeat (20000) @(posedge clk_core);
     for (int i = 0; i < 16; i++) begin
       x = new_exchange(i % 2, 1);
@@ -537,6 +728,22 @@
     end
     drain();
     check_registers();
+
+    // a full table again on other home entries, from the cellar and the home entries that the
+    // sweep has returned
+    pool.delete();
+    for (int i = 0; i < 512; i++) begin
+      x = new_exchange(i % 2, (i / 2) % 2);
+      x.orig_id = 24'h0A8000 + 24'(i / 16);
+      x.resp_id = 24'h0B8000;
+      x.ox_id = ox_with_hash(x.orig_id, x.resp_id, 8'(i % 32), 0);
+      send(spec_of(x, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 0));
+      if (i % 32 == 31)
+        wait_retired();
+    end
+    reg_read(REG_STATUS, data);
+    expect_equal("STATUS.OPEN with the table full again", data[25:16], 512);
+    check_registers(0);
   endtask
 
   // run 5: lost closing frames with a short time-out
@@ -611,6 +818,37 @@
     reg_write(REG_TIMEOUT, 2);
     repeat (4096 + 400) @(posedge clk_core);
     expect_equal("time-outs within one sweep after TIMEOUT is set", model.timed_out, 20);
+    check_registers();
+
+    // a time-out at the tail of one home's chain, where the next home's chain holds an empty
+    // link; the sweep is held off while the link is made, so it meets both in one pass
+    reg_write(REG_TIMEOUT, 0);
+    reg_write(REG_TICK, 4096);
+    group.delete();
+    for (int i = 0; i < 4; i++) begin
+      x = new_exchange(i % 2, 0);
+      x.orig_id = 24'h090909;
+      x.resp_id = 24'h0A0A0A;
+      x.ox_id = ox_with_hash(24'h090909, 24'h0A0A0A, (i == 0) ? 8'h50 : 8'h51, (i == 0) ? 0 : i - 1);
+      send(spec_of(x, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 0));
+      wait_retired();
+      group.push_back(x);
+    end
+    repeat (4 * 4096) @(posedge clk_core);
+    reg_write(REG_CTRL, 0);
+    send(spec_of(group[2], 1, 8'h02, 16'd0, F_LAST_SEQ | F_END_SEQ, 0));
+    send(spec_of(group[1], 1, 8'h02, 16'd0, 24'h0, 0));
+    send(spec_of(group[3], 1, 8'h02, 16'd0, 24'h0, 0));
+    wait_retired();
+    reg_write(REG_TIMEOUT, 2);
+    reg_write(REG_CTRL, 1);
+    repeat (4096 + 400) @(posedge clk_core);
+    expect_equal("time-outs after the sweep resumes", model.timed_out, 21);
+    for (int i = 1; i < 4; i += 2) begin
+      send(spec_of(group[i], 1, 8'h02, 16'd1, 24'h0, 0));
+      send(spec_of(group[i], 1, 8'h02, 16'd2, F_LAST_SEQ | F_END_SEQ, 0));
+    end
+    drain();
     check_registers();
   endtask
 
@@ -804,21 +1042,17 @@
     end
   endfunction
 
-  // rx_rst_n alone, with a frame starting in the first cycle after it
+  // rx_rst_n alone, with a frame starting at the first edge that takes words again
   task automatic rx_reset_with_frames(exchange_t x [4], int count);
-    realtime t0;
     @(posedge rx_wclk);
     #(WCLK_NS / 2.0 - 0.5);
-    t0 = $realtime;
     assert_resets(0, 1, 0);
-    for (int l = 0; l < 4; l++)
-      u_driver.flush(l);
-    repeat (7) @(posedge rx_wclk);
-    #1.0;
+    flush_words();
+    hold_low(1);
+    release_resets(0, 1, 0);
+    wait_first_word();
     for (int l = 0; l < 4; l++)
       send(spec_of(x[l], 0, 8'h01, 16'(count), 24'h0, 3), 6, 0);
-    #(t0 + 8.0 * WCLK_NS + 0.5 - $realtime);
-    release_resets(0, 1, 0);
   endtask
 
   // run 6: each reset alone and all together, from a random start, with first-cycle accesses
@@ -842,8 +1076,7 @@
     @(posedge clk_core);
     #1.0;
     assert_resets(1, 1, 1);
-    for (int l = 0; l < 4; l++)
-      u_driver.flush(l);
+    flush_words();
     u_driver.idle_valid = 1;
     fork
       begin
@@ -889,6 +1122,32 @@
     rx_reset_with_frames(x, 3);
     for (int l = 0; l < 4; l++)
       send(spec_of(x[l], 1, 8'h02, 16'd0, F_LAST_SEQ | F_END_SEQ, 0), 10);
+    drain();
+    check_registers();
+
+    // rx_rst_n inside a frame with the bus silent, then data words and an EOF without an SOF:
+    // the cleared frame stays abandoned, and the stray words make no frame
+    for (int l = 0; l < 4; l++) begin
+      y = new_exchange(l / 2, l % 2);
+      send(spec_of(y, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_LAST_SEQ | F_END_SEQ, 40), 0);
+    end
+    while (u_driver.backlog(0) > 20)
+      @(posedge rx_wclk);
+    u_driver.idle_valid = 0;
+    @(posedge rx_wclk);
+    #(WCLK_NS / 2.0);
+    assert_resets(0, 1, 0);
+    flush_words();
+    hold_low(1);
+    release_resets(0, 1, 0);
+    wait_first_word();
+    for (int l = 0; l < 4; l++)
+      u_driver.push(l, '{data_word(32'h0102_0304), data_word(32'h0506_0708), data_word(32'h090A_0B0C),
+                         data_word(32'h0D0E_0F10), data_word(32'h1112_1314), data_word(32'h1516_1718),
+                         data_word(32'h191A_1B1C), data_word(32'h1D1E_1F20), ordered_set(eof_code(EOF_T, 0))});
+    wait_words_sent();
+    repeat (20) @(posedge rx_wclk);
+    u_driver.idle_valid = 1;
     drain();
     check_registers();
 
@@ -961,12 +1220,7 @@
         #1.0;
         assert_resets(1, 0, 0);
         hold_low(0);
-        @(posedge rx_wclk);
-        #1.0;
-        for (int l = 0; l < 4; l++)
-          u_driver.flush(l);
-        y = new_exchange(0, 0);
-        send(spec_of(y, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 2), 6, 0);
+        flush_words();
         @(posedge rx_wclk);
         #(WCLK_NS / 2.0);
         fork
@@ -974,6 +1228,9 @@
           begin
             #0.5;
             release_resets(1, 0, 0);
+            wait_first_word();
+            y = new_exchange(0, 0);
+            send(spec_of(y, 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 2), 6, 0);
           end
         join
       end
@@ -1009,23 +1266,23 @@
     @(posedge rx_wclk);
     #(WCLK_NS / 2.0 - 0.5);
     assert_resets(1, 1, 1);
-    for (int l = 0; l < 4; l++)
-      u_driver.flush(l);
+    flush_words();
     fork
       begin
         hold_low(0);
         release_resets(1, 0, 0);
       end
       begin
-        repeat (7) @(posedge rx_wclk);
-        #1.0;
+        hold_low(1);
+        release_resets(0, 1, 0);
+      end
+      begin
+        wait (rst_n === 1'b1 && rx_rst_n === 1'b1);
+        wait_first_word();
         for (int l = 0; l < 4; l++) begin
           x[l] = new_exchange(l / 2, l % 2);
           send(spec_of(x[l], 0, 8'h01, 16'd0, F_FIRST_SEQ | F_END_SEQ, 1), 6, 0);
         end
-        @(posedge rx_wclk);
-        #(WCLK_NS / 2.0);
-        release_resets(0, 1, 0);
       end
       begin
         hold_low(2);
@@ -1123,8 +1380,7 @@
       repeat (16 + 5 * k) @(posedge rx_wclk);
       #(1.3 * k);
       assert_resets(0, 1, 0);
-      for (int l = 0; l < 4; l++)
-        u_driver.flush(l);
+      flush_words();
       hold_low(1);
       release_resets(0, 1, 0);
       repeat (8) @(posedge rx_wclk);
@@ -1147,8 +1403,7 @@
       repeat (2 * k) @(posedge clk_core);
       #0.3;
       assert_resets(1, 0, 0);
-      for (int l = 0; l < 4; l++)
-        u_driver.flush(l);
+      flush_words();
       hold_low(0);
       release_resets(1, 0, 0);
       wait_init_done();
