@@ -48,9 +48,10 @@ scanshift: top-final
 clean:
 	rm -rf build/bxtr_link build/bxtr_top build/signoff build/ci
 
-# the README's picture, scaled down from the flow's own picture of the placed top
+# the README's pictures, scaled down from the flow's own pictures of the top
 picture:
 	convert $(subst results,reports,$(TOP_FINAL))/3_3_place.png -resize 700x -colors 64 runs/bxtr_top_placed.png
+	convert $(subst results,reports,$(TOP_FINAL))/final_all.webp.png -resize 700x -colors 64 runs/bxtr_top_routed.png
 
 .PHONY: flat-timing clock-report area-report measure-bad-inputs
 .PHONY: measure-trial trial-flat-timing trial-clock-report trial-area-report

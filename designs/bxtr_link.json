@@ -79,7 +79,16 @@
     "seconds": 40,
     "instance": "dut.u_link0",
     "plusargs": [
-      "+test=workload"
+      "+test=basic",
+      "+test=review",
+      "+test=exportdrop",
+      "+test=collide",
+      "+test=timeout",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=reset",
+      "+test=reset_sweep"
     ],
     "timescale": "1ns/1ps"
   },

@@ -37,7 +37,7 @@ The status column records the covering test or run once it has been run.
        and costs one more cycle.
      - Pipeline model. Testbench case with two new exchanges on one home
        entry, each followed at once by its reply.
-     - passing in the pipeline model and in the bench's review run (its only miss is a LINK_STATUS count)
+     - passing in the pipeline model and in the bench's review run
    * - R2
      - With round-robin service and uneven queue backlog, an FCP_RSP on link 1
        reached the engine before its FCP_CMND on link 0. The engine opened,
@@ -48,7 +48,7 @@ The status column records the covering test or run once it has been run.
        compared modulo 2^16, which restores wire order across links.
      - Testbench case that backs up some queues and sends command and
        response in the two directions of one pair.
-     - passing in the bench's review run (its only miss is a LINK_STATUS count)
+     - passing in the bench's review run
    * - R3
      - A record of four beats takes 16 ``clk_core`` cycles, and single-frame
        exchanges of minimum size close one every 8.47 cycles. Export
@@ -80,7 +80,7 @@ The status column records the covering test or run once it has been run.
      - medium
      - The link pair is kept in C1 and compared with the key in stage D.
      - Testbench case with the same IDs on both pairs.
-     - passing in the bench's review run (its only miss is a LINK_STATUS count)
+     - passing in the bench's review run
    * - R6
      - An exchange whose closing frame was dropped, corrupted or never sent
        held its entry for ever, and such exchanges built up until the table
@@ -102,7 +102,7 @@ The status column records the covering test or run once it has been run.
        predecessor again, within 5 cycles and under the same bypass.
      - Pipeline model. Testbench case that closes a mid-chain entry and then
        sends a late frame of that exchange.
-     - passing in the pipeline model and in the bench's review run (its only miss is a LINK_STATUS count)
+     - passing in the pipeline model and in the bench's review run
    * - R8
      - Neither reset clears the SRAMs. After reset the free list and the home
        entries held random links, on which a chain walk could loop, and
@@ -114,7 +114,7 @@ The status column records the covering test or run once it has been run.
      - Gate-level runs from random SRAM contents. Testbench ``rst_n`` in
        mid-traffic, with a full check of the exchanges that follow.
        Four-state simulation.
-     - reset sweep run passing; the reset run failing on a frame sent inside the discard window after rst_n; gate-level runs not yet run; four-state run passing on the synthesized netlists
+     - reset and reset sweep runs passing; gate-level reset runs failing from some random start states (listed in the pending list); four-state run passing on the synthesized netlists
    * - R9
      - An asynchronous reset of the ``clk_stat`` divider cut ``clk_stat`` and
        ``exp_clk`` to a runt pulse and left a record half sent, and the
@@ -125,7 +125,7 @@ The status column records the covering test or run once it has been run.
      - Four-state simulation with a reset in each divider phase. Testbench
        assertions on ``clk_stat`` and ``exp_clk`` pulse widths and on record
        framing across ``rst_n``.
-     - four-state run passing on the synthesized and placed netlists; the bench's reset run failing as for R8
+     - four-state run passing on the synthesized and placed netlists; the bench's reset run passing; the gate-level reset runs failing as for R8
    * - R10
      - In ``shift`` the test muxes bypassed the divider flop, so partition and
        statistics flops were clocked about 0.2 ns earlier than in ``func``,
@@ -139,7 +139,7 @@ The status column records the covering test or run once it has been run.
        stay out of the chains.
      - Sign-off timing of ``shift`` at the fast corner. Scan shift
        simulation through every chain.
-     - not yet run: no routed level to time; scan shift run passing on the placed netlists
+     - failing: shift-mode hold at sign-off is -0.065 ns in the partition and -1.457 ns at the top's unfinished layout; scan shift run passing on the placed netlists
    * - R11
      - The locked cell figures (32,000 and 30,000) are twice the estimates,
        and the size check allows 1.5 times its figure, so a netlist of three
@@ -188,7 +188,7 @@ The status column records the covering test or run once it has been run.
        (:doc:`engine`, Write-back bypass).
      - Testbench case with two frames of one open exchange on two links back
        to back. Pipeline model.
-     - passing in the pipeline model and in the bench's review run (its only miss is a LINK_STATUS count)
+     - passing in the pipeline model and in the bench's review run
    * - S2
      - A descriptor walked from home entry H through the closed cellar entry
        E toward the live entry X. Between two of its chain steps the sweep
@@ -212,7 +212,7 @@ The status column records the covering test or run once it has been run.
        with ``dq_more`` = 1 (:doc:`interface`, Handoff and Arbitration).
      - Testbench case on wire order while a link refills its head during the
        sweep backlog.
-     - model found dq_more had to rise behind an offered head, now fixed; passing in the bench's review run (its only miss is a LINK_STATUS count) and random runs
+     - model found dq_more had to rise behind an offered head, now fixed; passing in the bench's review run and random runs
    * - S4
      - The originator sent SEQ_ID 0 with SEQ_CNT 0, and the responder replied
        with SEQ_ID 0 and SEQ_CNT 0. The reply was taken for the same sequence
@@ -222,7 +222,7 @@ The status column records the covering test or run once it has been run.
        sequence (:doc:`interface`, Exchanges step 3, and :doc:`engine`, Table
        entries).
      - Testbench case with both directions using one SEQ_ID.
-     - passing in the bench's review run (its only miss is a LINK_STATUS count) and the exchange model
+     - passing in the bench's review run and the exchange model
    * - S5
      - The descriptor could not mark an ABTS frame (R_CTL 0x81) and had no bit
        to spare. Key 64, SEQ_ID 8, SEQ_CNT 16, length 10, timestamp 16 and hash
@@ -233,4 +233,4 @@ The status column records the covering test or run once it has been run.
        separate EOF, CRC and end-of-sequence fields (:doc:`interface`, Frames
        and Descriptor).
      - Testbench case with an ABTS frame.
-     - passing in the bench's review run (its only miss is a LINK_STATUS count)
+     - passing in the bench's review run

@@ -38,13 +38,31 @@ the run did not reach. The record of each run follows the table.
      - 639,338 with macros, 63%
    * - link-route-2
      - bxtr_link
-     - detailed route, pass 14 or later
-     - +0.39
-     - 0
+     - GDS (detailed route in 44 passes, 6 h 55 min)
+     - +0.39 at global route; -2.01 in the flow's final report
+     - -15.97 (final report)
      - 26 endpoints before the routed repair
      - 0
-     - 303 markers, still falling
-     - 63% after the tree
+     - 0
+     - 449,980, 63.4% with macros
+   * - link-signoff-3
+     - bxtr_link
+     - whole sign-off of link-route-2, scan buffers renamed
+     - -3.590 (slow)
+     - -63.39
+     - -0.007 (fast), -0.065 (shift)
+     - -
+     - 0
+     - 449,980
+   * - link-eco
+     - bxtr_link
+     - repair on the extracted wires, reroute stopped
+     - +0.270 in the repair's own view
+     - 0
+     - +0.050
+     - 1,334 (incremental, 10 rounds)
+     - 103,247 at 40% of the first pass
+     - -
    * - top-place-1
      - bxtr_top
      - global placement, trial partition views
@@ -83,8 +101,30 @@ the run did not reach. The record of each run follows the table.
      - -
      - 577,152 with 28,331 cells, 58.0% (run G)
 
+   * - top-cts-rtl2
+     - bxtr_top
+     - global route after the tree, routed partition views
+     - clk_core -0.638 after the tree
+     - -48.1
+     - +0.030 after repair
+     - 539
+     - -
+     - 19,351 cells synthesized
+   * - top-route-bounded
+     - bxtr_top
+     - GDS, detailed route bounded to four passes
+     - -11.048 (slow, sign-off)
+     - -675.9
+     - -1.457 (slow), -1.265 (fast)
+     - 539
+     - 16,655 router markers
+     - 562,032 cells, 57.4% outside the partitions
+
 .. toctree::
 
    link-place-1
    link-route
+   link-signoff
+   link-eco
    top-place
+   top-route

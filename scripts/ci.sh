@@ -13,8 +13,8 @@ record() {
   echo "$1: $([ "$2" -eq 0 ] && echo pass || echo FAIL)"
 }
 
-# function checks of the top, while the flow runs
-signoff run signoff/bxtr_top.toml --only lock,design,bench -j 6 \
+# function checks of the top (bench, coverage and mutants), while the flow runs
+signoff run signoff/bxtr_top.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out "$out/top-function" > "$out/top-function.log" 2>&1 &
 function_run=$!
 

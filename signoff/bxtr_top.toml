@@ -112,3 +112,8 @@ reason = "the state register holds one of its five codes, and no input leads to 
 module = "bxtr_stat"
 text = ["updated.frames = frames_sum[32]", "updated.words = words_sum[32]", "updated.out_of_order = out_of_order_sum[16]"]
 reason = "FRAMES and WORDS saturate only after 2^32 frames or words of one exchange and OUT_OF_ORDER after 2^16 frames, far beyond any bench run"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "registers are 32-bit words reached by word-aligned transfers, and a transfer is taken on htrans[1] alone, since NONSEQ and SEQ are served alike"

@@ -27,6 +27,7 @@ module bxtr_export_monitor
   realtime  fall_time = 0;
   realtime  reset_fall = 0;
   bit       seen_rise = 0;
+  bit       reset_seen = 0;
 
   initial exp_ready = 1;
 
@@ -84,6 +85,11 @@ module bxtr_export_monitor
     end
   end
 
+  // Pulse widths are judged only once a reset has been released, since the
+  // dividers start in any state.
+  always @(posedge rst_n)
+    reset_seen = 1;
+
   // clk_stat is high two clk_core cycles and low at least two
   always @(exp_clk) begin
     if (check_clock) begin
@@ -93,7 +99,7 @@ module bxtr_export_monitor
         if (!rst_n && $realtime - reset_fall > 8.0 * core_period)
           fail("exp_clk still running in reset");
         rise_time = $realtime;
-        seen_rise = 1;
+        seen_rise = reset_seen;
       end
       else if (exp_clk === 1'b0) begin
         if (seen_rise && ($realtime - rise_time < 2.0 * core_period - 0.05 || $realtime - rise_time > 2.0 * core_period + 0.05))
