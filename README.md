@@ -90,9 +90,9 @@ commit since changes assertions only) and the flow as landed with this README; t
   is measured with shallow queues. This is listed as an open design issue.
 - Both Murphi models pass (`make model`), and each removed safeguard gives its
   counterexample (`make -C model faults`).
-- The four-state simulation and the scan shift simulation passed on the
-  synthesized and placed netlists and fail on their bad inputs; they have not
-  been repeated on the final netlists. The gate-level runs of sign-off
+- The four-state simulation and the scan shift simulation pass on the final
+  netlists of both levels (the top with its four partitions, 30 s and 253 s)
+  and fail on their bad inputs. The gate-level runs of sign-off
   stopped at 3.1 ns on the bench's exp_clk check, which judged the dividers
   before reset; with the bench waiting for the first reset release, 16 of 20
   top and 18 of 20 partition gate-level runs pass. The rest (a nonzero
