@@ -68,6 +68,7 @@ commit since changes assertions only) and the flow as landed with this README; t
 | Top setup, hold and recovery | 0 | setup -11.048 ns (602 endpoints), hold -1.457 ns, recovery -5.488 ns at slow | top-signoff-1 |
 | Top insertion at clk_core flops | at most 3.0 ns | 3.110 ns worst after the tree (slow) | top-cts-rtl2 |
 | Crossing skew clk_core to partition flops | at most 0.6 ns | 1.17 ns (partition flops 3.93 ns mean, capture banks 2.76 ns) | top-cts-rtl2 |
+| Flat timing across the hierarchy, worst pair (slow, func) | 0 | setup clk_stat to clk_core -11.048 ns, clk_port to clk_core -9.431 ns, clk_core to clk_port -6.182 ns; hold clk_port to clk_core -0.595 ns (shift, fast) | flat timing on top-signoff-1 and link-signoff-3 |
 | Hold buffers at the top | under 10% of cell area | 5.75% (1,980 buffers, 32,333 um2) | area report on top-route-bounded |
 | Top detailed-route markers | 0 | 16,655 after 4 passes (43,109 after the first) | top-route-bounded |
 | Retire rate (mean clk_core cycles per descriptor) | at most 8.5 | 6.605 | bench, test=workload |
