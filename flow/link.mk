@@ -4,12 +4,13 @@ export PDK_ROOT ?= /opt/pdk
 LINK_WORK := $(LINK_ROOT)/build/bxtr_link
 LINK_RESULTS := $(LINK_WORK)/results/ihp-sg13g2/bxtr_link/base
 LINK_ECO := $(LINK_WORK)/results/ihp-sg13g2/bxtr_link/eco
-LINK_NAMED := $(LINK_WORK)/results/ihp-sg13g2/bxtr_link/named
+LINK_ECO2 := $(LINK_WORK)/results/ihp-sg13g2/bxtr_link/eco2
+SIGNOFF ?= signoff
 LINK_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(LINK_ROOT)/flow/bxtr_link/config.mk WORK_HOME=$(LINK_WORK) TMPDIR=/tmp
 
 .PHONY: link-synth link-floorplan link-place link-detail-place link-cts link-route link-final
-.PHONY: link-eco link-named link-abstract link-check-floorplan link-clean
+.PHONY: link-eco link-eco2 link-abstract link-check-floorplan link-clean
 
 link-synth:
 	$(LINK_ORFS) synth
@@ -33,9 +34,8 @@ link-route:
 link-final:
 	$(LINK_ORFS) finish
 
-# The routed block can be repaired on its extracted parasitics as a flow
-# variant of its own. On the crowded filter banks of this floorplan its
-# detailed routing did not converge, so the views come from the routed block.
+# The routed block is repaired on its extracted parasitics and routed again
+# as a flow variant of its own, which gives the final database, GDS and views.
 link-eco: $(LINK_ECO)/6_final.gds
 
 $(LINK_ECO)/6_final.gds: $(LINK_RESULTS)/6_final.gds $(LINK_ROOT)/flow/common/eco.tcl
@@ -50,25 +50,26 @@ $(LINK_ECO)/6_final.gds: $(LINK_RESULTS)/6_final.gds $(LINK_ROOT)/flow/common/ec
 $(LINK_RESULTS)/6_final.gds:
 	$(LINK_ORFS) finish
 
-# The routed block's scan-out buffers were named with brackets before the
-# stitch script named them without, so they are renamed in a variant of
-# their own, which gives the final database, GDS and views.
-link-named: $(LINK_NAMED)/6_final.gds
+# A second round repairs on sign-off's parasitics of the first, and its
+# layout is the partition's final one.
+link-eco2: $(LINK_ECO2)/6_final.gds
 
-$(LINK_NAMED)/6_final.gds: $(LINK_RESULTS)/6_final.gds $(LINK_ROOT)/flow/common/rename_scan_buffers.tcl
-	mkdir -p $(LINK_NAMED)
-	cp $(LINK_RESULTS)/6_1_fill.odb $(LINK_NAMED)/6_1_start.odb
-	cp $(LINK_RESULTS)/6_1_fill.sdc $(LINK_NAMED)/6_1_start.sdc
-	cp $(LINK_RESULTS)/5_route.sdc $(LINK_NAMED)/5_route.sdc
-	$(LINK_ORFS) FLOW_VARIANT=named run RUN_SCRIPT=$(LINK_ROOT)/flow/common/rename_scan_buffers.tcl \
-	  RUN_LOG_NAME_STEM=6_1_rename
-	$(LINK_ORFS) FLOW_VARIANT=named do-6_final.sdc do-6_report do-gds
+$(LINK_ECO2)/6_final.gds: $(LINK_ECO)/6_final.gds $(LINK_ROOT)/flow/common/eco.tcl
+	cd $(LINK_ROOT) && $(SIGNOFF) run signoff/bxtr_link.toml --only parasitics -D stage=eco \
+	  --out build/signoff/bxtr_link_eco
+	mkdir -p $(LINK_ECO2)
+	cp $(LINK_ECO)/6_final.odb $(LINK_ECO2)/5_eco_start.odb
+	cp $(LINK_ECO)/6_final.sdc $(LINK_ECO2)/5_eco_start.sdc
+	cp $(LINK_ECO)/6_final.sdc $(LINK_ECO2)/5_route.sdc
+	$(LINK_ORFS) FLOW_VARIANT=eco2 ECO_PARASITICS=$(LINK_ROOT)/build/signoff/bxtr_link_eco/parasitics \
+	  run RUN_SCRIPT=$(LINK_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(LINK_ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds
 
 # Each timing view is written in a session of its own, since with several
 # corners loaded every view takes the slow corner's clock-to-output.
-link-abstract: $(LINK_NAMED)/6_final.gds
+link-abstract: $(LINK_ECO2)/6_final.gds
 	for corner in fast typ slow; do \
-	  $(LINK_ORFS) FLOW_VARIANT=named run RUN_SCRIPT=$(LINK_ROOT)/flow/common/abstract.tcl \
+	  $(LINK_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(LINK_ROOT)/flow/common/abstract.tcl \
 	    CORNERS=$$corner RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \
 	done
 

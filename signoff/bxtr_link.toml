@@ -1,6 +1,11 @@
 include = "signoff/bxtr_link.limits.toml"
 design = "designs/bxtr_link.json"
 
+# the final layout is the second repair round (eco2); the first (eco) is
+# read for its parasitics, which the second round repairs on
+[vars]
+stage = "eco2"
+
 # port budgets of the partition edge; the top's own budgets are the
 # specification's locked ones, and these split them across the edge
 [[timing.port]]
@@ -28,8 +33,8 @@ load_ff = 20.0
 
 [files]
 synth = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/base/1_2_yosys.v"
-odb = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/named/6_final.odb"
-gds = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/named/6_final.gds"
+odb = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/$stage/6_final.odb"
+gds = "build/bxtr_link/results/ihp-sg13g2/bxtr_link/$stage/6_final.gds"
 
 [[mode]]
 name = "func"

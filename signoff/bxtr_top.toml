@@ -2,10 +2,9 @@ include = "signoff/bxtr_top.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_port", "clk_stat", "exp_clk"]]
 
-# the partition's views come from its routed database with the scan buffers
-# renamed (named), or from its repaired one (-D link=eco)
+# the partition's views come from its final repaired database
 [vars]
-link = "named"
+link = "eco2"
 
 [files]
 synth = "build/bxtr_top/results/ihp-sg13g2/bxtr_top/base/1_2_yosys.v"

@@ -8,7 +8,8 @@ COMMON_FLOW := $(LINK_ROOT)/flow/common
 SRAM_HOME := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
-export NUM_CORES = 4
+# Detailed routing is most of the run; eight threads, pinned so that runs repeat.
+export NUM_CORES = 8
 
 # sources
 export SYNTH_HDL_FRONTEND = slang
@@ -84,17 +85,31 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
+# The routed nets in the filter banks came out longer than global routing
+# had them (setup +0.21 ns at global route, -2.01 ns on the routed wires,
+# 271 slew misses at sign-off), so the repairs up to global route keep
+# margins for the detours.
+export SETUP_SLACK_MARGIN = 0.3
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# the non-default rule stays on the port clocks' trees only
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/clock_rules.tcl
+export CLOCK_RULE_NETS = clk_port rx_wclk clknet_*_clk_port clknet_*_rx_wclk
 
 # repair of the routed block
 # Extraction here takes nominal RC, and sign-off's slow corner 12% more
-# capacitance, so setup is repaired with a margin.
+# capacitance. On the long nets of the first layout sign-off read 1.6 ns
+# worse than this extraction, so setup is repaired with a wide margin.
 export ECO_START = 5_eco_start
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
-export ECO_SETUP_MARGIN = 0.3
+export ECO_SETUP_MARGIN = 0.8
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ROUTE_ITERATIONS = 64
+# The first repair reads the flow's extraction, on which setup was -0.45 ns
+# where sign-off read -1.79 ns, so a second one reads sign-off's parasitics.
+export ECO_PARASITICS ?=

@@ -9,7 +9,7 @@ SRAM_HOME := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # partition views, written by the partition's abstract step
-LINK_VIEWS ?= $(TOP_ROOT)/build/bxtr_link/results/ihp-sg13g2/bxtr_link/named
+LINK_VIEWS ?= $(TOP_ROOT)/build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco2
 LINK_LEF ?= $(LINK_VIEWS)/bxtr_link.lef
 LINK_SLOW_LIB ?= $(LINK_VIEWS)/bxtr_link_slow.lib
 LINK_FAST_LIB ?= $(LINK_VIEWS)/bxtr_link_fast.lib

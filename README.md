@@ -135,8 +135,8 @@ levels.
 | `make model` | both Murphi models |
 | `make link-place`, `make top-place` | a level through global placement |
 | `make link-route`, `make link-final` | the partition to routing and GDS |
-| `make link-named`, `make link-abstract` | the partition's final database with renamed scan buffers, and its views, one corner a session |
-| `make link-eco` | the repair stage on the routed partition (its reroute does not converge yet) |
+| `make link-eco`, `make link-eco2` | two repair rounds on the routed partition, on the flow's extraction and then on sign-off's, each routed again; the second gives the final layout |
+| `make link-abstract` | the partition's views from its final layout, one corner a session |
 | `make top-route`, `make top-route-bounded` | the top to detailed routing, in full or bounded to `ROUTE_PASSES` passes |
 | `make top-final` | the top to GDS, after the partition's views |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
