@@ -28,6 +28,7 @@ module bxtr_export_monitor
   realtime  reset_fall = 0;
   bit       seen_rise = 0;
   bit       reset_seen = 0;
+  bit       armed = 0;
 
   initial exp_ready = 1;
 
@@ -36,12 +37,17 @@ module bxtr_export_monitor
     $display("BENCH FAIL %0t export: %s", $realtime, text);
   endfunction
 
+  // Draws are made only out of reset and after the first one, because the number of
+  // exp_clk edges before and during a reset depends on the start state, and every draw
+  // moves the random sequence of the whole bench.
   always @(posedge exp_clk) begin
-    exp_ready <= ($urandom_range(99) < ready_percent);
+    if (armed && rst_n)
+      exp_ready <= ($urandom_range(99) < ready_percent);
   end
 
   // an abandoned record restarts with a first beat
   always @(negedge rst_n) begin
+    armed = 1;
     index = 0;
     records_seen = 0;
     stalled = 0;
@@ -52,7 +58,7 @@ module bxtr_export_monitor
   end
 
   always @(posedge exp_clk) begin
-    if (rst_n) begin
+    if (rst_n && armed) begin
       if (stalled && (exp_valid !== 1'b1 || exp_first !== held_first || exp_last !== held_last || exp_data !== held_data))
         fail("beat changed before it was accepted");
       stalled = 0;

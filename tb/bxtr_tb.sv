@@ -428,6 +428,7 @@ module bxtr_tb;
       rx_release_cycle = u_driver.cycle;
     if (core) begin
       rst_n = 1;
+      $asserton;
       if (model != null)
         model.stamp_base = $realtime;
     end
@@ -665,6 +666,8 @@ module bxtr_tb;
   end
 
   initial begin
+    // the design starts in any state, so its assertions wait for a reset
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
@@ -674,6 +677,10 @@ module bxtr_tb;
     u_export.core_period = 2.0 * core_half_ns;
     model = new(2.0 * core_half_ns);
     $display("bench: test %s seed %0d clk_core %0.3f ns", test_name, seed, period_ns);
+    // Run the clocks with rst_n high first, so that the partitions' reset synchronizers
+    // hold 1 and the first reset reaches their asynchronous clears as a falling edge.
+    if (test_name != "reset")
+      repeat (16) @(posedge clk_core);
     #0.5;
     if (test_name != "reset")
       reset_all();
