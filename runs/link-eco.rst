@@ -45,3 +45,32 @@ in link-route-2, with the misses of link-signoff. The fix is in placement:
 pad or spread the filter banks so that their nets route short, then repair
 the timing that remains. The stage stays in the flow, since its repair step
 and its rules for choosing the nets to reroute worked.
+
+Repair rounds on the partition of link-route-3
+----------------------------------------------
+
+With the partition routing in a quarter of an hour, the repair stage no
+longer routes only the changed nets: it removes every signal wire and
+routes the repaired placement whole. Rerouting only the changed nets of
+link-route-3 (1,973 nets) started detailed routing with 103,380 markers
+again and was stopped; the whole route converged in the same passes as the
+flow's own.
+
+The first round (``make link-eco``) repairs on the flow's extraction. In
+its view setup reached +0.672 ns against its 0.8 ns margin, and the routed
+result read -0.450 ns in the flow's final report, but sign-off read
+-1.791 ns on 17 endpoints (link-signoff-4), on the same filter-to-counter
+paths::
+
+   _10104_/Y (sg13g2_nand4_1)   179.1 fF   slew 3.249   delay 3.303
+   _10868_/Y (sg13g2_nor4_1)     42.4 fF   slew 1.385   delay 1.779
+
+Sign-off's extraction gives each via cut a resistance, and its slow corner
+more capacitance, so small gates on long nets read much slower there. The
+second round (``make link-eco2``) reads sign-off's parasitics of the first
+round for each corner (``signoff run ... --only parasitics -D stage=eco``,
+44 s) and repairs on them: from -1.791 ns to +0.761 ns in its view, 15
+cells resized, 18 buffers and 3 hold buffers added. Its routed result
+reads +0.900 ns setup and +0.023 ns hold in the flow's final report, with
+8 slew misses and none of capacitance. It is the partition's final layout;
+its sign-off run is link-signoff-5.

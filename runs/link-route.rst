@@ -40,3 +40,50 @@ finish stage gave the GDS in 2 minutes::
 
 The routed database had 19,178 cells and 2,139,740 um of wire. Its whole
 sign-off run is recorded in link-signoff.
+
+link-route-3: the gated clock nets without non-default rules
+------------------------------------------------------------
+
+The markers that held detailed routing of link-route-2 for thirty passes
+were all on the gated clock nets of the filter banks, for example::
+
+   5_route_drc.rpt-25.rpt: 22 markers, 21 Metal2 spacing
+     clknet_1_0_0_u_filter.g_filter\[5\].g_word\[0\].mask_clk   8
+     clknet_0_u_delim.g_header\[0\].header_clk                  6
+     clknet_1_0_0_u_filter.g_filter\[2\].g_word\[4\].mask_clk   5
+
+The tree builder had given 372 clock nets a non-default rule of double
+width and spacing, one root for each clock gate (72 of them in the filter
+banks alone). A step before global routing (``flow/common/clock_rules.tcl``)
+now keeps the rule only on the four nets at the root of the clk_port and
+rx_wclk trees. The repairs up to global routing also keep margins for the
+detours that detailed routing added (0.3 ns setup, 20% slew and
+capacitance), and detailed routing runs on eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - link-route-2
+     - link-route-3
+   * - Global route overflow, wire length
+     - 0, 2,679,717 um
+     - 0, 2,522,109 um
+   * - Hold endpoints at global route
+     - 26 (-1.393 ns TNS)
+     - 1 (0 ns)
+   * - Detailed route markers by pass
+     - 15,078, 4,965, 4,504, 1,359 ... 0 after 44
+     - 10,692, 2,591, 2,207, 37, 2, 2, 0
+   * - Detailed routing time, antenna rounds included
+     - 6 h 55 min (4 threads)
+     - 15 min 30 s (8 threads)
+   * - Flow's final setup, slow
+     - -2.01 ns
+     - -0.756 ns (TNS -3.32 ns)
+   * - Flow's final slew and capacitance misses
+     - 271 and 26 (at sign-off)
+     - 66 and 7
+
+The whole flow from synthesis to GDS took 24 minutes. The routed block was
+then repaired in two rounds (link-eco).

@@ -40,3 +40,54 @@ The flow's own final report read -2.01 ns on nominal extraction, against
 crowded filter banks. The configuration was mended and the repair stage
 ``flow/common/eco.tcl`` was written to mend slew, capacitance, setup and hold
 on the extracted wires of the routed database (link-eco).
+
+link-signoff-6: the final partition (eco2)
+------------------------------------------
+
+``signoff run signoff/bxtr_link.toml --record`` on the second repair round
+of link-route-3, with the bench that waits for the first reset, took 26
+minutes and ends SIGNOFF OPEN: 25 checks pass, gate-level simulation (80
+runs) among them, and three are open with their rows in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - link-signoff-3
+     - link-signoff-4 (eco)
+     - link-signoff-6 (eco2)
+   * - Setup, slow
+     - -3.590 ns, 46 endpoints
+     - -1.791 ns, 17 endpoints
+     - +0.268 ns
+   * - Hold, func, fast
+     - -0.007 ns
+     - met
+     - met
+   * - Hold, shift
+     - -0.065 ns
+     - -0.181 ns
+     - -0.090 ns (6 endpoints, write-side synchronizer first stages)
+   * - Slew and capacitance pins over, slow
+     - 271 and 26
+     - 18 and 2 (with the SRAM pin limits)
+     - 18 and 2
+   * - Clock-pin slew, typical
+     - 261 ps, 11 pins
+     - met
+     - 168 ps, 2 pins
+   * - Gate-level runs
+     - 18 of 20
+     - 18 of 20
+     - 20 of 20 items, 80 runs
+   * - Wire length
+     - 2,139,740 um
+     - 2,040,300 um
+     - 2,048,300 um
+
+The shift-mode hold misses are on the crossings from rx_wclk into clk_port,
+which the func mode does not time for hold, and the repair rounds load the
+func mode only. Reading the shift constraints into the repair session after
+the func ones stopped OpenROAD (exit 134), so a repair in shift mode needs a
+session of its own. The slew and capacitance misses are on nets that the
+second round routed anew.
