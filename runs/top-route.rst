@@ -52,3 +52,116 @@ antenna, slew and capacitance, setup -11.048 ns and hold -1.457 ns at slow,
 clock-pin slew), and on the gate-level runs, where the bench judged the
 exp_clk pulse width before reset. The area report gives 57.4% outside the
 partitions, 5.75% hold buffers and 39.84 um channels.
+
+The clock report (``scripts/clock_report.sh``) on that layout and the
+partition of link-signoff-3, slow corner, func mode::
+
+   clk_core insertion at top                 4.598    3.0 miss
+   clk_stat insertion at top                 4.685    3.0 miss
+   clk_port insertion at partitions          4.452    5.1 met
+   clk_core skew                             4.545    0.6 miss
+   clk_core to clk_port crossing skew        1.462    0.6 miss
+   clk_core to clk_stat crossing skew         0.41    0.6 met
+
+The bounded route detoured the clock wires too: the last capture bank
+flop, 3.110 ns after the tree, is at 4.598 ns on the routed wires. The
+clk_port skew (3.521 ns) spans from the top's two reset synchronizer flops,
+which sit on the trunk's source, to the partition flops.
+
+The DRC check of that run had not finished at the landing of the pass. It
+was run alone afterwards (``signoff run signoff/bxtr_top.toml --only drc``,
+2 h 22 min) and found 2,429 violations of 13 rules in the kit's deck, all
+where the bounded route stopped: Metal2 spacing (M2.b) 1,811, Metal3 237,
+Metal4 218, Metal5 84 and 18 (M5.b, M5.e), Metal2 width 34, Via2 to Via4
+and TopVia1 spacing and width 22, TopMetal1 spacing 1, Metal2 off grid 4.
+Shorts between two nets are not a rule of the deck; LVS counts them.
+Density was not checked.
+
+top-route-2: a route that the detailed router can finish
+--------------------------------------------------------
+
+Two causes were found for the markers of top-route-bounded. First, global
+routing had Metal2 and Metal3 at 0.15 and kept almost all their tracks,
+so it packed them (33% and 40% of every track, against 18% and 23% on
+Metal4 and Metal5), and 8,924 of the 13,768 markers of the bounded route
+were on Metal2. Second, at a placement density of 0.60 the middle of the
+strip held 55 to 67% cells per 100 um square, while the strip as a whole
+held 28% (34% after the tree)::
+
+   y\x   1000 1100 1200 1300 1400 1500 1600 1700 1800 1900 2000 2100 2200
+   1500    56   61   57   60   65   57   56   52   59   66   66   67   59
+   1400    61   60   59   51   66   60   48   59   67   65   62   67   57
+   1300    39   58   48   27   69   54   53   63   54   40   62   65   58
+
+Global routing now keeps half of Metal2 and 40% of Metal3 back
+(``flow/bxtr_top/fastroute.tcl``), placement fills to 0.45 with the arbiter
+and export regions wider at the same height, and no row lies within 30 um
+above partitions 1 and 2 during global placement (MOUTH_BAND). Clock nets
+carry no non-default rule, since global routing took them off one net per
+round of 30 iterations (12 minutes a round). The variants on the way, all
+on the same adjustments, at iteration 20 to 30 of global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Placement
+     - Overflowed gcells
+   * - grt0
+     - top-route-bounded's placement
+     - 869 (iteration 20)
+   * - spread
+     - density 0.45
+     - 557 (iteration 25), 187 of them over partition 1's pin group
+   * - band30
+     - density 0.45, mouth band 30 um
+     - 169 at iteration 30, 97 in the final report
+
+On band30 the clock changes below also went in. Detailed routing went
+20,200, 5,005, 4,043, 555, 220, 142, 57, 29, 27 ... and 0 after 24 passes
+(the old placement: 43,109, 27,753, 26,540), and the antenna round then
+put 440 diodes in, whose reroute is recorded below.
+
+Repairing at global route and routing the whole top again (band30r) was
+tried and dropped: the repair took setup from -8.467 ns to -0.534 ns on
+the first routes, but with its 266 buffers and the hold buffers the second
+global route overflowed 1,450 gcells and read -8.433 ns again.
+
+Clock trunks and tree
+~~~~~~~~~~~~~~~~~~~~~
+
+The clk_port mux drove the trunk's root buffer and, 1.1 mm away, the two
+flops of the partition reset synchronizer, which gave it a 0.415 ns slew
+and 0.47 ns of delay. The synchronizers of clk_port and rx_wclk are now
+fixed beside their muxes, and the trunk repeats every 900 um instead of
+450 um, without its corner and middle stages. The tree builder repeated
+the clk_core tree every 100 um (20 buf_16 stages to the last flop, five in
+a row on the first level); it now repeats every 300 um. After the tree,
+slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-cts-rtl2
+     - band30
+   * - partition clk_port pins, mean
+     - 2.233 ns (as built)
+     - 1.737 ns
+   * - capture banks, mean
+     - 2.746 ns
+     - 2.753 ns
+   * - partition flops (view adds 1.854 ns)
+     - 4.110 ns
+     - 3.590 ns
+   * - clk_core flops, max
+     - 3.096 ns
+     - 3.482 ns
+   * - setup after the tree's repair
+     - -0.638 ns
+     - -2.939 ns
+
+The crossing skew at the slow corner fell from 1.36 to 0.84 ns, but the
+spread placement made the clk_core tree's last flops later (3.482 ns
+against the 3.0 ns limit), and the longer wires of the spread strip cost
+setup.

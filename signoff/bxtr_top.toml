@@ -2,14 +2,16 @@ include = "signoff/bxtr_top.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_port", "clk_stat", "exp_clk"]]
 
-# the partition's views come from its final repaired database
+# the partition's views come from its final repaired database, and the
+# top's layout from the flow variant named by top
 [vars]
 link = "eco2"
+top = "base"
 
 [files]
-synth = "build/bxtr_top/results/ihp-sg13g2/bxtr_top/base/1_2_yosys.v"
-odb = "build/bxtr_top/results/ihp-sg13g2/bxtr_top/base/6_final.odb"
-gds = "build/bxtr_top/results/ihp-sg13g2/bxtr_top/base/6_final.gds"
+synth = "build/bxtr_top/results/ihp-sg13g2/bxtr_top/$top/1_2_yosys.v"
+odb = "build/bxtr_top/results/ihp-sg13g2/bxtr_top/$top/6_final.odb"
+gds = "build/bxtr_top/results/ihp-sg13g2/bxtr_top/$top/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -102,24 +102,25 @@ proc build_trunk {name mux pin} {
   set mux_x [micron [[[$block findInst u_clkgen.$mux.u_mux] getBBox] xMin]]
   set mux_y [micron [[[$block findInst u_clkgen.$mux.u_mux] getBBox] yMin]]
 
-  # from the mux down to the middle of the row, repeated every 450 um or so
+  # from the mux down to the middle of the row, repeated every 900 um or so
+  # A buf_16 drives 900 um of wire in under 0.1 ns more than 450 um, while
+  # each stage costs 0.15 to 0.3 ns, so the trunk has as few as the wire allows.
   set net [trunk_buffer ${name}_root $mux_x [expr {$mux_y - 3.78}] $source]
   set fall [expr {$mux_y - $::trunk_y}]
-  set steps [expr {max(1, int(ceil($fall / 450.0)))}]
+  set steps [expr {max(1, int(ceil($fall / 900.0)))}]
   for {set step 1} {$step < $steps} {incr step} {
     set net [trunk_buffer ${name}_drop$step $mux_x [expr {$mux_y - $step * $fall / $steps}] $net]
   }
   set run [expr {abs($middle - $mux_x)}]
-  if {$run > 300.0} {
+  if {$run > 900.0} {
     set net [trunk_buffer ${name}_corner $mux_x $::trunk_y $net]
   }
   set net [trunk_buffer ${name}_center $middle $::trunk_y $net]
 
-  # two levels of equal branches, each with a repeater at its middle
+  # two levels of equal branches
   foreach side {west east} sign {-1 1} {
     set branch [expr {$middle + $sign * $half * 2}]
-    set mid [trunk_buffer ${name}_${side}_mid [expr {$middle + $sign * $half}] $::trunk_y $net]
-    set node [trunk_buffer ${name}_${side} $branch $::trunk_y $mid]
+    set node [trunk_buffer ${name}_${side} $branch $::trunk_y $net]
     foreach link [expr {$sign < 0 ? {0 1} : {2 3}}] {
       set tap [trunk_buffer ${name}_tap$link $pin_x($link) [expr {$::link_top + 4.0}] $node]
       [[$block findInst u_link$link] findITerm $pin] connect $tap

@@ -64,15 +64,22 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 export LINK_CHANNEL = 39.84
 export LINK_SOUTH_ROWS = 12
 export SRAM_HALO = 4
-export GROUP_REGION_WIDTH = 400
-export GROUP_REGION_DENSITY = 0.6
+# The arbiter and export regions are as tall as at 0.6 in a 400 um width,
+# but wider and filled to 0.45, like the rest of the strip.
+export GROUP_REGION_WIDTH = 530
+export GROUP_REGION_DENSITY = 0.45
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # placement
 # The timing-driven placer's trial buffering stops with RSZ-2008 on the long
 # nets that span the strip, so placement is driven by wire length.
-export PLACE_DENSITY = 0.60
+# The strip's cells fill 28% of the core outside the partitions and SRAMs
+# (34% after the tree and hold repair), but at a density of 0.60 the placer
+# packed the middle of the strip to 55 to 67% per 100 um square, where the
+# handoff wires of all four partitions pass, and the detailed router could
+# not finish there. At 0.45 the middle spreads into the free rows.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_fixed_cells.tcl
 # The placement improver moves members of the arbiter and export regions out
@@ -80,7 +87,10 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_fixed_cells.tcl
 export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export CHANNEL_FOOT = 60
-export MOUTH_BAND = 2
+# Without rows for 30 um above partitions 1 and 2 during global placement,
+# global routing overflowed 97 gcells instead of 557, and none above
+# partition 1's pin group.
+export MOUTH_BAND = 30
 export SCAN_FIRST_CHAIN = 12
 export SCAN_CLOCKS = clk_core clk_core clk_stat hclk
 export SCAN_BAND = 20
@@ -91,7 +101,10 @@ export SCAN_BAND = 20
 # repaired once the constraints are read again on the built tree.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# With a buffer every 100 um, the clk_core tree put 20 buf_16 stages between
+# the pin and its last flop (5 in a row on the first level), at 0.1 to 0.25 ns
+# each. A buf_16 drives 300 um of wire with a sharp edge.
+export CTS_BUF_DISTANCE = 300
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
@@ -102,13 +115,22 @@ export HOLD_SLACK_MARGIN = 0.03
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+# The top's clock trees cross the crowded middle of the strip, where global
+# routing took their non-default rules off one net per round of 30
+# iterations (12 minutes a round), so no clock net keeps one.
+export CLOCK_RULE_NETS =
 # A few overflowed gcells below the partition row are left to the detailed
 # router, which has the tracks that global routing keeps back.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Each incremental global route after a repair ran for over half an hour on
 # one thread here, so the routed top is repaired afterwards instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Detailed routing ends clean in 24 passes, but the antenna round after it
+# put 440 diodes into the partition pin groups, and routing again had 244
+# markers left after 24 more passes and 380 after a second round. The
+# antenna misses are left to the repair of the routed top.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # finishing
 # Decap cells added after routing can break spacing to the wires, so the
