@@ -119,6 +119,42 @@ the run did not reach. The record of each run follows the table.
      - 539
      - 16,655 router markers
      - 562,032 cells, 57.4% outside the partitions
+   * - link-route-3
+     - bxtr_link
+     - GDS, gated clock nets without non-default rules
+     - -0.756 (flow's final report)
+     - -3.32
+     - -0.019
+     - 0
+     - 0 after 7 passes
+     - 451,417
+   * - link-eco (eco)
+     - bxtr_link
+     - GDS, repair on the flow's extraction, routed again
+     - -1.791 (slow, sign-off, link-signoff-4)
+     - -12.06
+     - met in func, -0.181 in shift
+     - 0
+     - 0
+     - 452,582
+   * - link-eco (eco2)
+     - bxtr_link
+     - GDS, repair on sign-off's parasitics, routed again
+     - +0.268 (slow, sign-off, link-signoff-6)
+     - 0
+     - met in func, -0.090 in shift
+     - 0
+     - 0
+     - 453,302
+   * - top-route-2 (band30a)
+     - bxtr_top
+     - GDS, no repair after global route, no antenna round
+     - -11.585 (flow's final report)
+     - -582.2
+     - -0.499
+     - 97
+     - 0 after 24 passes
+     - 27,883 cells
 
 .. toctree::
 

@@ -119,8 +119,21 @@ on the same adjustments, at iteration 20 to 30 of global routing:
 
 On band30 the clock changes below also went in. Detailed routing went
 20,200, 5,005, 4,043, 555, 220, 142, 57, 29, 27 ... and 0 after 24 passes
-(the old placement: 43,109, 27,753, 26,540), and the antenna round then
-put 440 diodes in, whose reroute is recorded below.
+(the old placement: 43,109, 27,753, 26,540). The flow's antenna round then
+put 440 diodes into the partition pin groups, and routing again went
+15,194, 2,213, 1,709 ... 244 after 24 passes, and a second round 2,406,
+539, 380; it was stopped. The same route without the antenna round
+(band30a, SKIP_ANTENNA_REPAIR_POST_DRT) ended with 0 markers and gave the
+GDS. Its final report, on the partition's final views::
+
+   finish__timing__setup__ws   -11.585   (TNS -582.2)
+   finish__timing__hold__ws     -0.499   (TNS -62.6)
+   max_slew 682 pins, max_cap 148 pins, 27,883 instances
+
+No repair runs after global routing at the top, and global routing
+detoured some handoff nets badly (u_link2/dq_data[0] to its capture flop
+read 1.342 pF and 8 ns of wire at global route). The sign-off run of this
+layout was started at landing (build/signoff/top_band30a).
 
 Repairing at global route and routing the whole top again (band30r) was
 tried and dropped: the repair took setup from -8.467 ns to -0.534 ns on

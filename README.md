@@ -11,40 +11,43 @@ every exchange that ends. It is built in IHP SG13G2 at 120 MHz with
 OpenROAD-flow-scripts: four hardened `bxtr_link` partitions and the top
 `bxtr_top`, 14 SRAMs in all.
 
-![Top level after its bounded detailed route (run top-route-bounded)](runs/bxtr_top_routed.png)
+![Top level after detailed routing (run top-route-2, variant band30a)](runs/bxtr_top_routed.png)
 
-The picture is the routed top of run top-route-bounded: the four partitions
-along the south edge, the statistics SRAMs at the corners of the strip and
-the table SRAMs either side of its middle. The white marks are the detailed
-router's remaining markers, where the handoff wires of partitions 1 and 2
-meet the arbiter. `runs/bxtr_top_placed.png` shows the top after global
-placement on trial views (run top-place-1).
+The picture is the routed top of run top-route-2 (flow variant band30a of
+the committed top flow): the four partitions along the south edge, the
+statistics SRAMs at the corners of the strip and the table SRAMs either
+side of its middle. The detailed router left no marker.
+`runs/bxtr_top_placed.png` shows the top after global placement on trial
+views (run top-place-1).
 
 ## Status
 
-The design is not signed off. Both levels are routed and have a GDS, and
-`signoff run` has been run whole on each; every check that fails is listed
-with its reason and figure in `signoff/pending`. RTL freeze is declared at
-commit `07ce10d`: from there an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+The design is not signed off. RTL freeze is declared at commit `07ce10d`:
+from there an RTL change needs a reason from a report, a review or a
+failing test, named in its commit. No RTL has changed since.
 
-Closed: the bench passes all ten runs, the partition passes its placement,
-macro, grid, routing, antenna, DRC, LVS, equivalence, crossing, power, IR
-drop, corner, constraint and exception checks, and the partition's clock
-trees meet the insertion and skew limits.
+Partition: its final layout is the second repair round (`make link-eco2`)
+of link-route-3, and its whole sign-off run (link-signoff-6, with
+`--record`) ends SIGNOFF OPEN: 25 checks pass, setup is met at every
+corner (+0.268 ns at slow), and gate-level simulation passes 80 of 80 runs.
+Open, each listed in `signoff/pending`: shift-mode hold -0.090 ns on the
+word FIFO's write-side synchronizers, 18 slew and 2 capacitance pins, and
+clock-pin slew of 168 ps on 2 flops.
 
-Open: partition setup at the slow corner (-3.590 ns on nets that detailed
-routing detoured through the crowded filter banks) with its slew and
-capacitance misses, partition mutants and coverage, and at the top detailed
-routing (16,655 markers after a bounded route), top timing and the
-clk_core to partition crossing skew. The details follow in the table and in
-`runs/`.
+Top: the committed flow routes the top with 0 detailed-route markers (run
+top-route-2, variant band30a, on the partition's final views); the flow's
+own final report reads setup -11.585 ns, hold -0.499 ns, 682 slew and 148
+capacitance pins, with no repair after global routing yet. Antenna repair
+after routing is left out (its diodes did not route clean). The sign-off
+run of this layout had started but not finished when this README landed,
+so the top's sign-off figures in the table are still those of
+top-signoff-1 on the earlier bounded route, and their pending rows say so.
+The earlier layout's DRC, run alone, found 2,429 violations of 13 rules.
 
-The partition's figures come from run link-signoff-3 on the partition RTL of
-commit `91c32be` (unchanged since) and the layout of link-route-2; the top's
-from run top-route-bounded on the RTL of commit `93768d0` (the last RTL
-commit since changes assertions only) and the flow as landed with this README; the top's sign-off run is top-signoff-1.
-`runs/index.rst` has the records.
+The partition's figures come from link-signoff-6 and link-route-3 on the RTL
+of commit `91c32be` (unchanged since); the top's flow figures from
+top-route-2 on the RTL of commit `93768d0` and the flow of this landing.
+`runs/index.rst` and the records in `runs/` have the details.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,21 +60,21 @@ commit since changes assertions only) and the flow as landed with this README; t
 | Channels between partitions | at most 40 um | 39.84 um | area report |
 | Placed setup, clk_port and rx_wclk (partition) | within 5% of the period | +0.908 and +6.214 ns | link-place-1 |
 | Placed setup, clk_core (top) | no worse than -0.42 ns | -0.213 ns on trial views; -0.638 ns after the tree on the partition's routed views | top-place-1, top-cts-rtl2 |
-| Partition setup, slow | 0 | -3.590 ns (46 endpoints) | link-signoff-3 |
-| Partition hold, fast and shift | 0 | -0.007 ns (func, fast), -0.065 ns (shift) | link-signoff-3 |
+| Partition setup, slow | 0 | +0.268 ns (was -3.590 ns) | link-signoff-6 |
+| Partition hold, fast and shift | 0 | met in func; -0.090 ns in shift (6 endpoints) | link-signoff-6 |
 | Partition setup, typical and fast | 0 | +1.215 and +1.860 ns | link-signoff-3 |
 | Partition insertion, clk_port and rx_wclk | at most 5.1 ns | 2.192 and 1.498 ns (slow) | clock report |
 | Partition skew within clk_port | at most 0.6 ns | 0.550 ns (slow) | clock report |
-| Partition clock-pin slew, typical | 150 ps | 261 ps on 11 pins | link-signoff-3 |
-| Partition static IR drop | 1.5% | 0.05% | link-signoff-3 |
-| Partition power (workload) | | 5.97 mW | link-signoff-3 |
+| Partition clock-pin slew, typical | 150 ps | 168 ps on 2 pins | link-signoff-6 |
+| Partition static IR drop | 1.5% | 0.04% | link-signoff-6 |
+| Partition power (workload) | | 5.94 mW | link-signoff-6 |
 | Top setup, hold and recovery | 0 | setup -11.048 ns (602 endpoints), hold -1.457 ns, recovery -5.488 ns at slow | top-signoff-1 |
-| Top insertion at clk_core flops | at most 3.0 ns | 3.110 ns worst after the tree (slow) | top-cts-rtl2 |
-| Crossing skew clk_core to partition flops | at most 0.6 ns | 1.17 ns (partition flops 3.93 ns mean, capture banks 2.76 ns) | top-cts-rtl2 |
+| Top insertion at clk_core flops | at most 3.0 ns | 3.482 ns worst after the tree (slow); 4.598 ns on the bounded route | top-route-2, clock report on top-signoff-1 |
+| Crossing skew clk_core to partition flops | at most 0.6 ns | 0.84 ns after the tree (partition flops 3.590 ns, capture banks 2.753 ns); 1.462 ns on the bounded route | top-route-2, clock report on top-signoff-1 |
 | Flat timing across the hierarchy, worst pair (slow, func) | 0 | setup clk_stat to clk_core -11.048 ns, clk_port to clk_core -9.431 ns, clk_core to clk_port -6.182 ns; hold clk_port to clk_core -0.595 ns (shift, fast) | flat timing on top-signoff-1 and link-signoff-3 |
 | Hold buffers at the top | under 10% of cell area | 5.75% (1,980 buffers, 32,333 um2) | area report on top-route-bounded |
-| Top detailed-route markers | 0 | 16,655 after 4 passes (43,109 after the first) | top-route-bounded |
-| Retire rate (mean clk_core cycles per descriptor) | at most 8.5 | 6.605 | bench, test=workload |
+| Top detailed-route markers | 0 | 0 after 24 passes (20,200 after the first) | top-route-2 (band30a) |
+| Retire rate (mean clk_core cycles per descriptor) | at most 8.5 | 6.582 (default draw); 9.181 and 8.745 with bench seeds 4 and 6 | bench, test=workload |
 | Port budgets | 8.5, 13, 11 / 10 ns | constrained; the early sign-off passes at both levels | CI |
 
 ## What works and what does not
@@ -87,30 +90,34 @@ commit since changes assertions only) and the flow as landed with this README; t
   that link to offer its next head after each pop, so service under a
   backlog falls to one descriptor every 9 clk_core cycles against the 8.47
   that minimum-size frames on four links need. From reset at line rate the
-  queues grew and QUEUE_DROPS began at about 360 us. The workload's 6.605
-  is measured with shallow queues. This is listed as an open design issue.
+  queues grew and QUEUE_DROPS began at about 360 us. The workload's 6.582
+  is measured with shallow queues, and with bench seeds 4 and 6 the
+  workload reads 9.181 and 8.745, over the bench's limit of 8.47. This is
+  listed as an open design issue.
 - Both Murphi models pass (`make model`), and each removed safeguard gives its
   counterexample (`make -C model faults`).
-- The four-state simulation and the scan shift simulation pass on the final
-  netlists of both levels (the top with its four partitions, 30 s and 253 s)
-  and fail on their bad inputs. The gate-level runs of sign-off
-  stopped at 3.1 ns on the bench's exp_clk check, which judged the dividers
-  before reset; with the bench waiting for the first reset release, 16 of 20
-  top and 18 of 20 partition gate-level runs pass. The rest (a nonzero
-  FILTER_VALUE after reset and unexpected records in the reset run, from
-  some random start states) are listed and not yet explained.
-- The partition's repair stage (`make link-eco`) mends its timing on the
-  extracted wires, but its reroute did not converge in the filter banks
-  (runs/link-eco.rst), so the partition stands as routed. The fix is in
-  placement: spread the filter banks, then repair.
-- The top's full detailed route stood at 26,540 markers after three passes
-  and was stopped; the GDS of this pass comes from a route bounded to four
-  passes (`make top-route-bounded`). The markers sit where the handoff wires
-  of partitions 1 and 2 meet the arbiter above the channel between them,
-  which global routing also overflowed (539 gcells).
+- The four-state simulation and the scan shift simulation passed on the
+  final netlists of the previous pass (the top with its four partitions)
+  and fail on their bad inputs; they were not rerun on this pass's layouts.
+  The gate-level misses of that pass came from the bench, which judged
+  outputs and assertions before the first reset and gave the partitions no
+  reset edge from some start states. With the bench fixed, gate-level
+  simulation passes 80 of 80 runs at each level.
+- The partition routes clean in 16 minutes since its gated clock nets lost
+  their non-default rules (runs/link-route.rst), and two repair rounds,
+  the second on sign-off's own parasitics, met setup (runs/link-eco.rst).
+  Repairs in shift mode need a session of their own, which is not written.
+- The top routes clean (runs/top-route.rst, top-route-2) but is not
+  repaired after routing: its flow reads setup -11.585 ns, with handoff and
+  port nets that global routing detoured (1.3 pF on one handoff bit). A
+  repair at global route followed by a second global route was tried and
+  raised the overflow from 97 to 1,450 gcells. The next step is the
+  partition's method: repair on sign-off's parasitics and route again.
 - `signoff` lists every check above; the project's own scripts measure flat
   timing across the hierarchy, the clock trees and the area
   (`make own-checks`), and each fails once on a bad input in `tests/cases`.
+  They were not rerun on this pass's layouts: the clock report on the
+  previous top is in runs/top-route.rst.
 
 ## Tools
 
