@@ -43,6 +43,12 @@ run of this layout had started but not finished when this README landed,
 so the top's sign-off figures in the table are still those of
 top-signoff-1 on the earlier bounded route, and their pending rows say so.
 The earlier layout's DRC, run alone, found 2,429 violations of 13 rules.
+The checks of the new top's sign-off that had reported at landing: lock,
+design, size, structure, placement, equivalence, parasitics, corners, grid,
+constrained, SDC and exceptions pass; antenna (228 nets), slack (setup
+-13.959 ns and recovery -0.700 ns at slow), electrical and clocks are open;
+crossings fails on the hclk scan chain, which now ends into a clk_core
+scan port (listed in `signoff/pending`).
 
 The partition's figures come from link-signoff-6 and link-route-3 on the RTL
 of commit `91c32be` (unchanged since); the top's flow figures from
