@@ -178,3 +178,13 @@ The crossing skew at the slow corner fell from 1.36 to 0.84 ns, but the
 spread placement made the clk_core tree's last flops later (3.482 ns
 against the 3.0 ns limit), and the longer wires of the spread strip cost
 setup.
+
+``signoff run signoff/bxtr_top.toml -D top=band30a`` without DRC, gate-level
+simulation and the RTL function checks (top-signoff-2) took about 20
+minutes and ended SIGNOFF FAIL with 16 checks passing, routing and LVS
+among them. Open: antenna 228 nets, setup -13.959 ns at slow (574
+endpoints), recovery -0.700 ns, shift hold -1.267 ns, 964 slew and 204
+capacitance pins, clock-pin slew 348 ps on 42 pins. Crossings failed: the
+hclk scan chain, stitched by location on the new placement, ends on
+u_ahb.u_bridge.request_wdata[23] into scan_out[15], which is timed at
+clk_core.

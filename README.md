@@ -40,15 +40,16 @@ own final report reads setup -11.585 ns, hold -0.499 ns, 682 slew and 148
 capacitance pins, with no repair after global routing yet. Antenna repair
 after routing is left out (its diodes did not route clean). The sign-off
 run of this layout had started but not finished when this README landed,
-so the top's sign-off figures in the table are still those of
-top-signoff-1 on the earlier bounded route, and their pending rows say so.
+and it ended after the first landing of this pass; its results follow.
 The earlier layout's DRC, run alone, found 2,429 violations of 13 rules.
-The checks of the new top's sign-off that had reported at landing: lock,
-design, size, structure, placement, equivalence, parasitics, corners, grid,
-constrained, SDC and exceptions pass; antenna (228 nets), slack (setup
--13.959 ns and recovery -0.700 ns at slow), electrical and clocks are open;
-crossings fails on the hclk scan chain, which now ends into a clk_core
-scan port (listed in `signoff/pending`).
+The new top's sign-off run without DRC and the function checks
+(top-signoff-2, `-D top=band30a`) ends SIGNOFF FAIL with 16 checks passing,
+routing and LVS among them (0 router markers, no short or open). Open:
+antenna (228 nets), slack (setup -13.959 ns at slow, recovery -0.700 ns,
+hold -1.267 ns in shift), electrical (964 slew and 204 capacitance pins) and
+clocks (slew 348 ps on 42 clock pins, no tree on 2 clk_core registers).
+Crossings fails: the hclk scan chain, stitched anew, now ends into a
+clk_core scan port. Power is 59.7 mW on the workload, IR drop 0.32%.
 
 The partition's figures come from link-signoff-6 and link-route-3 on the RTL
 of commit `91c32be` (unchanged since); the top's flow figures from
@@ -74,7 +75,7 @@ top-route-2 on the RTL of commit `93768d0` and the flow of this landing.
 | Partition clock-pin slew, typical | 150 ps | 168 ps on 2 pins | link-signoff-6 |
 | Partition static IR drop | 1.5% | 0.04% | link-signoff-6 |
 | Partition power (workload) | | 5.94 mW | link-signoff-6 |
-| Top setup, hold and recovery | 0 | setup -11.048 ns (602 endpoints), hold -1.457 ns, recovery -5.488 ns at slow | top-signoff-1 |
+| Top setup, hold and recovery | 0 | setup -13.959 ns (574 endpoints), recovery -0.700 ns at slow, hold -1.267 ns (shift) | top-signoff-2 |
 | Top insertion at clk_core flops | at most 3.0 ns | 3.482 ns worst after the tree (slow); 4.598 ns on the bounded route | top-route-2, clock report on top-signoff-1 |
 | Crossing skew clk_core to partition flops | at most 0.6 ns | 0.84 ns after the tree (partition flops 3.590 ns, capture banks 2.753 ns); 1.462 ns on the bounded route | top-route-2, clock report on top-signoff-1 |
 | Flat timing across the hierarchy, worst pair (slow, func) | 0 | setup clk_stat to clk_core -11.048 ns, clk_port to clk_core -9.431 ns, clk_core to clk_port -6.182 ns; hold clk_port to clk_core -0.595 ns (shift, fast) | flat timing on top-signoff-1 and link-signoff-3 |
