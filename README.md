@@ -38,11 +38,9 @@ Top: the committed flow routes the top with 0 detailed-route markers (run
 top-route-2, variant band30a, on the partition's final views); the flow's
 own final report reads setup -11.585 ns, hold -0.499 ns, 682 slew and 148
 capacitance pins, with no repair after global routing yet. Antenna repair
-after routing is left out (its diodes did not route clean). The sign-off
-run of this layout had started but not finished when this README landed,
-and it ended after the first landing of this pass; its results follow.
-The earlier layout's DRC, run alone, found 2,429 violations of 13 rules.
-The new top's sign-off run without DRC and the function checks
+after routing is left out (its diodes did not route clean). The earlier
+bounded route's DRC, run alone, found 2,429 violations of 13 rules; DRC was
+not run on the new layout. The new top's sign-off run without DRC and the function checks
 (top-signoff-2, `-D top=band30a`) ends SIGNOFF FAIL with 16 checks passing,
 routing and LVS among them (0 router markers, no short or open). Open:
 antenna (228 nets), slack (setup -13.959 ns at slow, recovery -0.700 ns,
