@@ -5,12 +5,15 @@ LINK_WORK := $(LINK_ROOT)/build/bxtr_link
 LINK_RESULTS := $(LINK_WORK)/results/ihp-sg13g2/bxtr_link/base
 LINK_ECO := $(LINK_WORK)/results/ihp-sg13g2/bxtr_link/eco
 LINK_ECO2 := $(LINK_WORK)/results/ihp-sg13g2/bxtr_link/eco2
+LINK_ECO3 := $(LINK_WORK)/results/ihp-sg13g2/bxtr_link/eco3
+LINK_ECO4 := $(LINK_WORK)/results/ihp-sg13g2/bxtr_link/eco4
+LINK_ECO5 := $(LINK_WORK)/results/ihp-sg13g2/bxtr_link/eco5
 SIGNOFF ?= signoff
 LINK_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(LINK_ROOT)/flow/bxtr_link/config.mk WORK_HOME=$(LINK_WORK) TMPDIR=/tmp
 
 .PHONY: link-synth link-floorplan link-place link-detail-place link-cts link-route link-final
-.PHONY: link-eco link-eco2 link-abstract link-check-floorplan link-clean
+.PHONY: link-eco link-eco2 link-eco3 link-eco4 link-eco5 link-abstract link-check-floorplan link-clean
 
 link-synth:
 	$(LINK_ORFS) synth
@@ -50,8 +53,7 @@ $(LINK_ECO)/6_final.gds: $(LINK_RESULTS)/6_final.gds $(LINK_ROOT)/flow/common/ec
 $(LINK_RESULTS)/6_final.gds:
 	$(LINK_ORFS) finish
 
-# A second round repairs on sign-off's parasitics of the first, and its
-# layout is the partition's final one.
+# A second round repairs on sign-off's parasitics of the first.
 link-eco2: $(LINK_ECO2)/6_final.gds
 
 $(LINK_ECO2)/6_final.gds: $(LINK_ECO)/6_final.gds $(LINK_ROOT)/flow/common/eco.tcl
@@ -65,11 +67,71 @@ $(LINK_ECO2)/6_final.gds: $(LINK_ECO)/6_final.gds $(LINK_ROOT)/flow/common/eco.t
 	  run RUN_SCRIPT=$(LINK_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	$(LINK_ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds
 
+# A third round, on sign-off's parasitics of the second, mends the shift
+# mode's hold in a session of its own, then repairs the functional mode with
+# port buffers and registers moved off inner clock nets, and routes the
+# block again.
+LINK_ECO_EDITS := $(LINK_ROOT)/flow/common/port_buffers.tcl $(LINK_ROOT)/flow/common/clock_leaves.tcl
+
+link-eco3: $(LINK_ECO3)/6_final.gds
+
+$(LINK_ECO3)/6_final.gds: $(LINK_ECO2)/6_final.gds $(LINK_ROOT)/flow/common/eco.tcl \
+    $(LINK_ROOT)/flow/common/eco_hold.tcl $(LINK_ECO_EDITS)
+	cd $(LINK_ROOT) && $(SIGNOFF) run signoff/bxtr_link.toml --only parasitics -D stage=eco2 \
+	  --out build/signoff/bxtr_link_eco2
+	mkdir -p $(LINK_ECO3)
+	cp $(LINK_ECO2)/6_final.odb $(LINK_ECO3)/5_eco_start.odb
+	cp $(LINK_ECO2)/6_final.sdc $(LINK_ECO3)/5_eco_start.sdc
+	cp $(LINK_ECO2)/6_final.sdc $(LINK_ECO3)/5_route.sdc
+	$(LINK_ORFS) FLOW_VARIANT=eco3 ECO_PARASITICS=$(LINK_ROOT)/build/signoff/bxtr_link_eco2/parasitics \
+	  run RUN_SCRIPT=$(LINK_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_hold
+	$(LINK_ORFS) FLOW_VARIANT=eco3 ECO_PARASITICS=$(LINK_ROOT)/build/signoff/bxtr_link_eco2/parasitics \
+	  ECO_START=5_eco_hold ECO_PRE_TCL="$(LINK_ECO_EDITS)" \
+	  run RUN_SCRIPT=$(LINK_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(LINK_ORFS) FLOW_VARIANT=eco3 do-6_final.sdc do-6_report do-gds
+
+# A fourth round mends what the third one's new routing left (setup on one
+# path, slew and capacitance on nets it routed anew) on sign-off's
+# parasitics of the third, and routes only the nets that it changes.
+link-eco4: $(LINK_ECO4)/6_final.gds
+
+$(LINK_ECO4)/6_final.gds: $(LINK_ECO3)/6_final.gds $(LINK_ROOT)/flow/common/eco_incremental.tcl \
+    $(LINK_ROOT)/flow/common/eco_edits.tcl
+	cd $(LINK_ROOT) && $(SIGNOFF) run signoff/bxtr_link.toml --only parasitics -D stage=eco3 \
+	  --out build/signoff/bxtr_link_eco3
+	mkdir -p $(LINK_ECO4)
+	cp $(LINK_ECO3)/6_final.odb $(LINK_ECO4)/5_eco_start.odb
+	cp $(LINK_ECO3)/6_final.sdc $(LINK_ECO4)/5_eco_start.sdc
+	cp $(LINK_ECO3)/6_final.sdc $(LINK_ECO4)/5_route.sdc
+	$(LINK_ORFS) FLOW_VARIANT=eco4 ECO_PARASITICS=$(LINK_ROOT)/build/signoff/bxtr_link_eco3/parasitics \
+	  run RUN_SCRIPT=$(LINK_ROOT)/flow/common/eco_incremental.tcl RUN_LOG_NAME_STEM=5_eco
+	$(LINK_ORFS) FLOW_VARIANT=eco4 do-6_final.sdc do-6_report do-gds
+
+# A fifth round, in the same way on sign-off's parasitics of the fourth,
+# splits each net that is still over the slew or capacitance limit by a
+# repeater at its middle, since repair_design judges wires by its own
+# estimate, and repairs antennas on the routed wires. Its layout is the
+# partition's final one.
+link-eco5: $(LINK_ECO5)/6_final.gds
+
+$(LINK_ECO5)/6_final.gds: $(LINK_ECO4)/6_final.gds $(LINK_ROOT)/flow/common/eco_incremental.tcl \
+    $(LINK_ROOT)/flow/common/eco_edits.tcl
+	cd $(LINK_ROOT) && $(SIGNOFF) run signoff/bxtr_link.toml --only parasitics -D stage=eco4 \
+	  --out build/signoff/bxtr_link_eco4
+	mkdir -p $(LINK_ECO5)
+	cp $(LINK_ECO4)/6_final.odb $(LINK_ECO5)/5_eco_start.odb
+	cp $(LINK_ECO4)/6_final.sdc $(LINK_ECO5)/5_eco_start.sdc
+	cp $(LINK_ECO4)/6_final.sdc $(LINK_ECO5)/5_route.sdc
+	$(LINK_ORFS) FLOW_VARIANT=eco5 ECO_PARASITICS=$(LINK_ROOT)/build/signoff/bxtr_link_eco4/parasitics \
+	  ECO_SPLIT_NETS=1 ECO_ANTENNA_ROUNDS=5 \
+	  run RUN_SCRIPT=$(LINK_ROOT)/flow/common/eco_incremental.tcl RUN_LOG_NAME_STEM=5_eco
+	$(LINK_ORFS) FLOW_VARIANT=eco5 do-6_final.sdc do-6_report do-gds
+
 # Each timing view is written in a session of its own, since with several
 # corners loaded every view takes the slow corner's clock-to-output.
-link-abstract: $(LINK_ECO2)/6_final.gds
+link-abstract: $(LINK_ECO5)/6_final.gds
 	for corner in fast typ slow; do \
-	  $(LINK_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(LINK_ROOT)/flow/common/abstract.tcl \
+	  $(LINK_ORFS) FLOW_VARIANT=eco5 run RUN_SCRIPT=$(LINK_ROOT)/flow/common/abstract.tcl \
 	    CORNERS=$$corner RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \
 	done
 

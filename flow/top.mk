@@ -10,7 +10,7 @@ include $(TOP_ROOT)/flow/link.mk
 endif
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-detail-place
-.PHONY: top-cts top-route top-route-bounded top-final top-clean
+.PHONY: top-cts top-route top-route-bounded top-routed top-final top-clean
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -56,8 +56,38 @@ top-route-bounded: $(TOP_RESULTS)/5_1_grt.odb
 
 # The top is built on the partition's final views, so the partition is
 # routed and its views written first.
-top-final: link-abstract top-route
+top-routed: link-abstract top-route
 	$(TOP_MAKE) finish
+
+# The routed top is repaired on sign-off's parasitics, and its changed nets
+# routed again, as a flow variant of its own (eco), whose layout is the
+# top's final one. The detailed router runs on 8 threads here, pinned, since
+# its result depends on the thread count.
+TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/eco
+TOP_ECO_EDITS := $(TOP_ROOT)/flow/common/port_buffers.tcl $(TOP_ROOT)/flow/common/clock_leaves.tcl
+TOP_ECO_CORES := 8
+
+top-final: $(TOP_ECO)/6_final.gds
+
+$(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/common/eco_incremental.tcl \
+    $(TOP_ROOT)/flow/common/eco_edits.tcl $(TOP_ROOT)/flow/common/eco_hold.tcl $(TOP_ECO_EDITS)
+	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/bxtr_top.toml --only parasitics -D top=base \
+	  --out build/signoff/bxtr_top_base
+	mkdir -p $(TOP_ECO)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/5_eco_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/5_eco_start.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/5_route.sdc
+	$(TOP_MAKE) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) \
+	  ECO_PARASITICS=$(TOP_ROOT)/build/signoff/bxtr_top_base/parasitics \
+	  run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_hold
+	$(TOP_MAKE) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) \
+	  ECO_PARASITICS=$(TOP_ROOT)/build/signoff/bxtr_top_base/parasitics \
+	  ECO_START=5_eco_hold ECO_PRE_TCL="$(TOP_ECO_EDITS)" \
+	  run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_incremental.tcl RUN_LOG_NAME_STEM=5_eco
+	$(TOP_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+$(TOP_RESULTS)/6_final.gds:
+	$(MAKE) -f $(TOP_ROOT)/Makefile -C $(TOP_ROOT) top-routed
 
 top-clean:
 	$(TOP_MAKE) clean_all

@@ -1,10 +1,10 @@
 include = "signoff/bxtr_link.limits.toml"
 design = "designs/bxtr_link.json"
 
-# the final layout is the second repair round (eco2); the first (eco) is
-# read for its parasitics, which the second round repairs on
+# the final layout is the fifth repair round (eco5); each round from the
+# second on repairs on sign-off's parasitics of the one before
 [vars]
-stage = "eco2"
+stage = "eco5"
 
 # port budgets of the partition edge; the top's own budgets are the
 # specification's locked ones, and these split them across the edge

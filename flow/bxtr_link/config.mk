@@ -113,3 +113,11 @@ export ECO_ROUTE_ITERATIONS = 64
 # The first repair reads the flow's extraction, on which setup was -0.45 ns
 # where sign-off read -1.79 ns, so a second one reads sign-off's parasitics.
 export ECO_PARASITICS ?=
+# The third round mends the shift mode's hold first, in a session that reads
+# the shift constraints alone, and then repairs the functional mode with the
+# block's own edits (ECO_PRE_TCL: port buffers, registers moved off inner
+# clock nets) before routing the block again.
+export ECO_PRE_TCL ?=
+export PORT_BUFFER_PORTS = scan_in* scan_out*
+export ECO_HOLD_SDC = $(LINK_ROOT)/constraints/bxtr_link_shift.sdc
+export ECO_HOLD_OUT = 5_eco_hold

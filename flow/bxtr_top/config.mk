@@ -9,7 +9,7 @@ SRAM_HOME := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # partition views, written by the partition's abstract step
-LINK_VIEWS ?= $(TOP_ROOT)/build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco2
+LINK_VIEWS ?= $(TOP_ROOT)/build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco3
 LINK_LEF ?= $(LINK_VIEWS)/bxtr_link.lef
 LINK_SLOW_LIB ?= $(LINK_VIEWS)/bxtr_link_slow.lib
 LINK_FAST_LIB ?= $(LINK_VIEWS)/bxtr_link_fast.lib
@@ -131,6 +131,26 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # markers left after 24 more passes and 380 after a second round. The
 # antenna misses are left to the repair of the routed top.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# repair of the routed top
+# The routed top is repaired on sign-off's parasitics, first the shift
+# mode's hold in a session that reads the shift constraints alone, then the
+# functional mode, with port buffers and registers moved off inner clock
+# nets. The unchanged cells keep their places and their nets their wires,
+# and only the changed nets are routed again: with every wire removed, the
+# repaired top's global route overflowed 4,505 gcells (97 before).
+export ECO_START = 5_eco_start
+export ECO_INCREMENTAL = 1
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 20
+export ECO_SETUP_MARGIN = 0.3
+export ECO_HOLD_MARGIN = 0.05
+export ECO_ROUTE_ITERATIONS = 64
+export ECO_PARASITICS ?=
+export ECO_PRE_TCL ?=
+export PORT_BUFFER_PORTS = scan_in* scan_out*
+export ECO_HOLD_SDC = $(TOP_ROOT)/constraints/bxtr_top_shift.sdc
+export ECO_HOLD_OUT = 5_eco_hold
 
 # finishing
 # Decap cells added after routing can break spacing to the wires, so the

@@ -25,6 +25,12 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
+# the block's own edits ahead of the repair, such as port buffers and
+# registers moved to leaf clock nets
+foreach hook $::env(ECO_PRE_TCL) {
+  source $hook
+}
+
 remove_fillers
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
@@ -48,15 +54,37 @@ foreach net [$block getNets] {
 }
 puts "eco: $removed wires removed"
 
+# Where a block routes with congestion left to the detailed router,
+# ECO_GRT_ARGS says so. Antennas are repaired on the global route where
+# ECO_ANTENNA_GRT is 1, and after detailed routing in up to
+# ECO_ANTENNA_ROUNDS rounds (5 unless set). The top no longer uses this
+# round: routed whole again, its repaired placement overflowed 4,505
+# gcells, so it takes eco_incremental.tcl.
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
 source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 30 -verbose
+global_route {*}[eco_setting ECO_GRT_ARGS "-congestion_iterations 30 -verbose"]
+if {[eco_setting ECO_ANTENNA_GRT 0]} {
+  repair_antennas -iterations 5 -ratio_margin [eco_setting ECO_ANTENNA_MARGIN 10]
+  check_placement -verbose
+}
+estimate_parasitics -global_routing
+puts "eco: on the new global route"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+orfs_write_db $::env(RESULTS_DIR)/5_eco_grt.odb
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_args
 
 # antenna rounds, as in the flow's own routing step
 set rounds 0
-while {[check_antennas] && $rounds < 5} {
+while {$rounds < [eco_setting ECO_ANTENNA_ROUNDS 5] && [check_antennas]} {
   repair_antennas
   detailed_route {*}$route_args
   incr rounds

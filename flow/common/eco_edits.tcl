@@ -1,0 +1,214 @@
+# Procedures of the incremental repair rounds (eco_hold.tcl with
+# ECO_INCREMENTAL = 1, and eco_incremental.tcl): the routed block keeps the
+# wires of every net that the repair leaves alone, so that only the changed
+# nets are routed again.
+
+# the placement and the pins of every net, before the edits
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  array unset ::eco_inst_before
+  array unset ::eco_net_before
+  foreach inst [$block getInsts] {
+    set ::eco_inst_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set ::eco_net_before([$net getName]) [eco_net_pins $net]
+  }
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Legalizes the new and resized cells while every unchanged cell is held in
+# place, so that the wires around them stay valid.
+proc eco_legalize {} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists ::eco_inst_before($name)]} continue
+    if {[lindex $::eco_inst_before($name) 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $locked] unchanged cells held in place during legalization"
+  # A few resized cells can be left on a held neighbour; a second pass with
+  # nothing held moves them, and the nets of whatever it moves are routed
+  # again like the rest.
+  if {[catch {check_placement -verbose} message]} {
+    puts "eco: $message; legalizing again with no cell held"
+    detailed_placement
+    check_placement -verbose
+  }
+}
+
+# Removes the wires of every net whose pins changed, or whose cells are new,
+# resized or moved, and returns how many.
+proc eco_open_changed_nets {} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![info exists ::eco_inst_before($name)] || $::eco_inst_before($name) ne $now} {
+      dict set changed $name 1
+    }
+  }
+  set opened 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set name [$net getName]
+    set open [expr {![info exists ::eco_net_before($name)] || $::eco_net_before($name) ne [eco_net_pins $net]}]
+    if {!$open} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed [[$iterm getInst] getName]]} {
+          set open 1
+          break
+        }
+      }
+    }
+    if {$open} {
+      odb::dbWire_destroy $wire
+      incr opened
+    }
+  }
+  puts "eco: [dict size $changed] cells new, resized or moved; wires of $opened nets removed"
+  return $opened
+}
+
+# Marks every signal net without a wire as changed for the incremental global
+# route that is open, by joining one of its pins again: nets that an earlier
+# session opened then get routes of their own.
+proc eco_touch_open_nets {} {
+  set block [ord::get_db_block]
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[$net getWire] ne "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] + [llength [$net getBTerms]] < 2} continue
+    set iterm ""
+    foreach candidate $iterms {
+      if {![[$candidate getInst] isDoNotTouch]} {
+        set iterm $candidate
+        break
+      }
+    }
+    if {$iterm eq ""} {
+      puts "eco: [$net getName] has no pin that may be joined again, and stays unrouted"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $net
+    incr touched
+  }
+  puts "eco: $touched unrouted nets marked for the incremental global route"
+}
+
+# Pins over the slew or capacitance limit on the parasitics that are read,
+# as the timer reports them.
+proc eco_electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# A repeater at the middle of each net that has a pin over the slew or
+# capacitance limit on sign-off's parasitics: repair_design judges wires by
+# its own estimate, which knows nothing of a detour, and left such nets as
+# they were. The repeater sits halfway between the driver and the loads'
+# centre and drives all the loads, so each side carries about half the wire.
+proc eco_split_nets {pins cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "eco: no master $cell"
+  }
+  set nets [dict create]
+  foreach name $pins {
+    # exact names: a pattern would read a bus index as a character class
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+      puts "eco: no pin $name"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set net [sta::sta_to_db_net $net]
+    dict set nets [$net getName] $net
+  }
+  set split 0
+  dict for {name net} $nets {
+    if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    lassign [eco_iterm_xy $driver] dx dy
+    set sx 0
+    set sy 0
+    foreach load $loads {
+      lassign [eco_iterm_xy $load] lx ly
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+    }
+    set cx [expr {$sx / [llength $loads]}]
+    set cy [expr {$sy / [llength $loads]}]
+    set x [expr {round(($dx + $cx) / 2.0)}]
+    set y [expr {round(($dy + $cy) / 2.0)}]
+    set tag [regsub -all {[^A-Za-z0-9_]} $name _]
+    set inst [odb::dbInst_create $block $master "split_$tag"]
+    set new_net [odb::dbNet_create $block "split_${tag}_net"]
+    foreach load $loads {
+      $load disconnect
+      $load connect $new_net
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $new_net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr split
+  }
+  puts "eco: $split nets over the slew or capacitance limit split by a $cell repeater"
+}
+
+proc eco_iterm_xy {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [$inst getLocation]
+}

@@ -1,0 +1,82 @@
+# Repair of a routed block on sign-off's parasitics where a global route of
+# the whole block again is no choice: at the top, the repaired placement
+# routed from scratch overflowed 4,505 gcells where the routed one had 97.
+# Every net that the repair leaves alone keeps its wires; the new, resized
+# and moved cells' nets, and those that an earlier session (eco_hold.tcl)
+# opened, are routed again, globally by the incremental global route and
+# then by the detailed router.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] eco_edits.tcl]
+load_design $::env(ECO_START).odb $::env(ECO_START).sdc
+
+# The start's constraints already count the port budgets from the built
+# tree, and reading them a second time crashes the timer.
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+if {$::env(ECO_PARASITICS) eq ""} {
+  error "eco_incremental: ECO_PARASITICS must name sign-off's parasitics folder"
+}
+read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
+puts "eco: before repair, on sign-off's parasitics"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set violators [eco_electrical_violators]
+puts "eco: [llength $violators] pins over the slew or capacitance limit"
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+eco_touch_open_nets
+eco_snapshot
+
+# the block's own edits ahead of the repair
+foreach hook $::env(ECO_PRE_TCL) {
+  source $hook
+}
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# After the setup repair, which would take out a repeater that its own
+# estimate finds of no use, where ECO_SPLIT_NETS is 1.
+if {[info exists ::env(ECO_SPLIT_NETS)] && $::env(ECO_SPLIT_NETS) == 1} {
+  eco_split_nets $violators sg13g2_buf_4
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_legalize
+eco_open_changed_nets
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+estimate_parasitics -global_routing
+puts "eco: on the incremental global route"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+orfs_write_db $::env(RESULTS_DIR)/5_eco_grt.odb
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
+detailed_route {*}$route_args
+
+# antenna rounds on the routed wires, as in the flow's own routing step, up
+# to ECO_ANTENNA_ROUNDS (none at the top, where the diodes that such a round
+# put into the partition pin groups did not route clean)
+set rounds 0
+set limit [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 0}]
+# The incremental global route of the repaired nets leaves congestion
+# (accepted above), so the antenna repair's own global route of the diode
+# nets accepts it too, or the detailed router refuses the guides (DRT-0352).
+while {$rounds < $limit && [check_antennas]} {
+  repair_antennas -allow_congestion
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
