@@ -2,8 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 SIGNOFF ?= signoff
 JOBS ?= 8
-LINK_FINAL := build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco5
-TOP_FINAL := build/bxtr_top/results/ihp-sg13g2/bxtr_top/eco
+LINK_FINAL := build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco6
+TOP_FINAL := build/bxtr_top/results/ihp-sg13g2/bxtr_top/base
 
 include flow/link.mk
 include flow/top.mk

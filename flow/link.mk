@@ -8,12 +8,13 @@ LINK_ECO2 := $(LINK_WORK)/results/ihp-sg13g2/bxtr_link/eco2
 LINK_ECO3 := $(LINK_WORK)/results/ihp-sg13g2/bxtr_link/eco3
 LINK_ECO4 := $(LINK_WORK)/results/ihp-sg13g2/bxtr_link/eco4
 LINK_ECO5 := $(LINK_WORK)/results/ihp-sg13g2/bxtr_link/eco5
+LINK_ECO6 := $(LINK_WORK)/results/ihp-sg13g2/bxtr_link/eco6
 SIGNOFF ?= signoff
 LINK_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(LINK_ROOT)/flow/bxtr_link/config.mk WORK_HOME=$(LINK_WORK) TMPDIR=/tmp
 
 .PHONY: link-synth link-floorplan link-place link-detail-place link-cts link-route link-final
-.PHONY: link-eco link-eco2 link-eco3 link-eco4 link-eco5 link-abstract link-check-floorplan link-clean
+.PHONY: link-eco link-eco2 link-eco3 link-eco4 link-eco5 link-eco6 link-abstract link-check-floorplan link-clean
 
 link-synth:
 	$(LINK_ORFS) synth
@@ -110,8 +111,7 @@ $(LINK_ECO4)/6_final.gds: $(LINK_ECO3)/6_final.gds $(LINK_ROOT)/flow/common/eco_
 # A fifth round, in the same way on sign-off's parasitics of the fourth,
 # splits each net that is still over the slew or capacitance limit by a
 # repeater at its middle, since repair_design judges wires by its own
-# estimate, and repairs antennas on the routed wires. Its layout is the
-# partition's final one.
+# estimate, and repairs antennas on the routed wires.
 link-eco5: $(LINK_ECO5)/6_final.gds
 
 $(LINK_ECO5)/6_final.gds: $(LINK_ECO4)/6_final.gds $(LINK_ROOT)/flow/common/eco_incremental.tcl \
@@ -127,11 +127,30 @@ $(LINK_ECO5)/6_final.gds: $(LINK_ECO4)/6_final.gds $(LINK_ROOT)/flow/common/eco_
 	  run RUN_SCRIPT=$(LINK_ROOT)/flow/common/eco_incremental.tcl RUN_LOG_NAME_STEM=5_eco
 	$(LINK_ORFS) FLOW_VARIANT=eco5 do-6_final.sdc do-6_report do-gds
 
+# A sixth round, like the fifth, splits the one SRAM output that the
+# fifth's new wiring left just over its capacitance limit at sign-off
+# (64.5 fF against 64), which the flow's timer reads just under it, so the
+# pin is named. Its layout is the partition's final one.
+link-eco6: $(LINK_ECO6)/6_final.gds
+
+$(LINK_ECO6)/6_final.gds: $(LINK_ECO5)/6_final.gds $(LINK_ROOT)/flow/common/eco_incremental.tcl \
+    $(LINK_ROOT)/flow/common/eco_edits.tcl
+	cd $(LINK_ROOT) && $(SIGNOFF) run signoff/bxtr_link.toml --only parasitics -D stage=eco5 \
+	  --out build/signoff/bxtr_link_eco5
+	mkdir -p $(LINK_ECO6)
+	cp $(LINK_ECO5)/6_final.odb $(LINK_ECO6)/5_eco_start.odb
+	cp $(LINK_ECO5)/6_final.sdc $(LINK_ECO6)/5_eco_start.sdc
+	cp $(LINK_ECO5)/6_final.sdc $(LINK_ECO6)/5_route.sdc
+	$(LINK_ORFS) FLOW_VARIANT=eco6 ECO_PARASITICS=$(LINK_ROOT)/build/signoff/bxtr_link_eco5/parasitics \
+	  ECO_SPLIT_NETS=1 ECO_ANTENNA_ROUNDS=5 ECO_SPLIT_EXTRA='u_queue.u_q1.u_macro/B_DOUT[21]' \
+	  run RUN_SCRIPT=$(LINK_ROOT)/flow/common/eco_incremental.tcl RUN_LOG_NAME_STEM=5_eco
+	$(LINK_ORFS) FLOW_VARIANT=eco6 do-6_final.sdc do-6_report do-gds
+
 # Each timing view is written in a session of its own, since with several
 # corners loaded every view takes the slow corner's clock-to-output.
-link-abstract: $(LINK_ECO5)/6_final.gds
+link-abstract: $(LINK_ECO6)/6_final.gds
 	for corner in fast typ slow; do \
-	  $(LINK_ORFS) FLOW_VARIANT=eco5 run RUN_SCRIPT=$(LINK_ROOT)/flow/common/abstract.tcl \
+	  $(LINK_ORFS) FLOW_VARIANT=eco6 run RUN_SCRIPT=$(LINK_ROOT)/flow/common/abstract.tcl \
 	    CORNERS=$$corner RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \
 	done
 

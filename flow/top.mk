@@ -10,7 +10,7 @@ include $(TOP_ROOT)/flow/link.mk
 endif
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-detail-place
-.PHONY: top-cts top-route top-route-bounded top-routed top-final top-clean
+.PHONY: top-cts top-route top-route-bounded top-final top-eco top-clean
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -56,18 +56,23 @@ top-route-bounded: $(TOP_RESULTS)/5_1_grt.odb
 
 # The top is built on the partition's final views, so the partition is
 # routed and its views written first.
-top-routed: link-abstract top-route
+top-final: link-abstract top-route
 	$(TOP_MAKE) finish
 
-# The routed top is repaired on sign-off's parasitics, and its changed nets
-# routed again, as a flow variant of its own (eco), whose layout is the
-# top's final one. The detailed router runs on 8 threads here, pinned, since
-# its result depends on the thread count.
+# An experiment, not the final layout: the routed top repaired on sign-off's
+# parasitics (variant eco), the shift mode's hold in a session of its own,
+# then the functional mode with port buffers and registers moved off inner
+# clock nets, and only the changed nets routed again. Routed whole again,
+# the repaired placement overflowed 4,505 gcells (97 before); routed
+# incrementally, detailed routing fell from 40,918 markers to 4,270 in
+# eight passes of about five minutes, mostly shorts, and was stopped. The
+# detailed router runs on 8 threads here, pinned, since its result depends
+# on the thread count.
 TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/eco
 TOP_ECO_EDITS := $(TOP_ROOT)/flow/common/port_buffers.tcl $(TOP_ROOT)/flow/common/clock_leaves.tcl
 TOP_ECO_CORES := 8
 
-top-final: $(TOP_ECO)/6_final.gds
+top-eco: $(TOP_ECO)/6_final.gds
 
 $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/common/eco_incremental.tcl \
     $(TOP_ROOT)/flow/common/eco_edits.tcl $(TOP_ROOT)/flow/common/eco_hold.tcl $(TOP_ECO_EDITS)
@@ -87,7 +92,7 @@ $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/common/eco_i
 	$(TOP_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 $(TOP_RESULTS)/6_final.gds:
-	$(MAKE) -f $(TOP_ROOT)/Makefile -C $(TOP_ROOT) top-routed
+	$(MAKE) -f $(TOP_ROOT)/Makefile -C $(TOP_ROOT) top-final
 
 top-clean:
 	$(TOP_MAKE) clean_all

@@ -74,3 +74,60 @@ cells resized, 18 buffers and 3 hold buffers added. Its routed result
 reads +0.900 ns setup and +0.023 ns hold in the flow's final report, with
 8 slew misses and none of capacitance. It is the partition's final layout;
 its sign-off run is link-signoff-5.
+
+Rounds three to six: shift-mode hold, then incremental repairs
+--------------------------------------------------------------
+
+The second round left shift-mode hold (-0.090 ns on the word FIFO's first
+synchronizer stages), 18 slew and 2 capacitance pins, clock-pin slew on 2
+flops, and two scan inputs without a port buffer. Each round below reads
+sign-off's parasitics of the round before (``signoff run ... --only
+parasitics -D stage=...``), and its figures are from a sign-off run of the
+slack, electrical, clock and antenna checks on its layout
+(``--only parasitics,slack,electrical,clocks,antenna``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - What it does
+     - Changes
+     - Result at sign-off
+   * - eco3 (``make link-eco3``)
+     - shift-mode hold in a session that reads the shift constraints alone
+       (``eco_hold.tcl``); then the functional repair with port buffers and
+       registers moved off inner clock nets; every wire removed, routed whole
+     - 6 shift hold buffers; 3 port buffers; 7 registers from level-4
+       clock nets to leaf nets; 10 buffers, 8 resized, 1 hold buffer;
+       24 diodes; 0 markers after 12 passes
+     - shift hold, clock-pin slew and port buffers met; setup -0.047 ns
+       (1 endpoint); 29 slew and 7 capacitance pins on nets routed anew
+   * - eco4 (``make link-eco4``)
+     - functional repair, unchanged cells held in place and unchanged nets
+       keeping their wires; the changed nets routed by the incremental
+       global route and the detailed router (``eco_incremental.tcl``)
+     - 9 buffers, 8 resized, 25 hold buffers; wires of 88 nets removed
+     - setup +0.734 ns, hold met; 27 slew and 4 capacitance pins;
+       3 antenna nets
+   * - eco5 (``make link-eco5``)
+     - as eco4, and each net over the slew or capacitance limit split by a
+       buf_4 repeater at its middle; antenna rounds on the routed wires
+     - 2 buffers, 17 nets split, 1 hold buffer; 8 diodes in two rounds
+     - setup +0.749 ns; slew met; 1 capacitance pin (an SRAM output at
+       64.5 fF against 64); antennas met
+   * - eco6 (``make link-eco6``)
+     - as eco5, with that SRAM output named (the flow's timer reads it just
+       under the limit)
+     - 3 buffers, 1 net split; wires of 6 nets removed
+     - setup +0.711 ns, hold +0.050 ns; slew, capacitance, clocks and
+       antennas met
+
+repair_design left the detoured nets as they were: it judges a wire by its
+own estimate, which knows nothing of the detour that sign-off's parasitics
+show (a nand4_1 310 um from its flop read 3.26 ns of slew through three
+rounds). The split by a repeater at the net's middle mended them. The
+incremental route took 4 to 11 detailed-route passes and about 8 minutes
+a round. Its antenna round first stopped with DRT-0352, since the
+antenna repair's own global route marked the guides congested; with
+``repair_antennas -allow_congestion`` it routed clean. eco6 is the
+partition's final layout; its whole sign-off run is link-signoff-7.

@@ -91,3 +91,27 @@ func mode only. Reading the shift constraints into the repair session after
 the func ones stopped OpenROAD (exit 134), so a repair in shift mode needs a
 session of its own. The slew and capacitance misses are on nets that the
 second round routed anew.
+
+link-signoff-7: the partition signed off (eco6)
+-----------------------------------------------
+
+``signoff run signoff/bxtr_link.toml -j 6 --record`` on the layout of the
+sixth repair round (runs/link-eco.rst), with no pending row for the
+partition, took 17 minutes and ended::
+
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS bxtr_link: 28 passed; not applicable: frozen, rebuilt,
+     levels, goals, faults, record
+
+with setup +0.711 ns and hold +0.050 ns (worst over both modes and all
+corners), power 5.964 mW on the workload at typical, static IR drop
+0.042% (VDD) and 0.032% (VSS), 454,740 um2 of cells and 2,055,900 um of
+wire. The bench, coverage (100% of lines and branches) and mutants (30 of
+30) pass at this level too. The excerpt is from the run's console output.

@@ -1,15 +1,29 @@
 name,figure,value
 bxtr_link,bench_retire_cycles,6.582
-bxtr_link,cell_area_um2,453302
+bxtr_link,cell_area_um2,454739
 bxtr_link,core_area_um2,1.01374e+06
 bxtr_link,die_area_um2,1.04993e+06
 bxtr_link,excepted_endpoints,116
 bxtr_link,exceptions,12
-bxtr_link,hold_slack_ns,-0.090013
+bxtr_link,hold_slack_ns,0.050304
 bxtr_link,max_delays_ns,16.666
 bxtr_link,period_ns,16.666
-bxtr_link,power_mw,5.94204
-bxtr_link,setup_slack_ns,0.267654
+bxtr_link,power_mw,5.96434
+bxtr_link,setup_slack_ns,0.710848
 bxtr_link,synth_cells,14133
 bxtr_link,timed_endpoints,24164
-bxtr_link,wire_length_um,2.04825e+06
+bxtr_link,wire_length_um,2.05591e+06
+bxtr_top,bench_retire_cycles,6.582
+bxtr_top,cell_area_um2,559748
+bxtr_top,core_area_um2,6.75137e+06
+bxtr_top,die_area_um2,6.88353e+06
+bxtr_top,excepted_endpoints,9470
+bxtr_top,exceptions,24
+bxtr_top,hold_slack_ns,-1.26744
+bxtr_top,max_delays_ns,103.822
+bxtr_top,period_ns,8.333
+bxtr_top,power_mw,59.6842
+bxtr_top,setup_slack_ns,-13.9595
+bxtr_top,synth_cells,19341
+bxtr_top,timed_endpoints,29212
+bxtr_top,wire_length_um,4.42064e+06

@@ -188,3 +188,48 @@ capacitance pins, clock-pin slew 348 ps on 42 pins. Crossings failed: the
 hclk scan chain, stitched by location on the new placement, ends on
 u_ahb.u_bridge.request_wdata[23] into scan_out[15], which is timed at
 clk_core.
+
+top-signoff-3: the whole run on the clean route
+-----------------------------------------------
+
+``signoff run signoff/bxtr_top.toml -j 6 --record`` on variant band30a,
+promoted to the flow's base variant, with the partition's views of its
+second repair round (eco2), all checks, took 86 minutes (DRC 80 of them).
+23 checks passed, DRC among them: the deck finds no violation in the
+clean route's GDS (the partitions and the kit's SRAMs are black boxes
+there; density was not checked). Crossings passed once the scan entry
+named the hclk chain's new last flop. Open as listed: antenna (228 nets),
+slack, electrical, clocks, and levels (the partition's run was OPEN). DRC
+and goals failed only on their own pending rows, which expected misses
+that the run did not find; the rows were taken out.
+
+top-eco: repair of the routed top, stopped
+------------------------------------------
+
+``make top-eco`` repairs the routed top on sign-off's parasitics of
+top-signoff-2, as the partition's rounds do. The shift-mode session found
+385 hold endpoints (-1.701 ns) and inserted 533 hold buffers; the
+functional session found 612 slew and 178 capacitance violations and
+inserted 447 buffers in 602 nets (234 resized), took setup from
+-15.048 ns to -4.487 ns in its own view (222 endpoints left), and inserted
+663 hold buffers. Two ways of routing the result were tried:
+
+* every wire removed and the top routed whole (``eco.tcl``): global
+  routing overflowed 4,505 gcells (97 for the unrepaired placement, total
+  wire length 6.00 m against 5.28 m), and the run was stopped there;
+* only the changed nets routed again (``eco_incremental.tcl``): the
+  unchanged cells were held in place (a second legalization moved 6 cells
+  that the first had left on held neighbours), the wires of 2,759 nets
+  removed, and with the 996 nets that the shift session opened these were
+  routed by the incremental global route (with congestion) and the
+  detailed router. Detailed routing went 40,918, 11,559, 9,560, 5,768,
+  5,167, 4,908, 4,459 and 4,270 markers in eight passes of about five
+  minutes each, nearly all shorts on Metal3 to TopMetal1 (1,186 on
+  TopMetal1, which the unrepaired route hardly used), and was stopped.
+
+In a fresh session the incremental global route has none of the first
+route's state, so the repaired nets were routed against a new global route
+of the whole top, which overflows, and many took TopMetal1. The top stays
+as routed in top-route-2, without repair after the tree. A repair of the
+top needs to run in the session of its first global route, with room for
+its buffers in the strip, or a strip with more routing room.

@@ -1,10 +1,10 @@
 include = "signoff/bxtr_link.limits.toml"
 design = "designs/bxtr_link.json"
 
-# the final layout is the fifth repair round (eco5); each round from the
+# the final layout is the sixth repair round (eco6); each round from the
 # second on repairs on sign-off's parasitics of the one before
 [vars]
-stage = "eco5"
+stage = "eco6"
 
 # port budgets of the partition edge; the top's own budgets are the
 # specification's locked ones, and these split them across the edge

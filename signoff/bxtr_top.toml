@@ -2,10 +2,10 @@ include = "signoff/bxtr_top.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_port", "clk_stat", "exp_clk"]]
 
-# the partition's views come from its final repaired database, and the
+# the partition's views come from its final repaired database (eco6), and the
 # top's layout from the flow variant named by top
 [vars]
-link = "eco2"
+link = "eco6"
 top = "base"
 
 [files]
@@ -95,9 +95,9 @@ reason = "each partition reset is released in its own clock, and inside the part
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "u_link*.scan_out", "u_ahb.u_bridge.u_core_sync.q"]
+from = ["scan_in", "u_link*.scan_out", "u_ahb.u_bridge.request_wdata[23]"]
 to = ["u_link*.scan_in", "scan_out"]
-reason = "scan data moves only in the shift mode, where every clock is clk_core, and scan_en holds it in the functional mode"
+reason = "scan data moves only in the shift mode, where every clock is clk_core, and scan_en holds it in the functional mode; the hclk chain, stitched by location, ends on the named bridge flop"
 
 [[coverage.exclude]]
 module = "bxtr_ahb_bridge"

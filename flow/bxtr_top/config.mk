@@ -9,7 +9,7 @@ SRAM_HOME := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # partition views, written by the partition's abstract step
-LINK_VIEWS ?= $(TOP_ROOT)/build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco3
+LINK_VIEWS ?= $(TOP_ROOT)/build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco6
 LINK_LEF ?= $(LINK_VIEWS)/bxtr_link.lef
 LINK_SLOW_LIB ?= $(LINK_VIEWS)/bxtr_link_slow.lib
 LINK_FAST_LIB ?= $(LINK_VIEWS)/bxtr_link_fast.lib
@@ -124,15 +124,17 @@ export CLOCK_RULE_NETS =
 # router, which has the tracks that global routing keeps back.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Each incremental global route after a repair ran for over half an hour on
-# one thread here, so the routed top is repaired afterwards instead.
+# one thread here, so the flow does not repair after global routing; the
+# repair of the routed top (top-eco) did not route clean either, so the
+# final top has no repair after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed routing ends clean in 24 passes, but the antenna round after it
 # put 440 diodes into the partition pin groups, and routing again had 244
 # markers left after 24 more passes and 380 after a second round. The
-# antenna misses are left to the repair of the routed top.
+# antenna misses stay open.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# repair of the routed top
+# repair of the routed top (make top-eco, an experiment; see flow/top.mk)
 # The routed top is repaired on sign-off's parasitics, first the shift
 # mode's hold in a session that reads the shift constraints alone, then the
 # functional mode, with port buffers and registers moved off inner clock

@@ -25,6 +25,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set violators [eco_electrical_violators]
 puts "eco: [llength $violators] pins over the slew or capacitance limit"
+# pins that sign-off reads over a limit where this timer reads them just
+# under it (an SRAM output at 64.5 fF against 64), named by ECO_SPLIT_EXTRA
+if {[info exists ::env(ECO_SPLIT_EXTRA)]} {
+  lappend violators {*}$::env(ECO_SPLIT_EXTRA)
+}
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
