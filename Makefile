@@ -3,7 +3,7 @@ export FLOW_HOME
 SIGNOFF ?= signoff
 JOBS ?= 8
 LINK_FINAL := build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco6
-TOP_FINAL := build/bxtr_top/results/ihp-sg13g2/bxtr_top/base
+TOP_FINAL := build/bxtr_top/results/ihp-sg13g2/bxtr_top/scan
 
 include flow/link.mk
 include flow/top.mk

@@ -10,7 +10,7 @@ include $(TOP_ROOT)/flow/link.mk
 endif
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-detail-place
-.PHONY: top-cts top-route top-route-bounded top-final top-eco top-clean
+.PHONY: top-cts top-route top-route-bounded top-routed top-final top-eco top-clean
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -56,7 +56,7 @@ top-route-bounded: $(TOP_RESULTS)/5_1_grt.odb
 
 # The top is built on the partition's final views, so the partition is
 # routed and its views written first.
-top-final: link-abstract top-route
+top-routed: link-abstract top-route
 	$(TOP_MAKE) finish
 
 # An experiment, not the final layout: the routed top repaired on sign-off's
@@ -92,7 +92,26 @@ $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/common/eco_i
 	$(TOP_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 $(TOP_RESULTS)/6_final.gds:
-	$(MAKE) -f $(TOP_ROOT)/Makefile -C $(TOP_ROOT) top-final
+	$(MAKE) -f $(TOP_ROOT)/Makefile -C $(TOP_ROOT) top-routed
+
+# The final top (make top-final): the routed top with the hclk chain ending
+# on a flop with a reset (flow/bxtr_top/scan_end.tcl), as a flow variant of
+# its own (scan);
+# only the three changed nets are routed again. The detailed router runs on
+# 8 threads, pinned.
+TOP_SCAN := $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/scan
+
+top-final: $(TOP_SCAN)/6_final.gds
+
+$(TOP_SCAN)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/bxtr_top/scan_end.tcl \
+    $(TOP_ROOT)/flow/bxtr_top/scan_end_eco.tcl $(TOP_ROOT)/flow/common/eco_edits.tcl
+	mkdir -p $(TOP_SCAN)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_SCAN)/5_eco_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_SCAN)/5_eco_start.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_SCAN)/5_route.sdc
+	$(TOP_MAKE) FLOW_VARIANT=scan NUM_CORES=$(TOP_ECO_CORES) \
+	  run RUN_SCRIPT=$(TOP_ROOT)/flow/bxtr_top/scan_end_eco.tcl RUN_LOG_NAME_STEM=5_scan_end
+	$(TOP_MAKE) FLOW_VARIANT=scan do-6_final.sdc do-6_report do-gds
 
 top-clean:
 	$(TOP_MAKE) clean_all

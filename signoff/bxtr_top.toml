@@ -3,10 +3,11 @@ design = "design.json"
 related_clocks = [["clk_core", "clk_port", "clk_stat", "exp_clk"]]
 
 # the partition's views come from its final repaired database (eco6), and the
-# top's layout from the flow variant named by top
+# top's layout from the flow variant named by top (scan: the routed top with
+# the hclk chain ending on a flop with a reset)
 [vars]
 link = "eco6"
-top = "base"
+top = "scan"
 
 [files]
 synth = "build/bxtr_top/results/ihp-sg13g2/bxtr_top/$top/1_2_yosys.v"
@@ -95,9 +96,9 @@ reason = "each partition reset is released in its own clock, and inside the part
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "u_link*.scan_out", "u_ahb.u_bridge.request_wdata[23]"]
+from = ["scan_in", "u_link*.scan_out", "u_ahb.u_bridge.hrdata[21]"]
 to = ["u_link*.scan_in", "scan_out"]
-reason = "scan data moves only in the shift mode, where every clock is clk_core, and scan_en holds it in the functional mode; the hclk chain, stitched by location, ends on the named bridge flop"
+reason = "scan data moves only in the shift mode, where every clock is clk_core, and scan_en holds it in the functional mode; the hclk chain ends on the named bridge flop, which has a reset"
 
 [[coverage.exclude]]
 module = "bxtr_ahb_bridge"

@@ -154,6 +154,13 @@ export PORT_BUFFER_PORTS = scan_in* scan_out*
 export ECO_HOLD_SDC = $(TOP_ROOT)/constraints/bxtr_top_shift.sdc
 export ECO_HOLD_OUT = 5_eco_hold
 
+# The hclk chain, stitched by location, ends on a bridge data flop without
+# a reset, so its scan output is unknown after reset; the final top moves
+# the chain's last flop with a reset to its end (make top-final).
+export SCAN_END_CHAINS = 15
+export COMMON_FLOW_DIR = $(COMMON_FLOW)
+export TOP_FLOW_DIR = $(TOP_FLOW)
+
 # finishing
 # Decap cells added after routing can break spacing to the wires, so the
 # fill is plain.
