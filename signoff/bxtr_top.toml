@@ -10,7 +10,9 @@ link = "eco6"
 top = "scan"
 
 [files]
-synth = "build/bxtr_top/results/ihp-sg13g2/bxtr_top/$top/1_2_yosys.v"
+# the synthesized netlist is the flow's own (base); the variants after
+# routing start from its layout
+synth = "build/bxtr_top/results/ihp-sg13g2/bxtr_top/base/1_2_yosys.v"
 odb = "build/bxtr_top/results/ihp-sg13g2/bxtr_top/$top/6_final.odb"
 gds = "build/bxtr_top/results/ihp-sg13g2/bxtr_top/$top/6_final.gds"
 
