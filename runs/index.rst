@@ -156,6 +156,80 @@ the run did not reach. The record of each run follows the table.
      - 0 after 24 passes
      - 27,883 cells
 
+   * - link-eco (eco3)
+     - bxtr_link
+     - GDS, shift-mode hold session, port buffers, leaf clock nets, routed whole
+     - -0.047 (slow, sign-off)
+     - -0.047
+     - met in both modes
+     - 0
+     - 0
+     - -
+   * - link-eco (eco4 to eco6)
+     - bxtr_link
+     - GDS, incremental repairs on sign-off's parasitics, nets split, antenna rounds
+     - +0.711 (slow, sign-off, link-signoff-7)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 454,739
+   * - link-signoff-7
+     - bxtr_link
+     - whole sign-off of eco6: SIGNOFF PASS
+     - +0.711
+     - 0
+     - +0.050
+     - -
+     - 0
+     - 454,739
+   * - top-signoff-3
+     - bxtr_top
+     - whole sign-off of top-route-2 on the eco2 views
+     - -13.959 (slow, sign-off)
+     - -920.5
+     - -0.445 (fast), -1.267 (shift)
+     - -
+     - 0
+     - 559,748
+   * - top-eco
+     - bxtr_top
+     - repair of the routed top, detailed route stopped at 4,270 markers
+     - -4.487 in the repair's own view
+     - -394.5
+     - -0.391 in its view
+     - 4,505 (routed whole); incremental with congestion
+     - 4,270 after 8 passes
+     - -
+   * - top-signoff-4
+     - bxtr_top
+     - whole sign-off of top-route-2 on the eco6 views and GDS
+     - -13.959 (slow, sign-off)
+     - -920.3
+     - -0.445 (fast), -1.267 (shift)
+     - -
+     - 0
+     - 559,748
+
+   * - top-final (scan)
+     - bxtr_top
+     - GDS, the hclk chain's end moved to a flop with a reset, 3 nets routed again
+     - -13.960 (slow, sign-off, top-signoff-5)
+     - -919.8
+     - -0.445 (fast), -1.294 (shift)
+     - -
+     - 0 after 2 passes
+     - 559,748
+   * - top-signoff-5
+     - bxtr_top
+     - whole sign-off of the final top
+     - -13.960 (slow, sign-off)
+     - -919.8
+     - -0.445 (fast), -1.294 (shift)
+     - -
+     - 0
+     - 559,748
+
 .. toctree::
 
    link-place-1
@@ -164,3 +238,4 @@ the run did not reach. The record of each run follows the table.
    link-eco
    top-place
    top-route
+   own-checks

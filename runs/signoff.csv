@@ -19,11 +19,11 @@ bxtr_top,core_area_um2,6.75137e+06
 bxtr_top,die_area_um2,6.88353e+06
 bxtr_top,excepted_endpoints,9470
 bxtr_top,exceptions,24
-bxtr_top,hold_slack_ns,-1.26744
+bxtr_top,hold_slack_ns,-1.29438
 bxtr_top,max_delays_ns,103.822
 bxtr_top,period_ns,8.333
-bxtr_top,power_mw,59.6842
+bxtr_top,power_mw,59.7664
 bxtr_top,setup_slack_ns,-13.9595
 bxtr_top,synth_cells,19341
 bxtr_top,timed_endpoints,29212
-bxtr_top,wire_length_um,4.42064e+06
+bxtr_top,wire_length_um,4.42062e+06

@@ -233,3 +233,65 @@ of the whole top, which overflows, and many took TopMetal1. The top stays
 as routed in top-route-2, without repair after the tree. A repair of the
 top needs to run in the session of its first global route, with room for
 its buffers in the strip, or a strip with more routing room.
+
+The final top: the hclk chain ends on a flop with a reset
+---------------------------------------------------------
+
+On the spread placement the stitching by location ended the hclk chain
+(chain 15, 96 flops) on u_ahb.u_bridge.request_wdata[23], a bridge data
+flop without a reset, and the four-state simulation of the routed top
+failed: scan_out[15] was unknown for 592 ns after reset, until the first
+AHB write. ``make top-final`` (``flow/bxtr_top/scan_end.tcl``, variant
+scan) moves the chain's last flop that has a reset, is no synchronizer's
+first stage and drives no port, u_ahb.u_bridge.hrdata[21], to the chain's
+end. The three changed nets lost their wires and were routed again by the
+incremental global route and the detailed router: 11 markers after the
+first pass, 0 after the second, about 3 minutes. Four-state, scan shift
+(every chain flushed intact) and crossings pass on it; the crossing entry
+for scan data names the new last flop.
+
+top-signoff-4: the routed top on the signed-off partition
+---------------------------------------------------------
+
+With the partition signed off (link-signoff-7), the routed top's GDS was
+merged again with eco6's GDS (``do-gds`` on variant base) and signed off
+whole on eco6's views (``signoff run signoff/bxtr_top.toml -j 8 --record``,
+about 80 minutes, DRC most of it). A first start, made while the
+partition's run was still writing its report, stopped LVS with an error
+(nothing showed the partition clean yet) and was stopped; the run was
+started again once the partition had passed. It ended SIGNOFF OPEN with 26
+checks passing, DRC, LVS, levels and goals among them; open as listed:
+antenna, slack, electrical, clocks. This is the base layout; the final
+top's run is top-signoff-5.
+
+top-signoff-5: the final top
+----------------------------
+
+``signoff run signoff/bxtr_top.toml -j 10 --record`` on variant scan, with
+the partition's eco6 views and GDS. A first start stopped size,
+equivalence and gate-level simulation with 'no file' on the variant's own
+synthesized netlist, which a variant after routing does not have;
+files.synth now names the base flow's netlist, and the run was started
+again. Its checks, from the console output::
+
+   PASS  crossings    11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  power        5 of 5 items passed    (59.8 mW on the workload)
+   PASS  ir           2 of 2 items passed    (0.32%)
+   OPEN  antenna      0 of 1 items passed    228 nets, ratios up to 207
+   OPEN  slack        24 of 39 items passed  setup -13.96 ns at slow
+   OPEN  electrical   0 of 19 items passed   958 slew, 204 capacitance pins
+   OPEN  clocks       10 of 16 items passed  clock-pin slew 348 ps, 42 pins
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        1 of 1 items passed
+   SIGNOFF OPEN bxtr_top (not signed off): 26 passed; open: antenna,
+     slack, clocks, electrical
+
+The run took 78 minutes (DRC 72 of them). Every open item stands in
+signoff/pending with its figure; hold in shift is now worst at scan_out[15]
+(-1.294 ns), which the moved flop drives, as the other hclk ports miss by
+up to -1.267 ns.

@@ -1,0 +1,93 @@
+own-checks: the project's own checks on the final layouts
+=========================================================
+
+The project's scripts (``make own-checks``) on the final layouts of this
+pass: the partition of its sixth repair round (eco6, signed off in
+link-signoff-7) and the final top (flow variant scan: the route of
+top-route-2 with the hclk chain's end moved, on the partition's eco6 views
+and GDS), whose netlists and parasitics come from the sign-off runs
+link-signoff-7 and top-signoff-5. Each measurement script also failed on
+its bad input in this pass (tests/cases/area_report_bad.sh,
+clock_report_bad.sh and flat_timing_bad.sh, run one by one).
+
+Flat timing across the hierarchy
+--------------------------------
+
+``scripts/flat_timing.sh`` (both levels' netlists and parasitics in one sta
+session per mode and corner, 261 s). Worst slack per related-clock pair, ns::
+
+   pair                 check   func/slow  func/fast shift/slow shift/fast
+   clk_core > clk_port  setup      -4.126      3.175     26.708     34.229
+   clk_core > clk_port  hold        0.052      0.003      0.810      0.276
+   clk_port > clk_core  setup      -6.617      0.207     24.248     33.222
+   clk_port > clk_core  hold        1.376      0.417      1.242      0.363
+   clk_core > clk_stat  setup       0.523      2.512     33.881     36.483
+   clk_core > clk_stat  hold        0.455      0.504      0.626      0.573
+   clk_stat > clk_core  setup      -2.125      3.742     28.763     35.021
+   clk_stat > clk_core  hold        1.305      0.326      1.151      0.264
+   clk_stat > exp_clk   setup      11.589     16.365     15.057     19.833
+   clk_stat > exp_clk   hold        3.566      1.320      3.566      1.320
+   exp_clk > clk_stat   setup     -13.960      8.702    -10.492     12.170
+   exp_clk > clk_stat   hold        3.124      0.890      3.124      0.890
+   flat timing: FAIL, 5 slacks negative
+
+Every hold slack is met across the hierarchy (clk_core to clk_port by
+3 ps at fast); setup misses at slow in func are the top's unrepaired
+routed nets (exp_ready into the export data, the configuration read-back
+from the partitions, the handoff words).
+
+Clock trees
+-----------
+
+``scripts/clock_report.sh``, slow corner, func mode (shift in brackets
+where it differs)::
+
+   bxtr_link  clk_port insertion                     2.131  5.1  met
+   bxtr_link  rx_wclk insertion                      1.503  5.1  met
+   bxtr_link  clk_port skew                          0.312  0.6  met
+   bxtr_link  rx_wclk skew                           0.138  0.6  met
+   bxtr_top   clk_core insertion at top              3.446  3.0  miss
+   bxtr_top   clk_stat insertion at top              4.219  3.0  miss (4.056)
+   bxtr_top   clk_port insertion at partitions       3.899  5.1  met
+   bxtr_top   rx_wclk insertion at partitions        3.439  5.1  met
+   bxtr_top   clk_core skew                          3.303  0.6  miss
+   bxtr_top   clk_stat skew                          1.143  0.6  miss
+   bxtr_top   clk_port skew                          3.08   0.6  miss
+   bxtr_top   clk_core to clk_port crossing skew     1.26   0.6  miss (1.12)
+   bxtr_top   clk_core to clk_stat crossing skew     1.617  0.6  miss (1.454)
+
+The clk_core skew runs from the divider flop at the clk_core pin
+(u_clkgen.stat_phase) to the last statistics flop, and the clk_port skew
+from the partition reset synchronizers beside the test mux to the
+partition flops. The SDCs set no clock-path slew limit, so the clock slew
+is reported without one (1.475 ns at the rx_wclk trunk's east repeater).
+
+Area
+----
+
+``scripts/area_report.sh``: area report PASS. Partition 63.85% utilized
+(454,739 um2 of cells, 192,533 um2 of SRAM in 1,013,742 um2 of core), hold
+buffers 0.63% of cell area; top 57.32% outside the partitions (559,748 um2
+of cells, 902,805 um2 of SRAM), hold buffers 5.76% (1,974 buffers,
+32,235 um2), channels between partitions 39.84 um (at most 40).
+
+Four-state and scan shift simulations
+-------------------------------------
+
+``make scanshift``: every chain of both final netlists flushes intact in
+the shift mode (partition chains 0 to 2; top chains 0 to 11 through the
+partitions and 12 to 15 of its own). ``make fourstate`` passes on the
+final top: no control output is unknown after reset, the dividers take
+the same phase after every reset, from each phase of clk_stat, and
+STATUS.INIT_DONE sets.
+
+On the routed top before the chain's end was moved (variant base) it
+failed::
+
+   FOURSTATE FAIL 151.000 ns: scan_out unknown (x000000000000000)
+   FOURSTATE 743.000 ns: scan_out known again after 592.000 ns
+
+since the hclk chain, stitched by location, ended on
+u_ahb.u_bridge.request_wdata[23], a bridge data flop without a reset;
+``flow/bxtr_top/scan_end.tcl`` moves u_ahb.u_bridge.hrdata[21] to the
+chain's end (runs/top-route.rst).
