@@ -55,7 +55,7 @@ set top_inputs [get_ports {dq_pop_toggle cfg_toggle cfg_write cfg_addr[*] cfg_wd
 set_input_delay {*}$port_clock -clock_fall -max 5.0 $top_inputs
 set_input_delay {*}$port_clock -min 0.0 -add_delay $top_inputs
 
-set top_outputs [get_ports {dq_valid dq_toggle dq_more dq_data[*] cfg_ack_toggle cfg_rdata[*] evt_irq}]
+set top_outputs [get_ports {dq_toggle dq_first dq_more dq_data[*] cfg_ack_toggle cfg_rdata[*] evt_irq}]
 set_output_delay {*}$port_clock -clock_fall -max 5.0 $top_outputs
 set_output_delay {*}$port_clock -min 0.0 -add_delay $top_outputs
 

@@ -139,14 +139,14 @@ north edge.
      - in
      - ``rx_wclk``
      - Word bus, wired to ``ln``\ *i*\ ``_*``.
-   * - ``dq_valid``, ``dq_toggle``, ``dq_more``, ``dq_data[127:0]``
+   * - ``dq_toggle``, ``dq_first``, ``dq_more``, ``dq_data[63:0]``
      - out
      - ``clk_port``
-     - Head descriptor of the queue (see Handoff).
+     - Descriptor beats to the top (see Handoff).
    * - ``dq_pop_toggle``
      - in
      - ``clk_core``
-     - Pop request of the top.
+     - Credit return of the top, inverted at each take of this link.
    * - ``cfg_toggle``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
      - in
      - ``clk_core``
@@ -168,27 +168,68 @@ north edge.
 Handoff
 ~~~~~~~
 
-The partition drives its head descriptor on ``clk_port`` and the top takes
-it on ``clk_core``. The clocks are related and every path between them is
-timed in one ``clk_core`` period, so no synchronizer is used and neither
-side needs the divider phase.
+The partition sends each descriptor to the top in two 64-bit beats on
+``clk_port``, and the top keeps up to two descriptors of each link in its
+slots until the engine takes them. The clocks are related and every path
+between the two sides is timed in one ``clk_core`` period, so no
+synchronizer is used and neither side needs the divider phase. The outputs
+of the partition are registers.
 
-- A descriptor is offered while ``dq_valid`` is 1 and ``dq_toggle``
-  differs from ``dq_pop_toggle``.
-- The top takes it by inverting ``dq_pop_toggle``, which makes the two
-  toggles equal. It never inverts ``dq_pop_toggle`` while nothing is offered.
-- The partition sees the equal toggles at its next ``clk_port`` edge. It
-  then loads the next descriptor into the head register and inverts
-  ``dq_toggle``, or clears ``dq_valid`` when the queue is empty.
-- ``dq_more`` is 1 while the queue holds a descriptor beyond the head. The
-  partition holds the next descriptor in a prefetch register, so a new head
-  follows a pop at the next ``clk_port`` edge.
-- ``dq_data``, ``dq_more`` and ``dq_valid`` change only together with
-  ``dq_toggle`` or when ``dq_valid`` rises or falls, except that
-  ``dq_more`` also rises while a descriptor is offered, as soon as another
-  enters the queue behind it.
+- A beat is sent by inverting ``dq_toggle``, with its ``dq_data`` and
+  ``dq_first``. The first beat carries descriptor bits ``[127:64]`` with
+  ``dq_first`` = 1, and the second follows at the next ``clk_port`` edge with
+  bits ``[63:0]`` and ``dq_first`` = 0. ``dq_data`` and ``dq_first`` change
+  only with a beat.
+- The partition starts a descriptor only while it holds a credit. It holds 2
+  after reset, spends one with each first beat and gets one back each time
+  it sees ``dq_pop_toggle`` invert.
+- The top registers ``dq_toggle``, ``dq_first``, ``dq_more`` and ``dq_data``
+  at every ``clk_core`` edge and writes a beat into the link's slots at the
+  next edge when the registered toggle has changed. A descriptor is offered
+  from the cycle after its second beat is written.
+- The top inverts ``dq_pop_toggle`` when the engine takes a descriptor of
+  the link. Takes of one link are at least 4 ``clk_core`` cycles apart, the
+  shortest service time of the engine, so each level of the toggle lasts two
+  ``clk_port`` edges and the partition sees every inversion.
+- ``dq_more`` is 1 while the partition holds a descriptor that it has not
+  sent in full: in its queue, in its prefetch register or on its way there,
+  or with only the first beat sent. It rises at the edge of a descriptor's
+  second queue write and falls with the second beat of the last one.
 
-After reset both toggles are 0 and ``dq_valid`` is 0.
+A descriptor whose link holds a credit is sent at fixed edges. Counted in
+``clk_port`` edges from the edge *e* that ends its EOF cycle, the cycle whose
+count is its timestamp:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Step
+   * - *e*
+     - first queue write (descriptor bits ``[127:64]``)
+   * - *e* + 1
+     - second queue write, ``dq_more`` rises
+   * - *e* + 2 to *e* + 4
+     - fetch of both halves into the prefetch register
+   * - *e* + 5
+     - first beat
+   * - *e* + 6
+     - second beat
+   * - *e* + 7
+     - second beat written into the slot (two ``clk_core`` edges after *e* + 6)
+
+The fetch of the next descriptor starts with a first beat, so a link that
+holds credits sends a descriptor every 3 ``clk_port`` cycles. Frames of one
+link end at least 9 ``clk_port`` cycles apart, so a descriptor with a credit
+never waits for the one before it.
+
+After reset both toggles are 0, the partition holds 2 credits and the slots
+are empty. ``rst_n`` resets both sides at once and discards every descriptor
+in the queues, the prefetch registers, on the beat buses and in the slots.
+The top leaves reset first, because the port reset is released on
+``clk_port`` once the dividers run again, and a partition sends no beat
+before a whole frame has passed its word FIFO after its own release.
 
 Configuration port
 ~~~~~~~~~~~~~~~~~~
@@ -267,7 +308,9 @@ each domain that it resets, through a two-stage synchronizer. With
      - Resets the dividers, arbiter, context engine, register file,
        partitions (except the write side of the word FIFOs), statistics
        engine and export buffer. The word FIFOs are cleared on both sides
-       and words that arrive meanwhile are discarded. An export record that
+       and words that arrive meanwhile are discarded. Every descriptor in a
+       queue, on a beat bus or in the top's slots is discarded, and the
+       handoff restarts with two credits and empty slots. An export record that
        was being sent is abandoned: ``exp_valid`` falls and the next beat
        after reset is the first beat of a new record. AHB-Lite transfers
        that reach the bridge while the core is in reset end with an ERROR
@@ -455,8 +498,8 @@ exchange carry the same key.
 
 The four timestamp counters start at 0 when the port reset is released,
 so they agree within one ``clk_port`` cycle. The queue holds 128
-descriptors beyond the head and prefetch registers. A descriptor that
-finds it full is dropped and counted in ``QUEUE_DROPS``.
+descriptors beyond the prefetch register and the two that hold credits. A
+descriptor that finds it full is dropped and counted in ``QUEUE_DROPS``.
 
 Exchange tracking
 -----------------
@@ -464,21 +507,35 @@ Exchange tracking
 Arbitration
 ~~~~~~~~~~~
 
-The arbiter serves the offered head with the oldest timestamp, comparing
-two stamps *a* and *b* as *a* older when ``(b - a) mod 2^16`` lies in 1 to
-32767, and taking the lower link number on equal stamps. It waits while a
-link that it has popped with ``dq_more`` = 1 has not yet offered its next
-descriptor. A descriptor reaches the head of an empty queue a fixed number
-of ``clk_port`` cycles after its timestamp, the same on every link, and one
-that enters a queue behind an offered head raises ``dq_more`` at once.
-Descriptors whose timestamps lie more than 24 ``clk_port`` cycles apart
-(400 ns, the spread of that latency with its margin) are therefore served
-in timestamp order, and those of one link always in queue order. Closer
-descriptors of different links may be served in either order, and equal
-timestamps go to the lower link first. A minimum-size frame lasts 10.2
-``clk_port`` cycles on the wire, so a reply that ends within 400 ns of the
-frame that it answers can be served first; Fibre Channel ports answer far
-later than that.
+The arbiter compares the head slot of each link and serves the one with the
+oldest timestamp, comparing two stamps *a* and *b* as *a* older when
+``(b - a) mod 2^16`` lies in 1 to 32767, and taking the lower link number on
+equal stamps. After a take that leaves a link's slots empty, it waits while
+that link still has a descriptor on its way, which is while the registered
+``dq_more`` of the link is 1 or its first beat has been written without the
+second. The wait ends when the link offers again or neither holds. A take
+with a second descriptor in the slots behind it needs no wait, so a
+backlogged link is served back to back. Nothing is presented in the cycle
+after a take.
+
+Descriptors of different links are served in timestamp order whenever their
+stamps differ. A descriptor whose link holds a credit is offered exactly 7
+``clk_port`` cycles after its timestamp on every link (see Handoff), so
+the latency has no spread. A descriptor that waits for a credit lies behind
+an older descriptor of its link, which is in the slots or on its way, and
+its ``dq_more`` is already registered at the top. Until it is offered, its
+link therefore either offers an older head or holds the arbiter. A take can
+empty the slots before the top has registered the ``dq_more`` of a new
+descriptor, but that descriptor then has its credit back before its first
+beat and keeps the fixed latency. The only difference left between links is
+the one cycle by which their timestamp counters may differ, so equal stamps
+may be served in either order. Those of one link are always served in queue
+order.
+
+The timestamps are taken after the word FIFO, whose crossing delay differs
+between links by a few ``clk_port`` cycles. A reply ends at least one
+minimum-size frame (10.2 ``clk_port`` cycles) after the frame that it
+answers, so it is stamped later and served after it.
 
 Exchanges
 ~~~~~~~~~
@@ -724,10 +781,11 @@ Partition registers
    * - 0x01
      - LINK_STATUS
      - RO
-     - ``[7:0]`` descriptors in the queue, head and prefetch included. A
-       descriptor counts from the cycle after its last word is written
-       until the pop toggle that takes it has crossed into ``clk_port``,
-       up to three ``clk_port`` cycles after the top takes it
+     - ``[7:0]`` descriptors of the link that the engine has not taken: in
+       the queue, the prefetch register, on the beat bus and in the top's
+       slots. A descriptor counts from the cycle after its last word is
+       written until the pop toggle that takes it has crossed into
+       ``clk_port``, up to three ``clk_port`` cycles after the top takes it
    * - 0x02
      - LINK_EVENT
      - W1C

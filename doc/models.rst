@@ -3,8 +3,8 @@ Protocol models
 
 Two Murphi models check the exchange tracking rules and the context engine
 pipeline before the RTL is written. ``model/exchange.m`` holds the frames of
-both directions of one tapped link pair, the partitions' handoff, the arbiter
-and the tracking steps. ``model/pipeline.m`` holds the context engine cycle by
+both directions of one tapped link pair, the partitions' handoff with its
+credits, beats and slots, the arbiter and the tracking steps. ``model/pipeline.m`` holds the context engine cycle by
 cycle with every table at its smallest size. Both are checked with Rumur, and
 a frame or state that a model does not expect is an error.
 
@@ -29,8 +29,8 @@ checked as a liveness property instead.
      - Run time
      - Result
    * - exchange
-     - 11,777,801
-     - 90 s
+     - 25,488,282
+     - 240 s
      - no error
    * - pipeline
      - 8,269,149
@@ -49,16 +49,20 @@ then answers with a BA_ACC, which carries End_Sequence and Last_Sequence.
 When an exchange ends, the same key opens a second round.
 
 Time is counted in EOF windows, with one EOF per link in a window. A
-descriptor is offered at the top within SPREAD windows of its EOF, and a
-frame that answers another ends GAP windows or more after it. Each partition
-keeps its descriptors in order through the pipeline, queue and head
-register, with ``dq_valid``, the toggles and ``dq_more`` as in the Handoff
-section of the interface specification. The arbiter serves the oldest
-offered head and waits after a pop with ``dq_more`` = 1. It may also leave
-heads waiting for any number of windows, as when the engine is busy with the
-other pair. The tracker applies steps 1 to 5 of the Exchanges section, and
-the table sweep may retire the exchange at any time when no descriptor
-waits.
+descriptor reaches the top's slots within SPREAD windows of its EOF unless
+its link holds no credit, and a frame that answers another ends GAP windows
+or more after it. Each partition keeps its descriptors in order and sends
+the oldest one as soon as it holds a credit, at any point of the window. The
+beats are two steps, the first and second beats sent with ``dq_more`` as the
+second carries it, then the second beat written into the slot, so that the
+top can take a descriptor in between. ``dq_more`` rises at the EOF. The top
+keeps TOP_SLOTS slots per link and returns the credit at the take. The
+arbiter serves the oldest head slot and waits after a take that empties a
+link's slots while that link's ``dq_more`` or first beat shows more to come.
+It may also leave heads waiting for any number of windows, as when the engine
+is busy with the other pair. The tracker applies steps 1 to 5 of the
+Exchanges section, and the table sweep may retire the exchange at any time
+when no descriptor waits.
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +77,10 @@ waits.
      - 1 to 3
    * - SEQ_CNT
      - modulo 4, starting at 0 or 3
-   * - descriptors per link
-     - 2
+   * - descriptors between EOF and engine
+     - 3 on link 0, 2 on link 1
+   * - slots at the top
+     - 2 per link (TOP_SLOTS)
    * - SPREAD, GAP
      - 1 and 2 windows
    * - faults
@@ -101,7 +107,9 @@ ABTS or the BA_ACC. The checks are:
      - holds
    * - no exchange is left open after its BA_ACC
      - holds
-   * - the arbiter waits only for a link that offers again
+   * - credits, slots and the beat in flight add up to TOP_SLOTS, so no slot is written twice
+     - holds
+   * - a wait always ends, because ``dq_more`` or a first beat stands for a descriptor on its way
      - holds
 
 Both directions using the same SEQ_ID, a sender reusing its SEQ_ID after
@@ -111,7 +119,11 @@ untracked frame or after a crossing ABTS opens the exchange again, and the
 tracker's view agrees with the sender's from that frame on.
 
 The model leaves out the length of ``TIMEOUT`` (a time-out may fall at any
-moment when no descriptor waits), a second exchange (the tracker keeps keys
+moment when no descriptor waits), the crossing delay of ``dq_pop_toggle`` (the
+credit returns at the take, and the first beat may still come at any later
+point of the window), the two cycles between a descriptor's EOF and its
+``dq_more`` at the top (a descriptor offered in that gap ended earlier, so it
+is older), a third descriptor on link 1, which halves the run time, a second exchange (the tracker keeps keys
 apart, and the table is either full or not), ABTS from the responder and
 sequence-level recovery, overlapping sequences of one exchange, the other
 link pair, the wrap of the 16-bit timestamps, and the kinds ABORTED and
@@ -205,18 +217,18 @@ The following rules of the specification are wrong or incomplete. The
 models run with the rule given here, and the fault configurations show the
 rule as written.
 
-1. ``dq_more`` must rise while a descriptor is offered when another enters
-   the queue behind it. The Handoff section lets ``dq_more`` change only with
-   ``dq_toggle``, so a head loaded into an empty queue keeps ``dq_more`` = 0
-   and the arbiter does not wait after popping it (``LIVE_MORE``).
+1. ``dq_more`` must rise when a descriptor enters the queue, not only with a
+   beat. A descriptor that waits for a credit behind two descriptors in the
+   slots is otherwise not announced, and the arbiter does not wait after the
+   take that empties the slots (``LIVE_MORE``).
 2. The order of a frame and its reply is kept only when the reply's EOF
    follows by more than the spread of the EOF-to-offer latency of the
-   partitions (GAP above SPREAD). The Arbitration section gives 24
-   ``clk_port`` cycles and calls that shorter than any frame, but a
-   minimum-size frame of 9 words lasts 169 ns, 10.2 ``clk_port`` cycles, so a
-   reply sent at once can be served first. The section should promise the
-   order only for EOFs more than 24 ``clk_port`` cycles apart, and the
-   partitions must keep their EOF-to-offer spread below that (``GAP``).
+   partitions (GAP above SPREAD). The model lets the latency vary by a
+   window. In the RTL it is fixed at 7 ``clk_port`` cycles while a credit is
+   held, and a reply ends at least 10.2 ``clk_port`` cycles after the frame
+   that it answers (Arbitration in the interface specification), so the
+   case stays as a check that the model promises no order below its spread
+   (``GAP``).
 3. Stage D must not wait with a read in hand. While it waits for the event
    FIFO, as the Statistics engine section states, the earlier write leaves
    the history and the read uses stale data. A descriptor is instead taken
@@ -227,6 +239,10 @@ rule as written.
    only. A write can wait up to 3 cycles in the queue after stage D, so the
    tail link of an insert enters the port 6 cycles after the tail's address.
    The history covers it.
+5. The wait after an emptying take must also cover a first beat written
+   without its second. The second beat of the last descriptor carries
+   ``dq_more`` = 0 and reaches the capture bank a cycle before it is written,
+   and a take in that cycle would otherwise not wait (``WAIT_PARTIAL``).
 
 Decisions
 ---------
@@ -269,7 +285,9 @@ Counterexamples
 ---------------
 
 Each fault configuration and its first counterexample, written as a
-testbench case. Keys A and B share home entry 0.
+testbench case. Keys A and B share home entry 0. With four threads the first
+counterexample that a run reports can change between runs, and the table
+gives those seen.
 
 .. list-table::
    :header-rows: 1
@@ -279,10 +297,19 @@ testbench case. Keys A and B share home entry 0.
      - First error
    * - exchange-stale-more
      - ``LIVE_MORE`` 0
-     - continued sequence not in order
+     - new sequence of an exchange that is not open
    * - exchange-no-wait
      - ``ARB_WAIT`` 0
-     - continued sequence not in order
+     - new sequence of an exchange that is not open, or ABTS of an exchange
+       that is not open
+   * - exchange-no-partial
+     - ``WAIT_PARTIAL`` 0
+     - new sequence of an exchange that is not open, or continued sequence not
+       in order
+   * - exchange-one-slot
+     - ``TOP_SLOTS`` 1
+     - covers "take with a second slot filled behind it" and "wait on a first
+       beat alone" not hit
    * - exchange-short-reply
      - ``GAP`` 1
      - new sequence of an exchange that is not open
@@ -300,21 +327,44 @@ testbench case. Keys A and B share home entry 0.
      - write-back queue overflows
    * - pipeline-no-arbiter-wait
      - ``ARBITER_WAITS`` 0
-     - open exchanges are the keys in the table
+     - open exchanges are the keys in the table, or chain walk reaches a free
+       entry
 
 Stale ``dq_more``
-  Frame 1 of a command is loaded into link 0's head with ``dq_more`` 0.
-  Frame 2, which ends the sequence and passes the initiative, enters the
-  queue behind it a window later. Both wait while the reply's first frame
-  arrives on link 1. The arbiter serves frame 1, does not wait, and serves
-  the reply before link 0 offers frame 2. The record shows SEQUENCES 3
-  instead of 2. With ``ARB_WAIT`` 0 the same happens with ``dq_more`` 1.
+  Link 0 carries a two-frame exchange, and both descriptors sit in link 0's
+  slots. The command of the next round, which passes the initiative, ends on
+  link 0 and waits in the partition without a credit, and its reply ends two
+  windows later on link 1 and reaches its slot. The arbiter takes both
+  descriptors of the first round, and the second take empties the slots
+  while ``dq_more`` is still 0, so the reply is served before the command and
+  counts as a new sequence of an exchange that is not open.
+
+No wait after an emptying take
+  The same backlog with ``dq_more`` = 1 and no wait: link 0's third
+  descriptor, an ABTS, has its first beats sent when the second take empties
+  the slots, the BA_ACC on link 1 is served first and closes the exchange, and
+  the ABTS finds no open exchange.
+
+First beat without its second
+  Link 0's third descriptor, the last frame of a sequence, waits for a credit
+  behind two descriptors in the slots. After the first take its beats are
+  sent, and the second take falls after its second beat, which carries
+  ``dq_more`` = 0, and before that beat is written. Without the first beat in
+  the wait, the reply on link 1 is served first and the last frame of the
+  sequence comes out of order.
+
+One slot
+  With one slot per link every take of a backlogged link empties its slots
+  and waits, and no take ever has a second descriptor behind it, so the cover
+  of back-to-back service is never reached. A take can never find a first
+  beat either, because with one credit the beat bus is busy only while the
+  slot is empty.
 
 Short reply
   A one-frame command on link 0 is not yet offered when its reply ends one
   window later on link 1 and is offered at once. The reply opens the
-  exchange and the command counts as a second sequence. A minimum-size reply
-  within 24 ``clk_port`` cycles of the command is such a case.
+  exchange and the command counts as a second sequence. The RTL has no such
+  spread (Arbitration in the interface specification).
 
 Back-to-back frames without the history
   A frame of A opens A in home entry 0. A frame of B walks home entry 0 and
@@ -361,5 +411,7 @@ The passing configurations also give these testbench cases: the same
 SEQ_ID sent from both directions, a sender reusing its SEQ_ID after
 End_Sequence, SEQ_CNT wrapping in a sequence, an ABTS with responder frames
 crossing it and its BA_ACC, an errored frame in the middle of a sequence, a
-dropped End_Sequence frame, and a time-out while a later frame of the
-exchange is still in a partition.
+dropped End_Sequence frame, a time-out while a later frame of the
+exchange is still in a partition, a backlogged link taken from its second
+slot without a wait, and a take that empties a link's slots while its next
+descriptor is on the beat bus.

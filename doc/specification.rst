@@ -15,8 +15,9 @@ A frame arrives on its link as 32-bit words with K flags on ``rx_wclk``. The
 link partition moves the words into the ``clk_port`` domain through an
 asynchronous FIFO, finds SOF and EOF, captures the six header words, checks
 the CRC-32 and applies the header filters. A frame that passes becomes one
-128-bit descriptor in the link's queue. At the top, the arbiter takes the
-oldest of the four head descriptors and hands it to the context engine, which
+128-bit descriptor in the link's queue, which sends it to the top in two
+64-bit beats. At the top, the arbiter takes the oldest of the four head
+descriptors and hands it to the context engine, which
 finds the exchange in a hashed table, checks SEQ_CNT and writes the entry
 back. Every retired descriptor sends one event to the statistics engine,
 which updates the record of the exchange. When the exchange ends, its record
@@ -65,7 +66,8 @@ once and placed four times (``u_link0`` to ``u_link3``, all in R0).
      - ``clk_port``
    * - bxtr_link
      - ``bxtr_queue``
-     - 128-descriptor queue in Q0 and Q1, prefetch and head registers
+     - 128-descriptor queue in Q0 and Q1, prefetch register, beat register
+       and handoff credits
      - ``clk_port``
    * - bxtr_link
      - ``bxtr_link_regs``
@@ -79,7 +81,8 @@ once and placed four times (``u_link0`` to ``u_link3``, all in R0).
      - ``clk_core``
    * - bxtr_top
      - ``bxtr_arb``
-     - four handoff capture banks and the oldest-first arbiter
+     - four handoff capture banks, two descriptor slots per link and the
+       oldest-first arbiter
      - ``clk_core``
    * - bxtr_top
      - ``bxtr_ctx``
@@ -313,20 +316,31 @@ The four timestamp counters start from the same reset release, so the
 partitions agree within one cycle. The queue writes each descriptor in two
 ``clk_port`` beats of 64 bits across Q0 and Q1 (descriptor *n* at addresses
 2 *n* and 2 *n* + 1 of both) and makes it visible only after the second beat.
-The read side fetches the next descriptor into a prefetch register behind
-the head register, so a new head follows a pop at the next ``clk_port`` edge.
+The read side fetches the next descriptor into a prefetch register, one
+64-bit half at each of two ``clk_port`` edges, from which it is sent.
 
 Handoff
 ~~~~~~~
 
-The head register drives ``dq_valid``, ``dq_toggle``, ``dq_more`` and
-``dq_data`` on ``clk_port``, and the top answers with ``dq_pop_toggle`` on
-``clk_core``. The protocol is given in the Handoff section of
-:doc:`interface`. Each link has a capture bank next to its partition pin
-group, which registers the handoff on ``clk_core``, so the wires across the
-partition edge stay short and the long run to the arbiter is a ``clk_core``
-path. The arbiter serves the oldest offered head and waits for a link that it
-has popped with ``dq_more`` = 1 (see Arbitration in :doc:`interface`).
+The partition sends each descriptor from its prefetch register in two 64-bit
+beats on consecutive ``clk_port`` edges, upper half first, over ``dq_data``
+with the beat toggle ``dq_toggle``, ``dq_first`` and ``dq_more``. The top
+keeps two descriptor slots per link beside the arbiter and returns a credit
+with ``dq_pop_toggle`` on ``clk_core`` for every descriptor that the engine
+takes. The partition starts a descriptor only while it holds a credit, so the
+slots never overflow. A link needs one descriptor every 34 ``clk_core`` cycles
+at line rate, and the two beats take 2 ``clk_port`` cycles. The protocol is
+given in the Handoff section of :doc:`interface`.
+
+Each link has a capture bank next to its partition pin group, which registers
+the beat bus at every ``clk_core`` edge, so the wires across the partition edge
+stay short and the long run to the slots is a ``clk_core`` path. The bank holds
+67 bits, about half the width of a whole descriptor, which halves the handoff wires
+that rise into the strip. The arbiter serves the oldest head slot. After a
+take that empties a link's slots while that link still has a descriptor on
+its way, it waits for it. With a second descriptor in the slots, a take needs
+no wait, so a backlogged link is served back to back (see Arbitration in
+:doc:`interface`).
 
 Context engine
 ~~~~~~~~~~~~~~
@@ -415,7 +429,7 @@ two queue SRAMs face each other at the west end of the north side, Q0 in R0
 with its pins down along the north core edge and Q1 below it in MX with its
 pins up, and the queue controller sits in the band between them, where both
 pin rows meet. East of the SRAMs a column of about 130 um carries the
-prefetch and head registers and the north pin group (847 − 703 leaves 144 um
+prefetch and beat registers and the north pin group (847 − 703 leaves 144 um
 for it).
 
 Top floorplan
@@ -428,18 +442,18 @@ S1 under S0 and S2 under S3, in MX with their pins facing north, so each
 statistics pair faces a band of read-modify-write logic. The north
 row takes 3,190 um of the 3,548 um core width.
 
-Partition 3's pin group lies under S2. About 220 nets leave it westward, which
-take about 53 um on Metal3 and Metal5 at 0.48 um pitch and about 100 um at half
-use of the tracks. S2 is therefore raised to leave a band of about 100 um above
-partition 3, and the band between S3 and S2 keeps the other 70 um of the 173 um
+Partition 3's pin group lies under S2. About 156 nets leave it westward, which
+take about 37 um on Metal3 and Metal5 at 0.48 um pitch and about 75 um at half
+use of the tracks. S2 is raised to leave a band of about 100 um above
+partition 3, which holds them with margin, and the band between S3 and S2 keeps the other 70 um of the 173 um
 that the two SRAMs leave in the strip. S1 ends about 35 um west of partition 0's
 pin group and needs no such band.
 
 The clock generator, the AHB slave and the north pins sit below the middle
 gap. The context engine sits below C0 and C1, because the table read leaves
-no time for wire between the SRAM pins and their registers. The arbiter lies
-between the engine and the four partition pin groups, each capture bank at
-its pin group. The statistics control and the event FIFO sit next to the
+no time for wire between the SRAM pins and their registers. The arbiter and the
+descriptor slots lie between the engine and the four partition pin groups,
+each capture bank at its pin group. The statistics control and the event FIFO sit next to the
 engine, and the statistics SRAMs at the ends of the strip are reached over
 ``clk_stat`` paths, which have 33 ns. The export buffer sits at the top of the
 channel between partitions 1 and 2, which carries the export port down to the
@@ -482,7 +496,7 @@ Pins
      - partition south, Metal2 and Metal4
      - at the middle, above the top's pins of that link
    * - partition pin group
-     - 220
+     - 156
      - partition north, Metal2 and Metal4
      - at the east end, in the 130 um column, clock pins at the same place in
        every partition
@@ -768,10 +782,10 @@ Hazards
        re-reads its entry (:doc:`engine`, Sweep operations).
    * - The two directions of an exchange arrive on different links and can
        reach the engine out of wire order.
-     - Oldest-first arbitration by timestamp, with the prefetch register and
-       the wait on ``dq_more`` (:doc:`interface`, Handoff and Arbitration).
-       Frames whose EOFs lie closer than the window given there may still be
-       served in either order.
+     - Oldest-first arbitration by timestamp, a fixed latency from the EOF to
+       the top's slots, and the wait after a take that empties a link's slots
+       (:doc:`interface`, Handoff and Arbitration). Descriptors with equal
+       timestamps may still be served in either order.
    * - The two directions of one exchange may use the same SEQ_ID.
      - A sequence is identified by DIR and SEQ_ID, and DIR is stored in C1.
    * - Entries that never see a close are reclaimed only by the time-out.

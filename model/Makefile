@@ -4,10 +4,13 @@ CFLAGS := -O2 -mcx16
 
 MODELS := exchange pipeline
 
-# each fault run changes constants of one model and must end in an error
+# each fault run changes constants of one model and must end in an error,
+# a failed assertion or a cover that is never hit
 FAULTS := \
   exchange-stale-more:exchange:LIVE_MORE=0 \
   exchange-no-wait:exchange:ARB_WAIT=0 \
+  exchange-no-partial:exchange:WAIT_PARTIAL=0 \
+  exchange-one-slot:exchange:TOP_SLOTS=1 \
   exchange-short-reply:exchange:GAP=1 \
   pipeline-no-history:pipeline:HISTORY=0,SWEEP_EN=0 \
   pipeline-sweep-in-walk:pipeline:SWEEP_WAITS=0,QUEUE_DEPTH=4 \
@@ -39,7 +42,11 @@ faults: $(MODELS:%=$(BUILD)/%.m)
 	  $(BUILD)/$$name.verifier > $(BUILD)/$$name.log 2>&1; \
 	  echo "== $$name ($$settings)"; \
 	  if grep -q "No error found" $(BUILD)/$$name.log; then echo "$$name: no counterexample"; exit 1; fi; \
-	  grep -A2 "error trace for" $(BUILD)/$$name.log | tail -1; \
+	  if grep -q "error trace for" $(BUILD)/$$name.log; then \
+	    grep -A2 "error trace for" $(BUILD)/$$name.log | tail -1; \
+	  else \
+	    grep "not hit" $(BUILD)/$$name.log; \
+	  fi; \
 	done
 
 $(BUILD):

@@ -6,17 +6,22 @@ const
   FRAMES: 3;
   CNT_MOD: 4;
   SEQID_MOD: 2;
-  SLOTS: 2;
+  -- descriptors of link 0 between its EOF and the engine (link 1 holds one
+  -- fewer), and the top's slots of each link
+  DESCS: 3;
+  TOP_SLOTS: 2;
   FAULTS: 1;
 
   -- time in EOF windows
   SPREAD: 1;
   GAP: 2;
 
-  -- 1 lets dq_more rise while a descriptor is offered
+  -- 1 raises dq_more when a descriptor enters the queue, 0 only with a beat
   LIVE_MORE: 1;
-  -- 1 makes the arbiter wait after a pop with dq_more = 1
+  -- 1 makes the arbiter wait after a take that empties a link's slots
   ARB_WAIT: 1;
+  -- 1 makes that wait also cover a first beat written without its second
+  WAIT_PARTIAL: 1;
 
 type
   link_t: 0..1;
@@ -24,7 +29,7 @@ type
   round_t: 0..ROUNDS-1;
   cnt_t: 0..CNT_MOD-1;
   seqid_t: 0..SEQID_MOD-1;
-  stamp_t: 0..2*SLOTS+1;
+  stamp_t: 0..2*DESCS+1;
   wait_t: 0..GAP;
   kind_t: enum { KIND_DATA, KIND_END, KIND_ABTS, KIND_CRC };
   role_t: enum { OPEN, NEWSEQ, CONT, ABORT, ANSWER };
@@ -41,7 +46,6 @@ type
     kind: kind_t;
     last: boolean;
     stamp: stamp_t;
-    queued: boolean;
     age: 0..SPREAD;
     -- observer fields
     round: round_t;
@@ -50,13 +54,16 @@ type
     clean: boolean;
   end;
 
+  -- desc[0 .. top-1] stand in the top's slots and the rest in the partition.
+  -- While beat is set, the first beat of desc[top] is in its slot and the
+  -- second is captured and not yet written.
   link_state_t: record
-    count: 0..SLOTS;
-    slot: array [0..SLOTS-1] of desc_t;
-    head: boolean;
-    offered: boolean;
+    count: 0..DESCS;
+    desc: array [0..DESCS-1] of desc_t;
+    top: 0..TOP_SLOTS;
+    beat: boolean;
+    credits: 0..TOP_SLOTS;
     more: boolean;
-    reload: boolean;
     busy: boolean;
   end;
 
@@ -92,9 +99,35 @@ var
   faults: 0..FAULTS;
   tainted: array [round_t] of taint_t;
 
+function room(l: link_t): boolean;
+begin
+  return link[l].count < ((l = 0) ? DESCS : DESCS - 1);
+end;
+
 function in_flight(): boolean;
 begin
   return link[0].count > 0 | link[1].count > 0;
+end;
+
+-- the captured dq_more, or a first beat written without its second
+function pending(l: link_t): boolean;
+begin
+  return link[l].more | (WAIT_PARTIAL = 1 & link[l].beat);
+end;
+
+function held(): boolean;
+begin
+  return (hold = HOLD0 & link[0].top = 0 & pending(0))
+       | (hold = HOLD1 & link[1].top = 0 & pending(1));
+end;
+
+-- the wait ends once the link offers again or holds nothing more
+procedure release();
+begin
+  if (hold = HOLD0 & (link[0].top > 0 | !pending(0)))
+   | (hold = HOLD1 & (link[1].top > 0 | !pending(1))) then
+    hold := NONE;
+  end;
 end;
 
 function ahead(cnt: cnt_t; expected: cnt_t): boolean;
@@ -119,18 +152,18 @@ procedure renormalize();
 var low: stamp_t;
 begin
   if in_flight() then
-    low := 2*SLOTS+1;
+    low := 2*DESCS+1;
     for l: link_t do
-      for i := 0 to SLOTS-1 do
-        if i < link[l].count & link[l].slot[i].stamp < low then
-          low := link[l].slot[i].stamp;
+      for i := 0 to DESCS-1 do
+        if i < link[l].count & link[l].desc[i].stamp < low then
+          low := link[l].desc[i].stamp;
         end;
       end;
     end;
     for l: link_t do
-      for i := 0 to SLOTS-1 do
+      for i := 0 to DESCS-1 do
         if i < link[l].count then
-          link[l].slot[i].stamp := link[l].slot[i].stamp - low;
+          link[l].desc[i].stamp := link[l].desc[i].stamp - low;
         end;
       end;
     end;
@@ -144,25 +177,27 @@ end;
 -- a frame at its EOF; the originator sends on link 0, the responder on link 1
 procedure send(d: dir_t; seq_id: seqid_t; cnt: cnt_t; kind: kind_t;
                last: boolean; role: role_t; fate: fate_t);
-var n: 0..SLOTS;
+var n: 0..DESCS;
 begin
   link[d].busy := true;
   if fate != DROPPED then
     n := link[d].count;
-    link[d].slot[n].dir := d;
-    link[d].slot[n].seq_id := seq_id;
-    link[d].slot[n].cnt := cnt;
-    link[d].slot[n].kind := (fate = ERRORED) ? KIND_CRC : kind;
-    link[d].slot[n].last := last;
-    link[d].slot[n].stamp := clock_stamp;
-    link[d].slot[n].queued := false;
-    link[d].slot[n].age := 0;
-    link[d].slot[n].round := sender.round;
-    link[d].slot[n].role := role;
-    link[d].slot[n].lost := sender.lost;
-    link[d].slot[n].clean := faults = 0 & fate = DELIVERED;
+    link[d].desc[n].dir := d;
+    link[d].desc[n].seq_id := seq_id;
+    link[d].desc[n].cnt := cnt;
+    link[d].desc[n].kind := (fate = ERRORED) ? KIND_CRC : kind;
+    link[d].desc[n].last := last;
+    link[d].desc[n].stamp := clock_stamp;
+    link[d].desc[n].age := 0;
+    link[d].desc[n].round := sender.round;
+    link[d].desc[n].role := role;
+    link[d].desc[n].lost := sender.lost;
+    link[d].desc[n].clean := faults = 0 & fate = DELIVERED;
     link[d].count := n + 1;
     clock_used := true;
+    if LIVE_MORE = 1 then
+      link[d].more := true;
+    end;
   end;
   if fate != DELIVERED then
     faults := faults + 1;
@@ -324,13 +359,13 @@ startstate
 begin
   for l: link_t do
     link[l].count := 0;
-    for i := 0 to SLOTS-1 do
-      undefine link[l].slot[i];
+    for i := 0 to DESCS-1 do
+      undefine link[l].desc[i];
     end;
-    link[l].head := false;
-    link[l].offered := false;
+    link[l].top := 0;
+    link[l].beat := false;
+    link[l].credits := TOP_SLOTS;
     link[l].more := false;
-    link[l].reload := false;
     link[l].busy := false;
   end;
   sender.phase := IDLE;
@@ -354,7 +389,7 @@ end;
 ruleset seq_id: seqid_t; wrap: boolean; ends: boolean; last: boolean; pass: boolean; fate: fate_t do
   rule "open exchange"
     sender.phase = IDLE & sender.wait = 0
-    & !link[0].busy & link[0].count < SLOTS
+    & !link[0].busy & room(0)
     & (last -> ends) & (pass -> ends & !last) & (ends & SEQS = 1 -> last)
     & (fate != DELIVERED -> faults < FAULTS)
   ==>
@@ -375,7 +410,7 @@ ruleset seq_id: seqid_t; wrap: boolean; ends: boolean; last: boolean; pass: bool
 
   rule "new sequence"
     sender.phase = ACTIVE & !sender.inside & sender.seqs < SEQS & sender.wait = 0
-    & !link[sender.holder].busy & link[sender.holder].count < SLOTS
+    & !link[sender.holder].busy & room(sender.holder)
     & (last -> ends) & (pass -> ends & !last) & (ends & sender.seqs + 1 = SEQS -> last)
     & (fate != DELIVERED -> faults < FAULTS)
   ==>
@@ -399,7 +434,7 @@ ruleset ends: boolean; last: boolean; pass: boolean; fate: fate_t do
   rule "continue sequence"
     (sender.phase = ACTIVE | (sender.phase = ABORTING & sender.holder = 1 & sender.wait > 0))
     & sender.inside
-    & !link[sender.holder].busy & link[sender.holder].count < SLOTS
+    & !link[sender.holder].busy & room(sender.holder)
     & (last -> ends) & (pass -> ends & !last)
     & (sender.frames + 1 = FRAMES -> ends) & (ends & sender.seqs = SEQS -> last)
     & (sender.phase = ABORTING -> !pass & !last)
@@ -419,7 +454,7 @@ end;
 
 -- the originator aborts, and the responder goes on until the ABTS reaches it
 rule "abort exchange"
-  sender.phase = ACTIVE & !link[0].busy & link[0].count < SLOTS
+  sender.phase = ACTIVE & !link[0].busy & room(0)
 ==>
 begin
   send(0, 0, 0, KIND_ABTS, false, ABORT, DELIVERED);
@@ -435,7 +470,7 @@ end;
 ruleset seq_id: seqid_t do
   rule "answer abort"
     sender.phase = ABORTING & sender.wait = 0
-    & !link[1].busy & link[1].count < SLOTS
+    & !link[1].busy & room(1)
   ==>
   begin
     leave_sequence();
@@ -444,62 +479,49 @@ ruleset seq_id: seqid_t do
   end;
 end;
 
--- partitions
+-- partitions and the top's slots
 
 ruleset l: link_t do
-  rule "descriptor queued"
-    exists i: 0..SLOTS-1 do i < link[l].count & !link[l].slot[i].queued end
+  -- dq_more as the second beat carries it
+  rule "beats"
+    !link[l].beat & link[l].top < link[l].count & link[l].credits > 0
   ==>
-  var i: 0..SLOTS;
   begin
-    i := 0;
-    while link[l].slot[i].queued do
-      i := i + 1;
-    end;
-    link[l].slot[i].queued := true;
-    undefine link[l].slot[i].age;
-    if i = 0 & !link[l].reload then
-      link[l].head := true;
-      link[l].offered := true;
-      link[l].more := false;
-    elsif i = 1 & link[l].head & LIVE_MORE = 1 then
-      link[l].more := true;
-    end;
+    link[l].beat := true;
+    link[l].credits := link[l].credits - 1;
+    link[l].more := link[l].count > link[l].top + 1;
+    release();
   end;
 
-  rule "head reloaded after pop"
-    link[l].reload
+  rule "second beat written"
+    link[l].beat
   ==>
   begin
-    link[l].reload := false;
-    if link[l].count > 0 & link[l].slot[0].queued then
-      link[l].head := true;
-      link[l].offered := true;
-      link[l].more := link[l].count > 1 & link[l].slot[1].queued;
-    else
-      link[l].head := false;
-      link[l].offered := false;
-      link[l].more := false;
-    end;
+    undefine link[l].desc[link[l].top].age;
+    link[l].top := link[l].top + 1;
+    link[l].beat := false;
+    release();
   end;
 end;
 
--- one EOF window passes; a descriptor is queued within SPREAD windows of its
--- EOF, and a pop is seen within the window
+-- one EOF window passes. A descriptor reaches the slots within SPREAD windows
+-- of its EOF unless its link holds no credit, and its beats end within the
+-- window.
 rule "window"
   forall l: link_t do
-    !link[l].reload
-    & forall i: 0..SLOTS-1 do
-        i < link[l].count -> link[l].slot[i].queued | link[l].slot[i].age < SPREAD
+    !link[l].beat
+    & forall i: 0..DESCS-1 do
+        (i >= link[l].top & i < link[l].count)
+        -> (link[l].desc[i].age < SPREAD | link[l].credits = 0)
       end
   end
 ==>
 begin
   for l: link_t do
     link[l].busy := false;
-    for i := 0 to SLOTS-1 do
-      if i < link[l].count & !link[l].slot[i].queued then
-        link[l].slot[i].age := link[l].slot[i].age + 1;
+    for i := 0 to DESCS-1 do
+      if i >= link[l].top & i < link[l].count & link[l].desc[i].age < SPREAD then
+        link[l].desc[i].age := link[l].desc[i].age + 1;
       end;
     end;
   end;
@@ -516,25 +538,28 @@ end;
 
 ruleset l: link_t; full: boolean do
   rule "serve"
-    link[l].offered
-    & (ARB_WAIT = 0 | hold = NONE | (hold = HOLD0 & link[0].offered) | (hold = HOLD1 & link[1].offered))
-    & (link[1-l].offered -> link[l].slot[0].stamp <= link[1-l].slot[0].stamp)
-    & (full -> !entry.open & link[l].slot[0].kind != KIND_CRC)
+    link[l].top > 0
+    & (ARB_WAIT = 0 | !held())
+    & (link[1-l].top > 0 -> link[l].desc[0].stamp <= link[1-l].desc[0].stamp)
+    & (full -> !entry.open & link[l].desc[0].kind != KIND_CRC)
   ==>
   var d: desc_t;
   begin
-    d := link[l].slot[0];
-    for i := 0 to SLOTS-2 do
-      link[l].slot[i] := link[l].slot[i+1];
+    d := link[l].desc[0];
+    cover "take with a second slot filled behind it" link[l].top > 1;
+    for i := 0 to DESCS-2 do
+      link[l].desc[i] := link[l].desc[i+1];
     end;
-    undefine link[l].slot[SLOTS-1];
+    undefine link[l].desc[DESCS-1];
     link[l].count := link[l].count - 1;
-    link[l].head := false;
-    link[l].offered := false;
-    link[l].reload := true;
-    if ARB_WAIT = 1 & link[l].more then
+    link[l].top := link[l].top - 1;
+    -- The credit returns at once. A first beat may still come at any later
+    -- point of the window, which covers the pop's way back to the partition.
+    link[l].credits := link[l].credits + 1;
+    if ARB_WAIT = 1 & link[l].top = 0 & pending(l) then
       hold := (l = 0) ? HOLD0 : HOLD1;
-      cover "arbiter waits for dq_more" true;
+      cover "arbiter waits after an emptying take" true;
+      cover "wait on a first beat alone" !link[l].more;
     else
       hold := NONE;
     end;
@@ -545,7 +570,7 @@ end;
 
 -- the sweep retires the exchange while no descriptor waits
 rule "time-out"
-  entry.open & !link[0].offered & !link[1].offered
+  entry.open & link[0].top = 0 & link[1].top = 0
 ==>
 begin
   if tainted[entry.round] = CLEAN then
@@ -560,11 +585,12 @@ invariant "tracker agrees with the senders at rest"
   (!in_flight() & faults = 0 & tainted[sender.round] = CLEAN & sender.phase != ABORTING)
   -> entry.open = (sender.phase = ACTIVE);
 
-invariant "head register holds the oldest descriptor"
+invariant "credits match the free slots"
   forall l: link_t do
-    link[l].head -> link[l].count > 0 & link[l].slot[0].queued
+    link[l].credits + link[l].top + (link[l].beat ? 1 : 0) = TOP_SLOTS
   end;
 
-invariant "arbiter waits only for a link that offers again"
-  (hold = HOLD0 -> link[0].reload | link[0].offered)
-  & (hold = HOLD1 -> link[1].reload | link[1].offered);
+invariant "dq_more stands for a descriptor in the partition"
+  forall l: link_t do
+    pending(l) -> link[l].count > link[l].top
+  end;

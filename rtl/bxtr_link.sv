@@ -9,10 +9,10 @@ module bxtr_link #(
   input  logic         wd_err,
   input  logic [3:0]   wd_k,
   input  logic [31:0]  wd_data,
-  output logic         dq_valid,
   output logic         dq_toggle,
+  output logic         dq_first,
   output logic         dq_more,
-  output logic [127:0] dq_data,
+  output logic [63:0]  dq_data,
   input  logic         dq_pop_toggle,
   input  logic         cfg_toggle,
   input  logic         cfg_write,
@@ -173,8 +173,8 @@ module bxtr_link #(
     .dropped       (dropped),
     .count         (queue_count),
     .dq_pop_toggle (dq_pop_toggle),
-    .dq_valid      (dq_valid),
     .dq_toggle     (dq_toggle),
+    .dq_first      (dq_first),
     .dq_more       (dq_more),
     .dq_data       (dq_data)
   );

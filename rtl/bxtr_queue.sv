@@ -8,10 +8,10 @@ module bxtr_queue (
   output logic         dropped,
   output logic [7:0]   count,
   input  logic         dq_pop_toggle,
-  output logic         dq_valid,
   output logic         dq_toggle,
+  output logic         dq_first,
   output logic         dq_more,
-  output logic [127:0] dq_data
+  output logic [63:0]  dq_data
 );
 
   localparam logic [7:0] SLOTS = 8'd128;
@@ -87,32 +87,42 @@ module bxtr_queue (
     .read_data    (read_data_low)
   );
 
-  // handoff state
-  logic pop_seen;
-  logic popped;
-  logic head_free;
-  logic prefetch_valid;
-  logic load;
-  logic drain;
-  logic fetch_start;
+  // credits for the top's two slots
+  logic       pop_seen;
+  logic       pop_counted;
+  logic       returned;
+  logic [1:0] credits;
+  logic       prefetch_valid;
+  logic       sending;
+  logic       send_first;
+  logic       fetch_start;
 
+  // Takes of one link are at least four clk_core cycles apart, so every level of the pop
+  // toggle is sampled here and each inversion returns exactly one credit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pop_seen <= 1'b0;
+      pop_seen    <= 1'b0;
+      pop_counted <= 1'b0;
     end else begin
-      pop_seen <= dq_pop_toggle;
+      pop_seen    <= dq_pop_toggle;
+      pop_counted <= pop_seen;
     end
   end
 
-  assign popped      = dq_valid & (pop_seen == dq_toggle);
-  assign head_free   = ~dq_valid | popped;
-  assign load        = head_free & prefetch_valid;
-  assign drain       = popped & ~prefetch_valid & (fetch_state == FETCH_IDLE) & (stored == '0);
-  assign fetch_start = (stored != '0) & (fetch_state == FETCH_IDLE) & (~prefetch_valid | load);
+  assign returned    = pop_seen ^ pop_counted;
+  assign send_first  = prefetch_valid & ~sending & ((credits != 2'd0) | returned);
+  assign fetch_start = (stored != '0) & (fetch_state == FETCH_IDLE) & (~prefetch_valid | send_first);
 
-  // The fetch of the next descriptor starts at the edge that moves the prefetch register
-  // to the head and fills it two edges later. The top samples the head into a flop before
-  // it answers, so its pop is seen at the second edge at the earliest and acted on at the third.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits <= 2'd2;
+    end else begin
+      credits <= credits + {1'b0, returned} - {1'b0, send_first};
+    end
+  end
+
+  // The fetch of the next descriptor may start at the edge of a first beat. The upper half
+  // is overwritten one edge after that beat and the lower half one edge after the second.
   assign read_enable  = fetch_start | (fetch_state == FETCH_SECOND);
   assign read_address = {read_slot, fetch_state == FETCH_SECOND};
 
@@ -127,7 +137,7 @@ module bxtr_queue (
           if (fetch_start) begin
             fetch_state <= FETCH_SECOND;
           end
-          if (load) begin
+          if (send_first) begin
             prefetch_valid <= 1'b0;
           end
         end
@@ -192,43 +202,44 @@ module bxtr_queue (
     end
   end
 
-  // head register
-  logic head_clk;
+  // beat register, upper half first
+  logic beat_clk;
 
-  bxtr_clock_gate u_head_gate (
+  bxtr_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (send_first | sending),
     .test_enable (scan_en),
-    .gated_clk   (head_clk)
+    .gated_clk   (beat_clk)
   );
 
-  always_ff @(posedge head_clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       dq_data <= '0;
     end else begin
-      dq_data <= {prefetch_upper, prefetch_lower};
+      dq_data <= sending ? prefetch_lower : prefetch_upper;
     end
   end
 
+  // dq_more covers the queue, the fetch, the prefetch register and a first beat
+  // sent without its second, so it falls with the second beat of the last one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dq_valid  <= 1'b0;
+      sending   <= 1'b0;
       dq_toggle <= 1'b0;
+      dq_first  <= 1'b0;
       dq_more   <= 1'b0;
-    end else if (load) begin
-      dq_valid  <= 1'b1;
-      dq_toggle <= ~dq_toggle;
-      dq_more   <= stored != '0;
-    end else if (drain) begin
-      dq_valid <= 1'b0;
-    end else if (stored_up && dq_valid) begin
-      // a descriptor queued behind the offered head is announced at once,
-      // so the arbiter waits for it after the pop
-      dq_more <= 1'b1;
+    end else begin
+      sending <= send_first;
+      if (send_first || sending) begin
+        dq_toggle <= ~dq_toggle;
+        dq_first  <= send_first;
+      end
+      dq_more <= (stored != '0) | second_beat | (fetch_state != FETCH_IDLE) | prefetch_valid;
     end
   end
 
-  // head, prefetch, the descriptor between the macros and the prefetch, and the slots
-  assign count = stored + {7'd0, dq_valid} + {7'd0, prefetch_valid} + {7'd0, fetch_state == FETCH_LOWER};
+  // stored slots, the descriptor between the macros and the prefetch register, the
+  // prefetch register, and the descriptors that hold a credit
+  assign count = stored + {7'd0, fetch_state == FETCH_LOWER} + {7'd0, prefetch_valid} + {6'd0, 2'd2 - credits};
 
 endmodule

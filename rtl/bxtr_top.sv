@@ -60,10 +60,10 @@ module bxtr_top (
   logic [3:0]        wd_err;
   logic [3:0][3:0]   wd_k;
   logic [3:0][31:0]  wd_data;
-  logic [3:0]        dq_valid;
   logic [3:0]        dq_toggle;
+  logic [3:0]        dq_first;
   logic [3:0]        dq_more;
-  logic [3:0][127:0] dq_data;
+  logic [3:0][63:0]  dq_data;
   logic [3:0]        dq_pop_toggle;
   logic [3:0]        cfg_toggle;
   logic              cfg_write;
@@ -166,8 +166,8 @@ module bxtr_top (
     .wd_err         (wd_err[0]),
     .wd_k           (wd_k[0]),
     .wd_data        (wd_data[0]),
-    .dq_valid       (dq_valid[0]),
     .dq_toggle      (dq_toggle[0]),
+    .dq_first       (dq_first[0]),
     .dq_more        (dq_more[0]),
     .dq_data        (dq_data[0]),
     .dq_pop_toggle  (dq_pop_toggle[0]),
@@ -193,8 +193,8 @@ module bxtr_top (
     .wd_err         (wd_err[1]),
     .wd_k           (wd_k[1]),
     .wd_data        (wd_data[1]),
-    .dq_valid       (dq_valid[1]),
     .dq_toggle      (dq_toggle[1]),
+    .dq_first       (dq_first[1]),
     .dq_more        (dq_more[1]),
     .dq_data        (dq_data[1]),
     .dq_pop_toggle  (dq_pop_toggle[1]),
@@ -220,8 +220,8 @@ module bxtr_top (
     .wd_err         (wd_err[2]),
     .wd_k           (wd_k[2]),
     .wd_data        (wd_data[2]),
-    .dq_valid       (dq_valid[2]),
     .dq_toggle      (dq_toggle[2]),
+    .dq_first       (dq_first[2]),
     .dq_more        (dq_more[2]),
     .dq_data        (dq_data[2]),
     .dq_pop_toggle  (dq_pop_toggle[2]),
@@ -247,8 +247,8 @@ module bxtr_top (
     .wd_err         (wd_err[3]),
     .wd_k           (wd_k[3]),
     .wd_data        (wd_data[3]),
-    .dq_valid       (dq_valid[3]),
     .dq_toggle      (dq_toggle[3]),
+    .dq_first       (dq_first[3]),
     .dq_more        (dq_more[3]),
     .dq_data        (dq_data[3]),
     .dq_pop_toggle  (dq_pop_toggle[3]),
@@ -271,8 +271,9 @@ module bxtr_top (
   bxtr_arb u_arb (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
-    .dq_valid      (dq_valid),
+    .scan_en       (scan_en),
     .dq_toggle     (dq_toggle),
+    .dq_first      (dq_first),
     .dq_more       (dq_more),
     .dq_data0      (dq_data[0]),
     .dq_data1      (dq_data[1]),

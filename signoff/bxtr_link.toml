@@ -19,7 +19,7 @@ modes = ["func"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = ["dq_valid", "dq_toggle", "dq_more", "dq_data*", "cfg_ack_toggle", "cfg_rdata*", "evt_irq"]
+name = ["dq_first", "dq_toggle", "dq_more", "dq_data*", "cfg_ack_toggle", "cfg_rdata*", "evt_irq"]
 modes = ["func"]
 output_ns = [0.0, 5.0]
 

@@ -28,7 +28,7 @@ module bxtr_scanshift_tb;
     .wd_err         (1'b0),
     .wd_k           (4'd0),
     .wd_data        (32'd0),
-    .dq_valid       (),
+    .dq_first       (),
     .dq_toggle      (),
     .dq_more        (),
     .dq_data        (),
