@@ -76,19 +76,26 @@ Free entries
 ~~~~~~~~~~~~
 
 Free cellar entries form a free list linked through NEXT. Its head and the
-entry after it are held in registers. A pop takes the head, moves the
-second entry up, and reads the new second entry from the table in the next
-free port cycle. A push writes the pushed entry's NEXT to the old head.
+entry after it are held in registers. A pop takes the head and moves the
+second entry up. The refill read of the new head, for its NEXT, takes the
+port at the edge of the pop, ahead of the next descriptor's first read, and
+reaches stage D 3 cycles later, before that descriptor's first stage D. A
+push writes the pushed entry's NEXT to the old head.
 
-A new exchange takes the first entry without a key on its walk, in place
-and keeping its link fields, then the tail itself if it has no key, then
-the free-list head, then a borrowed home entry. An exchange that is opened
-and ended by one frame takes no entry and writes nothing; its event carries
-the entry that it would have used.
+A new exchange takes the tail of its walk in place when the tail has no key
+(an EMPTY home entry, or an entry whose exchange has ended), keeping
+BORROWED. Otherwise the free-list head, or else a borrowed home entry, is
+appended at the tail. Entries without a key inside a chain stay there as
+links until the sweep removes them, because an entry taken after the rest
+of the walk would be written more than 5 cycles after its read. An exchange
+that is opened and ended by one frame takes no entry and writes nothing. Its
+event carries the entry that it would have used.
 
 When the free list is empty, a home entry is borrowed. A 256-bit vector
 marks each home entry that is EMPTY and not BORROWED, and the lowest marked
-entry is taken. When neither is available, the exchange is not opened.
+entry is taken. When neither is available, the exchange is not opened. A
+home entry that a new exchange takes, in place or borrowed, loses its bit
+at the stage D edge.
 
 Pipeline
 --------
@@ -113,18 +120,21 @@ W
   which no read needs the port.
 
 A first-probe hit retires in 4 ``clk_core`` cycles and each chain step
-adds 3. An insert places the new entry and then the tail's link in the
-empty write-back queue in one cycle, new entry first, so it also retires in
-4 cycles. A hit update or a sweep write enters the port register at most 5
-cycles after its read. A tail link can take 6, because the next
-descriptor's read takes the fifth cycle, and an entry reused in place is
-written after the rest of its chain walk. The bypass covers both, since
-descriptors are handled one at a time.
+adds 3. An insert that appends places the tail's link and then the new entry
+in the empty write-back queue in one cycle, link first, so it also retires
+in 4 cycles. Every read-modify-write (a hit update, an entry taken in place,
+a tail link and the write of *P* in a sweep operation) enters the port
+register at most 5 cycles after its read: stage D pushes it 3 cycles after
+the read, and the next descriptor's first read can take the fourth. The new
+entry of an insert and the entry that a sweep operation pushes on the free
+list are written without a read, one cycle later.
 
 Stage D completes only when the event register and the write-back queue are
 empty and no free-list refill is pending. Otherwise it reads the probe
 entry again, which costs 3 cycles, because data held at D would miss the
-writes that leave the history meanwhile.
+writes that leave the history meanwhile. The queue and the refill are always
+done by the next descriptor's first stage D, so only a full event register
+makes stage D read again.
 
 Write-back bypass
 ~~~~~~~~~~~~~~~~~

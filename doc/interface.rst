@@ -186,7 +186,8 @@ of the partition are registers.
 - The top registers ``dq_toggle``, ``dq_first``, ``dq_more`` and ``dq_data``
   at every ``clk_core`` edge and writes a beat into the link's slots at the
   next edge when the registered toggle has changed. A descriptor is offered
-  from the cycle after its second beat is written.
+  from the cycle that begins at the edge writing its second beat into the
+  slot.
 - The top inverts ``dq_pop_toggle`` when the engine takes a descriptor of
   the link. Takes of one link are at least 4 ``clk_core`` cycles apart, the
   shortest service time of the engine, so each level of the toggle lasts two
@@ -513,7 +514,10 @@ oldest timestamp, comparing two stamps *a* and *b* as *a* older when
 equal stamps. After a take that leaves a link's slots empty, it waits while
 that link still has a descriptor on its way, which is while the registered
 ``dq_more`` of the link is 1 or its first beat has been written without the
-second. The wait ends when the link offers again or neither holds. A take
+second. The second condition holds from the edge that writes the first beat
+up to the edge that writes the second, which is the edge from which the
+descriptor is offered, so no cycle falls between the two. The wait ends
+when the link offers again or neither holds. A take
 with a second descriptor in the slots behind it needs no wait, so a
 backlogged link is served back to back. Nothing is presented in the cycle
 after a take.

@@ -33,8 +33,8 @@ checked as a liveness property instead.
      - 240 s
      - no error
    * - pipeline
-     - 8,269,149
-     - 159 s, liveness proof included
+     - 9,506,333
+     - 284 s on a loaded host, liveness proof included
      - no error
 
 Exchange model
@@ -134,16 +134,26 @@ Pipeline model
 
 One rule firing is one ``clk_core`` edge. The port register, the SRAM output
 and the output register at the macro pins carry each read through stages A, R
-and D, and the port takes a chain step first, then a first read, then the
-write-back queue, then the free list refill read. Stage D compares the probe
-address with the queue and the history, newest match first, and then decides
-a hit, a chain step, an insert or a miss. The model contains the two-entry
-write-back queue, the two-entry history, the free list head and second
-registers with the refill read, home, cellar and borrowed entries, the home
-vector, empty links, the event FIFO, the table sweep after reset from an
-undefined table, and sweep operations 1 to 5 on the walk position kept
-between operations. A descriptor is a frame or a close of one key. A sweep
-read of a LIVE entry may find it older than ``TIMEOUT`` or not.
+and D. The port takes a chain step or a read again first, then the refill
+read at the edge of its pop, then a descriptor's first read, then a sweep
+read, then the write-back queue. Stage D compares the probe address with the
+queue and the history, newest match first, and then decides a hit, a chain
+step, an insert or a miss. It completes only with the event register and the
+queue empty and no refill pending, and reads its entry again otherwise. The
+model contains the two-entry write-back queue, the two-entry history, the free
+list head and second registers with the refill read, home, cellar and
+borrowed entries, the home vector, empty links, the event register, the table
+sweep after reset from an undefined table, and sweep operations 1 to 5 with
+the second read of *P* and the walk position kept between operations. A
+descriptor is a frame or a close of one key. A sweep read of a LIVE entry may
+find it older than ``TIMEOUT`` or not, and the statistics engine may take the
+event register at any edge.
+
+A descriptor is taken at the edge after the last stage D of the previous
+descriptor or sweep operation. A sweep operation starts only when no
+descriptor waits or is in the engine, the event register and the queue are
+empty and no refill is pending. An operation without writes starts the next
+one at its own last stage D when these still hold.
 
 .. list-table::
    :header-rows: 1
@@ -158,11 +168,12 @@ read of a LIVE entry may find it older than ``TIMEOUT`` or not.
      - 3, keys 0 and 1 hash to home entry 0 and key 2 to home entry 1
    * - write-back queue, history
      - 2 each
-   * - event FIFO
+   * - event register
      - 1
 
 An observer keeps the table as the writes issued so far leave it, and the
-open keys. The checks are:
+open keys. Each queued write of a read-modify-write counts the edges since
+its read took the port. The checks are:
 
 .. list-table::
    :header-rows: 1
@@ -177,38 +188,42 @@ open keys. The checks are:
      - holds
    * - a key is held once and reached from its home entry, a hit sees the state of the frame before it, an open key is always found and a key that is not open never is
      - holds
+   * - every read-modify-write enters the port at most 5 cycles after its read
+     - holds
    * - the second register equals the head's NEXT when no refill is pending, and the SRAM holds every write once the queue is empty
      - holds
-   * - a walk never reaches a free entry and ends within the table size, the queue and the event FIFO never overflow, each descriptor sends one event
+   * - a descriptor's stage D never finds a queued write or a pending refill, and a sweep read never takes a write from the history
+     - holds
+   * - a walk never reaches a free entry and ends within the table size, *P* is unchanged at its second read, the queue and the event register never overflow, each descriptor sends one event
      - holds
    * - the engine always gets back to idle (Rumur liveness)
      - holds
 
 The covered cases include a frame whose read takes the previous frame's write
-from the history (the back-to-back case), a sweep read that takes a
-descriptor's write from the history, a sweep unlink while a descriptor waits
-at the arbiter, a borrowed home entry and its return, two chains sharing a
-tail, a hit after two chain steps, an insert after a chain step, an exchange
-that is not opened, a time-out and the refill read. Descriptors retire in service order because one
-descriptor at a time is in the engine.
+from the history (the back-to-back case), a descriptor read that takes a sweep
+write from the history, a sweep unlink while a descriptor waits at the
+arbiter, a borrowed home entry and its return, two chains sharing a tail, a
+hit after two chain steps, an insert after a chain step, an insert in place
+at the tail of a chain and in a cellar entry, a tail link that enters the
+port 5 cycles after its read, an exchange that is not opened, a time-out, a
+stage D that reads its entry again and the refill read. Descriptors retire in
+service order because one descriptor at a time is in the engine.
 
-At the stated timing only the older history entry ever matches. The queue is
-empty whenever stage D decides, because every read is followed by two cycles
-without reads in which the queued writes leave, and the newer history entry
-never holds the probe address (a copy of the model
-with covers on both paths reaches neither). The refill read always takes the
-port in the cycle of the pop and returns before the next pop or push, and it
-needs no bypass (a copy without its compare passes). A write leaves the queue
-within 3 cycles of its stage D, so the tail link of an insert enters the port
-6 cycles after the tail's address (a copy with a bound of 2 cycles fails, one
-with 3 passes). The hold-off passes both when the arbiter waits until the
-writes of a sweep operation have left the queue and when it waits only until
-the operation's last stage D (8,765,749 states).
+At this timing the queue is empty whenever a descriptor's stage D decides,
+so the bypass takes its data from one of the two history entries or from
+the SRAM. A copy of the model with a cover on each of the three sources
+reaches both history entries and never a queued write (9,622,757 states).
+The RTL makes the same choice one cycle early, in stage R, where the writes
+are still in the queue and the port register (Write-back bypass in
+:doc:`engine`).
 
 The model leaves out the LAST_TICK arithmetic, PAIR in the key compare,
 errored descriptors and ABTS (the first writes nothing, the second writes as
 a close), changes of ``CTRL.SWEEP_EN`` at run time, ``rst_n`` during traffic,
-and the statistics engine beyond its event FIFO.
+the statistics engine beyond the event register, and the one-cycle delay of
+the home vector (the RTL applies an update a cycle after stage D and
+registers the lowest marked entry, which the next descriptor's stage D, 4
+cycles later at the earliest, always sees).
 
 Findings
 --------
@@ -230,15 +245,14 @@ rule as written.
    case stays as a check that the model promises no order below its spread
    (``GAP``).
 3. Stage D must not wait with a read in hand. While it waits for the event
-   FIFO, as the Statistics engine section states, the earlier write leaves
-   the history and the read uses stale data. A descriptor is instead taken
-   only when the event FIFO has a free place, and the sweep takes operation 1
-   only when the FIFO has a free place, treating the entry as young otherwise
-   (``STALL_AT_D``).
-4. The figure of at most 5 cycles from address to write-back holds for a hit
-   only. A write can wait up to 3 cycles in the queue after stage D, so the
-   tail link of an insert enters the port 6 cycles after the tail's address.
-   The history covers it.
+   register, the earlier write leaves the history and the read uses stale
+   data. Stage D reads its entry again instead, and no sweep operation
+   starts while the event register is full (``STALL_AT_D``).
+4. A tail link queued behind the new entry enters the port 6 cycles after
+   the tail's read, when the next descriptor's first read takes the cycle in
+   between, beyond the 5 cycles of the specification. The link is queued
+   first, and the new entry, written without a read, follows it
+   (``LINK_FIRST``).
 5. The wait after an emptying take must also cover a first beat written
    without its second. The second beat of the last descriptor carries
    ``dq_more`` = 0 and reaches the capture bank a cycle before it is written,
@@ -250,28 +264,28 @@ Decisions
 These points are left open by the specification and are fixed in the
 models.
 
-- A new key is written into its home entry when that entry has no key and
-  no successor, keeping BORROWED and clearing its vector bit. Otherwise a
+- A new key is written into the tail of its walk when the tail has no key,
+  keeping BORROWED and clearing the vector bit of a home entry. Otherwise a
   popped cellar entry, or the lowest marked home entry with BORROWED set, is
   appended at the tail with two writes. Keyless entries inside a chain are
-  left to the sweep.
+  left to the sweep, because a write to one of them after the rest of the
+  walk comes 3 cycles later for every further chain step.
 - A close of a key that is not open, and a frame that opens and closes an
   exchange at once, write nothing to the table. The event of the second needs
   a statistics record that no open exchange uses, such as the entry an insert
   would take, which the model does not check.
 - A free cellar entry is an empty link to the next free entry, the last one
   has NEXT_VALID 0, and a pushed entry has BORROWED 0.
-- The refill read takes the port only when no read and no queued write needs
-  it.
+- The refill read takes the port at the edge of the pop.
 - Sweep operations are tried in the order 1 to 5. Operation 1 decides on *P*
-  alone, operation 3 leaves the walk on *P*, operation 4 moves it to the next
-  home entry, and a home entry emptied by operation 1 gets its vector bit from
-  operation 4 on the next visit.
-- The first read of any operation comes one cycle after the previous
-  operation's last stage D, or two cycles after an insert that appends.
-- The writes of a sweep operation are done when they have left the
-  write-back queue. Waiting only for the operation's last stage D passes as
-  well.
+  alone and sets the vector bit of a home entry that it leaves EMPTY,
+  operation 3 leaves the walk on *P*, and operation 4 moves it to the next
+  home entry.
+- A descriptor's first read may take the port at the edge after the last
+  stage D of the previous descriptor or sweep operation, also after an insert
+  that appends.
+- The arbiter is held off until the last stage D of a sweep operation, when
+  its writes are in the queue.
 - The BA_ACC of an aborted exchange opens and closes an exchange of one
   frame, which is exported as a record of its own. Responder frames that
   cross the ABTS on the wire open an exchange that the BA_ACC closes.
@@ -321,14 +335,16 @@ gives those seen.
      - read misses an earlier write
    * - pipeline-sweep-in-walk
      - ``SWEEP_WAITS`` 0, ``QUEUE_DEPTH`` 4
-     - open exchanges are the keys in the table
+     - time-out with the event register full
    * - pipeline-sweep-in-walk-queue
      - ``SWEEP_WAITS`` 0
-     - write-back queue overflows
+     - time-out with the event register full
    * - pipeline-no-arbiter-wait
      - ``ARBITER_WAITS`` 0
-     - open exchanges are the keys in the table, or chain walk reaches a free
-       entry
+     - read-modify-write enters the port more than 5 cycles after its read
+   * - pipeline-entry-first
+     - ``LINK_FIRST`` 0
+     - read-modify-write enters the port more than 5 cycles after its read
 
 Stale ``dq_more``
   Link 0 carries a two-frame exchange, and both descriptors sit in link 0's
@@ -367,21 +383,35 @@ Short reply
   spread (Arbitration in the interface specification).
 
 Back-to-back frames without the history
-  A frame of A opens A in home entry 0. A frame of B walks home entry 0 and
-  appends B in entry 2, writing entry 2 and then the link in entry 0. The
-  next frame of B takes the port one cycle after the write of entry 2, so
-  its read samples entry 0 as the link write enters the port register. At
-  stage D the link is the older history entry. Without the history, B is
-  missed and would be inserted a second time.
+  A frame of A opens A in the EMPTY home entry 0. A second frame of A takes
+  the port at the edge after the first one's stage D, so its read samples
+  entry 0 one cycle before the opening write reaches the SRAM. At stage D
+  that write is in the history. Without the history, A is missed and would
+  be inserted a second time.
 
-Stage D waiting for the event FIFO
-  A frame of A opens A in home entry 0 and its event fills the FIFO. A frame
-  of B takes the port in the next cycle and samples entry 0 before A's write
-  reaches the SRAM. Stage D waits two cycles for the FIFO, A's write leaves
-  the history, and stage D finds entry 0 EMPTY and would write B over A. The
-  statistics engine has to be held back to fill the FIFO, so this is a case
-  for a testbench of the engine alone and an assertion that a descriptor is
-  taken only with a free FIFO place.
+Stage D waiting for the event register
+  A frame of A opens A in home entry 0 and its event fills the event
+  register. A second frame of A takes the port at the next edge and samples
+  entry 0 before the opening write reaches the SRAM. Stage D waits for the
+  register, the write leaves the history, and stage D finds entry 0 EMPTY.
+  The statistics engine has to be held back to keep the register full, so
+  this is a case for a testbench of the engine alone, which must see the
+  second frame hit A after its stage D has read entry 0 again.
+
+Tail link behind the new entry
+  A frame of A opens A in home entry 0. A frame of B (home entry 0) walks
+  entry 0 and appends B in entry 2, and a frame of A is taken at the edge
+  after that stage D. With the new entry queued first, A's first read takes
+  the fourth cycle, entry 2 the fifth and the link in entry 0 the sixth
+  after entry 0 was read. Queued first, the link enters the port 5 cycles
+  after the read.
+
+Sweep operation beside a descriptor
+  With ``SWEEP_WAITS`` 0 the sweep reads home entry 0 while a frame that
+  opens A there is in the engine. The frame's event fills the event
+  register, and the sweep then finds A older than ``TIMEOUT`` with no place
+  for the time-out event. The cases below are the ones that the hold-off
+  rules exclude beyond this.
 
 Sweep operation during a chain walk
   Home entry 0 has no key and links to entry 2 (B), which links to the empty
@@ -402,10 +432,13 @@ Sweep unlink between chain steps
   it ends at "chain walk reaches a free entry".
 
 Arbiter not held off
-  Home entry 0 holds A and links to the empty link in entry 2. The sweep
-  reads entry 0 to unlink entry 2, a close of A is taken before the
-  operation's writes are done and writes entry 0 without its key, and the
-  sweep then writes entry 0 from its read, with A's key, and frees entry 2.
+  Home entry 0 links to entry 2, and the sweep reads both for an operation
+  on *P* = 0. A frame that stops at entry 0 is taken before the operation's
+  last stage D. Its write of entry 0 is held in the queue by the next
+  descriptor's first read and then by the sweep's second read of entry 0,
+  and enters the port 6 cycles after its read. A close of the key in
+  entry 0 at that point would be undone by the sweep's write of entry 0
+  from its own read.
 
 The passing configurations also give these testbench cases: the same
 SEQ_ID sent from both directions, a sender reusing its SEQ_ID after

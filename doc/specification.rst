@@ -117,6 +117,112 @@ to bring the partition nearest 16,000 cells. The size check allows twice each
 estimate, because synthesis settings alone move the count by half, and the
 count is recorded against 16,000 and 15,000 at each synthesis.
 
+Size
+~~~~
+
+The top was synthesized from the RTL at commit ``d2aa079`` with the flow's
+settings: the slow Liberty, ``ABC_AREA`` = 1, and the partition read as a
+black box from its early Liberty view. The flat synthesis
+(``SYNTH_HIERARCHICAL`` = 0) gives 20,948 cells. These include the four
+partitions, the six SRAMs, and 1,621 buffers that the floorplan step removes
+(``REMOVE_ABC_BUFFERS`` = 1). Without the buffers the top holds
+19,317 standard cells of 393,548 um² against the planned 15,000. Of these,
+5,475 are flops (all ``sg13g2_dfrbpq_1``), which make up 28% of the cells and
+68% of the area. The average cell is 20.4 um², close to the 20 um² taken in
+the floorplan derivation.
+
+The planned 15,000 cells were an estimate for the top as a whole, with no
+split by unit. The figures by unit come from a hierarchical synthesis with
+the same settings (``SYNTH_HIERARCHICAL`` = 1, every module kept). No
+optimization crosses a unit boundary there, so the units add up to 4% more
+than the flat netlist. Cells and area are standard cells without buffers,
+and the SRAMs are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Unit
+     - Planned cells
+     - Cells
+     - Flops
+     - Area (um²)
+   * - ``bxtr_clkgen``
+     -
+     - 63
+     - 17
+     - 1,326
+   * - ``bxtr_arb``
+     -
+     - 4,002
+     - 1,455
+     - 95,944
+   * - ``bxtr_ctx``
+     -
+     - 7,573
+     - 1,278
+     - 121,033
+   * - ``bxtr_stat``
+     -
+     - 3,224
+     - 1,160
+     - 75,799
+   * - ``bxtr_export``
+     -
+     - 2,880
+     - 1,021
+     - 66,892
+   * - ``bxtr_ahb``
+     -
+     - 2,423
+     - 558
+     - 46,196
+   * - ``bxtr_top`` outside the units (``exp_clk`` delay cell and four others)
+     -
+     - 5
+     - 0
+     - 47
+   * - all units, hierarchical synthesis
+     - 15,000
+     - 20,170
+     - 5,489
+     - 407,236
+   * - top, flat synthesis
+     - 15,000
+     - 19,317
+     - 5,475
+     - 393,548
+
+The units above 2,000 cells are large for the registers below and the
+logic around them:
+
+``bxtr_arb``
+  The two descriptor slots a link, which came with the two-beat handoff
+  after the estimate, hold 1,016 flops behind 16 clock gates and feed a
+  128-bit head select, and the capture banks and the presented descriptor
+  add 398 flops.
+``bxtr_ctx``
+  The two-entry write-back queue, the port register, the macro output
+  registers and the registered bypass match hold 615 flops, in 2,820 cells
+  with their address compares and data selects, and the 256-bit home vector
+  with its lowest-entry search takes 1,863 cells.
+``bxtr_stat``
+  The four-entry event FIFO from ``clk_core`` holds 488 flops, and the read
+  record at the macro pins and the two-entry write history of the bypass
+  hold 384 more.
+``bxtr_export``
+  The four record slots of 220 bits each (record, key, pair, entry, end kind
+  and stamp) hold 880 flops.
+``bxtr_ahb``
+  The ten 32-bit event counters of the register file hold 320 flops, each
+  with its own incrementer.
+
+The synchronizers of the top (reset synchronizers, divider reset and AHB
+bridge) take 22 flops in 55 cells, so they do not move the size. The
+planned size of the top is corrected to 19,300 cells without buffers (about
+20,900 as synthesized), which with four partitions at 16,000 plans the block
+at about 83,000 cells.
+
 Clocks and modes
 ----------------
 
@@ -680,9 +786,9 @@ and is followed by at least 6 idles, so it takes 15 words of 18.823 ns, or
      - 4 ``clk_core`` cycles
      - 8.47 cycles
    * - context engine, insert of a new exchange
-     - 5 cycles
+     - 4 cycles
      - 8.47 cycles
-   * - context engine, hit after *k* chain steps
+   * - context engine, hit or insert after *k* chain steps
      - 4 + 3 *k* cycles
      - 8.47 cycles
    * - statistics engine

@@ -16,7 +16,8 @@ FAULTS := \
   pipeline-sweep-in-walk:pipeline:SWEEP_WAITS=0,QUEUE_DEPTH=4 \
   pipeline-sweep-in-walk-queue:pipeline:SWEEP_WAITS=0 \
   pipeline-no-arbiter-wait:pipeline:ARBITER_WAITS=0 \
-  pipeline-stall-at-d:pipeline:STALL_AT_D=1
+  pipeline-stall-at-d:pipeline:STALL_AT_D=1 \
+  pipeline-entry-first:pipeline:LINK_FIRST=0
 
 .PHONY: model faults clean
 .SECONDARY:

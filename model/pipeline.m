@@ -15,9 +15,12 @@ const
   SWEEP_WAITS: 1;
   -- 1 holds the arbiter off until the writes of a sweep operation have left the queue
   ARBITER_WAITS: 1;
-  -- 1 lets stage D wait for the event FIFO, 0 takes a descriptor only
-  -- when the FIFO has a free place
+  -- 1 lets stage D wait for the event register, 0 reads the probe entry again
   STALL_AT_D: 0;
+  -- 1 queues the tail link of an insert ahead of the new entry
+  LINK_FIRST: 1;
+  -- cycles from a read to the port cycle of its write
+  RMW_LIMIT: 5;
 
   ENTRIES: HOMES + CELLAR;
 
@@ -54,10 +57,13 @@ type
     data: entry_t;
   end;
 
+  -- age counts the edges since the read of a read-modify-write took the port
   write_t: record
     owner: owner_t;
     addr: addr_t;
     data: entry_t;
+    rmw: boolean;
+    age: 0..RMW_LIMIT+1;
   end;
 
   kind_t: enum { FRAME, CLOSE };
@@ -75,13 +81,16 @@ type
     steps: count_t;
   end;
 
-  sweep_phase_t: enum { SWEEP_WAIT, SWEEP_P, SWEEP_N };
+  sweep_phase_t: enum { SWEEP_WAIT, SWEEP_P, SWEEP_N, SWEEP_P_AGAIN };
 
+  -- n and n_next are N and its NEXT while P is read again for an unlink
   sweep_t: record
     phase: sweep_phase_t;
     home: home_t;
     at: addr_t;
-    p: entry_t;
+    n: addr_t;
+    n_next_valid: boolean;
+    n_next: addr_t;
   end;
 
   refill_t: enum { REFILL_NONE, REFILL_WANTED, REFILL_READING };
@@ -102,7 +111,6 @@ type
     writes: 0..2;
     write: array [0..1] of write_t;
     final: boolean;
-    appended: boolean;
     event: boolean;
   end;
 
@@ -120,7 +128,6 @@ var
   free: free_t;
   vector: array [home_t] of boolean;
   fifo: 0..FIFO_DEPTH;
-  gap: 0..1;
   init_index: count_t;
   -- observer
   latest: array [addr_t] of entry_t;
@@ -270,19 +277,26 @@ begin
       matched := true;
       cover "descriptor read takes a descriptor write from the history"
         out_reg.owner = DESCRIPTOR & history[i].owner = DESCRIPTOR;
-      cover "sweep read takes a sweep write from the history"
-        out_reg.owner = SWEEP & history[i].owner = SWEEP;
-      cover "sweep read takes a descriptor write from the history"
-        out_reg.owner = SWEEP & history[i].owner = DESCRIPTOR;
+      cover "descriptor read takes a sweep write from the history"
+        out_reg.owner = DESCRIPTOR & history[i].owner = SWEEP;
+      assert SWEEP_WAITS = 0 | ARBITER_WAITS = 0 | out_reg.owner != SWEEP
+        "sweep read takes a write from the history";
     end;
   end;
 end;
 
-procedure add_write(var e: edge_t; owner: owner_t; addr: addr_t; data: entry_t);
+-- a read-modify-write is pushed at the stage D edge, 3 edges after its read
+procedure add_write(var e: edge_t; owner: owner_t; addr: addr_t; data: entry_t; rmw: boolean);
 begin
   e.write[e.writes].owner := owner;
   e.write[e.writes].addr := addr;
   e.write[e.writes].data := data;
+  e.write[e.writes].rmw := rmw;
+  if rmw then
+    e.write[e.writes].age := 3;
+  else
+    undefine e.write[e.writes].age;
+  end;
   e.writes := e.writes + 1;
   latest[addr] := data;
 end;
@@ -302,6 +316,16 @@ begin
   n.key_valid := false;
   undefine n.key;
   undefine n.seq;
+end;
+
+procedure make_empty(var n: entry_t);
+begin
+  n.key_valid := false;
+  undefine n.key;
+  undefine n.seq;
+  n.next_valid := false;
+  undefine n.next;
+  n.borrowed := false;
 end;
 
 procedure pop_free(var n: addr_t);
@@ -333,7 +357,7 @@ begin
   else
     undefine n.next;
   end;
-  add_write(e, SWEEP, x, n);
+  add_write(e, SWEEP, x, n, false);
   free.second_valid := free.head_valid;
   if free.head_valid then
     free.second := free.head;
@@ -369,7 +393,7 @@ begin
         vector[addr] := true;
       end;
     end;
-    add_write(e, DESCRIPTOR, addr, n);
+    add_write(e, DESCRIPTOR, addr, n, true);
     e.final := true;
   elsif data.next_valid then
     assert descriptor.steps < ENTRIES "chain walk does not end";
@@ -380,12 +404,17 @@ begin
   else
     assert !open[k] "open key not found";
     if descriptor.kind = FRAME then
-      if addr = home_of(k) & !data.key_valid & !data.next_valid then
+      if !data.key_valid then
+        -- the tail has no key and is taken in place
         make_key_entry(n, k, data.borrowed);
-        add_write(e, DESCRIPTOR, addr, n);
-        vector[addr] := false;
+        add_write(e, DESCRIPTOR, addr, n, true);
+        if is_home(addr) then
+          vector[addr] := false;
+        end;
         open[k] := true;
         seq[k] := false;
+        cover "insert in place at the tail of a chain" descriptor.steps > 0;
+        cover "insert in place in a cellar entry" !is_home(addr);
       else
         found := true;
         if free.head_valid then
@@ -407,9 +436,13 @@ begin
           link := data;
           link.next_valid := true;
           link.next := target;
-          add_write(e, DESCRIPTOR, target, n);
-          add_write(e, DESCRIPTOR, addr, link);
-          e.appended := true;
+          if LINK_FIRST = 1 then
+            add_write(e, DESCRIPTOR, addr, link, true);
+            add_write(e, DESCRIPTOR, target, n, false);
+          else
+            add_write(e, DESCRIPTOR, target, n, false);
+            add_write(e, DESCRIPTOR, addr, link, true);
+          end;
           open[k] := true;
           seq[k] := false;
           cover "insert after a chain step" descriptor.steps > 0;
@@ -439,24 +472,28 @@ end;
 procedure sweep_decide(var e: edge_t; addr: addr_t; data: entry_t; old: boolean);
 var p: entry_t;
     n: entry_t;
-    room: boolean;
 begin
-  if sweep.phase = SWEEP_P then
+  switch sweep.phase
+  case SWEEP_P:
     p := data;
-    room := fifo + (descriptor.active & STALL_AT_D = 0 ? 1 : 0) < FIFO_DEPTH;
-    if p.key_valid & old & room then
+    if p.key_valid & old then
       -- operation 1
       assert open[p.key] "time-out of a key that is not open";
+      assert fifo < FIFO_DEPTH "time-out with the event register full";
       open[p.key] := false;
       undefine seq[p.key];
       drop_key(p);
-      add_write(e, SWEEP, addr, p);
+      add_write(e, SWEEP, addr, p, true);
+      if is_home(addr) & !p.next_valid & !p.borrowed then
+        vector[addr] := true;
+      end;
       e.event := true;
       e.final := true;
       cover "exchange timed out" true;
-    elsif p.next_valid then
-      sweep.p := p;
+    elsif p.next_valid & !(addr = sweep.home & p.borrowed) then
+      -- no walk starts at a borrowed home entry
       sweep.phase := SWEEP_N;
+      sweep.n := p.next;
       e.read := true;
       e.read_owner := SWEEP;
       e.read_addr := p.next;
@@ -468,39 +505,57 @@ begin
       next_home();
       e.final := true;
     end;
-  else
-    p := sweep.p;
+  case SWEEP_N:
     n := data;
-    if !is_home(addr) & !n.key_valid then
-      -- operation 2
-      p.next_valid := n.next_valid;
+    if !n.key_valid & (!is_home(addr) | (!n.next_valid & n.borrowed)) then
+      -- operations 2 and 3 read P again before the unlink
+      sweep.phase := SWEEP_P_AGAIN;
+      sweep.n_next_valid := n.next_valid;
       if n.next_valid then
-        p.next := n.next;
-      else
-        undefine p.next;
+        sweep.n_next := n.next;
       end;
-      add_write(e, SWEEP, sweep.at, p);
-      push_free(e, addr);
-      cover "empty link unlinked" true;
-      cover "empty link unlinked while a descriptor waits" offer.valid;
-    elsif is_home(addr) & !n.key_valid & !n.next_valid & n.borrowed then
-      -- operation 3
-      p.next_valid := false;
-      undefine p.next;
-      add_write(e, SWEEP, sweep.at, p);
-      n.borrowed := false;
-      add_write(e, SWEEP, addr, n);
-      vector[addr] := true;
-      cover "borrowed home entry returned" true;
+      e.read := true;
+      e.read_owner := SWEEP;
+      e.read_addr := sweep.at;
     else
       -- operation 5
       sweep.at := addr;
+      e.final := true;
+    end;
+  case SWEEP_P_AGAIN:
+    p := data;
+    assert p.next_valid & p.next = sweep.n "chain changed during a sweep operation";
+    if !is_home(sweep.n) then
+      -- operation 2
+      p.next_valid := sweep.n_next_valid;
+      if sweep.n_next_valid then
+        p.next := sweep.n_next;
+      else
+        undefine p.next;
+      end;
+      add_write(e, SWEEP, addr, p, true);
+      push_free(e, sweep.n);
+      cover "empty link unlinked" true;
+      cover "empty link unlinked while a descriptor waits" offer.valid;
+    else
+      -- operation 3
+      p.next_valid := false;
+      undefine p.next;
+      add_write(e, SWEEP, addr, p, true);
+      make_empty(n);
+      add_write(e, SWEEP, sweep.n, n, false);
+      vector[sweep.n] := true;
+      cover "borrowed home entry returned" true;
     end;
     e.final := true;
+  else
+    error "sweep read without an operation";
   end;
   if e.final then
     sweep.phase := SWEEP_WAIT;
-    undefine sweep.p;
+    undefine sweep.n;
+    undefine sweep.n_next_valid;
+    undefine sweep.n_next;
   end;
 end;
 
@@ -572,7 +627,6 @@ begin
     vector[h] := false;
   end;
   fifo := 0;
-  gap := 0;
   init_index := 0;
   for k: key_t do
     open[k] := false;
@@ -602,29 +656,35 @@ ruleset drain: boolean; old: boolean do
       next_port: port_t;
       next_out: read_t;
       stalled: boolean;
+      go: boolean;
       start_descriptor: boolean;
-      start_sweep: boolean;
-      refill_allowed: boolean;
+      sweep_allowed: boolean;
+      sweep_held: boolean;
       written: boolean;
       n: entry_t;
   begin
     e.read := false;
     e.writes := 0;
     e.final := false;
-    e.appended := false;
     e.event := false;
     stalled := false;
+    sweep_held := false;
     written := false;
     next_port.access := PORT_IDLE;
 
-    -- who may take the port for a first read
-    start_descriptor := offer.valid & !descriptor.active & gap = 0
-                        & (ARBITER_WAITS = 0 | (sweep.phase = SWEEP_WAIT & !sweep_writes_queued()));
-    start_sweep := SWEEP_EN = 1 & !offer.valid & sweep.phase = SWEEP_WAIT
-                   & (SWEEP_WAITS = 0 | (!descriptor.active & gap = 0));
+    -- conditions on the state before the edge
+    go := fifo < FIFO_DEPTH & queue_count = 0 & free.refill = REFILL_NONE;
+    start_descriptor := offer.valid & !descriptor.active
+                        & (ARBITER_WAITS = 0 | sweep.phase = SWEEP_WAIT);
+    sweep_allowed := SWEEP_EN = 1 & !offer.valid & fifo < FIFO_DEPTH & queue_count = 0
+                     & free.refill = REFILL_NONE & (SWEEP_WAITS = 0 | !descriptor.active);
 
-    -- a waiting stage D must have no read behind it
-    refill_allowed := STALL_AT_D = 0 | (!descriptor.active & sweep.phase = SWEEP_WAIT);
+    -- queued read-modify-writes grow older by one edge
+    for i := 0 to QUEUE_DEPTH-1 do
+      if i < queue_count & queue[i].rmw & queue[i].age <= RMW_LIMIT then
+        queue[i].age := queue[i].age + 1;
+      end;
+    end;
 
     if init_index < ENTRIES then
       -- table sweep after reset
@@ -655,9 +715,21 @@ ruleset drain: boolean; old: boolean do
           assert same(data, latest[out_reg.addr]) "read misses an earlier write";
           switch out_reg.owner
           case DESCRIPTOR:
-            descriptor_decide(e, out_reg.addr, data);
+            assert SWEEP_WAITS = 0 | ARBITER_WAITS = 0 | (queue_count = 0 & free.refill = REFILL_NONE)
+              "stage D meets a queued write or a refill";
+            if STALL_AT_D = 0 & !go
+               & ((data.key_valid & data.key = descriptor.key) | !data.next_valid) then
+              -- stage D cannot complete and reads its entry again
+              e.read := true;
+              e.read_owner := DESCRIPTOR;
+              e.read_addr := out_reg.addr;
+              cover "stage D reads its entry again" true;
+            else
+              descriptor_decide(e, out_reg.addr, data);
+            end;
           case SWEEP:
             sweep_decide(e, out_reg.addr, data, old);
+            sweep_held := e.final & (e.writes > 0 | e.event);
           case REFILL:
             refill_decide(out_reg.addr, data);
           else
@@ -671,7 +743,13 @@ ruleset drain: boolean; old: boolean do
         next_port.access := PORT_READ;
         next_port.owner := e.read_owner;
         next_port.addr := e.read_addr;
-      elsif start_descriptor & (STALL_AT_D = 1 | fifo + (e.event ? 1 : 0) < FIFO_DEPTH) then
+      elsif free.refill = REFILL_WANTED then
+        -- the refill read takes the edge of the pop
+        next_port.access := PORT_READ;
+        next_port.owner := REFILL;
+        next_port.addr := free.head;
+        free.refill := REFILL_READING;
+      elsif start_descriptor then
         next_port.access := PORT_READ;
         next_port.owner := DESCRIPTOR;
         next_port.addr := home_of(offer.key);
@@ -682,22 +760,23 @@ ruleset drain: boolean; old: boolean do
         offer.valid := false;
         undefine offer.key;
         undefine offer.kind;
-      elsif start_sweep then
+      elsif sweep_allowed & sweep.phase = SWEEP_WAIT & !sweep_held then
+        -- a first read, or the next operation at the last stage D of one without writes
         next_port.access := PORT_READ;
         next_port.owner := SWEEP;
         next_port.addr := sweep.at;
         sweep.phase := SWEEP_P;
       elsif queue_count > 0 then
+        assert !queue[0].rmw | queue[0].age <= RMW_LIMIT
+          "read-modify-write enters the port more than 5 cycles after its read";
+        cover "tail link enters the port 5 cycles after its read"
+          queue[0].rmw & queue[0].age = RMW_LIMIT & queue[0].owner = DESCRIPTOR
+          & queue_count = 2;
         next_port.access := PORT_WRITE;
         next_port.owner := queue[0].owner;
         next_port.addr := queue[0].addr;
         next_port.data := queue[0].data;
         written := true;
-      elsif free.refill = REFILL_WANTED & refill_allowed then
-        next_port.access := PORT_READ;
-        next_port.owner := REFILL;
-        next_port.addr := free.head;
-        free.refill := REFILL_READING;
       end;
     end;
 
@@ -766,19 +845,13 @@ ruleset drain: boolean; old: boolean do
       port.access := PORT_IDLE;
     end;
 
-    -- event FIFO to the statistics engine
+    -- event register, taken by the statistics FIFO
     if drain then
       fifo := fifo - 1;
     end;
     if e.event then
       assert fifo < FIFO_DEPTH "event FIFO overflows";
       fifo := fifo + 1;
-    end;
-
-    if e.final then
-      gap := e.appended ? 1 : 0;
-    elsif gap > 0 then
-      gap := gap - 1;
     end;
   end;
 end;

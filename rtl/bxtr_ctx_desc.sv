@@ -77,13 +77,6 @@ module bxtr_ctx_desc
   logic        abts;
   logic        end_seq;
 
-  // first entry without a key met on the walk
-  logic        spare_valid;
-  logic [8:0]  spare_addr;
-  logic        spare_next_valid;
-  logic        spare_borrowed;
-  logic [8:0]  spare_next;
-
   // entry at stage D
   logic        e_key_valid;
   logic        e_next_valid;
@@ -113,8 +106,8 @@ module bxtr_ctx_desc
   logic        sequence_checked;
   logic [63:0] hit_c1;
   logic [63:0] new_c1;
+  logic [63:0] link_c1;
 
-  logic        use_spare;
   logic        use_self;
   logic        use_pop;
   logic        use_borrow;
@@ -178,26 +171,11 @@ module bxtr_ctx_desc
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy             <= 1'b0;
-      spare_valid      <= 1'b0;
-      spare_addr       <= 9'd0;
-      spare_next_valid <= 1'b0;
-      spare_borrowed   <= 1'b0;
-      spare_next       <= 9'd0;
-    end else begin
-      if (desc_take) begin
-        busy        <= 1'b1;
-        spare_valid <= 1'b0;
-      end else if (complete) begin
-        busy <= 1'b0;
-      end
-      if (probe_d & chain & ~e_key_valid & ~spare_valid) begin
-        spare_valid      <= 1'b1;
-        spare_addr       <= d_addr;
-        spare_next_valid <= e_next_valid;
-        spare_borrowed   <= e_borrowed;
-        spare_next       <= e_next;
-      end
+      busy <= 1'b0;
+    end else if (desc_take) begin
+      busy <= 1'b1;
+    end else if (complete) begin
+      busy <= 1'b0;
     end
   end
 
@@ -231,23 +209,19 @@ module bxtr_ctx_desc
   assign skipped             = same_seq & ~behind & (seq_cnt != e_expected);
   assign expected_new        = (same_seq & behind) ? e_expected : seq_next;
 
-  // place of a new exchange: the first entry without a key on the walk, then the free list,
-  // then a free home entry
-  assign use_spare  = spare_valid;
-  assign use_self   = ~spare_valid & ~e_key_valid;
-  assign use_pop    = ~spare_valid & e_key_valid & free_head_valid;
-  assign use_borrow = ~spare_valid & e_key_valid & ~free_head_valid & home_any;
-  assign no_entry   = ~spare_valid & e_key_valid & ~free_head_valid & ~home_any;
+  // place of a new exchange: the tail itself when it has no key, then the free list, then a
+  // free home entry
+  // Keyless entries inside a chain are left to the sweep. Taking one would write it after the
+  // rest of the walk, later than 5 cycles after its read.
+  assign use_self   = ~e_key_valid;
+  assign use_pop    = e_key_valid & free_head_valid;
+  assign use_borrow = e_key_valid & ~free_head_valid & home_any;
+  assign no_entry   = e_key_valid & ~free_head_valid & ~home_any;
   assign opens      = ~hit & ~errored & ~no_entry;
   assign link_tail  = opens & ~ends & (use_pop | use_borrow);
 
   always_comb begin
-    if (use_spare) begin
-      target            = spare_addr;
-      target_next_valid = spare_next_valid;
-      target_borrowed   = spare_borrowed;
-      target_next       = spare_next;
-    end else if (use_self) begin
+    if (use_self) begin
       target            = d_addr;
       target_next_valid = e_next_valid;
       target_borrowed   = e_borrowed;
@@ -294,21 +268,24 @@ module bxtr_ctx_desc
     new_c1[C1_TICK_HI:C1_TICK_LO]   = tick;
   end
 
-  assign first_c1   = hit ? hit_c1 : new_c1;
-  assign push_first = complete & ((hit & ~errored) | (opens & ~ends));
-  assign first_addr = hit ? d_addr : target;
-  assign first_c0   = key;
-
-  // link from the tail, written after the new entry
+  // link from the tail
   always_comb begin
-    second_c1                        = d_c1;
-    second_c1[C1_NEXT_VALID]         = 1'b1;
-    second_c1[C1_NEXT_HI:C1_NEXT_LO] = target;
+    link_c1                        = d_c1;
+    link_c1[C1_NEXT_VALID]         = 1'b1;
+    link_c1[C1_NEXT_HI:C1_NEXT_LO] = target;
   end
 
+  // The tail link goes ahead of the new entry, so that it enters the port within 5 cycles of
+  // the tail's read. The new entry is written without a read and may come later.
+  assign push_first = complete & ((hit & ~errored) | (opens & ~ends));
+  assign first_addr = (hit | link_tail) ? d_addr : target;
+  assign first_c0   = link_tail ? d_c0 : key;
+  assign first_c1   = link_tail ? link_c1 : (hit ? hit_c1 : new_c1);
+
   assign push_second = complete & link_tail;
-  assign second_addr = d_addr;
-  assign second_c0   = d_c0;
+  assign second_addr = target;
+  assign second_c0   = key;
+  assign second_c1   = new_c1;
 
   // free entries, none taken by an exchange that ends with its opening frame
   assign free_pop        = complete & opens & ~ends & use_pop;
