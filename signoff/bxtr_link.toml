@@ -1,10 +1,10 @@
 include = "signoff/bxtr_link.limits.toml"
 design = "designs/bxtr_link.json"
 
-# the final layout is the sixth repair round (eco6); each round from the
-# second on repairs on sign-off's parasitics of the one before
+# the final layout is the routed base repaired once on sign-off's
+# parasitics of it (repair)
 [vars]
-stage = "eco6"
+stage = "repair"
 
 # port budgets of the partition edge; the top's own budgets are the
 # specification's locked ones, and these split them across the edge

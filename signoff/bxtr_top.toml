@@ -2,11 +2,11 @@ include = "signoff/bxtr_top.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_port", "clk_stat", "exp_clk"]]
 
-# the partition's views come from its final repaired database (eco6), and the
+# the partition's views come from its final repaired database (repair), and the
 # top's layout from the flow variant named by top (scan: the routed top with
 # the hclk chain ending on a flop with a reset)
 [vars]
-link = "eco6"
+link = "repair"
 top = "scan"
 
 [files]

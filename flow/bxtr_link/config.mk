@@ -79,19 +79,29 @@ export SCAN_CLOCKS = clk_port clk_port rx_wclk
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supplies.tcl
 
 # clock tree
+# Liberty's fanout limit of 8 sets the cluster size. A buffer drives 300 um
+# of Metal4 and Metal5 well within the clock slew, so a gated tree of 32
+# registers takes two levels of buffers where it took four at 100 um.
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 300
+export CLOCK_ROUTING_LAYERS = Metal4 Metal5
+export PRE_CTS_TCL = $(LINK_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
-# The routed nets in the filter banks came out longer than global routing
-# had them (setup +0.21 ns at global route, -2.01 ns on the routed wires,
-# 271 slew misses at sign-off), so the repairs up to global route keep
-# margins for the detours.
-export SETUP_SLACK_MARGIN = 0.3
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+export CLOCK_TREE_TCL = $(LINK_FLOW)/clock_root.tcl $(LINK_FLOW)/clock_fanout.tcl \
+  $(LINK_FLOW)/clock_trim.tcl
+export CLOCK_FANOUT_LIMIT = 8
+export CLOCK_TRIM_WINDOW = 0.2
+
+# repair margins against sign-off
+# Sign-off's slow corner reads 12% more wire capacitance than the flow's
+# estimate, gives every via cut a resistance, and sees the detours of
+# detailed routing, so the repairs up to global route keep these margins.
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.5
+export SLEW_MARGIN = 35
+export CAP_MARGIN = 35
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
@@ -99,24 +109,30 @@ export MAX_ROUTING_LAYER = Metal5
 # the non-default rule stays on the port clocks' trees only
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/clock_rules.tcl
 export CLOCK_RULE_NETS = clk_port rx_wclk clknet_*_clk_port clknet_*_rx_wclk
+# the repair and antenna repair of the global route run in the hook
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(LINK_FLOW)/post_global_route.tcl
 
 # repair of the routed block
-# Extraction here takes nominal RC, and sign-off's slow corner 12% more
-# capacitance. On the long nets of the first layout sign-off read 1.6 ns
-# worse than this extraction, so setup is repaired with a wide margin.
+# One round on sign-off's parasitics of the routed base (link.mk). The
+# shift mode's hold is mended first, in a session that reads the shift
+# constraints alone, since the functional mode times no hold between the
+# two clocks. The functional round then splits every net with a pin over a
+# slew or capacitance limit, or within ECO_SPLIT_MARGIN percent of it, and
+# repairs setup and hold on the same parasitics.
 export ECO_START = 5_eco_start
-export ECO_SLEW_MARGIN = 20
-export ECO_CAP_MARGIN = 20
+export ECO_SLEW_MARGIN = 35
+export ECO_CAP_MARGIN = 35
+# The nets routed anew detour, so setup keeps a wide margin: at 0.3 ns the
+# repair read +1.29 ns on its global route and sign-off -0.40 ns afterwards.
 export ECO_SETUP_MARGIN = 0.8
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ROUTE_ITERATIONS = 64
-# The first repair reads the flow's extraction, on which setup was -0.45 ns
-# where sign-off read -1.79 ns, so a second one reads sign-off's parasitics.
+export ECO_SPLIT_NETS = 1
+export ECO_SPLIT_MARGIN = 5
+export ECO_ANTENNA_ROUNDS = 5
 export ECO_PARASITICS ?=
-# The third round mends the shift mode's hold first, in a session that reads
-# the shift constraints alone, and then repairs the functional mode with the
-# block's own edits (ECO_PRE_TCL: port buffers, registers moved off inner
-# clock nets) before routing the block again.
 export ECO_PRE_TCL ?=
 export PORT_BUFFER_PORTS = scan_in* scan_out*
 export ECO_HOLD_SDC = $(LINK_ROOT)/constraints/bxtr_link_shift.sdc

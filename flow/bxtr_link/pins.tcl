@@ -17,6 +17,28 @@ proc ports_like {block pattern} {
   return [lmap entry [lsort -integer -index 0 -decreasing $found] {lindex $entry 1}]
 }
 
+# ports of one direction matching a pattern, single bits ahead of the
+# buses and each bus highest bit first
+proc port_group {block pattern direction} {
+  set ordered {}
+  set buses {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match $pattern $name] || [$bterm getIoType] ne $direction} continue
+    if {[regexp {^(.*)\[[0-9]+\]$} $name -> bus]} {
+      if {$bus ni $buses} {
+        lappend buses $bus
+      }
+    } else {
+      lappend ordered $name
+    }
+  }
+  foreach bus $buses {
+    lappend ordered {*}[ports_like $block "$bus\\\[*"]
+  }
+  return $ordered
+}
+
 # pins sit on the 0.48 um track grid, counted in whole tracks
 proc put_pin {name layer column y} {
   place_pin -pin_name $name -layer $layer -location [list [expr {$column * 0.48}] $y] \
@@ -48,7 +70,7 @@ lappend group clk_port rx_wclk rst_n rx_rst_n
 lappend group test_mode scan_en {*}[ports_like $block scan_in*] {*}[ports_like $block scan_out*]
 lappend group cfg_toggle cfg_write {*}[ports_like $block cfg_addr*] {*}[ports_like $block cfg_wdata*]
 lappend group cfg_ack_toggle {*}[ports_like $block cfg_rdata*] evt_irq
-lappend group dq_pop_toggle dq_valid dq_toggle dq_more {*}[ports_like $block dq_data*]
+lappend group {*}[port_group $block dq_* INPUT] {*}[port_group $block dq_* OUTPUT]
 
 set placed [concat $word_bus $group]
 foreach bterm [$block getBTerms] {

@@ -28,3 +28,8 @@ puts "clock rules: kept on $kept nets, cleared on $cleared"
 if {[llength $::env(CLOCK_RULE_NETS)] && $kept == 0} {
   error "clock rules: no net matches CLOCK_RULE_NETS ($::env(CLOCK_RULE_NETS))"
 }
+
+# the clock trees route on the layers that the tree builder estimated them on
+if {[info exists ::env(CLOCK_ROUTING_LAYERS)] && [llength $::env(CLOCK_ROUTING_LAYERS)]} {
+  set_routing_layers -clock [join $::env(CLOCK_ROUTING_LAYERS) -]
+}

@@ -121,15 +121,22 @@ proc eco_touch_open_nets {} {
   puts "eco: $touched unrouted nets marked for the incremental global route"
 }
 
-# Pins over the slew or capacitance limit on the parasitics that are read,
-# as the timer reports them.
-proc eco_electrical_violators {} {
+# Pins over their slew or capacitance limit on the parasitics that are read,
+# as the timer reports them, or within margin percent of it.
+proc eco_electrical_violators {{margin 0}} {
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
+  if {$margin > 0} {
+    report_check_types -max_slew -max_capacitance -max_count 100000
+  } else {
+    report_check_types -max_slew -max_capacitance -violators
+  }
   set text [sta::redirect_string_end]
   set pins {}
+  set scale [expr {1.0 - $margin / 100.0}]
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+    if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+\((VIOLATED|MET)\)} $line \
+        -> pin limit value slack]} continue
+    if {$value > $limit * $scale} {
       lappend pins $pin
     }
   }

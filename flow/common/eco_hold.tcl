@@ -4,7 +4,8 @@
 # with a reference pin can't be replaced). So a fresh session reads the
 # mode's constraints alone on the routed database, with sign-off's
 # parasitics, mends hold there and legalizes; the round that follows
-# (eco.tcl) repairs the functional mode and routes the block again.
+# (eco_incremental.tcl) repairs the functional mode and routes the changed
+# nets.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_START).odb

@@ -23,13 +23,12 @@ read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
 puts "eco: before repair, on sign-off's parasitics"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-set violators [eco_electrical_violators]
-puts "eco: [llength $violators] pins over the slew or capacitance limit"
-# pins that sign-off reads over a limit where this timer reads them just
-# under it (an SRAM output at 64.5 fF against 64), named by ECO_SPLIT_EXTRA
-if {[info exists ::env(ECO_SPLIT_EXTRA)]} {
-  lappend violators {*}$::env(ECO_SPLIT_EXTRA)
-}
+# Sign-off read an SRAM output at 64.5 fF against its limit of 64 where
+# this timer read it just under, so the pins within ECO_SPLIT_MARGIN percent
+# of a limit count as well.
+set split_margin [expr {[info exists ::env(ECO_SPLIT_MARGIN)] ? $::env(ECO_SPLIT_MARGIN) : 0}]
+set violators [eco_electrical_violators $split_margin]
+puts "eco: [llength $violators] pins over the slew or capacitance limit or within $split_margin% of it"
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
