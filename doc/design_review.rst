@@ -12,7 +12,12 @@ fix. A later change to the architecture gets the same review.
 Findings R1 to R14 come from that review. Findings S1 to S5 come from a second
 review of the plan, made by reading the plan and the requirements. Each of
 them held against the plan, and its fix is now in :doc:`interface` and
-:doc:`engine`.
+:doc:`engine`. Rows A1 and A2 record two changes of the architecture made
+after the first full layout, from its runs. Findings T1 to T5 come from a
+review of the architecture changes made after the plan (the 4-cycle insert,
+stage D reading again, the keyless tail, the handoff in two beats into two
+slots a link, and the ordering window), given the specification and the
+requirements alone and worked case by case on paper.
 
 The status column records the covering test or run once it has been run.
 
@@ -33,8 +38,9 @@ The status column records the covering test or run once it has been run.
        and inserted the exchange a second time, leaking an entry.
      - high
      - The write-back queue holds two writes, each read compares with both,
-       and the newer match wins. An insert writes the entry before the link
-       and costs one more cycle.
+       and the newer match wins. An insert queues the tail's link ahead of
+       the new entry, which is written without a read, and retires in 4
+       cycles (see T1).
      - Pipeline model. Testbench case with two new exchanges on one home
        entry, each followed at once by its reply.
      - passing in the pipeline model and in the bench's review run
@@ -114,7 +120,7 @@ The status column records the covering test or run once it has been run.
      - Gate-level runs from random SRAM contents. Testbench ``rst_n`` in
        mid-traffic, with a full check of the exchanges that follow.
        Four-state simulation.
-     - reset and reset sweep runs passing; gate-level reset runs failing from some random start states (listed in the pending list); four-state run passing on the synthesized netlists
+     - reset and reset sweep runs passing; gate-level runs passing at both levels (80 of 80 in link-signoff-7 and top-signoff-5, on the RTL before the two-beat handoff); four-state run passing on the final netlists of that pass
    * - R9
      - An asynchronous reset of the ``clk_stat`` divider cut ``clk_stat`` and
        ``exp_clk`` to a runt pulse and left a record half sent, and the
@@ -125,7 +131,7 @@ The status column records the covering test or run once it has been run.
      - Four-state simulation with a reset in each divider phase. Testbench
        assertions on ``clk_stat`` and ``exp_clk`` pulse widths and on record
        framing across ``rst_n``.
-     - four-state run passing on the synthesized and placed netlists; the bench's reset run passing; the gate-level reset runs failing as for R8
+     - four-state run passing on the final netlists of the first full pass; the bench's reset run passing; gate-level runs passing as for R8
    * - R10
      - In ``shift`` the test muxes bypassed the divider flop, so partition and
        statistics flops were clocked about 0.2 ns earlier than in ``func``,
@@ -212,7 +218,7 @@ The status column records the covering test or run once it has been run.
        with ``dq_more`` = 1 (:doc:`interface`, Handoff and Arbitration).
      - Testbench case on wire order while a link refills its head during the
        sweep backlog.
-     - model found dq_more had to rise behind an offered head, now fixed; passing in the bench's review run and random runs
+     - superseded by A2: the top now holds two slots a link, and the arbiter waits only after a take that empties a link with more to come; passing in the bench's review and random runs and in the exchange model
    * - S4
      - The originator sent SEQ_ID 0 with SEQ_CNT 0, and the responder replied
        with SEQ_ID 0 and SEQ_CNT 0. The reply was taken for the same sequence
@@ -234,3 +240,93 @@ The status column records the covering test or run once it has been run.
        and Descriptor).
      - Testbench case with an ABTS frame.
      - passing in the bench's review run
+   * - A1
+     - The top's strip carried 4 x 128 handoff data bits with their flags
+       from the four north pin groups to the arbiter above the channel
+       between partitions 1 and 2. Global routing overflowed 539 gcells
+       there, and 1,450 once the top was repaired at global route, with
+       handoff nets detoured across the partitions (runs/top-route.rst).
+     - medium
+     - The descriptor moves in two 64-bit beats on ``clk_port``, so 4 x 64
+       data bits enter the strip (:doc:`interface`, Handoff). A congestion
+       map by net group put the handoff at 6% of the repaired top's
+       overflow and the export port, the register file and the clocks at
+       the mouth of the export channel at most of the rest, which the
+       floorplan now addresses.
+     - Congestion map by net group (``scripts/congestion/run.sh``,
+       runs/top-floorplan.rst). Bench, all runs.
+     - handoff halved and bench passing; the top's overflow after repair
+       open (runs/top-floorplan.rst)
+   * - A2
+     - With more than one descriptor queued on a link, the arbiter waited
+       after each pop for that link to offer its next head, a round trip
+       between ``clk_core`` and ``clk_port``, which gave one descriptor per
+       9 ``clk_core`` cycles: the workload read 9.181 and 8.745 with bench
+       seeds 4 and 6 against 8.5.
+     - high
+     - The top holds two slots a link, filled by credits that
+       ``dq_pop_toggle`` returns, and the arbiter waits only after a take
+       that empties a link with more to come, so a backlogged link is
+       served back to back in order.
+     - Exchange model with the credits, beats and slots, and its fault runs
+       without the wait on a half-written descriptor and with one slot a
+       link. Bench workload with seeds 4 and 6.
+     - passing in the exchange model; workload 6.689, and 6.985 and 6.762
+       with seeds 4 and 6 (by hand, on the bench's build)
+   * - T1
+     - A read-modify-write took more than 5 cycles from address to
+       write-back. An appending insert pushed the new entry and the tail's
+       link together, and the link entered the port 6 cycles after its
+       read. A keyless entry taken in place inside a chain was written
+       3 *k* + 5 cycles after its read, *k* being the chain steps after it.
+     - high
+     - The tail's link is queued ahead of the new entry, which is written
+       without a read, so it enters the port 5 cycles after its read. A new
+       exchange takes a keyless entry in place only at the tail and leaves
+       keyless entries inside a chain to the sweep.
+     - Pipeline model check that every read-modify-write enters the port
+       within 5 cycles of its read, and its fault run with the entry
+       written first. A directed bench case: two new keys on one home
+       entry back to back, each followed at once by a frame of it.
+     - passing in the pipeline model; the fault run ends in the error; the
+       directed bench case not yet written
+   * - T2
+     - The pipeline model did not follow the engine as specified: it took a
+       descriptor only with room in the event register where stage D reads
+       again, let a sweep operation start with the event register full,
+       reused keyless entries inside a chain and spaced reads after an
+       appending insert by one more cycle.
+     - high
+     - The model follows the RTL's rules, and the specification states
+       them (:doc:`engine`, Pipeline and Sweep operations).
+     - Pipeline model and its six fault runs.
+     - passing (9,506,333 states); every fault run ends in an error
+   * - T3
+     - The text did not say that a home entry taken in place loses its mark
+       in the vector of free home entries, so a later borrow could take it
+       and overwrite a live key.
+     - medium
+     - A fault of the text only: the engine clears the mark of a home entry
+       that it takes in place. :doc:`engine` now says so.
+     - A directed bench case that fills the table, takes a home entry in
+       place and then borrows with the free list empty.
+     - text corrected; the directed bench case not yet written
+   * - T4
+     - The text gave the refill read of the free list "the next free port
+       cycle", which would let a following hit wait 10 cycles.
+     - medium
+     - A fault of the text only: the refill read takes the port at the edge
+       of the pop. :doc:`engine` now says so.
+     - A directed bench case alternating appending inserts and hits.
+     - text corrected; the directed bench case not yet written
+   * - T5
+     - The text on when a descriptor is first offered could be read as one
+       cycle after its second beat is written, in which the arbiter's wait
+       would end and a younger descriptor of another link could be served
+       first.
+     - low
+     - A fault of the text only: a descriptor is offered from the edge
+       that writes its second beat, the edge at which the half-written
+       condition clears. :doc:`interface` now says so.
+     - Exchange model.
+     - text corrected
