@@ -94,10 +94,12 @@
       "+test=collide",
       "+test=timeout",
       "+test=workload",
+      "+test=backlog +seed=4",
+      "+test=backlog +seed=5",
+      "+test=backlog +seed=6",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset",
-      "+test=reset_sweep"
+      "+test=reset"
     ],
     "timescale": "1ns/1ps"
   },

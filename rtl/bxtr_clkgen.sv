@@ -137,9 +137,15 @@ module bxtr_clkgen (
     .rst_n     (stat_rst_n)
   );
 
+  // The word FIFO's write side is cleared by either reset at once, so a core
+  // reset clears it even while rx_wclk is stopped.
+  logic rx_reset_pin_n;
+
+  assign rx_reset_pin_n = rx_rst_n & rst_n;
+
   bxtr_reset_sync u_rx_reset (
     .clk       (rx_wclk_int),
-    .rst_pin_n (rx_rst_n),
+    .rst_pin_n (rx_reset_pin_n),
     .test_mode (test_mode),
     .rst_n     (rx_sync_rst_n)
   );

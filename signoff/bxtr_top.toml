@@ -66,9 +66,9 @@ reason = "read data is held in clk_core until hclk has seen the acknowledge togg
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_clkgen.u_core_reset.stage1", "u_clkgen.u_core_reset.stage2", "u_clkgen.u_port_reset.stage1", "u_clkgen.u_port_reset.stage2", "u_clkgen.u_stat_reset.stage1", "u_clkgen.u_stat_reset.stage2"]
+to = ["u_clkgen.u_core_reset.stage1", "u_clkgen.u_core_reset.stage2", "u_clkgen.u_port_reset.stage1", "u_clkgen.u_port_reset.stage2", "u_clkgen.u_stat_reset.stage1", "u_clkgen.u_stat_reset.stage2", "u_clkgen.u_rx_reset.stage1", "u_clkgen.u_rx_reset.stage2"]
 modes = ["func"]
-reason = "asynchronous assertion, release through two stages in each clk_core domain"
+reason = "asynchronous assertion, release through two stages in each clk_core domain, and in rx_wclk, whose word FIFO write side the core reset clears too"
 
 [[crossing]]
 scheme = "reset"

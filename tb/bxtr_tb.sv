@@ -44,6 +44,9 @@ module bxtr_tb;
     end
   end
 
+  // the front end may stop its word clock, which then stays low
+  bit rx_clock_on = 1;
+
   initial begin
     #7.7;
     forever begin
@@ -51,6 +54,7 @@ module bxtr_tb;
       #(WCLK_NS / 2.0);
       rx_wclk = 0;
       #(WCLK_NS / 2.0);
+      wait (rx_clock_on);
     end
   end
 

@@ -984,6 +984,206 @@
     test_events();
   endtask
 
+  // run 9: minimum-size frames on all four links from reset, measured while every queue is backed up
+  typedef struct {
+    exchange_t x;
+    bit        dir;
+    bit [7:0]  seq_id;
+    bit [15:0] seq_cnt;
+    int        link;
+    int        round;
+  } flow_t;
+
+  localparam int BACKLOG_ROUNDS = 180;
+  localparam int BACKLOG_OPEN = 160;
+  localparam int BACKLOG_LEVEL = 6;
+  localparam int BACKLOG_SETTLE = 20;
+  localparam int BACKLOG_WINDOW = 300;
+  localparam int BACKLOG_SHORTEST = 150;
+
+  // One frame a link in each round, each link starting at its own word. An exchange moves to
+  // the other link of its pair only three rounds (847 ns) after its last frame, far more than the
+  // few clk_port cycles by which the word FIFOs can shift the stamps of two links.
+  function automatic void backlog_traffic();
+    flow_t pool [2][$];
+    flow_t f;
+    frame_spec_t s;
+    int close_link;
+    int pick;
+    int p;
+    bit dir;
+    for (int l = 0; l < 4; l++)
+      u_driver.push_idles(l, $urandom_range(14));
+    for (int r = 0; r < BACKLOG_ROUNDS; r++) begin
+      close_link = ($urandom_range(2) == 0) ? $urandom_range(3) : -1;
+      for (int l = 0; l < 4; l++) begin
+        p = l / 2;
+        pick = -1;
+        if (pool[p].size() >= BACKLOG_OPEN || $urandom_range(2) != 0)
+          for (int attempt = 0; attempt < 8 && pick < 0 && pool[p].size() > 0; attempt++) begin
+            int i = $urandom_range(pool[p].size() - 1);
+            if (pool[p][i].link == l || pool[p][i].round < r - 3)
+              pick = i;
+          end
+
+        // a new exchange opens from this link
+        if (pick < 0) begin
+          f.x = new_exchange(p, l % 2);
+          f.dir = 0;
+          f.seq_id = $urandom();
+          f.seq_cnt = $urandom_range(3);
+          f.link = l;
+          f.round = r;
+          send(spec_of(f.x, 0, f.seq_id, f.seq_cnt, F_FIRST_SEQ, 0));
+          pool[p].push_back(f);
+          continue;
+        end
+
+        // the sequence goes on, or the other side starts one
+        f = pool[p][pick];
+        dir = (l != f.x.orig_link);
+        if (dir != f.dir) begin
+          f.dir = dir;
+          f.seq_id++;
+          f.seq_cnt = $urandom_range(3);
+        end
+        else
+          f.seq_cnt++;
+        f.link = l;
+        f.round = r;
+        if (l == close_link) begin
+          send(spec_of(f.x, dir, f.seq_id, f.seq_cnt, F_LAST_SEQ | F_END_SEQ, 0));
+          pool[p].delete(pick);
+        end
+        else begin
+          send(spec_of(f.x, dir, f.seq_id, f.seq_cnt, 24'h0, 0));
+          pool[p][pick] = f;
+        end
+      end
+    end
+  endfunction
+
+  task automatic read_levels(output int lowest, output int which, output string text);
+    bit [31:0] data;
+    lowest = 256;
+    which = 0;
+    text = "";
+    for (int l = 0; l < 4; l++) begin
+      reg_read(link_addr(l, LREG_STATUS), data);
+      text = {text, $sformatf(" %0d", data[7:0])};
+      if (data[7:0] < lowest) begin
+        lowest = data[7:0];
+        which = l;
+      end
+    end
+  endtask
+
+  task automatic test_backlog();
+    bit [31:0] wait_start;
+    bit [31:0] wait_end;
+    bit [31:0] retired_start;
+    bit [31:0] retired_end;
+    bit [31:0] retired;
+    int lowest;
+    int which;
+    string levels;
+    real figure;
+
+    // the first words reach links whose FIFOs have left reset
+    repeat (8) @(posedge rx_wclk);
+    backlog_traffic();
+
+    // the queues fill while the table is swept
+    wait_init_done();
+    read_levels(lowest, which, levels);
+    $display("bench: queue levels at INIT_DONE%s", levels);
+    checks++;
+    if (lowest < 4 * BACKLOG_LEVEL)
+      fail($sformatf("queue of link %0d holds only %0d descriptors when INIT_DONE rises", which, lowest));
+
+    // Measured while every link has more descriptors behind its slots. A fast engine drains
+    // the queues that the sweep left, so the window also ends when one runs low.
+    do
+      read_counter(REG_RETIRED, retired_start);
+    while (retired_start < BACKLOG_SETTLE);
+    read_counter(REG_WAIT_CYCLES, wait_start);
+    read_counter(REG_RETIRED, retired_start);
+    do begin
+      read_levels(lowest, which, levels);
+      if (lowest < BACKLOG_LEVEL)
+        break;
+      read_counter(REG_RETIRED, retired);
+    end while (retired - retired_start < BACKLOG_WINDOW);
+    read_counter(REG_WAIT_CYCLES, wait_end);
+    read_counter(REG_RETIRED, retired_end);
+    checks++;
+    if (retired_end - retired_start < BACKLOG_SHORTEST)
+      fail($sformatf("the queues held a backlog for only %0d descriptors, levels%s", retired_end - retired_start,
+                     levels));
+    for (int l = 0; l < 4; l++)
+      if (u_driver.backlog(l) == 0)
+        fail($sformatf("bench: link %0d stopped sending inside the window", l));
+
+    figure = real'(wait_end - wait_start) / real'(retired_end - retired_start);
+    $display("FIGURE retire_cycles %0.3f", figure);
+    $display("bench: backlog window %0d descriptors in %0d wait cycles, levels at its end%s",
+             retired_end - retired_start, wait_end - wait_start, levels);
+    checks++;
+    if (figure > 8.5)
+      fail($sformatf("retire_cycles %0.3f with every queue backed up, above the 8.5 that four links need", figure));
+
+    // nothing lost at line rate
+    drain();
+    for (int l = 0; l < 4; l++)
+      reg_expect(link_addr(l, LREG_QUEUE_DROPS), 0, "QUEUE_DROPS under backlog");
+    check_registers();
+  endtask
+
+  // rst_n alone at its minimum, then the first frame at the earliest word
+  task automatic core_reset_pulse(input bit word_clock_stopped);
+    @(posedge clk_core);
+    #1.0;
+    assert_resets(1, 0, 0);
+    hold_low(0);
+    release_resets(1, 0, 0);
+    if (word_clock_stopped) begin
+      repeat (100) @(posedge clk_core);
+      rx_clock_on = 1;
+    end
+    wait_first_word();
+    wait_init_done();
+  endtask
+
+  // rst_n with the word clock stopped, which the specification allows. The FIFOs must restart
+  // empty, so the frame written last is neither delivered again nor followed by a lost word.
+  task automatic test_rx_stop();
+    exchange_t x;
+    wait_init_done();
+    u_driver.idle_valid = 0;
+    for (int round = 0; round < 2; round++) begin
+      // with the word clock running, the reset puts every write pointer at 0
+      core_reset_pulse(0);
+
+      // one frame a link and a silent bus, so that each FIFO has taken 9 to 15 words
+      for (int l = 0; l < 4; l++) begin
+        x = new_exchange(l / 2, l % 2);
+        send(spec_of(x, 0, 8'h01, 16'd0, F_FIRST_SEQ, 3 * round + l), 0);
+      end
+      wait_words_sent();
+      repeat (4) @(posedge rx_wclk);
+      #1.0;
+      rx_clock_on = 0;
+      repeat (400) @(posedge clk_core);
+
+      core_reset_pulse(1);
+      for (int l = 0; l < 4; l++)
+        send_dialogue(new_exchange(l / 2, l % 2), 1);
+      drain();
+      check_registers();
+    end
+    u_driver.idle_valid = 1;
+  endtask
+
   // resets held for exactly their minimum length, rounded up to the next edge
   task automatic hold_low(input int which);
     realtime start = $realtime;
@@ -1423,8 +1623,16 @@
       "collide": test_collide();
       "timeout": test_timeout();
       "workload": test_workload();
+      "backlog": test_backlog();
+      "rxstop": test_rx_stop();
       "random": test_random();
-      "reset": test_reset();
+      // run 6 in full: every reset, the sweep across transfers and the stopped word clock
+      "reset": begin
+        test_reset();
+        test_reset_sweep();
+        $display("bench: rst_n with the word clock stopped");
+        test_rx_stop();
+      end
       "reset_sweep": test_reset_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
