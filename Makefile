@@ -3,13 +3,13 @@ export FLOW_HOME
 SIGNOFF ?= signoff
 JOBS ?= 8
 LINK_FINAL := build/bxtr_link/results/ihp-sg13g2/bxtr_link/repair
-TOP_FINAL := build/bxtr_top/results/ihp-sg13g2/bxtr_top/scan
+TOP_FINAL := build/bxtr_top/results/ihp-sg13g2/bxtr_top/base
 
 include flow/link.mk
 include flow/top.mk
 
 .PHONY: all ci bench model signoff signoff-link signoff-top own-checks
-.PHONY: fourstate scanshift clean picture
+.PHONY: fourstate scanshift clean picture handoff
 
 all: signoff
 
@@ -45,8 +45,13 @@ scanshift: top-final
 	scripts/scanshift/run.sh $(LINK_FINAL)/6_final.odb
 	scripts/scanshift/run.sh $(TOP_FINAL)/6_final.odb $(LINK_FINAL)/6_final.odb
 
+# the views that chip integration takes, from the final layouts of both
+# levels and the parasitics of their sign-off runs
+handoff: signoff-link signoff-top top-abstract
+	scripts/handoff.sh $(LINK_FINAL) $(TOP_FINAL) build/handoff
+
 clean:
-	rm -rf build/bxtr_link build/bxtr_top build/signoff build/ci
+	rm -rf build/bxtr_link build/bxtr_top build/signoff build/ci build/handoff
 
 # the README's pictures, scaled down from the flow's own pictures of the top
 picture:

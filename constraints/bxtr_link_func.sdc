@@ -26,7 +26,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # The partition's timing views leave the clock pins undriven, or the model
 # would count the driver's delay into every arc.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-if {![info exists ::env(LINK_ABSTRACT)]} {
+if {![info exists ::env(BLOCK_ABSTRACT)]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_port rx_wclk}]
 }
 set_load 0.020 [all_outputs]

@@ -29,7 +29,12 @@ set_disable_timing -from A0 -to X [get_cells {u_clkgen.u_port_mux.u_mux u_clkgen
   u_clkgen.u_rx_mux.u_mux u_clkgen.u_hclk_mux.u_mux}]
 
 # boundary
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The top's timing views leave the clock pins undriven, or the model would
+# count the driver's delay into every arc.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+if {![info exists ::env(BLOCK_ABSTRACT)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_core hclk rx_wclk}]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -28,6 +28,7 @@ export VERILOG_FILES = $(addprefix $(LINK_ROOT)/rtl/, \
   bxtr_link.sv)
 export SDC_FILE = $(LINK_ROOT)/constraints/bxtr_link_func.sdc
 export LINK_SDC = $(SDC_FILE)
+export ABSTRACT_SDC = $(SDC_FILE)
 
 # libraries and corners
 export ADDITIONAL_LEFS = $(SRAM_HOME)/lef/$(SRAM).lef

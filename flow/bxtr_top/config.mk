@@ -9,7 +9,7 @@ SRAM_HOME := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # partition views, written by the partition's abstract step
-LINK_VIEWS ?= $(TOP_ROOT)/build/bxtr_link/results/ihp-sg13g2/bxtr_link/eco6
+LINK_VIEWS ?= $(TOP_ROOT)/build/bxtr_link/results/ihp-sg13g2/bxtr_link/repair
 LINK_LEF ?= $(LINK_VIEWS)/bxtr_link.lef
 LINK_SLOW_LIB ?= $(LINK_VIEWS)/bxtr_link_slow.lib
 LINK_FAST_LIB ?= $(LINK_VIEWS)/bxtr_link_fast.lib
@@ -28,6 +28,7 @@ export VERILOG_FILES = $(TOP_ROOT)/rtl/bxtr_pkg.sv \
     $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv)))
 export SDC_FILE = $(TOP_ROOT)/constraints/bxtr_top_func.sdc
 export TOP_SDC = $(SDC_FILE)
+export ABSTRACT_SDC = $(SDC_FILE)
 
 # libraries and corners
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lef/$(sram).lef) $(LINK_LEF)
@@ -64,9 +65,12 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 export LINK_CHANNEL = 39.84
 export LINK_SOUTH_ROWS = 12
 export SRAM_HALO = 4
-# The arbiter and export regions are as tall as at 0.6 in a 400 um width,
-# but wider and filled to 0.45, like the rest of the strip.
+# The export region is as tall as at 0.6 in a 400 um width, but wider and
+# filled to 0.45, like the rest of the strip. The arbiter, with two slots a
+# link, has 1.4 times the export's area and spreads wider so that it stays
+# below the SRAM row.
 export GROUP_REGION_WIDTH = 530
+export ARBITER_REGION_WIDTH = 800
 export GROUP_REGION_DENSITY = 0.45
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
@@ -112,6 +116,10 @@ export CLOCK_INSERTION_LIMIT = 3.0
 export CLOCK_DELAY_CELL = sg13g2_buf_16
 export HOLD_SLACK_MARGIN = 0.03
 
+# shift mode hold on the built tree, in a session of its own (shift_hold.tcl)
+export SHIFT_SDC = $(TOP_ROOT)/constraints/bxtr_top_shift.sdc
+export SHIFT_HOLD_MARGIN = 0.05
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
@@ -123,43 +131,22 @@ export CLOCK_RULE_NETS =
 # A few overflowed gcells below the partition row are left to the detailed
 # router, which has the tracks that global routing keeps back.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Each incremental global route after a repair ran for over half an hour on
-# one thread here, so the flow does not repair after global routing; the
-# repair of the routed top (top-eco) did not route clean either, so the
-# final top has no repair after the tree.
+# The project's global route step (global_route.tcl) can repair slew,
+# capacitance, setup and hold on the global route's parasitics and route
+# each repair again incrementally. On this floorplan the repaired nets were
+# detoured across the partitions at the mouth of the export channel (1,090
+# overflowed gcells against 90, runs/top-floorplan.rst), so the top is
+# repaired on the tree only. The margins stand against sign-off's
+# extraction, which read up to 1.3 ns worse than the flow's on the partition.
 export SKIP_INCREMENTAL_REPAIR = 1
+export SETUP_SLACK_MARGIN = 0.2
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # Detailed routing ends clean in 24 passes, but the antenna round after it
 # put 440 diodes into the partition pin groups, and routing again had 244
 # markers left after 24 more passes and 380 after a second round. The
 # antenna misses stay open.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-
-# repair of the routed top (make top-eco, an experiment; see flow/top.mk)
-# The routed top is repaired on sign-off's parasitics, first the shift
-# mode's hold in a session that reads the shift constraints alone, then the
-# functional mode, with port buffers and registers moved off inner clock
-# nets. The unchanged cells keep their places and their nets their wires,
-# and only the changed nets are routed again: with every wire removed, the
-# repaired top's global route overflowed 4,505 gcells (97 before).
-export ECO_START = 5_eco_start
-export ECO_INCREMENTAL = 1
-export ECO_SLEW_MARGIN = 20
-export ECO_CAP_MARGIN = 20
-export ECO_SETUP_MARGIN = 0.3
-export ECO_HOLD_MARGIN = 0.05
-export ECO_ROUTE_ITERATIONS = 64
-export ECO_PARASITICS ?=
-export ECO_PRE_TCL ?=
-export PORT_BUFFER_PORTS = scan_in* scan_out*
-export ECO_HOLD_SDC = $(TOP_ROOT)/constraints/bxtr_top_shift.sdc
-export ECO_HOLD_OUT = 5_eco_hold
-
-# The hclk chain, stitched by location, ends on a bridge data flop without
-# a reset, so its scan output is unknown after reset; the final top moves
-# the chain's last flop with a reset to its end (make top-final).
-export SCAN_END_CHAINS = 15
-export COMMON_FLOW_DIR = $(COMMON_FLOW)
-export TOP_FLOW_DIR = $(TOP_FLOW)
 
 # finishing
 # Decap cells added after routing can break spacing to the wires, so the

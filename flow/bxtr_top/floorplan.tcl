@@ -133,13 +133,17 @@ proc place_group {name pattern x0 y0 width density} {
 
 # The export buffer sits at the top of the channel between partitions 1 and 2,
 # which carries the export port down to the south edge, and reaches east from
-# there. The arbiter takes the same width west of the channel, so that its
-# choice and data multiplexer stay together and the long wires from the far
-# pin groups fall in the handoff paths, which the partitions leave 5 ns of.
+# there. The arbiter, with its capture registers and two slots a link,
+# stands under C0, where the context engine reads the chosen descriptor, and
+# ends short of partition 1's pin group, so that the mouth of the channel
+# is left to the pins and the export. With the arbiter at the mouth, global
+# routing overflowed 6,113 gcells after five iterations, against 2,181.
 set channel_left [snap [expr {$link_left(2) - $channel}] $track]
 set group_width $::env(GROUP_REGION_WIDTH)
 set group_density $::env(GROUP_REGION_DENSITY)
 set band $::env(MOUTH_BAND)
 place_group export u_export.* $channel_left [expr {$link_top + $band}] $group_width $group_density
-place_group arbiter u_arb.* [expr {$channel_left - $group_width}] [expr {$link_top + $band}] \
-  $group_width $group_density
+set arbiter_width $::env(ARBITER_REGION_WIDTH)
+set arbiter_right [snap [expr {$link_left(1) + $group_left - $stat_clearance}] $track]
+place_group arbiter u_arb.* [expr {$arbiter_right - $arbiter_width}] [expr {$link_top + $band}] \
+  $arbiter_width $group_density

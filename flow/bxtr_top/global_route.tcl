@@ -1,8 +1,13 @@
-# Global routing of the top, written out with the congestion it ends with.
-# The flow's own step routes again after its power recovery without
-# accepting congestion, and stops there, so this step replaces it.
+# Global routing of the top with repair on its parasitics. The flow's own
+# step routes again after its power recovery without accepting congestion,
+# and stops there, so this step replaces it.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+if {[file exists $::env(RESULTS_DIR)/4_2_shift.odb]} {
+  load_design 4_2_shift.odb 4_2_shift.sdc
+} else {
+  puts "global_route: no shift-mode hold stage, starting from the tree"
+  load_design 4_cts.odb 4_cts.sdc
+}
 
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 source $::env(FASTROUTE_TCL)
@@ -12,8 +17,46 @@ global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+puts "before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_1_grt_electrical_before.rpt
+
+if {![env_var_equals SKIP_INCREMENTAL_REPAIR 1]} {
+  # slew and capacitance first, then setup and hold, each legalized and its
+  # changed nets routed again before the next one reads the wires
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  estimate_parasitics -global_routing
+
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  estimate_parasitics -global_routing
+  puts "after repair"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
+}
+
+# Antennas on the global route, with a margin since the detailed route's
+# wires run longer than the guides. The diodes beside the partition pins
+# stand from before global routing.
+if {![env_var_equals SKIP_ANTENNA_REPAIR 1]} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  check_placement -verbose
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+}
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_1_grt_electrical.rpt
+report_tns -digits 3
+report_design_area
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -3,7 +3,8 @@
 # clock with two chains is split into a west and an east part. A flop whose
 # output feeds only the next flop of its clock (a synchronizer's first stage)
 # stays right ahead of that flop, so no chain ends on a first stage and no
-# first stage drives anything else.
+# first stage drives anything else. Each chain ends on a flop with a reset,
+# so that its scan output is known once reset has acted.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round($::env(SCAN_BAND) * $dbu)}]
@@ -38,6 +39,52 @@ proc sole_successor {flop} {
     return ""
   }
   return $next
+}
+
+proc has_reset {flop} {
+  set reset [$flop findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A buffer at a port, placed at its pin. For an input it returns the net
+# that the buffer drives, for an output the net at its input.
+proc port_buffer {bterm direction} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $master port_buffer_$name]
+  lassign [$bterm getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block ${name}_port]
+    $bterm connect $port_net
+  }
+  set inner [odb::dbNet_create $block ${name}_inner]
+  if {$direction eq "input"} {
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm X] connect $port_net
+    [$buffer findITerm A] connect $inner
+  }
+  return $inner
 }
 
 foreach clock [lsort -unique $::env(SCAN_CLOCKS)] {
@@ -98,30 +145,49 @@ foreach clock [lsort -unique $::env(SCAN_CLOCKS)] {
     foreach run $members($index) {
       dict lappend rows [expr {-([lindex $run 1] / $band)}] $run
     }
-    set order {}
+    set ordered {}
     set eastward 1
     foreach row [lsort -integer [dict keys $rows]] {
       set sorted [lsort -integer -index 0 [dict get $rows $row]]
       if {!$eastward} {
         set sorted [lreverse $sorted]
       }
-      foreach run $sorted {
-        lappend order {*}[lindex $run 2]
-      }
+      lappend ordered {*}$sorted
       set eastward [expr {!$eastward}]
     }
 
-    # scan input port, past its port buffer if it has one
+    # the last run whose last flop has a reset moves to the end
+    for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
+      if {[has_reset [lindex [lindex $ordered $last 2] end]]} {
+        break
+      }
+    }
+    if {$last < 0} {
+      error "scan chain $chain has no flop with a reset to end on"
+    }
+    set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+    set order {}
+    foreach run $ordered {
+      lappend order {*}[lindex $run 2]
+    }
+
+    # scan input port, past its port buffer, which is added where the RTL's
+    # unread input left none
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     set source [$bterm getNet]
     if {$source eq "NULL"} {
       set source [odb::dbNet_create $block "scan_in_$chain"]
       $bterm connect $source
     }
+    set buffered 0
     foreach iterm [$source getITerms] {
       if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
         set source [[[$iterm getInst] findITerm X] getNet]
+        set buffered 1
       }
+    }
+    if {!$buffered} {
+      set source [port_buffer $bterm input]
     }
 
     foreach inst $order {
@@ -147,7 +213,12 @@ foreach clock [lsort -unique $::env(SCAN_CLOCKS)] {
     } else {
       set tie_net $port_net
       $bterm disconnect
-      $bterm connect $source
+      set buffer_input [port_buffer $bterm output]
+      foreach iterm [$buffer_input getITerms] {
+        $iterm disconnect
+        $iterm connect $source
+      }
+      odb::dbNet_destroy $buffer_input
     }
     set tie_terms [$tie_net getITerms]
     if {[llength $tie_terms] == 1 && [llength [$tie_net getBTerms]] == 0} {

@@ -6,9 +6,9 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # the clock pins stay undriven, or the model counts the driver into every arc
-set ::env(LINK_ABSTRACT) 1
+set ::env(BLOCK_ABSTRACT) 1
 set ::clock_tree_built 1
-source $::env(LINK_SDC)
+source $::env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
