@@ -229,6 +229,69 @@ the run did not reach. The record of each run follows the table.
      - -
      - 0
      - 559,748
+   * - link-clock
+     - bxtr_link
+     - GDS and one repair stage, on the RTL before the two-beat handoff (runs/link-clock.rst)
+     - -0.156 (slow, sign-off, one endpoint, 0.8 ns repair margin)
+     - -
+     - +0.047
+     - 0 at global route
+     - 0
+     - -
+   * - link-route-4
+     - bxtr_link
+     - GDS of the partition RTL of commit ``d2aa079`` (unchanged since), base flow
+     - +0.027 (slow, on sign-off's parasitics)
+     - 0
+     - -0.017 (shift, before the repair stage)
+     - 0
+     - 0 after 2 passes (12 min)
+     - 611,671 with macros, 60%
+   * - link-repair
+     - bxtr_link
+     - one repair stage on sign-off's parasitics of link-route-4: 29 shift-mode hold buffers, 43 buffers and 28 resized cells on 22 pins near a slew or capacitance limit, 10 nets split; only the changed nets routed again
+     - +1.794 (repair's own view)
+     - 0
+     - +0.051 (shift)
+     - -
+     - 0
+     - 612,846 with macros, 60%
+   * - link-signoff-8
+     - bxtr_link
+     - whole sign-off of link-repair while the bench was being edited: bench, coverage, mutants and gatesim failed on the unfinished bench; every layout check passed
+     - met
+     - -
+     - met
+     - -
+     - 0
+     - -
+   * - link-signoff-9
+     - bxtr_link
+     - whole sign-off of link-repair, recorded: SIGNOFF PASS, 29 checks
+     - +0.890 (slow, sign-off)
+     - 0
+     - +0.054 (fast), +0.249 (shift, slow)
+     - -
+     - 0
+     - 420,313
+   * - top-floorplan (t1 to t5)
+     - bxtr_top
+     - global route with the repair in the loop on four placements (runs/top-floorplan.rst)
+     - -0.635 at the end of repair (t1), -24.281 once routed again
+     - -
+     - -
+     - 90 to 17,352 gcells
+     - -
+     - -
+   * - top-clock-1 to -8
+     - bxtr_top
+     - clock and reset structure, judged at the tree and at global route on the RTL before the two-beat handoff (runs/top-clock.rst)
+     - -1.581 after the tree
+     - -
+     - -1.009 at global route, no repair
+     - 4,166 and 12,844 gcells
+     - -
+     - -
 
 .. toctree::
 
@@ -239,3 +302,7 @@ the run did not reach. The record of each run follows the table.
    top-place
    top-route
    own-checks
+   link-clock
+   top-clock
+   top-floorplan
+   closure

@@ -115,3 +115,53 @@ corners), power 5.964 mW on the workload at typical, static IR drop
 0.042% (VDD) and 0.032% (VSS), 454,740 um2 of cells and 2,055,900 um of
 wire. The bench, coverage (100% of lines and branches) and mutants (30 of
 30) pass at this level too. The excerpt is from the run's console output.
+
+link-signoff-9: the partition of the two-beat handoff
+-----------------------------------------------------
+
+The partition was built again for the two-beat handoff (partition RTL of
+commit ``d2aa079``) with the short clk_port tree and the single repair stage
+of runs/link-clock.rst: the routed base (link-route-4) read +0.027 ns of
+setup on sign-off's parasitics and -0.017 ns of shift-mode hold, and the
+repair stage (link-repair) mended both and every pin within 5% of a slew or
+capacitance limit. Its whole sign-off, recorded, ends::
+
+   SIGNOFF PASS bxtr_link: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - link-signoff-7 (first pass)
+     - link-signoff-9
+   * - setup at slow, func
+     - +0.711 ns
+     - +0.890 ns
+   * - hold at fast
+     - +0.050 ns
+     - +0.054 ns
+   * - clk_port arrival at the registers, slow (mean)
+     - about 2.0 ns
+     - 1.333 ns
+   * - clock skew, port skew
+     -
+     - 0.329 ns, 0.213 ns
+   * - power (workload)
+     - 5.964 mW
+     - 5.158 mW
+   * - IR drop
+     - 0.042%
+     - 0.069%
+   * - cells synthesized, placed
+     - 14,133, 19,178
+     - 14,119, 18,577
+   * - gate-level runs
+     - 80 of 80
+     - 20 of 20 items
+
+The project's clock report on it (``scripts/clock_report.sh --level
+bxtr_link``) passes: clk_port insertion 1.546 ns and skew 0.329 ns, rx_wclk
+1.452 ns and 0.154 ns, at slow in func. The scan shift simulation flushes
+all three chains intact. An earlier whole run (link-signoff-8) on the same
+layout failed bench, coverage, mutants and gate-level simulation while the
+bench was being edited, with every layout check passing.

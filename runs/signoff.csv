@@ -1,18 +1,18 @@
 name,figure,value
-bxtr_link,bench_retire_cycles,6.582
-bxtr_link,cell_area_um2,454739
+bxtr_link,bench_retire_cycles,6.689
+bxtr_link,cell_area_um2,420313
 bxtr_link,core_area_um2,1.01374e+06
 bxtr_link,die_area_um2,1.04993e+06
 bxtr_link,excepted_endpoints,116
 bxtr_link,exceptions,12
-bxtr_link,hold_slack_ns,0.050304
+bxtr_link,hold_slack_ns,0.054138
 bxtr_link,max_delays_ns,16.666
 bxtr_link,period_ns,16.666
-bxtr_link,power_mw,5.96434
-bxtr_link,setup_slack_ns,0.710848
-bxtr_link,synth_cells,14133
-bxtr_link,timed_endpoints,24164
-bxtr_link,wire_length_um,2.05591e+06
+bxtr_link,power_mw,5.15789
+bxtr_link,setup_slack_ns,0.889601
+bxtr_link,synth_cells,14119
+bxtr_link,timed_endpoints,23670
+bxtr_link,wire_length_um,1.81339e+06
 bxtr_top,bench_retire_cycles,6.582
 bxtr_top,cell_area_um2,559748
 bxtr_top,core_area_um2,6.75137e+06
