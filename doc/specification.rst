@@ -644,9 +644,10 @@ statistics engine and the export buffer and is forwarded to ``exp_clk``.
 ``hclk`` serves only the AHB slave and the ``hclk`` side of the bridge.
 
 The budgets are set so that one handoff bit sees the same clock arrival at
-both ends. The insertion limits allow more than the crossing skew does. At
-a crossing, a partition flop and its capture bank must lie within 0.6 ns of
-each other whatever their insertion.
+both ends, within the crossing skew limit, with room below the insertion
+limits for the growth from estimated to extracted wires. All figures are at
+the slow corner and count from the ``clk_core`` pin, through the dividers in
+``func`` and through the bypass cells in ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -654,22 +655,29 @@ each other whatever their insertion.
 
    * - Figure
      - Limit
-     - Plan
-   * - ``clk_core`` insertion at top flops and SRAMs, from the ``clk_core`` pin
+     - Budget
+   * - ``clk_core`` and ``clk_stat`` insertion at top flops and SRAMs
      - 3.0 ns
-     - 2.4 ns
-   * - partition flop insertion, from the ``clk_core`` pin (trunk and tree)
-     - 5.1 ns
-     - 2.5 ns
+     - 2.2 to 2.8 ns
+   * - ``clk_port`` trunk, to the partition clock pins
+     -
+     - 1.3 ns
    * - partition tree alone, from its ``clk_port`` pin
      -
-     - 1.2 ns
+     - 1.3 ns
+   * - partition flop insertion (trunk and tree)
+     - 5.1 ns
+     - 2.6 ns
    * - skew within each clock
      - 0.6 ns
-     -
+     - 0.6 ns
    * - skew from ``clk_core`` to ``clk_port`` or ``clk_stat`` at crossing flops
      - 0.6 ns
+     - 0.5 ns
+   * - in ``shift``, ``hclk`` flops from the capture banks, and partition
+       ``rx_wclk`` pins from the partition ``clk_port`` pins
      -
+     - 0.2 ns
    * - setup uncertainty, 3% of the period
      - 0.25 ns ``clk_core``, 0.5 ns ``clk_port``, 1.0 ns ``clk_stat`` and
        ``exp_clk``, 0.565 ns ``rx_wclk``, 0.6 ns ``hclk``, 1.2 ns in ``shift``
@@ -680,6 +688,28 @@ each other whatever their insertion.
    * - hold buffers
      - under 10% of cell area
      -
+
+The top window ends at 2.8 ns, which leaves 0.2 ns of the 3.0 ns limit for
+extraction, and is 0.6 ns wide, the skew limit within a clock. The partition
+flops are placed at 2.6 ns, the upper middle of that window, as a trunk of
+1.3 ns and a tree of 1.3 ns. With the partition tree spread over 0.2 ns, a
+partition flop and a top flop of one crossing then differ by at most 0.5 ns
+wherever the top flop lies in the window, which keeps 0.1 ns of the 0.6 ns
+crossing limit. This 0.6 ns is the skew term of the handoff budget below. The
+partition insertion of 2.6 ns stays far below its 5.1 ns limit, so the
+crossing limit and the top limit set the partition tree, not its own limit. In
+the shift mode every clock is ``clk_core``, and the port budget of 40% of the
+40 ns period allows 1.2 ns of skew at the port registers. Delay stages ahead
+of the bypass cells bring the ``hclk`` flops to the capture banks, and the
+partitions' ``rx_wclk`` pins to their ``clk_port`` pins, as the partition's
+own shift constraints assume.
+
+The tree of this landing does not yet meet these budgets (see the README
+and runs/top-clock.rst): the divider flops hang on the ``clk_core`` pin
+without a first stage, the trunk takes about 1.7 ns, and the partition's
+reset synchronizers sit at the trunk's source. A first stage, delay stages
+ahead of the bypass cells and buffered reset trees were built and measured
+at the tree, and are not yet part of the flow.
 
 Table read path
 ~~~~~~~~~~~~~~~

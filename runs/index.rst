@@ -306,3 +306,4 @@ the run did not reach. The record of each run follows the table.
    top-clock
    top-floorplan
    closure
+   mutants

@@ -139,6 +139,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # repaired on the tree only. The margins stand against sign-off's
 # extraction, which read up to 1.3 ns worse than the flow's on the partition.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair on the global route inserted 450 diodes, and the
+# incremental route of their nets did not end within 15 minutes on the
+# congested route, so it is left out as well, and the antenna misses stay
+# open.
+export SKIP_ANTENNA_REPAIR = 1
 export SETUP_SLACK_MARGIN = 0.2
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -1,0 +1,253 @@
+top-clock: the top's clock and reset structure to its budgets
+=============================================================
+
+These runs rebuilt the top's clock and reset distribution on the scripts
+``clock_cells.tcl``, ``clock_trunks.tcl`` and ``post_cts.tcl``, and were
+judged at the tree with parasitics estimated from the placement, by the
+project's clock report (``scripts/clock_report.sh --level bxtr_top
+--top-odb``, on the signed-off partition of link-signoff-7 with its
+extracted parasitics), then at global route. The RTL in the checkout had
+meanwhile changed the partition's handoff ports (``dq_data`` of 64 bits),
+so the top no longer linked against the eco6 views. Every run started from
+the netlist that the base run had synthesized from the last RTL that
+matched those views, through floorplan and placement of its own
+(top-clock-1), and the tree variants top-clock-2 to -8 reused that
+placement.
+
+Causes
+------
+
+The first stage was missing. The two divider flops and the bypass cells hung
+on the ``clk_core`` pin net with no buffer, which sign-off's clocks check
+rejects, and the tree builder, given the pin net as a root, placed its own
+root buffer wherever the sinks pulled it. The clock generator sat on a
+0.24 ns slew: the divided clocks left their muxes 1.18 ns (``clk_port``)
+and 1.33 ns (``clk_stat``) after the pin, and the ``clk_stat`` mux drove
+its tree's root 240 um away with a slew of 0.67 ns.
+
+The reset synchronizers of ``clk_port`` and ``rx_wclk`` sat on the mux
+outputs, at the trunk's source, 1.5 to 3 ns ahead of every partition flop,
+which alone gave the 3.1 ns and 2.5 ns skews of those clocks. In the shift
+mode the bypass cells of ``hclk`` and ``rx_wclk`` were clocked from the pin,
+so the ``hclk`` flops arrived 1.9 ns before the capture banks, which is the
+hold miss at ``scan_out[15]``, the ``hrdata`` ports and the request
+synchronizer. The synchronized resets were left to the flow's fanout
+repair, which built chains of ``sg13g2_buf_1`` (8.3 ns of the 8.333 ns
+period on the core reset after routing). The tree builder left 16 loads on
+the ``hclk`` root, and the leaf nets of the gated statistics event FIFO
+entries, whose flops lie where their logic pulls them, up to 700 um long,
+with 0.6 ns of slew at the flops.
+
+Fixes
+-----
+
+* A first stage, one ``sg13g2_buf_16`` fixed beside the clock generator
+  row, carries every ``clk_core`` load. The tree, the dividers and the
+  ``clk_port`` and ``clk_stat`` bypass cells hang on it, and the tree is
+  delayed below it by a buffer chain to its budget.
+* The ``clk_stat`` and ``hclk`` trees start at a buffer fixed beside their
+  mux. The trunks have one buffer per branch.
+* The ``clk_port`` and ``rx_wclk`` reset synchronizers sit at the tap of
+  partition 1 and are clocked through delay stages to the earliest latency
+  of the partition's tree.
+* The ``hclk`` and ``rx_wclk`` bypass inputs are fed through delay stages
+  from the first stage, measured in the functional mode, so that in the
+  shift mode the ``hclk`` flops meet the capture banks and the partitions'
+  ``rx_wclk`` pins meet their ``clk_port`` pins, as the partition's shift
+  constraints assume.
+* Each synchronized reset gets a tree of buffers built by position, at most
+  8 loads each, below an ``sg13g2_buf_16`` at its driver (585 buffers in 4
+  levels for ``core_rst_n``, 293 for ``stat_rst_n``).
+* Tree buffers with more than 8 loads are split by position. Gated leaf nets
+  that spread over more than 150 um with their driver are split under leaf
+  buffers of their own. The gates' own tree hangs on the ``clk_core`` delay
+  chain where the gated flops meet the capture banks on average. Late
+  ``clk_core`` leaves move up one level where the fanout allows.
+* The clock report left the divider flops out of the crossing skew but not
+  out of the skew within ``clk_core``, although they are the sources of the
+  divided clocks and not sinks of the tree. They are now left out of both.
+
+Results
+-------
+
+Eight tree variants ran on the placement of top-clock-1. Top-clock-2 fixed
+the first stage beside the clock generator, which brought the partition
+clock pins from 2.00 to 1.64 ns. Top-clock-3 to -5 tried to balance leaves
+in both directions and split every spread leaf net, which made the latest
+``clk_core`` flops later (3.27 ns), and were dropped. Top-clock-6 to -8
+settled the gated FIFO subtrees and their leaf slew. The clock report at
+the tree, slow corner, func mode (``shift`` where marked), before on the
+base run's tree and after on top-clock-8, both with parasitics estimated
+from the placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 12 14
+
+   * - Figure
+     - Limit
+     - Before
+     - After
+     - Status
+   * - ``clk_core`` insertion at top flops
+     - 3.0 ns
+     - 3.482
+     - 2.897
+     - met
+   * - ``clk_stat`` insertion at top flops
+     - 3.0 ns
+     - 3.392
+     - 3.119
+     - miss
+   * - ``clk_port`` insertion at partition flops
+     - 5.1 ns
+     - 3.874
+     - 3.783
+     - met
+   * - ``clk_port`` insertion at the top (its reset synchronizer)
+     - 3.0 ns
+     - 0.773
+     - 3.646
+     - miss
+   * - ``clk_core`` skew
+     - 0.6 ns
+     - 3.356
+     - 0.821
+     - miss
+   * - ``clk_port`` skew
+     - 0.6 ns
+     - 3.102
+     - 0.340
+     - met
+   * - ``rx_wclk`` skew
+     - 0.6 ns
+     - 2.467
+     - 0.154
+     - met
+   * - ``clk_stat`` skew
+     - 0.6 ns
+     - 0.669
+     - 0.721
+     - miss
+   * - crossing skew ``clk_core`` to ``clk_port``
+     - 0.6 ns
+     - 1.211
+     - 1.344
+     - miss
+   * - crossing skew ``clk_core`` to ``clk_stat``
+     - 0.6 ns
+     - 0.606
+     - 1.023
+     - miss
+   * - ``hclk`` insertion in ``shift`` (capture banks at about 2.4)
+     - 3.0 ns
+     - 1.069
+     - 2.425
+     - met
+   * - partition ``clk_port`` pins from the ``clk_core`` pin
+     - budget 1.3 ns
+     - 1.73
+     - 1.64
+     - miss
+   * - ``hclk`` root fanout
+     - 8
+     - 16
+     - 8
+     - met
+   * - register clock pins over 150 ps at typical (own session)
+     - 0
+     - 42 after routing
+     - 1 (192 ps)
+     - miss
+   * - worst hold in ``shift`` at fast (own session)
+     - 0
+     - -1.294 after routing
+     - -0.374
+     - miss
+
+Lines of the after report::
+
+   bxtr_top func  slow clk_core insertion at top          2.897  3.0 met   to u_stat.fifo_entry[291]
+   bxtr_top func  slow clk_core skew                      0.821  0.6 miss  u_stat.fifo_entry[436] to u_stat.fifo_entry[291]
+   bxtr_top func  slow clk_core to clk_port crossing skew 1.344  0.6 miss  u_ahb.u_regs.cfg_wdata[22] to u_link1/u_regs.access_data
+   bxtr_top func  slow clk_stat skew                      0.721  0.6 miss  u_export.slot_record[122] to u_stat.update_event[91]
+   bxtr_top func  fast clk_core skew                      0.654  0.6 miss
+   bxtr_top shift slow hclk insertion at top              2.425  3.0 met
+   clock report: FAIL
+
+The flow's own report of the tree after matching, slow corner::
+
+   clk_core flops          2898 pins  mean 2.389  max 2.862 ns
+   capture banks            659 pins  min 2.297  mean 2.423  max 2.775 ns
+   clk_stat flops          1688 pins  min 2.162  mean 2.437  max 2.900 ns
+   partition clk_port pins    4 pins  mean 1.640 ns
+   partition clk_port flops (view adds 1.693)  mean 3.333 ns
+
+In the shift mode at the fast corner, on the tree with estimated
+parasitics, the ``hrdata`` ports now hold with +0.18 ns and ``scan_out[15]``
+with +0.23 ns (-1.294 ns after routing before). The worst hold left is
+-0.374 ns at the word bus inputs of the partitions, whose ``rx_wclk`` pins
+now meet their ``clk_port`` pins in that mode; it is for the shift-mode hold
+repair after the tree. The setup repair after the tree ended at -1.581 ns
+on ``u_ctx.evt_stamp[2]`` (-2.939 ns on the base run), a data path of
+9.6 ns through the context engine that placement sets.
+
+At global route (the project's step, with neither its repair nor antenna
+repair, then the guides read back for the global route's parasitics,
+top-clock-7), func mode at both corners::
+
+   worst slack max -0.497   (u_arb.desc_data[47], setup)
+   worst slack min -2.244   (u_stat.fifo_entry[199]/SCD, hold)
+   recovery    +5.73 ns     (u_stat.fifo_entry[259]/RESET_B)
+   removal     -1.69 ns     (u_stat.update_event[95]/RESET_B)
+   capture banks        mean 2.018, max 2.143 ns
+   partition clk_port pins   mean 1.008 ns
+   clk_core flops       max 3.827 ns, clk_stat flops max 4.415 ns
+
+Recovery on the ``rst_n`` release now closes with 5.7 ns to spare (-0.700 ns
+after routing before). The trunk reads 1.01 ns at global route, within its
+budget, since its long wires take the upper metals there, while the
+estimate after the tree takes one wire value for every layer. The leaves
+with long wires go the other way: the gated FIFO leaves and a few
+``clk_stat`` leaves arrive up to 1.8 ns after the mean, which gives the hold
+and removal misses above. Global routing overflowed 4,166 gcells (943 on
+top-clock-6) on the same placement. Top-clock-8, the scripts as they stand,
+overflowed 12,844 gcells at 46% use (40.7% on top-clock-7), and its step
+printed -27.5 ns of setup and -2.39 ns of hold. Read back from its guides
+(on the eco6 views), it gives -0.294 ns of setup, -1.009 ns of hold, TNS
+-1.345 ns, recovery +5.83 ns and removal +0.34 ns. The flow scripts that
+global routing reads were changing in the checkout at the time, so the
+share of the 190 leaf nets split by position in that growth is not known,
+and it must be measured before this tree goes on to detailed routing.
+
+Open items
+----------
+
+The ``clk_port`` crossing and the top insertion of the ``clk_port``
+synchronizers cannot both close on the eco6 partition: its tree takes 1.55
+to 1.84 ns in its view, so its flops sit at 3.3 to 3.8 ns, above the top's
+3.0 ns limit and more than 0.6 ns after the capture banks. They close once
+the partition tree meets its 1.3 ns budget, with the trunk as built. The
+trunk itself is 0.34 ns over its 1.3 ns budget with estimated parasitics,
+about 0.45 ns a millimetre of ``sg13g2_buf_16`` repeaters over the 2.2 mm
+from the ``clk_core`` pin to partition 3's clock pin, plus 0.45 ns for the
+first stage, divider flop and mux. At global route it read 1.01 ns, since
+the long clock wires then take the upper metals.
+
+The ``clk_core`` skew and the ``clk_core`` to ``clk_stat`` crossing are set
+by the gated entries of the statistics event FIFO. Their flops lie across
+1.8 mm of the strip, wherever their logic pulls them, and the tree builder's
+gated subtrees spread them over 0.8 ns by themselves. Moving the gates'
+tree down the delay chain puts their mean on the capture banks, but their
+own spread remains. The cure is in placement, a region for the FIFO entries
+beside the statistics control, which is outside these scripts. ``clk_stat``
+misses by 0.1 ns on the same kind of spread, between the export slots and
+the statistics pipeline.
+
+Clock-pin slew at typical was measured in a session of its own on the
+tree: one register clock pin is over 150 ps (192 ps, on
+``u_ahb.u_regs.out_of_order[8]``), against 42 pins up to 348 ps after
+routing before. Not checked: detailed routing and sign-off of these trees,
+the flat timing script, the four-state and scan simulations, and the
+typical corner in the clock report, which has none. The figures rest on the eco6 partition views and on a top netlist
+synthesized before the partition's handoff ports changed.
