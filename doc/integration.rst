@@ -109,8 +109,9 @@ asserted asynchronously, and the block releases them synchronously inside.
 They may be asserted and released in any order. Their minimum lengths and
 what each does alone are given in the Resets section of :doc:`interface`.
 ``clk_core`` and ``hclk`` must run while ``rst_n`` is low, and ``clk_core``
-while ``hresetn`` is low. A reset pin drives asynchronous logic, so it must be
-free of glitches.
+while ``hresetn`` is low. ``rx_wclk`` may stop while ``rst_n`` is low: the core
+reset clears the word FIFOs' write side at once as well. A reset pin drives
+asynchronous logic, so it must be free of glitches.
 
 After each release of ``rst_n`` the context engine writes all 512 table
 entries and the statistics engine clears all 512 records. ``STATUS.INIT_DONE``
@@ -166,3 +167,13 @@ The table read path leaves about 0.8 ns at the slow corner after the SRAM
 clock-to-output of 6.5 ns. A supply at the block below 1.08 V, for instance
 from a chip grid whose drop adds to the block's 3%, or a ``clk_core`` above
 120 MHz, cuts into this path first.
+
+Not yet checked
+---------------
+
+The hand-off views of ``make handoff`` have not been built from a signed-off
+top. The table of worst setup and hold slack for each pair of related clocks
+at both corners in both modes, from flat timing across the hierarchy, and the
+four-state simulation of the final top netlist that resets the dividers in
+each phase of ``clk_stat``, have not been run on the layouts of this landing;
+the README gives what was run.

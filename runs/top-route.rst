@@ -295,3 +295,32 @@ The run took 78 minutes (DRC 72 of them). Every open item stands in
 signoff/pending with its figure; hold in shift is now worst at scan_out[15]
 (-1.294 ns), which the moved flop drives, as the other hclk ports miss by
 up to -1.267 ns.
+
+top-route-3: the two-beat top
+-----------------------------
+
+The top of this landing (RTL of commit ``b0d09d5``, flow variant base,
+built as base2 from the same placement and tree) on the partition of
+link-signoff-9: the arbiter region 800 um wide and short of partition 1's
+pin group, no rows in the channels above their foot, the shift mode's hold
+repaired on the tree, the chains ending on a flop with a reset, and no
+repair or antenna repair at global route (runs/top-floorplan.rst).
+
+* Placement: repair_design inserted 5,056 buffers in 1,077 nets (3,772 in
+  658 on the first pass's RTL), the two-beat wires from the capture
+  registers to the slots among them.
+* Tree (slow, post_cts.tcl's own report): capture banks 2.165 ns, clk_stat
+  3.458 ns, partition flops 3.167 ns; the tree's repair ends at -5.544 ns
+  of setup on 763 endpoints, worst ``u_ctx.evt_stamp`` from the write-back
+  bypass, and inserts 2,569 hold buffers (-0.242 ns left, at an SRAM
+  enable).
+* Shift-mode hold session: -0.465 ns before, +0.050 ns after, 120 hold
+  buffers.
+* Global route: 589 of overflow on 541 gcells
+  (``runs/top_congestion_route3.png``: statistics 27%, handoff 25%, export
+  19%, around the statistics SRAM S2 between partition 3's pin group and
+  the arbiter, at partition 0's corner under S1, and at the column at the
+  export region's east edge); setup -8.759 ns and hold -1.566 ns in the
+  flow's view with both corners loaded.
+* Detailed route: 28,509 violations after the first pass, 8,863, 7,865,
+  then 1,589, 1,437, 1,311, 1,292, 1,189 and 1,148 after the later passes.

@@ -3,11 +3,10 @@ design = "design.json"
 related_clocks = [["clk_core", "clk_port", "clk_stat", "exp_clk"]]
 
 # the partition's views come from its final repaired database (repair), and the
-# top's layout from the flow variant named by top (scan: the routed top with
-# the hclk chain ending on a flop with a reset)
+# top's layout from the flow variant named by top
 [vars]
 link = "repair"
-top = "scan"
+top = "base"
 
 [files]
 # the synthesized netlist is the flow's own (base); the variants after
@@ -98,9 +97,9 @@ reason = "each partition reset is released in its own clock, and inside the part
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "u_link*.scan_out", "u_ahb.u_bridge.hrdata[21]"]
+from = ["scan_in", "u_link*.scan_out", "u_ahb.u_bridge.hrdata[8]"]
 to = ["u_link*.scan_in", "scan_out"]
-reason = "scan data moves only in the shift mode, where every clock is clk_core, and scan_en holds it in the functional mode; the hclk chain ends on the named bridge flop, which has a reset"
+reason = "scan data moves only in the shift mode, where every clock is clk_core, and scan_en holds it in the functional mode; the stitching ends the hclk chain on the named bridge flop, which has a reset"
 
 [[coverage.exclude]]
 module = "bxtr_ahb_bridge"

@@ -11,146 +11,122 @@ every exchange that ends. It is built in IHP SG13G2 at 120 MHz with
 OpenROAD-flow-scripts: four hardened `bxtr_link` partitions and the top
 `bxtr_top`, 14 SRAMs in all.
 
-![Top level after detailed routing (run top-route-2, flow variant base)](runs/bxtr_top_routed.png)
+![Partition bxtr_link after detailed routing (link-route-4)](runs/bxtr_link_routed.png)
 
-The picture is the routed top of run top-route-2 (flow variant base of
-the committed top flow, named band30a while it ran): the four partitions
-along the south edge, the statistics SRAMs at the corners of the strip and
-the table SRAMs either side of its middle. The detailed router left no
-marker. `runs/bxtr_top_placed.png` shows the top after global placement
-on trial views (run top-place-1).
+The picture is the routed partition `bxtr_link` of this landing
+(link-route-4, before its repair stage): the two queue SRAMs along the north
+side, the pin group at the east end of the north edge and the word bus pins
+in the middle of the south edge. `runs/top_congestion_route3.png`
+shows where the top's global route of this landing overflows, by net group.
 
 ## Status
 
-The partition `bxtr_link` is signed off: its whole run (link-signoff-7,
-with `--record`) ends SIGNOFF PASS with 28 checks passing. The top
-`bxtr_top`, and so the design, is not signed off. RTL freeze is declared
-at commit `07ce10d`: from there an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. No RTL has
-changed since.
+The design is not signed off. The partition `bxtr_link` is: its whole run
+link-signoff-9 (recorded) ends SIGNOFF PASS with 29 checks. The top
+`bxtr_top` of this landing has no whole sign-off run: its detailed route
+was not finished when this landed (see below), so its last whole run,
+top-signoff-5 (SIGNOFF OPEN), belongs to the RTL and layout of the first
+full pass and no longer to this checkout.
 
-Partition: its final layout is the sixth repair round (`make link-eco6`)
-of link-route-3. The third round mends the shift mode's hold in a session
-that reads the shift constraints alone, gives the scan ports their
-buffers and moves registers off inner clock nets; the fourth to sixth
-repair on sign-off's parasitics of the round before with every unchanged
-net keeping its wires, split the nets that sign-off reads over the slew
-or capacitance limit by a repeater, and repair antennas on the routed
-wires (runs/link-eco.rst). At sign-off setup is +0.711 ns and hold
-+0.050 ns over both modes and all corners; DRC, LVS, antenna, electrical,
-clocks, gate-level simulation (80 runs), power (5.964 mW) and IR drop
-(0.042%) pass.
+This landing changed the architecture in two places, each from a run of the
+first full pass, and fixed two RTL faults:
 
-Top: the final layout (flow variant scan, `make top-final`) is the clean
-route of top-route-2 (variant base: 0 detailed-route markers) with the
-partition's eco6 views and GDS, and with the hclk scan chain's end moved to
-a flop with a reset (three nets routed again, 0 markers). It has no
-timing repair after the tree: the repair of the routed top on
-sign-off's parasitics (`make top-eco`, runs/top-route.rst) took setup from
--15.048 ns to -4.487 ns in its own view, but its result overflowed global
-routing when routed whole and stood at 4,270 detailed-route markers,
-mostly shorts, after eight passes when only the changed nets were routed,
-and was stopped. The top's whole sign-off run on the final layout
-(top-signoff-5, with `--record`) ends SIGNOFF OPEN with 26 checks
-passing, DRC (the deck finds no violation in
-the top's GDS), LVS, routing, crossings, equivalence, gate-level
-simulation, levels, power (59.8 mW) and IR drop (0.32%) among them. Open, each listed in
-`signoff/pending`: antenna (228 nets just over the ratio), slack (setup
--13.960 ns at slow on 574 endpoints, recovery -0.700 ns, hold -0.445 ns in
-func at fast and -1.294 ns in shift), electrical (958 slew and 204
-capacitance pins on nets that global routing detoured) and clocks
-(clock-pin slew 348 ps on 42 pins, no tree between clk_core and the two
-divider flops, clk_core port-register skew 1.877 ns in shift).
+- The handoff moves each descriptor in two 64-bit beats on clk_port into two
+  slots a link at the top, against two credits (commit `d2aa079`). A
+  backlogged link is now served back to back: the bench's backlog runs read
+  4.254, 4.306 and 4.158 clk_core cycles a descriptor (8.5 needed; the old
+  handoff read 8.776 to 8.860 in the same runs), and the workload 6.689.
+  The handoff wires into the top's strip halve.
+- A review of the architecture changes from the specification alone found
+  a read-modify-write written back 6 or more cycles after its read, against
+  the required 5; it is fixed (`24c77fb`) and the pipeline model now checks
+  the bound (doc/design_review.rst, T1 to T5).
+- A reset with rx_wclk stopped left the word FIFO's write side uncleared,
+  against the specification; the rx_wclk reset synchronizer now takes
+  rst_n too (`b0d09d5`).
 
-The project's own checks on the final layouts (runs/own-checks.rst):
-four-state simulation, scan shift and area pass; flat timing fails at slow
-in func on the top's unrepaired nets (worst -13.960 ns, exp_clk to
-clk_stat), with every hold met across the hierarchy; the clock report
-meets the partition's limits but misses the top's (clk_core insertion
-3.446 ns against 3.0, crossing skew 1.26 ns against 0.6).
+Partition (link-signoff-9, on the partition RTL of `d2aa079`, unchanged
+since, and the flow of this landing): setup +0.890 ns and hold +0.054 ns
+over both modes and all corners, clk_port at its registers 1.333 ns after
+its pin at slow (1.85 to 2.13 ns before), DRC, LVS, antenna, electrical,
+clocks, gate-level simulation, coverage 100% and mutants, power 5.158 mW,
+IR drop 0.069%. The flow reaches it with one repair stage on sign-off's
+parasitics, which finds its targets by query (runs/link-clock.rst,
+runs/link-signoff.rst).
 
-The top in the build cache was placed, given its trees and routed on the
-partition's views of its first repair rounds (eco, and eco2 for the GDS),
-and then merged with eco6's GDS and signed off on eco6's views; every
-round's abstract is the same LEF, and only the timing views differ. A
-build from a clean checkout (`make signoff`) uses eco6's views throughout.
+Top (top-route-3, on the RTL of `b0d09d5` and the partition of
+link-signoff-9): placed, given its tree, repaired for hold in the shift
+mode on the tree (-0.465 ns to +0.050 ns in the flow) and globally routed
+with 589 of overflow, without repair after the tree, since every placement
+tried overflowed when repaired at global route (runs/top-floorplan.rst).
+In the flow's view setup is -5.544 ns after the tree's repair (the context
+engine's write-back bypass into `evt_stamp`) and -8.759 ns at global route.
+Its detailed route stood at 1,148 violations after ten passes when this
+landed. Nothing of the top's sign-off, the own checks on the top, the
+hand-off views or the per-pair slack table was run on it. The misses of the
+first pass's top stay in `signoff/pending` as that run's figures.
 
-The partition's figures come from link-signoff-7 on the RTL of commit
-`91c32be` (unchanged since) and the flow of this landing; the top's from
-top-signoff-5 and top-route-2 on the RTL of commit `93768d0`.
-`runs/index.rst` and the records in `runs/` have the details.
+The figures of this README come from runs of this landing, on the flow and
+RTL of commit `52c1ab6` (the partition's RTL unchanged since `d2aa079`).
+`runs/closure.rst` follows each class of miss of the first pass through
+this landing's runs; `runs/index.rst` and the records in `runs/` have the
+details.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition cells (FILTERS = 6) | about 16,000 | 14,133 synthesized (13,189 logic cells), 19,178 routed | link-signoff-3 |
-| Top cells | about 15,000 | 19,351 synthesized | top-route-bounded |
-| Partition die and core | | die 857.28 x 1,224.72 um, core 838.08 x 1,209.60 um | link-place-1 |
-| Partition utilization at floorplan | 53% | 52.8% (63.9% routed) | area report on link-place-1 and eco6 |
-| Top die and core | | die 3,710.40 x 1,855.20 um, core 3,690.24 x 1,832.52 um | top-place-1 |
-| Top utilization at floorplan | 52% | 52.0% outside the partitions (57.3% routed) | area report on top-route-2 |
+| Partition cells (FILTERS = 6) | about 16,000 | 14,119 synthesized (13,117 logic cells), 18,577 placed | link-signoff-9 |
+| Top cells | about 15,000 | 19,317 synthesized without buffers (doc/specification.rst, Size) | synthesis of `d2aa079` |
+| Partition die | 857.28 x 1,224.72 um (goal) | 857.28 x 1,224.72 um | link-signoff-9 |
+| Top die | 3,710.40 x 1,855.20 um (goal) | 3,710.40 x 1,855.20 um | top-route-3 |
+| Partition utilization at floorplan | 53% | 52.8% (60.5% routed) | link-place-1, link-signoff-9 |
+| Top utilization at floorplan | 52% | 52.0% outside the partitions | area report on top-route-2 |
 | Channels between partitions | at most 40 um | 39.84 um | area report |
-| Placed setup, clk_port and rx_wclk (partition) | within 5% of the period | +0.908 and +6.214 ns | link-place-1 |
-| Placed setup, clk_core (top) | no worse than -0.42 ns | -0.213 ns on trial views; -0.638 ns after the tree on the partition's routed views | top-place-1, top-cts-rtl2 |
-| Partition setup and hold, every corner and mode | 0 | +0.711 and +0.050 ns | link-signoff-7 |
-| Partition slew, capacitance and clock-pin slew | Liberty, SDC and 150 ps | met | link-signoff-7 |
-| Partition insertion, clk_port and rx_wclk | at most 5.1 ns | 2.131 and 1.503 ns (slow) | clock report on link-signoff-7 |
-| Partition skew within clk_port and rx_wclk | at most 0.6 ns | 0.312 and 0.138 ns (slow) | clock report on link-signoff-7 |
-| Partition static IR drop | 1.5% | 0.042% | link-signoff-7 |
-| Partition power (workload) | | 5.964 mW | link-signoff-7 |
-| Top setup, hold and recovery | 0 | setup -13.960 ns (574 endpoints), recovery -0.700 ns at slow; hold -0.445 ns (func, fast), -1.294 ns (shift) | top-signoff-5 |
-| Top insertion at clk_core flops | at most 3.0 ns | 3.446 ns (slow) | clock report on top-signoff-5 |
-| Crossing skew clk_core to clk_port and to clk_stat | at most 0.6 ns | 1.26 and 1.617 ns (slow, func) | clock report on top-signoff-5 |
-| Flat timing across the hierarchy, worst pair (slow, func) | 0 | setup exp_clk to clk_stat -13.960 ns, clk_port to clk_core -6.617 ns, clk_core to clk_port -4.126 ns, clk_stat to clk_core -2.125 ns; hold met everywhere | flat timing on top-signoff-5 and link-signoff-7 |
-| Hold buffers | under 10% of cell area | top 5.76% (1,974 buffers, 32,235 um2), partition 0.63% | area report on the final top and eco6 |
-| Top detailed-route markers and DRC | 0 | 0 markers after 24 passes; 0 DRC violations | top-route-2, top-signoff-5 |
-| Retire rate (mean clk_core cycles per descriptor) | at most 8.5 | 6.582 (default draw); 9.181 and 8.745 with bench seeds 4 and 6 | bench, test=workload |
+| Partition setup and hold, every corner and mode | 0 | +0.890 and +0.054 ns | link-signoff-9 |
+| Partition slew, capacitance and clock-pin slew | Liberty, SDC and 150 ps | met (clock slew 43 ps) | link-signoff-9 |
+| Partition insertion, clk_port and rx_wclk | at most 5.1 ns | 1.546 and 1.452 ns (slow) | clock report on link-signoff-9 |
+| Partition skew within clk_port and rx_wclk | at most 0.6 ns | 0.329 and 0.154 ns (slow) | clock report on link-signoff-9 |
+| Partition static IR drop | 1.5% | 0.069% | link-signoff-9 |
+| Partition power (workload) | | 5.158 mW | link-signoff-9 |
+| Top setup, hold and recovery | 0 | not signed off; in the flow -5.544 ns setup after the tree, +0.050 ns shift-mode hold after its session | top-route-3 |
+| Top insertion at clk_core flops | at most 3.0 ns | capture banks 2.165 ns, clk_stat 3.458 ns at the tree (flow) | top-route-3 |
+| Crossing skew clk_core to clk_port | at most 0.6 ns | about 1.0 ns at the tree (partition flops 3.167 ns) | top-route-3 |
+| Top global-route overflow after repair | 0 | 589 with no repair; 1,090 gcells with repair (t1) | top-route-3, top-floorplan |
+| Retire rate (mean clk_core cycles a descriptor) | at most 8.5 on every run | 6.689 (workload), 4.254, 4.306 and 4.158 (backlog, seeds 4 to 6) | bench |
+| Hold buffers | under 10% of cell area | not measured on this landing's layouts (5.76% top, 0.63% partition on the first pass) | area report |
 | Port budgets | 8.5, 13, 11 / 10 ns | constrained; the early sign-off passes at both levels | CI |
 
 ## What works and what does not
 
-- The testbench runs ten scenarios on Verilator, and all pass: basic
-  traffic and registers, review cases, export drop, 512 colliding exchanges,
-  time-out, the sustained workload, two random seeds, reset and the reset
-  sweep. The top's coverage is 100% of lines and 99.4% of branches, and
-  27 of 30 mutants (19 of 20 in control logic) are caught; the partition,
-  tested where it stands, reaches 100% and 30 of 30. CI runs the top's.
-- A probe of the bench found a throughput weakness that no run checks yet:
-  with more than one descriptor queued on a link, the arbiter waits for
-  that link to offer its next head after each pop, so service under a
-  backlog falls to one descriptor every 9 clk_core cycles against the 8.47
-  that minimum-size frames on four links need. From reset at line rate the
-  queues grew and QUEUE_DROPS began at about 360 us. The workload's 6.582
-  is measured with shallow queues, and with bench seeds 4 and 6 the
-  workload reads 9.181 and 8.745, over the bench's limit of 8.47. This is
-  listed as an open design issue.
-- Both Murphi models pass (`make model`), and each removed safeguard gives its
-  counterexample (`make -C model faults`).
-- Gate-level simulation passes 80 of 80 runs at each level (link-signoff-7,
-  top-signoff-5). The scan shift and four-state simulations pass on both
-  final netlists. On the routed top the hclk chain, stitched by location
-  on the spread placement, ended on u_ahb.u_bridge.request_wdata[23],
-  which has no reset, and the four-state simulation failed (scan_out[15]
-  unknown for 592 ns after reset); the final top moves the chain's last
-  flop with a reset (u_ahb.u_bridge.hrdata[21]) to its end
-  (`flow/bxtr_top/scan_end.tcl`). The stitching itself does not yet end
-  each chain on a flop with a reset.
-- The partition's repair rounds (runs/link-eco.rst): a routed block is
-  repaired on sign-off's own parasitics, the shift mode in a session of its
-  own, and either routed whole again (third round) or with only its
-  changed nets routed again (fourth to sixth). repair_design leaves nets
-  that a detour made slow, since it judges wires by its own estimate;
-  splitting them by a repeater at their middle mended them. One SRAM
-  output that sign-off read 0.5 fF over its limit, and the flow's timer
-  just under it, is named in the sixth round's make target.
-- The top is not repaired after the tree, and that is where its misses
-  come from: global routing detoured handoff and export nets across the
-  strip (1.46 pF on one gate), and the flow's repair after global routing
-  was left out, since each incremental global route ran for over half an
-  hour. The repair of the routed top (`make top-eco`) did not route clean
-  (runs/top-route.rst): in a fresh session the incremental global route
-  routes the changed nets against a new, overflowing route of the whole
-  top. Its next form repairs in the session of the first global route, or
-  on a strip with more routing room.
+- The bench runs twelve scenarios on Verilator, all passing: basic traffic
+  and registers, review cases, export drop, 512 colliding exchanges,
+  time-out, the sustained workload, three backlog draws, two random seeds,
+  and reset (with the reset sweep and a reset with rx_wclk stopped). CI runs
+  it with its coverage and mutants. The partition's sign-off reads 100% of
+  lines and branches and every drawn mutant caught.
+- Four mutants of the top's draw survive (runs/mutants.rst): two are
+  equivalent by reasoning, not proved (an inverted clock gate of a word
+  FIFO entry, a stuck bit of the free-home-entry vector that matters only
+  when the vector is empty), and two (a synchronizer stage without reset in
+  the bridge and in a word FIFO) change only timing that the specification
+  leaves free. They are listed, not answered by a test.
+- Both Murphi models pass (`make model`), and each removed safeguard gives
+  its counterexample (`make -C model faults`), among them the new ones for
+  the handoff (no wait on a half-written descriptor, one slot a link) and
+  the write-back order.
+- The directed bench cases for review findings T1, T3 and T4 are not yet
+  written (doc/design_review.rst).
+- The top's repair at global route overflows it: on every placement tried
+  the repaired nets were detoured across the partitions (runs/top-floorplan.rst),
+  so the top is repaired on the tree only and its setup and slew misses
+  remain. The context engine's write-back bypass into `evt_stamp` is a
+  path of about 9.6 ns at placement on the two-beat top (-5.5 ns after the
+  tree's repair); whether the engine change of `24c77fb` or the arbiter
+  region under C0 sets it was not separated.
+- A clock structure built to the budgets of doc/specification.rst (a first
+  stage for the dividers, delay stages ahead of the bypass cells, reset
+  trees) met several of them at the tree on the RTL before the two-beat
+  handoff (runs/top-clock.rst) but did not legalize on this landing's top
+  (DPL-0036 in the tree step), and is not in the flow.
 - `signoff` lists every check above; the project's own scripts measure
   flat timing across the hierarchy, the clock trees and the area
   (`make own-checks`), and each fails once on a bad input in
@@ -178,15 +154,19 @@ levels.
 | `make bench` | the bench through `signoff run --only lock,design,bench` |
 | `make model` | both Murphi models |
 | `make link-place`, `make top-place` | a level through global placement |
-| `make link-route`, `make link-final` | the partition to routing and GDS |
-| `make link-eco` to `make link-eco6` | six repair rounds on the routed partition: the first on the flow's extraction, the others on sign-off's parasitics of the round before (the third with a shift-mode session, the fourth to sixth routing only the changed nets); the sixth gives the final layout |
+| `make link-final` | the partition to routing and GDS (flow variant base) |
+| `make link-eco` | the one repair stage of the routed partition on sign-off's parasitics (variant repair, the final layout) |
 | `make link-abstract` | the partition's views from its final layout, one corner a session |
-| `make top-route`, `make top-route-bounded` | the top to detailed routing, in full or bounded to `ROUTE_PASSES` passes |
-| `make top-routed`, `make top-final` | the top to GDS after the partition's views; then the final top, with the hclk chain ending on a flop with a reset |
-| `make top-eco` | the repair of the routed top on sign-off's parasitics, an experiment that does not route clean yet |
+| `make top-grt` | the top through the shift-mode hold session and global routing |
+| `make top-final` | the top to GDS on the partition's views |
+| `make top-abstract` | the top's views, one corner a session |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
 | `make own-checks` | four-state and scan shift simulations, flat timing, clock trees and area on the final layouts |
 | `make measure-bad-inputs` | the measurement scripts, each on a bad input that it must fail |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff`, with a manifest |
+
+`scripts/congestion/run.sh DB REPORT TITLE OUT.png` shares a global route's
+overflow out over net groups and draws it over the floorplan.
 
 `build/` holds every result and is not committed.
 
