@@ -173,7 +173,10 @@ Not yet checked
 
 The hand-off views of ``make handoff`` have not been built from a signed-off
 top. The table of worst setup and hold slack for each pair of related clocks
-at both corners in both modes, from flat timing across the hierarchy, and the
-four-state simulation of the final top netlist that resets the dividers in
-each phase of ``clk_stat``, have not been run on the layouts of this landing;
-the README gives what was run.
+at both corners in both modes, from flat timing across the hierarchy, has not
+been run on the layouts of this landing. The four-state simulation that
+resets the dividers in each phase of ``clk_stat`` ran on the top's netlist
+after its tree, before detailed routing: ``exp_clk`` first rises 3
+``clk_core`` edges after the synchronized release of ``rst_n`` from every
+phase and from power-on, with ``clk_port`` and ``clk_stat`` alike
+(runs/own-checks.rst). It has not run on a routed top netlist.

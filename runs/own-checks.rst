@@ -91,3 +91,33 @@ since the hclk chain, stitched by location, ended on
 u_ahb.u_bridge.request_wdata[23], a bridge data flop without a reset;
 ``flow/bxtr_top/scan_end.tcl`` moves u_ahb.u_bridge.hrdata[21] to the
 chain's end (runs/top-route.rst).
+
+This landing
+------------
+
+On the partition of link-signoff-9 (final layout): the scan shift
+simulation flushes all three chains intact (1,596, 1,596 and 669 flops),
+and the clock report passes (clk_port insertion 1.546 ns and skew 0.329 ns,
+rx_wclk 1.452 ns and 0.154 ns, at slow in func).
+
+On the top of top-route-3, whose detailed route had not ended, the checks
+ran on the netlist after the tree and the shift-mode hold session
+(``4_2_shift.odb``, written out as Verilog), with the partition's final
+netlist. The four-state simulation passes, and shows the dividers take the
+same phase after every reset::
+
+   FOURSTATE power-on reset: exp_clk first rises 3 clk_core edges after the synchronized release (clk_port 3, clk_stat 3)
+   FOURSTATE rst_n from clk_stat phase 0: exp_clk first rises 3 clk_core edges after the synchronized release (clk_port 3, clk_stat 3)
+   FOURSTATE rst_n from clk_stat phase 1: exp_clk first rises 3 clk_core edges after the synchronized release (clk_port 3, clk_stat 3)
+   FOURSTATE rst_n from clk_stat phase 2: exp_clk first rises 3 clk_core edges after the synchronized release (clk_port 3, clk_stat 3)
+   FOURSTATE rst_n from clk_stat phase 3: exp_clk first rises 3 clk_core edges after the synchronized release (clk_port 3, clk_stat 3)
+   FOURSTATE PASS
+
+The scan shift simulation on the same database fails: it traces chains 0
+to 11 through the partitions and chains 14 and 15 (the hclk chain ends on
+``u_ahb.u_bridge.hrdata[8]``), but reports chains 12 and 13 as mixing
+``clk_core`` with a clock that it cannot trace to a driver. Every flop of
+that database has a driven clock net, so the trace of its own netlist is
+the suspect; this was not diagnosed. Flat timing, the clock report and the
+area report of the top were not run, since they read its sign-off
+parasitics.
