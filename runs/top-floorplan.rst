@@ -94,10 +94,11 @@ the statistics SRAM S2, which stands between partition 3's pin group and
 the arbiter, and to the column at the east edge of the export region
 (``runs/top_congestion_t4.png``). But its repair stalled at -5.693 ns on
 the context engine's write-back bypass into ``evt_stamp``, a path of about
-9.6 ns at placement. Two changes since t1 bear on it and were not
-separated: the arbiter region now lies under C0, where that logic stood in
-t1, and the engine change of ``24c77fb`` adds a select level on the stage D
-path. t5 shows that leaving TopMetal1 open over the partitions does
+9.6 ns at placement. Two changes since t1 bear on it: the arbiter region
+now lies under C0, where that logic stood in t1, and the engine change of
+``24c77fb`` adds a select level on the stage D path. A later run with the
+engine of ``d2aa079`` on the final flow (eng0, runs/top-route.rst) put
+about 2.7 ns of it on the engine change. t5 shows that leaving TopMetal1 open over the partitions does
 not help: global routing used it for longer detours (7.34 m of wire) and
 overflowed more. The partition's views keep every routing layer obstructed.
 

@@ -324,3 +324,11 @@ repair or antenna repair at global route (runs/top-floorplan.rst).
   flow's view with both corners loaded.
 * Detailed route: 28,509 violations after the first pass, 8,863, 7,865,
   then 1,589, 1,437, 1,311, 1,292, 1,189 and 1,148 after the later passes.
+
+The engine path was split by one more run (eng0): the same flow and
+placement plan with the context engine's descriptor stage of commit
+``d2aa079``, before the write-back fix of ``24c77fb``. Its tree's repair
+ends at -2.848 ns (531 endpoints, worst ``u_ctx.u_desc.stamp``) against
+-5.544 ns on top-route-3, so the fix's select level on the stage D path
+costs about 2.7 ns there, and the placement leaves about 2.8 ns more than
+the first pass's tree did (-0.638 ns, top-cts-rtl2).

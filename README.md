@@ -119,9 +119,12 @@ details.
   the repaired nets were detoured across the partitions (runs/top-floorplan.rst),
   so the top is repaired on the tree only and its setup and slew misses
   remain. The context engine's write-back bypass into `evt_stamp` is a
-  path of about 9.6 ns at placement on the two-beat top (-5.5 ns after the
-  tree's repair); whether the engine change of `24c77fb` or the arbiter
-  region under C0 sets it was not separated.
+  path of about 9.6 ns at placement on the two-beat top (-5.544 ns after
+  the tree's repair). With the engine of `d2aa079` on the same flow it ends
+  at -2.848 ns (run eng0, runs/top-route.rst): the write-back fix of
+  `24c77fb` costs about 2.7 ns there, and the placement the rest. The
+  engine's stage D needs another pipeline step or a placement that keeps
+  it between C0 and C1.
 - A clock structure built to the budgets of doc/specification.rst (a first
   stage for the dividers, delay stages ahead of the bypass cells, reset
   trees) met several of them at the tree on the RTL before the two-beat
