@@ -57,7 +57,8 @@ Figures are sign-off's unless a run of the flow is named.
        (763 endpoints) and -8.759 ns at global route (top-route-3)
      - the export nets were unbuffered after the tree; now the context
        engine's write-back bypass into ``evt_stamp``, about 9.6 ns at
-       placement, sets the worst path
+       placement, sets the worst path, 2.7 ns of it from the write-back
+       fix (eng0: -2.848 ns without it)
      - open: the engine path needs a pipeline or placement fix, and the
        repair at global route a floorplan that takes it
    * - top hold, func

@@ -292,6 +292,24 @@ the run did not reach. The record of each run follows the table.
      - 4,166 and 12,844 gcells
      - -
      - -
+   * - top-route-3
+     - bxtr_top
+     - the two-beat top on link-signoff-9's partition: tree, shift-mode hold session, global route without repair, detailed route not finished at this landing
+     - -5.544 after the tree, -8.759 at global route (flow)
+     - -1,323 after the tree
+     - +0.050 (shift, flow); -0.242 (func, after 2,569 hold buffers)
+     - 589 (541 gcells)
+     - 1,148 after ten passes
+     - -
+   * - eng0
+     - bxtr_top
+     - top-route-3's flow with the engine before the write-back fix, to the tree
+     - -2.848 after the tree
+     - -486.6
+     - -0.043
+     - -
+     - -
+     - -
 
 .. toctree::
 
