@@ -299,7 +299,7 @@ the run did not reach. The record of each run follows the table.
      - -1,323 after the tree
      - +0.050 (shift, flow); -0.242 (func, after 2,569 hold buffers)
      - 589 (541 gcells)
-     - 1,148 after ten passes
+     - 964 after 27 passes, still running at this landing
      - -
    * - eng0
      - bxtr_top

@@ -322,8 +322,12 @@ repair or antenna repair at global route (runs/top-floorplan.rst).
   the arbiter, at partition 0's corner under S1, and at the column at the
   export region's east edge); setup -8.759 ns and hold -1.566 ns in the
   flow's view with both corners loaded.
-* Detailed route: 28,509 violations after the first pass, 8,863, 7,865,
-  then 1,589, 1,437, 1,311, 1,292, 1,189 and 1,148 after the later passes.
+* Detailed route, on 4 threads: violations after each pass 28,509, 8,863,
+  7,865, 2,477, 2,099, 1,960, 1,810, 1,676, 1,589, 1,437, 1,311, 1,292,
+  1,189, 1,148, 1,109, 1,038, 922, 2,564, 1,577, 1,439, 779, 634, 537, 527,
+  507, 1,829 and 964 (27 passes in 67 minutes). The route was still running
+  when this landed, so the top of this landing has no GDS, and neither its
+  sign-off nor the own checks on its layout were run.
 
 The engine path was split by one more run (eng0): the same flow and
 placement plan with the context engine's descriptor stage of commit

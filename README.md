@@ -61,8 +61,9 @@ with 589 of overflow, without repair after the tree, since every placement
 tried overflowed when repaired at global route (runs/top-floorplan.rst).
 In the flow's view setup is -5.544 ns after the tree's repair (the context
 engine's write-back bypass into `evt_stamp`) and -8.759 ns at global route.
-Its detailed route stood at 1,148 violations after ten passes when this
-landed. Nothing of the top's sign-off, the own checks on the top, the
+Its detailed route stood at 964 violations after 27 passes (507 at its
+lowest) when this landed, still running, so the top of this landing has no
+GDS. Nothing of the top's sign-off, the own checks on the top, the
 hand-off views or the per-pair slack table was run on it. The misses of the
 first pass's top stay in `signoff/pending` as that run's figures.
 
@@ -78,7 +79,7 @@ details.
 | Top cells | about 15,000 | 19,317 synthesized without buffers (doc/specification.rst, Size) | synthesis of `d2aa079` |
 | Partition die | 857.28 x 1,224.72 um (goal) | 857.28 x 1,224.72 um | link-signoff-9 |
 | Top die | 3,710.40 x 1,855.20 um (goal) | 3,710.40 x 1,855.20 um | top-route-3 |
-| Partition utilization at floorplan | 53% | 52.8% (60.5% routed) | link-place-1, link-signoff-9 |
+| Partition utilization at floorplan | 53% | 52.8% on the first pass's RTL (60.5% routed on this landing's) | link-place-1, link-signoff-9 |
 | Top utilization at floorplan | 52% | 52.0% outside the partitions | area report on top-route-2 |
 | Channels between partitions | at most 40 um | 39.84 um | area report |
 | Partition setup and hold, every corner and mode | 0 | +0.890 and +0.054 ns | link-signoff-9 |
