@@ -251,3 +251,17 @@ routing before. Not checked: detailed routing and sign-off of these trees,
 the flat timing script, the four-state and scan simulations, and the
 typical corner in the clock report, which has none. The figures rest on the eco6 partition views and on a top netlist
 synthesized before the partition's handoff ports changed.
+
+Not in the flow
+---------------
+
+The clk_core skew of these runs (0.821 ns on top-clock-8) was read with a
+change of the project's clock report that left the two divider flops out of
+the skew within clk_core; that change was not kept, so the report of the
+repository still counts them. These scripts were run once more on the top
+of the two-beat handoff (flow variant clk, beside top-route-3): its tree
+step stopped with DPL-0036, the legalizer finding no place for 332 cells:
+hold and repair buffers, buffers of the core reset tree, clock buffers of
+the arbiter's slots and registers around them. The structure is therefore
+not part of the flow of this landing, whose top keeps the tree of the
+first pass.
