@@ -205,13 +205,20 @@ foreach iterm [$first_stage getITerms] {
 }
 set ::branch_roots {}
 lassign [[$block findInst clk_core_stage] getLocation] start_x start_y
+# The branches leave the first stage through one buffer of their own: with
+# a branch head each on it, the first stage drove 9 loads against the kit's
+# fanout limit of 8 (top-signoff-8, top-signoff-9).
+set branch_source $first_stage
+if {[dict size $outside]} {
+  set branch_source [stage_buffer clk_core_branch [micron $start_x] [expr {[micron $start_y] - 3.78}] $first_stage]
+}
 dict for {side members} $outside {
   set count [llength $members]
   set center_x [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / $count}]
   set center_y [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 2}]] / $count}]
   set length [expr {abs($center_x - $start_x) + abs($center_y - $start_y)}]
   set steps [expr {max(1, int(ceil($length / (500.0 * $dbu))))}]
-  set net $first_stage
+  set net $branch_source
   for {set step 1} {$step <= $steps} {incr step} {
     set point [list [expr {$start_x + ($center_x - $start_x) * $step / double($steps)}] \
       [expr {$start_y + ($center_y - $start_y) * $step / double($steps)}]]

@@ -99,15 +99,13 @@ foreach entry $::leaf_pins {
   move_load [[$block findInst $inst_name] findITerm $pin] [$block findNet $net_name]
 }
 
-# branch heads back on the first stage
-# The tree builder hangs the heads of the branches beside and below the
-# partitions under its own buffers, like any buffer input on a root, and
-# the delay stages below would then delay them with the tree.
-foreach side {west south east} {
-  set head [$block findInst clk_core_${side}1]
-  if {$head ne "NULL"} {
-    move_load [$head findITerm A] $first_stage
-  }
+# branch buffer back on the first stage
+# The tree builder hangs the buffer that leads to the branches beside and
+# below the partitions under its own buffers, like any buffer input on a
+# root, and the delay stages below would then delay them with the tree.
+set branch_buffer [$block findInst clk_core_branch]
+if {$branch_buffer ne "NULL"} {
+  move_load [$branch_buffer findITerm A] $first_stage
 }
 
 # SRAM clock pins
@@ -515,7 +513,7 @@ puts [format "slow corner: capture banks %.3f, clk_stat %.3f, partition flops %.
   $core $stat $partition $target]
 
 set keep [lmap entry [concat $::early_pins $::shift_pins] {lrange $entry 0 1}]
-set branch_heads [lmap side {west south east} {list clk_core_${side}1 A}]
+set branch_heads [list [list clk_core_branch A]]
 delay_loads $::first_stage [root_loads $::first_stage [concat $keep $branch_heads] 1] $bank_pins $target \
   [cell_location clk_core_stage] clk_core
 
