@@ -101,6 +101,9 @@ export MOUTH_BAND = 30
 export SCAN_FIRST_CHAIN = 12
 export SCAN_CLOCKS = clk_core clk_core clk_stat hclk
 export SCAN_BAND = 20
+# A chain ends on a flop whose data input no memory or partition output
+# reaches within this many cells (scan_stitch.tcl).
+export SCAN_END_DEPTH = 24
 
 # clock tree
 # The first stage of clk_core, the clk_port and rx_wclk trunks, the SRAM

@@ -88,6 +88,67 @@ proc feeds_other_clock {flop} {
   return 0
 }
 
+# whether a flop is clocked through a clock gate: the gated branches reach
+# their registers at another time than the rest of the tree (the event FIFO
+# entry that ended chain 13 of top-route-5 arrived 1.0 ns after the clock's
+# port registers' mean)
+proc is_gated {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+# whether the output of a memory or partition reaches a flop's data input
+# within SCAN_END_DEPTH cells, through logic and registers: such a flop
+# takes unknown data after reset until the memory is written, and the scan
+# port with it (chain 12 of top-route-5 ended on a register of the table's
+# read data and stayed unknown until the table sweep ended). A cone larger
+# than the search bound counts as reading one.
+proc reads_memory {flop} {
+  set seen [dict create [$flop getName] 1]
+  set nets [list [[$flop findITerm D] getNet]]
+  set visits 0
+  for {set depth 0} {$depth < $::env(SCAN_END_DEPTH) && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          return 1
+        }
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        if {[incr visits] > 4000} {
+          return 1
+        }
+        foreach input [$inst getITerms] {
+          if {![$input isInputSignal]} continue
+          if {[[$input getMTerm] getName] in {CLK GATE RESET_B SCD SCE}} continue
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+# a flop that may stand at either end of a chain: on the clock's free tree,
+# in the strip above the partitions and outside the clock generator
+proc tree_member {flop} {
+  if {[string match u_clkgen.* [$flop getName]] || [is_gated $flop]} {
+    return 0
+  }
+  lassign [$flop getLocation] x y
+  return [expr {$y >= $::strip_bottom}]
+}
 # A buffer at a port, placed at its pin. For an input it returns the net
 # that the buffer drives, for an output the net at its input.
 proc port_buffer {bterm direction} {
@@ -121,6 +182,7 @@ proc port_buffer {bterm direction} {
   return $inner
 }
 
+set ::strip_bottom [[[$block findInst u_link0] getBBox] yMax]
 foreach clock [lsort -unique $::env(SCAN_CLOCKS)] {
   set chains [lsearch -all -exact $::env(SCAN_CLOCKS) $clock]
 
@@ -190,21 +252,41 @@ foreach clock [lsort -unique $::env(SCAN_CLOCKS)] {
       set eastward [expr {!$eastward}]
     }
 
-    # the last run whose last flop has a reset and feeds no other clock moves
-    # to the end
-    for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
-      set end [lindex [lindex $ordered $last 2] end]
-      if {![has_reset $end]} continue
-      if {[feeds_other_clock $end]} {
-        puts "scan chain $chain: [$end getName] feeds another clock and ends no chain"
-        continue
+    # The last run whose last flop has a reset, feeds no other clock, sits
+    # on the free tree in the strip and reads no memory moves to the end. The
+    # last two conditions are given up in turn, with a note, where no flop
+    # meets them.
+    set last -1
+    foreach strict {2 1 0} {
+      for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
+        set end [lindex [lindex $ordered $last 2] end]
+        if {![has_reset $end]} continue
+        if {[feeds_other_clock $end]} {
+          puts "scan chain $chain: [$end getName] feeds another clock and ends no chain"
+          continue
+        }
+        if {$strict >= 1 && ![tree_member $end]} continue
+        if {$strict >= 2 && [reads_memory $end]} continue
+        break
       }
-      break
+      if {$last >= 0} break
+      puts "scan chain $chain: no end [lindex {{on the free tree} {on the free tree reading no memory}} [expr {$strict - 1}]]"
     }
     if {$last < 0} {
       error "scan chain $chain has no flop with a reset to end on"
     }
     set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+    # the first run whose first flop sits on the free tree in the strip
+    # moves to the start, since the scan input's register is a port register
+    # of the clock as well
+    for {set first 0} {$first < [llength $ordered] - 1} {incr first} {
+      if {[tree_member [lindex [lindex $ordered $first 2] 0]]} break
+    }
+    if {$first < [llength $ordered] - 1} {
+      set ordered [concat [list [lindex $ordered $first]] [lreplace $ordered $first $first]]
+    } else {
+      puts "scan chain $chain: no start on the free tree"
+    }
     set order {}
     foreach run $ordered {
       lappend order {*}[lindex $run 2]
