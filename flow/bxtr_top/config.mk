@@ -151,11 +151,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # flow's on the partition.
 export SKIP_INCREMENTAL_REPAIR = 0
 export GRT_REPAIR_ITERATIONS = 300
-# Antenna repair on the global route inserted 450 diodes, and the
-# incremental route of their nets did not end within 15 minutes on the
-# congested route, so it is left out as well, and the antenna misses stay
-# open.
-export SKIP_ANTENNA_REPAIR = 1
+# Antenna repair on the global route (global_route.tcl): 229 violations on
+# the repaired global route, 103 diodes, 39 nets over the ratio at sign-off
+# where 228 were without it (top-route-7). Its incremental route of the
+# diode nets accepts congestion; without that it had not ended after 17
+# minutes, as earlier (450 diodes, 15 minutes) when the repair was left out.
+export SKIP_ANTENNA_REPAIR = 0
 export SETUP_SLACK_MARGIN = 0.2
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

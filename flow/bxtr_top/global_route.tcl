@@ -54,9 +54,12 @@ if {![env_var_equals SKIP_INCREMENTAL_REPAIR 1]} {
 
 # Antennas on the global route, with a margin since the detailed route's
 # wires run longer than the guides. The diodes beside the partition pins
-# stand from before global routing.
+# stand from before global routing. The repair's own incremental route of
+# the diode nets accepts the congestion that the repair's route left, as
+# the incremental routes above do: without that it had not ended after 17
+# minutes (top-route-7).
 if {![env_var_equals SKIP_ANTENNA_REPAIR 1]} {
-  repair_antennas -iterations 5 -ratio_margin 20
+  repair_antennas -iterations 5 -ratio_margin 20 -allow_congestion
   check_placement -verbose
   check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 }
