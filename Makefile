@@ -30,7 +30,8 @@ signoff: signoff-link signoff-top own-checks
 signoff-link: link-abstract
 	$(SIGNOFF) run signoff/bxtr_link.toml -j $(JOBS)
 
-signoff-top: top-final
+# The top's levels check reads the partition's sign-off report.
+signoff-top: top-final signoff-link
 	$(SIGNOFF) run signoff/bxtr_top.toml -j $(JOBS)
 
 # the project's own checks: four-state and scan shift simulations of the final

@@ -64,8 +64,13 @@ $(LINK_RESULTS)/6_final.gds:
 	$(LINK_ORFS) finish
 
 # Each timing view is written in a session of its own, since with several
-# corners loaded every view takes the slow corner's clock-to-output.
-link-abstract: $(LINK_REPAIR)/6_final.gds
+# corners loaded every view takes the slow corner's clock-to-output. The
+# slow view is written last and stands for the set.
+LINK_VIEWS_DONE := $(LINK_REPAIR)/bxtr_link_slow.lib
+
+link-abstract: $(LINK_VIEWS_DONE)
+
+$(LINK_VIEWS_DONE): $(LINK_REPAIR)/6_final.gds
 	for corner in fast typ slow; do \
 	  $(LINK_ORFS) FLOW_VARIANT=repair run RUN_SCRIPT=$(LINK_ROOT)/flow/common/abstract.tcl \
 	    CORNERS=$$corner RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \

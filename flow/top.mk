@@ -10,7 +10,7 @@ include $(TOP_ROOT)/flow/link.mk
 endif
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-detail-place
-.PHONY: top-cts top-grt top-route top-routed top-final top-abstract top-clean
+.PHONY: top-cts top-grt top-route top-routed top-final top-eco top-abstract top-clean
 
 top-synth:
 	$(TOP_MAKE) synth
@@ -48,18 +48,43 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_2_shift.odb $(TOP_ROOT)/flow/bxtr_t
 $(TOP_RESULTS)/4_2_shift.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROOT)/flow/bxtr_top/shift_hold.tcl
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/bxtr_top/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift
 
-$(TOP_RESULTS)/4_cts.odb:
+# The top is built on the partition's final views, so the partition is
+# routed and its views written first.
+$(TOP_RESULTS)/4_cts.odb: $(LINK_VIEWS_DONE)
 	$(TOP_MAKE) cts
 
-# The top is built on the partition's final views, so the partition is
-# routed and its views written first. The routed top is the final one.
+# the routed base, which the repair below starts from
 TOP_FINAL_GDS := $(TOP_RESULTS)/6_final.gds
 
 top-routed top-final: $(TOP_FINAL_GDS)
 
 $(TOP_FINAL_GDS): $(TOP_RESULTS)/5_1_grt.odb
-	$(MAKE) -f $(TOP_ROOT)/Makefile -C $(TOP_ROOT) link-abstract
 	$(TOP_MAKE) finish
+
+# A repair of the routed base on sign-off's parasitics of it, as a flow
+# variant of its own (repair), with the partition's scripts: the shift
+# mode's hold in a session of its own, then the functional round, which
+# routes only the nets that it changes. It is not yet the final layout
+# (runs/top-route.rst); sign-off reads it with -D top=repair.
+SIGNOFF ?= signoff
+TOP_REPAIR := $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/repair
+TOP_PARASITICS ?= $(TOP_ROOT)/build/signoff/bxtr_top_base
+
+top-eco: $(TOP_REPAIR)/6_final.gds
+
+$(TOP_REPAIR)/6_final.gds: $(TOP_FINAL_GDS) $(TOP_ROOT)/flow/common/eco_hold.tcl \
+    $(TOP_ROOT)/flow/common/eco_incremental.tcl $(TOP_ROOT)/flow/common/eco_edits.tcl
+	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/bxtr_top.toml --only parasitics -D top=base \
+	  --out $(TOP_PARASITICS)
+	mkdir -p $(TOP_REPAIR)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_REPAIR)/5_eco_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR)/5_eco_start.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR)/5_route.sdc
+	$(TOP_MAKE) FLOW_VARIANT=repair ECO_PARASITICS=$(TOP_PARASITICS)/parasitics ECO_INCREMENTAL=1 \
+	  run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_hold
+	$(TOP_MAKE) FLOW_VARIANT=repair ECO_PARASITICS=$(TOP_PARASITICS)/parasitics ECO_START=5_eco_hold \
+	  run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_incremental.tcl RUN_LOG_NAME_STEM=5_eco
+	$(TOP_MAKE) FLOW_VARIANT=repair do-6_final.sdc do-6_report do-gds
 
 # timing views and the abstract of the final top, one corner a session
 top-abstract: $(TOP_FINAL_GDS)

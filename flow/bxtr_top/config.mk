@@ -16,7 +16,9 @@ LINK_FAST_LIB ?= $(LINK_VIEWS)/bxtr_link_fast.lib
 LINK_TYP_LIB ?= $(LINK_VIEWS)/bxtr_link_typ.lib
 LINK_GDS ?= $(LINK_VIEWS)/6_final.gds
 
-export NUM_CORES = 4
+# Runs repeat exactly only at one thread count: the top's runs of record
+# (top-route-5 on) are made on 8 threads.
+export NUM_CORES = 8
 
 # sources
 # the package comes first, and the partition is read as a black box from its Liberty view
@@ -165,6 +167,39 @@ export CAP_MARGIN = 20
 # markers left after 24 more passes and 380 after a second round. The
 # antenna misses stay open.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# repair of the routed top
+# One round on sign-off's parasitics of the routed base (top.mk, as for the
+# partition): the shift mode's hold first, in a session of its own, then
+# the functional round, which splits every net with a pin over a slew or
+# capacitance limit or within ECO_SPLIT_MARGIN percent of it, repairs setup
+# and hold, and routes only the nets that it changed. Sign-off read 149
+# slew and 52 capacitance pins over on top-route-6, where the flow's own
+# final report read a handful: the detailed route's detours around the
+# stacked table and the extraction's slow-corner capacitance, 1.12 times
+# nominal.
+export ECO_START = 5_eco_start
+export ECO_SLEW_MARGIN = 35
+export ECO_CAP_MARGIN = 35
+export ECO_SETUP_MARGIN = 0.5
+export ECO_HOLD_MARGIN = 0.05
+export ECO_ROUTE_ITERATIONS = 64
+export ECO_SPLIT_NETS = 1
+export ECO_SPLIT_MARGIN = 5
+# Nets to output ports are split too (port buffers drove up to 792 fF on
+# top-route-6), and a partition's output pin gets its repeater at 15% of
+# the way to its loads.
+export ECO_SPLIT_PORTS = 1
+export ECO_SPLIT_BLOCK_SHARE = 0.15
+# Legalization with the unchanged cells held left six resized flops on
+# held neighbours in the engine's band (top-eco-1), so the cells within 10,
+# then 30 um of a changed cell are freed before everything is.
+export ECO_LEGALIZE_WINDOWS = 10 30
+export ECO_ANTENNA_ROUNDS = 2
+export ECO_PARASITICS ?=
+export ECO_PRE_TCL ?=
+export ECO_HOLD_SDC = $(SHIFT_SDC)
+export ECO_HOLD_OUT = 5_eco_hold
 
 # finishing
 # Decap cells added after routing can break spacing to the wires, so the

@@ -32,27 +32,100 @@ proc eco_net_pins {net} {
 # place, so that the wires around them stay valid.
 proc eco_legalize {} {
   set block [ord::get_db_block]
-  set locked {}
+  set held [eco_hold_unchanged {}]
+  detailed_placement
+  eco_release $held
+  puts "eco: [llength $held] unchanged cells held in place during legalization"
+  # A resized cell can be left on a held neighbour (six overlaps in the
+  # engine's band of the top, beside the table's tie cells). The unchanged
+  # cells within a window around the new and resized ones are then freed as
+  # well, in widening steps (ECO_LEGALIZE_WINDOWS, in um), before a last
+  # pass with nothing held; the nets of whatever moves are routed again like
+  # the rest.
+  set windows [expr {[info exists ::env(ECO_LEGALIZE_WINDOWS)] ? $::env(ECO_LEGALIZE_WINDOWS) : {}}]
+  foreach window [concat $windows [list ""]] {
+    if {![catch {check_placement -verbose} message]} {
+      return
+    }
+    if {$window eq ""} {
+      puts "eco: $message; legalizing again with no cell held"
+      detailed_placement
+      check_placement -verbose
+      return
+    }
+    set held [eco_hold_unchanged $window]
+    puts "eco: $message; legalizing again with the cells within $window um of a changed one free ([llength $held] held)"
+    detailed_placement
+    eco_release $held
+  }
+}
+
+# the cells that are new or of another master than before
+proc eco_changed_cells {} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![info exists ::eco_inst_before($name)]
+        || [lindex $::eco_inst_before($name) 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Holds every unchanged placed cell, but those within window um of a changed
+# cell where a window is given, and returns the held cells.
+proc eco_hold_unchanged {window} {
+  set block [ord::get_db_block]
+  set free [dict create]
+  if {$window ne ""} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($window * $dbu)}]
+    set bin [expr {round(50 * $dbu)}]
+    set boxes [dict create]
+    foreach inst [eco_changed_cells] {
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] - $reach}]
+      set y0 [expr {[$box yMin] - $reach}]
+      set x1 [expr {[$box xMax] + $reach}]
+      set y1 [expr {[$box yMax] + $reach}]
+      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+          dict lappend boxes "$bx,$by" [list $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+  set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists ::eco_inst_before($name)]} continue
     if {[lindex $::eco_inst_before($name) 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {$window ne ""} {
+      set box [$inst getBBox]
+      set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]"
+      set near 0
+      if {[dict exists $boxes $key]} {
+        foreach area [dict get $boxes $key] {
+          lassign $area x0 y0 x1 y1
+          if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {$near} continue
+    }
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend held $inst
   }
-  detailed_placement
-  foreach inst $locked {
+  return $held
+}
+
+proc eco_release {held} {
+  foreach inst $held {
     $inst setPlacementStatus PLACED
-  }
-  puts "eco: [llength $locked] unchanged cells held in place during legalization"
-  # A few resized cells can be left on a held neighbour; a second pass with
-  # nothing held moves them, and the nets of whatever it moves are routed
-  # again like the rest.
-  if {[catch {check_placement -verbose} message]} {
-    puts "eco: $message; legalizing again with no cell held"
-    detailed_placement
-    check_placement -verbose
   }
 }
 
@@ -171,8 +244,21 @@ proc eco_split_nets {pins cell} {
     dict set nets [$net getName] $net
   }
   set split 0
+  # Nets with a port stay whole unless ECO_SPLIT_PORTS is 1, where an
+  # output port moves to the repeater's side with the loads.
+  set ports [expr {[info exists ::env(ECO_SPLIT_PORTS)] && $::env(ECO_SPLIT_PORTS) == 1}]
   dict for {name net} $nets {
-    if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+    if {[$net isSpecial]} continue
+    set port_loads {}
+    set port_driven 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend port_loads $bterm
+      } else {
+        set port_driven 1
+      }
+    }
+    if {[llength [$net getBTerms]] && (!$ports || $port_driven)} continue
     set driver ""
     set loads {}
     foreach iterm [$net getITerms] {
@@ -182,25 +268,42 @@ proc eco_split_nets {pins cell} {
         lappend loads $iterm
       }
     }
-    if {$driver eq "" || ![llength $loads]} continue
+    if {$driver eq "" || ![llength $loads] && ![llength $port_loads]} continue
     lassign [eco_iterm_xy $driver] dx dy
     set sx 0
     set sy 0
-    foreach load $loads {
-      lassign [eco_iterm_xy $load] lx ly
+    set points [lmap load $loads {eco_iterm_xy $load}]
+    foreach bterm $port_loads {
+      lassign [$bterm getFirstPinLocation] found px py
+      lappend points [list $px $py]
+    }
+    foreach point $points {
+      lassign $point lx ly
       set sx [expr {$sx + $lx}]
       set sy [expr {$sy + $ly}]
     }
-    set cx [expr {$sx / [llength $loads]}]
-    set cy [expr {$sy / [llength $loads]}]
-    set x [expr {round(($dx + $cx) / 2.0)}]
-    set y [expr {round(($dy + $cy) / 2.0)}]
+    set cx [expr {$sx / [llength $points]}]
+    set cy [expr {$sy / [llength $points]}]
+    # A hardened block's output pin is a weak driver on a long wire (a
+    # partition's read-back bit drove 1.03 pF with a slew of 6.4 ns at the
+    # top), so its repeater goes near the pin, at ECO_SPLIT_BLOCK_SHARE of
+    # the way, where that is set; every other repeater goes halfway.
+    set share 0.5
+    if {[[[$driver getInst] getMaster] isBlock] && [info exists ::env(ECO_SPLIT_BLOCK_SHARE)]} {
+      set share $::env(ECO_SPLIT_BLOCK_SHARE)
+    }
+    set x [expr {round($dx + ($cx - $dx) * $share)}]
+    set y [expr {round($dy + ($cy - $dy) * $share)}]
     set tag [regsub -all {[^A-Za-z0-9_]} $name _]
     set inst [odb::dbInst_create $block $master "split_$tag"]
     set new_net [odb::dbNet_create $block "split_${tag}_net"]
     foreach load $loads {
       $load disconnect
       $load connect $new_net
+    }
+    foreach bterm $port_loads {
+      $bterm disconnect
+      $bterm connect $new_net
     }
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $new_net
