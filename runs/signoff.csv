@@ -17,13 +17,13 @@ bxtr_top,bench_retire_cycles,6.689
 bxtr_top,cell_area_um2,692096
 bxtr_top,core_area_um2,6.75137e+06
 bxtr_top,die_area_um2,6.88353e+06
-bxtr_top,excepted_endpoints,11017
+bxtr_top,excepted_endpoints,11025
 bxtr_top,exceptions,24
-bxtr_top,hold_slack_ns,-0.161672
+bxtr_top,hold_slack_ns,-0.365863
 bxtr_top,max_delays_ns,103.822
 bxtr_top,period_ns,8.333
 bxtr_top,power_mw,56.7047
-bxtr_top,setup_slack_ns,-1.80508
+bxtr_top,setup_slack_ns,-2.65426
 bxtr_top,synth_cells,21429
-bxtr_top,timed_endpoints,33864
+bxtr_top,timed_endpoints,33868
 bxtr_top,wire_length_um,4.59276e+06
