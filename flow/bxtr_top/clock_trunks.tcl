@@ -1,3 +1,5 @@
+# the top's layer parasitics for the tree and its repair (set_rc.tcl)
+source $::env(TOP_SET_RC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -106,12 +106,25 @@ export SCAN_BAND = 20
 # A chain ends on a flop whose data input no memory or partition output
 # reaches within this many cells (scan_stitch.tcl).
 export SCAN_END_DEPTH = 24
+# A partition output whose loads lie farther than this (um) from its pin
+# is buffered beside the pin after global placement (link_out_buffers.tcl);
+# 0 leaves them (see TOP_RC_FIT above).
+export LINK_OUT_REACH ?= 0
+export LINK_OUT_BUFFER = sg13g2_buf_4
 
 # clock tree
 # The first stage of clk_core, the clk_port and rx_wclk trunks, the SRAM
 # clock pins, the delay stages and the reset trees are placed by script
 # around the tree builder, and timing is repaired once the constraints are
 # read again on the built tree.
+# Layer parasitics of the tree, shift-mode and global route stages
+# (set_rc.tcl). With TOP_RC_FIT = 1, Metal4, Metal5 and the signal average
+# are taken from a fit to sign-off's extraction; that and LINK_OUT_REACH =
+# 300 gave top-route-10 (setup -1.566 ns, 20 slew pins, but 6 clock pins
+# over the slew limit and 54 antenna nets), which has not been through a
+# whole sign-off, so both stay off here.
+export TOP_SET_RC = $(TOP_FLOW)/set_rc.tcl
+export TOP_RC_FIT ?= 0
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 # With a buffer every 100 um, the clk_core tree put 20 buf_16 stages between

@@ -9,6 +9,8 @@ if {[file exists $::env(RESULTS_DIR)/4_2_shift.odb]} {
   load_design 4_cts.odb 4_cts.sdc
 }
 
+# the top's layer parasitics (set_rc.tcl), which the repair below reads
+source $::env(TOP_SET_RC)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 source $::env(FASTROUTE_TCL)
 pin_access

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] link_out_buffers.tcl]
 
 # the band's rows back
 set block [ord::get_db_block]

@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 source [file join [file dirname [info script]] clock_gate_check.tcl]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TOP_SET_RC)
 
 set ::clock_tree_built 1
 source $::env(SHIFT_SDC)
