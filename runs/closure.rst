@@ -63,19 +63,31 @@ Figures are sign-off's unless a run of the flow is named.
        side, the decision driving wide loads, and no repair at global
        route, so that the routed nets kept their detours unbuffered
      - stacked table; the decision off the wide loads (``c281ce5``); repair
-       at global route (``f9d0254``); open by 1.486 ns
+       at global route (``f9d0254``). The release run (top-signoff-10,
+       ``715bd19``) reads -2.654 ns on 292 endpoints: the routed detours
+       read 1.7 to 2.2 ns worse than the global route, whose estimate puts
+       Metal5 at half the extracted capacitance. With that estimate fitted
+       and a buffer at each far partition output, top-route-10 reads
+       -1.566 ns on 120 endpoints (partial sign-off, not in the flow of
+       record); the routed repair (top-eco-2, -3) did not finish routing;
+       open
    * - top recovery
      - -0.700 ns (top-signoff-5)
      - -1.805 ns on 507 endpoints (top-signoff-8); -2.749 ns on top-route-3
      - the core reset tree's buffers: 5.24 ns of slew at
        ``core_rst_tree_2_0`` on the stacked floorplan
-     - reset trees built in the flow (``a82b3e1``); open
+     - reset trees built in the flow (``a82b3e1``); met on top-signoff-9,
+       the release run and top-route-8 to -10, open on top-route-5 only
    * - top hold, func
      - -0.445 ns at fast (top-signoff-5)
      - -0.154 ns at fast on 8 endpoints, -0.102 ns at typical
        (top-signoff-8, the event register into the event FIFO)
-     - the repair's hold margin of 0.03 ns against sign-off's extraction
-     - repair at global route; open
+     - the repair's hold margin of 0.03 ns against sign-off's extraction;
+       on the release run the gated event FIFO entries, which the tree
+       reaches up to 1.3 ns after their scan predecessors
+     - repair at global route; -0.366 ns at slow on the release run,
+       -0.134 ns on top-route-10; the routed repair met it in its own view
+       (top-eco-3) but did not finish routing; open
    * - top hold, shift
      - -1.294 ns (scan_out[15], hrdata), -1.260 ns (AHB request
        synchronizer)
@@ -95,8 +107,9 @@ Figures are sign-off's unless a run of the flow is named.
      - the stitching took the chain end from placement, with a reset as
        its only rule
      - ``scan_stitch.tcl``; no chain ends on a flop that feeds another
-       clock (``845dd46``, after top-route-5); the end's value after
-       reset is open
+       clock (``845dd46``); chains start and end on the ungated tree and
+       end on a register that reads no memory (``644a23f``): crossings,
+       four-state and scan shift pass on the release run; met
    * - cloned clock gates
      - not seen
      - the tree builder's clones of four event FIFO gates had open CLK pins
@@ -107,33 +120,55 @@ Figures are sign-off's unless a run of the flow is named.
        none on top-route-4 and -5
    * - top slew, capacitance, fanout
      - 958 and 204 pins; hclk root 16 (top-signoff-5)
-     - 123 and 59 pins at slow, the clk_core first stage 9 against 8
-       (top-signoff-8)
-     - no repair after the tree; now the core reset tree's buffers and a
-       few long nets
-     - repair at global route; open
+     - 171 and 60 pins at slow, fanout met (release run); 20 and 5 pins on
+       top-route-10 (partial sign-off)
+     - detoured nets that the global route's estimate reads short, and
+       partition outputs driving long wires; the first stage drove 9
+       loads
+     - repair at global route; the branches behind one buffer
+       (``24766cd``, fanout met); the fitted estimate and partition output
+       buffers (top-route-10, off in the flow); open
    * - top clock-pin slew and port-register skew
      - 348 ps on 42 pins; 1.877 ns in shift (top-signoff-5)
-     - 276 ps on 5 pins at typical; 1.006 ns in func (top-signoff-8, chain
-       13 ends on a gated event FIFO entry)
+     - met: sign-off's clocks check passes on the release run
+       (top-signoff-10); top-route-8 to -10 have 1 to 6 clk_stat clock
+       pins over 150 ps at typical
      - dividers without a tree, scan chains ending on late leaves
-     - first stage and trunks (``a82b3e1``); open
+     - first stage and trunks (``a82b3e1``); chain ends on the ungated
+       tree (``644a23f``); met
    * - top insertion and crossing skew
      - clk_core 3.446 ns, crossings 1.26 and 1.617 ns
-     - clk_core 4.439 ns, clk_stat 3.324 ns, crossings 0.865 and 1.137 ns
-       at slow (clock report on top-route-5); clk_port, rx_wclk and hclk
-       skews met
-     - the gated event FIFO entries at the end of the clk_core tree, the
-       trunk of about 1.8 ns
+     - clk_core 4.189 ns, clk_stat 4.302 ns, crossings 0.813 and 1.438 ns
+       at slow (clock report on the release run); clk_port, rx_wclk and
+       hclk met
+     - the gated event FIFO entries at the end of the clk_core tree (each
+       gate's 122 registers spread over 3,636 um), the trunk of about
+       1.8 ns; cloning the gates by position made it worse (s9)
      - clock structure (``a82b3e1``); open
    * - top antenna
      - 228 nets (top-signoff-5)
-     - 224 nets (top-signoff-8)
+     - 39 nets (release run); the stricter deck on its GDS: 115 gates
+       over 200, 93 over 220
      - antenna repair left out at global route and after routing
-     - open
+     - repair on the global route, its incremental route accepting
+       congestion (``284b44a``); open
    * - top DRC and LVS
      - clean (top-signoff-5)
-     - LVS clean on top-route-5; router clean after 8 passes; DRC in
+     - DRC and LVS clean on the release run (top-signoff-10) and on
        top-signoff-8
      - -
      - -
+   * - repair of the routed top
+     - none; the partition's scripts fell back to legalizing every cell
+       (top-eco-1)
+     - legalization with a 10 um window works (top-eco-2, -3), and the
+       timing repair on sign-off's parasitics reaches -0.832 ns setup and
+       met hold in its own view, but the detailed route of about 1,900
+       opened nets did not end (16 to 73 violations after 54 passes)
+     - in a fresh session the incremental global route routes the opened
+       nets against a route of its own, not the detailed wires
+     - ``make top-eco``, outside ``make signoff``; open
+
+Three attempts at the routed top's repair have now missed (top-eco-1 to
+-3), and the top's setup, hold, electrical and antenna misses stay in
+``signoff/pending`` with the release run's figures.

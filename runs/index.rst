@@ -412,6 +412,69 @@ the run did not reach. The record of each run follows the table.
      - 165 before repair
      - 0 after 12 passes (11 min)
      - -
+   * - top-route-7
+     - bxtr_top
+     - flow of ``284b44a`` (branch buffer, chain ends on the free tree, antennas at global route) to GDS on 8 threads (variant s8); partial sign-off look-7
+     - -0.530 after the tree; -0.413 at global route after repair; -2.17 final report; -2.654 (sign-off)
+     - -81.40 (final report)
+     - -1.375 at global route after repair; -0.366 (slow, sign-off)
+     - 178 before repair
+     - 0 after 8 passes (13 min)
+     - -
+   * - s9, s10
+     - bxtr_top
+     - clock gate clones by position, and the gates as tree sinks; judged at the tree and stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - top-eco-2, top-eco-3
+     - bxtr_top
+     - ``make top-eco`` on top-route-6 and -7 (windowed legalization); stopped in the detailed route
+     - -0.377 and -0.832 in the repair's own view
+     - -
+     - +0.050 (shift session), met in the functional round's view
+     - -
+     - 16 to 73 after 54 passes (top-eco-2); 1,410 after 10 (top-eco-3)
+     - -
+   * - top-route-8
+     - bxtr_top
+     - top-route-7 with the layer parasitics fitted to the extraction (variant s11); partial sign-off look-8
+     - -1.068 after the tree; -6.456 at global route after repair; -2.59 final report; -3.564 (sign-off)
+     - -31.47 (final report)
+     - -0.058 (fast, sign-off)
+     - 171 before repair
+     - 0 after 12 passes (15 min)
+     - -
+   * - top-route-9
+     - bxtr_top
+     - top-route-8 with a buffer beside each far partition output, scan outputs too (variant s12); partial sign-off look-9
+     - -1.598 at global route after repair; -1.58 final report; -1.614 (sign-off)
+     - -28.32 (final report)
+     - -2.722 at global route (partition scan input); -0.162 (fast, sign-off)
+     - 135 before repair
+     - 0 after 10 passes (12 min)
+     - -
+   * - top-route-10
+     - bxtr_top
+     - top-route-9 with the scan outputs left unbuffered (variant s13); partial sign-off look-10; its changes are in the flow switched off
+     - -1.432 at global route after repair; -0.98 final report; -1.566 (sign-off)
+     - -7.61 (final report)
+     - -0.134 (fast, sign-off)
+     - 139 before repair
+     - 0 after 8 passes (12 min)
+     - -
+   * - release run (link-signoff-11, top-signoff-10)
+     - both
+     - ``make signoff`` from a clean checkout at ``715bd19``: partition SIGNOFF PASS (29 checks), top SIGNOFF FAIL on the record check with antenna, electrical and slack open; top layout identical to top-route-7
+     - +0.890 (partition); -2.654 (top, slow)
+     - -201.3 (top)
+     - +0.054 (partition); -0.366 (top, slow)
+     - 178 before repair
+     - 0 at both levels (DRC)
+     - 693,262 top cells, 62.55% outside the partitions
 
 .. toctree::
 

@@ -459,3 +459,225 @@ configuration read-back into the register file), hold -0.372 ns at fast,
 149 slew and 52 capacitance pins, port-register skew 0.800 ns and 228
 antenna nets; LVS, gate-level simulation, equivalence, power and IR drop
 pass. top-signoff-8 stays the recorded top.
+
+top-signoff-9 was stopped with the session before its DRC ended; it has
+no DRC result and stays unrecorded.
+
+top-route-7: fanout, chain ends and antennas
+--------------------------------------------
+
+The flow of ``284b44a`` on 8 threads (variant s8): the branches beside and
+below the partitions leave the first stage through one buffer
+(``24766cd``), each top chain starts and ends on a register of the strip's
+ungated tree, and ends on one whose data input no memory or partition
+output reaches within 24 cells (``644a23f``), and the antennas are
+repaired on the global route (``284b44a``).
+
+* Stitching: chain 12 now ends on the time base counter
+  (``u_ctx.u_tick.tick[5]``), chain 13 on the engine's enable, chain 14 on
+  an update event register, chain 15 (hclk) on the second stage of the
+  core synchronizer.
+* Tree: the first stage drives 8 loads. The tree's setup repair ended at
+  -0.530 ns, 1,558 hold buffers; shift-mode session +0.050 ns with 133
+  more.
+* Global route: 178 of overflow before repair; -5.251 ns setup and
+  -2.011 ns hold before repair, -0.413 ns and -1.375 ns after it (hold
+  worst into the gated event FIFO entries' scan inputs, which the tree
+  reaches up to 1.3 ns after their predecessors in the chain).
+* Antennas on the global route: 229 violations, 103 diodes, none left in
+  the flow's check. The first attempt without ``-allow_congestion`` on
+  the repair had not ended its incremental route after 17 minutes and was
+  stopped; the rerun from the shift-mode database is the run of record.
+* Detailed route: 23,132, 5,395, 4,644, 163, 47, 5, 5, 0: clean after 8
+  passes in 13 min.
+* Final report: worst slack -2.17 ns, total -81.40 ns at slow.
+
+A partial sign-off of this layout (look-7: slack, electrical, clocks,
+antenna and parasitics only, ``-D top=s8``, run from the working tree
+before the commits of this flow, whose files it did not read) passes every item of the clocks check: the first stage's
+fanout, port-register skew and clock-pin slew, which top-signoff-8 failed.
+Antenna: 39 nets over the ratio (228 on top-route-6), long Metal4 runs
+into the export registers. Electrical: 171 slew and 60 capacitance pins
+at slow, the worst a partition's read-back output on a detoured wire
+(7.43 ns). Slack: setup -2.654 ns at slow on 292 endpoints
+(``read_select`` into the home vector's update address), hold -0.366 ns
+at slow in both modes (into a gated event FIFO entry's scan input),
+-0.167 ns at fast in func and -0.187 ns at fast in shift. Recovery is
+met. The global route's estimate (-0.413 ns) and the routed result
+(-2.17 ns in the final report, -2.654 ns at sign-off) part by 1.7 to
+2.2 ns on this layout, as the detours of the detailed route around the
+stacked table are not in the guides.
+
+Two clock experiments on the same flow were judged at the tree and
+stopped:
+
+* Clock gate clones (variant s9): each of the four event FIFO gates drives
+  122 registers spread over 3,636 um of the strip. Cloning every gate
+  whose registers spread over 300 um (84 clones, one for each group, on
+  the gate's own clock and enable nets) made the gated registers later
+  and no tighter: 2.392 to 3.768 ns against 2.073 to 3.530 ns, and the
+  capture banks' mean rose from 1.487 to 1.796 ns, since the clones'
+  clock pins hang on the first stage through the fanout buffers, not
+  through a balanced tree.
+* The gates as sinks of the tree (variant s10, the clones kept): the tree
+  builder put the gates on a tree of their own for macros, and the
+  arrivals came out as on s9. Neither is in the flow.
+
+top-eco-2 and top-eco-3: the routed top's repair with windowed legalization
+---------------------------------------------------------------------------
+
+``make top-eco`` (``bc05c04``): the partition's repair scripts on the routed
+top, on sign-off's parasitics of it, with the legalization freeing the
+cells within 10, then 30 um of a changed cell before all of them, nets to
+output ports split, and a partition output's repeater at 15% of the way.
+Run on top-route-6 (top-eco-2, variant s7e, 6 threads, top-signoff-9's
+parasitics) and on top-route-7 (top-eco-3, variant s8e, 4 threads,
+look-7's parasitics):
+
+* Shift-mode session: hold -0.372 to +0.051 ns (113 buffers) on
+  top-route-6, -0.366 to +0.050 ns (100 buffers) on top-route-7.
+* Functional round on top-route-7: 304 pins over a slew or capacitance
+  limit or within 5% of one; repair_design 343 buffers and 165 resized
+  cells, 189 nets split, setup from -2.654 to -0.832 ns in the repair's
+  own view (its margin is 0.5 ns), hold +0.050 ns. Held legalization
+  failed on one overlap again, and the 10 um window legalized it with
+  18,892 cells held: 1,238 cells new, resized or moved, 1,924 nets opened.
+  On top-route-6 the same round went from -2.946 to -0.377 ns with 1,194
+  cells and 1,942 nets.
+* Detailed route: the opened nets started at 24,945 violations on
+  top-route-6 and 27,463 on top-route-7. top-eco-2 fell to 191 after 22
+  passes and then hung between 16 and 73 for 30 more, each pass on its
+  stubborn tiles taking up to 11 minutes; it was stopped after 54 passes
+  (about 100 minutes). top-eco-3 stood at 1,410 after 10 passes and was
+  stopped with it.
+
+So the repair's timing works on sign-off's parasitics, but its routing
+does not end: in a fresh session the incremental global route routes the
+opened nets against a route of its own, not against the detailed wires,
+and the detailed router then has to undo its guides. This is the second
+attempt at a routed repair (after top-eco-1); ``make top-eco`` stays out
+of ``make signoff``.
+
+top-route-8: layer parasitics from the extraction
+-------------------------------------------------
+
+On top-route-7 the global route's estimate and the routed result parted by
+1.7 to 2.2 ns. A least-squares fit of 527 routed nets of top-route-7 (two
+to four pins, 150 um of wire or more) against sign-off's nominal
+extraction gave 0.157, 0.178, 0.199 and 0.200 fF/um on Metal2 to Metal5
+(median error 11%), where the platform's correlation has 0.169, 0.183,
+0.166 and 0.086. 49% of the top's wire runs on Metal5, the only
+horizontal layer over the SRAMs, so each such net was estimated at half
+its capacitance. Variant s11: the flow of top-route-7 with Metal4, Metal5
+and the signal wire average set from the fit (``set_rc.tcl``) in the tree,
+shift-mode and global route stages, 8 threads.
+
+* Tree: repair ended at -1.068 ns (-0.530 on top-route-7), 1,516 hold
+  buffers; shift-mode session +0.050 ns with 130 more.
+* Global route: 171 of overflow; -6.319 ns and -0.836 ns before repair;
+  repair_design 659 buffers on 395 nets (348 on 200 before), the setup
+  repair ended at -1.207 ns in its view, and after its incremental route
+  the estimate read -6.456 ns setup and -0.120 ns hold. Antennas: 235
+  violations, 143 diodes in two rounds, none left.
+* Detailed route: clean after 12 passes in 15 min.
+* Final report: worst slack -2.59 ns, total -31.47 ns (-81.40 on
+  top-route-7).
+
+Its partial sign-off (look-8, the same groups as look-7, ``-D top=s11``):
+43 slew and 10 capacitance pins at slow (171 and 60 on top-route-7);
+setup -3.564 ns on 109 endpoints, 66.05 ns in all (292 endpoints and
+201.3 ns on top-route-7); hold -0.053 ns at slow and -0.058 ns at fast in
+func (into the table's write data), -0.179 ns at fast in shift (the word
+bus inputs of partition 2); 49 antenna nets; clocks fails on 6 hclk
+register clock pins at 245 ps of slew at typical. The worst setup path is
+partition 0's read-back bit ``cfg_rdata[3]`` into the register file: the
+partition's output pin drives 860 um of wire to a repeater that the
+placement's repair put beside the loads, 8.76 ns of slew at slow.
+
+top-route-9 and -10: a buffer beside each far partition output
+--------------------------------------------------------------
+
+On top-route-8 the worst path was a partition output pin driving 860 um of
+wire. Variant s12: top-route-8's flow and a ``sg13g2_buf_4`` beside each
+partition output pin whose farthest load lies over 300 um away, placed
+after global placement (``link_out_buffers.tcl``): 341 buffers, legalized
+without trouble. Global route (135 of overflow): -2.983 ns setup before
+repair (-6.319 on top-route-8), -1.598 ns after it, but hold -2.722 ns at
+``u_link1/scan_in[0]``: the buffered scan chain between two partitions,
+which the hold repair did not mend. Detailed route clean after 10 passes
+(12 min); final report -1.58 ns, total -28.32 ns. Its partial sign-off
+(look-9): setup -1.614 ns on 195 endpoints, 26 slew and 8 capacitance
+pins, hold -0.162 ns at fast, 53 antenna nets, one clk_stat register
+clock pin at 252 ps at typical.
+
+Variant s13 (top-route-10): the same with the partitions' scan outputs left
+unbuffered (335 buffers). Global route 139 of overflow, -1.432 ns setup
+and -0.001 ns hold after repair; antennas 130 diodes in two rounds;
+detailed route clean after 8 passes (12 min); final report -0.98 ns, total
+-7.61 ns. Its partial sign-off (look-10, ``-D top=s13``):
+
+* setup -1.566 ns on 120 endpoints, 33.38 ns in all (release run: -2.654
+  ns on 292, 201.3 ns), now inside the home vector's encoder
+  (``free_mark`` into ``free_lowest``);
+* hold -0.049 ns at slow in func (the table's write data), -0.134 ns at
+  fast in both modes (a gated event FIFO entry's scan input);
+* 20 slew and 5 capacitance pins at slow (171 and 60);
+* 54 antenna nets (39);
+* clocks fails: 6 clk_stat register clock pins at 279 ps of slew at
+  typical, where the release run's clocks check passes.
+
+top-route-10 is better on every timing and electrical figure but worse on
+antennas and the clocks check, and has had no whole sign-off. Its two
+changes are in the flow switched off (``TOP_RC_FIT = 0``,
+``LINK_OUT_REACH = 0``), so that the flow of record stays that of the
+release run; ``TOP_RC_FIT=1 LINK_OUT_REACH=300`` on the command line
+gives top-route-10.
+
+The stricter antenna deck
+-------------------------
+
+The kit's antenna deck with diodes not counted (the stricter copy that
+``signoff help closing`` gives) on the release run's top GDS, partitions
+and SRAMs merged: 16 min, 3.5 GB. 115 gates over the ratio of 200 on some
+layer (4 on Metal2, 20 on Metal3, 109 on Metal4, the rest above), 93 of
+them over 220 and 53 over 300, the highest 568; 48 of the 115 lie in the
+partition row, where the partitions' own nets and their pins meet the
+top's wires. Sign-off's antenna check on the same layout finds 39 nets.
+
+Release run: ``make signoff`` from a clean checkout at ``715bd19``
+-----------------------------------------------------------------
+
+A fresh clone at ``715bd19`` with an empty build folder, ``make signoff
+JOBS=8`` (a first start with ``make -j2`` stopped at once: the flow's own
+makefile is not safe to run in parallel from an empty folder). Partition
+to GDS and views 25 min, its sign-off (link-signoff-11) 15 min, top to
+GDS 35 min, top sign-off (top-signoff-10) 55 min, most of it DRC: about
+2 h 15 min in all.
+
+* link-signoff-11: SIGNOFF PASS, 29 checks, the figures of link-signoff-9.
+  The rebuilt partition's netlist, Liberty views, LEF and DEF are
+  identical (by digest) to those the top was built on.
+* The top: its netlist and DEF are identical (by digest) to top-route-7's,
+  the global route repeating its figures (-0.413 and -1.375 ns after
+  repair) and the detailed route its passes.
+* top-signoff-10: SIGNOFF FAIL. 26 checks pass (design, size, structure,
+  crossings, equivalence, placement, bench, grid, parasitics, corners,
+  coverage, routing, constraints, clocks, SDC, exceptions, RTL, power
+  56.64 mW, macros, gate-level simulation 24 of 24, IR drop 0.159%, LVS,
+  mutants, DRC, goals); antenna (39 nets), electrical (171 slew and 60
+  capacitance pins) and slack (setup -2.654 ns, hold -0.366 ns) are open
+  under their pending rows; record failed, since ``runs/signoff.csv``
+  held top-signoff-8's setup, hold and excepted endpoints. make stopped
+  there, so the own checks were run by hand in the same clone with the
+  commands of ``make own-checks``: four-state PASS (the dividers' phase as
+  before, every scan port known after reset), scan shift PASS at both
+  levels, flat timing FAIL (clk_port to clk_core setup -2.288 ns at slow,
+  partition 0's read-back into the register file; clk_core to clk_stat
+  -0.021 ns at slow from scan input 14), clock report FAIL (clk_core
+  insertion 4.189 ns, clk_stat 4.302 ns, crossing skews 0.813 and 1.438
+  ns at slow), area report FAIL (starting utilization 54.39% against
+  52 +- 1.5).
+* The record was renewed from this layout (``signoff run --only
+  slack,exceptions,constrained --record``, ``6fa13c6``) and the top's
+  whole sign-off run again on the same layout at that commit
+  (top-signoff-11, its own output folder).
