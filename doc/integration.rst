@@ -173,9 +173,13 @@ Timing across the related clocks
 
 Worst slack in ns from flat timing across the hierarchy (both levels'
 final netlists and sign-off parasitics in one session per mode and corner)
-on the routed top of run top-route-5 and the partition of run
-link-signoff-9. Every pair meets in both directions, although the top
-itself is not signed off (its setup misses lie inside ``clk_core``).
+on the layouts of the clean ``make signoff`` run at ``715bd19`` (top
+top-signoff-10, partition link-signoff-11). Two directions miss at slow in
+the functional mode: ``clk_port`` to ``clk_core`` on partition 0's
+read-back bit ``cfg_rdata[8]`` into the register file (a partition output
+on a long wire, runs/top-route.rst), and ``clk_core`` to ``clk_stat`` on
+the path from the scan input port of chain 14 into its first register.
+The top is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -188,63 +192,65 @@ itself is not signed off (its setup misses lie inside ``clk_core``).
      - shift, fast
    * - ``clk_core`` to ``clk_port``
      - setup / hold
-     - 0.133 / 1.419
-     - 2.925 / 0.511
-     - 31.605 / 1.618
-     - 36.131 / 0.590
+     - 0.296 / 1.219
+     - 2.983 / 0.417
+     - 31.697 / 1.405
+     - 36.076 / 0.488
    * - ``clk_port`` to ``clk_core``
      - setup / hold
-     - 0.033 / 1.141
-     - 3.446 / 0.418
-     - 30.949 / 0.960
-     - 35.794 / 0.347
+     - -2.288 / 1.040
+     - 3.392 / 0.363
+     - 28.616 / 0.871
+     - 34.830 / 0.299
    * - ``clk_core`` to ``clk_stat``
      - setup / hold
-     - 0.583 / 1.231
-     - 2.696 / 0.483
-     - 32.316 / 1.522
-     - 36.028 / 0.596
+     - -0.021 / 1.162
+     - 2.433 / 0.445
+     - 31.911 / 1.442
+     - 36.261 / 0.549
    * - ``clk_stat`` to ``clk_core``
      - setup / hold
-     - 0.301 / 1.168
-     - 3.186 / 0.370
-     - 31.989 / 0.904
-     - 36.508 / 0.268
+     - 0.127 / 1.038
+     - 3.705 / 0.329
+     - 31.985 / 0.783
+     - 36.513 / 0.235
    * - ``clk_stat`` to ``exp_clk``
      - setup / hold
-     - 13.562 / 2.083
-     - 17.077 / 0.988
-     - 16.996 / 2.048
-     - 20.535 / 0.978
+     - 14.565 / 2.424
+     - 17.446 / 1.049
+     - 17.999 / 2.389
+     - 20.904 / 1.039
    * - ``exp_clk`` to ``clk_stat``
      - setup / hold
-     - 7.507 / 1.916
-     - 15.248 / 0.517
-     - 10.941 / 1.882
-     - 18.707 / 0.507
+     - 6.564 / 2.355
+     - 14.981 / 0.682
+     - 9.998 / 2.321
+     - 18.440 / 0.672
 
 Divider phase
 -------------
 
-The four-state simulation of the final netlists of top-route-5 and
-link-signoff-9 resets the block from power-on and with ``rst_n`` asserted
-in each of the four phases of ``clk_stat``. In all five cases ``exp_clk``
-first rises 3 ``clk_core`` edges after the synchronized release of
-``rst_n``, with ``clk_port`` and ``clk_stat`` alike, so the dividers take
-the same phase after every reset. The same run fails on another check:
-``scan_out[12]`` is unknown after reset until the table sweep ends, because
-its chain ends on a register that loads the table's read data (runs
-own-checks record).
+The four-state simulation of the final netlists of the same run resets
+the block from power-on and with ``rst_n`` asserted in each of the four
+phases of ``clk_stat``. In all five cases ``exp_clk`` first rises 3
+``clk_core`` edges after the synchronized release of ``rst_n``, with
+``clk_port`` and ``clk_stat`` alike, so the dividers take the same phase
+after every reset. The run passes: every control output and every scan
+port is known from the end of the first reset on.
 
 Not yet checked
 ---------------
 
-The top is not signed off (top-signoff-8 leaves setup -1.486 ns, recovery
--1.805 ns, small hold misses, 123 slew and 59 capacitance pins, the clocks
-check, 224 antenna nets and one crossing open; see the README), so the
-hand-off views are not built from a signed-off top and none is released.
-``scripts/handoff.sh`` built every view of both levels once from the final
-layouts of top-route-5 and link-signoff-10 (the timing views of each level
-written one corner a session), with a manifest that gives each file's
-digest and its level's sign-off verdict (bxtr_top FAIL, bxtr_link PASS).
-The stricter antenna deck has not been run on a top GDS.
+The top is not signed off (the release run's top-signoff-10 leaves setup
+-2.654 ns, hold -0.366 ns, 171 slew and 60 capacitance pins and 39
+antenna nets open; see the README), so the hand-off views are not built
+from a signed-off top and none is released. ``make top-abstract`` and
+``scripts/handoff.sh`` built every view of both levels from the release
+run's layouts in its clone (the top's timing views written one corner a
+session, the partition's by the run itself), with a manifest that gives
+each file's digest and its level's sign-off verdict: bxtr_link PASS,
+bxtr_top FAIL (top-signoff-10, whose only failure outside the pending rows
+was the stale record). The manifest names ``6fa13c6``, the commit of the
+clone when the views were written, which changes only the record. The
+stricter antenna deck, run on the release run's top GDS, finds 115 gates
+over the ratio (runs/top-route.rst).

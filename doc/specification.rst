@@ -714,18 +714,22 @@ own shift constraints assume.
 
 The tree builder works between scripted stages. One buffer below the
 ``clk_core`` pin carries every ``clk_core`` load, so the dividers, the bypass
-cells and the tree leave one point. The ``clk_port`` and ``rx_wclk`` trunks,
-the roots of ``clk_stat`` and ``hclk``, and repeater chains to registers that
-placement leaves beside or below the partition row are placed by script on
-free sites. After the tree, chains of delay stages bring the ``clk_core``
+cells and the tree leave one point; it drives eight loads, the kit's fanout
+limit, since the repeater chains to registers that placement leaves beside
+or below the partition row share one buffer of their own. The ``clk_port``
+and ``rx_wclk`` trunks, the roots of ``clk_stat`` and ``hclk``, and those
+repeater chains are placed by script on free sites. After the tree, chains of delay stages bring the ``clk_core``
 and ``clk_stat`` trees toward the partition flops, as far as the latest top
 register allows, and each synchronized reset gets a buffered tree of at most
 8 loads a buffer.
 
-This tree does not yet meet these budgets (see the top-clock run record). The
-trunk takes 1.7 to 1.9 ns, the gated entries of the statistics event FIFO
-spread the ``clk_core`` tree to 3.4 ns, and the partition flops sit about
-0.7 ns after the capture banks.
+This tree does not yet meet these budgets. On the release run's layout
+(runs/top-route.rst) the ``clk_core`` registers reach 4.189 ns and the
+``clk_stat`` registers 4.302 ns at slow, the latest at the gated entries of
+the statistics event FIFO, whose four gates each drive 122 registers
+spread over the whole strip, and the crossing skews are 0.813 and 1.438 ns;
+the ``clk_port``, ``rx_wclk`` and ``hclk`` figures are met. Sign-off's own
+clock checks (clock-pin slew, fanout, port-register skew) pass.
 
 Table read path
 ~~~~~~~~~~~~~~~
@@ -865,7 +869,12 @@ Scan chains are stitched after synthesis at each level and do not mix
 functional clock domains, so no lockup latches are needed. Each partition has
 three chains (two of ``clk_port`` flops and one of ``rx_wclk`` flops), and the
 top has four (two of ``clk_core``, one of ``clk_stat`` and one of ``hclk``).
-Within a domain the flops are split evenly between its chains. The numbering
+Within a domain the flops are split evenly between its chains. A top
+chain starts and ends on a register of its clock's ungated tree in the
+strip, so that its port registers arrive with the clock's mean, and ends
+on one that has a reset, feeds no other clock and reads no memory or
+partition output within 24 cells, so that its scan port is known once
+reset has acted. The numbering
 of the 16 chains at the top ports is given in the Top-level ports table of
 :doc:`interface`. The scan ports of both levels are declared in the RTL, with
 outputs tied low until stitching.
