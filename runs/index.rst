@@ -475,6 +475,15 @@ the run did not reach. The record of each run follows the table.
      - 178 before repair
      - 0 at both levels (DRC)
      - 693,262 top cells, 62.55% outside the partitions
+   * - top-signoff-11
+     - bxtr_top
+     - whole sign-off of the release run's top at ``6fa13c6`` (record renewed): SIGNOFF OPEN, 27 checks passed, antenna, slack and electrical open
+     - -2.654 (slow)
+     - -201.3
+     - -0.366 (slow)
+     - -
+     - 0 (DRC)
+     - 693,262
 
 .. toctree::
 

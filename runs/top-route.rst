@@ -680,4 +680,6 @@ GDS 35 min, top sign-off (top-signoff-10) 55 min, most of it DRC: about
 * The record was renewed from this layout (``signoff run --only
   slack,exceptions,constrained --record``, ``6fa13c6``) and the top's
   whole sign-off run again on the same layout at that commit
-  (top-signoff-11, its own output folder).
+  (top-signoff-11, its own output folder): SIGNOFF OPEN, 27 checks
+  passed (record among them), antenna, slack and electrical open under
+  their pending rows with top-signoff-10's figures, DRC clean again.
