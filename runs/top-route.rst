@@ -683,3 +683,50 @@ GDS 35 min, top sign-off (top-signoff-10) 55 min, most of it DRC: about
   (top-signoff-11, its own output folder): SIGNOFF OPEN, 27 checks
   passed (record among them), antenna, slack and electrical open under
   their pending rows with top-signoff-10's figures, DRC clean again.
+
+top-route-11: the home vector held in the strip
+-----------------------------------------------
+
+On top-route-10 the worst setup path ran inside the home vector's search
+for the lowest free entry, from ``free_mark[251]`` to ``free_lowest[3]``:
+its cells stood from y = 45 to 1,077 um down the channel west of
+partition 0 and along the rows south of it, and its last gates were
+``o21ai_1`` and ``nand4_1`` cells driving 93 and 127 fF of wire (1.19 and
+1.96 ns at slow), which the global route's repair did not buffer (it
+stopped at -1.019 ns on that endpoint after 565 moves). At global
+placement 166 of the strip's cells were in the west channel and 104 home
+registers in the south rows; the registers that feed and read the home
+vector (the queue, the descriptor and sweep logic) lie around (900, 1400)
+um, west of and under C1. The strip's rows hold its movable cells at 41%
+on average against the placer's target of 0.45, so the placer spreads
+about 2,600 cells (45,000 um2) into the rows beside and below the
+partitions, and the home vector, loosely tied to the rest, went there.
+
+Variant s14: top-route-10's flow with the home vector's 275 registers held
+during global placement in a region of 151 by 257 um between S1 and
+partition 0's north pin group (``HOME_REGION_DENSITY = 0.45``), 8
+threads. The home vector stayed in it (x 699 to 834, y 1,322 to 1,555
+um), but the spill went elsewhere: a tenth of the queue's registers below
+y = 562 um, of the descriptor logic below 594 um, of the tick counter
+below 277 um. The tree's repair started at -21.937 ns on 857 endpoints
+(top-route-10: -8.919 ns on 767) and the run was stopped in the tree
+stage. Its tree stage did show the new inner-net step (below) at work: 45
+leaf buffers.
+
+top-route-12: the strip only during global placement
+-----------------------------------------------------
+
+Variant s15: top-route-11's flow, and the rows beside and below the
+partition row taken out during global placement and put back after it
+(``GPL_STRIP_ONLY = 1``, ``channel_rows.tcl``; 668 rows), with the 220
+buffers of the south edge's ports put back beside their pins afterwards,
+and ``PLACE_DENSITY = 0.50`` (the placer raised it to 0.52 for the free
+area that was left). Every unit then stood in the strip. The tree's
+repair started at -7.524 ns on 754 endpoints and ended at -0.452 ns (at a
+clock gate's enable of the event FIFO), against -1.087 ns on top-route-10.
+But global routing overflowed 8,816 at its 20th iteration (top-route-10:
+178), two thirds of it in the arbiter and export regions (x 2,000 to
+2,800 um, y 1,200 to 1,800 um), which the denser strip crowded, and 564
+at the export port, whose 70 port buffers now stood in the 40 um foot of
+the channel between partitions 1 and 2. The run was stopped in global
+routing. Both switches stay in the flow, off.

@@ -44,4 +44,33 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
-puts "rows taken out: [llength $::channel_rows] in the channels, [llength $::band_rows] above partitions 1 and 2"
+set mouth_rows [llength $::band_rows]
+
+# With the rows beside and below the partition row, the placer spread the
+# strip's logic into them: the home vector went 500 to 1,000 um down the
+# west channel and along the south rows (top-route-10), and with the home
+# vector held in the strip, parts of the queue and descriptor logic went
+# there instead (top-route-11). With GPL_STRIP_ONLY = 1 those rows are out
+# during global placement too, so that only the strip and the channel feet
+# take logic, and come back after it for the port buffers, diodes and
+# repair buffers (post_global_place.tcl, which also puts the south ports'
+# buffers back beside their pins).
+set side_rows 0
+if {[info exists ::env(GPL_STRIP_ONLY)] && $::env(GPL_STRIP_ONLY) == 1} {
+  lassign [lindex $outlines 0] row_left row_bottom
+  lassign [lindex $outlines 3] x0 y0 row_right row_top
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set south [expr {[$box yMax] <= $row_bottom}]
+    set side [expr {[$box yMin] >= $row_bottom && [$box yMax] <= $row_top &&
+      ([$box xMax] <= $row_left || [$box xMin] >= $row_right)}]
+    if {$south || $side} {
+      lassign [$row getOrigin] x y
+      lappend ::band_rows [list [$row getName] [$row getSite] $x $y [$row getOrient] \
+        [$row getSiteCount] [$row getSpacing]]
+      odb::dbRow_destroy $row
+      incr side_rows
+    }
+  }
+}
+puts "rows taken out: [llength $::channel_rows] in the channels, $mouth_rows above partitions 1 and 2, $side_rows beside and below the partitions"

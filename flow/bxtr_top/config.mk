@@ -76,6 +76,13 @@ export SRAM_HALO = 4
 export ARBITER_PLACE = mouth
 export GROUP_REGION_WIDTH = 530
 export ARBITER_REGION_WIDTH = 800
+# The home vector's registers in a region west of the context table during
+# global placement (floorplan.tcl) at this density; 0 leaves them to the
+# placer.
+export HOME_REGION_DENSITY ?= 0
+# table: between S1 and partition 0's north pins, west of the table;
+# band: the east end of the band between S1 and S0
+export HOME_REGION_PLACE ?= table
 export GROUP_REGION_DENSITY = 0.45
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
@@ -91,6 +98,9 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_fixed_cells.tcl
+# With 1, the rows beside and below the partition row are out during global
+# placement (channel_rows.tcl), so that the strip's logic stays in the strip.
+export GPL_STRIP_ONLY ?= 0
 # The placement improver moves members of the arbiter and export regions out
 # of them (DPL-0008), which the legalizer alone does not.
 export ENABLE_DPO = 0
@@ -131,6 +141,10 @@ export CTS_CLUSTER_DIAMETER = 60
 # the pin and its last flop (5 in a row on the first level), at 0.1 to 0.25 ns
 # each. A buf_16 drives 300 um of wire with a sharp edge.
 export CTS_BUF_DISTANCE = 300
+# Registers on a tree net that also drives tree buffers and spreads over
+# more than this (um) get leaf buffers of their own (post_cts.tcl); 0
+# leaves them.
+export CLOCK_INNER_SPAN ?= 0
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
@@ -172,6 +186,8 @@ export GRT_REPAIR_ITERATIONS = 300
 # diode nets accepts congestion; without that it had not ended after 17
 # minutes, as earlier (450 diodes, 15 minutes) when the repair was left out.
 export SKIP_ANTENNA_REPAIR = 0
+# the ratio margin (percent) of that repair
+export GRT_ANTENNA_MARGIN ?= 20
 export SETUP_SLACK_MARGIN = 0.2
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -174,3 +174,38 @@ if {$::env(ARBITER_PLACE) eq "mouth"} {
   place_group export u_export.* $channel_left [expr {$link_top + $band}] $group_width $group_density
   place_group arbiter u_arb.* $channel_left $core_top $arbiter_width $group_density top
 }
+
+# The home vector (the free marks of the context table's entries and the
+# search for the lowest free one) has no SRAM or port of its own to hold
+# it, and the global placer pushed its registers into the channels west
+# and south of partition 0 (x 10 to 200 um, y 22 to 830 um on top-route-10),
+# 500 to 1,000 um from the queue, descriptor and sweep logic around
+# (900, 1400) that feeds and reads it: its search missed setup by 1.566 ns
+# across that distance. With HOME_REGION_DENSITY above 0, its registers are
+# held during global placement in a box west of the context table, between
+# S1 and partition 0's north pin group, at that density.
+# HOME_REGION_PLACE = band puts the box instead at the east end of the band
+# between S1 and S0, against the table's west side.
+if {$::env(HOME_REGION_DENSITY) > 0} {
+  set halo $::env(SRAM_HALO)
+  if {$::env(HOME_REGION_PLACE) eq "band"} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+      if {[string match u_ctx.u_home.* [$inst getName]]} {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      }
+    }
+    set home_bottom [expr {[[$sram(s1) getBBox] yMax] / double($dbu) + $halo}]
+    set home_top [expr {[[$sram(s0) getBBox] yMin] / double($dbu) - $halo}]
+    set home_right [expr {[[$sram(s1) getBBox] xMax] / double($dbu)}]
+    set width [expr {ceil($area / ($::env(HOME_REGION_DENSITY) * ($home_top - $home_bottom)) / $track) * $track}]
+    place_group home u_ctx.u_home.* [snap [expr {$home_right - $width}] $track] \
+      [expr {ceil($home_bottom / 0.42) * 0.42}] $width $::env(HOME_REGION_DENSITY)
+  } else {
+    set home_left [expr {[[$sram(s1) getBBox] xMax] / double($dbu) + $halo}]
+    set home_right [expr {$link_left(0) + $group_left - 2.0}]
+    place_group home u_ctx.u_home.* [snap $home_left $track] [expr {$link_top + $band}] \
+      [snap [expr {$home_right - $home_left}] $track] $::env(HOME_REGION_DENSITY)
+  }
+}

@@ -61,7 +61,7 @@ if {![env_var_equals SKIP_INCREMENTAL_REPAIR 1]} {
 # the incremental routes above do: without that it had not ended after 17
 # minutes (top-route-7).
 if {![env_var_equals SKIP_ANTENNA_REPAIR 1]} {
-  repair_antennas -iterations 5 -ratio_margin 20 -allow_congestion
+  repair_antennas -iterations 5 -ratio_margin $::env(GRT_ANTENNA_MARGIN) -allow_congestion
   check_placement -verbose
   check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 }

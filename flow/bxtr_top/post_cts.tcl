@@ -256,6 +256,54 @@ foreach net [$block getNets] {
 }
 puts "leaf nets split by position: $split_leaves"
 
+# registers on inner nets
+# The tree builder hangs a register now and then on a net of its upper
+# levels, among the tree buffers that the net drives, and such a net can
+# cross the strip: on top-route-10 one clk_stat net ran 1.3 mm from its
+# buffer to u_stat.read_event[42], with 279 ps of slew at its clock pin.
+# Where a net drives tree buffers and registers and spreads over more than
+# CLOCK_INNER_SPAN um, its registers get leaf buffers of their own beside
+# them, grouped by position as above. 0 leaves them.
+set inner 0
+if {$::env(CLOCK_INNER_SPAN) > 0} {
+  set inner_limit [expr {$::env(CLOCK_INNER_SPAN) * $dbu}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set buffers 0
+    set placed {}
+    set all {}
+    foreach iterm [input_loads $net] {
+      set master [[[$iterm getInst] getMaster] getName]
+      lassign [$iterm getAvgXY] found x y
+      lappend all [list $iterm $x $y]
+      if {[string match sg13g2_buf_* $master]} {
+        incr buffers
+      } elseif {[string match sg13g2_*df* $master]} {
+        lappend placed [list $iterm $x $y]
+      }
+    }
+    if {!$buffers || ![llength $placed]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {[span [concat $all [list [list $driver $driver_x $driver_y]]]] <= $inner_limit} continue
+    set index 0
+    foreach group [local_groups $placed [expr {60 * $dbu}]] {
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+      set leaf [new_buffer [[$driver getInst] getMaster] [[$driver getInst] getName]_inner$index \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net]
+      $leaf setSigType CLOCK
+      foreach entry $group {
+        move_load [lindex $entry 0] $leaf
+      }
+      incr index
+      incr inner
+    }
+  }
+}
+puts "leaf buffers for registers on inner nets: $inner"
+
 # fanout of the tree
 # The tree builder can leave more than the kit's 8 loads on a tree buffer
 # (16 on the hclk root). Such loads are split by position under new

@@ -7,7 +7,28 @@ foreach spec $::band_rows {
   lassign $spec name site x y orient sites spacing
   odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
 }
-puts "rows restored above partitions 1 and 2: [llength $::band_rows]"
+puts "rows restored above partitions 1 and 2 (and beside and below the partitions): [llength $::band_rows]"
+
+# Without rows below the partitions during global placement, the buffers of
+# the south edge's ports were placed in the strip; each goes back beside its
+# pin, for the legalizer to place in the rows below the partitions.
+if {[info exists ::env(GPL_STRIP_ONLY)] && $::env(GPL_STRIP_ONLY) == 1} {
+  set core_bottom [[$block getCoreArea] yMin]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$bterm getFirstPinLocation] found px py
+    if {!$found || $py > $core_bottom} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      $inst setLocation [expr {$px - [[$inst getMaster] getWidth] / 2}] $core_bottom
+      incr moved
+    }
+  }
+  puts "south port buffers put back beside their pins: $moved"
+}
 
 # The arbiter and export regions hold their registers together during global
 # placement only. Their combinational cells belong to no group and were
