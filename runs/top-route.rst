@@ -730,3 +730,29 @@ But global routing overflowed 8,816 at its 20th iteration (top-route-10:
 at the export port, whose 70 port buffers now stood in the 40 um foot of
 the channel between partitions 1 and 2. The run was stopped in global
 routing. Both switches stay in the flow, off.
+
+top-route-13: leaf buffers for registers on inner clock nets
+------------------------------------------------------------
+
+top-route-10 failed the clocks check on six clk_stat register clock pins
+(279 ps at typical): the tree builder had hung ``u_stat.read_event[42]``
+on a level-5 net among three tree buffers, a net that ran 1,288 um from
+its buffer. Its tree stage had seven such nets over 150 um with a register
+on them (242 to 1,288 um). Variant s16: top-route-10's flow (fit and
+partition output buffers on) with a leaf buffer beside the registers of
+every clock net that also drives tree buffers and spreads over 150 um
+(``CLOCK_INNER_SPAN = 150``, 16 buffers), the antenna repair's margin at
+50% (``GRT_ANTENNA_MARGIN``), and a hold margin of 0.08 ns
+(``HOLD_SLACK_MARGIN``; 0.03 left -0.049 and -0.134 ns at sign-off on
+top-route-10), 8 threads.
+
+The step also put the clock generator's divider registers, which hang on
+the first stage of clk_core, behind a buffer of their own: clk_port and
+clk_stat then left 0.12 ns after clk_core, the tree's hold repair needed
+2,320 buffers (1,548 on top-route-10), and the global route's hold repair
+stopped at -1.861 ns into the statistics registers (a gated event FIFO
+entry to ``u_stat.read_event[103]``). Setup after the global route's
+repair read -1.169 ns (-1.432 on top-route-10); the antenna repair on the
+global route, at its wider margin, left 0 of 291 (259 jumpers, 169
+diodes). The run was stopped after global routing, and the step now
+leaves the clock generator's registers alone (variant s18).

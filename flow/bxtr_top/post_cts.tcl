@@ -263,7 +263,10 @@ puts "leaf nets split by position: $split_leaves"
 # buffer to u_stat.read_event[42], with 279 ps of slew at its clock pin.
 # Where a net drives tree buffers and registers and spreads over more than
 # CLOCK_INNER_SPAN um, its registers get leaf buffers of their own beside
-# them, grouped by position as above. 0 leaves them.
+# them, grouped by position as above. The clock generator's registers (the
+# dividers on the first stage) keep their place: behind a buffer of their
+# own, clk_port and clk_stat left 0.12 ns after clk_core, and hold into
+# the statistics registers missed by 1.9 ns (top-route-13). 0 leaves them.
 set inner 0
 if {$::env(CLOCK_INNER_SPAN) > 0} {
   set inner_limit [expr {$::env(CLOCK_INNER_SPAN) * $dbu}]
@@ -280,7 +283,8 @@ if {$::env(CLOCK_INNER_SPAN) > 0} {
       lappend all [list $iterm $x $y]
       if {[string match sg13g2_buf_* $master]} {
         incr buffers
-      } elseif {[string match sg13g2_*df* $master]} {
+      } elseif {[string match sg13g2_*df* $master] &&
+                ![string match u_clkgen.* [[$iterm getInst] getName]]} {
         lappend placed [list $iterm $x $y]
       }
     }
