@@ -484,7 +484,51 @@ the run did not reach. The record of each run follows the table.
      - -
      - 0 (DRC)
      - 693,262
-
+   * - top-route-11
+     - bxtr_top
+     - top-route-10 with the home vector's registers held in the strip during global placement (variant s14); stopped at the tree: the queue spilled into the channels instead
+     - -21.937 at the tree's repair start (-8.919 on top-route-10)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - top-route-12
+     - bxtr_top
+     - top-route-11 with the rows beside and below the partitions out during global placement at a density of 0.52 (variant s15); stopped in global routing
+     - -0.452 after the tree's repair
+     - -
+     - -0.233 after the tree (shift session +0.051)
+     - 8,816 at the 20th iteration (178 on top-route-10)
+     - -
+     - -
+   * - top-route-13
+     - bxtr_top
+     - top-route-10 with leaf buffers for registers on inner clock nets, antenna margin 50%, hold margin 0.08 (variant s16); stopped after global routing: the step had moved the dividers
+     - -1.169 at global route after repair
+     - -
+     - -1.861 at global route after repair
+     - -
+     - -
+     - -
+   * - top-route-14
+     - bxtr_top
+     - top-route-13 with the clock generator's registers left on the first stage (variant s18); partial sign-off look-14; the flow of record
+     - -2.677 at global route after repair; -2.290 (sign-off)
+     - -72.56 (sign-off)
+     - -0.102 (fast, sign-off)
+     - -
+     - 0 after 13 min
+     - -
+   * - top-route-15
+     - bxtr_top
+     - top-route-14 with the hold margin at 0.03 (variant s19); stopped after global routing
+     - -2.766 at global route after repair
+     - -95.06
+     - -0.336 at global route after repair
+     - -
+     - -
+     - -
 .. toctree::
 
    link-place-1

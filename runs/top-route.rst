@@ -756,3 +756,40 @@ repair read -1.169 ns (-1.432 on top-route-10); the antenna repair on the
 global route, at its wider margin, left 0 of 291 (259 jumpers, 169
 diodes). The run was stopped after global routing, and the step now
 leaves the clock generator's registers alone (variant s18).
+
+top-route-14 and -15: the flow of record
+----------------------------------------
+
+Variant s18: top-route-13's flow with the inner-net step leaving the clock
+generator's registers on the first stage, 8 threads (the command line
+``TOP_RC_FIT=1 LINK_OUT_REACH=300 CLOCK_INNER_SPAN=150
+GRT_ANTENNA_MARGIN=50 HOLD_SLACK_MARGIN=0.08``, now the flow's defaults).
+
+* Tree: 15 leaf buffers for registers on inner nets; repair ended at
+  -1.043 ns setup and +0.080 ns hold (1,774 hold buffers, 1,548 on
+  top-route-10); shift-mode session +0.051 ns with 340 more.
+* Global route: -6.579 ns and -1.101 ns before repair; repair_design 508
+  buffers on 330 nets; the setup repair stopped at -2.673 ns on C1's read
+  data into ``u_ctx.u_queue.read_c1[26]``, the hold repair at -0.287 ns
+  on a gated event FIFO entry's scan input (RSZ-0064); after the
+  incremental route -2.677 and -0.273 ns. Antennas: 297 violations, 273
+  jumpers and 193 diodes, none left at the repair's own count.
+* Detailed route clean in 13 minutes; final report setup TNS -22.34 ns.
+
+Its partial sign-off (look-14, ``-D top=s18``, the groups of look-10):
+
+* setup -2.290 ns on 164 endpoints, 72.56 ns in all (top-route-10: -1.566
+  ns on 120, 33.38 ns; the release run: -2.654 ns on 292, 201.3 ns);
+* hold -0.012 ns at slow in func, -0.102 ns at fast in both modes,
+  -0.004 ns at slow in shift (release run: -0.366 ns at slow);
+* 21 slew and 6 capacitance pins at slow (release run: 171 and 60);
+* 54 antenna nets (39), the widened margin on the global route changing
+  nothing at sign-off;
+* clocks passes: no register clock pin over 150 ps.
+
+Variant s19, the same with the hold margin at 0.03 ns, read -2.766 ns
+setup (total -95.06 ns) and -0.336 ns hold after the global route's
+repair, both worse than s18's, and was stopped there. top-route-14's flow
+is the flow of record for the next release run; the top's record
+(``runs/signoff.csv``) was renewed from its layout (``--record`` on size,
+placement, routing, power, slack, constrained and exceptions).

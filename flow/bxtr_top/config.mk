@@ -118,8 +118,9 @@ export SCAN_BAND = 20
 export SCAN_END_DEPTH = 24
 # A partition output whose loads lie farther than this (um) from its pin
 # is buffered beside the pin after global placement (link_out_buffers.tcl);
-# 0 leaves them (see TOP_RC_FIT above).
-export LINK_OUT_REACH ?= 0
+# 0 leaves them. On top-route-8 partition 0's read-back bits drove 860 um
+# of wire from the pin, 8.76 ns of slew at slow (runs/top-route.rst).
+export LINK_OUT_REACH ?= 300
 export LINK_OUT_BUFFER = sg13g2_buf_4
 
 # clock tree
@@ -129,12 +130,10 @@ export LINK_OUT_BUFFER = sg13g2_buf_4
 # read again on the built tree.
 # Layer parasitics of the tree, shift-mode and global route stages
 # (set_rc.tcl). With TOP_RC_FIT = 1, Metal4, Metal5 and the signal average
-# are taken from a fit to sign-off's extraction; that and LINK_OUT_REACH =
-# 300 gave top-route-10 (setup -1.566 ns, 20 slew pins, but 6 clock pins
-# over the slew limit and 54 antenna nets), which has not been through a
-# whole sign-off, so both stay off here.
+# are taken from a fit to sign-off's extraction, which reads Metal5 at 0.200
+# fF/um where the platform has 0.086; 0 keeps the platform's values.
 export TOP_SET_RC = $(TOP_FLOW)/set_rc.tcl
-export TOP_RC_FIT ?= 0
+export TOP_RC_FIT ?= 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 # With a buffer every 100 um, the clk_core tree put 20 buf_16 stages between
@@ -143,8 +142,9 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 300
 # Registers on a tree net that also drives tree buffers and spreads over
 # more than this (um) get leaf buffers of their own (post_cts.tcl); 0
-# leaves them.
-export CLOCK_INNER_SPAN ?= 0
+# leaves them. Left, six clk_stat register clock pins had 279 ps of slew
+# (top-route-10).
+export CLOCK_INNER_SPAN ?= 150
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
@@ -153,7 +153,9 @@ export CLOCK_INSERTION_LIMIT = 3.0
 # to extracted wires.
 export CLOCK_INSERTION_MARGIN = 0.2
 export CLOCK_DELAY_CELL = sg13g2_buf_16
-export HOLD_SLACK_MARGIN = 0.03
+# A margin of 0.03 ns left -0.049 ns at slow and -0.134 ns at fast at
+# sign-off (top-route-10); 0.08 left -0.012 and -0.102 (top-route-14).
+export HOLD_SLACK_MARGIN = 0.08
 
 # shift mode hold on the built tree, in a session of its own (shift_hold.tcl)
 export SHIFT_SDC = $(TOP_ROOT)/constraints/bxtr_top_shift.sdc
@@ -186,8 +188,10 @@ export GRT_REPAIR_ITERATIONS = 300
 # diode nets accepts congestion; without that it had not ended after 17
 # minutes, as earlier (450 diodes, 15 minutes) when the repair was left out.
 export SKIP_ANTENNA_REPAIR = 0
-# the ratio margin (percent) of that repair
-export GRT_ANTENNA_MARGIN ?= 20
+# The ratio margin (percent) of that repair: the detailed route's wires run
+# longer than the guides. At 20 and at 50 sign-off found 54 nets over the
+# ratio on the fitted flow (top-route-10 and -14).
+export GRT_ANTENNA_MARGIN ?= 50
 export SETUP_SLACK_MARGIN = 0.2
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -5,7 +5,7 @@
 # partition output whose farthest load lies more than LINK_OUT_REACH um
 # from its pin gets a buffer beside the pin, after global placement, which
 # then drives the wire; the legalizer places it.
-# A reach of 0 leaves the outputs as they are (the flow of record).
+# A reach of 0 leaves the outputs as they are.
 if {$::env(LINK_OUT_REACH) > 0} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

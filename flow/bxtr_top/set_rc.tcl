@@ -8,8 +8,8 @@
 # layer over its SRAMs, so its global route read each such net at half its
 # capacitance. The signal average is the fit weighted by the top's wire on
 # each layer. Resistances stay the platform's.
-# The fit applies where TOP_RC_FIT is 1; it is off in the flow of record
-# (runs/top-route.rst, top-route-8 and -10).
+# The fit applies where TOP_RC_FIT is 1 (the flow's default; runs/top-route.rst,
+# top-route-8, -10 and -14).
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(TOP_RC_FIT)] && $::env(TOP_RC_FIT) == 1} {
   set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.99E-04
