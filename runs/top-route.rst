@@ -793,3 +793,21 @@ repair, both worse than s18's, and was stopped there. top-route-14's flow
 is the flow of record for the next release run; the top's record
 (``runs/signoff.csv``) was renewed from its layout (``--record`` on size,
 placement, routing, power, slack, constrained and exceptions).
+
+top-route-16: antennas repaired after the detailed route
+--------------------------------------------------------
+
+Variant s20: top-route-14's routed database (``5_2_route.odb``), one round
+of ``repair_antennas -iterations 3`` (54 violations by the router's own
+count, 66 diodes, 3 jumpers) and a detailed route of the changed nets,
+then the flow's fill and final steps, 6 threads. The detailed route ended
+clean after five passes in 10 minutes, where such a round had put 440
+diodes into the partition pin groups and not routed clean before the
+diodes beside the partition pins stood. Its partial sign-off (look-16,
+``-D top=s20``): 2 antenna nets (54 on top-route-14), on Metal2 and
+Metal3 at a repair buffer's and a gate's input (ratios 326 and 328);
+setup -2.281 ns on 164 endpoints, hold -0.103 ns at fast, 21 slew and 6
+capacitance pins, clocks passing, all as top-route-14. The flow now runs
+up to two such rounds after the detailed route
+(``SKIP_ANTENNA_REPAIR_POST_DRT = 0``, ``MAX_REPAIR_ANTENNAS_ITER_DRT =
+2``); DRC of this layout was not run.

@@ -195,11 +195,15 @@ export GRT_ANTENNA_MARGIN ?= 50
 export SETUP_SLACK_MARGIN = 0.2
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-# Detailed routing ends clean in 24 passes, but the antenna round after it
-# put 440 diodes into the partition pin groups, and routing again had 244
-# markers left after 24 more passes and 380 after a second round. The
-# antenna misses stay open.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Antennas again after the detailed route, with a detailed route of the
+# diode nets after each round, at most two rounds. On top-route-14's routed
+# layout one round put 66 diodes and the detailed route ended clean after
+# five passes (10 min on 6 threads), and sign-off's antenna check found 2
+# nets over the ratio where it had found 54 (top-route-16). Earlier, before
+# the diodes beside the partition pins stood, such a round put 440 diodes
+# into the partition pin groups and did not route clean.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # repair of the routed top
 # One round on sign-off's parasitics of the routed base (top.mk, as for the
