@@ -529,6 +529,16 @@ the run did not reach. The record of each run follows the table.
      - -
      - -
      - -
+   * - top-route-16
+     - bxtr_top
+     - top-route-14's routed database with one antenna round after the detailed route (variant s20); partial sign-off look-16: 2 antenna nets (54)
+     - -2.281 (sign-off)
+     - -72.7 (sign-off)
+     - -0.103 (fast, sign-off)
+     - -
+     - 0 after 5 passes (10 min)
+     - -
+
 .. toctree::
 
    link-place-1
