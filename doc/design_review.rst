@@ -120,7 +120,7 @@ The status column records the covering test or run once it has been run.
      - Gate-level runs from random SRAM contents. Testbench ``rst_n`` in
        mid-traffic, with a full check of the exchanges that follow.
        Four-state simulation.
-     - reset and reset sweep runs passing; gate-level runs passing at both levels (link-signoff-11, and 24 of 24 in top-signoff-10, the clean make signoff run at ``715bd19``); four-state run passing on that run's final netlists
+     - reset and reset sweep runs passing; gate-level runs passing at both levels (link-signoff-12, and 24 of 24 in top-signoff-12, the clean make signoff run at ``625328d``); four-state run passing on that run's final netlists
    * - R9
      - An asynchronous reset of the ``clk_stat`` divider cut ``clk_stat`` and
        ``exp_clk`` to a runt pulse and left a record half sent, and the
@@ -131,7 +131,7 @@ The status column records the covering test or run once it has been run.
      - Four-state simulation with a reset in each divider phase. Testbench
        assertions on ``clk_stat`` and ``exp_clk`` pulse widths and on record
        framing across ``rst_n``.
-     - four-state run passing on the final netlists of the clean make signoff run at ``715bd19`` (a reset in each ``clk_stat`` phase, the dividers in the same phase each time); the bench's reset run passing; gate-level runs passing as for R8
+     - four-state run passing on the final netlists of the clean make signoff run at ``625328d`` (a reset in each ``clk_stat`` phase, the dividers in the same phase each time); the bench's reset run passing; gate-level runs passing as for R8
    * - R10
      - In ``shift`` the test muxes bypassed the divider flop, so partition and
        statistics flops were clocked about 0.2 ns earlier than in ``func``,
@@ -255,10 +255,10 @@ The status column records the covering test or run once it has been run.
        floorplan now addresses.
      - Congestion map by net group (``scripts/congestion/run.sh``,
        runs/top-floorplan.rst). Bench, all runs.
-     - handoff halved and bench passing; the top routes clean (178
-       gcells of overflow before repair on the release run, detailed route
-       clean after 8 passes), but its routed nets detour, and setup stays
-       open (runs/top-route.rst)
+     - handoff halved and bench passing; the top routes clean (162 of
+       overflow before repair on the release run at ``625328d``, detailed
+       route clean), but its routed nets detour, and setup stays open
+       (runs/top-route.rst)
    * - A2
      - With more than one descriptor queued on a link, the arbiter waited
        after each pop for that link to offer its next head, a round trip

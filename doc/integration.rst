@@ -173,12 +173,9 @@ Timing across the related clocks
 
 Worst slack in ns from flat timing across the hierarchy (both levels'
 final netlists and sign-off parasitics in one session per mode and corner)
-on the layouts of the clean ``make signoff`` run at ``715bd19`` (top
-top-signoff-10, partition link-signoff-11). Two directions miss at slow in
-the functional mode: ``clk_port`` to ``clk_core`` on partition 0's
-read-back bit ``cfg_rdata[8]`` into the register file (a partition output
-on a long wire, runs/top-route.rst), and ``clk_core`` to ``clk_stat`` on
-the path from the scan input port of chain 14 into its first register.
+on the layouts of the clean ``make -k signoff`` run at ``625328d`` (top
+top-signoff-12, partition link-signoff-12). Every direction is met; the
+least margin is ``clk_core`` to ``clk_port`` setup at slow (+0.268 ns).
 The top is not signed off.
 
 .. list-table::
@@ -192,40 +189,40 @@ The top is not signed off.
      - shift, fast
    * - ``clk_core`` to ``clk_port``
      - setup / hold
-     - 0.296 / 1.219
-     - 2.983 / 0.417
-     - 31.697 / 1.405
-     - 36.076 / 0.488
+     - 0.268 / 0.639
+     - 2.991 / 0.203
+     - 31.703 / 1.398
+     - 36.138 / 0.505
    * - ``clk_port`` to ``clk_core``
      - setup / hold
-     - -2.288 / 1.040
-     - 3.392 / 0.363
-     - 28.616 / 0.871
-     - 34.830 / 0.299
+     - 0.635 / 1.147
+     - 3.398 / 0.410
+     - 31.544 / 0.973
+     - 35.732 / 0.344
    * - ``clk_core`` to ``clk_stat``
      - setup / hold
-     - -0.021 / 1.162
-     - 2.433 / 0.445
-     - 31.911 / 1.442
-     - 36.261 / 0.549
+     - 0.491 / 1.413
+     - 3.081 / 0.490
+     - 32.366 / 1.731
+     - 35.893 / 0.609
    * - ``clk_stat`` to ``clk_core``
      - setup / hold
-     - 0.127 / 1.038
-     - 3.705 / 0.329
-     - 31.985 / 0.783
-     - 36.513 / 0.235
+     - 0.488 / 1.179
+     - 3.749 / 0.380
+     - 32.331 / 0.934
+     - 36.612 / 0.289
    * - ``clk_stat`` to ``exp_clk``
      - setup / hold
-     - 14.565 / 2.424
-     - 17.446 / 1.049
-     - 17.999 / 2.389
-     - 20.904 / 1.039
+     - 14.587 / 2.406
+     - 17.516 / 1.022
+     - 18.022 / 2.373
+     - 20.975 / 1.013
    * - ``exp_clk`` to ``clk_stat``
      - setup / hold
-     - 6.564 / 2.355
-     - 14.981 / 0.682
-     - 9.998 / 2.321
-     - 18.440 / 0.672
+     - 7.852 / 1.777
+     - 15.178 / 0.474
+     - 11.286 / 1.743
+     - 18.636 / 0.465
 
 Divider phase
 -------------
@@ -241,16 +238,15 @@ port is known from the end of the first reset on.
 Not yet checked
 ---------------
 
-The top is not signed off (the release run's top-signoff-10 leaves setup
--2.654 ns, hold -0.366 ns, 171 slew and 60 capacitance pins and 39
-antenna nets open; see the README), so the hand-off views are not built
-from a signed-off top and none is released. ``make top-abstract`` and
-``scripts/handoff.sh`` built every view of both levels from the release
+The top is not signed off (the release run at ``625328d``, top-signoff-12,
+leaves setup -2.305 ns, hold -0.100 ns at fast and 20 slew and 6
+capacitance pins open; see the README), so the hand-off views are not
+built from a signed-off top and none is released. ``make top-abstract``
+and ``scripts/handoff.sh`` built every view of both levels from that
 run's layouts in its clone (the top's timing views written one corner a
 session, the partition's by the run itself), with a manifest that gives
 each file's digest and its level's sign-off verdict: bxtr_link PASS,
-bxtr_top FAIL (top-signoff-10, whose only failure outside the pending rows
-was the stale record). The manifest names ``6fa13c6``, the commit of the
-clone when the views were written, which changes only the record. The
-stricter antenna deck, run on the release run's top GDS, finds 115 gates
-over the ratio (runs/top-route.rst).
+bxtr_top FAIL (top-signoff-12, whose only failure outside the pending
+rows was the antenna row left with nothing to judge). The stricter
+antenna deck, run on that run's top GDS, finds 26 gate areas over the
+ratio of 200, 8 over 220 (runs/top-route.rst).

@@ -723,11 +723,12 @@ and ``clk_stat`` trees toward the partition flops, as far as the latest top
 register allows, and each synchronized reset gets a buffered tree of at most
 8 loads a buffer.
 
-This tree does not yet meet these budgets. On the release run's layout
-(runs/top-route.rst) the ``clk_core`` registers reach 4.189 ns and the
-``clk_stat`` registers 4.302 ns at slow, the latest at the gated entries of
-the statistics event FIFO, whose four gates each drive 122 registers
-spread over the whole strip, and the crossing skews are 0.813 and 1.438 ns;
+This tree does not yet meet these budgets. On the layout of the release
+run at ``625328d`` (runs/top-route.rst) the ``clk_core`` registers reach
+4.064 ns and the ``clk_stat`` registers 3.127 ns at slow, the latest
+``clk_core`` ones at the gated entries of the statistics event FIFO, whose
+four gates each drive 122 registers spread over the whole strip, and the
+crossing skews are 0.972 and 0.943 ns;
 the ``clk_port``, ``rx_wclk`` and ``hclk`` figures are met. Sign-off's own
 clock checks (clock-pin slew, fanout, port-register skew) pass.
 

@@ -67,10 +67,14 @@ Figures are sign-off's unless a run of the flow is named.
        ``715bd19``) reads -2.654 ns on 292 endpoints: the routed detours
        read 1.7 to 2.2 ns worse than the global route, whose estimate puts
        Metal5 at half the extracted capacitance. With that estimate fitted
-       and a buffer at each far partition output, top-route-10 reads
-       -1.566 ns on 120 endpoints (partial sign-off, not in the flow of
-       record); the routed repair (top-eco-2, -3) did not finish routing;
-       open
+       and a buffer at each far partition output (``bc99588``), the release
+       run at ``625328d`` (top-signoff-12) reads -2.305 ns on 164
+       endpoints (66.1 ns in all against 201.3), C1's read data into the
+       queue's read register; top-route-10 had read -1.566 ns, its worst
+       path inside the home vector spread down the west channel, and
+       holding the home vector in the strip pushed the queue out instead
+       (top-route-11, -12); the routed repair (top-eco-2, -3) did not
+       finish routing; open
    * - top recovery
      - -0.700 ns (top-signoff-5)
      - -1.805 ns on 507 endpoints (top-signoff-8); -2.749 ns on top-route-3
@@ -85,16 +89,19 @@ Figures are sign-off's unless a run of the flow is named.
      - the repair's hold margin of 0.03 ns against sign-off's extraction;
        on the release run the gated event FIFO entries, which the tree
        reaches up to 1.3 ns after their scan predecessors
-     - repair at global route; -0.366 ns at slow on the release run,
-       -0.134 ns on top-route-10; the routed repair met it in its own view
-       (top-eco-3) but did not finish routing; open
+     - repair at global route; hold margin 0.08 ns (``bc99588``): -0.011
+       ns at slow and -0.100 ns at fast on 3 endpoints on the release run
+       at ``625328d`` (-0.366 ns at slow at ``715bd19``); the routed
+       repair met it in its own view (top-eco-3) but did not finish
+       routing; open
    * - top hold, shift
      - -1.294 ns (scan_out[15], hrdata), -1.260 ns (AHB request
        synchronizer)
      - -0.162 ns at fast on partition 0's word bus inputs (top-signoff-8)
      - the shift mode was repaired only in a late ECO
-     - shift-mode hold session on the tree (``shift_hold.tcl``); open by
-       0.162 ns
+     - shift-mode hold session on the tree (``shift_hold.tcl``); -0.100
+       ns at fast and -0.003 ns at slow on the release run at
+       ``625328d`` (the same event FIFO entries as in func); open
    * - scan chain ends and scan port buffers
      - the hclk chain ended on a flop without a reset, mended after
        routing; 4 scan ports without a buffer
@@ -127,15 +134,18 @@ Figures are sign-off's unless a run of the flow is named.
        loads
      - repair at global route; the branches behind one buffer
        (``24766cd``, fanout met); the fitted estimate and partition output
-       buffers (top-route-10, off in the flow); open
+       buffers (``bc99588``): 20 slew and 6 capacitance pins on the release
+       run at ``625328d``; open
    * - top clock-pin slew and port-register skew
      - 348 ps on 42 pins; 1.877 ns in shift (top-signoff-5)
-     - met: sign-off's clocks check passes on the release run
-       (top-signoff-10); top-route-8 to -10 have 1 to 6 clk_stat clock
-       pins over 150 ps at typical
+     - met: sign-off's clocks check passes on the release runs
+       (top-signoff-10, -12); top-route-8 to -10 had 1 to 6 clk_stat clock
+       pins over 150 ps at typical, registers that the tree builder hung on
+       upper-level nets
      - dividers without a tree, scan chains ending on late leaves
      - first stage and trunks (``a82b3e1``); chain ends on the ungated
-       tree (``644a23f``); met
+       tree (``644a23f``); leaf buffers for registers on inner nets
+       (``bc99588``); met
    * - top insertion and crossing skew
      - clk_core 3.446 ns, crossings 1.26 and 1.617 ns
      - clk_core 4.189 ns, clk_stat 4.302 ns, crossings 0.813 and 1.438 ns
@@ -147,11 +157,14 @@ Figures are sign-off's unless a run of the flow is named.
      - clock structure (``a82b3e1``); open
    * - top antenna
      - 228 nets (top-signoff-5)
-     - 39 nets (release run); the stricter deck on its GDS: 115 gates
-       over 200, 93 over 220
+     - 39 nets (release run at ``715bd19``; the stricter deck on its GDS:
+       115 gate areas over 200, 93 over 220); none on the release run at
+       ``625328d`` (the stricter deck: 26 gate areas over 200, 8 over 220,
+       the highest 1,241)
      - antenna repair left out at global route and after routing
      - repair on the global route, its incremental route accepting
-       congestion (``284b44a``); open
+       congestion (``284b44a``); up to two rounds after the detailed route
+       (``625328d``): 54 nets, then 5, repaired with 77 diodes; met
    * - top DRC and LVS
      - clean (top-signoff-5)
      - DRC and LVS clean on the release run (top-signoff-10) and on
@@ -170,5 +183,6 @@ Figures are sign-off's unless a run of the flow is named.
      - ``make top-eco``, outside ``make signoff``; open
 
 Three attempts at the routed top's repair have now missed (top-eco-1 to
--3), and the top's setup, hold, electrical and antenna misses stay in
-``signoff/pending`` with the release run's figures.
+-3), and the top's setup, hold and electrical misses stay in
+``signoff/pending`` with the figures of the release run at ``625328d``;
+the antenna row is gone.

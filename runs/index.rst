@@ -538,6 +538,15 @@ the run did not reach. The record of each run follows the table.
      - -
      - 0 after 5 passes (10 min)
      - -
+   * - release run (link-signoff-12, top-signoff-12)
+     - both
+     - ``make -k signoff`` from a clean checkout at ``625328d``: partition SIGNOFF PASS (29 checks), top SIGNOFF FAIL on the antenna check's pending row alone (no net over the ratio), slack and electrical open; global route and netlist identical to top-route-14
+     - +0.890 (partition); -2.305 (top, slow)
+     - -66.1 (top)
+     - +0.054 (partition); -0.100 (top, fast)
+     - 162 before repair
+     - 0 at both levels (DRC)
+     - 712,027 top cells, 63.29% outside the partitions
 
 .. toctree::
 

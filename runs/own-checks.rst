@@ -185,3 +185,33 @@ replacement and 902,805 um2 of SRAMs in the fixed outline), since the
 two-beat handoff's slots grew the top. Hold buffers are 4.63% of the cell
 area (1,961 buffers), the channels 39.84 um, and the final utilization
 62.50% outside the partitions.
+
+Release run at ``625328d``
+--------------------------
+
+The own checks on the layouts of the clean ``make -k signoff`` run at
+``625328d``. make ran the four-state and scan shift simulations and the
+area report; flat timing and the clock report wait in the makefile for
+the top's sign-off to pass, which ended SIGNOFF FAIL on its antenna row
+alone, so they were run by hand in the same clone with the commands of
+``make own-checks`` (``scripts/flat_timing.sh``, 278 s;
+``scripts/clock_report.sh``, 328 s).
+
+* Four-state: PASS. After the power-on reset and after a reset from each
+  phase of ``clk_stat``, ``exp_clk first rises 3 clk_core edges after the
+  synchronized release (clk_port 3, clk_stat 3)``; STATUS.INIT_DONE set.
+* Scan shift: PASS at both levels, all 16 top chains flushed intact.
+* Flat timing: PASS. Every related-clock pair is met in both modes at both
+  corners; the table is in doc/integration.rst. The least margin is
+  ``clk_core`` to ``clk_port`` setup at slow, +0.268 ns (the release run
+  at ``715bd19`` missed by 2.288 ns on partition 0's read-back, which now
+  has a buffer beside its pin).
+* Clock report: FAIL at slow in func: clk_core insertion at top flops
+  4.064 ns (3.0), clk_stat 3.127 ns (3.0), clk_core skew 3.905 ns (the
+  dividers on the first stage against the gated event FIFO entries),
+  clk_stat skew 1.053 ns, crossing skews 0.972 ns (clk_core to clk_port)
+  and 0.943 ns (clk_core to clk_stat) against 0.6. The partitions'
+  insertion and the clk_port, rx_wclk and hclk insertion and skew are met.
+* Area report: FAIL on the top's starting utilization, 54.39% against
+  52.0 +- 1.5%; hold buffers 5.76% of the top's cell area (2,511), the
+  channels 39.84 um, the final utilization 63.29% outside the partitions.

@@ -811,3 +811,49 @@ capacitance pins, clocks passing, all as top-route-14. The flow now runs
 up to two such rounds after the detailed route
 (``SKIP_ANTENNA_REPAIR_POST_DRT = 0``, ``MAX_REPAIR_ANTENNAS_ITER_DRT =
 2``); DRC of this layout was not run.
+
+Release run: ``make -k signoff`` from a clean checkout at ``625328d``
+--------------------------------------------------------------------
+
+A fresh clone at ``625328d`` with an empty build folder, ``make -k
+signoff JOBS=8`` (``-k`` so that the own checks run after the top's
+verdict). The partition reached GDS 23 minutes in and its sign-off
+(link-signoff-12) ended SIGNOFF PASS with 29 checks at 48 minutes; its
+netlist, DEF, LEF and Liberty views are identical by digest to those that
+top-route-14 to -16 were built on. The top reached GDS at 82 minutes. Its
+global route repeated top-route-14's figures (-6.579 and -1.101 ns
+before repair, -2.677 and -0.273 ns after it), and its netlist is
+identical by digest to top-route-14's. Antennas after the detailed route:
+54 violations, 66 diodes, a detailed route clean after its passes; a
+second round 5 violations, 11 diodes, clean, none left at the router's
+count.
+
+top-signoff-12 (the release run's top sign-off):
+
+* setup -2.305 ns at slow on 164 endpoints, 66.1 ns in all, C1's read data
+  into the queue's read register (release run at ``715bd19``: -2.654 ns
+  on 292, 201.3 ns);
+* hold -0.011 ns at slow in func (the queue into C1's write data), -0.100
+  ns at fast in both modes (the lost-frame count into a gated event FIFO
+  entry), -0.003 ns at slow in shift (-0.366 ns at slow);
+* 20 slew and 6 capacitance pins at slow (171 and 60);
+* antenna: no net over the ratio (39); the check fails only on its pending
+  row, which had nothing left to judge;
+* clocks, crossings, equivalence, gate-level simulation (24 of 24),
+  power, IR drop, LVS and the record pass; DRC passes, 59 minutes of
+  the run.
+
+Verdict: SIGNOFF FAIL, 27 checks passed, antenna failed on its pending row
+alone, slack and electrical open. The own checks are in
+runs/own-checks.rst; the pending antenna row was removed (``6a0fbb5``).
+
+The stricter antenna deck of ``signoff help closing`` on the release run's
+top GDS (partitions and SRAMs merged), 19 minutes: 26 gate areas over the
+cumulative ratio of 200 (132 items over six layers), 8 of them over 220,
+4 over 300; the highest, 1,241 on Metal4, are two gate areas of one cell
+at (1,751.6, 1,353.8) um, beside partition 1's north pin group, and the
+next (378) at (3,536.3, 1,240.6) um, inside partition 3 under its north
+pin group, where the partition's own input meets the top's wire (release run at
+``715bd19``: 115 over 200, 93 over 220, highest 568). The counts come from
+the report's items, each gate polygon counted once at its highest
+cumulative ratio.
