@@ -547,6 +547,15 @@ the run did not reach. The record of each run follows the table.
      - 162 before repair
      - 0 at both levels (DRC)
      - 712,027 top cells, 63.29% outside the partitions
+   * - top-signoff-13
+     - bxtr_top
+     - whole sign-off of the release run's top at ``6a0fbb5`` (antenna row removed): SIGNOFF OPEN, 28 checks passed, slack and electrical open
+     - -2.305 (slow)
+     - -66.1
+     - -0.100 (fast)
+     - -
+     - 0 (DRC)
+     - 712,027
 
 .. toctree::
 

@@ -846,6 +846,11 @@ top-signoff-12 (the release run's top sign-off):
 Verdict: SIGNOFF FAIL, 27 checks passed, antenna failed on its pending row
 alone, slack and electrical open. The own checks are in
 runs/own-checks.rst; the pending antenna row was removed (``6a0fbb5``).
+The same layout's whole sign-off at that commit, in a clone of it reading
+the release run's build folder, with its own output folder
+(top-signoff-13, 61 minutes, DRC most of it): SIGNOFF OPEN, 28 checks
+passed, antenna among them, slack and electrical open with
+top-signoff-12's figures.
 
 The stricter antenna deck of ``signoff help closing`` on the release run's
 top GDS (partitions and SRAMs merged), 19 minutes: 26 gate areas over the

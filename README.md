@@ -36,7 +36,10 @@ the top's verdict):
   24), power, IR drop and the record among them; slack and electrical are
   open under their rows in `signoff/pending`; antenna fails only on its
   pending row, since no net is over the ratio any more. The row is
-  removed (`6a0fbb5`).
+  removed (`6a0fbb5`), and the same layout's whole sign-off at that
+  commit (top-signoff-13, its own output folder, 61 minutes) ends SIGNOFF
+  OPEN: 28 checks pass, antenna among them, and only slack and
+  electrical are open, under their pending rows.
 
 Own checks on the release run's layouts: four-state and scan shift
 simulations pass, and the area report misses the top's starting
