@@ -45,8 +45,9 @@ Own checks on the release run's layouts: four-state and scan shift
 simulations pass, and the area report misses the top's starting
 utilization (54.39%). make did not run flat timing and the clock report,
 which wait in the makefile for the top's sign-off to end without a
-failure; they were run by hand in the same clone: flat timing across the hierarchy passes for every related-clock pair
-in both modes at both corners (the worst, clk_core to clk_port setup, has
+failure; they were run by hand in the same clone: flat timing across
+the hierarchy passes for every related-clock pair in both modes at both
+corners (the worst, clk_core to clk_port setup, has
 +0.268 ns at slow); the clock report fails on the top's clk_core and
 clk_stat insertion (4.064 and 3.127 ns against 3.0 at slow, the gated
 event FIFO entries and the statistics read registers) and the crossing
@@ -70,8 +71,9 @@ This landing changed, each from a run that showed the cause
 - Antennas are repaired once more after the detailed route, at most two
   rounds with a detailed route of the diode nets (`625328d`): on
   top-route-14's layout one round took sign-off's antenna count from 54
-  nets to 2 and routed clean in 5 passes (top-route-16). The repair on the
-  global route now has a 50% margin, which changed nothing at sign-off.
+  nets to 2 and routed clean in 5 passes (top-route-16); on the release
+  run two rounds (66 and 11 diodes) left none. The repair on the global
+  route now has a 50% margin, which changed nothing at sign-off.
 - Two placement changes were tried and are in the flow switched off: the
   home vector's registers held in the strip (`HOME_REGION_DENSITY`) pushed
   the queue into the channels instead (the tree's repair started at
