@@ -9,6 +9,7 @@ include flow/link.mk
 include flow/top.mk
 
 .PHONY: all ci bench model signoff signoff-link signoff-top own-checks
+.PHONY: signoff-link-run signoff-top-run
 .PHONY: fourstate scanshift clean picture handoff
 
 all: signoff
@@ -23,16 +24,30 @@ bench:
 model:
 	$(MAKE) -C model model
 
-# every level from a clean checkout to GDS, the sign-off of each, then the
-# project's own checks
-signoff: signoff-link signoff-top own-checks
+# every level from a clean checkout to GDS, the sign-off of each, the
+# project's own checks on the layouts that the sign-offs read, then each
+# level's verdict. A sign-off run writes its layouts and parasitics whatever
+# its verdict, so the run targets record the command's exit status and never
+# stop make; the verdict targets fail on a status other than 0, after the
+# own checks have run.
+signoff: signoff-link-run signoff-top-run own-checks signoff-link signoff-top
 
-signoff-link: link-abstract
-	$(SIGNOFF) run signoff/bxtr_link.toml -j $(JOBS)
+signoff-link-run: link-abstract
+	mkdir -p build/signoff
+	rm -f build/signoff/bxtr_link.status
+	$(SIGNOFF) run signoff/bxtr_link.toml -j $(JOBS); echo $$? > build/signoff/bxtr_link.status
 
 # The top's levels check reads the partition's sign-off report.
-signoff-top: top-final signoff-link
-	$(SIGNOFF) run signoff/bxtr_top.toml -j $(JOBS)
+signoff-top-run: top-final signoff-link-run
+	mkdir -p build/signoff
+	rm -f build/signoff/bxtr_top.status
+	$(SIGNOFF) run signoff/bxtr_top.toml -j $(JOBS); echo $$? > build/signoff/bxtr_top.status
+
+signoff-link: signoff-link-run
+	@status=$$(cat build/signoff/bxtr_link.status) && echo "bxtr_link sign-off exit status $$status" && test "$$status" = 0
+
+signoff-top: signoff-top-run
+	@status=$$(cat build/signoff/bxtr_top.status) && echo "bxtr_top sign-off exit status $$status" && test "$$status" = 0
 
 # the project's own checks: four-state and scan shift simulations of the final
 # netlists, then flat timing across the hierarchy, clock trees and area, which
@@ -48,7 +63,7 @@ scanshift: top-final
 
 # the views that chip integration takes, from the final layouts of both
 # levels and the parasitics of their sign-off runs
-handoff: signoff-link signoff-top top-abstract
+handoff: signoff-link-run signoff-top-run top-abstract
 	scripts/handoff.sh $(LINK_FINAL) $(TOP_FINAL) build/handoff
 
 clean:
@@ -62,17 +77,17 @@ picture:
 .PHONY: flat-timing clock-report area-report measure-bad-inputs
 .PHONY: measure-trial trial-flat-timing trial-clock-report trial-area-report
 
-flat-timing: signoff-link signoff-top
+flat-timing: signoff-link-run signoff-top-run
 	scripts/flat_timing.sh
 
-clock-report: signoff-link signoff-top
+clock-report: signoff-link-run signoff-top-run
 	scripts/clock_report.sh
 
 area-report: top-final
 	scripts/area_report.sh
 
 # each measurement script must fail once on a bad input
-measure-bad-inputs: signoff-link signoff-top
+measure-bad-inputs: signoff-link-run signoff-top-run
 	sh tests/cases/area_report_bad.sh
 	sh tests/cases/clock_report_bad.sh
 	sh tests/cases/flat_timing_bad.sh
