@@ -24,6 +24,6 @@ bxtr_top,max_delays_ns,103.822
 bxtr_top,period_ns,8.333
 bxtr_top,power_mw,56.8681
 bxtr_top,setup_slack_ns,-2.29034
-bxtr_top,synth_cells,21151
+bxtr_top,synth_cells,21429
 bxtr_top,timed_endpoints,33880
 bxtr_top,wire_length_um,4.62953e+06
