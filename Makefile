@@ -3,7 +3,8 @@ export FLOW_HOME
 SIGNOFF ?= signoff
 JOBS ?= 8
 LINK_FINAL := build/bxtr_link/results/ihp-sg13g2/bxtr_link/repair
-TOP_FINAL := build/bxtr_top/results/ihp-sg13g2/bxtr_top/base
+TOP_BASE := build/bxtr_top/results/ihp-sg13g2/bxtr_top/base
+TOP_FINAL := build/bxtr_top/results/ihp-sg13g2/bxtr_top/repair
 
 include flow/link.mk
 include flow/top.mk
@@ -71,7 +72,7 @@ clean:
 
 # the README's pictures, scaled down from the flow's own pictures of the top
 picture:
-	convert $(subst results,reports,$(TOP_FINAL))/3_3_place.png -resize 700x -colors 64 runs/bxtr_top_placed.png
+	convert $(subst results,reports,$(TOP_BASE))/3_3_place.png -resize 700x -colors 64 runs/bxtr_top_placed.png
 	convert $(subst results,reports,$(TOP_FINAL))/final_all.webp.png -resize 700x -colors 64 runs/bxtr_top_routed.png
 
 .PHONY: flat-timing clock-report area-report measure-bad-inputs
@@ -94,7 +95,7 @@ measure-bad-inputs: signoff-link-run signoff-top-run
 
 # Until the top is routed, the scripts run on its clock tree database with
 # parasitics estimated from the placement, and on the routed partition.
-TOP_TRIAL ?= $(TOP_FINAL)/4_cts.odb
+TOP_TRIAL ?= $(TOP_BASE)/4_cts.odb
 
 measure-trial: trial-flat-timing trial-clock-report trial-area-report
 

@@ -56,24 +56,27 @@ $(TOP_RESULTS)/4_cts.odb: $(LINK_VIEWS_DONE)
 # the routed base, which the repair below starts from
 TOP_FINAL_GDS := $(TOP_RESULTS)/6_final.gds
 
-top-routed top-final: $(TOP_FINAL_GDS)
+top-routed: $(TOP_FINAL_GDS)
 
 $(TOP_FINAL_GDS): $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_MAKE) finish
 
-# A repair of the routed base on sign-off's parasitics of it, as a flow
-# variant of its own (repair), with the partition's scripts: the shift
-# mode's hold in a session of its own, then the functional round, which
-# routes only the nets that it changes. It is not yet the final layout
-# (runs/top-route.rst); sign-off reads it with -D top=repair.
+# The final layout is the routed base repaired once on sign-off's
+# parasitics of it, as a flow variant of its own (repair), with the
+# partition's scripts: the shift mode's hold in a session of its own, then
+# the functional round, which routes only the nets that it changes. The
+# margins are small (config.mk), so that the round changes a few hundred
+# cells and its routing ends (runs/top-route.rst, top-eco-4).
 SIGNOFF ?= signoff
 TOP_REPAIR := $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/repair
 TOP_PARASITICS ?= $(TOP_ROOT)/build/signoff/bxtr_top_base
 
-top-eco: $(TOP_REPAIR)/6_final.gds
+TOP_ECO_EDITS := $(TOP_ROOT)/flow/bxtr_top/eco_keep.tcl
+
+top-eco top-final: $(TOP_REPAIR)/6_final.gds
 
 $(TOP_REPAIR)/6_final.gds: $(TOP_FINAL_GDS) $(TOP_ROOT)/flow/common/eco_hold.tcl \
-    $(TOP_ROOT)/flow/common/eco_incremental.tcl $(TOP_ROOT)/flow/common/eco_edits.tcl
+    $(TOP_ROOT)/flow/common/eco_incremental.tcl $(TOP_ROOT)/flow/common/eco_edits.tcl $(TOP_ECO_EDITS)
 	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/bxtr_top.toml --only parasitics -D top=base \
 	  --out $(TOP_PARASITICS)
 	mkdir -p $(TOP_REPAIR)
@@ -83,13 +86,14 @@ $(TOP_REPAIR)/6_final.gds: $(TOP_FINAL_GDS) $(TOP_ROOT)/flow/common/eco_hold.tcl
 	$(TOP_MAKE) FLOW_VARIANT=repair ECO_PARASITICS=$(TOP_PARASITICS)/parasitics ECO_INCREMENTAL=1 \
 	  run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_hold
 	$(TOP_MAKE) FLOW_VARIANT=repair ECO_PARASITICS=$(TOP_PARASITICS)/parasitics ECO_START=5_eco_hold \
+	  ECO_PRE_TCL="$(TOP_ECO_EDITS)" \
 	  run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_incremental.tcl RUN_LOG_NAME_STEM=5_eco
 	$(TOP_MAKE) FLOW_VARIANT=repair do-6_final.sdc do-6_report do-gds
 
 # timing views and the abstract of the final top, one corner a session
-top-abstract: $(TOP_FINAL_GDS)
+top-abstract: $(TOP_REPAIR)/6_final.gds
 	for corner in fast typ slow; do \
-	  $(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/abstract.tcl \
+	  $(TOP_MAKE) FLOW_VARIANT=repair run RUN_SCRIPT=$(TOP_ROOT)/flow/common/abstract.tcl \
 	    CORNERS=$$corner RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \
 	done
 

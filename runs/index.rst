@@ -556,6 +556,51 @@ the run did not reach. The record of each run follows the table.
      - -
      - 0 (DRC)
      - 712,027
+   * - top-route-17
+     - bxtr_top
+     - top-route-14 with C1's output registers on its pin edge (variant s21); stopped in the global route's hold repair
+     - -9.236 at global route after repair (tick counter)
+     - -1,135.4
+     - -4.638 at global route (stalled)
+     - 97
+     - -
+     - -
+   * - top-route-18
+     - bxtr_top
+     - top-route-17's placement with the event FIFO's clock gates split by location (variant s22); partial sign-off look-18
+     - -3.934 (sign-off)
+     - -167.4 (sign-off)
+     - -0.834 (shift, sign-off)
+     - -
+     - 0
+     - -
+   * - top-route-19
+     - bxtr_top
+     - top-route-18 with the clock gates moved beside their trees (variant s23); stopped in the global route's hold repair
+     - -4.032 at global route after setup repair
+     - -668.7
+     - -7.279 at global route before repair
+     - -
+     - -
+     - -
+   * - top-route-20
+     - bxtr_top
+     - C1's registers on its pin edge and the tick counter held west of C1 (variant s24); partial sign-off look-20
+     - -2.481 (sign-off)
+     - -108.1 (sign-off)
+     - -0.432 (slow, sign-off)
+     - -
+     - 0 after 9 passes
+     - -
+   * - top-eco-4
+     - bxtr_top
+     - one repair round on top-route-14's routed database, margins 10% and 0.1 ns (variant s18e); partial sign-off look-e4: hold met, recovery broken by the round's fanout fix on the reset tree
+     - -2.315 (sign-off)
+     - -46.8 (sign-off)
+     - +0.050 in the round's view; none missing at sign-off
+     - -
+     - 0 after 7 passes
+     - -
 
 .. toctree::
 

@@ -3,10 +3,11 @@ design = "design.json"
 related_clocks = [["clk_core", "clk_port", "clk_stat", "exp_clk"]]
 
 # the partition's views come from its final repaired database (repair), and the
-# top's layout from the flow variant named by top
+# top's layout from the flow variant named by top: the routed base repaired
+# once on sign-off's parasitics of it (repair)
 [vars]
 link = "repair"
-top = "base"
+top = "repair"
 
 [files]
 # the synthesized netlist is the flow's own (base); the variants after

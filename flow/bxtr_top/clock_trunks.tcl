@@ -366,6 +366,75 @@ foreach mux {u_port_mux u_rx_mux} trunk {port_trunk rx_trunk} {
 }
 puts "trunk leaves: [llength $::leaf_pins]"
 
+# clock gates split by location
+# Each entry of the statistics event FIFO has one clock gate, and the
+# entry's registers follow their readers to all four statistics SRAMs at the
+# ends of the strip, so one gate's tree spanned 3.4 mm: on top-route-14 its
+# last buffers saw 1.95 ns of slew at slow, the entries' clock pins arrived
+# at 4.06 ns (against about 2.4 ns for the strip's other registers), and the
+# hold repair stalled on the entries' inputs. With GATE_SPLIT_SPAN above 0,
+# the registers of a clock gate that spread wider than that many um are
+# split by x into equal spans no wider, and each span past the first gets a
+# copy of the gate on the same clock, enable and test inputs, placed at its
+# registers' centre; the gate itself moves to the first span's centre. Each
+# register keeps its clock, enable and test input, so its clock function is
+# unchanged.
+set split_span [expr {$::env(GATE_SPLIT_SPAN) * $dbu}]
+set split_copies 0
+if {$split_span > 0} {
+  foreach gate [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap entry $sinks {lindex $entry 1}]
+    set west [tcl::mathfunc::min {*}$xs]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - $west}]
+    if {$width <= $split_span} continue
+    set parts [expr {int(ceil($width / double($split_span)))}]
+    set groups {}
+    foreach entry $sinks {
+      set part [expr {min($parts - 1, int(([lindex $entry 1] - $west) * $parts / double($width)))}]
+      dict lappend groups $part $entry
+    }
+    set copy 0
+    foreach part [lsort -integer [dict keys $groups]] {
+      set members [dict get $groups $part]
+      set count [llength $members]
+      set center_x [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / double($count)}]
+      set center_y [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 2}]] / double($count)}]
+      if {$copy == 0} {
+        put_cell $gate [micron $center_x] [micron $center_y]
+      } else {
+        set name "[$gate getName]_split$copy"
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach iterm [$gate getITerms] {
+          if {[$iterm getSigType] in {POWER GROUND}} continue
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+          }
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_split$copy"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach entry $members {
+          move_load [lindex $entry 0] $net
+        }
+        put_cell $clone [micron $center_x] [micron $center_y]
+        incr split_copies
+      }
+      incr copy
+    }
+    puts [format "clock gate %s: registers over %.0f um, split in %d" [$gate getName] [micron $width] $copy]
+  }
+}
+puts "clock gate copies: $split_copies"
+
 # tree roots
 # Only the listed nets get a tree: the first stage of clk_core, the roots of
 # clk_stat and hclk and every clock gate behind them.

@@ -83,6 +83,12 @@ export HOME_REGION_DENSITY ?= 0
 # table: between S1 and partition 0's north pins, west of the table;
 # band: the east end of the band between S1 and S0
 export HOME_REGION_PLACE ?= table
+# The tick counter's registers are held in a box of this width (um) west
+# of C1 during global placement (floorplan.tcl); 0 leaves them free.
+export TICK_REGION_WIDTH ?= 0
+# 1 places C1's output registers on its pin edge (pin_registers.tcl); 0
+# keeps both banks under their SRAMs.
+export TABLE_PIN_EDGE ?= 0
 export GROUP_REGION_DENSITY = 0.45
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
@@ -134,6 +140,12 @@ export LINK_OUT_BUFFER = sg13g2_buf_4
 # fF/um where the platform has 0.086; 0 keeps the platform's values.
 export TOP_SET_RC = $(TOP_FLOW)/set_rc.tcl
 export TOP_RC_FIT ?= 1
+# A clock gate whose registers spread wider than this (um) is split by x
+# into copies, one for each span (clock_trunks.tcl); 0 leaves every gate.
+export GATE_SPLIT_SPAN ?= 0
+# A clock gate whose nearest load lies farther than this (um) after the
+# tree is moved beside that load (post_cts.tcl); 0 leaves every gate.
+export GATE_ROOT_REACH ?= 0
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 # With a buffer every 100 um, the clk_core tree put 20 buf_16 stages between
@@ -215,24 +227,31 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # final report read a handful: the detailed route's detours around the
 # stacked table and the extraction's slow-corner capacitance, 1.12 times
 # nominal.
+# The margins are those of a last round on a closed placement: with 35%
+# and 0.5 ns the round changed 1,238 cells on top-route-7 and its routing did
+# not end (top-eco-3); with 10% and 0.1 ns it changed 253 cells on
+# top-route-14's layout and routed clean in six passes (top-eco-4).
 export ECO_START = 5_eco_start
-export ECO_SLEW_MARGIN = 35
-export ECO_CAP_MARGIN = 35
-export ECO_SETUP_MARGIN = 0.5
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ROUTE_ITERATIONS = 64
 export ECO_SPLIT_NETS = 1
 export ECO_SPLIT_MARGIN = 5
-# Nets to output ports are split too (port buffers drove up to 792 fF on
-# top-route-6), and a partition's output pin gets its repeater at 15% of
-# the way to its loads.
-export ECO_SPLIT_PORTS = 1
+# Nets to output ports stay whole: split, the scan output of partition 0
+# missed its port budget by 0.34 ns on top-eco-4 (its port buffer, a size-1
+# cell, then drove 236 fF to the repeater). A partition's output pin gets
+# its repeater at 15% of the way to its loads.
+export ECO_SPLIT_PORTS = 0
 export ECO_SPLIT_BLOCK_SHARE = 0.15
 # Legalization with the unchanged cells held left six resized flops on
 # held neighbours in the engine's band (top-eco-1), so the cells within 10,
 # then 30 um of a changed cell are freed before everything is.
 export ECO_LEGALIZE_WINDOWS = 10 30
 export ECO_ANTENNA_ROUNDS = 2
+# The round's antenna repair works to 10% under the ratio (eco_incremental.tcl).
+export ECO_ANTENNA_MARGIN = 10
 export ECO_PARASITICS ?=
 export ECO_PRE_TCL ?=
 export ECO_HOLD_SDC = $(SHIFT_SDC)

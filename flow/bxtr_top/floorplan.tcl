@@ -209,3 +209,18 @@ if {$::env(HOME_REGION_DENSITY) > 0} {
       [snap [expr {$home_right - $home_left}] $track] $::env(HOME_REGION_DENSITY)
   }
 }
+
+# The tick counter counts clk_core cycles up to the configured period and
+# steps the 8-bit tick that stamps every event. Left to the placer, its
+# period compare and count stood at the east end of the strip beside the
+# period register, and its tick register 2,700 um west beside the stamps,
+# so the wrap signal ran there and back in one cycle (-9.2 ns at global
+# route on top-route-17). With TICK_REGION_WIDTH above 0, its registers are
+# held in a box of that width west of C1, beside the stamps that read it.
+if {$::env(TICK_REGION_WIDTH) > 0} {
+  set halo $::env(SRAM_HALO)
+  set tick_right [expr {[[$sram(c1) getBBox] xMin] / double($dbu) - $halo}]
+  set tick_width $::env(TICK_REGION_WIDTH)
+  place_group tick u_ctx.u_tick.* [snap [expr {$tick_right - $tick_width}] $track] \
+    [expr {ceil(($link_top + $::env(MOUTH_BAND)) / 0.42) * 0.42}] $tick_width $group_density
+}

@@ -191,6 +191,41 @@ proc gated_registers {} {
 }
 set gated [gated_registers]
 
+# clock gates beside their trees
+# The tree builder puts the root buffer of a gate's tree at the middle of
+# its registers, and the gate, a size-1 cell, drove the wire to it: on the
+# tree of top-route-18 an event FIFO gate drove 188 fF to a root 690 um away,
+# 1.16 ns of slew and 1.47 ns through the gate and the root. With
+# GATE_ROOT_REACH above 0, a gate whose nearest load lies farther than that
+# (um) moves beside that load, and the buffer-driven wire into the gate's
+# clock pin takes the distance instead.
+set gates_moved 0
+if {$::env(GATE_ROOT_REACH) > 0} {
+  set reach [expr {$::env(GATE_ROOT_REACH) * $dbu}]
+  foreach gate [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} continue
+    lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+    set nearest ""
+    foreach iterm [input_loads [[$gate findITerm GCLK] getNet]] {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance [$iterm getInst]]
+      }
+    }
+    if {$nearest eq "" || [lindex $nearest 0] <= $reach} continue
+    lassign [[lindex $nearest 1] getLocation] x y
+    set held [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    $gate setPlacementStatus PLACED
+    $gate setLocation $x [expr {$y + [[$gate getMaster] getHeight]}]
+    $gate setDoNotTouch $held
+    incr gates_moved
+    puts [format "clock gate %s: moved %.0f um to its tree" [$gate getName] [expr {[lindex $nearest 0] / double($dbu)}]]
+  }
+}
+puts "clock gates moved beside their trees: $gates_moved"
+
 # local leaves
 # The gated entries of the statistics event FIFO lie where their logic pulls
 # them, and the tree builder left some of their leaf nets 700 um long, with

@@ -71,8 +71,12 @@ set limit [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_RO
 # The incremental global route of the repaired nets leaves congestion
 # (accepted above), so the antenna repair's own global route of the diode
 # nets accepts it too, or the detailed router refuses the guides (DRT-0352).
+# ECO_ANTENNA_MARGIN (percent, 0 where unset) widens the ratio that each
+# round repairs to: on top-eco-5 sign-off read one net at 205.8 against 200
+# after rounds that had left none by the router's own count.
+set antenna_margin [expr {[info exists ::env(ECO_ANTENNA_MARGIN)] ? $::env(ECO_ANTENNA_MARGIN) : 0}]
 while {$rounds < $limit && [check_antennas]} {
-  repair_antennas -allow_congestion
+  repair_antennas -allow_congestion -ratio_margin $antenna_margin
   detailed_route {*}$route_args
   incr rounds
 }
