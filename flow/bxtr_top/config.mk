@@ -86,8 +86,8 @@ export HOME_REGION_PLACE ?= table
 # The tick counter's registers are held in a box of this width (um) west
 # of C1 during global placement (floorplan.tcl); 0 leaves them free.
 export TICK_REGION_WIDTH ?= 0
-# 1 places C1's output registers on its pin edge (pin_registers.tcl); 0
-# keeps both banks under their SRAMs.
+# 1 places C1's output registers on its pin edge before global placement,
+# 2 after it (pin_registers.tcl); 0 keeps both banks under their SRAMs.
 export TABLE_PIN_EDGE ?= 0
 export GROUP_REGION_DENSITY = 0.45
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl

@@ -1,3 +1,10 @@
+# C1's output registers to its pin edge once the placer has placed the rest
+# as with them under C1 (TABLE_PIN_EDGE = 2, pin_registers.tcl), ahead of
+# the scan stitching, which follows their new place
+if {$::env(TABLE_PIN_EDGE) == 2} {
+  set ::table_after_gpl 1
+  source [file join [file dirname [info script]] pin_registers.tcl]
+}
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] link_out_buffers.tcl]
 

@@ -295,6 +295,13 @@ proc eco_split_nets {pins cell} {
     set x [expr {round($dx + ($cx - $dx) * $share)}]
     set y [expr {round($dy + ($cy - $dy) * $share)}]
     set tag [regsub -all {[^A-Za-z0-9_]} $name _]
+    # a later round on the same net gets names of its own
+    set base $tag
+    set round 1
+    while {[$block findInst "split_$tag"] ne "NULL" || [$block findNet "split_${tag}_net"] ne "NULL"} {
+      incr round
+      set tag ${base}_$round
+    }
     set inst [odb::dbInst_create $block $master "split_$tag"]
     set new_net [odb::dbNet_create $block "split_${tag}_net"]
     foreach load $loads {
