@@ -173,10 +173,13 @@ Timing across the related clocks
 
 Worst slack in ns from flat timing across the hierarchy (both levels'
 final netlists and sign-off parasitics in one session per mode and corner)
-on the layouts of the clean ``make -k signoff`` run at ``625328d`` (top
-top-signoff-12, partition link-signoff-12). Every direction is met; the
-least margin is ``clk_core`` to ``clk_port`` setup at slow (+0.268 ns).
-The top is not signed off.
+on the layouts of the clean ``make -k signoff`` run at ``46a66f1`` (top
+top-signoff-14, partition link-signoff-13). One direction misses:
+``clk_core`` to ``clk_port`` setup at slow in func, -1.554 ns, from the
+scan input port ``scan_in[10]`` into a scan flop of partition 3 (a path
+that moves only in the shift mode, timed in func with ``scan_en`` free);
+the release run at ``625328d`` had +0.268 ns on that pair. Every other
+direction is met. The top is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -189,64 +192,63 @@ The top is not signed off.
      - shift, fast
    * - ``clk_core`` to ``clk_port``
      - setup / hold
-     - 0.268 / 0.639
-     - 2.991 / 0.203
-     - 31.703 / 1.398
-     - 36.138 / 0.505
+     - -1.554 / 1.259
+     - 2.289 / 0.457
+     - 31.710 / 1.451
+     - 36.092 / 0.529
    * - ``clk_port`` to ``clk_core``
      - setup / hold
-     - 0.635 / 1.147
-     - 3.398 / 0.410
-     - 31.544 / 0.973
-     - 35.732 / 0.344
+     - 0.640 / 1.086
+     - 3.310 / 0.377
+     - 31.549 / 0.912
+     - 35.738 / 0.312
    * - ``clk_core`` to ``clk_stat``
      - setup / hold
-     - 0.491 / 1.413
-     - 3.081 / 0.490
-     - 32.366 / 1.731
-     - 35.893 / 0.609
+     - 0.560 / 1.510
+     - 2.817 / 0.594
+     - 32.341 / 1.780
+     - 35.880 / 0.694
    * - ``clk_stat`` to ``clk_core``
      - setup / hold
-     - 0.488 / 1.179
-     - 3.749 / 0.380
-     - 32.331 / 0.934
-     - 36.612 / 0.289
+     - 0.459 / 1.183
+     - 3.744 / 0.383
+     - 32.304 / 0.938
+     - 36.602 / 0.292
    * - ``clk_stat`` to ``exp_clk``
      - setup / hold
-     - 14.587 / 2.406
-     - 17.516 / 1.022
-     - 18.022 / 2.373
-     - 20.975 / 1.013
+     - 14.613 / 2.552
+     - 17.525 / 1.088
+     - 18.048 / 2.519
+     - 20.984 / 1.079
    * - ``exp_clk`` to ``clk_stat``
      - setup / hold
-     - 7.852 / 1.777
-     - 15.178 / 0.474
-     - 11.286 / 1.743
-     - 18.636 / 0.465
+     - 6.966 / 2.572
+     - 14.836 / 0.782
+     - 10.401 / 2.540
+     - 18.295 / 0.772
 
 Divider phase
 -------------
 
-The four-state simulation of the final netlists of the same run resets
-the block from power-on and with ``rst_n`` asserted in each of the four
-phases of ``clk_stat``. In all five cases ``exp_clk`` first rises 3
-``clk_core`` edges after the synchronized release of ``rst_n``, with
-``clk_port`` and ``clk_stat`` alike, so the dividers take the same phase
-after every reset. The run passes: every control output and every scan
-port is known from the end of the first reset on.
+The four-state simulation of the final netlists of the same run (the
+top's variant repair) resets the block from power-on and with ``rst_n``
+asserted in each of the four phases of ``clk_stat``. In all five cases
+``exp_clk`` first rises 3 ``clk_core`` edges after the synchronized
+release of ``rst_n``, with ``clk_port`` and ``clk_stat`` alike, so the
+dividers take the same phase after every reset. The run passes: every
+control output and every scan port is known from the end of the first
+reset on.
 
 Not yet checked
 ---------------
 
-The top is not signed off (the release run at ``625328d``, top-signoff-12,
-leaves setup -2.305 ns, hold -0.100 ns at fast and 20 slew and 6
-capacitance pins open; see the README), so the hand-off views are not
-built from a signed-off top and none is released. ``make top-abstract``
-and ``scripts/handoff.sh`` built every view of both levels from that
-run's layouts in its clone (the top's timing views written one corner a
-session, the partition's by the run itself), with a manifest that gives
-each file's digest and its level's sign-off verdict: bxtr_link PASS,
-bxtr_top FAIL (top-signoff-12, whose only failure outside the pending
-rows was the antenna row left with nothing to judge). The stricter
-antenna deck, run on that run's top GDS, finds 26 gate areas over the
-ratio of 200, 8 over 220 (runs/top-route.rst).
+The top is not signed off (the release run at ``46a66f1``, top-signoff-14,
+leaves setup -2.341 ns at slow and 3 slew and 2 capacitance pins open,
+and fails the grid and IR-drop checks on a fault of its repair round that
+left the fillers and the round's new cells on no supply net in the
+database; see the README), so no hand-off view is released. The hand-off
+views of the release run at ``625328d`` were built with ``make
+top-abstract`` and ``scripts/handoff.sh`` in its clone, with a manifest
+of digests and verdicts; those of ``46a66f1`` were not built. The stricter
+antenna deck, run on the top GDS of ``46a66f1``, is in runs/top-route.rst.
+The flat timing of ``46a66f1`` misses one path, listed above.

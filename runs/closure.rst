@@ -74,14 +74,29 @@ Figures are sign-off's unless a run of the flow is named.
        path inside the home vector spread down the west channel, and
        holding the home vector in the strip pushed the queue out instead
        (top-route-11, -12); the routed repair (top-eco-2, -3) did not
-       finish routing; open
+       finish routing. The C1 read path's cause: C1 stands mirrored with
+       its pins on its north edge and its output registers were placed
+       under it, so the net went round the partitions (4 mm, 27
+       repeaters). With the registers on the pin edge the path is gone,
+       but the placement moved and the tick counter and home vector paths
+       got worse (top-route-17, -20: -2.481 ns on 245 endpoints); the
+       switch is off; moved there after global placement instead, the
+       placement stays and setup reads -1.456 ns on 125 endpoints after
+       the repair round, but five bridge clock pins miss 150 ps
+       (top-route-21, top-eco-7; off). One repair round on the routed top
+       is now the last flow stage: -2.341 ns on 144 endpoints, 50.8 ns in
+       all, on the release run at ``46a66f1`` (top-signoff-14); open
    * - top recovery
      - -0.700 ns (top-signoff-5)
      - -1.805 ns on 507 endpoints (top-signoff-8); -2.749 ns on top-route-3
      - the core reset tree's buffers: 5.24 ns of slew at
        ``core_rst_tree_2_0`` on the stacked floorplan
      - reset trees built in the flow (``a82b3e1``); met on top-signoff-9,
-       the release run and top-route-8 to -10, open on top-route-5 only
+       the release run and top-route-8 to -10, open on top-route-5 only;
+       the first routed repair round broke it (-2.428 ns on 2,091
+       endpoints, top-eco-4: its fanout fix hung the level-2 reset buffers
+       on a size-1 buffer), and the round keeps the reset tree nets as
+       routed since (met on top-eco-5 and the release run at ``46a66f1``)
    * - top hold, func
      - -0.445 ns at fast (top-signoff-5)
      - -0.154 ns at fast on 8 endpoints, -0.102 ns at typical
@@ -93,7 +108,9 @@ Figures are sign-off's unless a run of the flow is named.
        ns at slow and -0.100 ns at fast on 3 endpoints on the release run
        at ``625328d`` (-0.366 ns at slow at ``715bd19``); the routed
        repair met it in its own view (top-eco-3) but did not finish
-       routing; open
+       routing; one small round on the routed top, now the last flow
+       stage, meets it (+0.045 ns on top-eco-5, +0.008 ns at fast on the
+       release run at ``46a66f1``); met
    * - top hold, shift
      - -1.294 ns (scan_out[15], hrdata), -1.260 ns (AHB request
        synchronizer)
@@ -101,7 +118,9 @@ Figures are sign-off's unless a run of the flow is named.
      - the shift mode was repaired only in a late ECO
      - shift-mode hold session on the tree (``shift_hold.tcl``); -0.100
        ns at fast and -0.003 ns at slow on the release run at
-       ``625328d`` (the same event FIFO entries as in func); open
+       ``625328d`` (the same event FIFO entries as in func); the routed
+       repair round's shift-mode session meets it (top-eco-5, and the
+       release run at ``46a66f1``); met
    * - scan chain ends and scan port buffers
      - the hclk chain ended on a flop without a reset, mended after
        routing; 4 scan ports without a buffer
@@ -135,7 +154,9 @@ Figures are sign-off's unless a run of the flow is named.
      - repair at global route; the branches behind one buffer
        (``24766cd``, fanout met); the fitted estimate and partition output
        buffers (``bc99588``): 20 slew and 6 capacitance pins on the release
-       run at ``625328d``; open
+       run at ``625328d``; the routed repair round: 3 and 2 on the release
+       run at ``46a66f1``, at a net that the round's own split made
+       longer; open
    * - top clock-pin slew and port-register skew
      - 348 ps on 42 pins; 1.877 ns in shift (top-signoff-5)
      - met: sign-off's clocks check passes on the release runs
@@ -153,7 +174,10 @@ Figures are sign-off's unless a run of the flow is named.
        hclk met
      - the gated event FIFO entries at the end of the clk_core tree (each
        gate's 122 registers spread over 3,636 um), the trunk of about
-       1.8 ns; cloning the gates by position made it worse (s9)
+       1.8 ns; cloning the gates by position made it worse (s9, and again
+       top-route-18: clock-pin slew 880 ps), and moving each gate to its
+       tree's root moved the long wire in front of the gate
+       (top-route-19)
      - clock structure (``a82b3e1``); open
    * - top antenna
      - 228 nets (top-signoff-5)
@@ -171,6 +195,16 @@ Figures are sign-off's unless a run of the flow is named.
        top-signoff-8
      - -
      - -
+   * - top supply connection and IR drop
+     - met (grid and IR checks pass on every earlier release run)
+     - 388,126 supply pins on no net; IR drop not counted (release run at
+       ``46a66f1``, top-signoff-14); grid met on top-eco-8
+     - the repair round's do-not-touch marks on every net that touches a
+       reset tree buffer took in VDD and VSS, which the global connection
+       after the round then skipped
+     - the round leaves the supply nets free (``eco_keep.tcl``, after
+       ``46a66f1``); the release run was not repeated with it; open until
+       it is
    * - repair of the routed top
      - none; the partition's scripts fell back to legalizing every cell
        (top-eco-1)
@@ -179,10 +213,18 @@ Figures are sign-off's unless a run of the flow is named.
        met hold in its own view, but the detailed route of about 1,900
        opened nets did not end (16 to 73 violations after 54 passes)
      - in a fresh session the incremental global route routes the opened
-       nets against a route of its own, not the detailed wires
-     - ``make top-eco``, outside ``make signoff``; open
+       nets against a route of its own, not the detailed wires; with
+       margins of 35% and 0.5 ns the round opened about 1,900 nets
+     - margins of 10% and 0.1 ns: 245 cells changed, 523 nets opened,
+       routed clean in 7 passes (top-eco-4, -5); the reset tree nets kept
+       as routed and port nets left whole after top-eco-4's faults; the
+       round is the top's last flow stage (``make top-final``, variant
+       repair); met
 
-Three attempts at the routed top's repair have now missed (top-eco-1 to
--3), and the top's setup, hold and electrical misses stay in
-``signoff/pending`` with the figures of the release run at ``625328d``;
-the antenna row is gone.
+After three attempts that missed (top-eco-1 to -3), the fourth and fifth
+repair rounds of the routed top route clean, and the round is now part of
+the flow. The top's setup and electrical misses stay in
+``signoff/pending`` with the release run's figures (``46a66f1``); hold is
+met. The release run's top also fails the grid and IR-drop checks on the
+round's supply fault (its do-not-touch marks took in VDD and VSS), fixed
+after the run and checked on top-eco-8.

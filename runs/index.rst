@@ -601,6 +601,60 @@ the run did not reach. The record of each run follows the table.
      - -
      - 0 after 7 passes
      - -
+   * - top-eco-5
+     - bxtr_top
+     - top-eco-4 with the reset tree nets kept and port nets whole (variant s18e2); partial sign-off look-e5, recorded in runs/signoff.csv
+     - -2.321 (sign-off)
+     - -44.63 (sign-off)
+     - +0.045 (sign-off)
+     - -
+     - 0 after 7 passes
+     - 715,030
+   * - top-eco-6
+     - bxtr_top
+     - a second round on top-eco-5 (variant s18e3); stopped in the split step on a repeated name
+     - -2.321 in the round's view
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - top-route-21
+     - bxtr_top
+     - top-route-14 with C1's registers moved to its pin edge after global placement (variant s25); partial sign-off look-21
+     - -1.410 (sign-off)
+     - -32.5 (sign-off)
+     - -0.100 (slow, sign-off)
+     - 92
+     - 0 after 8 passes
+     - -
+   * - top-eco-7
+     - bxtr_top
+     - the flow's repair round on top-route-21 (variant s25e); partial sign-off look-e7: clocks check fails on 5 bridge clock pins
+     - -1.456 (sign-off)
+     - -34.6 (sign-off)
+     - met (sign-off)
+     - -
+     - 0 after 5 passes
+     - -
+   * - release run (link-signoff-13, top-signoff-14)
+     - both
+     - ``make -k signoff`` from a clean checkout at ``46a66f1``: partition SIGNOFF PASS (29 checks), top SIGNOFF FAIL (26 passed; grid and IR drop failed on the repair round's supply fault; slack and electrical open)
+     - +0.890 (partition); -2.341 (top, slow)
+     - -50.8 (top)
+     - +0.054 (partition); +0.008 (top, fast)
+     - 162 before repair
+     - 0 at both levels (DRC)
+     - 715,218 top cells
+   * - top-eco-8
+     - bxtr_top
+     - top-eco-5 with the supply nets left free of the round's do-not-touch (variant s18e4); partial sign-off look-e8: grid passes
+     - -2.321 (sign-off)
+     - -44.63 (sign-off)
+     - met (sign-off)
+     - -
+     - 0
+     - -
 
 .. toctree::
 

@@ -215,3 +215,30 @@ alone, so they were run by hand in the same clone with the commands of
 * Area report: FAIL on the top's starting utilization, 54.39% against
   52.0 +- 1.5%; hold buffers 5.76% of the top's cell area (2,511), the
   channels 39.84 um, the final utilization 63.29% outside the partitions.
+
+Release run at ``46a66f1``
+--------------------------
+
+The own checks on the layouts of the clean ``make -k signoff`` run at
+``46a66f1``, all run by make after both sign-offs (the top's final layout
+is now the variant repair).
+
+* Four-state: PASS. After the power-on reset and after a reset from each
+  phase of ``clk_stat``, ``exp_clk first rises 3 clk_core edges after the
+  synchronized release (clk_port 3, clk_stat 3)``; STATUS.INIT_DONE set.
+* Scan shift: PASS at both levels, every top chain flushed intact.
+* Flat timing: FAIL (281 s). ``clk_core`` to ``clk_port`` setup misses at
+  slow in func by 1.554 ns, from the scan input port ``scan_in[10]`` to
+  the scan input of ``u_link3/u_filter.g_filter[3].g_word[0].value_word[6]``;
+  every other pair, mode and corner is met (table in doc/integration.rst).
+  The release run at ``625328d`` had +0.268 ns on that pair; the path was
+  not read further in this landing.
+* Clock report: FAIL at slow in func: clk_core insertion at top flops
+  4.071 ns (3.0), clk_stat 3.118 ns (3.0), clk_core skew 3.912 ns,
+  clk_stat skew 1.040 ns, crossing skews 0.914 ns (clk_core to clk_port)
+  and 0.964 ns (clk_core to clk_stat) against 0.6. The partitions'
+  insertion (1.546 and 1.452 ns) and the clk_port, rx_wclk and hclk
+  insertion and skew are met.
+* Area report: FAIL on the top's starting utilization, 54.39% against
+  52.0 +- 1.5%; hold buffers 5.81% of the top's cell area (2,545), the
+  channels 39.84 um, the final utilization 63.41% outside the partitions.

@@ -11,114 +11,126 @@ every exchange that ends. It is built in IHP SG13G2 at 120 MHz with
 OpenROAD-flow-scripts: four hardened `bxtr_link` partitions and the top
 `bxtr_top`, 14 SRAMs in all.
 
-![Top bxtr_top after detailed routing (release run at 625328d)](runs/bxtr_top_routed.png)
+![Top bxtr_top after its repair round (release run at 46a66f1)](runs/bxtr_top_routed.png)
 
-The picture is the routed top of the clean `make -k signoff` run at
-`625328d`: the four partitions in the south row, and above them the strip
-with the context table's two SRAMs stacked at the west of the middle, the
+The picture is the final top of the clean `make -k signoff` run at
+`46a66f1`, the routed top after its repair round (`make picture`): the
+four partitions in the south row, and above them the strip with the
+context table's two SRAMs stacked at the west of the middle, the
 statistics SRAMs at the ends, and the export port in the channel between
 partitions 1 and 2. `runs/top_congestion_route14.png` shows where the
-global route of this flow overflows before repair, by net group, and `runs/bxtr_link_routed.png` the
-routed partition.
+global route of this flow overflows before repair, by net group, and
+`runs/bxtr_link_routed.png` the routed partition.
 
 ## Status
 
 The design is not signed off and not released. One `make -k signoff`
-from a clean checkout with an empty build folder was run at `625328d`
-(about 2 h 30 min to both sign-offs; `-k` lets the own checks run after
-the top's verdict):
+from a clean checkout with an empty build folder was run at `46a66f1`
+(about 3 h to both sign-offs and the own checks):
 
 - The partition `bxtr_link` ends SIGNOFF PASS with 29 checks
-  (link-signoff-12). Its rebuilt netlist, DEF, LEF and Liberty views are
-  identical by digest to those of link-signoff-9 to -11.
-- The top `bxtr_top` ends SIGNOFF FAIL (top-signoff-12): 27 checks pass,
-  DRC, LVS, crossings, clocks, equivalence, gate-level simulation (24 of
-  24), power, IR drop and the record among them; slack and electrical are
-  open under their rows in `signoff/pending`; antenna fails only on its
-  pending row, since no net is over the ratio any more. The row is
-  removed (`6a0fbb5`), and the same layout's whole sign-off at that
-  commit (top-signoff-13, its own output folder, 61 minutes) ends SIGNOFF
-  OPEN: 28 checks pass, antenna among them, and only slack and
-  electrical are open, under their pending rows.
+  (link-signoff-13), the figures of link-signoff-9 to -12.
+- The top `bxtr_top` ends SIGNOFF FAIL (top-signoff-14): 26 checks pass,
+  DRC, LVS, antenna, crossings, clocks, equivalence, gate-level simulation
+  (24 of 24), power (56.93 mW) and the record among them; hold is met in
+  both modes at every corner (+0.008 ns at fast); setup (-2.341 ns at
+  slow on 144 endpoints, 50.8 ns in all) and electrical (3 slew and 2
+  capacitance pins at slow) are open under their rows in
+  `signoff/pending`. The grid and IR-drop checks fail on one fault of the
+  new repair round: it marked every net that touches a reset tree buffer
+  do-not-touch, the supply nets among them, so the global connection
+  after the round left them out, and the fillers and the round's new
+  cells joined no supply net (388,126 pins; the IR check could not count
+  their current). The layout itself is drawn with them on the rails (DRC
+  and LVS pass). The round now leaves the supply nets free (`eco_keep.tcl`,
+  after `46a66f1`); on the same round of top-route-14's layout
+  (top-eco-8, variant s18e4) the grid check passes. The release run was
+  not repeated with the fix.
 
-Own checks on the release run's layouts: four-state and scan shift
-simulations pass, and the area report misses the top's starting
-utilization (54.39%). make did not run flat timing and the clock report,
-which wait in the makefile for the top's sign-off to end without a
-failure; they were run by hand in the same clone: flat timing across
-the hierarchy passes for every related-clock pair in both modes at both
-corners (the worst, clk_core to clk_port setup, has
-+0.268 ns at slow); the clock report fails on the top's clk_core and
-clk_stat insertion (4.064 and 3.127 ns against 3.0 at slow, the gated
-event FIFO entries and the statistics read registers) and the crossing
-skews (0.972 and 0.943 ns against 0.6).
+Own checks on the release run's layouts, all run by make after the
+sign-offs: four-state and scan shift simulations pass at both levels;
+flat timing across the hierarchy fails on one path, `clk_core` to
+`clk_port` setup at slow in func, -1.554 ns from the scan input port
+`scan_in[10]` into a scan flop of partition 3 (+0.268 ns on that pair at
+`625328d`), every other pair, mode and corner met; the clock report fails
+on the top's clk_core and clk_stat insertion (4.071 and 3.118 ns against
+3.0 at slow, the gated event FIFO entries and the statistics records) and
+the crossing skews (0.914 and 0.964 ns against 0.6); the area report
+misses the top's starting utilization (54.39% against 52 +- 1.5).
 
 This landing changed, each from a run that showed the cause
-(runs/top-route.rst, top-route-11 to -16):
+(runs/top-route.rst, top-route-17 to -21, top-eco-4 to -8):
 
-- The top's estimates take Metal4, Metal5 and the signal wire average
-  from a fit to sign-off's extraction (`TOP_RC_FIT = 1`: Metal5 at 0.200
-  fF/um where the platform has 0.086, and half the top's wire is on
-  Metal5), and each partition output whose loads lie over 300 um away
-  gets a buffer beside its pin (`LINK_OUT_REACH = 300`) (`bc99588`).
-- Registers that the tree builder hangs on an upper-level net among tree
-  buffers, on a net spreading over 150 um, get a leaf buffer of their own
-  (`CLOCK_INNER_SPAN`): with the fit, six clk_stat clock pins had been at
-  279 ps (top-route-10); the clocks check passes again. The clock
-  generator's registers stay on the first stage (top-route-13 showed why).
-- The hold margin of the flow's repair is 0.08 ns (0.03 left -0.134 ns at
-  sign-off on top-route-10).
-- Antennas are repaired once more after the detailed route, at most two
-  rounds with a detailed route of the diode nets (`625328d`): on
-  top-route-14's layout one round took sign-off's antenna count from 54
-  nets to 2 and routed clean in 5 passes (top-route-16); on the release
-  run two rounds (66 and 11 diodes) left none. The repair on the global
-  route now has a 50% margin, which changed nothing at sign-off.
-- Two placement changes were tried and are in the flow switched off: the
-  home vector's registers held in the strip (`HOME_REGION_DENSITY`) pushed
-  the queue into the channels instead (the tree's repair started at
-  -21.9 ns, top-route-11), and keeping all logic in the strip during
-  global placement (`GPL_STRIP_ONLY`, density 0.52) overflowed the global
-  route by 8,816 in the arbiter and export regions (top-route-12). The
-  strip's rows hold its cells at 41% against the placer's 0.45, so about
-  2,600 cells go into the rows beside and below the partitions; the home
-  vector's search for a free entry, spread there, is the slowest path of
-  top-route-10.
+- One repair round on the routed top, on sign-off's parasitics of it, is
+  now the top's last flow stage (`make top-final`, variant repair, as for
+  the partition), with margins of 10% on slew and capacitance and 0.1 ns
+  on setup. Earlier rounds with 35% and 0.5 ns opened about 1,900 nets
+  and their detailed route never ended (top-eco-2, -3); this one opens
+  about 520 and routes clean in about 7 passes. Its first version broke
+  the core reset tree (its fanout fix put eight level-2 reset buffers on
+  one size-1 buffer) and a scan output's port budget (a split port net),
+  so the round keeps the reset tree nets as routed (`eco_keep.tcl`) and
+  leaves port nets whole (top-eco-4, -5). Against the release run at
+  `625328d`: hold -0.100 ns to met, slew and capacitance pins 20 and 6 to
+  3 and 2, setup endpoints 164 to 144 (66.1 to 50.8 ns in all).
+- `make signoff` runs the own checks on the layouts that the sign-offs
+  read whatever the verdicts, and gives the verdicts last (the release
+  run at `625328d` had to run flat timing and the clock report by hand).
+- runs/signoff.csv's `synth_cells` comes from a netlist of the current
+  RTL (21,429, where 21,151 had been read from a stale one).
+- The worst setup path's cause is found: C1 stands mirrored, with its
+  pins on its north edge, and its output registers were placed under it,
+  so the global route took the read data 4 mm round the partitions.
+  Placing them on the pin edge before global placement removes that path
+  but moves the whole placement, and the tick counter's wrap and the home
+  vector's search got worse (top-route-17, -20). Moving them to the pin
+  edge after global placement keeps the placement (`TABLE_PIN_EDGE = 2`):
+  with the repair round, setup -1.456 ns on 125 endpoints (34.6 ns in
+  all), hold met, 3 slew and 3 capacitance pins, but the clocks check
+  fails on 5 bridge register clock pins at 270 ps (top-route-21,
+  top-eco-7), so it is off in the flow of record.
+- Switches added, off: `TABLE_PIN_EDGE` (0, 1 or 2), `TICK_REGION_WIDTH`
+  (the tick counter held west of C1), `GATE_SPLIT_SPAN` (the event FIFO's
+  clock gates split by location: clock-pin slew 880 ps, top-route-18) and
+  `GATE_ROOT_REACH` (the gates moved to their trees: -7.3 ns hold at global
+  route, top-route-19).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition cells (FILTERS = 6) | about 16,000 | 14,119 synthesized (13,117 logic cells), 18,577 placed | link-signoff-12 |
-| Top cells | about 15,000 | 21,429 in the synthesized netlist as sign-off counts it (19,317 without buffers, doc/specification.rst, Size) | top-signoff-12 |
-| Partition die | 857.28 x 1,224.72 um (goal) | 857.28 x 1,224.72 um | link-signoff-12 |
-| Top die | 3,710.40 x 1,855.20 um (goal) | 3,710.40 x 1,855.20 um | top-signoff-12 |
-| Partition setup and hold, every corner and mode | 0 | +0.890 and +0.054 ns | link-signoff-12 |
-| Top setup, every corner and mode | 0 | -2.305 ns at slow (164 endpoints, 66.1 ns in all) | top-signoff-12 |
-| Top hold, every corner and mode | 0 | -0.011 ns (func, slow), -0.100 ns (fast, both modes, 3 endpoints), -0.003 ns (shift, slow) | top-signoff-12 |
-| Top recovery | 0 | met | top-signoff-12 |
-| Related-clock pairs, flat across the hierarchy | 0 | met for every pair, mode and corner (worst +0.268 ns, clk_core to clk_port setup at slow) | flat timing on the release run |
-| Partition slew, capacitance and clock-pin slew | Liberty, SDC and 150 ps | met (clock slew 43 ps) | link-signoff-12 |
-| Top slew and capacitance | Liberty and SDC | 20 and 6 pins over at slow | top-signoff-12 |
-| Top fanout, clock-pin slew, port-register skew | 8, 150 ps, 0.5 ns | met (clocks check passes) | top-signoff-12 |
-| Partition insertion, clk_port and rx_wclk | at most 5.1 ns | 1.333 and 1.399 ns (slow) | link-signoff-12 |
-| Top insertion at top flops | at most 3.0 ns | clk_core 4.064 ns, clk_stat 3.127 ns (slow; the gated event FIFO entries and the statistics read registers) | clock report on the release run |
-| Crossing skew clk_core to clk_port and clk_stat | at most 0.6 ns | 0.972 and 0.943 ns (slow) | clock report on the release run |
+| Partition cells (FILTERS = 6) | about 16,000 | 14,119 synthesized (13,117 logic cells), 18,577 placed | link-signoff-13 |
+| Top cells | about 15,000 | 21,429 in the synthesized netlist as sign-off counts it (19,317 without buffers, doc/specification.rst, Size) | top-signoff-14 |
+| Partition die | 857.28 x 1,224.72 um (goal) | 857.28 x 1,224.72 um | link-signoff-13 |
+| Top die | 3,710.40 x 1,855.20 um (goal) | 3,710.40 x 1,855.20 um | top-signoff-14 |
+| Partition setup and hold, every corner and mode | 0 | +0.890 and +0.054 ns | link-signoff-13 |
+| Top setup, every corner and mode | 0 | -2.341 ns at slow (144 endpoints, 50.8 ns in all) | top-signoff-14 |
+| Top hold, every corner and mode | 0 | met, +0.008 ns (fast, both modes) | top-signoff-14 |
+| Top recovery | 0 | met | top-signoff-14 |
+| Related-clock pairs, flat across the hierarchy | 0 | one miss: clk_core to clk_port setup -1.554 ns at slow in func (scan_in[10] into partition 3); every other pair met | flat timing on the release run |
+| Partition slew, capacitance and clock-pin slew | Liberty, SDC and 150 ps | met (clock slew 43 ps) | link-signoff-13 |
+| Top slew and capacitance | Liberty and SDC | 3 and 2 pins over at slow | top-signoff-14 |
+| Top fanout, clock-pin slew, port-register skew | 8, 150 ps, 0.5 ns | met (clocks check passes) | top-signoff-14 |
+| Top supply connection and static IR drop | every supply pin on its net; 1.5% | 388,126 pins on no net; IR drop not counted (grid and IR checks fail) | top-signoff-14 |
+| Partition insertion, clk_port and rx_wclk | at most 5.1 ns | 1.546 and 1.452 ns (slow) | clock report on the release run |
+| Top insertion at top flops | at most 3.0 ns | clk_core 4.071 ns, clk_stat 3.118 ns (slow; the gated event FIFO entries and the statistics records) | clock report on the release run |
+| Crossing skew clk_core to clk_port and clk_stat | at most 0.6 ns | 0.914 and 0.964 ns (slow) | clock report on the release run |
 | Partition utilization at floorplan | 53% | 52.52% (60.45% routed) | area report on the release run |
-| Top utilization at floorplan | 52% | 54.39% outside the partitions (miss), 63.29% routed | area report on the release run |
+| Top utilization at floorplan | 52% | 54.39% outside the partitions (miss), 63.41% routed | area report on the release run |
 | Channels between partitions | at most 40 um | 39.84 um | area report on the release run |
-| Hold buffers | under 10% of cell area | 5.76% on the top (2,511), 0.34% on the partition | area report on the release run |
-| Partition static IR drop | 1.5% | 0.069% | link-signoff-12 |
-| Top static IR drop | 1.5% | 0.159% | top-signoff-12 |
-| Partition power (workload) | | 5.158 mW | link-signoff-12 |
-| Top power (workload, partitions included) | | 56.87 mW | top-signoff-12 |
-| Top global-route overflow before repair | 0 | 162, summed over the overflowed gcells (`runs/top_congestion_route14.png`); routed clean, and again after each antenna round | top-route-14, release run |
-| Top antenna | 0 nets | 0 nets (sign-off); the stricter deck on the top GDS finds 26 gate areas over 200, 8 over 220 (highest 1,241) | top-signoff-12 |
-| DRC and LVS | clean | clean at both levels | link-signoff-12, top-signoff-12 |
-| Retire rate (mean clk_core cycles a descriptor) | at most 8.5 on every run | 6.689 (workload), 4.254, 4.306 and 4.158 (backlog, seeds 4 to 6) | bench |
+| Hold buffers | under 10% of cell area | 5.81% on the top (2,545), 0.34% on the partition | area report on the release run |
+| Partition static IR drop | 1.5% | 0.069% | link-signoff-13 |
+| Partition power (workload) | | 5.158 mW | link-signoff-13 |
+| Top power (workload, partitions included) | | 56.93 mW | top-signoff-14 |
+| Top global-route overflow before repair | 0 | 162, summed over the overflowed gcells (`runs/top_congestion_route14.png`); routed clean, and again after the repair round | top-route-14, release run |
+| Top antenna | 0 nets | 0 nets (sign-off); the stricter deck on the top GDS finds 28 gate areas over 200, 8 over 220 (highest 1,222) | top-signoff-14 |
+| DRC and LVS | clean | clean at both levels | link-signoff-13, top-signoff-14 |
+| Retire rate (mean clk_core cycles a descriptor) | at most 8.5 on every run | 6.689 (workload), 4.171 at least (backlog draws) | bench in top-signoff-14 |
 | Port budgets | 8.5, 13, 11 / 10 ns | constrained; the early sign-off passes at both levels | CI |
 
-The figures of this table come from the release run at `625328d`
-(link-signoff-12, top-signoff-12, and the own checks on its layouts)
-unless another run is named.
+The figures of this table come from the release run at `46a66f1`
+(link-signoff-13, top-signoff-14, and the own checks on its layouts)
+unless another run is named. The flow at the head of `main` differs from
+it only in the repair round's supply fix, the name of a later round's
+split repeater and the off switch `TABLE_PIN_EDGE = 2`.
 `runs/closure.rst` follows each class of miss through the runs;
 `runs/index.rst` and the records in `runs/` have the details.
 
@@ -152,10 +164,11 @@ unless another run is named.
   The strip's rows hold its cells at 41% against the placer's density of
   0.45, so about 2,600 cells spread into the rows beside and below the
   partitions, the home vector among them. The top's setup misses are on
-  C1's read data into the queue's read register and on the home vector's
-  search, and the global route's setup repair stalls on them (-2.677 ns
-  after it on the release run). Holding the home vector in the strip, or
-  all logic in the strip, made it worse (top-route-11, -12).
+  C1's read data into the queue's read register (its registers stand
+  under C1, away from its pins) and on the home vector's search, and the
+  global route's setup repair stalls on them (-2.677 ns after it on the
+  release runs). Holding the home vector in the strip, or all logic in
+  the strip, made it worse (top-route-11, -12).
 - The flow's estimates take Metal4 and Metal5 from a fit to sign-off's
   extraction (Metal5 at 0.200 fF/um, the platform's 0.086), since the
   release run at ``625328d``.
@@ -166,21 +179,24 @@ unless another run is named.
   partition, but the project's clock report still misses the top's
   insertion limit at the gated event FIFO entries (their gates drive 122
   registers spread over 3,636 um; cloning the gates by position made it
-  worse, runs/top-route.rst), and the crossing skews (0.972 and 0.943 ns
-  on the release run at `625328d`).
-- The routed top's repair on sign-off's parasitics (`make top-eco`)
-  repairs timing in its own view, but its detailed route does not end
-  (top-eco-2 and -3), so the routed top has no repair after routing, and
-  its electrical, setup and hold misses stay open. Antennas are repaired on
-  the global route and in up to two rounds after the detailed route, whose
-  short reroute of the diode nets does end: sign-off finds no antenna
-  net on the release run. The stricter deck still finds 8 gate areas over
-  220 on its GDS (four cells: two inside partitions under their pin
-  groups, one beside partition 1's pins, one in the engine's band).
+  worse again on top-route-18), and the crossing skews (0.914 and 0.964
+  ns on the release run at `46a66f1`).
+- The routed top's repair round on sign-off's parasitics (`make
+  top-final`) meets hold and most electrical limits and routes clean, but
+  does not shorten a detoured net, so C1's read path stays the worst.
+  Its split step can make a net longer (the 2 capacitance pins left on
+  the release run at `46a66f1`). On the release run it also left the
+  fillers and its new cells on no supply net in the database, since it
+  marked the supply nets do-not-touch; fixed after the run (top-eco-8),
+  not yet in a release run. Antennas are repaired on the global route,
+  in up to two rounds after the detailed route and in the repair round:
+  sign-off finds no antenna net on the release run; the stricter deck
+  still finds 8 gate areas over 220 on its GDS.
 - The hand-off views were built from the layouts of the release run at
   `625328d` (`make top-abstract`, then `scripts/handoff.sh`, with a
-  manifest of digests and verdicts), but none is released, since the top
-  is not signed off. `make handoff` runs both sign-offs again first.
+  manifest of digests and verdicts); those of `46a66f1` were not built,
+  and none is released, since the top is not signed off. `make handoff`
+  runs both sign-offs again first.
 - `signoff` lists every check above; the project's own scripts measure
   flat timing across the hierarchy, the clock trees and the area
   (`make own-checks`), and each fails once on a bad input in
@@ -212,10 +228,10 @@ levels.
 | `make link-eco` | the one repair stage of the routed partition on sign-off's parasitics (variant repair, the final layout) |
 | `make link-abstract` | the partition's views from its final layout, one corner a session |
 | `make top-grt` | the top through the shift-mode hold session, global routing and its repair |
-| `make top-final` | the top to GDS on the partition's views |
-| `make top-eco` | the repair of the routed top on sign-off's parasitics (variant repair), not part of `make signoff`: its detailed route does not end |
+| `make top-routed` | the top to GDS on the partition's views (flow variant base) |
+| `make top-final`, `make top-eco` | the one repair round of the routed top on sign-off's parasitics (variant repair, the final layout) |
 | `make top-abstract` | the top's views, one corner a session |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own checks (`make -k signoff` runs the simulations and the area report after a failing sign-off too; flat timing and the clock report wait for the top's sign-off to end without a failure) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, the project's own checks on the layouts that the sign-offs read, then each level's verdict; the own checks run whatever the verdicts (`make -k signoff` also goes on past a failing own check) |
 | `make own-checks` | four-state and scan shift simulations, flat timing, clock trees and area on the final layouts |
 | `make measure-bad-inputs` | the measurement scripts, each on a bad input that it must fail |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff`, with a manifest |
