@@ -71,7 +71,7 @@ SIGNOFF ?= signoff
 TOP_REPAIR := $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/repair
 TOP_PARASITICS ?= $(TOP_ROOT)/build/signoff/bxtr_top_base
 
-TOP_ECO_EDITS := $(TOP_ROOT)/flow/bxtr_top/eco_keep.tcl
+TOP_ECO_EDITS := $(TOP_ROOT)/flow/bxtr_top/eco_keep.tcl $(TOP_ROOT)/flow/bxtr_top/constant_ports.tcl
 
 top-eco top-final: $(TOP_REPAIR)/6_final.gds
 

@@ -655,6 +655,33 @@ the run did not reach. The record of each run follows the table.
      - -
      - 0
      - -
+   * - top-eco-9
+     - bxtr_top
+     - top-eco-7 with a repeater on each net over 0.8 ns of slew on the paths that still miss setup (variant s25e2); partial sign-off look-e9
+     - -0.852 (sign-off)
+     - -23.87 (sign-off)
+     - +0.031 (sign-off)
+     - -
+     - 0
+     - -
+   * - top-route-22
+     - bxtr_top
+     - top-route-21 with the tree's long hclk leaves split (variant s26, ``CLOCK_LEAF_SPAN = 500``); partial sign-off look-22: clocks pass
+     - -0.749 after the global route's repair; -1.132 (sign-off)
+     - -23.11 (sign-off)
+     - -0.071 (sign-off)
+     - 80
+     - 0
+     - -
+   * - top-eco-10
+     - bxtr_top
+     - the repair round on top-route-22 with the slow-net step, the test port's buffer tree and buf_4 for new and port buffers (variant s26e); partial sign-off look-e10: electrical clean
+     - -1.316 (sign-off)
+     - -4.77 (sign-off)
+     - +0.033 (sign-off)
+     - -
+     - 0
+     - -
 
 .. toctree::
 

@@ -88,7 +88,12 @@ export HOME_REGION_PLACE ?= table
 export TICK_REGION_WIDTH ?= 0
 # 1 places C1's output registers on its pin edge before global placement,
 # 2 after it (pin_registers.tcl); 0 keeps both banks under their SRAMs.
-export TABLE_PIN_EDGE ?= 0
+# Under C1, away from its pins, their read data net went 4 mm round the
+# partitions (the worst path of top-route-14); moved before global
+# placement, the whole strip's placement moved and other paths got worse
+# (top-route-17, -20); moved after it, the placement stays and the worst
+# path at the base went from -2.290 to -1.410 ns (top-route-21).
+export TABLE_PIN_EDGE ?= 2
 export GROUP_REGION_DENSITY = 0.45
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
@@ -157,6 +162,13 @@ export CTS_BUF_DISTANCE = 300
 # leaves them. Left, six clk_stat register clock pins had 279 ps of slew
 # (top-route-10).
 export CLOCK_INNER_SPAN ?= 150
+# A leaf net of ungated registers that spreads over more than this (um)
+# with its driver is split by position under leaf buffers of their own
+# (post_cts.tcl); 0 leaves them. Three hclk leaves to the bridge span 548
+# to 901 um (bounding box of driver and registers, top-route-21 after the
+# tree), and routed round the moved C1 registers one gave five clock pins
+# 270 ps of slew at typ. The widest clk_core leaf spans 456 um.
+export CLOCK_LEAF_SPAN ?= 500
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
@@ -239,6 +251,20 @@ export ECO_HOLD_MARGIN = 0.05
 export ECO_ROUTE_ITERATIONS = 64
 export ECO_SPLIT_NETS = 1
 export ECO_SPLIT_MARGIN = 5
+# After the setup repair, the nets of the paths that still miss setup by
+# less than ECO_SETUP_MARGIN get a repeater where a load pin's slew is over
+# ECO_PATH_SLEW ns (0 leaves them): on top-eco-7's worst path two size-1
+# gates on 104 and 118 fF took 2.9 ns, within the library's slew limit;
+# with 0.8 the same round on the same start gave -0.852 ns on 91 endpoints
+# where it had given -1.456 ns on 125 (top-eco-9).
+export ECO_PATH_SLEW ?= 0.8
+# The round's timer reads parasitics and estimates none, so the buffers
+# that its repair_design adds are sized for no wire: a buf_1 added for
+# fanout drove 319 fF across 820 um on top-eco-9. They take buf_4, as do
+# the weaker buffers that drive a port net over a limit, which the split
+# leaves whole (a buf_1 port buffer 855 um from its port, 309 fF).
+export ECO_NEW_BUFFER = sg13g2_buf_4
+export ECO_PORT_BUFFERS = 1
 # Nets to output ports stay whole: split, the scan output of partition 0
 # missed its port budget by 0.34 ns on top-eco-4 (its port buffer, a size-1
 # cell, then drove 236 fF to the repeater). A partition's output pin gets
@@ -254,6 +280,12 @@ export ECO_ANTENNA_ROUNDS = 2
 export ECO_ANTENNA_MARGIN = 10
 export ECO_PARASITICS ?=
 export ECO_PRE_TCL ?=
+# The round's own edits ahead of its repair (top.mk): the reset tree nets
+# kept as routed (eco_keep.tcl), and a buffer tree for each constant test
+# port (constant_ports.tcl), whose loads are grouped within
+# CONSTANT_GROUP_SPAN um.
+export CONSTANT_PORTS = test_mode
+export CONSTANT_GROUP_SPAN = 600
 export ECO_HOLD_SDC = $(SHIFT_SDC)
 export ECO_HOLD_OUT = 5_eco_hold
 

@@ -232,7 +232,12 @@ puts "clock gates moved beside their trees: $gates_moved"
 # 0.6 ns of slew at the flops. The gated registers of a leaf net that
 # spreads over more than 150 um with its driver are split by position under
 # leaf buffers of their own. The tree builder's dummy loads stay where they
-# are.
+# are. A leaf net of ungated registers is split the same way where it
+# spreads over more than CLOCK_LEAF_SPAN um (0 leaves them): three hclk
+# leaves reach the bridge's registers across 548 to 901 um, and on
+# top-route-21 one of them routed round the moved C1 registers and gave
+# five bridge clock pins 270 ps of slew at typ. The clock generator's
+# registers keep their place, as below.
 proc span {placed} {
   set xs [lmap entry $placed {lindex $entry 1}]
   set ys [lmap entry $placed {lindex $entry 2}]
@@ -254,7 +259,8 @@ proc local_groups {placed limit} {
     [local_groups [lrange $sorted $half end] $limit]]
 }
 
-set limit [expr {150 * $dbu}]
+set gated_limit [expr {150 * $dbu}]
+set ungated_limit [expr {$::env(CLOCK_LEAF_SPAN) * $dbu}]
 set split_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -263,18 +269,29 @@ foreach net [$block getNets] {
   set driver [net_driver $net]
   if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
   set placed {}
+  set kinds {}
   foreach iterm $loads {
     if {[string match clkload* [[$iterm getInst] getName]]} continue
+    set name [[$iterm getInst] getName]
     if {![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]] ||
-        ![dict exists $gated [[$iterm getInst] getName]]} {
+        [string match u_clkgen.* $name]} {
       set placed {}
       break
     }
+    dict set kinds [dict exists $gated $name] 1
     lassign [$iterm getAvgXY] found x y
     lappend placed [list $iterm $x $y]
   }
+  if {![llength $placed] || [dict size $kinds] != 1} continue
+  if {[dict exists $kinds 1]} {
+    set limit $gated_limit
+  } elseif {$ungated_limit > 0} {
+    set limit $ungated_limit
+  } else {
+    continue
+  }
   lassign [$driver getAvgXY] found driver_x driver_y
-  if {![llength $placed] || [span [concat $placed [list [list $driver $driver_x $driver_y]]]] <= $limit} continue
+  if {[span [concat $placed [list [list $driver $driver_x $driver_y]]]] <= $limit} continue
   set index 0
   foreach group [local_groups $placed [expr {60 * $dbu}]] {
     set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]

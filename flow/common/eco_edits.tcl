@@ -244,11 +244,14 @@ proc eco_split_nets {pins cell} {
     dict set nets [$net getName] $net
   }
   set split 0
+  set strengthened 0
+  set strengthen [expr {[info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS) == 1}]
   # Nets with a port stay whole unless ECO_SPLIT_PORTS is 1, where an
   # output port moves to the repeater's side with the loads.
   set ports [expr {[info exists ::env(ECO_SPLIT_PORTS)] && $::env(ECO_SPLIT_PORTS) == 1}]
   dict for {name net} $nets {
-    if {[$net isSpecial]} continue
+    # the nets that the block's own edits keep as routed (eco_keep.tcl)
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
     set port_loads {}
     set port_driven 0
     foreach bterm [$net getBTerms] {
@@ -258,7 +261,21 @@ proc eco_split_nets {pins cell} {
         set port_driven 1
       }
     }
-    if {[llength [$net getBTerms]] && (!$ports || $port_driven)} continue
+    if {[llength [$net getBTerms]] && (!$ports || $port_driven)} {
+      # Where ECO_PORT_BUFFERS is 1, a port net that stays whole gets a
+      # driver of the repeater's strength where a weaker buffer drives it:
+      # on top-eco-9 a buf_1 port buffer that global placement had left
+      # 855 um from its output port drove 309 fF.
+      foreach iterm [expr {$strengthen ? [$net getITerms] : {}}] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2} && ![$inst isDoNotTouch]} {
+          $inst swapMaster $master
+          incr strengthened
+        }
+      }
+      continue
+    }
     set driver ""
     set loads {}
     foreach iterm [$net getITerms] {
@@ -318,7 +335,54 @@ proc eco_split_nets {pins cell} {
     $inst setPlacementStatus PLACED
     incr split
   }
-  puts "eco: $split nets over the slew or capacitance limit split by a $cell repeater"
+  puts "eco: $split nets over the slew or capacitance limit split by a $cell repeater, $strengthened port buffers made $cell"
+}
+
+# The round reads parasitics and estimates none, so its timer sees the
+# nets of the cells that repair_design adds with no wire until they are
+# routed, and repair_design sizes such a buffer for no wire: on top-eco-9 a
+# buf_1 that it added for fanout drove 319 fF across 820 um. Every buffer
+# new since the snapshot that is weaker than cell takes cell.
+proc eco_strengthen_new_buffers {cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "eco: no master $cell"
+  }
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[info exists ::eco_inst_before([$inst getName])]} continue
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+    $inst swapMaster $master
+    incr count
+  }
+  puts "eco: $count new buffers of repair_design made $cell"
+}
+
+# Input pins on the worst path of each endpoint within margin ns of a setup
+# miss whose slew is over limit ns, one a net. A size-1 gate that drives a
+# long wire stays within the library's 2.5 ns slew limit and costs more than
+# a nanosecond (an a22oi_1 on 118 fF, 1.25 ns, and a nand4_1 on 104 fF,
+# 1.65 ns, on the worst path of top-eco-7), and the setup repair on read
+# parasitics can size such a gate but not buffer its net.
+proc eco_slow_path_pins {limit margin} {
+  set pins {}
+  set nets {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin \
+                     -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || ![$pin is_load]} continue
+      set net [$pin net]
+      if {$net eq "NULL" || $net eq ""} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+      if {[dict exists $nets [$db_net getName]]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $limit} continue
+      dict set nets [$db_net getName] 1
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
 }
 
 proc eco_iterm_xy {iterm} {

@@ -41,13 +41,28 @@ foreach hook $::env(ECO_PRE_TCL) {
   source $hook
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+if {[info exists ::env(ECO_NEW_BUFFER)] && $::env(ECO_NEW_BUFFER) ne ""} {
+  eco_strengthen_new_buffers $::env(ECO_NEW_BUFFER)
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 # After the setup repair, which would take out a repeater that its own
 # estimate finds of no use, where ECO_SPLIT_NETS is 1.
 if {[info exists ::env(ECO_SPLIT_NETS)] && $::env(ECO_SPLIT_NETS) == 1} {
   eco_split_nets $violators sg13g2_buf_4
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# Then the slow nets on the paths that still miss setup by less than the
+# margin, where ECO_PATH_SLEW (ns) is above 0.
+if {[info exists ::env(ECO_PATH_SLEW)] && $::env(ECO_PATH_SLEW) > 0} {
+  set slow_pins [eco_slow_path_pins $::env(ECO_PATH_SLEW) $::env(ECO_SETUP_MARGIN)]
+  puts "eco: [llength $slow_pins] nets on missing paths with a pin slew over $::env(ECO_PATH_SLEW) ns"
+  eco_split_nets $slow_pins sg13g2_buf_4
+}
+# Hold is mended here unless ECO_ROUND_HOLD is 0, where sessions of the
+# fast corner alone (eco_hold.tcl) have mended it in both modes ahead of
+# this round (see there).
+if {![info exists ::env(ECO_ROUND_HOLD)] || $::env(ECO_ROUND_HOLD) != 0} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 eco_legalize
 eco_open_changed_nets
 
