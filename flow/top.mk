@@ -63,8 +63,10 @@ $(TOP_FINAL_GDS): $(TOP_RESULTS)/5_1_grt.odb
 
 # The final layout is the routed base repaired once on sign-off's
 # parasitics of it, as a flow variant of its own (repair), with the
-# partition's scripts: the shift mode's hold in a session of its own, then
-# the functional round, which routes only the nets that it changes. The
+# partition's scripts: hold in the shift mode and then in the functional
+# mode, each in a session of the fast corner alone (eco_hold.tcl says why),
+# then the functional round without a hold repair of its own, which
+# routes only the nets that it changes. The
 # margins are small (config.mk), so that the round changes a few hundred
 # cells and its routing ends (runs/top-route.rst, top-eco-4).
 SIGNOFF ?= signoff
@@ -84,9 +86,13 @@ $(TOP_REPAIR)/6_final.gds: $(TOP_FINAL_GDS) $(TOP_ROOT)/flow/common/eco_hold.tcl
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR)/5_eco_start.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR)/5_route.sdc
 	$(TOP_MAKE) FLOW_VARIANT=repair ECO_PARASITICS=$(TOP_PARASITICS)/parasitics ECO_INCREMENTAL=1 \
+	  CORNERS=fast ECO_HOLD_OUT=5_eco_shift \
+	  run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_shift
+	$(TOP_MAKE) FLOW_VARIANT=repair ECO_PARASITICS=$(TOP_PARASITICS)/parasitics ECO_INCREMENTAL=1 \
+	  CORNERS=fast ECO_START=5_eco_shift ECO_HOLD_SDC=$(TOP_ROOT)/constraints/bxtr_top_func.sdc ECO_HOLD_GRT=1 \
 	  run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_hold
 	$(TOP_MAKE) FLOW_VARIANT=repair ECO_PARASITICS=$(TOP_PARASITICS)/parasitics ECO_START=5_eco_hold \
-	  ECO_PRE_TCL="$(TOP_ECO_EDITS)" \
+	  ECO_PRE_TCL="$(TOP_ECO_EDITS)" ECO_ROUND_HOLD=0 \
 	  run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_incremental.tcl RUN_LOG_NAME_STEM=5_eco
 	$(TOP_MAKE) FLOW_VARIANT=repair do-6_final.sdc do-6_report do-gds
 

@@ -682,6 +682,24 @@ the run did not reach. The record of each run follows the table.
      - -
      - 0
      - -
+   * - top-eco-11
+     - bxtr_top
+     - top-eco-10 with hold mended in sessions of the fast corner alone and none in the round (variant s26e3); partial sign-off look-e11: 10 nets unrouted
+     - -0.382 (sign-off)
+     - -4.58 (sign-off)
+     - +0.029 (sign-off)
+     - -
+     - 0
+     - -
+   * - top-eco-12
+     - bxtr_top
+     - top-eco-11 with the functional hold session's own incremental global route (variant s26e4); partial sign-off look-e12: every net routed, electrical, clocks and antenna clean
+     - -0.254 (sign-off)
+     - -5.15 (sign-off)
+     - +0.029 (sign-off)
+     - -
+     - 0
+     - -
 
 .. toctree::
 

@@ -22,8 +22,19 @@ set_propagated_clock [all_clocks]
 if {$::env(ECO_PARASITICS) eq ""} {
   error "eco_hold: ECO_PARASITICS must name sign-off's parasitics folder"
 }
-read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
+# Sign-off's parasitics of each corner that the session defines. Hold is
+# mended at fast, in a session of the fast corner alone where CORNERS is
+# fast: with the slow corner defined as well, the timer takes the slow
+# delays for a generated clock's source path at fast (the divider flop and
+# the test clock mux of clk_port), and so read clk_port 0.47 ns late at fast
+# and every hold check from clk_core into it that much short: -0.145 ns at
+# partition 3's scan input where a fast session and sign-off read +0.325
+# and +0.355 ns, and the round put 1.25 ns of delay cells there, on a
+# path that then missed setup by 1.316 ns (top-eco-10).
+set spef_files [dict create slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef]
+foreach corner [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}] {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/[dict get $spef_files $corner]
+}
 
 puts "eco_hold: before repair"
 report_worst_slack -min -digits 3
@@ -33,14 +44,29 @@ report_tns -min -digits 3
 # only the changed nets lose their wires, for eco_incremental.tcl to route.
 set incremental [expr {[info exists ::env(ECO_INCREMENTAL)] && $::env(ECO_INCREMENTAL) == 1}]
 remove_fillers
+# Where an earlier session has opened nets, the design no longer counts as
+# routed and the repair gives the nets of its new cells no global route,
+# and the incremental global route of the round that follows routes no
+# net that has none (ten hold buffer nets of top-eco-11's functional
+# session stayed unrouted to the end). With ECO_HOLD_GRT = 1 this session
+# keeps an incremental global route open over its repair, so that every
+# net that it changes leaves with one.
+set own_route [expr {$incremental && [info exists ::env(ECO_HOLD_GRT)] && $::env(ECO_HOLD_GRT) == 1}]
 if {$incremental} {
   source [file join [file dirname [info script]] eco_edits.tcl]
   eco_snapshot
+}
+if {$own_route} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 if {$incremental} {
   eco_legalize
   eco_open_changed_nets
+  if {$own_route} {
+    global_route -end_incremental -allow_congestion
+  }
 } else {
   detailed_placement
   check_placement -verbose
