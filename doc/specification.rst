@@ -721,7 +721,18 @@ and ``rx_wclk`` trunks, the roots of ``clk_stat`` and ``hclk``, and those
 repeater chains are placed by script on free sites. After the tree, chains of delay stages bring the ``clk_core``
 and ``clk_stat`` trees toward the partition flops, as far as the latest top
 register allows, and each synchronized reset gets a buffered tree of at most
-8 loads a buffer.
+8 loads a buffer. A leaf net whose registers spread over more than 150 um
+(gated registers) or 500 um (any other) with its driver is split by position
+under leaf buffers of their own; the 500 um rule takes the three ``hclk``
+leaves to the bridge, which span 548 to 901 um.
+
+The repair round on the routed top mends hold at the fast corner in
+sessions that define no other corner: with the slow corner defined as well,
+the timer takes the slow delays for the source paths of ``clk_port`` and
+``clk_stat`` at fast and reads every hold check from ``clk_core`` into them
+0.47 ns short. The flow's repairs after the tree and at global route still
+work in that two-corner view (``HOLD_FAST_SESSIONS = 0``), so they put in
+more hold buffers than the layout needs.
 
 This tree does not yet meet these budgets. On the layout of the release
 run at ``625328d`` (runs/top-route.rst) the ``clk_core`` registers reach
@@ -746,7 +757,11 @@ The setup of the capturing flop is 0.2 to 0.4 ns at the slow corner, depending
 on the slew of the SRAM output, which leaves about 0.8 ns for the wire to the
 register. An SRAM clock that arrives after the register clock takes its delay
 out of the same 0.8 ns, so the SRAM clock pins must arrive no later. Nothing
-may be placed between C0 or C1 and their output registers.
+may be placed between C0 or C1 and their output registers. C1 stands
+mirrored with its pins on its north edge; the placer puts its output
+registers under it, so the flow moves them to the pin edge once the rest is
+placed (left under C1, the read data of one bit went 4 mm round the
+partitions).
 
 Handoff budget
 ~~~~~~~~~~~~~~

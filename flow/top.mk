@@ -45,8 +45,25 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_2_shift.odb $(TOP_ROOT)/flow/bxtr_top/global_route.tcl
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/bxtr_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
+# With HOLD_FAST_SESSIONS = 1 the tree's own repair and the global route's
+# leave hold alone, and the functional mode's hold is mended after the tree
+# in a session of the fast corner alone, then the shift mode's likewise
+# (shift_hold.tcl, config.mk); with 0 (the flow of record) the shift
+# session alone follows the tree, on both corners.
+HOLD_FAST_SESSIONS ?= 0
+ifeq ($(HOLD_FAST_SESSIONS),1)
+$(TOP_RESULTS)/4_2_shift.odb: $(TOP_RESULTS)/4_1_hold.odb $(TOP_ROOT)/flow/bxtr_top/shift_hold.tcl
+	$(TOP_MAKE) HOLD_FAST_SESSIONS=1 run RUN_SCRIPT=$(TOP_ROOT)/flow/bxtr_top/shift_hold.tcl \
+	  RUN_LOG_NAME_STEM=4_2_shift CORNERS=fast HOLD_START=4_1_hold HOLD_OUT=4_2_shift
+
+$(TOP_RESULTS)/4_1_hold.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROOT)/flow/bxtr_top/shift_hold.tcl
+	$(TOP_MAKE) HOLD_FAST_SESSIONS=1 run RUN_SCRIPT=$(TOP_ROOT)/flow/bxtr_top/shift_hold.tcl \
+	  RUN_LOG_NAME_STEM=4_1_hold CORNERS=fast HOLD_START=4_cts HOLD_OUT=4_1_hold \
+	  HOLD_SDC=$(TOP_ROOT)/constraints/bxtr_top_func.sdc
+else
 $(TOP_RESULTS)/4_2_shift.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROOT)/flow/bxtr_top/shift_hold.tcl
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/bxtr_top/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift
+endif
 
 # The top is built on the partition's final views, so the partition is
 # routed and its views written first.

@@ -85,7 +85,14 @@ Figures are sign-off's unless a run of the flow is named.
        the repair round, but five bridge clock pins miss 150 ps
        (top-route-21, top-eco-7; off). One repair round on the routed top
        is now the last flow stage: -2.341 ns on 144 endpoints, 50.8 ns in
-       all, on the release run at ``46a66f1`` (top-signoff-14); open
+       all, on the release run at ``46a66f1`` (top-signoff-14). With C1's
+       registers moved after global placement and the long hclk leaves
+       split (top-route-22), a repeater on each slow net of the paths that
+       still miss (top-eco-9: -1.456 to -0.852 ns on the same start) and
+       hold mended in sessions of the fast corner alone, so that no false
+       hold cell lands on a setup path (top-eco-10 to -12): -0.254 ns on 49
+       endpoints, 5.2 ns in all (top-eco-12, a variant run of this
+       landing's flow, not a clean ``make signoff``); open
    * - top recovery
      - -0.700 ns (top-signoff-5)
      - -1.805 ns on 507 endpoints (top-signoff-8); -2.749 ns on top-route-3
@@ -110,7 +117,14 @@ Figures are sign-off's unless a run of the flow is named.
        repair met it in its own view (top-eco-3) but did not finish
        routing; one small round on the routed top, now the last flow
        stage, meets it (+0.045 ns on top-eco-5, +0.008 ns at fast on the
-       release run at ``46a66f1``); met
+       release run at ``46a66f1``); met. A session that defines the slow
+       corner as well reads every hold check from clk_core into clk_port
+       and clk_stat 0.47 ns short at fast (the slow delays on the generated
+       clocks' source paths), so the round's hold repair put delay cells on
+       setup paths (top-eco-9, -10); the round now mends hold in sessions
+       of the fast corner alone (+0.029 ns on top-eco-12). The flow's
+       repairs after the tree and at global route still use the two-corner
+       view
    * - top hold, shift
      - -1.294 ns (scan_out[15], hrdata), -1.260 ns (AHB request
        synchronizer)
@@ -156,7 +170,12 @@ Figures are sign-off's unless a run of the flow is named.
        buffers (``bc99588``): 20 slew and 6 capacitance pins on the release
        run at ``625328d``; the routed repair round: 3 and 2 on the release
        run at ``46a66f1``, at a net that the round's own split made
-       longer; open
+       longer. Then ``test_mode`` undriven across 3.3 mm past its
+       do-not-touch clock muxes, buffers that the round's repair_design
+       sized for no wire, and a weak port buffer 855 um from its port
+       (top-eco-9): a buffer tree for the test port and buf_4 for such
+       buffers; no pin over a limit on top-eco-10 to -12; open until a
+       release run has it
    * - top clock-pin slew and port-register skew
      - 348 ps on 42 pins; 1.877 ns in shift (top-signoff-5)
      - met: sign-off's clocks check passes on the release runs
@@ -166,7 +185,9 @@ Figures are sign-off's unless a run of the flow is named.
      - dividers without a tree, scan chains ending on late leaves
      - first stage and trunks (``a82b3e1``); chain ends on the ungated
        tree (``644a23f``); leaf buffers for registers on inner nets
-       (``bc99588``); met
+       (``bc99588``); met. Five bridge clock pins at 270 ps once C1's
+       registers moved (top-route-21): the hclk leaves over 500 um split
+       (``CLOCK_LEAF_SPAN``); met on top-route-22 and top-eco-10 to -12
    * - top insertion and crossing skew
      - clk_core 3.446 ns, crossings 1.26 and 1.617 ns
      - clk_core 4.189 ns, clk_stat 4.302 ns, crossings 0.813 and 1.438 ns

@@ -700,6 +700,24 @@ the run did not reach. The record of each run follows the table.
      - -
      - 0
      - -
+   * - top-route-23
+     - bxtr_top
+     - top-route-22 with hold mended after the tree at the fast corner alone and not in the tree's or the global route's repair (variant s27, ``HOLD_FAST_SESSIONS = 1``); partial sign-off look-23
+     - -0.908 after the global route's repair; -1.196 (sign-off)
+     - -29.36 (sign-off)
+     - -1.016 (sign-off)
+     - 82
+     - 0
+     - -
+   * - top-eco-13
+     - bxtr_top
+     - top-eco-12's round on top-route-23 (variant s27e); partial sign-off look-e13: one reset tree slew pin
+     - -0.436 (sign-off)
+     - -2.63 (sign-off)
+     - +0.050 (sign-off)
+     - -
+     - 0
+     - -
 
 .. toctree::
 

@@ -180,6 +180,19 @@ export CLOCK_DELAY_CELL = sg13g2_buf_16
 # A margin of 0.03 ns left -0.049 ns at slow and -0.134 ns at fast at
 # sign-off (top-route-10); 0.08 left -0.012 and -0.102 (top-route-14).
 export HOLD_SLACK_MARGIN = 0.08
+# 1 repairs hold after the tree in sessions of the fast corner alone
+# (shift_hold.tcl, both modes, top.mk), and neither in the tree's nor in the
+# global route's repair: with the slow corner defined as well the timer
+# reads every hold check from clk_core into clk_port and clk_stat 0.47 ns
+# short at fast (top-eco-10). On top-route-23 it put 1,341 and 381 hold
+# buffers in after the tree where the two-corner repair had put 1,935 and
+# about 350, and the routed top then read -0.436 ns on 23 endpoints after
+# its repair round, against -0.254 ns on 49 (top-eco-12), with one reset
+# tree pin over the slew limit; 0, the flow of record, keeps the repairs
+# of top-route-22. The repair round on the routed top mends hold in such
+# sessions either way (top.mk). top.mk passes the value of its own
+# HOLD_FAST_SESSIONS.
+export HOLD_FAST_SESSIONS ?= 0
 
 # shift mode hold on the built tree, in a session of its own (shift_hold.tcl)
 export SHIFT_SDC = $(TOP_ROOT)/constraints/bxtr_top_shift.sdc

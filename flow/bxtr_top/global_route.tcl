@@ -42,7 +42,11 @@ if {![env_var_equals SKIP_INCREMENTAL_REPAIR 1]} {
     set limit [list -max_iterations $::env(GRT_REPAIR_ITERATIONS)]
   }
   repair_timing_helper -setup {*}$limit
-  repair_timing_helper -hold
+  # Where HOLD_FAST_SESSIONS is 1, hold waits for the repair round on the
+  # routed top, in sessions of the fast corner alone (shift_hold.tcl).
+  if {![info exists ::env(HOLD_FAST_SESSIONS)] || $::env(HOLD_FAST_SESSIONS) != 1} {
+    repair_timing_helper -hold
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion \

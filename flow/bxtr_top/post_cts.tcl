@@ -862,7 +862,14 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Hold is repaired here unless HOLD_FAST_SESSIONS is 1, where sessions of
+# the fast corner alone do it after this stage (shift_hold.tcl says why).
+set hold_here [expr {![info exists ::env(HOLD_FAST_SESSIONS)] || $::env(HOLD_FAST_SESSIONS) != 1}]
+if {$hold_here} {
+  repair_timing_helper
+} else {
+  repair_timing_helper -setup
+}
 
 # Setup repair can string dozens of rebuffer cells on a side path and then
 # fail on it, so chains of more than three go and setup is repaired again
@@ -893,7 +900,9 @@ if {[llength $chained]} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
   repair_timing_helper -setup -skip_buffering
-  repair_timing_helper -hold
+  if {$hold_here} {
+    repair_timing_helper -hold
+  }
 }
 detailed_placement
 check_placement -verbose
