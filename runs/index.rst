@@ -718,6 +718,15 @@ the run did not reach. The record of each run follows the table.
      - -
      - 0
      - -
+   * - release run (link-signoff-14, top-signoff-15)
+     - both
+     - ``make -k signoff`` from a clean checkout at ``a539bf3``: partition SIGNOFF PASS (29 checks), top SIGNOFF OPEN (28 passed; slack and electrical open under pending)
+     - +0.890 (partition); -2.341 (top, slow)
+     - -50.8 (top)
+     - +0.054 (partition); +0.008 (top, fast)
+     - 162 before repair
+     - 0 at both levels (DRC)
+     - 715,218 top cells
 
 .. toctree::
 

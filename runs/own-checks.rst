@@ -242,3 +242,33 @@ is now the variant repair).
 * Area report: FAIL on the top's starting utilization, 54.39% against
   52.0 +- 1.5%; hold buffers 5.81% of the top's cell area (2,545), the
   channels 39.84 um, the final utilization 63.41% outside the partitions.
+
+Release run at ``a539bf3``
+--------------------------
+
+The own checks on the layouts of the clean ``make -k signoff`` run at
+``a539bf3``, all run by make after both sign-offs. The layouts are those
+of the release run at ``46a66f1`` (the same databases up to the repair
+round's supply nets), and every figure below is the same as there.
+
+* Four-state: PASS. After the power-on reset and after a reset from each
+  phase of ``clk_stat``, ``exp_clk first rises 3 clk_core edges after the
+  synchronized release (clk_port 3, clk_stat 3)``; STATUS.INIT_DONE set.
+* Scan shift: PASS at both levels, every top chain flushed intact.
+* Flat timing: FAIL (266 s), the same table as at ``46a66f1``.
+  ``clk_core`` to ``clk_port`` setup misses at slow in func by 1.554 ns,
+  from ``scan_in[10]`` into partition 3's scan input, read this time:
+  the port net (494 fF, 0.76 ns of slew) runs through three hold delay
+  cells that the repair round put in (1.50, 2.06 and 0.69 ns at slow)
+  around the port buffer, and sign-off reads 1.63 ns of hold slack at
+  fast through them. The repair round then mended hold in a two-corner
+  session, which reads hold checks into ``clk_port`` 0.47 ns short at fast
+  (runs/top-route.rst, top-eco-10); sign-off's slack check lists the same
+  endpoint among its 144 (-1.440 ns at the partition pin).
+* Clock report: FAIL at slow in func: clk_core insertion at top flops
+  4.071 ns (3.0), clk_stat 3.118 ns (3.0), clk_core skew 3.912 ns,
+  clk_stat skew 1.040 ns, crossing skews 0.914 and 0.964 ns against 0.6;
+  the partitions' insertion and the clk_port, rx_wclk and hclk insertion
+  and skew are met.
+* Area report: FAIL on the top's starting utilization, 54.39% against
+  52.0 +- 1.5%; hold buffers 5.81% of the top's cell area (2,545).
