@@ -223,9 +223,9 @@ Figures are sign-off's unless a run of the flow is named.
      - the repair round's do-not-touch marks on every net that touches a
        reset tree buffer took in VDD and VSS, which the global connection
        after the round then skipped
-     - the round leaves the supply nets free (``eco_keep.tcl``, after
-       ``46a66f1``); the release run was not repeated with it; open until
-       it is
+     - the round leaves the supply nets free (``eco_keep.tcl``,
+       ``6d016c8``); the release run at ``a539bf3`` (top-signoff-15)
+       passes the grid and IR checks (0.159%); met
    * - repair of the routed top
      - none; the partition's scripts fell back to legalizing every cell
        (top-eco-1)
@@ -245,7 +245,8 @@ Figures are sign-off's unless a run of the flow is named.
 After three attempts that missed (top-eco-1 to -3), the fourth and fifth
 repair rounds of the routed top route clean, and the round is now part of
 the flow. The top's setup and electrical misses stay in
-``signoff/pending`` with the release run's figures (``46a66f1``); hold is
-met. The release run's top also fails the grid and IR-drop checks on the
-round's supply fault (its do-not-touch marks took in VDD and VSS), fixed
-after the run and checked on top-eco-8.
+``signoff/pending`` with the figures of the release run at ``a539bf3``
+(top-signoff-15, the layouts of ``46a66f1`` with the round's supply fix,
+which passes the grid and IR checks); hold is met. The flow at the head
+of ``main`` reads -0.254 ns on 49 endpoints and no electrical pin on its
+variant run top-eco-12, not yet through a release run.
