@@ -727,6 +727,15 @@ the run did not reach. The record of each run follows the table.
      - 162 before repair
      - 0 at both levels (DRC)
      - 715,218 top cells
+   * - top-eco-14
+     - bxtr_top
+     - top-eco-12 with the slow-net repeaters at 15% of the way from their drivers (variant s26e5); partial sign-off look-e14: no gain, not kept
+     - -0.273 (sign-off)
+     - -5.54 (sign-off)
+     - +0.030 (sign-off)
+     - -
+     - 0
+     - -
 
 .. toctree::
 
