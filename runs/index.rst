@@ -736,6 +736,15 @@ the run did not reach. The record of each run follows the table.
      - -
      - 0
      - -
+   * - top-eco-15
+     - bxtr_top
+     - top-eco-12 with the slow-net step at 0.6 ns (variant s26e6); partial sign-off look-e15: within the round's spread, not kept
+     - -0.269 (sign-off)
+     - -4.19 (sign-off)
+     - +0.027 (sign-off)
+     - -
+     - 0
+     - -
 
 .. toctree::
 
