@@ -173,13 +173,19 @@ Timing across the related clocks
 
 Worst slack in ns from flat timing across the hierarchy (both levels'
 final netlists and sign-off parasitics in one session per mode and corner)
-on the layouts of the clean ``make -k signoff`` run at ``46a66f1`` (top
-top-signoff-14, partition link-signoff-13). One direction misses:
+on the layouts of the clean ``make -k signoff`` run at ``a539bf3`` (top
+top-signoff-15, partition link-signoff-14; every figure as on the run at
+``46a66f1``, whose layouts it repeats). One direction misses:
 ``clk_core`` to ``clk_port`` setup at slow in func, -1.554 ns, from the
-scan input port ``scan_in[10]`` into a scan flop of partition 3 (a path
-that moves only in the shift mode, timed in func with ``scan_en`` free);
-the release run at ``625328d`` had +0.268 ns on that pair. Every other
-direction is met. The top is not signed off.
+scan input port ``scan_in[10]`` into a scan flop of partition 3. The path
+carries data only in the shift mode, but the kit's scan flops keep their
+scan-input checks with ``scan_en`` held at 0, so func times it as well;
+its port net carries three hold delay cells (4 ns at slow) that the repair
+round's two-corner hold repair put in, and sign-off reads 1.63 ns of hold
+slack through them at fast; that view reads hold checks into ``clk_port``
+0.47 ns short (runs/top-route.rst, top-eco-10). The release run at ``625328d``
+had +0.268 ns on that pair. Every other direction is met. The top is not
+signed off.
 
 .. list-table::
    :header-rows: 1
@@ -242,13 +248,16 @@ reset on.
 Not yet checked
 ---------------
 
-The top is not signed off (the release run at ``46a66f1``, top-signoff-14,
-leaves setup -2.341 ns at slow and 3 slew and 2 capacitance pins open,
-and fails the grid and IR-drop checks on a fault of its repair round that
-left the fillers and the round's new cells on no supply net in the
-database; see the README), so no hand-off view is released. The hand-off
-views of the release run at ``625328d`` were built with ``make
-top-abstract`` and ``scripts/handoff.sh`` in its clone, with a manifest
-of digests and verdicts; those of ``46a66f1`` were not built. The stricter
-antenna deck, run on the top GDS of ``46a66f1``, is in runs/top-route.rst.
-The flat timing of ``46a66f1`` misses one path, listed above.
+The top is not signed off (the release run at ``a539bf3``, top-signoff-15,
+ends SIGNOFF OPEN with setup -2.341 ns at slow and 3 slew and 2
+capacitance pins open; see the README), so no hand-off view is released.
+The hand-off views of that run were built by ``make handoff`` in its
+clone after the sign-offs (GDS, LEF, Liberty at slow, typical and fast,
+netlists, SPEF and SDC of both levels, 22 files with a manifest of
+digests and verdicts: the partition's PASS, the top's OPEN); ``make
+handoff`` runs both sign-offs again first, and they gave the same
+verdicts. The stricter antenna deck, run on the top GDS of
+``a539bf3``, is in runs/top-route.rst. The flat timing of ``a539bf3``
+misses one path, listed above. The flow at the head of ``main`` is newer
+than that run and has been run only as variants with a partial sign-off;
+its layouts have no hand-off views.

@@ -27,8 +27,8 @@ global route of this flow overflows before repair, by net group, and
 
 The design is not signed off and not released. One `make -k signoff`
 from a clean checkout with an empty build folder was run at `a539bf3`
-(12:36 to 15:37 for both sign-offs, then the own checks and `make
-handoff`):
+(12:36 to 15:37 for both sign-offs, 15:51 with the own checks, then
+`make handoff` to 17:08):
 
 - The partition `bxtr_link` ends SIGNOFF PASS with 29 checks
   (link-signoff-14), the figures of link-signoff-9 to -13.
@@ -209,10 +209,10 @@ partial sign-off, not from a clean `make signoff`.
   delay cells on the `scan_in[10]` path). Fast-corner sessions after the
   tree are a switch, off (top-route-23).
 - The hand-off views were built from the layouts of the release run at
-  `625328d` (`make top-abstract`, then `scripts/handoff.sh`, with a
-  manifest of digests and verdicts); those of `46a66f1` were not built,
-  and none is released, since the top is not signed off. `make handoff`
-  runs both sign-offs again first.
+  `a539bf3` by `make handoff` in its clone (22 files with a manifest of
+  digests and verdicts: the partition's PASS, the top's OPEN); none is
+  released, since the top is not signed off. `make handoff` runs both
+  sign-offs again first (the same verdicts; 77 minutes in all).
 - `signoff` lists every check above; the project's own scripts measure
   flat timing across the hierarchy, the clock trees and the area
   (`make own-checks`), and each fails once on a bad input in
