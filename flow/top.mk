@@ -95,7 +95,8 @@ TOP_ECO_EDITS := $(TOP_ROOT)/flow/bxtr_top/eco_keep.tcl $(TOP_ROOT)/flow/bxtr_to
 top-eco top-final: $(TOP_REPAIR)/6_final.gds
 
 $(TOP_REPAIR)/6_final.gds: $(TOP_FINAL_GDS) $(TOP_ROOT)/flow/common/eco_hold.tcl \
-    $(TOP_ROOT)/flow/common/eco_incremental.tcl $(TOP_ROOT)/flow/common/eco_edits.tcl $(TOP_ECO_EDITS)
+    $(TOP_ROOT)/flow/common/eco_incremental.tcl $(TOP_ROOT)/flow/common/eco_edits.tcl $(TOP_ECO_EDITS) \
+    $(TOP_ROOT)/flow/common/position_groups.tcl
 	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/bxtr_top.toml --only parasitics -D top=base \
 	  --out $(TOP_PARASITICS)
 	mkdir -p $(TOP_REPAIR)

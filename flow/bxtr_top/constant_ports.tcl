@@ -19,26 +19,7 @@ if {$master eq "NULL"} {
   error "constant_ports: no sg13g2_buf_8 master"
 }
 
-proc constant_ports_span {points} {
-  set xs [lmap p $points {lindex $p 1}]
-  set ys [lmap p $points {lindex $p 2}]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc constant_ports_groups {points limit} {
-  if {[llength $points] < 2 || [constant_ports_span $points] <= $limit} {
-    return [list $points]
-  }
-  set xs [lmap p $points {lindex $p 1}]
-  set ys [lmap p $points {lindex $p 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $points]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [constant_ports_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [constant_ports_groups [lrange $sorted $half end] $limit]]
-}
+source [file join [file dirname [info script]] .. common position_groups.tcl]
 
 proc constant_ports_buffer {block master name x y input} {
   set core [$block getCoreArea]
@@ -87,7 +68,7 @@ foreach name $::env(CONSTANT_PORTS) {
   incr added
   # groups nearest the pin first
   set groups {}
-  foreach group [constant_ports_groups $points $limit] {
+  foreach group [local_groups $points $limit] {
     set gx [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group]}]
     set gy [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 2}]] / [llength $group]}]
     lappend groups [list [expr {abs($gx - $px) + abs($gy - $py)}] $gx $gy $group]

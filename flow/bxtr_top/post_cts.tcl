@@ -238,26 +238,7 @@ puts "clock gates moved beside their trees: $gates_moved"
 # top-route-21 one of them routed round the moved C1 registers and gave
 # five bridge clock pins 270 ps of slew at typ. The clock generator's
 # registers keep their place, as below.
-proc span {placed} {
-  set xs [lmap entry $placed {lindex $entry 1}]
-  set ys [lmap entry $placed {lindex $entry 2}]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc local_groups {placed limit} {
-  if {[llength $placed] < 2 || [span $placed] <= $limit} {
-    return [list $placed]
-  }
-  set xs [lmap entry $placed {lindex $entry 1}]
-  set ys [lmap entry $placed {lindex $entry 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $placed]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [local_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [local_groups [lrange $sorted $half end] $limit]]
-}
+source [file join [file dirname $::env(POST_CTS_TCL)] .. common position_groups.tcl]
 
 set gated_limit [expr {150 * $dbu}]
 set ungated_limit [expr {$::env(CLOCK_LEAF_SPAN) * $dbu}]
