@@ -745,6 +745,15 @@ the run did not reach. The record of each run follows the table.
      - -
      - 0
      - -
+   * - top-eco-16
+     - bxtr_top
+     - top-eco-12's functional round with the placement as the parasitics' source under sign-off's SPEF, so that its setup repair can insert buffers (variant s26e7); partial sign-off look-e16: worse, not kept
+     - -0.659 (sign-off)
+     - -5.76 (sign-off)
+     - +0.027 (sign-off)
+     - -
+     - 0
+     - -
 
 .. toctree::
 
