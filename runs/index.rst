@@ -754,6 +754,15 @@ the run did not reach. The record of each run follows the table.
      - -
      - 0
      - -
+   * - top-eco-17
+     - bxtr_top
+     - top-eco-12's functional round with the slow-net step on the paths within 0.5 ns of missing (variant s26e8, ``ECO_PATH_SLEW_MARGIN = 0.5``); partial sign-off look-e17: kept
+     - -0.224 (sign-off)
+     - -2.60 (sign-off)
+     - +0.029 (sign-off)
+     - -
+     - 0
+     - -
 
 .. toctree::
 

@@ -271,6 +271,13 @@ export ECO_SPLIT_MARGIN = 5
 # with 0.8 the same round on the same start gave -0.852 ns on 91 endpoints
 # where it had given -1.456 ns on 125 (top-eco-9).
 export ECO_PATH_SLEW ?= 0.8
+# The slow-net step counts the paths within ECO_PATH_SLEW_MARGIN (ns) of
+# missing, wider than the repair's own margin: the round's view of a path
+# reads the parasitics of the routed base, and after its own routing
+# sign-off can read a path worse that the step left out. With 0.5, 53 nets
+# split where 14 were, -0.224 ns on 29 endpoints, 2.60 ns in all, against
+# -0.254 ns on 49, 5.15 ns on the same start (top-eco-17, top-eco-12).
+export ECO_PATH_SLEW_MARGIN ?= 0.5
 # The round's timer reads parasitics and estimates none, so the buffers
 # that its repair_design adds are sized for no wire: a buf_1 added for
 # fanout drove 319 fF across 820 um on top-eco-9. They take buf_4, as do

@@ -53,8 +53,13 @@ if {[info exists ::env(ECO_SPLIT_NETS)] && $::env(ECO_SPLIT_NETS) == 1} {
 # Then the slow nets on the paths that still miss setup by less than the
 # margin, where ECO_PATH_SLEW (ns) is above 0.
 if {[info exists ::env(ECO_PATH_SLEW)] && $::env(ECO_PATH_SLEW) > 0} {
-  set slow_pins [eco_slow_path_pins $::env(ECO_PATH_SLEW) $::env(ECO_SETUP_MARGIN)]
-  puts "eco: [llength $slow_pins] nets on missing paths with a pin slew over $::env(ECO_PATH_SLEW) ns"
+  # ECO_PATH_SLEW_MARGIN (ns, ECO_SETUP_MARGIN where unset) widens the
+  # paths that count, since the round's view of a path can be better than
+  # sign-off's after routing (see config.mk)
+  set path_margin [expr {[info exists ::env(ECO_PATH_SLEW_MARGIN)] && $::env(ECO_PATH_SLEW_MARGIN) ne "" ?
+    $::env(ECO_PATH_SLEW_MARGIN) : $::env(ECO_SETUP_MARGIN)}]
+  set slow_pins [eco_slow_path_pins $::env(ECO_PATH_SLEW) $path_margin]
+  puts "eco: [llength $slow_pins] nets on paths within $path_margin ns of missing with a pin slew over $::env(ECO_PATH_SLEW) ns"
   eco_split_nets $slow_pins sg13g2_buf_4
 }
 # Hold is mended here unless ECO_ROUND_HOLD is 0, where sessions of the
