@@ -763,6 +763,15 @@ the run did not reach. The record of each run follows the table.
      - -
      - 0
      - -
+   * - top-eco-18
+     - bxtr_top
+     - top-eco-17 with the slow-net step on five paths an endpoint (variant s26e9); partial sign-off look-e18: worse, not kept
+     - -0.604 (sign-off)
+     - -8.58 (sign-off)
+     - -
+     - -
+     - 0
+     - -
 
 .. toctree::
 
