@@ -772,6 +772,33 @@ the run did not reach. The record of each run follows the table.
      - -
      - 0
      - -
+   * - top-route-24
+     - bxtr_top
+     - the flow at ``ac97882`` with repeaters on the tree builder's long nets (``CLOCK_NET_REACH = 500``) and the event FIFO's gates on a leaf of their own early on the chain (``EARLY_GATES``), variant s28; partial sign-off look-24, clock report on its layout
+     - -0.923 after the global route's repair; -0.960 (sign-off)
+     - -20.27 (sign-off)
+     - -0.081 (sign-off)
+     - 81
+     - 0
+     - -
+   * - top-eco-19
+     - bxtr_top
+     - the repair round of ``ac97882`` on top-route-24 (variant s28e); partial sign-off look-e19
+     - -0.260 (sign-off)
+     - -0.50 (sign-off)
+     - -0.064 at slow (sign-off)
+     - -
+     - 0
+     - -
+   * - top-route-25
+     - bxtr_top
+     - top-route-24 with the strip alone during global placement (variant s29, ``GPL_STRIP_ONLY = 1``); stopped in the global route
+     - -0.825 after the tree's repair; -40.659 before the global route's repair
+     - -
+     - -
+     - 22,888
+     - -
+     - -
 
 .. toctree::
 
