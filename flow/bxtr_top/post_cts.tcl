@@ -341,6 +341,74 @@ if {$::env(CLOCK_INNER_SPAN) > 0} {
 }
 puts "leaf buffers for registers on inner nets: $inner"
 
+# long tree nets
+# The tree builder leaves some of its own nets far longer than its buffer
+# distance: on top-route-22's tree 65 nets reach a load more than 400 um
+# from their driver, up to 1.3 mm. After routing, clk_stat's clkbuf_5_0_0,
+# whose leaf buffers lie 0.5 to 1.3 mm away down the west margin, gave
+# 1.3 ns to the next stage (0.77 pF), and its registers were the latest of
+# clk_stat (3.9 ns against the insertion budget of 3.0, top-eco-12). Where
+# CLOCK_NET_REACH is above 0, the loads of a tree builder's net that lie
+# farther than that (um) from its driver are grouped by position (150 um),
+# and each group is reached through a chain of repeaters of the driver's
+# type, one per reach of the way, the last at the group's centre. The own
+# trunks and roots (clock_trunks.tcl) are left as built, and so are the
+# nets that CLOCK_NET_REACH_SKIP names (patterns).
+set reached 0
+set repeaters 0
+if {$::env(CLOCK_NET_REACH) > 0} {
+  set reach [expr {$::env(CLOCK_NET_REACH) * $dbu}]
+  set long_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] ||
+        ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set skipped 0
+    foreach pattern $::env(CLOCK_NET_REACH_SKIP) {
+      if {[string match $pattern [$net getName]]} { set skipped 1 }
+    }
+    if {$skipped} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [input_loads $net] {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    if {[llength $far]} {
+      lappend long_nets [list $net $driver $driver_x $driver_y $far]
+    }
+  }
+  foreach entry $long_nets {
+    lassign $entry net driver driver_x driver_y far
+    set master [[$driver getInst] getMaster]
+    set name [[$driver getInst] getName]
+    set index 0
+    foreach group [local_groups $far [expr {150 * $dbu}]] {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
+      set stages [expr {int(ceil((abs($x - $driver_x) + abs($y - $driver_y)) / double($reach)))}]
+      set input $net
+      for {set stage 1} {$stage <= $stages} {incr stage} {
+        set at_x [expr {$driver_x + ($x - $driver_x) * $stage / $stages}]
+        set at_y [expr {$driver_y + ($y - $driver_y) * $stage / $stages}]
+        set input [new_buffer $master ${name}_reach${index}_$stage \
+          [expr {$at_x / double($dbu)}] [expr {$at_y / double($dbu)}] $input]
+        $input setSigType CLOCK
+        incr repeaters
+      }
+      foreach load $group {
+        move_load [lindex $load 0] $input
+      }
+      incr index
+    }
+    incr reached
+  }
+}
+puts "long tree nets given repeaters: $reached, $repeaters repeaters"
+
 # fanout of the tree
 # The tree builder can leave more than the kit's 8 loads on a tree buffer
 # (16 on the hclk root). Such loads are split by position under new
@@ -678,6 +746,99 @@ foreach entry $::shift_pins {
     [string map {u_ "" _mux _bypass} $mux]
 }
 estimate_parasitics -placement
+# early gates
+# The clock gates share one small tree below the root, and the tree
+# builder's dummy loads on it (inverters) keep it on the chain above, so
+# that the event FIFO's gated entries, the deepest branches of clk_core,
+# came after all seven delay stages: 3.447 ns at their latest on
+# top-route-22's tree, 3.51 ns routed (top-eco-12), against the insertion
+# budget of 3.0. The gates that EARLY_GATES names (patterns) are taken off
+# that tree onto a leaf buffer of their own at their centre, fed from the
+# latest stage of the chain at which their registers stay within the
+# budget less its margin. Leaf buffers left without loads go.
+proc gate_pins {gates gated_pins} {
+  set names {}
+  set queue [lmap gate $gates {[$gate findITerm GCLK] getNet}]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      } else {
+        dict set names [$inst getName] 1
+      }
+    }
+  }
+  set pins {}
+  foreach pin $gated_pins {
+    if {[dict exists $names [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc drop_unloaded {net} {
+  set block [ord::get_db_block]
+  while {$net ne "NULL" && ![llength [input_loads $net]]} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} return
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set early_gates {}
+foreach pattern $::env(EARLY_GATES) {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] &&
+        [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      lappend early_gates $inst
+    }
+  }
+}
+if {[llength $early_gates]} {
+  set early_pins [gate_pins $early_gates $gated_pins]
+  set before [slow_max $early_pins]
+  set old_nets [lsort -unique [lmap gate $early_gates {[[$gate findITerm CLK] getNet] getName}]]
+  set x 0
+  set y 0
+  foreach gate $early_gates {
+    lassign [$gate getLocation] gate_x gate_y
+    incr x $gate_x
+    incr y $gate_y
+  }
+  set x [expr {$x / double([llength $early_gates]) / $dbu}]
+  set y [expr {$y / double([llength $early_gates]) / $dbu - 3.78}]
+  set last 0
+  while {[$block findInst clk_core_delay[expr {$last + 1}]] ne "NULL"} {
+    incr last
+  }
+  set leaf_net [new_buffer [[$block findInst clk_core_delay0] getMaster] early_gates_leaf $x $y \
+    [$block findNet clk_core_delay${last}_net]]
+  $leaf_net setSigType CLOCK
+  foreach gate $early_gates {
+    move_load [$gate findITerm CLK] $leaf_net
+  }
+  foreach name $old_nets {
+    drop_unloaded [$block findNet $name]
+  }
+  set leaf_input [[$block findInst early_gates_leaf] findITerm A]
+  for {set stage $last} {$stage >= 0} {incr stage -1} {
+    move_load $leaf_input [$block findNet clk_core_delay${stage}_net]
+    estimate_parasitics -placement
+    if {[slow_max $early_pins] <= $limit} break
+  }
+  puts [format "early gates: %d gates, %d registers, latest %.3f ns before, %.3f ns on clk_core_delay%d" \
+    [llength $early_gates] [llength $early_pins] $before [slow_max $early_pins] [expr {max($stage, 0)}]]
+}
+
 ::clock_report $clock_file "matched"
 
 # reset distribution
