@@ -83,12 +83,20 @@ $(TOP_FINAL_GDS): $(TOP_RESULTS)/5_1_grt.odb
 # partition's scripts: hold in the shift mode and then in the functional
 # mode, each in a session of the fast corner alone (eco_hold.tcl says why),
 # then the functional round without a hold repair of its own, which
-# routes only the nets that it changes. The
+# routes only the nets that it changes. Its result is extracted again
+# (repair_round), and on those parasitics hold is mended once more, in the
+# shift and the functional mode at fast and in the functional mode at slow,
+# each in a session of that corner alone, before a last session routes the
+# nets that they changed: the round's own repair_design had buffered an
+# SRAM data input's net for slew, and the faster edge then missed the
+# SRAM's hold time by 0.064 ns at slow (top-eco-19). The
 # margins are small (config.mk), so that the round changes a few hundred
 # cells and its routing ends (runs/top-route.rst, top-eco-4).
 SIGNOFF ?= signoff
 TOP_REPAIR := $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/repair
 TOP_PARASITICS ?= $(TOP_ROOT)/build/signoff/bxtr_top_base
+TOP_ROUND := $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/repair_round
+TOP_ROUND_PARASITICS ?= $(TOP_ROOT)/build/signoff/bxtr_top_round
 
 TOP_ECO_EDITS := $(TOP_ROOT)/flow/bxtr_top/eco_keep.tcl $(TOP_ROOT)/flow/bxtr_top/constant_ports.tcl
 
@@ -112,6 +120,23 @@ $(TOP_REPAIR)/6_final.gds: $(TOP_FINAL_GDS) $(TOP_ROOT)/flow/common/eco_hold.tcl
 	$(TOP_MAKE) FLOW_VARIANT=repair ECO_PARASITICS=$(TOP_PARASITICS)/parasitics ECO_START=5_eco_hold \
 	  ECO_PRE_TCL="$(TOP_ECO_EDITS)" ECO_ROUND_HOLD=0 \
 	  run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_incremental.tcl RUN_LOG_NAME_STEM=5_eco
+	mkdir -p $(TOP_ROUND)
+	cp $(TOP_REPAIR)/6_1_fill.odb $(TOP_ROUND)/6_final.odb
+	cp $(TOP_REPAIR)/6_1_fill.odb $(TOP_REPAIR)/5_eco_round.odb
+	cp $(TOP_REPAIR)/6_1_fill.sdc $(TOP_REPAIR)/5_eco_round.sdc
+	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/bxtr_top.toml --only parasitics -D top=repair_round \
+	  --out $(TOP_ROUND_PARASITICS)
+	$(TOP_MAKE) FLOW_VARIANT=repair ECO_PARASITICS=$(TOP_ROUND_PARASITICS)/parasitics ECO_INCREMENTAL=1 \
+	  CORNERS=fast ECO_START=5_eco_round ECO_HOLD_GRT=1 ECO_HOLD_OUT=5_eco_shift2 \
+	  run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_shift2
+	$(TOP_MAKE) FLOW_VARIANT=repair ECO_PARASITICS=$(TOP_ROUND_PARASITICS)/parasitics ECO_INCREMENTAL=1 \
+	  CORNERS=fast ECO_START=5_eco_shift2 ECO_HOLD_SDC=$(TOP_ROOT)/constraints/bxtr_top_func.sdc ECO_HOLD_GRT=1 \
+	  ECO_HOLD_OUT=5_eco_hold2 run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_hold2
+	$(TOP_MAKE) FLOW_VARIANT=repair ECO_PARASITICS=$(TOP_ROUND_PARASITICS)/parasitics ECO_INCREMENTAL=1 \
+	  CORNERS=slow ECO_START=5_eco_hold2 ECO_HOLD_SDC=$(TOP_ROOT)/constraints/bxtr_top_func.sdc ECO_HOLD_GRT=1 \
+	  ECO_HOLD_OUT=5_eco_hold3 run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_hold3
+	$(TOP_MAKE) FLOW_VARIANT=repair ECO_PARASITICS=$(TOP_ROUND_PARASITICS)/parasitics ECO_START=5_eco_hold3 \
+	  ECO_ROUTE_ONLY=1 run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_incremental.tcl RUN_LOG_NAME_STEM=5_eco_route
 	$(TOP_MAKE) FLOW_VARIANT=repair do-6_final.sdc do-6_report do-gds
 
 # timing views and the abstract of the final top, one corner a session

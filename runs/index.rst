@@ -799,6 +799,42 @@ the run did not reach. The record of each run follows the table.
      - 22,888
      - -
      - -
+   * - top-eco-20
+     - bxtr_top
+     - top-eco-19's hold sessions, a functional hold session at the slow corner alone ahead of the round, and the round's port buffer step (variant s28e2); partial sign-off look-e20
+     - -0.249 (sign-off)
+     - -0.48 (sign-off)
+     - -0.043 at slow (sign-off)
+     - -
+     - 0
+     - -
+   * - top-eco-21
+     - bxtr_top
+     - top-eco-19's hold sessions and the round at the slow corner alone with its own hold repair (variant s28e3); partial sign-off look-e21
+     - -0.248 (sign-off)
+     - -0.50 (sign-off)
+     - -0.043 at slow (sign-off)
+     - -
+     - 0
+     - -
+   * - top-eco-22
+     - bxtr_top
+     - top-eco-20's result extracted again, hold mended on those parasitics at fast (shift, func) and slow (func), each corner alone, and the changed nets routed (variant s28e4); partial sign-off look-e22: hold and electrical met
+     - -0.249 (sign-off)
+     - -0.48 (sign-off)
+     - +0.034 (sign-off)
+     - -
+     - 0
+     - -
+   * - release run (link-signoff-15, top-signoff-16)
+     - both
+     - ``make -k signoff`` from a clean checkout at ``76b0f3c``: partition SIGNOFF PASS (29 checks), top SIGNOFF FAIL (27 passed; electrical on its stale pending row, record on three figures of the earlier release; slack open under pending)
+     - +0.890 (partition); -0.254 (top, slow)
+     - -5.15 (top)
+     - +0.054 (partition); +0.029 (top, fast)
+     - 80 before repair
+     - 0 at both levels (DRC)
+     - 710,960 top cells
 
 .. toctree::
 

@@ -299,6 +299,11 @@ export ECO_PATH_SLEW_MARGIN ?= 0.5
 # leaves whole (a buf_1 port buffer 855 um from its port, 309 fF).
 export ECO_NEW_BUFFER = sg13g2_buf_4
 export ECO_PORT_BUFFERS = 1
+# Port buffers of size 1 and 2 on nets within this share (percent) of a
+# slew or capacitance limit take buf_4 in the round (eco_edits.tcl); 0
+# leaves them. The scan_out[1] buffer, a buf_1 1 mm from its port, read 308
+# fF against 300 after top-eco-19's round.
+export ECO_PORT_BUFFER_MARGIN ?= 50
 # Nets to output ports stay whole: split, the scan output of partition 0
 # missed its port budget by 0.34 ns on top-eco-4 (its port buffer, a size-1
 # cell, then drove 236 fF to the repeater). A partition's output pin gets

@@ -338,6 +338,42 @@ proc eco_split_nets {pins cell} {
   puts "eco: $split nets over the slew or capacitance limit split by a $cell repeater, $strengthened port buffers made $cell"
 }
 
+# Port buffers of sizes 1 and 2 on the nets whose pins come within margin
+# percent of their slew or capacitance limit take cell: on top-route-24's
+# repair round (top-eco-19) the buf_1 of scan_out[1], 1 mm from its port,
+# read 308 fF against the limit of 300 at sign-off after the round, and
+# below the split's margin of 5% in the round's own view.
+proc eco_strengthen_port_buffers {margin cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "eco: no master $cell"
+  }
+  set count 0
+  set seen {}
+  foreach name [eco_electrical_violators $margin] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set net [sta::sta_to_db_net $net]
+    if {$net eq "NULL" || $net eq ""} continue
+    if {[dict exists $seen [$net getName]] || ![llength [$net getBTerms]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2} && ![$inst isDoNotTouch]} {
+        $inst swapMaster $master
+        incr count
+      }
+    }
+  }
+  puts "eco: $count port buffers within $margin% of a limit made $cell"
+}
+
 # The round reads parasitics and estimates none, so its timer sees the
 # nets of the cells that repair_design adds with no wire until they are
 # routed, and repair_design sizes such a buffer for no wire: on top-eco-9 a

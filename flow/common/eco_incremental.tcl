@@ -18,8 +18,11 @@ set block [ord::get_db_block]
 if {$::env(ECO_PARASITICS) eq ""} {
   error "eco_incremental: ECO_PARASITICS must name sign-off's parasitics folder"
 }
-read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
+# sign-off's parasitics of each corner that the session defines (CORNERS)
+set spef_files [dict create slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef]
+foreach corner [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}] {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/[dict get $spef_files $corner]
+}
 puts "eco: before repair, on sign-off's parasitics"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -36,37 +39,48 @@ global_route -start_incremental
 eco_touch_open_nets
 eco_snapshot
 
-# the block's own edits ahead of the repair
-foreach hook $::env(ECO_PRE_TCL) {
-  source $hook
-}
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-if {[info exists ::env(ECO_NEW_BUFFER)] && $::env(ECO_NEW_BUFFER) ne ""} {
-  eco_strengthen_new_buffers $::env(ECO_NEW_BUFFER)
-}
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-# After the setup repair, which would take out a repeater that its own
-# estimate finds of no use, where ECO_SPLIT_NETS is 1.
-if {[info exists ::env(ECO_SPLIT_NETS)] && $::env(ECO_SPLIT_NETS) == 1} {
-  eco_split_nets $violators sg13g2_buf_4
-}
-# Then the slow nets on the paths that still miss setup by less than the
-# margin, where ECO_PATH_SLEW (ns) is above 0.
-if {[info exists ::env(ECO_PATH_SLEW)] && $::env(ECO_PATH_SLEW) > 0} {
-  # ECO_PATH_SLEW_MARGIN (ns, ECO_SETUP_MARGIN where unset) widens the
-  # paths that count, since the round's view of a path can be better than
-  # sign-off's after routing (see config.mk)
-  set path_margin [expr {[info exists ::env(ECO_PATH_SLEW_MARGIN)] && $::env(ECO_PATH_SLEW_MARGIN) ne "" ?
-    $::env(ECO_PATH_SLEW_MARGIN) : $::env(ECO_SETUP_MARGIN)}]
-  set slow_pins [eco_slow_path_pins $::env(ECO_PATH_SLEW) $path_margin]
-  puts "eco: [llength $slow_pins] nets on paths within $path_margin ns of missing with a pin slew over $::env(ECO_PATH_SLEW) ns"
-  eco_split_nets $slow_pins sg13g2_buf_4
-}
-# Hold is mended here unless ECO_ROUND_HOLD is 0, where sessions of the
-# fast corner alone (eco_hold.tcl) have mended it in both modes ahead of
-# this round (see there).
-if {![info exists ::env(ECO_ROUND_HOLD)] || $::env(ECO_ROUND_HOLD) != 0} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# With ECO_ROUTE_ONLY = 1 the session repairs nothing and only routes the
+# nets that earlier sessions opened (the hold sessions that follow the
+# round on the parasitics of its own result, top.mk).
+set route_only [expr {[info exists ::env(ECO_ROUTE_ONLY)] && $::env(ECO_ROUTE_ONLY) == 1}]
+if {!$route_only} {
+  # the block's own edits ahead of the repair
+  foreach hook $::env(ECO_PRE_TCL) {
+    source $hook
+  }
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  if {[info exists ::env(ECO_NEW_BUFFER)] && $::env(ECO_NEW_BUFFER) ne ""} {
+    eco_strengthen_new_buffers $::env(ECO_NEW_BUFFER)
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  # After the setup repair, which would take out a repeater that its own
+  # estimate finds of no use, where ECO_SPLIT_NETS is 1.
+  if {[info exists ::env(ECO_SPLIT_NETS)] && $::env(ECO_SPLIT_NETS) == 1} {
+    eco_split_nets $violators sg13g2_buf_4
+  }
+  # and the weak port buffers nearer their limits, where ECO_PORT_BUFFER_MARGIN
+  # (percent) is above 0
+  if {[info exists ::env(ECO_PORT_BUFFER_MARGIN)] && $::env(ECO_PORT_BUFFER_MARGIN) > 0} {
+    eco_strengthen_port_buffers $::env(ECO_PORT_BUFFER_MARGIN) sg13g2_buf_4
+  }
+  # Then the slow nets on the paths that still miss setup by less than the
+  # margin, where ECO_PATH_SLEW (ns) is above 0.
+  if {[info exists ::env(ECO_PATH_SLEW)] && $::env(ECO_PATH_SLEW) > 0} {
+    # ECO_PATH_SLEW_MARGIN (ns, ECO_SETUP_MARGIN where unset) widens the
+    # paths that count, since the round's view of a path can be better than
+    # sign-off's after routing (see config.mk)
+    set path_margin [expr {[info exists ::env(ECO_PATH_SLEW_MARGIN)] && $::env(ECO_PATH_SLEW_MARGIN) ne "" ?
+      $::env(ECO_PATH_SLEW_MARGIN) : $::env(ECO_SETUP_MARGIN)}]
+    set slow_pins [eco_slow_path_pins $::env(ECO_PATH_SLEW) $path_margin]
+    puts "eco: [llength $slow_pins] nets on paths within $path_margin ns of missing with a pin slew over $::env(ECO_PATH_SLEW) ns"
+    eco_split_nets $slow_pins sg13g2_buf_4
+  }
+  # Hold is mended here unless ECO_ROUND_HOLD is 0, where sessions of a
+  # single corner (eco_hold.tcl) mend it ahead of this round and again after
+  # it, on the parasitics of its result (see there and top.mk).
+  if {![info exists ::env(ECO_ROUND_HOLD)] || $::env(ECO_ROUND_HOLD) != 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
 }
 eco_legalize
 eco_open_changed_nets
