@@ -173,19 +173,13 @@ Timing across the related clocks
 
 Worst slack in ns from flat timing across the hierarchy (both levels'
 final netlists and sign-off parasitics in one session per mode and corner)
-on the layouts of the clean ``make -k signoff`` run at ``a539bf3`` (top
-top-signoff-15, partition link-signoff-14; every figure as on the run at
-``46a66f1``, whose layouts it repeats). One direction misses:
-``clk_core`` to ``clk_port`` setup at slow in func, -1.554 ns, from the
-scan input port ``scan_in[10]`` into a scan flop of partition 3. The path
-carries data only in the shift mode, but the kit's scan flops keep their
-scan-input checks with ``scan_en`` held at 0, so func times it as well;
-its port net carries three hold delay cells (4 ns at slow) that the repair
-round's two-corner hold repair put in, and sign-off reads 1.63 ns of hold
-slack through them at fast; that view reads hold checks into ``clk_port``
-0.47 ns short (runs/top-route.rst, top-eco-10). The release run at ``625328d``
-had +0.268 ns on that pair. Every other direction is met. The top is not
-signed off.
+on the layouts of the clean ``make -k signoff`` run at ``76b0f3c`` (top
+top-signoff-16, partition link-signoff-15). Every direction is met; the
+``scan_in[10]`` path into partition 3 that missed by 1.554 ns on the run
+at ``a539bf3`` (three hold delay cells of a two-corner hold repair on its
+port net) now has +0.531 ns, since the repair round mends hold in sessions
+of the fast corner alone. The top is not signed off (its own sign-off
+misses setup, see the README).
 
 .. list-table::
    :header-rows: 1
@@ -198,40 +192,40 @@ signed off.
      - shift, fast
    * - ``clk_core`` to ``clk_port``
      - setup / hold
-     - -1.554 / 1.259
-     - 2.289 / 0.457
-     - 31.710 / 1.451
-     - 36.092 / 0.529
+     - 0.531 / 0.924
+     - 3.007 / 0.333
+     - 33.336 / 1.419
+     - 36.544 / 0.456
    * - ``clk_port`` to ``clk_core``
      - setup / hold
-     - 0.640 / 1.086
-     - 3.310 / 0.377
-     - 31.549 / 0.912
-     - 35.738 / 0.312
+     - 0.918 / 1.232
+     - 3.406 / 0.452
+     - 31.827 / 1.058
+     - 35.909 / 0.387
    * - ``clk_core`` to ``clk_stat``
      - setup / hold
-     - 0.560 / 1.510
-     - 2.817 / 0.594
-     - 32.341 / 1.780
-     - 35.880 / 0.694
+     - 0.548 / 1.557
+     - 2.933 / 0.552
+     - 31.804 / 1.819
+     - 36.221 / 0.677
    * - ``clk_stat`` to ``clk_core``
      - setup / hold
-     - 0.459 / 1.183
-     - 3.744 / 0.383
-     - 32.304 / 0.938
-     - 36.602 / 0.292
+     - 0.567 / 1.385
+     - 3.715 / 0.500
+     - 32.330 / 1.150
+     - 36.584 / 0.412
    * - ``clk_stat`` to ``exp_clk``
      - setup / hold
-     - 14.613 / 2.552
-     - 17.525 / 1.088
-     - 18.048 / 2.519
-     - 20.984 / 1.079
+     - 15.294 / 2.331
+     - 17.662 / 0.973
+     - 18.745 / 2.314
+     - 21.123 / 0.967
    * - ``exp_clk`` to ``clk_stat``
      - setup / hold
-     - 6.966 / 2.572
-     - 14.836 / 0.782
-     - 10.401 / 2.540
-     - 18.295 / 0.772
+     - 7.844 / 1.512
+     - 15.415 / 0.346
+     - 11.294 / 1.495
+     - 18.876 / 0.339
 
 Divider phase
 -------------
@@ -248,16 +242,16 @@ reset on.
 Not yet checked
 ---------------
 
-The top is not signed off (the release run at ``a539bf3``, top-signoff-15,
-ends SIGNOFF OPEN with setup -2.341 ns at slow and 3 slew and 2
-capacitance pins open; see the README), so no hand-off view is released.
-The hand-off views of that run were built by ``make handoff`` in its
-clone after the sign-offs (GDS, LEF, Liberty at slow, typical and fast,
-netlists, SPEF and SDC of both levels, 22 files with a manifest of
-digests and verdicts: the partition's PASS, the top's OPEN); ``make
-handoff`` runs both sign-offs again first, and they gave the same
-verdicts. The stricter antenna deck, run on the top GDS of
-``a539bf3``, is in runs/top-route.rst. The flat timing of ``a539bf3``
-misses one path, listed above. The flow at the head of ``main`` is newer
-than that run and has been run only as variants with a partial sign-off;
-its layouts have no hand-off views.
+The top is not signed off (the release run at ``76b0f3c``, top-signoff-16,
+ends SIGNOFF FAIL: setup -0.254 ns at slow on 49 endpoints open, and two
+checks failed on the project's own records, a pending row that no longer
+covered a pin and three recorded figures of the release before, both since
+renewed; see the README), so no hand-off view is released. The hand-off
+views of that run are built by ``make handoff`` in its clone after the
+sign-offs (GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF and
+SDC of both levels, with a manifest of digests and verdicts); ``make
+handoff`` runs both sign-offs again first. The stricter antenna deck was
+last run on the top GDS of ``a539bf3`` (runs/top-route.rst), not on this
+run's. The flow at the head of ``main`` is newer than that run and has been
+run only as variants with a partial sign-off; its layouts have no
+hand-off views.
