@@ -724,7 +724,18 @@ register allows, and each synchronized reset gets a buffered tree of at most
 8 loads a buffer. A leaf net whose registers spread over more than 150 um
 (gated registers) or 500 um (any other) with its driver is split by position
 under leaf buffers of their own; the 500 um rule takes the three ``hclk``
-leaves to the bridge, which span 548 to 901 um.
+leaves to the bridge, which span 548 to 901 um. Where the tree builder
+leaves a net of its own with loads more than 500 um from its driver (up to
+1.3 mm on the ``clk_stat`` tree, whose registers stand at the four
+statistics SRAMs and in the export buffer), those loads are reached
+through chains of repeaters, about one each 500 um, except on ``hclk``,
+whose skew they raised over its limit. The clock gates share one small
+tree, which the delay stages would otherwise carry along; the event
+FIFO's four gates, whose registers spread over the strip's whole width
+and make the deepest branches of ``clk_core``, hang instead on a leaf
+buffer of their own, fed from the latest delay stage at which their
+registers stay within the 2.8 ns window (``CLOCK_NET_REACH``,
+``EARLY_GATES``, in the flow since the release run at ``76b0f3c``).
 
 The repair round on the routed top mends hold at the fast corner in
 sessions that define no other corner: with the slow corner defined as well,
@@ -734,14 +745,20 @@ the timer takes the slow delays for the source paths of ``clk_port`` and
 work in that two-corner view (``HOLD_FAST_SESSIONS = 0``), so they put in
 more hold buffers than the layout needs.
 
-This tree does not yet meet these budgets. On the layout of the release
-run at ``625328d`` (runs/top-route.rst) the ``clk_core`` registers reach
-4.064 ns and the ``clk_stat`` registers 3.127 ns at slow, the latest
-``clk_core`` ones at the gated entries of the statistics event FIFO, whose
-four gates each drive 122 registers spread over the whole strip, and the
-crossing skews are 0.972 and 0.943 ns;
-the ``clk_port``, ``rx_wclk`` and ``hclk`` figures are met. Sign-off's own
-clock checks (clock-pin slew, fanout, port-register skew) pass.
+This tree does not yet meet these budgets. Without those two steps (the
+release run at ``76b0f3c``, and top-eco-12 on the same flow) the
+``clk_core`` registers reach 3.51 ns and the ``clk_stat`` registers 3.90
+ns at slow, the latest ``clk_core`` ones at the gated entries of the
+statistics event FIFO, whose four gates each drive 122 registers spread
+over the whole strip, and the crossing skews are 0.881 and 1.116 ns. With
+them (top-route-26, runs/top-route.rst), ``clk_core`` reaches 2.801 ns
+(met), ``clk_stat`` 3.371 ns at the west margin's statistics registers,
+behind ten tree levels and the new repeaters, with 1.253 ns of skew, and
+the crossing skews are 0.780 and 1.341 ns; the ``clk_port``, ``rx_wclk``
+and ``hclk`` figures are met. A ``clk_stat`` tree built to the budget needs
+trunks of its own to the statistics SRAMs' register groups, not yet
+built. Sign-off's own clock checks (clock-pin slew, fanout, port-register
+skew) pass.
 
 Table read path
 ~~~~~~~~~~~~~~~

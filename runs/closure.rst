@@ -91,8 +91,15 @@ Figures are sign-off's unless a run of the flow is named.
        still miss (top-eco-9: -1.456 to -0.852 ns on the same start) and
        hold mended in sessions of the fast corner alone, so that no false
        hold cell lands on a setup path (top-eco-10 to -12): -0.254 ns on 49
-       endpoints, 5.2 ns in all (top-eco-12, a variant run of this
-       landing's flow, not a clean ``make signoff``); open
+       endpoints, 5.2 ns in all (top-eco-12), and the release run at
+       ``76b0f3c`` repeats it (top-signoff-16: -0.254 ns on 49, 5.15 ns).
+       The endpoints left are weak gates on long wires to logic that
+       placement spilled into the rows beside and below the partitions
+       (the home vector at y = 37 um); the slow-net step on the paths
+       within 0.5 ns of a miss: -0.224 ns on 29 (top-eco-17); with the
+       clock steps of top-route-24: -0.249 ns on 8 endpoints, 0.48 ns in
+       all (top-eco-22, a variant run); the strip alone during global
+       placement overflowed 22,888 gcells (top-route-25); open
    * - top recovery
      - -0.700 ns (top-signoff-5)
      - -1.805 ns on 507 endpoints (top-signoff-8); -2.749 ns on top-route-3
@@ -122,8 +129,14 @@ Figures are sign-off's unless a run of the flow is named.
        and clk_stat 0.47 ns short at fast (the slow delays on the generated
        clocks' source paths), so the round's hold repair put delay cells on
        setup paths (top-eco-9, -10); the round now mends hold in sessions
-       of the fast corner alone (+0.029 ns on top-eco-12). The flow's
-       repairs after the tree and at global route still use the two-corner
+       of the fast corner alone (+0.029 ns on top-eco-12 and on the
+       release run at ``76b0f3c``). With the clock steps of top-route-24
+       one SRAM data input missed at slow by 0.064 ns after the round
+       (top-eco-19), a net that the round's repair_design buffered; hold
+       sessions ahead of the round or in it did not see it (top-eco-20,
+       -21); hold mended again on the round's own extracted result, each
+       corner alone, meets it (+0.034 ns, top-eco-22). The flow's repairs
+       after the tree and at global route still use the two-corner
        view
    * - top hold, shift
      - -1.294 ns (scan_out[15], hrdata), -1.260 ns (AHB request
@@ -174,8 +187,11 @@ Figures are sign-off's unless a run of the flow is named.
        do-not-touch clock muxes, buffers that the round's repair_design
        sized for no wire, and a weak port buffer 855 um from its port
        (top-eco-9): a buffer tree for the test port and buf_4 for such
-       buffers; no pin over a limit on top-eco-10 to -12; open until a
-       release run has it
+       buffers; no pin over a limit on top-eco-10 to -12 and on the
+       release run at ``76b0f3c`` (top-signoff-16); met. A buf_1 port
+       buffer 1 mm from its port read 308 fF after top-eco-19's round:
+       weak port buffers near a limit now take buf_4 (top-eco-20, -22:
+       none over)
    * - top clock-pin slew and port-register skew
      - 348 ps on 42 pins; 1.877 ns in shift (top-signoff-5)
      - met: sign-off's clocks check passes on the release runs
@@ -198,8 +214,17 @@ Figures are sign-off's unless a run of the flow is named.
        1.8 ns; cloning the gates by position made it worse (s9, and again
        top-route-18: clock-pin slew 880 ps), and moving each gate to its
        tree's root moved the long wire in front of the gate
-       (top-route-19)
-     - clock structure (``a82b3e1``); open
+       (top-route-19). On the release run at ``76b0f3c``: clk_core 3.51
+       ns, clk_stat 3.90 ns, clk_stat skew 1.829 ns, crossings 0.881 and
+       1.116 ns; the gates' shared tree went down the delay chain with
+       the rest (two dummy loads on it), and one clk_stat net of the tree
+       builder drove leaf buffers 1.3 mm away
+     - clock structure (``a82b3e1``); repeaters on the tree builder's long
+       nets and the event FIFO's gates early on the chain (top-route-24,
+       -26): clk_core 2.801 ns (met), clk_stat 3.371 ns, clk_stat skew
+       1.253 ns, crossings 0.780 and 1.341 ns; open at clk_stat, whose
+       tree of ten levels reaches the statistics SRAMs' registers at all
+       four ends of the strip
    * - top antenna
      - 228 nets (top-signoff-5)
      - 39 nets (release run at ``715bd19``; the stricter deck on its GDS:

@@ -835,6 +835,24 @@ the run did not reach. The record of each run follows the table.
      - 80 before repair
      - 0 at both levels (DRC)
      - 710,960 top cells
+   * - top-route-26
+     - bxtr_top
+     - top-route-24 with the repeater step leaving ``hclk`` alone (variant s30, ``CLOCK_NET_REACH_SKIP``); partial sign-off look-26, clock report on its layout: ``hclk`` skew met
+     - -1.183 after the global route's repair; -1.474 (sign-off)
+     - -18.4 (sign-off)
+     - +0.007 (sign-off)
+     - 82
+     - 0
+     - -
+   * - top-eco-23
+     - bxtr_top
+     - the repair round of the head of ``main`` on top-route-26 (variant s30e: hold sessions at fast, the round, extraction of its result, hold at fast and slow, the route of the changed nets); partial sign-off look-e23
+     - -0.756 (sign-off)
+     - -6.81 (sign-off)
+     - +0.012 (sign-off)
+     - -
+     - 0
+     - -
 
 .. toctree::
 

@@ -171,8 +171,10 @@ export CLOCK_INNER_SPAN ?= 150
 export CLOCK_LEAF_SPAN ?= 500
 # A tree builder's net whose loads lie farther than this (um) from its
 # driver reaches them through repeaters (post_cts.tcl); 0 leaves them. On
-# top-eco-12 one clk_stat net of 1.3 mm gave 1.3 ns to its next stage.
-export CLOCK_NET_REACH ?= 0
+# top-eco-12 one clk_stat net of 1.3 mm gave 1.3 ns to its next stage; with
+# 500 and EARLY_GATES, clk_stat insertion fell from 3.90 to 3.371 ns and
+# clk_core from 3.51 to 2.801 ns at slow (top-route-26).
+export CLOCK_NET_REACH ?= 500
 # Nets (patterns) that the step leaves as built: with its repeaters on
 # three hclk nets the hclk skew rose from 0.492 to 0.639 ns against 0.6
 # (top-route-24).
@@ -182,7 +184,7 @@ export CLOCK_NET_REACH_SKIP ?= *hclk*
 # registers stay within the insertion budget (post_cts.tcl); empty leaves
 # them. The event FIFO's gated entries came 3.51 ns after the clock pin,
 # routed, behind all seven stages (top-eco-12).
-export EARLY_GATES ?=
+export EARLY_GATES ?= u_stat.g_entry*
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
