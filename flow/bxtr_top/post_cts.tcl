@@ -165,15 +165,18 @@ foreach entry $::held_sram_pins {
 }
 
 # registers behind the clock gates
-proc gated_registers {} {
+# (of the gates given, or of every gate)
+proc gated_registers {{gates {}}} {
   set block [ord::get_db_block]
   set found {}
-  set queue {}
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-      lappend queue [[$inst findITerm GCLK] getNet]
+  if {![llength $gates]} {
+    foreach inst [$block getInsts] {
+      if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+      }
     }
   }
+  set queue [lmap gate $gates {[$gate findITerm GCLK] getNet}]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -757,21 +760,7 @@ estimate_parasitics -placement
 # latest stage of the chain at which their registers stay within the
 # budget less its margin. Leaf buffers left without loads go.
 proc gate_pins {gates gated_pins} {
-  set names {}
-  set queue [lmap gate $gates {[$gate findITerm GCLK] getNet}]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL"} continue
-    foreach iterm [input_loads $net] {
-      set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend queue [[$inst findITerm X] getNet]
-      } else {
-        dict set names [$inst getName] 1
-      }
-    }
-  }
+  set names [gated_registers $gates]
   set pins {}
   foreach pin $gated_pins {
     if {[dict exists $names [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
