@@ -855,12 +855,12 @@ the run did not reach. The record of each run follows the table.
      - -
    * - top-route-27
      - bxtr_top
-     - the head of ``main`` (``ed0087a``) with the placer's density at 0.50 (variant s31, ``PLACE_DENSITY = 0.50``), to the global route
-     - +0.114 after the tree's repair; -0.197 after the global route's repair
-     - -
-     - +0.079 (global route)
+     - the head of ``main`` (``ed0087a``) with the placer's density at 0.50 (variant s31, ``PLACE_DENSITY = 0.50``), routed; partial sign-off look-27
+     - +0.114 after the tree's repair; -0.197 after the global route's repair; -0.243 (sign-off, before the repair round)
+     - -3.01 (sign-off)
+     - +0.024 (sign-off)
      - 0
-     - -
+     - 0 (router)
      - -
 
 .. toctree::

@@ -105,8 +105,14 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # (34% after the tree and hold repair), but at a density of 0.60 the placer
 # packed the middle of the strip to 55 to 67% per 100 um square, where the
 # handoff wires of all four partitions pass, and the detailed router could
-# not finish there. At 0.45 the middle spreads into the free rows.
-export PLACE_DENSITY = 0.45
+# not finish there. At 0.45 the middle spreads into the free rows, and so
+# did the home vector and other loosely tied logic, into the rows beside
+# and below the partitions, 0.5 to 1.3 mm from their readers. At 0.50 the
+# south rows stay empty, the global route has no overflowed gcell (82 at
+# 0.45), 17% less wire, the detailed route ends clean, and the routed base
+# reads -0.243 ns on 24 endpoints where 0.45 read -1.474 ns on 94
+# (top-route-27, -26).
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_fixed_cells.tcl
 # With 1, the rows beside and below the partition row are out during global
