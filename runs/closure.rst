@@ -99,7 +99,12 @@ Figures are sign-off's unless a run of the flow is named.
        within 0.5 ns of a miss: -0.224 ns on 29 (top-eco-17); with the
        clock steps of top-route-24: -0.249 ns on 8 endpoints, 0.48 ns in
        all (top-eco-22, a variant run); the strip alone during global
-       placement overflowed 22,888 gcells (top-route-25); open
+       placement overflowed 22,888 gcells (top-route-25). At a placement
+       density of 0.50 the south rows stay empty, the global route has no
+       overflow and the routed base reads -0.243 ns (top-route-27); after
+       the repair round setup is met, +0.092 ns at slow (top-eco-24, a
+       variant run, not yet a clean ``make signoff``); open until a
+       release run has it
    * - top recovery
      - -0.700 ns (top-signoff-5)
      - -1.805 ns on 507 endpoints (top-signoff-8); -2.749 ns on top-route-3
@@ -191,7 +196,9 @@ Figures are sign-off's unless a run of the flow is named.
        release run at ``76b0f3c`` (top-signoff-16); met. A buf_1 port
        buffer 1 mm from its port read 308 fF after top-eco-19's round:
        weak port buffers near a limit now take buf_4 (top-eco-20, -22:
-       none over)
+       none over). On top-eco-24 (placement at 0.50) a hold delay cell on
+       the export port ``exp_data[38]`` drives 356.5 fF: its port buffer
+       stands 1.8 mm from the port; open
    * - top clock-pin slew and port-register skew
      - 348 ps on 42 pins; 1.877 ns in shift (top-signoff-5)
      - met: sign-off's clocks check passes on the release runs
@@ -222,9 +229,10 @@ Figures are sign-off's unless a run of the flow is named.
      - clock structure (``a82b3e1``); repeaters on the tree builder's long
        nets and the event FIFO's gates early on the chain (top-route-24,
        -26): clk_core 2.801 ns (met), clk_stat 3.371 ns, clk_stat skew
-       1.253 ns, crossings 0.780 and 1.341 ns; open at clk_stat, whose
-       tree of ten levels reaches the statistics SRAMs' registers at all
-       four ends of the strip
+       1.253 ns, crossings 0.780 and 1.341 ns; with the placement at 0.50
+       (top-eco-24): clk_core 2.684 and clk_stat 2.874 ns (both met), skew
+       within clk_core 2.528 and clk_stat 0.757 ns, crossings 0.963 and
+       0.728 ns; open on the skews
    * - top antenna
      - 228 nets (top-signoff-5)
      - 39 nets (release run at ``715bd19``; the stricter deck on its GDS:

@@ -862,6 +862,15 @@ the run did not reach. The record of each run follows the table.
      - 0
      - 0 (router)
      - -
+   * - top-eco-24
+     - bxtr_top
+     - the repair round of ``top.mk`` on top-route-27 (variant s31e); partial sign-off look-e24: setup and hold met, one capacitance pin
+     - +0.092 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - -
+     - 0
+     - -
 
 .. toctree::
 
