@@ -64,7 +64,7 @@ utilization (54.39% against 52 +- 1.5).
 
 The flow at the head of `main` is newer than the release run. Its top was
 built as variant runs on 6 threads (top-route-24 to -27, top-eco-19 to
--23), not by a clean `make signoff`, and judged by a partial sign-off
+-24), not by a clean `make signoff`, and judged by a partial sign-off
 (slack, electrical, clocks, antenna, parasitics) and the clock report.
 What changed, each at a cause that a run showed (runs/top-route.rst):
 
@@ -152,9 +152,10 @@ The figures of this table come from the release run at `76b0f3c`
 (link-signoff-15, top-signoff-16, and the own checks on its layouts)
 unless another run is named. The flow at the head of `main` differs from
 it as listed under Status; its figures named top-route-26 and -27 or
-top-eco-22 to -24
-come from variant runs of that flow on 6 threads with a partial sign-off
-and the clock report, not from a clean `make signoff`.
+top-eco-22 to -24 come from variant runs on 6 threads with a partial
+sign-off and the clock report, not from a clean `make signoff`;
+top-route-27 and top-eco-24 ran the flow of `ed0087a` with the density of
+0.50 that `c23e133` made the flow's.
 `runs/closure.rst` follows each class of miss through the runs;
 `runs/index.rst` and the records in `runs/` have the details.
 
