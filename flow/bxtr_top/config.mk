@@ -64,7 +64,17 @@ export CORE_AREA = 10.08 11.34 3700.32 1843.86
 export MAKE_TRACKS = $(COMMON_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/preserve.tcl
-export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
+# With TIE_SHARE = 1 the SRAMs' tied inputs share tie cells, 8 at most
+# within 40 um along the pin edge (tie_share.tcl): 1,223 fewer cells and a
+# starting utilization of 54.05% instead of 54.39%, still over the target
+# (top-area-1, runs/top-area.rst). Off: the placement that follows is a new
+# one, and its routed base missed setup by 1.088 ns before the repair round
+# and kept one capacitance pin over after it, at the forwarded clock's delay
+# cell, which the placer had put 1.45 mm from exp_clk.
+export TIE_SHARE ?= 0
+export TIE_SHARE_FANOUT = 8
+export TIE_SHARE_SPAN = 40
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 export LINK_CHANNEL = 39.84
