@@ -631,3 +631,125 @@ limit), the ``clk_core`` to ``clk_stat`` crossing skew 1.036 ns and setup
 -0.430 ns on 23 endpoints (look-c3). Worse than top-eco-24 on every clock
 figure but the ``clk_core`` to ``clk_port`` crossing (0.992 against
 0.963); not kept.
+
+top-clock4: leaves delayed to a window below each clock's latest
+-----------------------------------------------------------------
+
+Cause, read on release 1.0's routed top (sign-off's slow extraction, func
+mode, the clock report's arrivals per register): the matching moves whole
+trees, and below their roots the leaves spread. Of ``clk_core``'s 3,670 top
+registers 931 arrive more than 0.6 ns before its latest (2.686 ns), 847 of
+them the arbiter's slots at 1.9 to 2.08 ns, with the home vector's
+``free_any`` at 1.50 ns; the 77 latest (2.45 to 2.69 ns) are the queue's
+slots, the tick counter, the event key and some event FIFO entries. Of
+``clk_stat``'s 1,692, the export slots (880, 2.12 to 2.25 ns) stand apart
+from the statistics registers (2.5 to 2.88 ns). The crossing pairs to
+``clk_port`` over 0.6 ns all join the partitions' ``u_regs`` and ``u_queue``
+flops (2.83 to 3.09 ns) to the configuration registers and the capture
+banks (2.08 to 2.19 ns), and those to ``clk_stat`` join 8 event FIFO
+entries to ``u_stat.read_event``. The registers' setup slack on either
+side of those groups was read on the same layout: 2.72 ns from the capture
+banks, 0.53 ns from the configuration registers and the arbiter's slots
+(into the read-back and ``desc_data``), 28 ns and 15 ns from and to the
+export slots.
+
+Step (``post_cts.tcl``, early leaves, ``EARLY_LEAF_WINDOW``): each top
+register of ``clk_core`` and ``clk_stat`` gets a floor, its clock's latest
+arrival less the window (0.45 ns at slow, estimated), raised where it
+exchanges data with the partitions or with the other clock to that side's
+latest less the window; registers found by a walk of the logic cones on
+the database (716 and 733 crossing pins; the timer's fan-in search crashed
+in this step, twice). A leaf net under its floor gets a chain of
+``sg13g2_dlygate4sd1_1`` cells and an ``sg13g2_buf_4`` that drives its
+registers. Variants, all at the tree with parasitics estimated from the
+placement, and the clock report run with ``--top-odb`` on each
+``4_1_cts.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (variant)
+     - placement; step
+     - setup after the tree's repair (ns)
+     - clk_core skew, dividers apart
+     - clk_stat skew
+     - crossing to clk_port
+     - crossing to clk_stat
+   * - release flow (s31, release 1.0's tree by digest)
+     - release; none
+     - +0.200
+     - 0.988
+     - 0.822
+     - 1.188
+     - 0.763
+   * - top-area-1 (u1)
+     - shared tie cells; none
+     - -0.564
+     - 0.860
+     - 0.646
+     - 0.812
+     - 0.693
+   * - top-clock4-1 (u3)
+     - u1's; floors from the view alone, before the repair
+     - -0.447
+     - 0.542
+     - 0.523
+     - 0.815
+     - 0.549
+   * - top-clock4-2 (u5)
+     - release; floors with the partitions' allowance, capped at 2.8 ns
+     - -0.388
+     - 0.812
+     - 0.476
+     - 0.618
+     - 0.625
+   * - top-clock4-3 (u6)
+     - release; after the repair, held to the launch slack less 0.15 ns
+     - +0.106
+     - 0.812
+     - 0.476
+     - 0.915
+     - 0.625
+   * - top-clock4-4 (u7)
+     - release; as top-clock4-3, two passes
+     - +0.106
+     - 0.825
+     - 0.476
+     - 0.915
+     - 0.621
+
+Release 1.0 itself, routed, read 1.182, 0.759, 0.962 and 0.735 on the same
+figures, so the tree's estimate is not a fixed offset from the routed
+result either way.
+
+On top-clock4-1 the floor for the crossing registers came from the
+partition's view alone (pin arrival plus the view's latest tree path,
+2.930 ns), while the clock report's flat timing of the same tree put the
+latest partition flop at 3.351 ns; top-clock4-2 adds that 0.27 ns
+(``EARLY_LEAF_LINK_ALLOWANCE``). Its ``clk_core`` skew is then set by
+C0's clock pin (2.137 ns, an SRAM, kept early by design for its read path)
+against a capture bank that the step pushed past the clock's latest
+(2.949 ns), and its setup after the tree's repair fell to -0.388 ns
+(``u_ctx.u_tick.count[15]``). Each chain is held since then to its
+registers' latest staying at or below the clock's latest (``need`` capped
+before the cells go in). Top-clock4-3 runs the step after the tree's own
+repair and holds each leaf to the setup slack of the paths that its
+registers launch, less 0.15 ns, then repairs again: setup stays at
++0.106 ns (release flow +0.200), and 1,630 cells go into 969 leaves, 19 of
+them held to their launch slack; the crossing to ``clk_port`` stays at
+0.915 ns. A second pass on the arrivals and slacks that the first left
+(top-clock4-4) added 196 cells in 191 leaves and changed no figure by more
+than 0.013 ns. Read after the tree's legalization (the flow's own estimate,
+``4_cts.odb``), the configuration registers of top-clock4-4 spread from
+2.44 to 3.10 ns: the chains' cells, each placed at its leaf's centre, are
+spread by the legalizer, so the step's own estimate (latest 2.92 ns) falls
+short of the placed result. The flow takes top-clock4-3's step, one pass.
+
+Reading the view in this step showed that the view reader's 'min' and
+'max' both gave the mean (its loop variable took the argument's name):
+the reset synchronizers of the trunks were always delayed to the mean of
+the partition's tree, release 1.0 included. The reader is mended, and the
+trunk leaves now ask for the mean by name, so their result is unchanged.
+Top-clock4-2 alone ran with the mended reader and the view's earliest
+path for the trunk leaves (``port_trunk_tap1_net``: 2.820 ns at slow
+against 2.914 ns on the release flow's tree).

@@ -26,20 +26,23 @@ proc ::clock_line {out title pins {extra 0.0}} {
 }
 
 # the partition tree's own latency from its slow view, midway between the
-# earliest and the latest flop, or the earliest alone
+# earliest and the latest flop, or the earliest or the latest alone
 proc ::link_tree_latency {{pin clk_port} {kind mean}} {
   set view [lsearch -inline $::env(SLOW_LIB_FILES) *bxtr_link_slow.lib]
   set text [read [set file [open $view]]]
   close $file
   set start [string first "pin(\"$pin\")" $text]
   set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set found [string first $kind $text $start]
+  foreach arc {min_clock_tree_path max_clock_tree_path} {
+    set found [string first $arc $text $start]
     regexp {values\("([0-9.]+)"\)} [string range $text $found end] -> latency
     lappend values $latency
   }
   if {$kind eq "min"} {
     return [lindex $values 0]
+  }
+  if {$kind eq "max"} {
+    return [lindex $values 1]
   }
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }

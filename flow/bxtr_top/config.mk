@@ -222,6 +222,22 @@ export STAT_GATES_MATCHED ?= 0
 # them. The event FIFO's gated entries came 3.51 ns after the clock pin,
 # routed, behind all seven stages (top-eco-12).
 export EARLY_GATES ?= u_stat.g_entry*
+# Leaves under the latest arrival of their clock less this window (ns, at
+# slow, estimated), or under the partitions' or the other clock's latest
+# less it where their registers exchange data, get delay cells after the
+# tree's repair, each as far as the setup slack of the paths that its
+# registers launch allows less EARLY_LEAF_SLACK_MARGIN (post_cts.tcl, early
+# leaves; top-clock4, runs/top-clock.rst); 0 leaves them. A second pass
+# changed no figure of the clock report (top-clock4-4).
+export EARLY_LEAF_WINDOW ?= 0.45
+export EARLY_LEAF_MIN = 0.06
+export EARLY_LEAF_LINK_ALLOWANCE = 0.27
+export EARLY_LEAF_SLACK_MARGIN = 0.15
+export EARLY_LEAF_PASSES = 1
+export EARLY_LEAF_DELAY_CELL = sg13g2_dlygate4sd1_1
+export EARLY_LEAF_STAGE_DELAY = 0.22
+export EARLY_LEAF_DRIVER = sg13g2_buf_4
+export EARLY_LEAF_DRIVER_DELAY = 0.12
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl

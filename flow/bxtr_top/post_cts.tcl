@@ -827,9 +827,11 @@ estimate_parasitics -placement
 
 # trunk leaves
 # The reset synchronizers of clk_port and rx_wclk are delayed from the tap of
-# partition 1 to the earliest latency of the partition's tree. There they
-# stay within the skew limit of the partition's flops and as far below the
-# top's insertion limit as the partition allows.
+# partition 1 to the mean latency of the partition's tree (midway between
+# its view's earliest and latest tree paths). There they stay within the
+# skew limit of the partition's flops. (Until the view reader was mended,
+# its 'min' also gave the mean, so every layout of record, release 1.0
+# among them, was built so; the call now asks for the mean by name.)
 set leaf_nets [lsort -unique [lmap entry $::leaf_pins {lindex $entry 2}]]
 foreach net_name $leaf_nets {
   set sinks {}
@@ -841,7 +843,7 @@ foreach net_name $leaf_nets {
     lappend pins [get_pins $inst_name/$pin]
   }
   set clock [expr {[string match port_* $net_name] ? "clk_port" : "rx_wclk"}]
-  set goal [expr {[slow_mean [list [get_pins u_link1/$clock]]] + [::link_tree_latency $clock min]}]
+  set goal [expr {[slow_mean [list [get_pins u_link1/$clock]]] + [::link_tree_latency $clock mean]}]
   lassign [[lindex $sinks 0] getAvgXY] found x y
   delay_loads $net_name $sinks $pins $goal [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     [string map {_tap1_net ""} $net_name]_leaf
@@ -1158,6 +1160,297 @@ if {[llength $chained]} {
     repair_timing_helper -hold
   }
 }
+# early leaves
+# The matching above moves whole trees; below their roots the leaves still
+# spread. On the release 1.0 top, routed, the top's clk_core registers
+# arrived from 1.50 to 2.69 ns at slow and clk_stat's from 2.12 to 2.88 ns
+# (the export slots the earliest), and the capture banks and configuration
+# registers, which exchange data with the partitions' flops at 2.83 to
+# 3.09 ns, at about 2.1 ns: the clock report's skews of 1.182, 0.759 and
+# 0.962 ns. Where EARLY_LEAF_WINDOW is above 0, each top register of
+# clk_core and clk_stat gets a floor: the latest arrival of its own clock
+# less the window, raised to the latest arrival of the partitions' flops (or
+# of the other clock's registers) less the window where it exchanges data
+# with them, but never above the insertion limit less its margin. The
+# partitions' latest flop is taken as their clock pin's arrival, plus the
+# latest tree path of their view, plus EARLY_LEAF_LINK_ALLOWANCE: on the
+# first tree built with this step (top-clock4-1, runs/top-clock.rst) the
+# clock report's flat timing put the latest partition flop 0.27 ns after
+# the pin and view (3.351 against 3.083 ns at slow, estimated). After the
+# tree's repair, a leaf net whose registers arrive under their floor gets a
+# chain between it and those registers, delay cells and then a buffer that
+# drives them, for as much of the shortfall as the setup slack of the paths
+# that those registers launch allows less EARLY_LEAF_SLACK_MARGIN, and no
+# further than its clock's latest register; then the repair runs again.
+# Only registers move later. The clock generator's registers, the SRAMs and
+# the partitions keep their arrival.
+proc top_clock_pins {clock} {
+  set pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set instance [$pin instance]
+    set cell [get_name [$instance liberty_cell]]
+    if {![string match sg13g2_* $cell] && ![string match RM_IHPSG13_* $cell]} continue
+    if {[string match u_clkgen.* [get_full_name $instance]]} continue
+    if {$clock ni [lmap c [get_property $pin clocks] {get_full_name $c}]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc slow_arrival {pin} {
+  return [lindex [dict get [::clock_arrivals [list $pin]] slow] 0]
+}
+
+# The registers on the other side of a pin's logic cone, found on the
+# database (the timer's fan-in search stopped with a crash inside this
+# step). Forward from an output, a register counts at its data inputs, not
+# at its scan, enable or reset pins; backward from an input, at its outputs.
+# SRAMs and partitions count as registers; clock and supply nets end the
+# search.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return 1 }
+  if {[string match sg13g2_slgcp* [$master getName]]} { return 0 }
+  return [expr {[$master findMTerm CLK] ne "NULL"}]
+}
+
+proc cone_registers {iterm direction} {
+  set found [dict create]
+  set seen [dict create]
+  set queue [list [$iterm getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach other [$net getITerms] {
+      if {$direction eq "forward" && ![$other isInputSignal]} continue
+      if {$direction eq "backward" && ![$other isOutputSignal]} continue
+      set inst [$other getInst]
+      if {[is_register $inst]} {
+        if {$direction eq "forward" && [[$other getMTerm] getName] in {SCD SCE RESET_B SET_B CLK}} continue
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {$direction eq "forward" && [$next isOutputSignal]} { lappend queue [$next getNet] }
+        if {$direction eq "backward" && [$next isInputSignal]} { lappend queue [$next getNet] }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# the worst setup slack at the outputs of the registers of the clock pins
+proc launch_slack {pins} {
+  set worst ""
+  foreach pin $pins {
+    foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {![string is double -strict $slack]} continue
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+  }
+  if {$worst eq ""} {
+    error "early leaves: no setup slack at the outputs of [get_full_name [[lindex $pins 0] instance]]"
+  }
+  return $worst
+}
+
+if {$::env(EARLY_LEAF_WINDOW) > 0} {
+  set window $::env(EARLY_LEAF_WINDOW)
+  set delay_master [[ord::get_db] findMaster $::env(EARLY_LEAF_DELAY_CELL)]
+  set drive_master [[ord::get_db] findMaster $::env(EARLY_LEAF_DRIVER)]
+  sta::worst_slack_cmd max
+  set arrival [dict create]
+  set clock_of [dict create]
+  set latest [dict create]
+  foreach clock {clk_core clk_stat} {
+    set values {}
+    foreach pin [top_clock_pins $clock] {
+      set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+      set value [slow_arrival $pin]
+      dict set arrival $name $value
+      dict set clock_of $name $clock
+      dict set pin_of $name $pin
+      lappend values $value
+    }
+    dict set latest $clock [tcl::mathfunc::max {*}$values]
+  }
+  set partition_latest [expr {[slow_max $partition_pins] + [::link_tree_latency clk_port max] +
+    $::env(EARLY_LEAF_LINK_ALLOWANCE)}]
+  set ceiling [expr {$::env(CLOCK_INSERTION_LIMIT) - $::env(CLOCK_INSERTION_MARGIN)}]
+  dict set latest partitions $partition_latest
+  set floor [dict create]
+  dict for {name clock} $clock_of {
+    dict set floor $name [expr {[dict get $latest $clock] - $window}]
+  }
+  # a floor is never above the insertion limit less its margin
+  proc raise_floor {name level} {
+    upvar floor floor clock_of clock_of ceiling ceiling
+    if {![dict exists $clock_of $name]} return
+    set level [expr {min($level, $ceiling)}]
+    if {$level > [dict get $floor $name]} { dict set floor $name $level }
+  }
+
+  # registers that exchange data with the partitions
+  set crossing_partition 0
+  foreach link {0 1 2 3} {
+    foreach iterm [[$block findInst u_link$link] getITerms] {
+      if {[$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getMTerm] getName] in {clk_port rx_wclk}} continue
+      if {[$iterm isOutputSignal]} {
+        set names [cone_registers $iterm forward]
+      } elseif {[$iterm isInputSignal]} {
+        set names [cone_registers $iterm backward]
+      } else {
+        continue
+      }
+      foreach name $names {
+        if {[dict exists $clock_of $name] && [dict get $clock_of $name] eq "clk_core"} {
+          raise_floor $name [expr {$partition_latest - $window}]
+          incr crossing_partition
+        }
+      }
+    }
+  }
+  # registers of clk_core and clk_stat that exchange data
+  set crossing_stat 0
+  dict for {name clock} $clock_of {
+    if {$clock ne "clk_stat"} continue
+    set inst [$block findInst $name]
+    set others {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && $pin ni {SCD SCE RESET_B SET_B CLK}} {
+        lappend others {*}[cone_registers $iterm backward]
+      } elseif {[$iterm isOutputSignal]} {
+        lappend others {*}[cone_registers $iterm forward]
+      }
+    }
+    foreach other [lsort -unique $others] {
+      if {![dict exists $clock_of $other] || [dict get $clock_of $other] ne "clk_core"} continue
+      raise_floor $other [expr {[dict get $latest clk_stat] - $window}]
+      raise_floor $name [expr {[dict get $latest clk_core] - $window}]
+      incr crossing_stat
+    }
+  }
+
+  # Each pass delays the leaves under their floor as far as their launch
+  # slack allows; a later pass, on the arrivals and slacks that the one
+  # before left, can go further where the registers that those paths
+  # reach were delayed too.
+  set chains_all 0
+  set cells_all 0
+  set added_all 0
+  set limited_all 0
+  set index 0
+  for {set pass 0} {$pass < $::env(EARLY_LEAF_PASSES)} {incr pass} {
+    if {$pass > 0} {
+      dict for {name value} $arrival {
+        dict set arrival $name [slow_arrival [dict get $pin_of $name]]
+      }
+    }
+    # leaf nets of the registers under their floor
+    set short [dict create]
+    dict for {name value} $arrival {
+      set pin [dict get $pin_of $name]
+      if {![string match sg13g2_* [get_name [[$pin instance] liberty_cell]]]} continue
+      set need [expr {[dict get $floor $name] - $value}]
+      if {$need <= 0} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      dict lappend short [[$iterm getNet] getName] [list $iterm $pin $need]
+    }
+    set chains {}
+    set cells 0
+    set limited 0
+    dict for {net_name entries} $short {
+      set need [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 2}]]
+      # no later than the setup slack of the paths that the registers launch
+      # allows, less a margin
+      set slack [launch_slack [lmap entry $entries {lindex $entry 1}]]
+      if {$slack - $::env(EARLY_LEAF_SLACK_MARGIN) < $need} {
+        set need [expr {$slack - $::env(EARLY_LEAF_SLACK_MARGIN)}]
+        incr limited
+      }
+      # and no later than the latest register of the clock
+      set clock [dict get $clock_of [[[lindex $entries 0 0] getInst] getName]]
+      set late [tcl::mathfunc::max {*}[lmap entry $entries {dict get $arrival [[[lindex $entry 0] getInst] getName]}]]
+      set need [expr {min($need, [dict get $latest $clock] - $late)}]
+      if {$need < $::env(EARLY_LEAF_MIN)} continue
+      set x 0.0
+      set y 0.0
+      foreach entry $entries {
+        lassign [[lindex $entry 0] getAvgXY] found px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+      }
+      set early [tcl::mathfunc::min {*}[lmap entry $entries {dict get $arrival [[[lindex $entry 0] getInst] getName]}]]
+      set x [expr {$x / [llength $entries] / $dbu}]
+      set y [expr {$y / [llength $entries] / $dbu}]
+      set delays [expr {max(0, round(($need - $::env(EARLY_LEAF_DRIVER_DELAY)) / $::env(EARLY_LEAF_STAGE_DELAY)))}]
+      set net [$block findNet $net_name]
+      for {set stage 0} {$stage < $delays} {incr stage} {
+        set net [new_buffer $delay_master early_leaf${index}_delay$stage $x $y $net 1]
+        $net setSigType CLOCK
+        incr cells
+      }
+      set net [new_buffer $drive_master early_leaf${index}_drive $x $y $net 1]
+      $net setSigType CLOCK
+      incr cells
+      foreach entry $entries {
+        move_load [lindex $entry 0] $net
+      }
+      set pins [lmap entry $entries {lindex $entry 1}]
+      lappend chains [list $index $need $pins $x $y $delays $early]
+      incr index
+    }
+    estimate_parasitics -placement
+
+    # one correction: chains still short by more than half a delay stage get
+    # more delay cells ahead of their buffer
+    set added 0
+    foreach chain $chains {
+      lassign $chain chain_index need pins x y delays before
+      set missing [expr {$need - ([tcl::mathfunc::min {*}[dict get [::clock_arrivals $pins] slow]] - $before)}]
+      set more [expr {round($missing / $::env(EARLY_LEAF_STAGE_DELAY))}]
+      if {$more < 1} continue
+      set drive [$block findInst early_leaf${chain_index}_drive]
+      set input [$drive findITerm A]
+      set net [$input getNet]
+      for {set stage $delays} {$stage < $delays + $more} {incr stage} {
+        set net [new_buffer $delay_master early_leaf${chain_index}_delay$stage $x $y $net 1]
+        $net setSigType CLOCK
+        incr added
+      }
+      move_load $input $net
+    }
+    estimate_parasitics -placement
+    puts [format "early leaves, pass %d: %d leaf nets delayed with %d cells, %d more in the correction,\
+      %d held to their launch slack" $pass [llength $chains] $cells $added $limited]
+    incr chains_all [llength $chains]
+    incr cells_all $cells
+    incr added_all $added
+    incr limited_all $limited
+  }
+  foreach clock {clk_core clk_stat} {
+    set values [dict get [::clock_arrivals [top_clock_pins $clock]] slow]
+    puts [format "early leaves, %s: %.3f to %.3f ns at slow (latest before %.3f)" $clock \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [dict get $latest $clock]]
+  }
+  puts [format "early leaves: window %.2f ns, partitions' latest flop %.3f ns, %d and %d crossing pins,\
+    %d leaf nets delayed with %d cells, %d more in the correction, %d held to their launch slack" \
+    $window $partition_latest $crossing_partition $crossing_stat $chains_all $cells_all $added_all $limited_all]
+  ::clock_report $clock_file "early leaves"
+  repair_timing_helper -setup -skip_buffering
+  if {$hold_here} {
+    repair_timing_helper -hold
+  }
+}
+
 detailed_placement
 check_placement -verbose
 global_connect
