@@ -289,12 +289,20 @@ Figures are sign-off's unless a run of the flow is named.
        as routed and port nets left whole after top-eco-4's faults; the
        round is the top's last flow stage (``make top-final``, variant
        repair); met
+   * - top starting utilization
+     - 52.04% on the first full pass's netlist
+     - 54.39% on release 1.0 (485,149 um2 of cells; the outline is held
+       at most at the first pass's)
+     - the review's handoff, capture banks and two slots a link added
+       registers after the outline was set; 1,455 tied SRAM pins had a
+       tie cell each
+     - tie cells shared by up to 8 pins of one SRAM (top-area-1): 54.05%;
+       the default ABC script as well (top-area-2): 53.85%; open
 
 After three attempts that missed (top-eco-1 to -3), the fourth and fifth
 repair rounds of the routed top route clean, and the round is now part of
-the flow. The top's setup and electrical misses stay in
-``signoff/pending`` with the figures of the release run at ``a539bf3``
-(top-signoff-15, the layouts of ``46a66f1`` with the round's supply fix,
-which passes the grid and IR checks); hold is met. The flow at the head
-of ``main`` reads -0.254 ns on 49 endpoints and no electrical pin on its
-variant run top-eco-12, not yet through a release run.
+the flow. Release 1.0 (``cee56ab``, link-signoff-16 and top-signoff-17)
+ends SIGNOFF PASS at both levels from one clean ``make -k signoff``, and
+``signoff/pending`` is empty. The own checks that still miss are the
+clock report's skews and the top's starting utilization (54.39%,
+runs/top-area.rst).

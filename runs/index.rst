@@ -916,6 +916,60 @@ the run did not reach. The record of each run follows the table.
      - 0 (top global route)
      - 0 at both levels (DRC)
      - 689,835 um2 top cell area
+   * - top-area-1
+     - bxtr_top
+     - release 1.0's netlist with shared SRAM tie cells (``TIE_SHARE``, variant u1): 1,223 tie cells fewer, starting utilization 54.05%; placed anew, routed base setup -1.088 ns on 75 endpoints (look-u1), after the repair round (u1e, look-u1e) setup +0.016, hold +0.052 ns, one capacitance pin over at the forwarded clock's delay cell; not kept (off)
+     - -0.467 (global route); +0.016 (sign-off's slack check, after the round)
+     - -
+     - +0.052 (sign-off's slack check, after the round)
+     - 0
+     - -
+     - 476,273 at floorplan
+   * - top-area-2
+     - bxtr_top
+     - top-area-1 with ``ABC_AREA = 0``, synthesis and floorplan only (variant u2): starting utilization 53.85%; not taken further
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 471,160 at floorplan
+   * - top-clock4-1
+     - bxtr_top
+     - top-area-1's placement with the early-leaf step before the tree's repair, floors from the partition's view alone (variant u3), judged on the tree (clock report, estimated): skews 0.542 (``clk_core``, dividers apart) and 0.523 (``clk_stat``), crossings 0.815 and 0.549 ns; stopped at the global route
+     - -0.447 (after the tree's repair)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - top-clock4-2
+     - bxtr_top
+     - release 1.0's placement, floors with the partitions' allowance of 0.27 ns and capped at 2.8 ns (variant u5), on the tree: 0.812, 0.476, 0.618 and 0.625 ns, setup after the tree's repair -0.388 ns; stopped at the global route
+     - -0.388 (after the tree's repair)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - top-clock4-3
+     - bxtr_top
+     - release 1.0's placement, the step after the tree's repair and held to the launch slack less 0.15 ns (variant u6), on the tree: 0.812, 0.476, 0.915 and 0.625 ns (release flow's tree: 0.988, 0.822, 1.188, 0.763); the flow at ``058282c``
+     - +0.106 (after the tree's repair); -0.080 (global route; release flow -0.197)
+     - -0.167 (global route)
+     - +0.074 (global route)
+     - 0
+     - -
+     - -
+   * - top-clock4-4
+     - bxtr_top
+     - top-clock4-3 with two passes (variant u7), on the tree: 0.825, 0.476, 0.915 and 0.621 ns; stopped after the tree
+     - +0.106 (after the tree's repair)
+     - -
+     - -
+     - -
+     - -
+     - -
 
 .. toctree::
 
@@ -929,5 +983,6 @@ the run did not reach. The record of each run follows the table.
    link-clock
    top-clock
    top-floorplan
+   top-area
    closure
    mutants

@@ -753,3 +753,19 @@ trunk leaves now ask for the mean by name, so their result is unchanged.
 Top-clock4-2 alone ran with the mended reader and the view's earliest
 path for the trunk leaves (``port_trunk_tap1_net``: 2.820 ns at slow
 against 2.914 ns on the release flow's tree).
+
+Top-clock4-3 routed with the rest of the flow (6 threads) and read by
+sign-off's slack, electrical, clocks and antenna checks (look-u6): setup
+-1.787 ns on 106 endpoints, 56.4 ns in all (release 1.0's base, s31:
+-0.243 ns on 24), hold -0.126 ns at fast on 2 endpoints (the home vector's
+``free_any`` into a scan input), 33 slew and 9 capacitance pins, one
+antenna net at 205.1; clocks pass. The worst path runs from
+``u_ctx.u_queue.read_c1[17]`` (launched 0.3 ns later than its capture
+``u_ctx.evt_lost[11]``, both on early-leaf chains) through ``_21750_``, an
+``sg13g2_nand2_2`` that drives 648.8 fF with a slew of 3.18 ns to an
+inverter 227 um away: on the release flow's base the same gate drove a
+repeater (``wire8527``) beside it, which this run's repairs did not put
+in. The global route had read -0.080 ns, so the loss came in the detailed
+route and its antenna repair. The repair round (variant u6e) ended its
+setup repair at -0.552 ns on 33 endpoints (the release flow's round:
++0.102). The step stays in the flow, off (``EARLY_LEAF_WINDOW = 0``).

@@ -228,12 +228,23 @@ export EARLY_GATES ?= u_stat.g_entry*
 # tree's repair, each as far as the setup slack of the paths that its
 # registers launch allows less EARLY_LEAF_SLACK_MARGIN (post_cts.tcl, early
 # leaves; top-clock4, runs/top-clock.rst); 0 leaves them. A second pass
-# changed no figure of the clock report (top-clock4-4).
-export EARLY_LEAF_WINDOW ?= 0.45
+# changed no figure of the clock report (top-clock4-4). Off: at 0.45, with
+# the chains' 1,630 cells left to the legalizer, the tree's figures fell
+# (0.988 to 0.812, 0.822 to 0.476, 1.188 to 0.915, 0.763 to 0.625 ns,
+# estimated) and the global route read -0.080 ns, but the routed base
+# missed setup by 1.787 ns on 106 endpoints (the worst through a queue
+# read net of 648.8 fF that had no repeater, where the release flow's repair
+# had put one), and the repair round left -0.552 ns (top-clock4-3).
+export EARLY_LEAF_WINDOW ?= 0
 export EARLY_LEAF_MIN = 0.06
 export EARLY_LEAF_LINK_ALLOWANCE = 0.27
 export EARLY_LEAF_SLACK_MARGIN = 0.15
 export EARLY_LEAF_PASSES = 1
+# The window within each clock, where it is wider than EARLY_LEAF_WINDOW
+# (which then binds the crossings alone), and 2 to put the chains' cells on
+# the nearest free sites at once, 1 to leave them to the legalizer.
+export EARLY_LEAF_OWN_WINDOW ?= 0
+export EARLY_LEAF_LEGAL ?= 1
 export EARLY_LEAF_DELAY_CELL = sg13g2_dlygate4sd1_1
 export EARLY_LEAF_STAGE_DELAY = 0.22
 export EARLY_LEAF_DRIVER = sg13g2_buf_4

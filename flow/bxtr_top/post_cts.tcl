@@ -24,15 +24,15 @@ proc net_driver {net} {
   return NULL
 }
 
-# With legal = 1 (and CLOCK_DETOUR above 0, below) the buffer takes the
-# nearest free site to its point at once (put_cell, clock_trunks.tcl)
-# instead of waiting for the legalizer, which moved such buffers up to 331 um
-# on top-route-27's tree.
+# With legal = 1 (and CLOCK_DETOUR above 0, below), or legal = 2, the
+# buffer takes the nearest free site to its point at once (put_cell,
+# clock_trunks.tcl) instead of waiting for the legalizer, which moved such
+# buffers up to 331 um on top-route-27's tree.
 proc new_buffer {master name x y input {legal 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffer [odb::dbInst_create $block $master $name]
-  if {$legal && $::env(CLOCK_DETOUR) > 0} {
+  if {($legal == 1 && $::env(CLOCK_DETOUR) > 0) || $legal == 2} {
     place_near $buffer $x $y
   } else {
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -1260,6 +1260,7 @@ proc launch_slack {pins} {
 
 if {$::env(EARLY_LEAF_WINDOW) > 0} {
   set window $::env(EARLY_LEAF_WINDOW)
+  set own_window [expr {max($window, $::env(EARLY_LEAF_OWN_WINDOW))}]
   set delay_master [[ord::get_db] findMaster $::env(EARLY_LEAF_DELAY_CELL)]
   set drive_master [[ord::get_db] findMaster $::env(EARLY_LEAF_DRIVER)]
   sta::worst_slack_cmd max
@@ -1284,7 +1285,7 @@ if {$::env(EARLY_LEAF_WINDOW) > 0} {
   dict set latest partitions $partition_latest
   set floor [dict create]
   dict for {name clock} $clock_of {
-    dict set floor $name [expr {[dict get $latest $clock] - $window}]
+    dict set floor $name [expr {[dict get $latest $clock] - $own_window}]
   }
   # a floor is never above the insertion limit less its margin
   proc raise_floor {name level} {
@@ -1394,11 +1395,11 @@ if {$::env(EARLY_LEAF_WINDOW) > 0} {
       set delays [expr {max(0, round(($need - $::env(EARLY_LEAF_DRIVER_DELAY)) / $::env(EARLY_LEAF_STAGE_DELAY)))}]
       set net [$block findNet $net_name]
       for {set stage 0} {$stage < $delays} {incr stage} {
-        set net [new_buffer $delay_master early_leaf${index}_delay$stage $x $y $net 1]
+        set net [new_buffer $delay_master early_leaf${index}_delay$stage $x $y $net $::env(EARLY_LEAF_LEGAL)]
         $net setSigType CLOCK
         incr cells
       }
-      set net [new_buffer $drive_master early_leaf${index}_drive $x $y $net 1]
+      set net [new_buffer $drive_master early_leaf${index}_drive $x $y $net $::env(EARLY_LEAF_LEGAL)]
       $net setSigType CLOCK
       incr cells
       foreach entry $entries {
@@ -1422,7 +1423,7 @@ if {$::env(EARLY_LEAF_WINDOW) > 0} {
       set input [$drive findITerm A]
       set net [$input getNet]
       for {set stage $delays} {$stage < $delays + $more} {incr stage} {
-        set net [new_buffer $delay_master early_leaf${chain_index}_delay$stage $x $y $net 1]
+        set net [new_buffer $delay_master early_leaf${chain_index}_delay$stage $x $y $net $::env(EARLY_LEAF_LEGAL)]
         $net setSigType CLOCK
         incr added
       }
