@@ -954,17 +954,26 @@ the run did not reach. The record of each run follows the table.
      - -
    * - top-clock4-3
      - bxtr_top
-     - release 1.0's placement, the step after the tree's repair and held to the launch slack less 0.15 ns (variant u6), on the tree: 0.812, 0.476, 0.915 and 0.625 ns (release flow's tree: 0.988, 0.822, 1.188, 0.763); the flow at ``058282c``
-     - +0.106 (after the tree's repair); -0.080 (global route; release flow -0.197)
-     - -0.167 (global route)
-     - +0.074 (global route)
+     - release 1.0's placement, the step after the tree's repair and held to the launch slack less 0.15 ns (variant u6), on the tree: 0.812, 0.476, 0.915 and 0.625 ns (release flow's tree: 0.988, 0.822, 1.188, 0.763); the flow at ``058282c``. Routed base (look-u6): setup -1.787 ns on 106 endpoints; after the repair round (u6e, look-u6e): setup -0.263 ns on 24, one slew and one capacitance pin over; clock report on it 1.051, 0.509 (met), 0.693 and 0.717 ns, insertion 2.969 and 2.984 ns; step off at ``f3cff64``
+     - -0.080 (global route); -0.263 (sign-off's slack check, after the round)
+     - -0.167 (global route); -2.9 (after the round)
+     - +0.050 (sign-off's slack check, after the round)
      - 0
-     - -
+     - 0 (router)
      - -
    * - top-clock4-4
      - bxtr_top
      - top-clock4-3 with two passes (variant u7), on the tree: 0.825, 0.476, 0.915 and 0.621 ns; stopped after the tree
      - +0.106 (after the tree's repair)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - head flow check (h1)
+     - bxtr_top
+     - the flow at ``f3cff64`` (the new steps off) from release 1.0's netlist through the tree: ``2_floorplan.odb``, ``3_place.odb`` and ``4_cts.odb`` equal release 1.0's (s31) by digest
+     - -
      - -
      - -
      - -

@@ -768,4 +768,39 @@ repeater (``wire8527``) beside it, which this run's repairs did not put
 in. The global route had read -0.080 ns, so the loss came in the detailed
 route and its antenna repair. The repair round (variant u6e) ended its
 setup repair at -0.552 ns on 33 endpoints (the release flow's round:
-+0.102). The step stays in the flow, off (``EARLY_LEAF_WINDOW = 0``).
++0.102); after the rest of the round, read by the same checks (look-u6e):
+setup -0.263 ns on 24 endpoints (2.9 ns in all, ``u_ctx.u_desc.key[59]``
+into the queue's C0 slot), hold +0.050 ns, one slew pin (an SRAM data
+input, 0.635 against 0.595 ns) and one capacitance pin (a hold buffer,
+360.1 fF) over; antenna and clocks pass. The clock report on that layout
+(sign-off's slow extraction, func, slow), against release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns, limit)
+     - release 1.0
+     - top-clock4-3 after its round
+   * - clk_core insertion at top (3.0)
+     - 2.686
+     - 2.969
+   * - clk_stat insertion at top (3.0)
+     - 2.880
+     - 2.984
+   * - clk_core skew, dividers apart (0.6)
+     - 1.182
+     - 1.051 (``u_ctx.u_home.free_lowest[7]`` to ``u_arb.capture_beat[95]``)
+   * - clk_stat skew (0.6)
+     - 0.759
+     - 0.509, met
+   * - crossing to clk_port (0.6)
+     - 0.962
+     - 0.693 (``cfg_wdata[2]``, held by its launch slack)
+   * - crossing to clk_stat (0.6)
+     - 0.735
+     - 0.717
+
+Every skew figure moved toward its limit and the ``clk_stat`` skew met
+it, but both insertion figures came within 0.03 ns of 3.0, three skews
+still miss, and sign-off's setup misses: not a layout to keep. The step
+stays in the flow, off (``EARLY_LEAF_WINDOW = 0``).

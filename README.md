@@ -77,14 +77,59 @@ sign-offs:
   are the channels (39.84 um) and the hold buffers (5.01% of the top's
   cell area, 2,116).
 
-The flow at the head of `main` is the release run's, with three steps in
-the tree script that are off (`CLOCK_DETOUR`, `CLOCK_BRANCH_MATCHED`,
-`STAT_GATES_MATCHED`, runs/top-clock.rst): routed, they met the
+### After release 1.0
+
+The flow at the head of `main` builds release 1.0's layouts: every step
+added since is in it and off by default. The head's flow (`f3cff64`) was
+run from release 1.0's netlist through the tree (variant h1): its
+floorplan and placement databases are release 1.0's by digest, and so is
+its tree (`4_cts.odb`). CI (`bash .ci/run` in a fresh clone with an empty HOME)
+passes at `058282c` {CI_HEAD}. No release run has been made since release
+1.0: one of `058282c`, with the early-leaf step on, was stopped during the
+partition's sign-off once the variant with the same top flow
+(top-clock4-3) showed its routed base 1.787 ns short. Unless a variant is
+named, the figures of this README are release 1.0's.
+
+- Starting utilization (runs/top-area.rst): the floorplan gave each of
+  the SRAMs' 1,455 tied pins a tie cell of its own. Shared, 8 pins at most
+  to a cell (`TIE_SHARE`, top-area-1), the top reads 54.05%, and with the
+  default ABC script as well (top-area-2, synthesis and floorplan only)
+  53.85%: both still miss 52 +- 1.5. Scan flops are then 73% of the cells;
+  the 13,900 um2 (8,800 after both) that the target still needs would have
+  to come out of the registers that the review's handoff, capture banks
+  and arbiter slots added, or from a larger outline, which the limits
+  forbid. Top-area-1's new placement, routed and repaired, read setup
+  +0.016 and hold +0.052 ns in sign-off's slack check, with one
+  capacitance pin over (look-u1e); `TIE_SHARE` is off.
+- Clock skews (runs/top-clock.rst, top-clock4): after the tree's repair,
+  the leaves under a window of 0.45 ns below their clock's latest, or
+  below the partitions' or the other clock's latest where their registers
+  cross, get delay cells as far as their launch slack allows
+  (`EARLY_LEAF_WINDOW`). On release 1.0's placement, routed and repaired
+  (top-clock4-3), the clock report reads 1.051 (`clk_core`, dividers
+  apart), 0.509 (`clk_stat`, met), 0.693 and 0.717 ns (crossings) against
+  release 1.0's 1.182, 0.759, 0.962 and 0.735, with both insertions
+  within 0.03 ns of 3.0, but sign-off's setup check misses by 0.263 ns on
+  24 endpoints: the step is off. {U8U9}
+- The tree script's reader of the partition's view gave the mean for
+  'min' and 'max' alike; mended. The trunk leaves, which asked for the
+  minimum, now ask for the mean, which every layout of record was built
+  with.
+- Found on top-area-1: the forwarded clock's delay cell (`u_exp_clk`) has
+  no fixed place; there the placer put it 1.45 mm from `exp_clk` and its
+  output took 327.7 fF against 300 (113 um and no miss on release 1.0).
+  Not mended yet; a fixed place beside the port is the fix for the next
+  placement change.
+
+The three earlier tree steps are off too (`CLOCK_DETOUR`,
+`CLOCK_BRANCH_MATCHED`, `STAT_GATES_MATCHED`): routed, they met the
 `clk_stat` skew and its crossing skew but cost 0.985 ns of setup at the
 enables of the event FIFO's clock gates (top-clock3-2), and the
 `clk_stat` step alone made every clock figure worse (top-clock3-3). The
-clock report also gives the `clk_core` skew without the divider flops now,
-as a second figure under the same limit.
+clock report also gives the `clk_core` skew without the divider flops, as
+a second figure under the same limit; the first, with the dividers on the
+first stage's tap as the clock budgets ask, cannot come within 0.6 ns of
+leaves that arrive after 2 ns.
 
 What closed the top since the release run at `76b0f3c` (-0.254 ns on 49
 endpoints then), each change at a cause that a run showed
@@ -134,9 +179,9 @@ endpoints then), each change at a cause that a run showed
 | Top supply connection and static IR drop | every supply pin on its net; 1.5% | met; 0.251% | top-signoff-17 |
 | Partition insertion, clk_port and rx_wclk | at most 5.1 ns | met | clock report on the release run |
 | Top insertion at top flops | at most 3.0 ns | clk_core 2.686 ns, clk_stat 2.880 ns, clk_port 2.870, rx_wclk 2.342, hclk 1.508 (slow) | clock report on the release run |
-| Skew within clk_core and clk_stat; crossing skew clk_core to clk_port and clk_stat | at most 0.6 ns | 2.530 (1.182 without the divider flops) and 0.759; 0.962 and 0.735 ns (slow, func): missed; at fast all met but clk_core with the dividers (1.151) | clock report on the release run |
+| Skew within clk_core and clk_stat; crossing skew clk_core to clk_port and clk_stat | at most 0.6 ns | 2.530 (1.182 without the divider flops) and 0.759; 0.962 and 0.735 ns (slow, func): missed; at fast all met but clk_core with the dividers (1.151). The early-leaf step (off) read 1.051, 0.509, 0.693 and 0.717 routed, with setup -0.263 ns | clock report on the release run; top-clock4-3 |
 | Partition utilization at floorplan | 53% | 52.52% (60.45% routed) | area report on the release run |
-| Top utilization at floorplan | 52% | 54.39% outside the partitions (miss), 62.42% routed | area report on the release run |
+| Top utilization at floorplan | 52% | 54.39% outside the partitions (miss), 62.42% routed; 54.05% with shared tie cells (off) | area report on the release run; top-area-1 |
 | Channels between partitions | at most 40 um | 39.84 um | area report on the release run |
 | Hold buffers | under 10% of cell area | 5.01% on the top (2,116), 0.34% on the partition | area report on the release run |
 | Partition static IR drop | 1.5% | 0.069% | link-signoff-16 |
