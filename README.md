@@ -84,7 +84,7 @@ added since is in it and off by default. The head's flow (`f3cff64`) was
 run from release 1.0's netlist through the tree (variant h1): its
 floorplan and placement databases are release 1.0's by digest, and so is
 its tree (`4_cts.odb`). CI (`bash .ci/run` in a fresh clone with an empty HOME)
-passes at `058282c` {CI_HEAD}. No release run has been made since release
+passes at `058282c`. No release run has been made since release
 1.0: one of `058282c`, with the early-leaf step on, was stopped during the
 partition's sign-off once the variant with the same top flow
 (top-clock4-3) showed its routed base 1.787 ns short. Unless a variant is
@@ -110,7 +110,10 @@ named, the figures of this README are release 1.0's.
   apart), 0.509 (`clk_stat`, met), 0.693 and 0.717 ns (crossings) against
   release 1.0's 1.182, 0.759, 0.962 and 0.735, with both insertions
   within 0.03 ns of 3.0, but sign-off's setup check misses by 0.263 ns on
-  24 endpoints: the step is off. {U8U9}
+  24 endpoints: the step is off. Two variants of it on the same placement,
+  the chains' cells put on free sites at once (`EARLY_LEAF_LEGAL = 2`,
+  top-clock4-5) and a window of 0.55 ns within each clock (top-clock4-6),
+  were still being routed at this writing.
 - The tree script's reader of the partition's view gave the mean for
   'min' and 'max' alike; mended. The trunk leaves, which asked for the
   minimum, now ask for the mean, which every layout of record was built
