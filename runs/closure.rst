@@ -244,7 +244,11 @@ Figures are sign-off's unless a run of the flow is named.
        branches and clk_stat's gates matched (top-clock3-1, -2): clk_stat
        skew and crossing met when routed, crossing to clk_port 0.752 ns,
        but setup -0.985 ns at the event FIFO's gate enables; clk_stat's
-       gates alone (top-clock3-3): worse on every figure; not kept. Open
+       gates alone (top-clock3-3): worse on every figure; not kept. Early
+       leaves delayed to a window below each clock's latest
+       (top-clock4-3, -5, -6, routed and repaired): 1.051 / 0.509 / 0.693
+       / 0.717, 1.008 / 0.720 / 0.690 / 0.881 and 0.784 / 0.657 / 0.999 /
+       0.729 ns, each with an insertion near or over 3.0; not kept. Open
        on the skews
    * - top antenna
      - 228 nets (top-signoff-5)

@@ -970,6 +970,24 @@ the run did not reach. The record of each run follows the table.
      - -
      - -
      - -
+   * - top-clock4-5
+     - bxtr_top
+     - top-clock4-3 with the chains' cells on free sites at once (``EARLY_LEAF_LEGAL = 2``, variant u8); routed base (look-u8) -0.493 ns on 53 endpoints; after the round (u8e, look-u8e) slack, electrical, clocks and antenna pass; clock report 1.008, 0.720, 0.690 and 0.881 ns, ``clk_stat`` insertion 3.170 ns (miss); not kept
+     - +0.066 (sign-off's slack check, after the round)
+     - -
+     - +0.054 (sign-off's slack check, after the round)
+     - 0
+     - 0 (router)
+     - -
+   * - top-clock4-6
+     - bxtr_top
+     - top-clock4-5 with a window of 0.55 ns within each clock (variant u9); routed base (look-u9) -0.365 ns on 24 endpoints; after the round (u9e, look-u9e) slack, electrical, clocks and antenna pass; clock report 0.784, 0.657, 0.999 and 0.729 ns, ``clk_port`` insertion at the top 3.173 ns and ``clk_port`` skew 0.704 ns (both miss); not kept
+     - +0.036 (sign-off's slack check, after the round)
+     - -
+     - +0.021 (sign-off's slack check, after the round)
+     - 0
+     - 0 (router)
+     - -
    * - head flow check (h1)
      - bxtr_top
      - the flow at ``f3cff64`` (the new steps off) from release 1.0's netlist through the tree: ``2_floorplan.odb``, ``3_place.odb`` and ``4_cts.odb`` equal release 1.0's (s31) by digest

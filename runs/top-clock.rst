@@ -804,3 +804,62 @@ Every skew figure moved toward its limit and the ``clk_stat`` skew met
 it, but both insertion figures came within 0.03 ns of 3.0, three skews
 still miss, and sign-off's setup misses: not a layout to keep. The step
 stays in the flow, off (``EARLY_LEAF_WINDOW = 0``).
+
+Two variants of the step on release 1.0's placement, routed with the rest
+of the flow and read like top-clock4-3 (the tree's figures from the clock
+report with ``--top-odb``; the routed base from sign-off's slack,
+electrical, clocks and antenna checks):
+
+* top-clock4-5 (variant u8): the chains' cells put on the nearest free
+  sites at once (``EARLY_LEAF_LEGAL = 2``) instead of at their leaf's
+  centre for the legalizer; 969 leaves, 1,630 cells, setup after the
+  tree's repair +0.105 ns. Tree: 0.790, 0.490, 0.893, 0.612 ns. Routed
+  base (look-u8): setup -0.493 ns on 53 endpoints
+  (``u_arb.slot_read[0]`` to ``u_arb.desc_data[47]``), hold -0.104 ns at
+  fast (the home vector's ``free_lowest[7]`` into a scan input), 19 slew
+  and 8 capacitance pins, one antenna net at 216.3.
+* top-clock4-6 (variant u9): as top-clock4-5, with a window of 0.55 ns
+  within each clock (``EARLY_LEAF_OWN_WINDOW``), 0.45 ns left to the
+  crossings; 872 leaves, 1,309 cells, +0.092 ns. Tree: 0.791, 0.654,
+  0.887, 0.701 ns. Routed base (look-u9): setup -0.365 ns on 24 endpoints
+  (the same path), hold -0.085 ns at fast in shift, 32 slew and 6
+  capacitance pins (a queue read net at 564.1 fF), antenna met.
+
+Against top-clock4-3's -1.787 ns on 106 endpoints, putting the chains'
+cells on free sites at once keeps the routed base near the release flow's
+(-0.243 ns on 24).
+
+After the repair round, read by the same checks:
+
+* top-clock4-6 (u9e, look-u9e): slack, electrical, clocks and antenna
+  pass: setup +0.036 ns, hold +0.021 ns, no pin over a limit. The clock
+  report on it (slow, func): ``clk_core`` skew without the dividers 0.784
+  ns (C0's clock pin to ``u_ctx.evt_key[9]``; release 1.0 1.182),
+  ``clk_stat`` skew 0.657 (0.759), crossings 0.999 (0.962) and 0.729
+  (0.735) ns, and two figures that release 1.0 met now miss: ``clk_port``
+  insertion at the top's reset synchronizers 3.173 ns against 3.0 (2.87)
+  and the ``clk_port`` skew 0.704 ns (0.351), with the partitions' flops
+  at up to 3.39 ns (3.09) and a slew of 0.802 ns at the input of the
+  ``clk_core`` trunk buffer ``clk_core_west3`` (0.49). The tree itself is
+  release 1.0's up to the step, so the later trunk comes from the routing
+  of the step's layout, not read further here. Not kept.
+* top-clock4-5 (u8e, look-u8e): slack, electrical, clocks and antenna
+  pass: setup +0.066 ns, hold +0.054 ns, no pin over a limit. The clock
+  report on it: ``clk_core`` skew without the dividers 1.008 ns (the home
+  vector's ``free_lowest[7]`` to ``u_ctx.u_queue.port_c1[26]``), crossing
+  to ``clk_port`` 0.690 ns (0.962), but the ``clk_stat`` skew 0.720 ns
+  (0.759), the crossing to ``clk_stat`` 0.881 ns (0.735) and the
+  ``clk_stat`` insertion 3.170 ns at ``u_stat.rec_key[23]``, over 3.0
+  (2.880). Not kept.
+
+Four routed layouts with the step (top-clock4-3, -5, -6 after their
+rounds) each moved some of the clock report's figures toward their
+limits and others away, and none met all four skews; two of them met
+sign-off's slack and electrical checks as well as release 1.0 does. Moving
+leaves later pushes the registers toward the clock's latest, which itself
+grows from the tree's estimate to the routed layout (``clk_core`` 2.80 to
+2.97 ns, ``clk_stat`` 2.71 to 3.17), so the window closes from both sides
+at once; a tree whose latest registers come earlier (the tail of the queue
+slots, the tick counter, the event key and ``u_stat.rec_key``) is what the
+skews need next, not more delay at the early end. The flow keeps the step,
+off.

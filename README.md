@@ -110,10 +110,19 @@ named, the figures of this README are release 1.0's.
   apart), 0.509 (`clk_stat`, met), 0.693 and 0.717 ns (crossings) against
   release 1.0's 1.182, 0.759, 0.962 and 0.735, with both insertions
   within 0.03 ns of 3.0, but sign-off's setup check misses by 0.263 ns on
-  24 endpoints: the step is off. Two variants of it on the same placement,
-  the chains' cells put on free sites at once (`EARLY_LEAF_LEGAL = 2`,
-  top-clock4-5) and a window of 0.55 ns within each clock (top-clock4-6),
-  were still being routed at this writing.
+  24 endpoints: the step is off. Two variants on the same placement, the
+  chains' cells put on free sites at once (`EARLY_LEAF_LEGAL = 2`,
+  top-clock4-5) and a window of 0.55 ns within each clock as well
+  (top-clock4-6), pass sign-off's slack, electrical, clocks and antenna
+  checks after their rounds (setup +0.066 and +0.036 ns), but their clock
+  reports read 1.008 / 0.720 / 0.690 / 0.881 ns with `clk_stat`
+  insertion at 3.170 ns, and 0.784 / 0.657 / 0.999 / 0.729 ns with the
+  `clk_port` insertion at the top at 3.173 ns and its skew at 0.704 ns.
+  Each moved some figures toward their limits and others away: the
+  latest registers of each clock grow later from the tree to the routed
+  layout as the early ones are moved up, so what the skews need next is
+  a tree whose latest registers come earlier (the queue's slots, the
+  tick counter, the event key, `u_stat.rec_key`).
 - The tree script's reader of the partition's view gave the mean for
   'min' and 'max' alike; mended. The trunk leaves, which asked for the
   minimum, now ask for the mean, which every layout of record was built
