@@ -262,7 +262,10 @@ The figures of this table come from the release run at `cee56ab`
   than the latency matching asks) and 0.735 ns to `clk_stat`. Three tree
   steps that moved the tree toward the partitions met the `clk_stat`
   skew and crossing skew when routed, but cost 0.985 ns of setup at the
-  event FIFO's gate enables; they are off (runs/top-clock.rst).
+  event FIFO's gate enables; they are off (runs/top-clock.rst). Delaying
+  the early leaves to a window below each clock's latest (top-clock4,
+  three routed layouts) moved some skews toward 0.6 ns and others away,
+  with an insertion at or over 3.0 ns on each; off too.
 - The routed top's repair round on sign-off's parasitics (`make
   top-final`) meets setup, hold and the electrical limits and routes
   clean on release 1.0, but does not shorten a detoured net: its
