@@ -83,7 +83,9 @@ The flow at the head of `main` builds release 1.0's layouts: every step
 added since is in it and off by default. The head's flow (`f3cff64`) was
 run from release 1.0's netlist through the tree (variant h1): its
 floorplan and placement databases are release 1.0's by digest, and so is
-its tree (`4_cts.odb`). CI (`bash .ci/run` in a fresh clone with an empty HOME)
+its tree (`4_cts.odb`); the partition's flow and the scripts of the top's
+later stages are unchanged since release 1.0 (`git diff cee56ab` touches
+the top's floorplan hook, tree script and settings only). CI (`bash .ci/run` in a fresh clone with an empty HOME)
 passes at `058282c`. No release run has been made since release
 1.0: one of `058282c`, with the early-leaf step on, was stopped during the
 partition's sign-off once the variant with the same top flow
