@@ -21,7 +21,8 @@ Where the area is
 Release 1.0's floorplan database holds 5,441 scan flops (``sg13g2_sdfrbpq_1``,
 345,525 um2, 71%), 1,551 tie cells (11,257 um2) and the rest logic. 1,455
 of the tie cells drive one SRAM pin each: the BIST inputs, the write masks
-held high, and the unused inputs of the statistics SRAMs' read port, since
+held high, the unused data bits of the table SRAMs and the write inputs of
+the statistics SRAMs' read port, since
 the floorplan's ``repair_tie_fanout`` gives every tied pin a cell of its
 own.
 
@@ -59,8 +60,8 @@ top-area-2 (variant u2): the default ABC script as well
 
 The same with ``ABC_AREA = 0`` (synthesis and floorplan only): 471,160 um2,
 53.85%, still a miss. The mapping trades 1,207 ``mux2_1`` and 384
-``mux4_1`` for the NAND and AOI cells of the area script, and 'signoff help
-closing' reports the default script 1.25 ns slower on this kit; the top's
+``mux4_1`` for NAND and AOI cells, and 'signoff help closing' reports the
+default script 1.25 ns slower on one design of this kit; the top's
 setup margin at release 1.0 is 0.063 ns. Not taken further.
 
 What limits it
