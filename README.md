@@ -79,14 +79,16 @@ sign-offs:
 
 ### After release 1.0
 
-The flow at the head of `main` builds release 1.0's layouts: every step
-added since is in it and off by default. The head's flow (`f3cff64`) was
-run from release 1.0's netlist through the tree (variant h1): its
-floorplan and placement databases are release 1.0's by digest, and so is
-its tree (`4_cts.odb`); the partition's flow and the scripts of the top's
+The flow at the head of `main` is release 1.0's with every step added
+since switched off by default. Run from release 1.0's netlist through the
+tree (variant h1, at `f3cff64`), it gave release 1.0's floorplan,
+placement and tree databases (`2_floorplan.odb`, `3_place.odb`,
+`4_cts.odb`) by digest; the partition's flow and the scripts of the top's
 later stages are unchanged since release 1.0 (`git diff cee56ab` touches
-the top's floorplan hook, tree script and settings only). CI (`bash .ci/run` in a fresh clone with an empty HOME)
-passes at `058282c`. No release run has been made since release
+the top's floorplan hook, tree script and settings only), so the rest of
+the top is expected to follow, but was not run to the end. CI (`bash
+.ci/run` in a fresh clone with an empty HOME) passes at `058282c`,
+`70f0094`, `4f95d48` and `1fd697e`. No release run has been made since release
 1.0: one of `058282c`, with the early-leaf step on, was stopped during the
 partition's sign-off once the variant with the same top flow
 (top-clock4-3) showed its routed base 1.787 ns short. Unless a variant is
