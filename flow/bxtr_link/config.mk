@@ -51,13 +51,17 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-# Synthesis with FILTERS = 6 gives 344,360 um2 of cells at the floorplan, scan flops
-# included, and the two SRAMs 192,533 um2, which fill 53% of a core of
-# 1,013,000 um2. The core is 838.08 um wide, for the SRAM (702.83 um), a
-# column of about 130 um for the handoff registers and pins, and the halo,
-# so it is 320 rows (1,209.60 um) tall at 53.0%.
-export DIE_AREA = 0 0 857.28 1224.72
-export CORE_AREA = 9.60 7.56 847.68 1217.16
+# The core is 838.08 um wide, for the SRAM (702.83 um), a column of about
+# 130 um for the handoff registers and pins, and the halo. At RTL freeze
+# synthesis with FILTERS = 6 gave 344,360 um2 of cells at the floorplan,
+# scan flops included, and the two SRAMs 192,533 um2, which filled 53% of
+# a core of 320 rows (1,209.60 um). Release 1.0's floorplan holds 339,841
+# um2 of cells, 52.52% of that core, and the top's own core outside the
+# four partitions was 54.39% full, over its 52 +- 1.5. The partition is
+# seven rows shorter, 313 rows (1,183.14 um): 53.69% here, and the top
+# gains 4 x 22,685 um2 (52.53% there, runs/top-area.rst, top-area-3).
+export DIE_AREA = 0 0 857.28 1198.26
+export CORE_AREA = 9.60 7.56 847.68 1190.70
 export MAKE_TRACKS = $(COMMON_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
 # Pins are placed by script at the floorplan, which skips the flow's own pin

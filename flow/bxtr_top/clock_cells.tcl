@@ -47,3 +47,35 @@ foreach cell $cells {
   incr x [expr {[[$cell getMaster] getWidth] + 2 * $site}]
 }
 puts "clock generator cells fixed below clk_core: [llength $cells]"
+
+# The forwarded clock's delay cell drives the exp_clk port at the south
+# edge, at the foot of the channel between partitions 1 and 2. Left to the
+# placer it stood 113 um from the port on release 1.0 and 1.45 mm from it in
+# the strip on top-area-1, where its own output then drove the channel's
+# length (327.7 fF against 300). It is fixed in the lowest row at the port,
+# so that the clk_stat tree drives the channel and the cell drives the pin.
+set delay [$block findInst u_exp_clk.u_delay]
+set port [$block findBTerm exp_clk]
+if {$delay eq "NULL" || $port eq "NULL"} {
+  error "the forwarded clock's delay cell u_exp_clk.u_delay or the exp_clk port is missing"
+}
+lassign [$port getFirstPinLocation] found port_x port_y
+set row ""
+foreach candidate [$block getRows] {
+  set box [$candidate getBBox]
+  if {[$box xMin] <= $port_x && [$box xMax] >= $port_x + [[$delay getMaster] getWidth]
+      && ($row eq "" || abs([$box yMin] - $port_y) < abs([[$row getBBox] yMin] - $port_y))} {
+    set row $candidate
+  }
+}
+if {$row eq ""} {
+  error "no row at the exp_clk port"
+}
+lassign [$row getOrigin] row_x row_y
+set site [[$row getSite] getWidth]
+$delay setOrient [$row getOrient]
+$delay setLocation [expr {$row_x + (($port_x - [[$delay getMaster] getWidth] / 2 - $row_x) / $site) * $site}] $row_y
+$delay setPlacementStatus FIRM
+puts [format "forwarded clock delay cell fixed at %.2f %.2f, port at %.2f %.2f" \
+  [expr {[lindex [$delay getLocation] 0] / double($dbu)}] [expr {$row_y / double($dbu)}] \
+  [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]]
