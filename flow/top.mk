@@ -78,8 +78,8 @@ top-routed: $(TOP_FINAL_GDS)
 $(TOP_FINAL_GDS): $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_MAKE) finish
 
-# The final layout is the routed base repaired once on sign-off's
-# parasitics of it, as a flow variant of its own (repair), with the
+# The routed base is repaired on sign-off's parasitics of it, as a flow
+# variant of its own (repair), with the
 # partition's scripts: hold in the shift mode and then in the functional
 # mode, each in a session of the fast corner alone (eco_hold.tcl says why),
 # then the functional round without a hold repair of its own, which
@@ -95,12 +95,37 @@ $(TOP_FINAL_GDS): $(TOP_RESULTS)/5_1_grt.odb
 SIGNOFF ?= signoff
 TOP_REPAIR := $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/repair
 TOP_PARASITICS ?= $(TOP_ROOT)/build/signoff/bxtr_top_base
-TOP_ROUND := $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/repair_round
 TOP_ROUND_PARASITICS ?= $(TOP_ROOT)/build/signoff/bxtr_top_round
+TOP_REPAIR2 := $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/repair2
+TOP_FINAL_PARASITICS ?= $(TOP_ROOT)/build/signoff/bxtr_top_repair
+TOP_ROUND2_PARASITICS ?= $(TOP_ROOT)/build/signoff/bxtr_top_round2
 
 TOP_ECO_EDITS := $(TOP_ROOT)/flow/bxtr_top/eco_keep.tcl $(TOP_ROOT)/flow/bxtr_top/constant_ports.tcl
 
-top-eco top-final: $(TOP_REPAIR)/6_final.gds
+# the tail of a round: its result extracted again, hold mended on those
+# parasitics in sessions of one corner each, the changed nets routed, and
+# the final files written ($(1) the variant, $(2) the parasitics folder)
+define round_tail
+	mkdir -p $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/$(1)_round
+	cp $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/$(1)/6_1_fill.odb $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/$(1)_round/6_final.odb
+	cp $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/$(1)/6_1_fill.odb $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/$(1)/5_eco_round.odb
+	cp $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/$(1)/6_1_fill.sdc $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/$(1)/5_eco_round.sdc
+	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/bxtr_top.toml --only parasitics -D top=$(1)_round --out $(2)
+	$(TOP_MAKE) FLOW_VARIANT=$(1) ECO_PARASITICS=$(2)/parasitics ECO_INCREMENTAL=1 \
+	  CORNERS=fast ECO_START=5_eco_round ECO_HOLD_GRT=1 ECO_HOLD_OUT=5_eco_shift2 \
+	  run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_shift2
+	$(TOP_MAKE) FLOW_VARIANT=$(1) ECO_PARASITICS=$(2)/parasitics ECO_INCREMENTAL=1 \
+	  CORNERS=fast ECO_START=5_eco_shift2 ECO_HOLD_SDC=$(TOP_ROOT)/constraints/bxtr_top_func.sdc ECO_HOLD_GRT=1 \
+	  ECO_HOLD_OUT=5_eco_hold2 run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_hold2
+	$(TOP_MAKE) FLOW_VARIANT=$(1) ECO_PARASITICS=$(2)/parasitics ECO_INCREMENTAL=1 \
+	  CORNERS=slow ECO_START=5_eco_hold2 ECO_HOLD_SDC=$(TOP_ROOT)/constraints/bxtr_top_func.sdc ECO_HOLD_GRT=1 \
+	  ECO_HOLD_OUT=5_eco_hold3 run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_hold3
+	$(TOP_MAKE) FLOW_VARIANT=$(1) ECO_PARASITICS=$(2)/parasitics ECO_START=5_eco_hold3 \
+	  ECO_ROUTE_ONLY=1 run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_incremental.tcl RUN_LOG_NAME_STEM=5_eco_route
+	$(TOP_MAKE) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds
+endef
+
+top-eco top-final: $(TOP_REPAIR2)/6_final.gds
 
 $(TOP_REPAIR)/6_final.gds: $(TOP_FINAL_GDS) $(TOP_ROOT)/flow/common/eco_hold.tcl \
     $(TOP_ROOT)/flow/common/eco_incremental.tcl $(TOP_ROOT)/flow/common/eco_edits.tcl $(TOP_ECO_EDITS) \
@@ -120,29 +145,31 @@ $(TOP_REPAIR)/6_final.gds: $(TOP_FINAL_GDS) $(TOP_ROOT)/flow/common/eco_hold.tcl
 	$(TOP_MAKE) FLOW_VARIANT=repair ECO_PARASITICS=$(TOP_PARASITICS)/parasitics ECO_START=5_eco_hold \
 	  ECO_PRE_TCL="$(TOP_ECO_EDITS)" ECO_ROUND_HOLD=0 \
 	  run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_incremental.tcl RUN_LOG_NAME_STEM=5_eco
-	mkdir -p $(TOP_ROUND)
-	cp $(TOP_REPAIR)/6_1_fill.odb $(TOP_ROUND)/6_final.odb
-	cp $(TOP_REPAIR)/6_1_fill.odb $(TOP_REPAIR)/5_eco_round.odb
-	cp $(TOP_REPAIR)/6_1_fill.sdc $(TOP_REPAIR)/5_eco_round.sdc
-	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/bxtr_top.toml --only parasitics -D top=repair_round \
-	  --out $(TOP_ROUND_PARASITICS)
-	$(TOP_MAKE) FLOW_VARIANT=repair ECO_PARASITICS=$(TOP_ROUND_PARASITICS)/parasitics ECO_INCREMENTAL=1 \
-	  CORNERS=fast ECO_START=5_eco_round ECO_HOLD_GRT=1 ECO_HOLD_OUT=5_eco_shift2 \
-	  run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_shift2
-	$(TOP_MAKE) FLOW_VARIANT=repair ECO_PARASITICS=$(TOP_ROUND_PARASITICS)/parasitics ECO_INCREMENTAL=1 \
-	  CORNERS=fast ECO_START=5_eco_shift2 ECO_HOLD_SDC=$(TOP_ROOT)/constraints/bxtr_top_func.sdc ECO_HOLD_GRT=1 \
-	  ECO_HOLD_OUT=5_eco_hold2 run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_hold2
-	$(TOP_MAKE) FLOW_VARIANT=repair ECO_PARASITICS=$(TOP_ROUND_PARASITICS)/parasitics ECO_INCREMENTAL=1 \
-	  CORNERS=slow ECO_START=5_eco_hold2 ECO_HOLD_SDC=$(TOP_ROOT)/constraints/bxtr_top_func.sdc ECO_HOLD_GRT=1 \
-	  ECO_HOLD_OUT=5_eco_hold3 run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_hold3
-	$(TOP_MAKE) FLOW_VARIANT=repair ECO_PARASITICS=$(TOP_ROUND_PARASITICS)/parasitics ECO_START=5_eco_hold3 \
-	  ECO_ROUTE_ONLY=1 run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_incremental.tcl RUN_LOG_NAME_STEM=5_eco_route
-	$(TOP_MAKE) FLOW_VARIANT=repair do-6_final.sdc do-6_report do-gds
+	$(call round_tail,repair,$(TOP_ROUND_PARASITICS))
+
+# A second round on sign-off's parasitics of the first one's result. The
+# first round's incremental route can take a net it opened the long way
+# round an SRAM (net4902 beside C1 on top-area-3: 93 fF on the routed base,
+# 468 fF after the round, 3.6 ns of slew at 9 pins), which no session after
+# it repairs. The second round finds the pins over a limit and the paths
+# that miss in that extraction and repairs them in the same way, without
+# the test port tree (constant_ports.tcl), which the first round built.
+$(TOP_REPAIR2)/6_final.gds: $(TOP_REPAIR)/6_final.gds
+	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/bxtr_top.toml --only parasitics -D top=repair \
+	  --out $(TOP_FINAL_PARASITICS)
+	mkdir -p $(TOP_REPAIR2)
+	cp $(TOP_REPAIR)/6_final.odb $(TOP_REPAIR2)/5_eco_start.odb
+	cp $(TOP_REPAIR)/6_final.sdc $(TOP_REPAIR2)/5_eco_start.sdc
+	cp $(TOP_REPAIR)/6_final.sdc $(TOP_REPAIR2)/5_route.sdc
+	$(TOP_MAKE) FLOW_VARIANT=repair2 ECO_PARASITICS=$(TOP_FINAL_PARASITICS)/parasitics ECO_START=5_eco_start \
+	  ECO_PRE_TCL=$(TOP_ROOT)/flow/bxtr_top/eco_keep.tcl ECO_ROUND_HOLD=0 \
+	  run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_incremental.tcl RUN_LOG_NAME_STEM=5_eco
+	$(call round_tail,repair2,$(TOP_ROUND2_PARASITICS))
 
 # timing views and the abstract of the final top, one corner a session
-top-abstract: $(TOP_REPAIR)/6_final.gds
+top-abstract: $(TOP_REPAIR2)/6_final.gds
 	for corner in fast typ slow; do \
-	  $(TOP_MAKE) FLOW_VARIANT=repair run RUN_SCRIPT=$(TOP_ROOT)/flow/common/abstract.tcl \
+	  $(TOP_MAKE) FLOW_VARIANT=repair2 run RUN_SCRIPT=$(TOP_ROOT)/flow/common/abstract.tcl \
 	    CORNERS=$$corner RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \
 	done
 

@@ -4,10 +4,11 @@ related_clocks = [["clk_core", "clk_port", "clk_stat", "exp_clk"]]
 
 # the partition's views come from its final repaired database (repair), and the
 # top's layout from the flow variant named by top: the routed base repaired
-# once on sign-off's parasitics of it (repair)
+# on sign-off's parasitics of it (repair), then once more on those of that
+# result (repair2)
 [vars]
 link = "repair"
-top = "repair"
+top = "repair2"
 
 [files]
 # the synthesized netlist is the flow's own (base); the variants after
