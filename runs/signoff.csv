@@ -1,8 +1,8 @@
 name,figure,value
 bxtr_link,bench_retire_cycles,6.689
-bxtr_link,cell_area_um2,420313
-bxtr_link,core_area_um2,1.01374e+06
-bxtr_link,die_area_um2,1.04993e+06
+bxtr_link,cell_area_um2,420828
+bxtr_link,core_area_um2,991566
+bxtr_link,die_area_um2,1.02724e+06
 bxtr_link,excepted_endpoints,116
 bxtr_link,exceptions,12
 bxtr_link,hold_slack_ns,0.054138
@@ -14,16 +14,16 @@ bxtr_link,synth_cells,14119
 bxtr_link,timed_endpoints,23670
 bxtr_link,wire_length_um,1.81339e+06
 bxtr_top,bench_retire_cycles,6.689
-bxtr_top,cell_area_um2,689835
+bxtr_top,cell_area_um2,686787
 bxtr_top,core_area_um2,6.75137e+06
 bxtr_top,die_area_um2,6.88353e+06
-bxtr_top,excepted_endpoints,11023
+bxtr_top,excepted_endpoints,11017
 bxtr_top,exceptions,24
-bxtr_top,hold_slack_ns,0.051257
+bxtr_top,hold_slack_ns,0.05098
 bxtr_top,max_delays_ns,103.822
 bxtr_top,period_ns,8.333
 bxtr_top,power_mw,56.1509
-bxtr_top,setup_slack_ns,0.062874
+bxtr_top,setup_slack_ns,0.011769
 bxtr_top,synth_cells,21429
-bxtr_top,timed_endpoints,33867
-bxtr_top,wire_length_um,3.77932e+06
+bxtr_top,timed_endpoints,33864
+bxtr_top,wire_length_um,3.67755e+06
