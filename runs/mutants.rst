@@ -22,13 +22,18 @@ of the design.
        enable. The pointer rules keep the read side from reading that entry
        in the cycle of the write, and a reset gives the same result. It shows
        only with ``scan_en`` at 1, which the inserted-port rule holds at 0.
-     - equivalent by reasoning, not proved
+     - proved equivalent (``tests/equiv``)
    * - ``rtl/bxtr_ctx_home.sv:45``: ``free_mark[248]`` stuck at 1 in the
        group-any reduction
-     - ``group_any[15]`` feeds only the lowest-group select, which changes
-       the lowest free home entry only when the vector is empty, where
-       ``home_any`` is 0 and the entry is never used.
-     - equivalent by reasoning, not proved
+     - In the netlist that the mutants check simulates, ``free_any`` has a
+       reduction of its own over the whole vector (Yosys's ``opt_reduce
+       -fine`` merges the two levels), so the stuck bit reaches only the
+       lowest-group select. That changes the lowest free home entry only when
+       the vector is empty, where ``home_any`` is 0 and the entry is never
+       used. The same mutation in the RTL as written, before that rewrite,
+       also sets ``home_any`` with the table full: it is not equivalent, and
+       the bench's collide run fails on it.
+     - proved equivalent as the check builds it (``tests/equiv``)
    * - ``rtl/bxtr_sync.sv:14``: the bridge's ``u_core_sync.stage1`` never
        reset
      - The first transfer after ``hresetn`` gets one wait state fewer. The
@@ -42,7 +47,64 @@ of the design.
        the second, which the interface page's "up to five edges" allows.
        Since ``b0d09d5`` the write side is reset by ``rst_n`` as well, which
        leaves the mutant no effect at all.
-     - survivor; not re-drawn on ``b0d09d5``
+     - proved equivalent (``tests/equiv``)
 
-The mutants check of a whole sign-off run of the top on ``b0d09d5`` has not
-been run in this landing; CI runs it on every landing.
+Proofs
+------
+
+``tests/equiv/run.sh`` builds each mutant at run time with Yosys's
+``mutate`` from the RTL of the head, puts it beside the original in a
+harness and asks that their outputs agree. Each proof has a negative case,
+another mutation of the same cell that must fail, and the script fails
+when a proof is not proved or a negative case passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 38 34
+
+   * - Case
+     - Method
+     - Result
+   * - clock gate of entry 15 inverted (``bxtr_word_fifo``)
+     - k-induction to depth 4 (smtbmc, z3), 13 lemmas on the pointers and
+       synchronizers and 5 tying the two copies together
+     - proved
+   * - enable of entry 0's gate inverted (negative)
+     - PDR (abc)
+     - fails
+   * - ``u_read_alive_sync.stage1`` with its asynchronous reset removed
+     - k-induction to depth 4 (smtbmc, z3)
+     - proved
+   * - ``u_read_alive_sync.stage1`` stuck at 1 (negative)
+     - PDR (abc)
+     - fails
+   * - ``free_mark[248]`` stuck at 1 after ``opt_reduce -fine``
+       (``bxtr_ctx_home``)
+     - PDR (abc): ``free_any`` equal, ``free_lowest`` equal wherever
+       ``free_any`` is 1
+     - proved
+   * - the same bit stuck at 0 (negative)
+     - PDR (abc)
+     - fails
+   * - ``free_mark[248]`` stuck at 1 in the RTL as written
+     - PDR (abc), and a simulation of ``bxtr_ctx`` with a full table
+       (Icarus, the kit's SRAM model): 512 exchanges on home entries 0xE0 to
+       0xFF, then one more on 0xE5
+     - differs: the original counts it untracked, the mutant opens it in
+       entry 240; the bench's collide run on this build fails on its
+       register check (UNTRACKED 0 where 6 are expected)
+
+The word FIFO harness assumes what the design guarantees at the top:
+``scan_en`` and ``test_mode`` at 0 (the functional mode), ``rst_n`` low
+first, and at least one ``clk_port`` edge in each ``rx_wclk`` cycle while
+the port reset is released (``rx_wclk`` at 53.125 MHz stays below the 60
+MHz of ``clk_port``, and the divider runs whenever that reset is released).
+``clk_port`` is otherwise a free input in place of the divider. The home
+vector harness assumes ``rst_n`` low first and never a set and a clear in
+one cycle (the module's own assertion). The bench's collide run on the RTL
+mutant was run by hand, outside the mutants check, with the design's
+assertions taken out as the mutants check reads the RTL (with them the
+design's own ``a_open_range`` assertion fires first).
+
+The mutants check of the top's sign-off on ``1c8ff17`` (top-signoff-18)
+passed with these four survivors; CI runs it on every landing.
