@@ -18,6 +18,10 @@ signoff run signoff/bxtr_top.toml --only lock,design,bench,coverage,mutants -j 6
   --out "$out/top-function" > "$out/top-function.log" 2>&1 &
 function_run=$!
 
+# proofs of the mutants argued equivalent, each with a negative case
+EQUIV_WORK=$PWD/$out/equiv bash tests/equiv/run.sh > "$out/equiv.log" 2>&1 &
+equiv_run=$!
+
 # partition: synthesis and the flow through global placement, with its
 # constraint, supply and floorplan checks
 bash scripts/ci_link_place.sh > "$out/link-place.log" 2>&1
@@ -43,6 +47,10 @@ signoff run signoff/bxtr_top.toml --early build/ci/top/bxtr_top_synth.v \
   --out "$out/top-early" > "$out/top-early.log" 2>&1
 record top-early $?
 tail -1 "$out/top-early.log"
+
+wait "$equiv_run"
+record mutant-proofs $?
+tail -1 "$out/equiv.log"
 
 wait "$function_run"
 record top-function $?
