@@ -524,6 +524,14 @@ partitions, which with the 2:1 outline and 39.84 um channels gives a die of
 above the south core edge, where the word-bus port buffers sit at their pins,
 which makes the strip about 45 um shorter than the derivation above.
 
+The handoff, the capture banks and the arbiter's two slots a link were added
+after the outline was set, and the top's own core reached 54.39% with the
+partition at 52.52%. The partition core is therefore 313 rows (1,183.14 um)
+on a die of 857.28 by 1,198.26 um. The partition then starts at 53.69%, and
+the top gains 90,735 um² and starts at 52.53% of 2,642,391 um² (area report
+at the floorplan). The die, the channels and the twelve rows under the
+partitions stay as they were, so the strip is 26.46 um taller.
+
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
@@ -543,7 +551,7 @@ Top floorplan
 
 The context table is stacked: C0 stands in the north row in R0 with its
 pins facing south, and C1 stands under it in the south row in MX with its
-pins facing north, across a band of 157 um that holds the context engine.
+pins facing north, across a band of 183 um that holds the context engine.
 The engine reads an entry from both SRAMs, decides and pushes its
 write-back in one cycle, and each SRAM spreads its 64 data bits along a
 784 um edge, so the two pin edges face each other bit over bit. Both SRAMs
@@ -554,7 +562,7 @@ band of read-modify-write logic. Every SRAM stands 20 um above the
 partition row.
 
 Partition 3's pin group lies east of S2, and about 156 nets leave it
-westward over the band between S3 and S2 (about 100 um) and over S2 on
+westward over the band between S3 and S2 (about 126 um) and over S2 on
 Metal5. Over an SRAM, Metal5 is the top's only horizontal signal layer, so
 the SRAMs' Metal5 straps stand 40 um apart.
 
@@ -743,7 +751,10 @@ the timer takes the slow delays for the source paths of ``clk_port`` and
 ``clk_stat`` at fast and reads every hold check from ``clk_core`` into them
 0.47 ns short. The flow's repairs after the tree and at global route still
 work in that two-corner view (``HOLD_FAST_SESSIONS = 0``), so they put in
-more hold buffers than the layout needs.
+more hold buffers than the layout needs. A second round follows on
+sign-off's extraction of the first round's result, because the first
+round's incremental route can take a net that it opened the long way round
+an SRAM, and no later session repairs slew or setup.
 
 As built in release 1.0 (``cee56ab``, clock report on its final layouts,
 slow corner, func), the tree meets its insertion limits but not every

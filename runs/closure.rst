@@ -301,12 +301,18 @@ Figures are sign-off's unless a run of the flow is named.
        registers after the outline was set; 1,455 tied SRAM pins had a
        tie cell each
      - tie cells shared by up to 8 pins of one SRAM (top-area-1): 54.05%;
-       the default ABC script as well (top-area-2): 53.85%; open
+       the default ABC script as well (top-area-2): 53.85%; the partition
+       seven rows shorter, since it started 0.48 points under its own
+       target (top-area-3): 52.53% at the top and 53.69% in the partition,
+       met
 
 After three attempts that missed (top-eco-1 to -3), the fourth and fifth
 repair rounds of the routed top route clean, and the round is now part of
 the flow. Release 1.0 (``cee56ab``, link-signoff-16 and top-signoff-17)
 ends SIGNOFF PASS at both levels from one clean ``make -k signoff``, and
-``signoff/pending`` is empty. The own checks that still miss are the
-clock report's skews and the top's starting utilization (54.39%,
-runs/top-area.rst).
+``signoff/pending`` is empty. The own checks that still missed there
+are the clock report's skews and the top's starting utilization (54.39%).
+With the partition seven rows shorter and a second repair round
+(top-area-3, runs/top-area.rst) the starting utilizations are met and
+both levels pass sign-off again (link-signoff-18, top-signoff-19, at
+``9ec643e``, not a release run); the clock report's skews remain.

@@ -934,6 +934,33 @@ the run did not reach. The record of each run follows the table.
      - -
      - -
      - 471,160 at floorplan
+   * - top-area-3
+     - bxtr_top
+     - ``make -k signoff JOBS=8`` in a clean clone of ``1c8ff17``: the partition seven rows shorter (link-signoff-17: 28 checks pass, the record fails on the old die and core areas), starting utilization 53.69% there and 52.53% at the top; the top through its repair round, whose sign-off (top-signoff-18) failed on slack and electrical (one net rerouted round C1, 9 slew pins) and was stopped in DRC
+     - -0.214 (global route); -0.935 (routed base, sign-off's parasitics); -0.160 (sign-off, after the round)
+     - -1.642
+     - met
+     - 0
+     - -
+     - 485,149 at floorplan
+   * - top-area-3, second round (repair2)
+     - bxtr_top
+     - the round's script again on sign-off's extraction of top-area-3's final layout, then its tail (``flow/top.mk`` since ``4692aea``); sign-offs at ``9ec643e`` in the same clone: link-signoff-18 SIGNOFF PASS (29 checks), top-signoff-19 SIGNOFF PASS (30 checks)
+     - +0.012 (sign-off)
+     - 0
+     - +0.051 (sign-off; +0.069 in shift)
+     - 0
+     - 0 (sign-off's DRC)
+     - 686,787
+   * - top-area-4
+     - bxtr_top
+     - top-area-3's partition with the partition row seven rows higher (``LINK_SOUTH_ROWS=19``), the strip as on release 1.0; stopped in the global route's hold repair
+     - -0.640 (after the tree); -1.497 on 147 endpoints (global route, after repair)
+     - -136.2
+     - -
+     - -
+     - -
+     - 485,149 at floorplan
    * - top-clock4-1
      - bxtr_top
      - top-area-1's placement with the early-leaf step before the tree's repair, floors from the partition's view alone (variant u3), judged on the tree (clock report, estimated): skews 0.542 (``clk_core``, dividers apart) and 0.523 (``clk_stat``), crossings 0.815 and 0.549 ns; stopped at the global route

@@ -71,7 +71,8 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 # (top-area-1, runs/top-area.rst). Off: the placement that follows is a new
 # one, and its routed base missed setup by 1.088 ns before the repair round
 # and kept one capacitance pin over after it, at the forwarded clock's delay
-# cell, which the placer had put 1.45 mm from exp_clk.
+# cell, which the placer had put 1.45 mm from exp_clk (now fixed at the
+# port, clock_cells.tcl).
 export TIE_SHARE ?= 0
 export TIE_SHARE_FANOUT = 8
 export TIE_SHARE_SPAN = 40

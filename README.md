@@ -18,17 +18,17 @@ own checks still miss targets (the clock report's skews and the top's
 starting utilization, listed below with their figures); the release is
 made on these layouts with those misses open.
 
-![Top bxtr_top after its repair round (release run at cee56ab)](runs/bxtr_top_routed.png)
+![Top bxtr_top after its second repair round (the head's layout, top-area-3)](runs/bxtr_top_routed.png)
 
-The picture is the final top of the clean `make -k signoff` run at
-`cee56ab` (release 1.0), the routed top after its repair round (the
-flow's own layout picture, reduced as `make picture` does): the four partitions in the south
-row, and above them the strip with the context table's two SRAMs stacked
-at the west of the middle, the statistics SRAMs at the ends, and the
-export port in the channel between partitions 1 and 2.
+The picture is the head's final top (top-area-3 after its second repair
+round, `repair2`, in the clone of `1c8ff17`; the flow's own layout
+picture, reduced as `make picture` does): the four partitions in the
+south row, and above them the strip with the context table's two SRAMs
+stacked at the west of the middle, the statistics SRAMs at the ends, and
+the export port in the channel between partitions 1 and 2.
 `runs/top_congestion_route14.png` shows where the global route of this
 flow overflows before repair, by net group, and `runs/bxtr_link_routed.png`
-the routed partition.
+the head's routed partition (link-signoff-18).
 
 ## Status
 
@@ -77,34 +77,52 @@ sign-offs:
   are the channels (39.84 um) and the hold buffers (5.01% of the top's
   cell area, 2,116).
 
-### After release 1.0
+### At the head
 
-The flow at the head of `main` is release 1.0's with every step added
-since switched off by default. Run from release 1.0's netlist through the
-tree (variant h1, at `f3cff64`), it gave release 1.0's floorplan,
-placement and tree databases (`2_floorplan.odb`, `3_place.odb`,
-`4_cts.odb`) by digest; the partition's flow and the scripts of the top's
-later stages are unchanged since release 1.0 (`git diff cee56ab` touches
-the top's floorplan hook, tree script and settings only), so the rest of
-the top is expected to follow, but was not run to the end. CI (`bash
-.ci/run` in a fresh clone with an empty HOME) passes at `058282c`,
-`70f0094`, `4f95d48` and `1fd697e`. No release run has been made since release
-1.0: one of `058282c`, with the early-leaf step on, was stopped during the
-partition's sign-off once the variant with the same top flow
-(top-clock4-3) showed its routed base 1.787 ns short. Unless a variant is
-named, the figures of this README are release 1.0's.
+The head differs from release 1.0 in the partition's outline, the
+forwarded clock's delay cell and a second repair round at the top, and
+has had no release run. Its layouts come from one `make -k signoff
+JOBS=8` in a clean clone of `1c8ff17` with an empty build folder (the
+partition, its sign-off, and the top through its first repair round).
+The second round (`repair2`) was then run in that clone with the
+commands that `flow/top.mk` holds since `4692aea`, and both sign-offs
+and the own checks ran again there at `9ec643e`, once the record had
+been renewed from those layouts. A clean `make -k signoff` at the head
+runs the same commands, but has not been run.
 
-- Starting utilization (runs/top-area.rst): the floorplan gave each of
-  the SRAMs' 1,455 tied pins a tie cell of its own. Shared, 8 pins at most
-  to a cell (`TIE_SHARE`, top-area-1), the top reads 54.05%, and with the
-  default ABC script as well (top-area-2, synthesis and floorplan only)
-  53.85%: both still miss 52 +- 1.5. Scan flops are then 73% of the cells;
-  the 13,900 um2 (8,800 after both) that the target still needs would have
-  to come out of the registers that the review's handoff, capture banks
-  and arbiter slots added, or from a larger outline, which the limits
-  forbid. Top-area-1's new placement, routed and repaired, read setup
-  +0.016 and hold +0.052 ns in sign-off's slack check, with one
-  capacitance pin over (look-u1e); `TIE_SHARE` is off.
+- The partition core is seven rows shorter, 313 rows on a die of 857.28
+  x 1,198.26 um (runs/top-area.rst, top-area-3), since it started 0.48
+  points under its own target: the area report passes, the partition at
+  53.69% (53 +- 1.5) and the top at 52.53% outside the partitions
+  (52 +- 1.5), where release 1.0 read 52.52% and 54.39%. The top's
+  outline, channels and south rows are unchanged, so the strip is 26.46
+  um taller. The same partition under the strip as it was
+  (`LINK_SOUTH_ROWS = 19`, top-area-4) read -1.497 ns at the global route
+  against -0.214 ns and was stopped there.
+- The forwarded clock's delay cell is fixed in the lowest row at the
+  `exp_clk` port (`clock_cells.tcl`); on top-area-1 the placer had put it
+  1.45 mm away, over its capacitance limit.
+- The first repair round's incremental route took one net round C1 (93 fF
+  on the routed base, 468 fF after the round, 9 pins over the slew
+  limit), and 27 paths missed setup by up to 0.160 ns. A second round on
+  sign-off's extraction of the first one's result (`repair2`) split 8
+  nets and resized 4 cells. The top's sign-off on its result at
+  `9ec643e` (top-signoff-19) ends SIGNOFF PASS with 30 checks: setup
+  +0.012 ns at slow, hold +0.051 ns at fast (+0.069 ns in shift), no
+  slew or capacitance pin over a limit, DRC and LVS clean, IR drop
+  0.277%, power 55.82 mW, gate-level simulation 24 of 24, record within
+  2%. The setup margin is 0.051 ns thinner than release 1.0's.
+- The partition's sign-off at `9ec643e` (link-signoff-18): SIGNOFF PASS,
+  29 checks, setup +1.175 ns and hold +0.052 ns, IR drop 0.062%.
+- OWNCHECKS
+- Three of the four surviving mutants are proved equivalent
+  (`tests/equiv/run.sh`, runs/mutants.rst, in CI since `a5c6e32`). The one
+  in the home vector is proved as the mutants check builds it, after
+  Yosys's `opt_reduce -fine`; the same mutation in the RTL as written is
+  not equivalent, and the bench's collide run fails on it.
+
+Tried since release 1.0 and switched off:
+
 - Clock skews (runs/top-clock.rst, top-clock4): after the tree's repair,
   the leaves under a window of 0.45 ns below their clock's latest, or
   below the partitions' or the other clock's latest where their registers
@@ -131,11 +149,6 @@ named, the figures of this README are release 1.0's.
   'min' and 'max' alike; mended. The trunk leaves, which asked for the
   minimum, now ask for the mean, which every layout of record was built
   with.
-- Found on top-area-1: the forwarded clock's delay cell (`u_exp_clk`) has
-  no fixed place; there the placer put it 1.45 mm from `exp_clk` and its
-  output took 327.7 fF against 300 (113 um and no miss on release 1.0).
-  Not mended yet; a fixed place beside the port is the fix for the next
-  placement change.
 
 The three earlier tree steps are off too (`CLOCK_DETOUR`,
 `CLOCK_BRANCH_MATCHED`, `STAT_GATES_MATCHED`): routed, they met the
