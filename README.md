@@ -235,12 +235,14 @@ The figures of this table come from the release run at `cee56ab`
   and reset (with the reset sweep and a reset with rx_wclk stopped). CI runs
   it with its coverage and mutants. The partition's sign-off reads 100% of
   lines and branches and every drawn mutant caught.
-- Four mutants of the top's draw survive (runs/mutants.rst): two are
-  equivalent by reasoning, not proved (an inverted clock gate of a word
-  FIFO entry, a stuck bit of the free-home-entry vector that matters only
-  when the vector is empty), and two (a synchronizer stage without reset in
-  the bridge and in a word FIFO) change only timing that the specification
-  leaves free. They are listed, not answered by a test.
+- Four mutants of the top's draw survive (runs/mutants.rst). Three are
+  proved equivalent by `tests/equiv/run.sh` (in CI), each with a negative
+  case that fails: an inverted clock gate of a word FIFO entry and a word
+  FIFO synchronizer stage without reset (k-induction), and a stuck bit of
+  the free-home-entry vector as the mutants check builds it (PDR). The
+  fourth, a synchronizer stage without reset in the bridge, changes only a
+  wait-state count that the specification leaves free; it is listed, not
+  answered by a test.
 - Both Murphi models pass (`make model`), and each removed safeguard gives
   its counterexample (`make -C model faults`), among them the new ones for
   the handoff (no wait on a half-written descriptor, one slot a link) and
@@ -285,7 +287,10 @@ The figures of this table come from the release run at `cee56ab`
   with an insertion at or over 3.0 ns on each; off too.
 - The routed top's repair round on sign-off's parasitics (`make
   top-final`) meets setup, hold and the electrical limits and routes
-  clean on release 1.0, but does not shorten a detoured net: its
+  clean on release 1.0; on the head's layout its incremental route
+  detoured a net that it had opened, and a second round on the
+  extraction of its result mended it (top-area-3). A round does not
+  shorten a detoured net of the routed base: its
   repeaters go halfway between driver and loads, and one that stood off
   its net's old way drove 451 fF (top-eco-18). Antennas are repaired on
   the global route, in up to two rounds after the detailed route and in
