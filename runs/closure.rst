@@ -315,4 +315,5 @@ are the clock report's skews and the top's starting utilization (54.39%).
 With the partition seven rows shorter and a second repair round
 (top-area-3, runs/top-area.rst) the starting utilizations are met and
 both levels pass sign-off again (link-signoff-18, top-signoff-19, at
-``9ec643e``, not a release run); the clock report's skews remain.
+``9ec643e``, not a release run); the clock report fails there on more
+figures than on release 1.0, with slower trunks to the partitions.

@@ -945,7 +945,7 @@ the run did not reach. The record of each run follows the table.
      - 485,149 at floorplan
    * - top-area-3, second round (repair2)
      - bxtr_top
-     - the round's script again on sign-off's extraction of top-area-3's final layout, then its tail (``flow/top.mk`` since ``4692aea``); sign-offs at ``9ec643e`` in the same clone: link-signoff-18 SIGNOFF PASS (29 checks), top-signoff-19 SIGNOFF PASS (30 checks)
+     - the round's script again on sign-off's extraction of top-area-3's final layout, then its tail (``flow/top.mk`` since ``4692aea``); sign-offs at ``9ec643e`` in the same clone: link-signoff-18 SIGNOFF PASS (29 checks), top-signoff-19 SIGNOFF PASS (30 checks); own checks: area report PASS (53.69% and 52.53%), four-state, scan shift and flat timing PASS, clock report FAIL (worse than release 1.0 but for the ``clk_stat`` skew)
      - +0.012 (sign-off)
      - 0
      - +0.051 (sign-off; +0.069 in shift)

@@ -185,6 +185,38 @@ had to come out of the architecture's registers or from a larger top
 outline, which the limits forbid. The partition's own outline was the
 other side of the same figure: it started 0.48 points under its own target.
 With the shorter partition both starting utilizations are met (area
-report: PASS on the floorplans of top-area-3, the partition at 53.69%
-and the top at 52.53%); the layout figures of that run are those of
-top-area-3 with its second round (repair2, runs/index.rst).
+report: PASS on top-area-3 with its second round, the partition at
+53.69% and the top at 52.53%). The own checks on those layouts: four-state
+and scan shift pass, flat timing passes (worst +0.182 ns), and the clock
+report fails worse than on release 1.0, at slow in func:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Clock report (limit)
+     - release 1.0
+     - top-area-3, repair2
+   * - ``clk_core`` insertion at top (3.0)
+     - 2.686
+     - 3.005
+   * - ``clk_port`` / ``rx_wclk`` insertion at top (3.0)
+     - 2.870 / 2.342
+     - 3.381 / 3.343
+   * - ``clk_port`` / ``rx_wclk`` insertion at partitions (5.1)
+     - 3.090 / 2.485
+     - 3.556 / 3.373
+   * - skew within ``clk_core``, divider flops apart (0.6)
+     - 1.182
+     - 1.505
+   * - skew within ``clk_port`` / ``rx_wclk`` / ``clk_stat`` (0.6)
+     - 0.351 / 0.187 / 0.759
+     - 0.846 / 1.044 / 0.525
+   * - crossing skew to ``clk_port`` / ``clk_stat`` (0.6)
+     - 0.962 / 0.735
+     - 1.105 / 0.835
+
+The trunks to the partition clock pins are slower (the ``rx_wclk`` trunk
+buffer ``rx_trunk_west0`` has 0.695 ns of input slew), and the skew
+across the partitions grew with them. The cause was not found in this
+run; sign-off's clocks check and its timing pass on the same layouts.

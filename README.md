@@ -114,7 +114,21 @@ runs the same commands, but has not been run.
   2%. The setup margin is 0.051 ns thinner than release 1.0's.
 - The partition's sign-off at `9ec643e` (link-signoff-18): SIGNOFF PASS,
   29 checks, setup +1.175 ns and hold +0.052 ns, IR drop 0.062%.
-- OWNCHECKS
+- Own checks on these layouts: four-state and scan shift pass at both
+  levels, flat timing passes on every related-clock pair (worst +0.182
+  ns, `exp_clk` to `clk_stat` hold at fast in shift), and the area report
+  passes. The clock report fails, and worse than on release 1.0 in most
+  figures (slow, func): the `clk_core` insertion at top 3.005 ns and the
+  `clk_port` and `rx_wclk` insertions at their top flops (the reset
+  synchronizers) 3.381 and 3.343 ns miss 3.0; skew within `clk_core`
+  1.505 ns without the divider flops (1.182), within `clk_port` 0.846
+  (0.351) and `rx_wclk` 1.044 ns (0.187) across the partitions, crossing
+  skews 1.105 (0.962) and 0.835 ns (0.735); only the `clk_stat` skew
+  improved and is met (0.525, from 0.759). The trunks to the partitions
+  are about 0.5 to 0.9 ns slower than on release 1.0 (`rx_wclk` at the
+  partitions 3.373 ns against 2.485, the trunk buffer `rx_trunk_west0`
+  with 0.695 ns of input slew); the cause is not yet found. Sign-off's
+  own clocks check and its timing, which use the built trees, pass.
 - Three of the four surviving mutants are proved equivalent
   (`tests/equiv/run.sh`, runs/mutants.rst, in CI since `a5c6e32`). The one
   in the home vector is proved as the mutants check builds it, after
