@@ -394,10 +394,16 @@ words are, in order, ``R_CTL | D_ID``, ``CS_CTL | S_ID``, ``TYPE | F_CTL``,
 ``SEQ_ID | DF_CTL | SEQ_CNT``, ``OX_ID | RX_ID`` and ``Parameter``, each
 with its first field in ``data[31:24]`` or ``data[31:16]``.
 
-The CRC word is the bitwise inverse of the CRC-32 of the header and
-payload words, with polynomial ``0x04C11DB7``, initial value
-``0xFFFFFFFF``, no reflection, and each word taken from ``data[31]`` down to
-``data[0]``.
+The CRC is the CRC-32 of Fibre Channel, which is the IEEE 802.3 CRC
+(polynomial ``0x04C11DB7``, initial value all ones), over the header and
+payload bytes in transmission order. Each byte is taken least significant
+bit first, so the bits of a word pass in the order ``data[24]`` to
+``data[31]``, ``data[16]`` to ``data[23]``, ``data[8]`` to ``data[15]`` and
+``data[0]`` to ``data[7]``. The CRC word carries the complemented
+remainder, low-order byte first, in ``data[31:24]``. For example, the frame
+with header words ``0x06010203``, ``0x00040506``, ``0x08290000``,
+``0x01000000``, ``0x1234FFFF`` and ``0x00000000`` and one payload word
+``0x00000000`` has the CRC word ``0x07F0E36D``.
 
 A frame is abandoned, not queued, and counted in ``DELIM_ERRORS`` when an
 ordered set other than an EOF, or a second SOF, arrives inside it, when it

@@ -15,10 +15,12 @@ module bxtr_crc32 (
 
   logic [31:0] remainder;
 
-  // one word, data[31] first
+  // one word in wire order: data[31:24] first, each byte from its bit 0
   function automatic logic [31:0] step(logic [31:0] value, logic [31:0] word);
-    for (int i = 31; i >= 0; i--) begin
-      value = {value[30:0], 1'b0} ^ (POLYNOMIAL & {32{value[31] ^ word[i]}});
+    for (int byte_index = 3; byte_index >= 0; byte_index--) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        value = {value[30:0], 1'b0} ^ (POLYNOMIAL & {32{value[31] ^ word[8 * byte_index + bit_index]}});
+      end
     end
     return value;
   endfunction
