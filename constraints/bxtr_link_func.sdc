@@ -94,13 +94,3 @@ set_max_delay 16.666 -ignore_clock_latency -from [get_clocks clk_port] -to [get_
 # no hold relation exists between the two asynchronous clocks
 set_false_path -hold -from [get_clocks rx_wclk] -to [get_clocks clk_port]
 set_false_path -hold -from [get_clocks clk_port] -to [get_clocks rx_wclk]
-
-# asynchronous inputs
-# rst_n clears the write side's view of the read side, and rx_rst_n the
-# read side's view of the write side, through each synchronizer's reset.
-# Each reaches those flops asynchronously and is bounded like the crossings.
-set_max_delay 16.666 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks rx_wclk]
-set_max_delay 16.666 -ignore_clock_latency -from [get_ports rx_rst_n] -to [get_clocks clk_port]
-# their release on the other clock has no hold relation
-set_false_path -hold -from [get_ports rst_n] -to [get_clocks rx_wclk]
-set_false_path -hold -from [get_ports rx_rst_n] -to [get_clocks clk_port]

@@ -127,16 +127,6 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
-# partition reset crossings
-# Each partition's rst_n and rx_rst_n also clear the other side of its word
-# FIFO through that side's synchronizer, so the two reset pins are bounded
-# like the partition's own crossings, at one clk_port period, with no hold
-# requirement.
-set_max_delay 16.666 -ignore_clock_latency -from [get_clocks clk_port] -to [get_clocks rx_wclk]
-set_max_delay 16.666 -ignore_clock_latency -from [get_clocks rx_wclk] -to [get_clocks clk_port]
-set_false_path -hold -from [get_clocks clk_port] -to [get_clocks rx_wclk]
-set_false_path -hold -from [get_clocks rx_wclk] -to [get_clocks clk_port]
-
 # word clock scan chain crossings
 # Each partition's third scan chain runs on rx_wclk while its scan pins at
 # the top belong to clk_core. The chains only shift in the shift mode, where

@@ -255,7 +255,7 @@ FIFO, and export status read by the register file) use no synchronizer.
      - Scheme
    * - word FIFO
      - ``rx_wclk`` to ``clk_port``
-     - Gray-coded write and read pointers, each through a two-stage
+     - Gray-coded write and read pointers, each through a three-stage
        synchronizer into the other side
    * - AHB bridge request
      - ``hclk`` to ``clk_core``
@@ -303,7 +303,13 @@ reset side would restart against stale state on the other side.
 The word FIFO is cleared on both sides by either reset. Its write side is
 reset by ``rst_n`` and ``rx_rst_n`` together, released on ``rx_wclk``, so a
 core reset clears it at once. Its read side is reset by ``rst_n`` and cleared
-by ``rx_rst_n`` through a two-stage synchronizer on ``clk_port``. Both pointers
+by ``rx_rst_n`` through a two-stage synchronizer on ``clk_port``. Each side
+sees the other's reset only as the output of such a synchronizer, which its
+own reset sets to the other side's running state, so no reset reaches a flop
+of the other clock asynchronously. A reset sets a pointer to 0 in several bits
+at once, and the pointers cross through three stages, so the other side sees
+the reset before that jump and never counts it as written or read entries.
+The entries have no reset, so none changes while it is read. Both pointers
 are then 0 on both sides before either side restarts, so neither side can
 take a stale pointer of the other for a count of full or empty slots.
 

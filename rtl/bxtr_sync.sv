@@ -1,6 +1,7 @@
 module bxtr_sync #(
   parameter int          WIDTH       = 1,
-  parameter logic [0:0]  RESET_VALUE = 1'b0
+  parameter logic [0:0]  RESET_VALUE = 1'b0,
+  parameter int          STAGES      = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -21,6 +22,20 @@ module bxtr_sync #(
     end
   end
 
-  assign q = stage2;
+  if (STAGES == 3) begin : g_third
+    logic [WIDTH-1:0] stage3;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage3 <= {WIDTH{RESET_VALUE}};
+      end else begin
+        stage3 <= stage2;
+      end
+    end
+
+    assign q = stage3;
+  end else begin : g_second
+    assign q = stage2;
+  end
 
 endmodule

@@ -55,18 +55,19 @@ module bxtr_word_fifo (
     end
   end
 
-  // Each of these synchronizers is reset by the other side's reset, so a reset of
-  // that side stops this side at once, and this side's own reset leaves its view intact.
+  // Each side learns of the other's reset only through two stages of its own
+  // clock. The write side's view has no reset, so an rx_wclk reset keeps a
+  // running read side in view and words are taken from the third edge after it.
   bxtr_sync u_read_alive_sync (
     .clk   (rx_wclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (read_alive),
     .q     (read_alive_seen)
   );
 
   bxtr_sync u_write_alive_sync (
     .clk   (clk_port),
-    .rst_n (rx_rst_n),
+    .rst_n (rst_n),
     .d     (write_alive),
     .q     (write_alive_seen)
   );
@@ -81,8 +82,12 @@ module bxtr_word_fifo (
   logic [4:0] read_gray_seen;
   logic [4:0] write_gray_seen;
 
+  // A reset sets a pointer to 0 in several bits at once. The third stage lets
+  // the other side see the fallen alive flag first, so it never takes that
+  // jump for a count of written or read entries.
   bxtr_sync #(
-    .WIDTH (5)
+    .WIDTH  (5),
+    .STAGES (3)
   ) u_read_gray_sync (
     .clk   (rx_wclk),
     .rst_n (rx_rst_n),
@@ -91,7 +96,8 @@ module bxtr_word_fifo (
   );
 
   bxtr_sync #(
-    .WIDTH (5)
+    .WIDTH  (5),
+    .STAGES (3)
   ) u_write_gray_sync (
     .clk   (clk_port),
     .rst_n (rst_n),
@@ -129,7 +135,7 @@ module bxtr_word_fifo (
     end
   end
 
-  // storage
+  // storage, without a reset so that no entry changes under a read
   logic [WIDTH-1:0] entry [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -143,12 +149,8 @@ module bxtr_word_fifo (
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge rx_rst_n) begin
-      if (!rx_rst_n) begin
-        entry_word <= '0;
-      end else begin
-        entry_word <= {loss_pending, input_word};
-      end
+    always_ff @(posedge entry_clk) begin
+      entry_word <= {loss_pending, input_word};
     end
 
     assign entry[i] = entry_word;

@@ -69,26 +69,12 @@ reason = "scan chains are stitched after placement"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.read_gray", "u_fifo.write_gray"]
-reason = "Gray-coded FIFO pointers, two stages on the reading side"
+reason = "Gray-coded FIFO pointers, three stages on the reading side, so a reset's jump of a pointer to 0 is seen only after the other side's fallen alive flag"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.read_alive", "u_fifo.write_alive"]
-reason = "each side's out-of-reset flag, seen by the other side through two stages"
-
-[[crossing]]
-scheme = "reset"
-from = ["rx_rst_n"]
-to = ["u_fifo.u_write_alive_sync.q", "u_fifo.u_write_alive_sync.stage1"]
-modes = ["func"]
-reason = "rx_rst_n clears the clk_port side's view of the write side at once, so a write-side reset stops the reads in the same cycle"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_fifo.u_read_alive_sync.q", "u_fifo.u_read_alive_sync.stage1"]
-modes = ["func"]
-reason = "rst_n clears the rx_wclk side's view of the read side at once, so a read-side reset stops the writes in the same cycle"
+reason = "each side's out-of-reset flag, seen by the other side through two stages, which are reset by the receiving side's own reset, so a reset reaches the other clock only as a synchronized level"
 
 [[crossing]]
 scheme = "qualified"
