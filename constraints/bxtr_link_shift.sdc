@@ -6,6 +6,13 @@ create_clock -name rx_wclk -period 40.0 [get_ports rx_wclk]
 set_clock_uncertainty -setup 1.2 [get_clocks {clk_port rx_wclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_port rx_wclk}]
 
+# Hold between the two clocks takes 0.2 ns more uncertainty in both
+# directions, because the top may bring the rx_wclk pin up to 0.2 ns before
+# or after the clk_port pin, while both clocks here start at once. Hold
+# repair then keeps that margin on the word FIFO's crossings.
+set_clock_uncertainty -hold 0.25 -from [get_clocks rx_wclk] -to [get_clocks clk_port]
+set_clock_uncertainty -hold 0.25 -from [get_clocks clk_port] -to [get_clocks rx_wclk]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

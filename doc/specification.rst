@@ -723,8 +723,10 @@ crossing limit and the top limit set the partition tree, not its own limit. In
 the shift mode every clock is ``clk_core``, and the port budget of 40% of the
 40 ns period allows 1.2 ns of skew at the port registers. Delay stages ahead
 of the bypass cells bring the ``hclk`` flops to the capture banks, and the
-partitions' ``rx_wclk`` pins to their ``clk_port`` pins, as the partition's
-own shift constraints assume.
+partitions' ``rx_wclk`` pins to their ``clk_port`` pins, within 0.2 ns. The
+partition's shift constraints add 0.2 ns to the 50 ps hold uncertainty between
+its ``rx_wclk`` and ``clk_port`` clocks, so its hold repair keeps a margin as
+large as this budget.
 
 The tree builder works between scripted stages. One buffer below the
 ``clk_core`` pin carries every ``clk_core`` load, so the dividers, the bypass

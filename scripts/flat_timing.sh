@@ -105,12 +105,16 @@ for run in func:slow:slow_1p08V_125C func:fast:fast_1p32V_m40C shift:slow:slow_1
 done
 wait
 
-# every session must give all twelve slacks
+# every session must give all its slacks, twelve in func and sixteen in shift
 awk -v out="$out" -v seconds=$(($(date +%s) - started)) '
   BEGIN {
     split("func:slow func:fast shift:slow shift:fast", runs, " ")
     pairs = "clk_core:clk_port clk_port:clk_core clk_core:clk_stat clk_stat:clk_core clk_stat:exp_clk exp_clk:clk_stat"
-    split(pairs, pair, " ")
+    pairs = pairs " rx_wclk:clk_port clk_port:rx_wclk"
+    count = split(pairs, pair, " ")
+    # the word FIFO crossings, which have a hold check in shift only
+    shift_only["rx_wclk:clk_port"] = 1
+    shift_only["clk_port:rx_wclk"] = 1
     for (r = 1; r <= 4; r++) {
       split(runs[r], part, ":")
       file = out "/" part[1] "_" part[2] ".txt"
@@ -128,13 +132,17 @@ awk -v out="$out" -v seconds=$(($(date +%s) - started)) '
       close(file)
     }
     printf "%-20s %-6s %10s %10s %10s %10s\n", "pair", "check", "func/slow", "func/fast", "shift/slow", "shift/fast"
-    for (p = 1; p <= 6; p++) {
+    for (p = 1; p <= count; p++) {
       split(pair[p], clocks, ":")
       for (c = 1; c <= 2; c++) {
         check = c == 1 ? "setup" : "hold"
         key = pair[p] ":" check
         row = sprintf("%-20s %-6s", clocks[1] " > " clocks[2], check)
         for (r = 1; r <= 4; r++) {
+          if (pair[p] in shift_only && runs[r] !~ /^shift:/) {
+            row = row sprintf(" %10s", "-")
+            continue
+          }
           value = (runs[r], key) in slack ? slack[runs[r], key] : "missing"
           if (value == "missing" || value == "none" || value + 0 < 0) misses++
           row = row sprintf(" %10s", value)

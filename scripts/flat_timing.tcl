@@ -111,7 +111,7 @@ if {$mode eq "shift"} {
   if {![llength $from(clk_core)]} { error "no register on the clk_core tree" }
 }
 
-foreach clock {clk_core clk_port clk_stat exp_clk} {
+foreach clock {clk_core clk_port clk_stat exp_clk rx_wclk} {
   if {![info exists from($clock)]} { set from($clock) [get_clocks $clock] }
 }
 
@@ -126,6 +126,14 @@ set pairs {
   clk_port clk_core  clk_stat clk_core
   clk_stat exp_clk   exp_clk clk_stat
 }
+
+# In the shift mode rx_wclk and clk_port are both clk_core, so the word
+# FIFO's crossings inside each partition have a hold check, and the skew
+# between the partition's two clock pins is in the arrivals.
+if {$mode eq "shift"} {
+  lappend pairs rx_wclk clk_port clk_port rx_wclk
+}
+
 set output [open $report_file w]
 set missed 0
 puts [format "%-9s %-9s %-6s %9s  %s" from to check slack_ns "worst path"]
@@ -157,7 +165,7 @@ foreach {launch capture} $pairs {
 }
 close $output
 if {$missed} {
-  puts "flat timing $mode $corner: $missed of 12 slacks negative or not found"
+  puts "flat timing $mode $corner: $missed of [llength $pairs] slacks negative or not found"
   exit 1
 }
 puts "flat timing $mode $corner: every slack met"
