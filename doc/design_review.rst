@@ -13,7 +13,9 @@ Findings R1 to R14 come from that review. Findings S1 to S5 come from a second
 review of the plan, made by reading the plan and the requirements. Each of
 them held against the plan, and its fix is now in :doc:`interface` and
 :doc:`engine`. Rows A1 and A2 record two changes of the architecture made
-after the first full layout, from its runs. Findings T1 to T5 come from a
+after the first full layout, from its runs, and row A3 a change of the
+context engine's table made after release 1.0, from bench cases. Findings
+T1 to T5 come from a
 review of the architecture changes made after the plan (the 4-cycle insert,
 stage D reading again, the keyless tail, the handoff in two beats into two
 slots a link, and the ordering window), given the specification and the
@@ -78,7 +80,9 @@ The status column records the covering test or run once it has been run.
        is not tracked and its descriptors are counted.
      - Testbench case that opens 512 exchanges with colliding hashes.
        Pipeline model with a full table.
-     - passing (bench, test=collide); pipeline model passing at its size
+     - passing (bench, test=collide); since A3 a free home entry is taken
+       for any hash, and a new exchange is untracked only with all 512
+       entries in use
    * - R5
      - The key (24 + 24 + 16 bits) fills C0 and left no room for the link
        pair. The same IDs on both tapped pairs matched one entry and were
@@ -108,7 +112,9 @@ The status column records the covering test or run once it has been run.
        predecessor again, within 5 cycles and under the same bypass.
      - Pipeline model. Testbench case that closes a mid-chain entry and then
        sends a late frame of that exchange.
-     - passing in the pipeline model and in the bench's review run
+     - superseded by A3: the predecessor's write now carries only its link
+       field and needs no read, so an ended exchange leaves its chain at
+       once; the review run's case passes on the new table
    * - R8
      - Neither reset clears the SRAMs. After reset the free list and the home
        entries held random links, on which a chain walk could loop, and
@@ -275,6 +281,32 @@ The status column records the covering test or run once it has been run.
        link. Bench workload with seeds 4 and 6.
      - passing in the exchange model; workload 6.689, and 6.985 and 6.762
        with seeds 4 and 6 (by hand, on the bench's build)
+   * - A3
+     - With exchanges ending inside chains at line rate, the table lost
+       capacity: an ended exchange stayed in its chain as a keyless link
+       until a sweep operation removed it, and sweep operations ran only
+       between descriptors. With 300 exchanges kept open by pairs of a
+       closing and an opening frame on all four links, 349 new exchanges
+       went untracked in 800 pairs; with ``CTRL.SWEEP_EN`` = 0 the lost
+       entries never came back, and with a full table one closing exchange
+       freed no entry for another hash in five of six cases.
+     - high
+     - Each home entry holds the head of its hash's chain apart from its
+       own slot, so chains never share an entry. An ended exchange is
+       unlinked at its predecessor and freed at once, each write carrying
+       only its own field under the SRAM's bit mask, and the sweep only
+       retires timed-out exchanges (:doc:`engine`, Table entries, Free
+       entries and Sweep operations).
+     - Bench capacity cases in the collide run: the turnover at line rate
+       with SWEEP_EN 1 and 0 and with four-frame exchanges, and the full
+       table with one exchange closed and another opened 12 to 400 words
+       later. Pipeline model.
+     - passing in the bench's collide run: after 800 pairs UNTRACKED 0,
+       OPENED 1,100 and STATUS.OPEN 300 (also with four-frame exchanges),
+       after 400 pairs with SWEEP_EN 0 UNTRACKED 0 and STATUS.OPEN 300, and
+       in all six full-table cases the new exchange opened; on the engine
+       before A3 the same cases gave UNTRACKED 349, 188 and 588, and five of
+       six full-table cases failed
    * - T1
      - A read-modify-write took more than 5 cycles from address to
        write-back. An appending insert pushed the new entry and the tail's
@@ -296,7 +328,9 @@ The status column records the covering test or run once it has been run.
        model's fault run ends in the error, and with the entry pushed
        ahead of the tail's link the assertion fails eleven of the twelve
        runs (the bypass hides the fault at the ports, so the directed case
-       alone does not catch it)
+       alone does not catch it); both figures are from before A3, since
+       which the tail's link carries only its own field and keyless
+       entries no longer exist
    * - T2
      - The pipeline model did not follow the engine as specified: it took a
        descriptor only with room in the event register where stage D reads

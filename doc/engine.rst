@@ -36,7 +36,7 @@ state.
      - NEXT_VALID: NEXT points to the next entry of a chain
    * - C1
      - ``[61]``
-     - BORROWED: a home entry that serves as a chain node of another home
+     - HEAD_VALID: HEAD points to the first entry of this home's chain
    * - C1
      - ``[60]``
      - PAIR: link pair of the exchange
@@ -59,18 +59,28 @@ state.
      - ``[24:17]``
      - LAST_TICK: tick count of the last frame, modulo 256
    * - C1
-     - ``[16:0]``
+     - ``[16:8]``
+     - HEAD
+   * - C1
+     - ``[7:0]``
      - 0
 
-An entry is EMPTY with KEY_VALID and NEXT_VALID both 0, LIVE with
-KEY_VALID 1, and an empty link with only NEXT_VALID 1. Every write carries a
-whole entry, C0 and C1 together.
+Every entry has a slot for one exchange: its key in C0 and its state in C1,
+with NEXT_VALID and NEXT linking it to the next entry of its chain. Entries 0
+to 255 are home entries, addressed by the descriptor's HASH, and each also
+holds the head of its hash's chain in HEAD_VALID and HEAD. Entries 256 to 511
+form the cellar. The head of a home entry and the exchange in its slot are
+independent, so a home entry's slot may hold an exchange of another chain.
 
-Entries 0 to 255 are home entries, addressed by the descriptor's HASH.
-Entries 256 to 511 form the cellar. Collisions are chained through NEXT. A
-chain may run through a home entry that was borrowed for another chain,
-so two chains can share a tail. Every entry has at most one predecessor,
-and a key is always reachable from its own home entry.
+A chain holds exactly the open exchanges of one hash, so chains never share
+an entry, and every entry in a chain has one predecessor, its home entry's
+HEAD or the NEXT of the entry before it. An entry is LIVE with KEY_VALID 1
+and free otherwise. A home entry whose slot holds an exchange of its own hash
+is the head of its chain, so the first probe finds that exchange.
+
+A write carries one or more of three fields, each with its own bit mask at
+the SRAM: the slot (C0 and the C1 bits other than the two below), the link
+(NEXT_VALID and NEXT) and the head (HEAD_VALID and HEAD).
 
 Free entries
 ~~~~~~~~~~~~
@@ -82,20 +92,21 @@ port at the edge of the pop, ahead of the next descriptor's first read, and
 reaches stage D 3 cycles later, before that descriptor's first stage D. A
 push writes the pushed entry's NEXT to the old head.
 
-A new exchange takes the tail of its walk in place when the tail has no key
-(an EMPTY home entry, or an entry whose exchange has ended), keeping
-BORROWED. Otherwise the free-list head, or else a borrowed home entry, is
-appended at the tail. Entries without a key inside a chain stay there as
-links until the sweep removes them, because an entry taken after the rest
-of the walk would be written more than 5 cycles after its read. An exchange
-that is opened and ended by one frame takes no entry and writes nothing. Its
-event carries the entry that it would have used.
+Free home entries are marked in a 256-bit vector. A new exchange takes the
+slot of its own home entry when it is free, and becomes the head of its
+chain, with the old HEAD as its NEXT. Otherwise it takes the free-list head,
+or else the lowest marked home entry, and is appended at the tail of its
+chain, or written to HEAD when the chain is empty. When none is free, all
+512 entries hold open exchanges and the new exchange is not opened. An
+exchange that is opened and ended by one frame takes no entry and writes
+nothing. Its event carries the entry that it would have used.
 
-When the free list is empty, a home entry is borrowed. A 256-bit vector
-marks each home entry that is EMPTY and not BORROWED, and the lowest marked
-entry is taken. When neither is available, the exchange is not opened. A
-home entry that a new exchange takes, in place or borrowed, loses its bit
-at the stage D edge.
+An exchange that closes, aborts or times out leaves its chain at once: its
+predecessor takes its NEXT_VALID and NEXT, and the entry goes on the free
+list or, for a home entry, gets its vector bit. An entry is therefore free
+exactly when it holds no exchange. A home entry loses its bit at the stage D
+edge at which a new exchange takes it and gets it back at the edge at which
+its exchange ends.
 
 Pipeline
 --------
@@ -119,15 +130,18 @@ W
   The port register is loaded from the write-back queue in a cycle in
   which no read needs the port.
 
-A first-probe hit retires in 4 ``clk_core`` cycles and each chain step
-adds 3. An insert that appends places the tail's link and then the new entry
-in the empty write-back queue in one cycle, link first, so it also retires
-in 4 cycles. Every read-modify-write (a hit update, an entry taken in place,
-a tail link and the write of *P* in a sweep operation) enters the port
-register at most 5 cycles after its read: stage D pushes it 3 cycles after
-the read, and the next descriptor's first read can take the fourth. The new
-entry of an insert and the entry that a sweep operation pushes on the free
-list are written without a read, one cycle later.
+The first probe reads the home entry. On a miss there the walk goes on at
+HEAD, or at NEXT when the home entry is the head of its own chain, and then
+along NEXT. A first-probe hit retires in 4 ``clk_core`` cycles and each
+chain step adds 3. Each descriptor places at most two writes in the empty
+write-back queue in one cycle, so an insert also retires in 4 cycles. The
+read-modify-writes are a hit's update of its entry and the clearing of an
+entry whose exchange ends. Each goes first and enters the port register at
+most 5 cycles after its read: stage D pushes it 3 cycles after the read, and
+the next descriptor's first read can take the fourth. The other writes carry
+only the field that they change and need no read: the link at the tail or at
+an ended exchange's predecessor, a HEAD, and a new exchange's entry, which is
+placed after its link.
 
 Stage D completes only when the event register and the write-back queue are
 empty and no free-list refill is pending. Otherwise it reads the probe
@@ -148,12 +162,12 @@ The write-back queue holds two writes. A read that took the port at edge
 *t* sampled the SRAM at *t* + 1, so it misses every write that entered the
 port register at *t* + 1 or *t* + 2, after it had left the queue. The
 engine therefore keeps each write for two cycles after it leaves the queue,
-in a history of two entries. The newest of the two queued writes and the
-two history entries that matches the probe address replaces the SRAM data
-in stage D, in the order: younger queue entry, older queue entry, newer
-history entry, older history entry. This covers the case in which two
-frames of one exchange arrive back to back and the first one's write
-reaches the SRAM after the second one's read.
+in a history of two entries. For each field, the newest of the two queued
+writes and the two history entries that matches the probe address and
+carries that field replaces the SRAM data in stage D, in the order: younger
+queue entry, older queue entry, newer history entry, older history entry.
+This covers the case in which two frames of one exchange arrive back to back
+and the first one's write reaches the SRAM after the second one's read.
 
 The compare is made one cycle early, in stage R, so that stage D starts
 from registers. In stage R the older history entry is empty, because the
@@ -161,51 +175,44 @@ port carried the read one cycle earlier, and no write is pushed while a
 read is in flight. The writes that stage D will see are therefore the two
 queued writes and the newer history entry of stage R, in the same order,
 whether or not a write leaves the queue at the next edge. Stage R compares
-the probe address with these three and registers the data of the newest
-match, together with its compare of the key and link pair against the
-descriptor. Stage D then selects the registered match or the SRAM output,
-and the hit is either the registered compare or the compare of the SRAM
-output.
+the probe address with these three and registers, for each field, the data
+of the newest match that carries it, and for the slot its compare of the key
+and link pair against the descriptor. Stage D then selects, field by field,
+the registered match or the SRAM output, and the hit is either the
+registered compare or the compare of the SRAM output.
 
 Table sweep
 ~~~~~~~~~~~
 
 After every ``rst_n`` the engine writes all 512 entries before it takes a
-descriptor: home entries EMPTY, cellar entry *i* an empty link to *i* + 1
-(511 ends the list), the free list head at 256 and its second entry 257,
-and every bit of the home vector set. The first descriptor is taken one
+descriptor: every slot free, every HEAD_VALID 0, cellar entry *i* linked to
+*i* + 1 (511 ends the list), the free list head at 256 and its second entry
+257, and every bit of the home vector set. The first descriptor is taken one
 cycle after both this sweep and the statistics clear have ended.
 
 Sweep operations
 ~~~~~~~~~~~~~~~~
 
 While ``CTRL.SWEEP_EN`` is 1 and no descriptor waits, the engine walks
-every chain from home entries 0 to 255 and back to 0. Each step is one
-operation on the current entry *P* and its successor *N*. An operation
-starts only when no descriptor is in the engine, and the arbiter is held
-off from its first read until its writes are done, so a chain walk of a
-descriptor never meets a half-done unlink. Each operation reads *P* again,
-so a change that a descriptor made in between is seen.
+every chain, from home entries 0 to 255 and back to 0, to retire timed-out
+exchanges. Each step is one operation on the successor *N* of the current
+predecessor *P*, which is the home entry's HEAD at the start of a chain and
+then the last entry visited. An operation starts only when no descriptor is
+in the engine, and the arbiter is held off from its first read until its
+writes are in the write-back queue, where the bypass covers them, so a
+descriptor never meets a half-done operation.
 
-1. *P* is LIVE and older than ``TIMEOUT`` ticks: *P* loses its key (one
-   write), and a time-out event with the key goes to the statistics
-   engine. The walk stays on *P*.
-2. *N* is a cellar entry with no key: *P* takes *N*'s NEXT and NEXT_VALID,
-   and *N* is pushed on the free list (two writes). The walk stays on *P*.
-3. *N* is a home entry with no key, no successor and BORROWED set: *P*
-   loses NEXT_VALID, *N* becomes EMPTY with BORROWED clear, and its vector
-   bit is set (two writes).
-4. *P* is a home entry that is EMPTY and not BORROWED: its vector bit is set.
-5. Otherwise the walk moves to *N*, or to the next home entry at a tail.
+An operation reads *N* and, when *N* is LIVE and older than ``TIMEOUT``
+ticks, clears it, unlinks it at *P* and frees it (two writes), and sends a
+time-out event with its key to the statistics engine. The walk then stays
+on *P*. Otherwise *N* becomes the predecessor. At the end of a chain the
+walk goes to the next home entry.
 
-Operations 1 to 3 stay on *P* and operation 4 moves to the next home entry.
-No walk starts at a BORROWED home entry, since the home that links it walks
-its chain, so each entry is visited once a round. The arbiter is held off
-until the operation's writes are in the write-back queue, where the bypass
-covers them.
-
-A close or abort turns the entry into an empty link with one write. A
-home entry that is left EMPTY and not BORROWED gets its vector bit at once.
+*N* is known from the last operation, unless a descriptor has written the
+table since. Then the operation reads *P* first, and when that descriptor
+wrote *P* itself, the walk of the chain starts again at its home entry,
+because *P* may have left the chain. With the engine idle, a round over a
+full table takes 512 reads of entries and 256 of home entries.
 
 Statistics engine
 -----------------

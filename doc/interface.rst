@@ -688,8 +688,8 @@ transfer inserts wait states while it crosses into ``clk_core`` and back.
    * - 0x0004
      - CTRL
      - RW
-     - ``[0]`` SWEEP_EN: the table sweep unlinks empty entries and retires
-       timed-out exchanges (reset 1)
+     - ``[0]`` SWEEP_EN: the table sweep retires timed-out exchanges
+       (reset 1)
    * - 0x0008
      - STATUS
      - RO

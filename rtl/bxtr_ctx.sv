@@ -63,6 +63,8 @@ module bxtr_ctx
   logic        port_enable;
   logic        port_write;
   logic [8:0]  port_addr;
+  logic [2:0]  port_fields;
+  logic [63:0] port_c1_mask;
   logic [63:0] port_c0;
   logic [63:0] port_c1;
   logic [63:0] sram_c0;
@@ -73,10 +75,12 @@ module bxtr_ctx
   logic        queue_empty;
   logic        push_first;
   logic [8:0]  first_addr;
+  logic [2:0]  first_fields;
   logic [63:0] first_c0;
   logic [63:0] first_c1;
   logic        push_second;
   logic [8:0]  second_addr;
+  logic [2:0]  second_fields;
   logic [63:0] second_c0;
   logic [63:0] second_c1;
 
@@ -96,12 +100,15 @@ module bxtr_ctx
   logic [8:0]  desc_read_addr;
   logic        desc_push_first;
   logic [8:0]  desc_first_addr;
+  logic [2:0]  desc_first_fields;
   logic [63:0] desc_first_c0;
   logic [63:0] desc_first_c1;
   logic        desc_push_second;
   logic [8:0]  desc_second_addr;
+  logic [2:0]  desc_second_fields;
   logic [63:0] desc_second_c0;
   logic [63:0] desc_second_c1;
+  logic        desc_free_push;
   logic        desc_home_set;
   logic [7:0]  desc_home_set_addr;
   logic        desc_home_clear;
@@ -138,12 +145,16 @@ module bxtr_ctx
   logic [8:0]  sweep_read_addr;
   logic        sweep_push_first;
   logic [8:0]  sweep_first_addr;
+  logic [2:0]  sweep_first_fields;
   logic [63:0] sweep_first_c0;
   logic [63:0] sweep_first_c1;
   logic        sweep_push_second;
   logic [8:0]  sweep_second_addr;
+  logic [2:0]  sweep_second_fields;
   logic [63:0] sweep_second_c0;
   logic [63:0] sweep_second_c1;
+  logic        sweep_free_push;
+  logic [8:0]  sweep_free_push_addr;
   logic        sweep_home_set;
   logic [7:0]  sweep_home_set_addr;
   logic        sweep_timed_out;
@@ -194,7 +205,10 @@ module bxtr_ctx
     .done       (table_init_done)
   );
 
-  // table
+  // table, each write masked to its fields
+  assign port_c1_mask = ({64{port_fields[FIELD_SLOT]}} & C1_SLOT_BITS) | ({64{port_fields[FIELD_LINK]}} & C1_LINK_BITS)
+                      | ({64{port_fields[FIELD_HEAD]}} & C1_HEAD_BITS);
+
   bxtr_sram_1p512x64 u_c0 (
     .clk        (clk),
     .scan_en    (scan_en),
@@ -202,6 +216,7 @@ module bxtr_ctx
     .write      (port_write),
     .addr       (port_addr),
     .write_data (port_c0),
+    .write_mask ({64{port_fields[FIELD_SLOT]}}),
     .read_data  (sram_c0)
   );
 
@@ -212,6 +227,7 @@ module bxtr_ctx
     .write      (port_write),
     .addr       (port_addr),
     .write_data (port_c1),
+    .write_mask (port_c1_mask),
     .read_data  (sram_c1)
   );
 
@@ -231,14 +247,16 @@ module bxtr_ctx
     end
   end
 
-  assign push_first  = desc_push_first | sweep_push_first;
-  assign first_addr  = sweep_active ? sweep_first_addr : desc_first_addr;
-  assign first_c0    = sweep_active ? sweep_first_c0 : desc_first_c0;
-  assign first_c1    = sweep_active ? sweep_first_c1 : desc_first_c1;
-  assign push_second = desc_push_second | sweep_push_second;
-  assign second_addr = sweep_active ? sweep_second_addr : desc_second_addr;
-  assign second_c0   = sweep_active ? sweep_second_c0 : desc_second_c0;
-  assign second_c1   = sweep_active ? sweep_second_c1 : desc_second_c1;
+  assign push_first    = desc_push_first | sweep_push_first;
+  assign first_addr    = sweep_active ? sweep_first_addr : desc_first_addr;
+  assign first_fields  = sweep_active ? sweep_first_fields : desc_first_fields;
+  assign first_c0      = sweep_active ? sweep_first_c0 : desc_first_c0;
+  assign first_c1      = sweep_active ? sweep_first_c1 : desc_first_c1;
+  assign push_second   = desc_push_second | sweep_push_second;
+  assign second_addr   = sweep_active ? sweep_second_addr : desc_second_addr;
+  assign second_fields = sweep_active ? sweep_second_fields : desc_second_fields;
+  assign second_c0     = sweep_active ? sweep_second_c0 : desc_second_c0;
+  assign second_c1     = sweep_active ? sweep_second_c1 : desc_second_c1;
 
   bxtr_ctx_queue u_queue (
     .clk          (clk),
@@ -251,18 +269,21 @@ module bxtr_ctx
     .read_kind    (read_kind),
     .probe_key    (desc_key),
     .probe_pair   (desc_pair),
-    .push_first   (push_first),
-    .first_addr   (first_addr),
-    .first_c0     (first_c0),
-    .first_c1     (first_c1),
-    .push_second  (push_second),
-    .second_addr  (second_addr),
-    .second_c0    (second_c0),
-    .second_c1    (second_c1),
-    .queue_empty  (queue_empty),
-    .port_enable  (port_enable),
-    .port_write   (port_write),
-    .port_addr    (port_addr),
+    .push_first    (push_first),
+    .first_addr    (first_addr),
+    .first_fields  (first_fields),
+    .first_c0      (first_c0),
+    .first_c1      (first_c1),
+    .push_second   (push_second),
+    .second_addr   (second_addr),
+    .second_fields (second_fields),
+    .second_c0     (second_c0),
+    .second_c1     (second_c1),
+    .queue_empty   (queue_empty),
+    .port_enable   (port_enable),
+    .port_write    (port_write),
+    .port_addr     (port_addr),
+    .port_fields   (port_fields),
     .port_c0      (port_c0),
     .port_c1      (port_c1),
     .sram_c0      (sram_c0),
@@ -293,7 +314,6 @@ module bxtr_ctx
     .busy               (busy),
     .probe_d            (probe_d),
     .d_addr             (d_addr),
-    .d_c0               (d_c0),
     .d_c1               (d_c1),
     .d_key_hit          (d_key_hit),
     .free_head_valid    (free_head_valid),
@@ -304,13 +324,16 @@ module bxtr_ctx
     .read_addr          (desc_read_addr),
     .push_first         (desc_push_first),
     .first_addr         (desc_first_addr),
+    .first_fields       (desc_first_fields),
     .first_c0           (desc_first_c0),
     .first_c1           (desc_first_c1),
     .push_second        (desc_push_second),
     .second_addr        (desc_second_addr),
+    .second_fields      (desc_second_fields),
     .second_c0          (desc_second_c0),
     .second_c1          (desc_second_c1),
     .free_pop           (free_pop),
+    .free_push          (desc_free_push),
     .home_set           (desc_home_set),
     .home_set_addr      (desc_home_set_addr),
     .home_clear         (desc_home_clear),
@@ -354,23 +377,33 @@ module bxtr_ctx
     .d_c1            (d_c1),
     .free_head_valid (free_head_valid),
     .free_head       (free_head),
+    .desc_first       (desc_push_first),
+    .desc_first_addr  (desc_first_addr),
+    .desc_second      (desc_push_second),
+    .desc_second_addr (desc_second_addr),
     .active          (sweep_active),
     .read_request    (sweep_read),
     .read_addr       (sweep_read_addr),
     .push_first      (sweep_push_first),
     .first_addr      (sweep_first_addr),
+    .first_fields    (sweep_first_fields),
     .first_c0        (sweep_first_c0),
     .first_c1        (sweep_first_c1),
     .push_second     (sweep_push_second),
     .second_addr     (sweep_second_addr),
+    .second_fields   (sweep_second_fields),
     .second_c0       (sweep_second_c0),
     .second_c1       (sweep_second_c1),
-    .free_push       (free_push),
-    .free_push_addr  (free_push_addr),
+    .free_push       (sweep_free_push),
+    .free_push_addr  (sweep_free_push_addr),
     .home_set        (sweep_home_set),
     .home_set_addr   (sweep_home_set_addr),
     .timed_out       (sweep_timed_out)
   );
+
+  // a descriptor and a sweep operation never end an entry in one cycle
+  assign free_push      = desc_free_push | sweep_free_push;
+  assign free_push_addr = sweep_active ? sweep_free_push_addr : desc_first_addr;
 
   bxtr_ctx_free u_free (
     .clk            (clk),

@@ -16,7 +16,6 @@ module bxtr_ctx_desc
 
   input  logic         probe_d,
   input  logic [8:0]   d_addr,
-  input  logic [63:0]  d_c0,
   input  logic [63:0]  d_c1,
   input  logic         d_key_hit,
 
@@ -30,14 +29,17 @@ module bxtr_ctx_desc
 
   output logic         push_first,
   output logic [8:0]   first_addr,
+  output logic [2:0]   first_fields,
   output logic [63:0]  first_c0,
   output logic [63:0]  first_c1,
   output logic         push_second,
   output logic [8:0]   second_addr,
+  output logic [2:0]   second_fields,
   output logic [63:0]  second_c0,
   output logic [63:0]  second_c1,
 
   output logic         free_pop,
+  output logic         free_push,
   output logic         home_set,
   output logic [7:0]   home_set_addr,
   output logic         home_clear,
@@ -80,13 +82,23 @@ module bxtr_ctx_desc
   // entry at stage D
   logic        e_key_valid;
   logic        e_next_valid;
-  logic        e_borrowed;
+  logic        e_head_valid;
+  logic [8:0]  e_head;
   logic        e_dir;
   logic        e_seq_open;
   logic [7:0]  e_seq_id;
   logic [15:0] e_expected;
   logic [8:0]  e_next;
 
+  logic [7:0]  hash;
+  logic        probe_home;
+  logic        home_head_valid;
+  logic [8:0]  home_head;
+  logic        home_free;
+  logic        pred_head;
+  logic [8:0]  pred_addr;
+  logic        self_head;
+  logic [8:0]  next_addr;
   logic        hit;
   logic        chain;
   logic        complete;
@@ -107,17 +119,20 @@ module bxtr_ctx_desc
   logic [63:0] hit_c1;
   logic [63:0] new_c1;
   logic [63:0] link_c1;
+  logic [63:0] head_c1;
+  logic [63:0] free_c1;
 
+  logic        self_free;
+  logic        old_head_valid;
+  logic [8:0]  old_head;
+  logic        chain_empty;
   logic        use_self;
   logic        use_pop;
-  logic        use_borrow;
   logic        no_entry;
   logic        opens;
-  logic        link_tail;
+  logic        inserts;
+  logic        retires;
   logic [8:0]  target;
-  logic        target_next_valid;
-  logic        target_borrowed;
-  logic [8:0]  target_next;
 
   assign desc_take = desc_valid & enable & ~busy & ~sweep_active;
 
@@ -134,6 +149,7 @@ module bxtr_ctx_desc
       errored  <= 1'b0;
       abts     <= 1'b0;
       end_seq  <= 1'b0;
+      hash     <= 8'd0;
     end else if (desc_take) begin
       key      <= desc_data[DESC_ORIG_HI:DESC_OXID_LO];
       pair     <= desc_link[1];
@@ -146,12 +162,14 @@ module bxtr_ctx_desc
       errored  <= desc_data[DESC_KIND_HI];
       abts     <= (desc_data[DESC_KIND_HI:DESC_KIND_LO] == KIND_ABTS);
       end_seq  <= (desc_data[DESC_KIND_HI:DESC_KIND_LO] == KIND_END);
+      hash     <= desc_data[DESC_HASH_HI:DESC_HASH_LO];
     end
   end
 
   assign e_key_valid  = d_c1[C1_KEY_VALID];
   assign e_next_valid = d_c1[C1_NEXT_VALID];
-  assign e_borrowed   = d_c1[C1_BORROWED];
+  assign e_head_valid = d_c1[C1_HEAD_VALID];
+  assign e_head       = d_c1[C1_HEAD_HI:C1_HEAD_LO];
   assign e_dir        = d_c1[C1_DIR];
   assign e_seq_open   = d_c1[C1_SEQ_OPEN];
   assign e_seq_id     = d_c1[C1_SEQID_HI:C1_SEQID_LO];
@@ -159,15 +177,46 @@ module bxtr_ctx_desc
   assign e_next       = d_c1[C1_NEXT_HI:C1_NEXT_LO];
 
   // hit, chain step or end of chain
-  assign hit      = d_key_hit;
-  assign chain    = ~hit & e_next_valid;
-  assign complete = probe_d & ~chain & go;
-  assign replay   = probe_d & ~chain & ~go;
+  // The first probe reads the home entry, whose slot may hold an exchange of another chain.
+  // The chain starts at its HEAD, and a slot that is the head of its own home's chain is
+  // followed by its NEXT.
+  assign self_head = e_key_valid & e_head_valid & (e_head == {1'b0, hash});
+  assign hit       = d_key_hit;
+  assign chain     = ~hit & (probe_home ? (self_head ? e_next_valid : e_head_valid) : e_next_valid);
+  assign next_addr = (probe_home & ~self_head) ? e_head : e_next;
+  assign complete  = probe_d & ~chain & go;
+  assign replay    = probe_d & ~chain & ~go;
 
   // The engine does not hold stage D while it waits. It reads the probe entry again, because
   // held data would miss writes that leave the history in the meantime.
   assign read_request = desc_take | (probe_d & chain) | replay;
-  assign read_addr    = desc_take ? {1'b0, desc_data[DESC_HASH_HI:DESC_HASH_LO]} : (replay ? d_addr : e_next);
+  assign read_addr    = desc_take ? {1'b0, desc_data[DESC_HASH_HI:DESC_HASH_LO]} : (replay ? d_addr : next_addr);
+
+  // the home entry's view and the predecessor of the probe
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_home      <= 1'b0;
+      home_head_valid <= 1'b0;
+      home_head       <= 9'd0;
+      home_free       <= 1'b0;
+      pred_head       <= 1'b0;
+      pred_addr       <= 9'd0;
+    end else if (desc_take) begin
+      probe_home <= 1'b1;
+      pred_head  <= 1'b1;
+    end else if (probe_d) begin
+      if (probe_home) begin
+        home_head_valid <= e_head_valid;
+        home_head       <= e_head;
+        home_free       <= ~e_key_valid;
+      end
+      if (chain) begin
+        probe_home <= 1'b0;
+        pred_head  <= probe_home & ~self_head;
+        pred_addr  <= d_addr;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,89 +258,115 @@ module bxtr_ctx_desc
   assign skipped             = same_seq & ~behind & (seq_cnt != e_expected);
   assign expected_new        = (same_seq & behind) ? e_expected : seq_next;
 
-  // place of a new exchange: the tail itself when it has no key, then the free list, then a
-  // free home entry
-  // Keyless entries inside a chain are left to the sweep. Taking one would write it after the
-  // rest of the walk, later than 5 cycles after its read.
-  assign use_self   = ~e_key_valid;
-  assign use_pop    = e_key_valid & free_head_valid;
-  assign use_borrow = e_key_valid & ~free_head_valid & home_any;
-  assign no_entry   = e_key_valid & ~free_head_valid & ~home_any;
-  assign opens      = ~hit & ~errored & ~no_entry;
-  assign link_tail  = opens & ~ends & (use_pop | use_borrow);
+  // place of a new exchange: its home entry when free, then the free list, then any free home
+  // entry. Every ended exchange leaves its chain at once, so a free entry is always one of these.
+  assign self_free      = probe_home ? ~e_key_valid : home_free;
+  assign old_head_valid = probe_home ? e_head_valid : home_head_valid;
+  assign old_head       = probe_home ? e_head : home_head;
+  assign chain_empty    = probe_home & ~e_head_valid;
+  assign use_self       = self_free;
+  assign use_pop        = ~self_free & free_head_valid;
+  assign no_entry       = ~self_free & ~free_head_valid & ~home_any;
+  assign opens          = ~hit & ~errored & ~no_entry;
+  assign inserts        = opens & ~ends;
+  assign retires        = hit & ~errored & ends;
 
   always_comb begin
     if (use_self) begin
-      target            = d_addr;
-      target_next_valid = e_next_valid;
-      target_borrowed   = e_borrowed;
-      target_next       = e_next;
+      target = {1'b0, hash};
     end else if (use_pop) begin
-      target            = free_head;
-      target_next_valid = 1'b0;
-      target_borrowed   = 1'b0;
-      target_next       = 9'd0;
+      target = free_head;
     end else begin
-      target            = {1'b0, home_lowest};
-      target_next_valid = 1'b0;
-      target_borrowed   = 1'b1;
-      target_next       = 9'd0;
+      target = {1'b0, home_lowest};
     end
   end
 
   // update of the hit entry, or the new entry
   always_comb begin
     hit_c1                          = 64'd0;
-    hit_c1[C1_KEY_VALID]            = ~ends;
-    hit_c1[C1_NEXT_VALID]           = e_next_valid;
-    hit_c1[C1_BORROWED]             = e_borrowed;
+    hit_c1[C1_KEY_VALID]            = 1'b1;
     hit_c1[C1_PAIR]                 = pair;
     hit_c1[C1_DIR]                  = dir;
     hit_c1[C1_SEQ_OPEN]             = ~end_seq;
     hit_c1[C1_SEQID_HI:C1_SEQID_LO] = seq_id;
     hit_c1[C1_EXP_HI:C1_EXP_LO]     = expected_new;
-    hit_c1[C1_NEXT_HI:C1_NEXT_LO]   = e_next;
     hit_c1[C1_TICK_HI:C1_TICK_LO]   = tick;
   end
 
   always_comb begin
     new_c1                          = 64'd0;
     new_c1[C1_KEY_VALID]            = 1'b1;
-    new_c1[C1_NEXT_VALID]           = target_next_valid;
-    new_c1[C1_BORROWED]             = target_borrowed;
+    new_c1[C1_NEXT_VALID]           = use_self & old_head_valid;
     new_c1[C1_PAIR]                 = pair;
     new_c1[C1_DIR]                  = dir;
     new_c1[C1_SEQ_OPEN]             = ~end_seq;
     new_c1[C1_SEQID_HI:C1_SEQID_LO] = seq_id;
     new_c1[C1_EXP_HI:C1_EXP_LO]     = seq_next;
-    new_c1[C1_NEXT_HI:C1_NEXT_LO]   = target_next;
+    new_c1[C1_NEXT_HI:C1_NEXT_LO]   = use_self ? old_head : 9'd0;
     new_c1[C1_TICK_HI:C1_TICK_LO]   = tick;
   end
 
-  // link from the tail
+  // link to the new entry from the tail, or the ended entry's successor for its predecessor
   always_comb begin
-    link_c1                        = d_c1;
-    link_c1[C1_NEXT_VALID]         = 1'b1;
-    link_c1[C1_NEXT_HI:C1_NEXT_LO] = target;
+    link_c1 = 64'd0;
+    if (retires) begin
+      link_c1[C1_NEXT_VALID]         = e_next_valid;
+      link_c1[C1_NEXT_HI:C1_NEXT_LO] = e_next;
+    end else begin
+      link_c1[C1_NEXT_VALID]         = 1'b1;
+      link_c1[C1_NEXT_HI:C1_NEXT_LO] = target;
+    end
   end
 
-  // The tail link goes ahead of the new entry, so that it enters the port within 5 cycles of
-  // the tail's read. The new entry is written without a read and may come later.
-  assign push_first = complete & ((hit & ~errored) | (opens & ~ends));
-  assign first_addr = (hit | link_tail) ? d_addr : target;
-  assign first_c0   = link_tail ? d_c0 : key;
-  assign first_c1   = link_tail ? link_c1 : (hit ? hit_c1 : new_c1);
+  always_comb begin
+    head_c1                        = 64'd0;
+    head_c1[C1_HEAD_VALID]         = retires ? e_next_valid : 1'b1;
+    head_c1[C1_HEAD_HI:C1_HEAD_LO] = retires ? e_next : target;
+  end
 
-  assign push_second = complete & link_tail;
-  assign second_addr = target;
-  assign second_c0   = key;
-  assign second_c1   = new_c1;
+  // an ended cellar entry goes on the free list
+  always_comb begin
+    free_c1                        = 64'd0;
+    free_c1[C1_NEXT_VALID]         = free_head_valid;
+    free_c1[C1_NEXT_HI:C1_NEXT_LO] = free_head;
+  end
+
+  // Each write carries only its own fields, so no write needs a read older than 5 cycles. A
+  // hit's own entry goes first, so that it enters the port within 5 cycles of its read. An
+  // ended exchange's entry is then unlinked at its predecessor, the home entry's HEAD or the
+  // NEXT of the entry read before it. A new exchange is linked first, at the tail or at the
+  // home entry's HEAD, and its entry follows. A new exchange in its own home entry becomes the
+  // head of the chain.
+  always_comb begin
+    push_first    = complete & ((hit & ~errored) | inserts);
+    push_second   = complete & (retires | inserts);
+    first_addr    = d_addr;
+    first_fields  = 3'b001;
+    first_c0      = key;
+    first_c1      = hit_c1;
+    second_addr   = target;
+    second_fields = 3'b011;
+    second_c0     = key;
+    second_c1     = new_c1;
+    if (retires) begin
+      first_fields  = d_addr[8] ? 3'b011 : 3'b001;
+      first_c1      = free_c1;
+      second_addr   = pred_head ? {1'b0, hash} : pred_addr;
+      second_fields = pred_head ? 3'b100 : 3'b010;
+      second_c1     = pred_head ? head_c1 : link_c1;
+    end else if (!hit) begin
+      first_addr   = (use_self | chain_empty) ? {1'b0, hash} : d_addr;
+      first_fields = (use_self | chain_empty) ? 3'b100 : 3'b010;
+      first_c1     = (use_self | chain_empty) ? head_c1 : link_c1;
+    end
+  end
 
   // free entries, none taken by an exchange that ends with its opening frame
-  assign free_pop        = complete & opens & ~ends & use_pop;
-  assign home_clear      = complete & opens & ~ends & ~target[8];
+  assign free_pop        = complete & inserts & use_pop;
+  assign free_push       = complete & retires & d_addr[8];
+  assign home_clear      = complete & inserts & ~use_pop;
   assign home_clear_addr = target[7:0];
-  assign home_set        = complete & hit & ~errored & ends & ~d_addr[8] & ~e_next_valid & ~e_borrowed;
+  assign home_set        = complete & retires & ~d_addr[8];
   assign home_set_addr   = d_addr[7:0];
 
   // event

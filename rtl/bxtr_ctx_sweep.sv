@@ -15,16 +15,23 @@ module bxtr_ctx_sweep
   input  logic        free_head_valid,
   input  logic [8:0]  free_head,
 
+  input  logic        desc_first,
+  input  logic [8:0]  desc_first_addr,
+  input  logic        desc_second,
+  input  logic [8:0]  desc_second_addr,
+
   output logic        active,
   output logic        read_request,
   output logic [8:0]  read_addr,
 
   output logic        push_first,
   output logic [8:0]  first_addr,
+  output logic [2:0]  first_fields,
   output logic [63:0] first_c0,
   output logic [63:0] first_c1,
   output logic        push_second,
   output logic [8:0]  second_addr,
+  output logic [2:0]  second_fields,
   output logic [63:0] second_c0,
   output logic [63:0] second_c1,
 
@@ -37,27 +44,34 @@ module bxtr_ctx_sweep
 
   typedef enum logic [1:0] {
     IDLE,
-    WAIT_P,
-    WAIT_N,
-    WAIT_P_AGAIN
+    WAIT_PRED,
+    WAIT_NODE
   } state_t;
 
   state_t     state;
   logic [7:0] home;
-  logic [8:0] current;
-  logic [8:0] successor;
-  logic       successor_next_valid;
-  logic [8:0] successor_next;
-  logic       drop_home;
+  logic       pred_head;
+  logic [8:0] pred;
+  logic [8:0] node;
+  logic       known;
+  logic       known_valid;
+  logic [8:0] known_next;
 
   logic       start;
-  logic       at_p;
-  logic       at_n;
-  logic       at_p_again;
+  logic       start_read;
+  logic       start_node;
+  logic       chain_done;
+  logic       desc_write;
+  logic       at_pred;
+  logic       at_node;
   logic       key_valid;
   logic       next_valid;
-  logic       borrowed;
   logic [8:0] next;
+  logic       head_valid;
+  logic [8:0] head;
+  logic       link_valid;
+  logic [8:0] link;
+  logic       pred_gone;
   logic [7:0] last_tick;
   logic [7:0] window_start;
   logic       window_wraps;
@@ -65,25 +79,30 @@ module bxtr_ctx_sweep
   logic       before_end;
   logic       recent;
   logic       old_entry;
-  logic       unlink_cellar;
-  logic       unlink_home;
-  logic       mark_home;
-  logic       walk_start;
-  logic       at_tail;
-  logic       move_on;
   logic [7:0] home_next;
 
-  assign active     = (state != IDLE);
+  assign active    = (state != IDLE);
   assign start      = (state == IDLE) & start_allowed;
-  assign at_p       = sweep_d & (state == WAIT_P);
-  assign at_n       = sweep_d & (state == WAIT_N);
-  assign at_p_again = sweep_d & (state == WAIT_P_AGAIN);
+  assign start_node = start & known & known_valid;
+  assign chain_done = start & known & ~known_valid;
+  assign start_read = start & ~known;
+  assign desc_write = desc_first | desc_second;
+  assign at_pred   = sweep_d & (state == WAIT_PRED);
+  assign at_node   = sweep_d & (state == WAIT_NODE);
 
   assign key_valid  = d_c1[C1_KEY_VALID];
   assign next_valid = d_c1[C1_NEXT_VALID];
-  assign borrowed   = d_c1[C1_BORROWED];
   assign next       = d_c1[C1_NEXT_HI:C1_NEXT_LO];
+  assign head_valid = d_c1[C1_HEAD_VALID];
+  assign head       = d_c1[C1_HEAD_HI:C1_HEAD_LO];
   assign home_next  = home + 8'd1;
+
+  // successor of the predecessor, read again at each operation
+  // A predecessor entry that has left the table since the last operation ends the walk of
+  // this chain early; the next round visits the rest.
+  assign pred_gone  = ~pred_head & ~key_valid;
+  assign link_valid = pred_head ? head_valid : (next_valid & ~pred_gone);
+  assign link       = pred_head ? head : next;
 
   // a < b over 8 bits, in groups of two bits so that no borrow runs through the word
   function automatic logic below(input logic [7:0] a, input logic [7:0] b);
@@ -98,7 +117,7 @@ module bxtr_ctx_sweep
     return result;
   endfunction
 
-  // operation 1: the age is kept modulo 256 ticks
+  // the age is kept modulo 256 ticks
   // An age up to TIMEOUT puts LAST_TICK in the window of TIMEOUT + 1 ticks that ends at the
   // current tick. The window start comes from registers alone, so the read data meets only two
   // comparators instead of a subtraction and a comparison.
@@ -110,128 +129,116 @@ module bxtr_ctx_sweep
   assign recent       = window_wraps ? (after_start | before_end) : (after_start & before_end);
   assign old_entry    = key_valid & (timeout != 7'd0) & ~recent;
 
-  // operations 2 and 3, decided on N
-  assign unlink_cellar = d_addr[8] & ~key_valid;
-  assign unlink_home   = ~d_addr[8] & ~key_valid & ~next_valid & borrowed;
-
-  // operation 4
-  assign mark_home = ~d_addr[8] & ~key_valid & ~next_valid & ~borrowed;
-
-  // A borrowed home entry is a node of a chain that is walked from another home, so no walk
-  // starts there. Each entry is then visited once a round.
-  assign walk_start = (current == {1'b0, home});
-  assign at_tail    = ~next_valid | (walk_start & borrowed);
-
-  // an operation without writes goes on to the next one when nothing waits
-  assign move_on = start_allowed & ((at_p & ~old_entry & at_tail) | (at_n & ~unlink_cellar & ~unlink_home));
-
-  assign read_request = start | move_on | (at_p & ~old_entry & ~at_tail) | (at_n & (unlink_cellar | unlink_home));
+  // An operation reads the successor of the predecessor. The successor is known from the last
+  // operation unless a descriptor has written the table since, and is otherwise found by
+  // reading the predecessor first. The arbiter is held off until the writes are queued, so the
+  // reads and the writes see one state of the chain.
+  assign read_request = start_read | start_node | (at_pred & link_valid);
 
   always_comb begin
-    if (at_p & at_tail) begin
-      read_addr = {1'b0, home_next};
-    end else if (at_p) begin
-      read_addr = next;
-    end else if (at_n & ~unlink_cellar & ~unlink_home) begin
-      read_addr = successor;
+    if (at_pred) begin
+      read_addr = link;
+    end else if (start_node) begin
+      read_addr = known_next;
+    end else if (pred_head) begin
+      read_addr = {1'b0, home};
     end else begin
-      read_addr = current;
+      read_addr = pred;
     end
   end
 
-  assign timed_out = at_p & old_entry;
+  assign timed_out = at_node & old_entry;
 
-  // writes of operations 1, 2 and 3
+  // a timed-out entry is cleared, then unlinked at its predecessor
   always_comb begin
-    push_first  = timed_out | at_p_again;
-    first_addr  = d_addr;
-    first_c0    = d_c0;
-    first_c1    = d_c1;
-    push_second = at_p_again;
-    second_addr = successor;
-    second_c0   = 64'd0;
-    second_c1   = 64'd0;
-    if (timed_out) begin
-      first_c1[C1_KEY_VALID] = 1'b0;
-    end
-    if (at_p_again & drop_home) begin
-      first_c1[C1_NEXT_VALID] = 1'b0;
-    end
-    if (at_p_again & ~drop_home) begin
-      first_c1[C1_NEXT_VALID]          = successor_next_valid;
-      first_c1[C1_NEXT_HI:C1_NEXT_LO]  = successor_next;
-      second_c1[C1_NEXT_VALID]         = free_head_valid;
-      second_c1[C1_NEXT_HI:C1_NEXT_LO] = free_head;
-    end
-  end
-
-  assign free_push      = at_p_again & ~drop_home;
-  assign free_push_addr = successor;
-
-  always_comb begin
-    home_set      = 1'b0;
-    home_set_addr = d_addr[7:0];
-    if (timed_out) begin
-      home_set = ~d_addr[8] & ~next_valid & ~borrowed;
-    end else if (at_p) begin
-      home_set = mark_home;
-    end else if (at_p_again) begin
-      home_set      = drop_home;
-      home_set_addr = successor[7:0];
+    push_first    = timed_out;
+    first_addr    = d_addr;
+    first_fields  = d_addr[8] ? 3'b011 : 3'b001;
+    first_c0      = d_c0;
+    first_c1      = 64'd0;
+    push_second   = timed_out;
+    second_addr   = pred_head ? {1'b0, home} : pred;
+    second_fields = pred_head ? 3'b100 : 3'b010;
+    second_c0     = 64'd0;
+    second_c1     = 64'd0;
+    first_c1[C1_NEXT_VALID]         = free_head_valid;
+    first_c1[C1_NEXT_HI:C1_NEXT_LO] = free_head;
+    if (pred_head) begin
+      second_c1[C1_HEAD_VALID]         = next_valid;
+      second_c1[C1_HEAD_HI:C1_HEAD_LO] = next;
+    end else begin
+      second_c1[C1_NEXT_VALID]         = next_valid;
+      second_c1[C1_NEXT_HI:C1_NEXT_LO] = next;
     end
   end
 
-  // walk
+  assign free_push      = timed_out & d_addr[8];
+  assign free_push_addr = d_addr;
+  assign home_set       = timed_out & ~d_addr[8];
+  assign home_set_addr  = d_addr[7:0];
+
+  // walk, one operation between descriptors
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state                <= IDLE;
-      home                 <= 8'd0;
-      current              <= 9'd0;
-      successor            <= 9'd0;
-      successor_next_valid <= 1'b0;
-      successor_next       <= 9'd0;
-      drop_home            <= 1'b0;
+      state     <= IDLE;
+      home      <= 8'd0;
+      pred_head   <= 1'b1;
+      pred        <= 9'd0;
+      node        <= 9'd0;
+      known       <= 1'b0;
+      known_valid <= 1'b0;
+      known_next  <= 9'd0;
     end else begin
-      if (start) begin
-        state <= WAIT_P;
+      if (start_read) begin
+        state <= WAIT_PRED;
       end
 
-      if (at_p) begin
-        if (old_entry) begin
-          state <= IDLE;
-        end else if (~at_tail) begin
-          state     <= WAIT_N;
-          successor <= next;
+      if (start_node) begin
+        state <= WAIT_NODE;
+        node  <= known_next;
+      end
+
+      if (chain_done) begin
+        home      <= home_next;
+        pred_head <= 1'b1;
+        known     <= 1'b0;
+      end
+
+      if (at_pred) begin
+        if (link_valid) begin
+          state <= WAIT_NODE;
+          node  <= link;
         end else begin
-          state   <= IDLE;
-          home    <= home_next;
-          current <= {1'b0, home_next};
+          state     <= IDLE;
+          home      <= home_next;
+          pred_head <= 1'b1;
         end
       end
 
-      if (at_n) begin
-        successor_next_valid <= next_valid;
-        successor_next       <= next;
-        drop_home            <= unlink_home;
-        if (unlink_cellar | unlink_home) begin
-          state <= WAIT_P_AGAIN;
-        end else begin
-          state   <= IDLE;
-          current <= successor;
+      if (at_node) begin
+        state       <= IDLE;
+        known       <= 1'b1;
+        known_valid <= next_valid;
+        known_next  <= next;
+        if (!old_entry) begin
+          pred_head <= 1'b0;
+          pred      <= node;
         end
       end
 
-      if (at_p_again) begin
-        state <= IDLE;
+      // A descriptor's write may change the successor, and one that writes the predecessor may
+      // have moved it out of this chain, whose walk then starts again at its home entry.
+      if (desc_write) begin
+        known <= 1'b0;
       end
 
-      if (move_on) begin
-        state <= WAIT_P;
+      if (((desc_first && desc_first_addr == pred) || (desc_second && desc_second_addr == pred)) && !pred_head) begin
+        pred_head <= 1'b1;
       end
     end
   end
 
-  a_walk_unchanged: assert property (@(posedge clk) disable iff (!rst_n) !at_p_again || (next_valid && next == successor && d_addr == current));
-  a_walk_address: assert property (@(posedge clk) disable iff (!rst_n) !(at_p || at_n) || d_addr == ((state == WAIT_P) ? current : successor));
+  a_walk_address: assert property (@(posedge clk) disable iff (!rst_n) !at_node || d_addr == node);
+  a_pred_address: assert property (@(posedge clk) disable iff (!rst_n) !at_pred || d_addr == (pred_head ? {1'b0, home} : pred));
 
 endmodule

@@ -40,7 +40,7 @@ package bxtr_pkg;
   // table entry, C1 fields
   localparam int C1_KEY_VALID  = 63;
   localparam int C1_NEXT_VALID = 62;
-  localparam int C1_BORROWED   = 61;
+  localparam int C1_HEAD_VALID = 61;
   localparam int C1_PAIR       = 60;
   localparam int C1_DIR        = 59;
   localparam int C1_SEQ_OPEN   = 58;
@@ -52,6 +52,17 @@ package bxtr_pkg;
   localparam int C1_NEXT_LO    = 25;
   localparam int C1_TICK_HI    = 24;
   localparam int C1_TICK_LO    = 17;
+  localparam int C1_HEAD_HI    = 16;
+  localparam int C1_HEAD_LO    = 8;
+
+  // fields of a table write, each with its own bit mask
+  localparam int FIELD_SLOT = 0;
+  localparam int FIELD_LINK = 1;
+  localparam int FIELD_HEAD = 2;
+
+  localparam logic [63:0] C1_SLOT_BITS = 64'h9FFF_FFFC_01FE_0000;
+  localparam logic [63:0] C1_LINK_BITS = 64'h4000_0003_FE00_0000;
+  localparam logic [63:0] C1_HEAD_BITS = 64'h2000_0000_0001_FF00;
 
   localparam logic [31:0] BXTR_ID = 32'h4258_5452;
 

@@ -5,6 +5,7 @@ module bxtr_sram_1p512x64 (
   input  logic        write,
   input  logic [8:0]  addr,
   input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
   output logic [63:0] read_data
 );
 
@@ -26,7 +27,7 @@ module bxtr_sram_1p512x64 (
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
     .A_DOUT      (read_data),
-    .A_BM        ({64{1'b1}}),
+    .A_BM        (write_mask),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),
