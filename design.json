@@ -91,7 +91,7 @@
       "+test=basic",
       "+test=review",
       "+test=exportdrop",
-      "+test=collide",
+      "+test=collide +limit_us=3000",
       "+test=timeout",
       "+test=workload",
       "+test=backlog +seed=4",

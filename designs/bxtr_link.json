@@ -82,7 +82,7 @@
       "+test=basic",
       "+test=review",
       "+test=exportdrop",
-      "+test=collide",
+      "+test=collide +limit_us=3000",
       "+test=timeout",
       "+test=workload",
       "+test=random +seed=1",

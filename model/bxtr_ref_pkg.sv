@@ -126,6 +126,28 @@ package bxtr_ref_pkg;
     return (a == 8'hFF) ? a : a + 8'd1;
   endfunction
 
+  // Fibre Channel CRC word over the header and payload words. Bytes are taken in wire order from
+  // data[31:24], each from its bit 0, so the reflected form is used. The inverted remainder is sent
+  // low byte first, which puts its bits [7:0] in data[31:24].
+  function automatic bit [31:0] frame_crc(bit [31:0] body [$]);
+    bit [31:0] remainder = 32'hFFFF_FFFF;
+    bit [31:0] value;
+    foreach (body[i])
+      for (int byte_index = 3; byte_index >= 0; byte_index--) begin
+        remainder ^= {24'd0, body[i][8 * byte_index +: 8]};
+        for (int b = 0; b < 8; b++)
+          remainder = remainder[0] ? (remainder >> 1) ^ 32'hEDB8_8320 : remainder >> 1;
+      end
+    value = ~remainder;
+    return {value[7:0], value[15:8], value[23:16], value[31:24]};
+  endfunction
+
+  // the last word is the CRC word
+  function automatic bit crc_good(bit [31:0] words [$]);
+    bit [31:0] body [$] = words[0:$-1];
+    return frame_crc(body) == words[$];
+  endfunction
+
   function automatic string key_text(xkey_t key);
     return $sformatf("pair %0d %06h/%06h/%04h", key[64], key[63:40], key[39:16], key[15:0]);
   endfunction

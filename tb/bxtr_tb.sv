@@ -207,20 +207,27 @@ module bxtr_tb;
   function automatic void send(frame_spec_t s, int idles = 6, int min_gap = 5);
     word_t words [$];
     wire_frame_t info;
-    xkey_t key;
-    longint eof_cycle;
     build_frame(s, frame_info.size(), words, info);
-    key = bxtr_ref_model::key_of(s.link, info.header);
-    eof_cycle = u_driver.free_cycle(s.link) + words.size();
+    send_words(words, info, idles, min_gap);
+  endfunction
+
+  // the words of one frame, from its SOF to its EOF
+  function automatic void send_words(word_t words [$], wire_frame_t info, int idles = 6, int min_gap = 5);
+    xkey_t key = bxtr_ref_model::key_of(info.link, info.header);
+    longint eof_cycle = u_driver.free_cycle(info.link) + words.size();
+    foreach (words[i]) begin
+      words[i].tag = frame_info.size();
+      words[i].last = (i == words.size() - 1);
+    end
     if (exchange_eof.exists(key) && eof_cycle < exchange_eof[key] + min_gap) begin
-      u_driver.push_idles(s.link, int'(exchange_eof[key] + min_gap - eof_cycle));
+      u_driver.push_idles(info.link, int'(exchange_eof[key] + min_gap - eof_cycle));
       eof_cycle = exchange_eof[key] + min_gap;
     end
     exchange_eof[key] = eof_cycle;
     frame_info.push_back(info);
     frame_words.push_back(words.size());
-    u_driver.push(s.link, words);
-    u_driver.push_idles(s.link, idles);
+    u_driver.push(info.link, words);
+    u_driver.push_idles(info.link, idles);
   endfunction
 
   // the EOF notices reach the model in wire order, late enough to know every reset that could cut them
@@ -333,9 +340,12 @@ module bxtr_tb;
   endfunction
 
   // export records to the scoreboard
+  export_record_t last_record;
+
   function automatic void take_records();
     while (u_export.records.size() > 0) begin
       automatic export_record_t r = u_export.records.pop_front();
+      last_record = r;
       if (verbose)
         $display("bench: %0t record %016h %016h %016h %016h", r.at, r.beat[0], r.beat[1], r.beat[2], r.beat[3]);
       if (model != null)

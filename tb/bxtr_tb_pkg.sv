@@ -55,16 +55,6 @@ package bxtr_tb_pkg;
   localparam bit [23:0] F_LAST_SEQ  = 24'h100000;
   localparam bit [23:0] F_END_SEQ   = 24'h080000;
 
-  function automatic bit [31:0] crc32_word(bit [31:0] crc, bit [31:0] word);
-    for (int i = 31; i >= 0; i--) begin
-      bit feedback = crc[31] ^ word[i];
-      crc = {crc[30:0], 1'b0};
-      if (feedback)
-        crc ^= 32'h04C11DB7;
-    end
-    return crc;
-  endfunction
-
   function automatic bit [7:0] crc8_key(bit [63:0] key);
     bit [7:0] crc = 8'h00;
     for (int i = 63; i >= 0; i--) begin
@@ -161,7 +151,7 @@ package bxtr_tb_pkg;
   // the words of one frame, and what the model is told
   function automatic void build_frame(frame_spec_t s, int tag, ref word_t words [$], output wire_frame_t info);
     bit [5:0][31:0] h = header_of(s);
-    bit [31:0] crc = 32'hFFFF_FFFF;
+    bit [31:0] crc;
     bit [31:0] body [$];
     int n;
     words.delete();
@@ -169,9 +159,8 @@ package bxtr_tb_pkg;
       body.push_back(h[i]);
     for (int i = 0; i < s.payload; i++)
       body.push_back($urandom());
-    foreach (body[i])
-      crc = crc32_word(crc, body[i]);
-    body.push_back(s.bad_crc ? ~crc ^ (32'h1 << $urandom_range(31)) : ~crc);
+    crc = frame_crc(body);
+    body.push_back(s.bad_crc ? crc ^ (32'h1 << $urandom_range(31)) : crc);
 
     info.link = s.link;
     info.header = h;
@@ -179,7 +168,7 @@ package bxtr_tb_pkg;
     info.eof = s.eof;
     info.err = 0;
     info.err_words = 0;
-    info.crc_ok = !s.bad_crc;
+    info.crc_ok = crc_good(body);
     info.abandoned = (s.abandon != ABANDON_NONE);
     info.uncertain = s.uncertain;
     info.eof_time = 0;

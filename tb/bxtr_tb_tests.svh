@@ -123,6 +123,75 @@
     end
   endtask
 
+  // A frame typed in word by word, with the CRC word that the Fibre Channel rules give for it
+  // (inverted remainder 0x6DE3F007, sent low byte first). It opens its exchange and ends its
+  // sequence, so the next frame of the originator starts a second sequence.
+  task automatic test_crc_example();
+    bit [31:0] body [$] = '{32'h0601_0203, 32'h0004_0506, 32'h0829_0000, 32'h0100_0000, 32'h1234_FFFF,
+                            32'h0000_0000, 32'h0000_0000, 32'h07F0_E36D};
+    bit [31:0] covered [$] = body[0:6];
+    word_t words [$];
+    wire_frame_t info;
+    exchange_t x;
+    bit [31:0] data;
+    bit [7:0] home;
+
+    expect_equal("model CRC word of the example", frame_crc(covered), 32'h07F0_E36D);
+    words.push_back(ordered_set(24'hB5_5555));
+    foreach (body[i])
+      words.push_back(data_word(body[i]));
+    words.push_back(ordered_set(24'h95_D5D5));
+    info.link = 0;
+    for (int i = 0; i < 6; i++)
+      info.header[i] = body[i];
+    info.length = body.size();
+    info.eof = EOF_N;
+    info.err = 0;
+    info.err_words = 0;
+    info.crc_ok = crc_good(body);
+    info.abandoned = 0;
+    info.uncertain = 0;
+    info.eof_time = 0;
+
+    // the table is empty, so the exchange takes its home entry
+    x.pair = 0;
+    x.orig_link = 0;
+    x.orig_id = 24'h040506;
+    x.resp_id = 24'h010203;
+    x.ox_id = 16'h1234;
+    home = hash_of(x.orig_id, x.resp_id, x.ox_id);
+    model.known_entry[key_of_exchange(x)] = home;
+    send_words(words, info);
+    wait_retired();
+
+    reg_expect(link_addr(0, LREG_FRAMES), 1, "link 0 FRAMES after the example");
+    reg_expect(link_addr(0, LREG_QUEUED), 1, "link 0 QUEUED after the example");
+    reg_expect(link_addr(0, LREG_CRC_ERRORS), 0, "link 0 CRC_ERRORS after the example");
+    reg_expect(link_addr(0, LREG_EVENT), 0, "link 0 LINK_EVENT after the example");
+    reg_expect(REG_RETIRED, 1, "RETIRED after the example");
+    reg_expect(REG_OPENED, 1, "OPENED after the example");
+    reg_expect(REG_CLOSED, 0, "CLOSED after the example");
+    reg_expect(REG_UNTRACKED, 0, "UNTRACKED after the example");
+    reg_expect(REG_ERRORED, 0, "ERRORED after the example");
+    reg_read(REG_STATUS, data);
+    expect_equal("STATUS.OPEN after the example", data[25:16], 1);
+    expect_equal("records after the example", u_export.records_seen, 0);
+
+    // a data frame of the same SEQ_ID, then the closing response
+    send(spec_of(x, 0, 8'h01, 16'd1, 24'h0, 0));
+    send(spec_of(x, 1, 8'h02, 16'd0, F_LAST_SEQ | F_END_SEQ, 0));
+    drain();
+    expect_equal("records after the example's close", u_export.records_seen, 1);
+    expect_equal("example record beat 0", last_record.beat[0], {24'h040506, 24'h010203, 16'h1234});
+    expect_equal("example record END, pair and table entry", last_record.beat[1][63:52], {2'd1, 1'b0, 9'(home)});
+    expect_equal("example record FRAMES", last_record.beat[2][63:32], 3);
+    expect_equal("example record WORDS", last_record.beat[2][31:0], 8 + 7 + 7);
+    expect_equal("example record LOST and OUT_OF_ORDER", last_record.beat[3][63:32], 0);
+    expect_equal("example record ERRORED", last_record.beat[3][15:8], 0);
+    expect_equal("example record SEQUENCES", last_record.beat[3][7:0], 3);
+    check_registers();
+  endtask
+
   // run 1: traffic of every kind on all four links
   task automatic test_basic();
     exchange_t x [8];
@@ -132,6 +201,7 @@
     bit [7:0] hash;
 
     wait_init_done();
+    test_crc_example();
     test_registers();
 
     // dialogues on both pairs, either link as originator, and single frames; the table is
@@ -2027,6 +2097,186 @@
     end
   endtask
 
+  // Table capacity. An entry whose exchange has ended is free, so a new exchange must open whenever
+  // fewer than 512 are open, wherever the ended entries sit in the chains.
+  typedef struct {
+    exchange_t x;
+    int        frames;
+  } lane_entry_t;
+
+  // each link takes its keys from its own quarter of the home entries, and on from there
+  function automatic exchange_t lane_exchange(int link, int number, int homes);
+    exchange_t x;
+    x.pair = link / 2;
+    x.orig_link = link;
+    x.orig_id = {8'h30 + 8'(link), 16'(number)};
+    x.resp_id = 24'h3A0000;
+    x.ox_id = ox_with_hash(x.orig_id, x.resp_id, 8'(((64 * link + number) % homes) * (256 / homes)));
+    return x;
+  endfunction
+
+  // one sequence of the originator, closed by its last frame
+  function automatic frame_spec_t lane_frame(exchange_t x, int index, int count);
+    bit [23:0] f_ctl = (index == 0) ? F_FIRST_SEQ : 24'h0;
+    if (index == count - 1)
+      f_ctl |= F_LAST_SEQ | F_END_SEQ;
+    return spec_of(x, 0, 8'h01, 16'(index), f_ctl, 0);
+  endfunction
+
+  task automatic expect_table(input string what, input int open_count, input int opened, input int closed);
+    bit [31:0] untracked;
+    bit [31:0] opened_now;
+    bit [31:0] closed_now;
+    bit [31:0] status;
+    read_counter(REG_UNTRACKED, untracked);
+    read_counter(REG_OPENED, opened_now);
+    read_counter(REG_CLOSED, closed_now);
+    reg_read(REG_STATUS, status);
+    $display("bench: %s: UNTRACKED %0d, OPENED %0d, CLOSED %0d, STATUS.OPEN %0d", what, untracked, opened_now,
+             closed_now, status[25:16]);
+    expect_equal({"UNTRACKED ", what}, untracked, 0);
+    expect_equal({"OPENED ", what}, opened_now, opened);
+    expect_equal({"CLOSED ", what}, closed_now, closed);
+    expect_equal({"STATUS.OPEN ", what}, status[25:16], open_count);
+  endtask
+
+  // 300 exchanges open, 75 on each link. Each link then ends its oldest exchange and opens a new one,
+  // at line rate, so 300 stay open while entries are freed and taken again in every chain.
+  task automatic test_turnover(input int homes, input int pairs, input int sweep, input int exchange_frames);
+    lane_entry_t lane [4][$];
+    lane_entry_t entry;
+    int made [4] = '{0, 0, 0, 0};
+    int ended [4] = '{0, 0, 0, 0};
+    bit busy;
+    $display("bench: turnover on %0d home entries, %0d closes, %0d frames an exchange, SWEEP_EN %0d", homes, pairs,
+             exchange_frames, sweep);
+    wait_init_done();
+    if (sweep == 0)
+      reg_write(REG_CTRL, 0);
+
+    // Every second frame of a link can end an exchange, close to the export port's rate of one
+    // record each 16 clk_core cycles, so a record may be dropped and counted.
+    model.allow_drops = 1;
+
+    // the links start a few words apart, so that the closes reach the export port evenly
+    for (int l = 0; l < 4; l++)
+      u_driver.push_idles(l, 4 * l);
+    for (int i = 0; i < 75; i++)
+      for (int l = 0; l < 4; l++) begin
+        entry.x = lane_exchange(l, made[l]++, homes);
+        entry.frames = 1;
+        send(lane_frame(entry.x, 0, exchange_frames));
+        lane[l].push_back(entry);
+      end
+    wait_retired();
+    expect_table("with 300 open", 300, 300, 0);
+
+    do begin
+      busy = 0;
+      for (int l = 0; l < 4; l++) begin
+        if (ended[l] == pairs / 4)
+          continue;
+        busy = 1;
+        entry = lane[l].pop_front();
+        send(lane_frame(entry.x, entry.frames, exchange_frames));
+        entry.frames++;
+        if (entry.frames < exchange_frames) begin
+          lane[l].push_back(entry);
+          continue;
+        end
+        ended[l]++;
+        entry.x = lane_exchange(l, made[l]++, homes);
+        entry.frames = 1;
+        send(lane_frame(entry.x, 0, exchange_frames));
+        lane[l].push_back(entry);
+      end
+    end while (busy);
+    wait_retired();
+    expect_table($sformatf("after %0d closes and opens", pairs), 300, 300 + pairs, pairs);
+    drain();
+    check_registers();
+  endtask
+
+  // 512 open, two on every home entry
+  exchange_t full_pool [$];
+
+  task automatic fill_table();
+    exchange_t x;
+    full_pool.delete();
+    for (int depth = 0; depth < 2; depth++) begin
+      for (int h = 0; h < 256; h++) begin
+        x.orig_link = (h + depth) % 4;
+        x.pair = x.orig_link / 2;
+        x.orig_id = {8'h40 + 8'(depth), 16'(h)};
+        x.resp_id = 24'h4A0000;
+        x.ox_id = ox_with_hash(x.orig_id, x.resp_id, 8'(h));
+        send(spec_of(x, 0, 8'h01, 16'd0, F_FIRST_SEQ, 0));
+        full_pool.push_back(x);
+      end
+      wait_retired();
+    end
+  endtask
+
+  // Each round starts from rst_n with a full table, closes one exchange and opens one of another
+  // home entry on another link a set number of words later. The closed exchange is alternately a
+  // cellar entry at the tail of its chain and a home entry ahead of one.
+  task automatic test_fulltable();
+    exchange_t x;
+    frame_spec_t close_frame;
+    int delays [6] = '{12, 25, 50, 100, 200, 400};
+    string place;
+    int pick;
+    bit [7:0] home;
+    foreach (delays[r]) begin
+      if (r > 0)
+        core_reset_pulse(0);
+      wait_init_done();
+      fill_table();
+      expect_table("with the table full", 512, 512, 0);
+
+      home = 8'(37 * r + 5);
+      pick = home;
+      place = "home entry";
+      if (r % 2 == 0) begin
+        pick = 256 + home;
+        place = "cellar entry";
+      end
+      close_frame = spec_of(full_pool[pick], 1, 8'h02, 16'd0, F_LAST_SEQ | F_END_SEQ, 0);
+      x.orig_link = (close_frame.link + 1 + r % 3) % 4;
+      x.pair = x.orig_link / 2;
+      x.orig_id = {8'h48, 16'(r)};
+      x.resp_id = 24'h4A0000;
+      x.ox_id = ox_with_hash(x.orig_id, x.resp_id, home ^ 8'h80);
+      full_pool[pick] = x;
+      wait_words_sent();
+      send_ordered('{close_frame, spec_of(x, 0, 8'h01, 16'd0, F_FIRST_SEQ, 0)}, delays[r]);
+      drain();
+      expect_table($sformatf("%s closed, new exchange %0d words later on link %0d", place, delays[r], x.orig_link),
+                   512, 513, 1);
+      check_registers();
+    end
+
+    // close every exchange, spaced out so that export keeps up
+    foreach (full_pool[i]) begin
+      send(spec_of(full_pool[i], 1, 8'h03, 16'd0, F_LAST_SEQ | F_END_SEQ, 0), 20);
+      if (i % 32 == 31)
+        wait_retired();
+    end
+    drain();
+    check_registers();
+  endtask
+
+  // every capacity case, each from rst_n
+  task automatic test_capacity();
+    test_turnover(256, 800, 1, 2);
+    core_reset_pulse(0);
+    test_turnover(64, 400, 0, 2);
+    core_reset_pulse(0);
+    test_turnover(256, 800, 1, 4);
+    core_reset_pulse(0);
+    test_fulltable();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "basic": test_basic();
@@ -2037,7 +2287,12 @@
         test_directed();
       end
       "exportdrop": test_exportdrop();
-      "collide": test_collide();
+      // the table's capacity after the collisions, each case from rst_n
+      "collide": begin
+        test_collide();
+        core_reset_pulse(0);
+        test_capacity();
+      end
       "timeout": test_timeout();
       "workload": test_workload();
       "backlog": test_backlog();
@@ -2051,6 +2306,19 @@
         test_rx_stop();
       end
       "reset_sweep": test_reset_sweep();
+      "turnover": begin
+        int homes = 256;
+        int pairs = 800;
+        int sweep = 1;
+        int exchange_frames = 2;
+        void'($value$plusargs("homes=%d", homes));
+        void'($value$plusargs("pairs=%d", pairs));
+        void'($value$plusargs("sweep=%d", sweep));
+        void'($value$plusargs("exchange_frames=%d", exchange_frames));
+        test_turnover(homes, pairs, sweep, exchange_frames);
+      end
+      "fulltable": test_fulltable();
+      "capacity": test_capacity();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
