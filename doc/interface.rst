@@ -237,10 +237,10 @@ Configuration port
 
 The top sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and then inverts
 ``cfg_toggle``, and holds all four until ``cfg_ack_toggle`` equals
-``cfg_toggle``. The partition performs the access once, at the first
-``clk_port`` edge at which it sees the toggles differ, and inverts
-``cfg_ack_toggle`` with ``cfg_rdata`` valid at the same edge. ``cfg_rdata``
-holds until the next access.
+``cfg_toggle``. The partition registers ``cfg_toggle`` at every
+``clk_port`` edge and performs the access once, at the edge after the one
+that first registers the inverted toggle, inverting ``cfg_ack_toggle`` with
+``cfg_rdata`` valid at that edge. ``cfg_rdata`` holds until the next access.
 
 Clocks and modes
 ----------------
@@ -283,8 +283,9 @@ edge of ``clk_port``. Both dividers count a 2-bit state ``c`` on
 ``clk_core`` (0, 1, 2, 3, 0, ...), with ``clk_port`` high for ``c`` = 0 and 2
 and ``clk_stat`` high for ``c`` = 0 and 1. A reset of the dividers takes
 effect when ``c`` reaches 3, where both clocks are low, and holds ``c`` at 3.
-At release ``c`` goes to 0 at the first ``clk_core`` edge, so both clocks
-rise together at that edge, without a shortened phase, after every reset.
+After ``rst_n`` rises, ``c`` leaves 3 at the fifth rising ``clk_core``
+edge, so both clocks first rise together at that edge, without a shortened
+phase, after every reset.
 
 In the shift mode (``test_mode`` = 1) ``clk_port``, ``clk_stat``,
 ``rx_wclk`` and ``hclk`` are all ``clk_core`` and ``clk_core`` runs at
@@ -365,7 +366,8 @@ Ordered sets
 
 An ordered set is a word with ``k`` = ``1000`` and ``data[31:24]`` =
 ``0xBC`` (K28.5). The delimiter decodes the following ones; any other
-ordered set between frames is ignored.
+ordered set between frames is ignored. Data words outside a frame are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -405,11 +407,12 @@ with header words ``0x06010203``, ``0x00040506``, ``0x08290000``,
 ``0x01000000``, ``0x1234FFFF`` and ``0x00000000`` and one payload word
 ``0x00000000`` has the CRC word ``0x07F0E36D``.
 
-A frame is abandoned, not queued, and counted in ``DELIM_ERRORS`` when an
-ordered set other than an EOF, or a second SOF, arrives inside it, when it
-ends with fewer than 7 words, when a word inside it carries the loss flag,
-or when ``rx_rst_n`` or ``rst_n`` clears the FIFO inside it. An SOF that
-arrives inside a frame also starts a new frame.
+A frame is abandoned, not queued, and counted in ``DELIM_ERRORS`` when a
+word with ``k`` other than ``0000`` that is not an EOF (a second SOF
+included) arrives inside it, when it ends with fewer than 7 words, when a
+word inside it carries the loss flag, or when ``rx_rst_n`` or ``rst_n``
+clears the FIFO inside it. An SOF that arrives inside a frame also starts
+a new frame.
 
 Every frame that is not abandoned is counted in ``FRAMES`` and given a kind,
 taken from the first row that applies:
@@ -503,10 +506,11 @@ exchange carry the same key.
      - KIND
      - frame kind
 
-The four timestamp counters start at 0 when the port reset is released,
-so they agree within one ``clk_port`` cycle. The queue holds 128
-descriptors beyond the prefetch register and the two that hold credits. A
-descriptor that finds it full is dropped and counted in ``QUEUE_DROPS``.
+Each timestamp counter reads 0 in the ``clk_port`` cycle in which the port
+reset is released and counts up at every later ``clk_port`` edge, so the
+four agree within one ``clk_port`` cycle. The queue holds 128 descriptors
+beyond the prefetch register and the two that hold credits. A descriptor
+that finds it full is dropped and counted in ``QUEUE_DROPS``.
 
 Exchange tracking
 -----------------
@@ -581,11 +585,12 @@ kind says so. Every served descriptor is counted in ``RETIRED``. A closed,
 aborted or timed-out exchange is no longer open, and its record is
 exported. A later frame with the same key opens a new exchange.
 
-An open exchange that has seen no frame for more than ``TIMEOUT`` ticks is
-retired as timed out when the table sweep reaches it. With the engine idle,
-the sweep visits every entry within 4,096 ``clk_core`` cycles, so with
-``TICK`` of 4,096 or more an exchange is retired within ``TIMEOUT`` + 2 ticks
-of its last frame. The age is kept modulo 256 ticks, so ``TIMEOUT`` must be
+An open exchange that has seen no frame other than of kind CRC, ABORTED or
+INVALID for more than ``TIMEOUT`` ticks is retired as timed out when the
+table sweep reaches it. With the engine idle, the sweep visits every entry
+within 4,096 ``clk_core`` cycles, so with ``TICK`` of 4,096 or more an
+exchange is retired within ``TIMEOUT`` + 2 ticks of its last frame of
+another kind. The age is kept modulo 256 ticks, so ``TIMEOUT`` must be
 below 128.
 
 Statistics record
@@ -669,7 +674,8 @@ Registers
 Registers are 32 bits wide, at word addresses, and take only word
 transfers (``hsize`` = 2). A transfer of another size ends with an ERROR
 response and has no effect. A read of an unused address returns 0 and a
-write to it is ignored, both with an OKAY response. Fields not listed read
+write to it is ignored, both with an OKAY response. A write to a read-only
+register or field is ignored, with an OKAY response. Fields not listed read
 as 0. Counters are 32 bits, wrap, and are cleared by ``rst_n`` only. Every
 transfer inserts wait states while it crosses into ``clk_core`` and back.
 
@@ -693,8 +699,12 @@ transfer inserts wait states while it crosses into ``clk_core`` and back.
    * - 0x0008
      - STATUS
      - RO
-     - ``[0]`` INIT_DONE, ``[1]`` EXPORT_FULL, ``[15:8]`` number of export
-       records buffered, ``[25:16]`` OPEN: exchanges open
+     - ``[0]`` INIT_DONE, ``[1]`` EXPORT_FULL
+
+       ``[15:8]`` number of export records buffered, each from the end of its
+       exchange until its last beat is transferred
+
+       ``[25:16]`` OPEN: exchanges open
    * - 0x000C
      - EVENT
      - W1C
