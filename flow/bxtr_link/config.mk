@@ -137,6 +137,11 @@ export ECO_ROUTE_ITERATIONS = 64
 export ECO_SPLIT_NETS = 1
 export ECO_SPLIT_MARGIN = 5
 export ECO_ANTENNA_ROUNDS = 5
+# The round's repair_design sizes its buffers for no wire, and the antenna
+# rounds that follow add diodes to their nets: a buf_1 added for fanout
+# drove 322.6 fF against its 300 fF limit once routed with three diodes
+# (link-fix-1). They take buf_4, as at the top.
+export ECO_NEW_BUFFER = sg13g2_buf_4
 export ECO_PARASITICS ?=
 export ECO_PRE_TCL ?=
 export PORT_BUFFER_PORTS = scan_in* scan_out*
