@@ -196,6 +196,7 @@
   task automatic test_basic();
     exchange_t x [8];
     exchange_t chain [6];
+    exchange_t late [3];
     exchange_t y;
     frame_spec_t s;
     bit [7:0] hash;
@@ -244,6 +245,27 @@
     send(spec_of(chain[0], 1, 8'h11, 16'd1, F_LAST_SEQ | F_END_SEQ, 0));
     send(spec_of(chain[4], 1, 8'h12, 16'd0, F_LAST_SEQ | F_END_SEQ, 0));
     send(spec_of(chain[3], 1, 8'h11, 16'd2, F_LAST_SEQ | F_END_SEQ, 0));
+
+    // A home entry that is free again, with keys of its chain behind it, is taken by the next new
+    // key of its hash after the walk, as the chain's head. Each step retires before the next.
+    wait_retired();
+    for (int i = 0; i < 3; i++) begin
+      late[i] = new_exchange(0, 0);
+      late[i].orig_id = 24'h0C0003;
+      late[i].resp_id = 24'h0D0004;
+      late[i].ox_id = ox_with_hash(24'h0C0003, 24'h0D0004, 8'hA5, i);
+    end
+    for (int i = 0; i < 2; i++) begin
+      send(spec_of(late[i], 0, 8'h18, 16'd0, F_FIRST_SEQ | F_END_SEQ, 2));
+      wait_retired();
+    end
+    send(spec_of(late[0], 1, 8'h19, 16'd0, F_LAST_SEQ | F_END_SEQ, 0));
+    wait_retired();
+    model.known_entry[key_of_exchange(late[2])] = 8'hA5;
+    send(spec_of(late[2], 0, 8'h18, 16'd0, F_FIRST_SEQ | F_END_SEQ, 2));
+    wait_retired();
+    send(spec_of(late[1], 1, 8'h19, 16'd0, F_LAST_SEQ | F_END_SEQ, 0));
+    send(spec_of(late[2], 1, 8'h19, 16'd0, F_LAST_SEQ | F_END_SEQ, 0));
 
     // abort of an open exchange, and an ABTS that opens one
     x[4] = new_exchange(1, 0);
