@@ -306,7 +306,8 @@ The status column records the covering test or run once it has been run.
        after 400 pairs with SWEEP_EN 0 UNTRACKED 0 and STATUS.OPEN 300, and
        in all six full-table cases the new exchange opened; on the engine
        before A3 the same cases gave UNTRACKED 349, 188 and 588, and five of
-       six full-table cases failed
+       six full-table cases failed; the pipeline model of the new table
+       passes (:doc:`models`)
    * - T1
      - A read-modify-write took more than 5 cycles from address to
        write-back. An appending insert pushed the new entry and the tail's
@@ -341,7 +342,9 @@ The status column records the covering test or run once it has been run.
      - The model follows the RTL's rules, and the specification states
        them (:doc:`engine`, Pipeline and Sweep operations).
      - Pipeline model and its six fault runs.
-     - passing (9,506,333 states); every fault run ends in an error
+     - passing (9,506,333 states); every fault run ends in an error; the
+       model of the table since A3 passes too (7,710,902 states), and each
+       of its 13 fault runs ends in an error
    * - T3
      - The text did not say that a home entry taken in place loses its mark
        in the vector of free home entries, so a later borrow could take it

@@ -33,8 +33,8 @@ checked as a liveness property instead.
      - 240 s
      - no error
    * - pipeline
-     - 9,506,333
-     - 284 s on a loaded host, liveness proof included
+     - 7,710,902
+     - 267 s on a loaded host, liveness proof included
      - no error
 
 Exchange model
@@ -137,23 +137,32 @@ and the output register at the macro pins carry each read through stages A, R
 and D. The port takes a chain step or a read again first, then the refill
 read at the edge of its pop, then a descriptor's first read, then a sweep
 read, then the write-back queue. Stage D compares the probe address with the
-queue and the history, newest match first, and then decides a hit, a chain
-step, an insert or a miss. It completes only with the event register and the
-queue empty and no refill pending, and reads its entry again otherwise. The
-model contains the two-entry write-back queue, the two-entry history, the free
-list head and second registers with the refill read, home, cellar and
-borrowed entries, the home vector, empty links, the event register, the table
-sweep after reset from an undefined table, and sweep operations 1 to 5 with
-the second read of *P* and the walk position kept between operations. A
-descriptor is a frame or a close of one key. A sweep read of a LIVE entry may
-find it older than ``TIMEOUT`` or not, and the statistics engine may take the
-event register at any edge.
+queue and the history and takes each field (slot, link and head) from the
+newest write that carries it. It then decides a hit, a chain step, an insert
+or a miss. It completes only with the event register and the queue empty and
+no refill pending, and reads its entry again otherwise.
+
+Every write carries its fields, and the SRAM and the bypass merge them field
+by field. The model contains the two-entry write-back queue, the two-entry
+history, the free list head and second registers with the refill read, home
+entries with their slot and HEAD, cellar entries, the home vector, the event
+register, the table sweep after reset from an undefined table, and the sweep
+operations. A descriptor walks from its home entry along HEAD, or along NEXT
+when the home entry heads its own chain, and keeps the home entry's free slot
+and HEAD and the predecessor of the probed entry. A new exchange takes its own
+home entry, the free-list head or the lowest free home entry, and an ended
+exchange is cleared, unlinked at its predecessor and freed. The sweep keeps
+its home entry, *P* and the successor known from the last operation. A
+descriptor's write drops the known successor, and a write to *P* starts the
+walk of the chain again at its home entry. A descriptor is a frame or a close
+of one key. A sweep read of a LIVE entry may find it older than ``TIMEOUT`` or
+not, and the statistics engine may take the event register at any edge.
 
 A descriptor is taken at the edge after the last stage D of the previous
 descriptor or sweep operation. A sweep operation starts only when no
 descriptor waits or is in the engine, the event register and the queue are
-empty and no refill is pending. An operation without writes starts the next
-one at its own last stage D when these still hold.
+empty and no refill is pending, at the earliest at the edge after the last
+stage D of the operation before.
 
 .. list-table::
    :header-rows: 1
@@ -165,57 +174,80 @@ one at its own last stage D when these still hold.
    * - cellar
      - 2 (entries 2 and 3)
    * - keys
-     - 3, keys 0 and 1 hash to home entry 0 and key 2 to home entry 1
+     - 5, keys 0 to 2 hash to home entry 0 and keys 3 and 4 to home entry 1
    * - write-back queue, history
      - 2 each
    * - event register
      - 1
 
+Five keys is the smallest number at which a home entry is taken by another
+hash and a new exchange finds every entry in use.
+
 An observer keeps the table as the writes issued so far leave it, and the
-open keys. Each queued write of a read-modify-write counts the edges since
-its read took the port. The checks are:
+open keys. Each queued write to the entry that its stage D read counts the
+edges since that read took the port. The checks are:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - every entry is on the free list, in a chain, or an EMPTY home entry, exactly one of them
+   * - each chain holds exactly the open exchanges of its hash, so chains are disjoint and every LIVE entry is reached from the HEAD of its own home entry
      - holds
-   * - chains and the free list end, free entries lie in the cellar without a key, an entry has one predecessor at most, a linked home entry is BORROWED, a marked home entry is EMPTY
+   * - chains and the free list end, and an entry has one predecessor at most (a HEAD, the NEXT of an entry in use or on the free list, or the free-list head register)
      - holds
-   * - every read at stage D, the refill read included, sees the latest write
+   * - an entry is free, on the free list or marked in the home vector, exactly when it holds no exchange
      - holds
-   * - a key is held once and reached from its home entry, a hit sees the state of the frame before it, an open key is always found and a key that is not open never is
+   * - a new exchange is not opened only when every entry holds an exchange
      - holds
-   * - every read-modify-write enters the port at most 5 cycles after its read
+   * - a home entry whose slot holds an exchange of its own hash is the head of its chain
+     - holds
+   * - every read at stage D, the refill read included, sees each field of the latest write to its entry
+     - holds
+   * - a key is held once, a hit sees the state of the frame before it, an open key is always found and a key that is not open never is
+     - holds
+   * - the first write to the entry that a stage D has read enters the port at most 5 cycles after the read
      - holds
    * - the second register equals the head's NEXT when no refill is pending, and the SRAM holds every write once the queue is empty
      - holds
    * - a descriptor's stage D never finds a queued write or a pending refill, and a sweep read never takes a write from the history
      - holds
-   * - a walk never reaches a free entry and ends within the table size, *P* is unchanged at its second read, the queue and the event register never overflow, each descriptor sends one event
+   * - a walk never reaches a free entry and ends within the table size, the sweep reads only LIVE entries of the chain that it walks, a *P* that it reads again still holds an exchange, the queue and the event register never overflow
      - holds
    * - the engine always gets back to idle (Rumur liveness)
      - holds
 
 The covered cases include a frame whose read takes the previous frame's write
 from the history (the back-to-back case), a descriptor read that takes a sweep
-write from the history, a sweep unlink while a descriptor waits at the
-arbiter, a borrowed home entry and its return, two chains sharing a tail, a
-hit after two chain steps, an insert after a chain step, an insert in place
-at the tail of a chain and in a cellar entry, a tail link that enters the
-port 5 cycles after its read, an exchange that is not opened, a time-out, a
-stage D that reads its entry again and the refill read. Descriptors retire in
-service order because one descriptor at a time is in the engine.
+write from the history, a read that takes its fields from two writes, a walk
+that goes on at HEAD past an exchange of another hash in the home entry, a hit
+after two chain steps, an insert after a chain step and into an empty chain, a
+new exchange that heads a chain in its own home entry, a home entry taken by
+another hash, an exchange that ends in a home entry of another hash, unlinks
+at HEAD and at the NEXT of a home entry, an exchange that is not opened, a
+time-out, a sweep operation that starts at a known successor, a sweep walk
+that starts again after a descriptor wrote *P*, a stage D that reads its
+entry again, the refill read and a read-modify-write that enters the port 5
+cycles after its read. Descriptors retire in service order because one
+descriptor at a time is in the engine.
 
-At this timing the queue is empty whenever a descriptor's stage D decides,
-so the bypass takes its data from one of the two history entries or from
-the SRAM. A copy of the model with a cover on each of the three sources
-reaches both history entries and never a queued write (9,622,757 states).
-The RTL makes the same choice one cycle early, in stage R, where the writes
-are still in the queue and the port register (Write-back bypass in
-:doc:`engine`).
+At this timing a descriptor's stage D always finds the queue empty, and a
+sweep read finds neither queued writes nor the history, so the bypass takes
+each field from one of the two history entries or from the SRAM. The RTL
+makes the same choice one cycle early, in stage R, where the writes are still
+in the queue and the port register (Write-back bypass in :doc:`engine`).
+
+The RTL also ends the walk of a chain when *P*, read again, holds no
+exchange. The model checks that this never happens, because a descriptor
+that frees *P* writes it and so starts the walk again at the home entry.
+
+Three measures keep the run below five minutes. Only the frames of key 0
+change the state in their entry, and the other keys meet the same timing. The
+NEXT that the RTL leaves in a home entry whose exchange has ended is cleared
+in the model, which is sound because every step that follows a NEXT checks
+that its entry holds an exchange. The arbiter raises its offer only while the
+engine is idle, because an offer has no effect before, and the key and kind
+of the descriptor are chosen when it is taken.
 
 The model leaves out the LAST_TICK arithmetic, PAIR in the key compare,
 errored descriptors and ABTS (the first writes nothing, the second writes as
@@ -248,11 +280,11 @@ rule as written.
    register, the earlier write leaves the history and the read uses stale
    data. Stage D reads its entry again instead, and no sweep operation
    starts while the event register is full (``STALL_AT_D``).
-4. A tail link queued behind the new entry enters the port 6 cycles after
-   the tail's read, when the next descriptor's first read takes the cycle in
-   between, beyond the 5 cycles of the specification. The link is queued
-   first, and the new entry, written without a read, follows it
-   (``LINK_FIRST``).
+4. A write to the entry that stage D has read, queued behind the other write
+   of its descriptor, enters the port 6 cycles after the read when the next
+   descriptor's first read takes the cycle in between, beyond the 5 cycles of
+   the specification. That write is queued first, and the other write, which
+   needs no read, follows it (``READ_ENTRY_FIRST``).
 5. The wait after an emptying take must also cover a first beat written
    without its second. The second beat of the last descriptor carries
    ``dq_more`` = 0 and reaches the capture bank a cycle before it is written,
@@ -264,26 +296,23 @@ Decisions
 These points are left open by the specification and are fixed in the
 models.
 
-- A new key is written into the tail of its walk when the tail has no key,
-  keeping BORROWED and clearing the vector bit of a home entry. Otherwise a
-  popped cellar entry, or the lowest marked home entry with BORROWED set, is
-  appended at the tail with two writes. Keyless entries inside a chain are
-  left to the sweep, because a write to one of them after the rest of the
-  walk comes 3 cycles later for every further chain step.
+- A new exchange in its own home entry is written with two writes to that
+  entry, HEAD and then the slot and link, as a new exchange elsewhere.
+- A home entry whose exchange ends keeps its NEXT. No step reads it before
+  the next exchange in the entry writes it.
 - A close of a key that is not open, and a frame that opens and closes an
   exchange at once, write nothing to the table. The event of the second needs
   a statistics record that no open exchange uses, such as the entry an insert
   would take, which the model does not check.
-- A free cellar entry is an empty link to the next free entry, the last one
-  has NEXT_VALID 0, and a pushed entry has BORROWED 0.
+- A free cellar entry links to the next free entry, and the last one has
+  NEXT_VALID 0.
 - The refill read takes the port at the edge of the pop.
-- Sweep operations are tried in the order 1 to 5. Operation 1 decides on *P*
-  alone and sets the vector bit of a home entry that it leaves EMPTY,
-  operation 3 leaves the walk on *P*, and operation 4 moves it to the next
-  home entry.
+- Every write of a descriptor drops the successor that the sweep knows, not
+  only a write to the chain that it walks. An operation whose known successor
+  is none moves to the next home entry without a read.
 - A descriptor's first read may take the port at the edge after the last
   stage D of the previous descriptor or sweep operation, also after an insert
-  that appends.
+  or an unlink.
 - The arbiter is held off until the last stage D of a sweep operation, when
   its writes are in the queue.
 - The BA_ACC of an aborted exchange opens and closes an exchange of one
@@ -299,9 +328,10 @@ Counterexamples
 ---------------
 
 Each fault configuration and its first counterexample, written as a
-testbench case. Keys A and B share home entry 0. With four threads the first
-counterexample that a run reports can change between runs, and the table
-gives those seen.
+testbench case. In the pipeline cases, A, B and C (keys 0 to 2) share home
+entry 0, D and E (keys 3 and 4) share home entry 1, and entries 2 and 3 form
+the cellar. With four threads the first counterexample that a run reports
+can change between runs, and the table gives those seen.
 
 .. list-table::
    :header-rows: 1
@@ -330,21 +360,42 @@ gives those seen.
    * - pipeline-no-history
      - ``HISTORY`` 0, ``SWEEP_EN`` 0
      - read misses an earlier write
+   * - pipeline-whole-bypass
+     - ``FIELD_BYPASS`` 0
+     - read misses an earlier write
    * - pipeline-stall-at-d
      - ``STALL_AT_D`` 1
      - read misses an earlier write
-   * - pipeline-sweep-in-walk
-     - ``SWEEP_WAITS`` 0, ``QUEUE_DEPTH`` 4
-     - time-out with the event register full
-   * - pipeline-sweep-in-walk-queue
-     - ``SWEEP_WAITS`` 0
-     - time-out with the event register full
+   * - pipeline-read-entry-second
+     - ``READ_ENTRY_FIRST`` 0
+     - read-modify-write enters the port more than 5 cycles after its read
    * - pipeline-no-arbiter-wait
      - ``ARBITER_WAITS`` 0
-     - read-modify-write enters the port more than 5 cycles after its read
-   * - pipeline-entry-first
-     - ``LINK_FIRST`` 0
-     - read-modify-write enters the port more than 5 cycles after its read
+     - time-out with the event register full
+   * - pipeline-sweep-in-walk
+     - ``SWEEP_WAITS`` 0
+     - time-out with the event register full
+   * - pipeline-sweep-no-restart
+     - ``SWEEP_RESTART`` 0
+     - sweep leaves its chain
+   * - pipeline-keyless-link
+     - ``UNLINK_AT_END`` 0
+     - each chain holds exactly the open exchanges of its hash
+   * - pipeline-head-predecessor
+     - ``SELF_HEAD_PREDECESSOR`` 0
+     - an entry has one predecessor at most
+   * - pipeline-no-head-write
+     - ``HEAD_TO_HOME`` 0
+     - an entry has one predecessor at most
+   * - pipeline-push-without-link
+     - ``PUSH_LINK`` 0
+     - an entry is free exactly when it holds no exchange
+   * - pipeline-self-at-tail
+     - ``SELF_AT_HEAD`` 0
+     - a home entry that holds an exchange of its own hash heads its chain
+   * - pipeline-no-borrow
+     - ``BORROW_HOMES`` 0
+     - exchange untracked while an entry is free
 
 Stale ``dq_more``
   Link 0 carries a two-frame exchange, and both descriptors sit in link 0's
@@ -383,62 +434,93 @@ Short reply
   spread (Arbitration in the interface specification).
 
 Back-to-back frames without the history
-  A frame of A opens A in the EMPTY home entry 0. A second frame of A takes
-  the port at the edge after the first one's stage D, so its read samples
-  entry 0 one cycle before the opening write reaches the SRAM. At stage D
-  that write is in the history. Without the history, A is missed and would
-  be inserted a second time.
+  A frame of A opens A in the free home entry 0 with two writes, HEAD and
+  then the entry. A second frame of A takes the port between the two, so its
+  read samples entry 0 after the HEAD write and before the entry write. At
+  stage D that write is in the history. Without the history, A is missed and
+  would be opened a second time.
+
+Whole-entry bypass
+  A frame of A opens A in home entry 0, and a second frame of A takes the
+  port while both writes are still queued. At its stage D both are in the
+  history, the entry write the newer one. Taken whole, that write brings the
+  slot and NEXT of entry 0 with HEAD_VALID 0. A frame of B read at this point
+  would find the chain empty and write its own entry to HEAD, so that A could
+  no longer be reached.
 
 Stage D waiting for the event register
   A frame of A opens A in home entry 0 and its event fills the event
-  register. A second frame of A takes the port at the next edge and samples
-  entry 0 before the opening write reaches the SRAM. Stage D waits for the
-  register, the write leaves the history, and stage D finds entry 0 EMPTY.
+  register. A second frame of A takes the port while both writes are queued
+  and samples entry 0 before they reach the SRAM. Stage D waits for the
+  register, the writes leave the history, and stage D finds entry 0 free.
   The statistics engine has to be held back to keep the register full, so
   this is a case for a testbench of the engine alone, which must see the
   second frame hit A after its stage D has read entry 0 again.
 
-Tail link behind the new entry
-  A frame of A opens A in home entry 0. A frame of B (home entry 0) walks
-  entry 0 and appends B in entry 2, and a frame of A is taken at the edge
-  after that stage D. With the new entry queued first, A's first read takes
-  the fourth cycle, entry 2 the fifth and the link in entry 0 the sixth
-  after entry 0 was read. Queued first, the link enters the port 5 cycles
-  after the read.
-
-Sweep operation beside a descriptor
-  With ``SWEEP_WAITS`` 0 the sweep reads home entry 0 while a frame that
-  opens A there is in the engine. The frame's event fills the event
-  register, and the sweep then finds A older than ``TIMEOUT`` with no place
-  for the time-out event. The cases below are the ones that the hold-off
-  rules exclude beyond this.
-
-Sweep operation during a chain walk
-  Home entry 0 has no key and links to entry 2 (B), which links to the empty
-  link in entry 3. A close of B reads entry 0, and before it reads entry 2 the
-  sweep starts an operation on *P* = 2 and reads entries 2 and 3. The close
-  writes entry 2 without its key, and the sweep then unlinks entry 3 and
-  writes entry 2 from its own read, with B's key, so B stays in the table
-  after its close. With the two-entry queue, the first error is instead an insert
-  and an unlink decided in consecutive cycles, which need four queue places.
-
-Sweep unlink between chain steps
-  Home entry 0 has no key and links to entry 2 (A), which links to entry 3,
-  the empty link left by B's close. A new frame of B walks entries 0, 2 and
-  3. Between its stage D on entry 2 and its stage D on entry 3, the sweep
-  unlinks entry 3 and pushes it on the free list, so the walk reaches the
-  head of the free list. This trace comes from the pipeline-sweep-in-walk
-  configuration in a copy without the two checks that stop it earlier, where
-  it ends at "chain walk reaches a free entry".
+Read entry written second
+  A frame of A opens A in home entry 0. A frame of B walks entry 0 and
+  appends B in entry 2, and a frame of A is taken at the edge after that
+  stage D. With the new entry queued first, A's first read takes the fourth
+  cycle, entry 2 the fifth and the NEXT of entry 0 the sixth after entry 0
+  was read. Queued first, the NEXT of entry 0 enters the port 5 cycles after
+  the read.
 
 Arbiter not held off
-  Home entry 0 links to entry 2, and the sweep reads both for an operation
-  on *P* = 0. A frame that stops at entry 0 is taken before the operation's
-  last stage D. Its write of entry 0 is held in the queue by the next
-  descriptor's first read and then by the sweep's second read of entry 0,
-  and enters the port 6 cycles after its read. A close of the key in
-  entry 0 at that point would be undone by the sweep's write of entry 0
-  from its own read.
+  A opens in home entry 0. A sweep operation on home entry 0 reads its HEAD,
+  and a second frame of A is taken before the operation's last stage D. The
+  frame fills the event register, and the sweep then finds A older than
+  ``TIMEOUT`` with no place for the time-out event.
+
+Sweep operation beside a descriptor
+  A frame of A is taken, and a sweep operation on home entry 0 starts at the
+  next edge. The frame opens A in home entry 0 and fills the event register,
+  and the sweep, which takes HEAD and then entry 0 through the bypass, finds
+  A older than ``TIMEOUT`` with no place for the time-out event.
+
+Sweep walk without the restart
+  D opens in home entry 1, E is appended in entry 2 and D closes, so HEAD of
+  home entry 1 points at entry 2. The sweep visits entry 2 and keeps it as
+  *P*. E closes, entry 2 returns to the free list, and B and C open behind A
+  in entries 2 and 3. Without the restart, the next operation reads entry 2
+  again, finds B there and goes on to C in the chain of home entry 0, so the
+  walk of home entry 1 leaves its chain. The RTL's check on a *P* without an
+  exchange catches only a *P* that is still free.
+
+Ended exchange left in its chain
+  A opens in home entry 0 and closes. Without the unlink, HEAD still points
+  at entry 0, which holds no exchange and is not free either.
+
+HEAD taken as the predecessor
+  A opens in home entry 0 and B is appended in entry 2. A close of B walks
+  entries 0 and 2, and with HEAD taken as B's predecessor instead of the NEXT
+  of entry 0, the unlink clears HEAD. Entry 2 goes on the free list while
+  the NEXT of entry 0 still points at it, and A can no longer be reached from
+  HEAD.
+
+New exchange in its own home entry without HEAD
+  A opens in home entry 0, B is appended in entry 2 and A closes, so HEAD
+  points at entry 2. A opens again in its home entry with entry 2 as its
+  NEXT, but HEAD is not written. The first probe still finds A, but the
+  sweep starts at HEAD and never visits A, and a close of B unlinks B at
+  HEAD and leaves the NEXT of entry 0 pointing at a free entry.
+
+Push without the link
+  A opens in home entry 0 and B is appended in entry 2, the head of the free
+  list, which leaves entry 3 on the list. When B closes, entry 2 is cleared
+  without a new NEXT and pushed, so the free list ends at entry 2 and
+  entry 3 is lost.
+
+New exchange in its own home entry at the tail
+  A opens in home entry 0, B is appended in entry 2 and A closes, so HEAD
+  points at entry 2. A opens again in its free home entry and is appended
+  behind B. The first probe then hits A in entry 0, and a close of A would
+  unlink it at HEAD, which points at B.
+
+No home entry of another hash
+  A, B and C open in home entry 0 and entries 2 and 3, and A closes. D opens
+  in home entry 1, and E finds home entry 1 taken and the free list empty.
+  Without a home entry of another hash, E is not opened although home
+  entry 0 is free.
 
 The passing configurations also give these testbench cases: the same
 SEQ_ID sent from both directions, a sender reusing its SEQ_ID after

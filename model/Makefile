@@ -13,11 +13,18 @@ FAULTS := \
   exchange-one-slot:exchange:TOP_SLOTS=1 \
   exchange-short-reply:exchange:GAP=1 \
   pipeline-no-history:pipeline:HISTORY=0,SWEEP_EN=0 \
-  pipeline-sweep-in-walk:pipeline:SWEEP_WAITS=0,QUEUE_DEPTH=4 \
-  pipeline-sweep-in-walk-queue:pipeline:SWEEP_WAITS=0 \
-  pipeline-no-arbiter-wait:pipeline:ARBITER_WAITS=0 \
+  pipeline-whole-bypass:pipeline:FIELD_BYPASS=0 \
   pipeline-stall-at-d:pipeline:STALL_AT_D=1 \
-  pipeline-entry-first:pipeline:LINK_FIRST=0
+  pipeline-read-entry-second:pipeline:READ_ENTRY_FIRST=0 \
+  pipeline-no-arbiter-wait:pipeline:ARBITER_WAITS=0 \
+  pipeline-sweep-in-walk:pipeline:SWEEP_WAITS=0 \
+  pipeline-sweep-no-restart:pipeline:SWEEP_RESTART=0 \
+  pipeline-keyless-link:pipeline:UNLINK_AT_END=0 \
+  pipeline-head-predecessor:pipeline:SELF_HEAD_PREDECESSOR=0 \
+  pipeline-no-head-write:pipeline:HEAD_TO_HOME=0 \
+  pipeline-push-without-link:pipeline:PUSH_LINK=0 \
+  pipeline-self-at-tail:pipeline:SELF_AT_HEAD=0 \
+  pipeline-no-borrow:pipeline:BORROW_HOMES=0
 
 .PHONY: model faults clean
 .SECONDARY:

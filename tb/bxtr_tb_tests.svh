@@ -763,8 +763,8 @@
     int entries_seen [int];
     bit [31:0] data;
     wait_init_done();
-    // with the sweep held off, every borrowed home entry comes from the vector that the
-    // table sweep after rst_n set
+    // with the sweep held off, every home entry taken for another hash comes from the vector
+    // that the table sweep after rst_n set
     reg_write(REG_CTRL, 0);
     for (int i = 0; i < 512; i++) begin
       x = new_exchange(i % 2, (i / 2) % 2);
