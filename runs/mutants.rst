@@ -2,7 +2,19 @@ mutants: the survivors of the top's draw
 ========================================
 
 Sign-off's mutants check draws 30 mutants over the top's RTL and 20 more in
-its control logic. On the RTL of commit ``24c77fb`` with the bench of
+its control logic. On the RTL of ``60cc66b`` (the new word FIFO, CRC and
+table) with its bench, the benches catch 27 of 30, with 2 replaced as
+proved equivalent, and 19 of 20 in control logic. The survivors are the
+word FIFO's entry-15 clock gate, ``free_mark[248]`` and the bridge's
+synchronizer stage, as below, and one new control mutant in the walk
+(``probe_home`` stuck at 0 where the walk keeps the home entry's view). That
+one is answered by a case in the basic run since ``77cdf7c``: a new exchange
+whose walk passes two keys of its chain must take its free home entry, and
+under that mutation made by hand it takes entry 257 and the run fails. The
+read-alive synchronizer mutant below no longer exists, since that
+synchronizer has no reset now.
+
+On the RTL of commit ``24c77fb`` with the bench of
 ``b0d09d5`` (the stopped-clock reset case taken out for this run, since a
 failing run stops the check), the benches catch 27 of 30, with 2 replaced
 as proved equivalent, and 19 of 20 in control logic, above both bars
@@ -65,17 +77,16 @@ when a proof is not proved or a negative case passes.
    * - Case
      - Method
      - Result
-   * - clock gate of entry 15 inverted (``bxtr_word_fifo``)
-     - k-induction to depth 4 (smtbmc, z3), 13 lemmas on the pointers and
-       synchronizers and 5 tying the two copies together
+   * - lemmas of the word FIFO alone (``bxtr_word_fifo``)
+     - k-induction to depth 4 (smtbmc, z3), 12 lemmas on the pointers, the
+       three-stage synchronizers and the alive flags
+     - proved
+   * - clock gate of entry 15 inverted
+     - k-induction to depth 4 (smtbmc, z3), the 12 lemmas assumed and 5
+       lemmas tying the two copies together, among them that a differing
+       entry 15 is not read before it is written again
      - proved
    * - enable of entry 0's gate inverted (negative)
-     - PDR (abc)
-     - fails
-   * - ``u_read_alive_sync.stage1`` with its asynchronous reset removed
-     - k-induction to depth 4 (smtbmc, z3)
-     - proved
-   * - ``u_read_alive_sync.stage1`` stuck at 1 (negative)
      - PDR (abc)
      - fails
    * - ``free_mark[248]`` stuck at 1 after ``opt_reduce -fine``
@@ -99,12 +110,19 @@ The word FIFO harness assumes what the design guarantees at the top:
 first, and at least one ``clk_port`` edge in each ``rx_wclk`` cycle while
 the port reset is released (``rx_wclk`` at 53.125 MHz stays below the 60
 MHz of ``clk_port``, and the divider runs whenever that reset is released).
+The entries have no reset, so both copies start with the same arbitrary
+entries while ``rst_n`` is low. The clock gate proof counts only with the
+lemmas proved, since it assumes them. A bounded search found that the
+entry-15 difference can outlive an rx reset (the reset lands while entry 15
+waits for its write, so only the mutant writes it), and the pair lemma
+covers that case: the read side clears without reading it.
 ``clk_port`` is otherwise a free input in place of the divider. The home
 vector harness assumes ``rst_n`` low first and never a set and a clear in
 one cycle (the module's own assertion). The bench's collide run on the RTL
-mutant was run by hand, outside the mutants check, with the design's
-assertions taken out as the mutants check reads the RTL (with them the
-design's own ``a_open_range`` assertion fires first).
+mutant was run by hand on the table before ``4b2b9fe``, outside the mutants
+check, with the design's assertions taken out as the mutants check reads the
+RTL (with them the design's own ``a_open_range`` assertion fires first); the
+simulation of ``bxtr_ctx`` still differs on the new table.
 
 The mutants check of the top's sign-off on ``1c8ff17`` (top-signoff-18)
 passed with these four survivors; CI runs it on every landing.

@@ -88,10 +88,9 @@ witness() {
   fi
 }
 
+task word_fifo lemmas proof
 task word_fifo clock_gate proof
 task word_fifo clock_gate_enable negative
-task word_fifo read_alive_reset proof
-task word_fifo read_alive_stuck negative
 task ctx_home group_any differs
 task ctx_home group_any_nonempty proof
 task ctx_home group_any_low negative
