@@ -1025,6 +1025,25 @@ the run did not reach. The record of each run follows the table.
      - -
      - -
 
+   * - link-fix-1
+     - bxtr_link
+     - the partition at ``e9f2515`` (Fibre Channel CRC, word FIFO resets, the shift margin between its clocks) through its repair round and views; sign-off's physical checks alone, all passing but one capacitance pin (``fanout4702``, a buf_1 of the round's ``repair_design``, 322.6 fF against 300)
+     - +0.957 (sign-off)
+     - 0
+     - +0.045 (sign-off); shift session -0.129 on 58 endpoints before its repair, +0.051 after
+     - 0
+     - 0 (sign-off's DRC)
+     - 427,950
+   * - release run at ``77cdf7c`` (link-signoff-19, top-signoff-20)
+     - both
+     - one clean clone; the partition's flow and views by ``make -k signoff``, then its sign-off with ``--record`` beside ``make top-final``, the top's sign-off with ``--record`` and the own checks; link-signoff-19 SIGNOFF PASS (28 checks); the top misses setup from its tree on (runs/fixes.rst)
+     - partition +0.961 (sign-off); top -1.806 on the routed base and -1.32 after the first round (sign-off's extraction)
+     - top -152.7 on the base, -81.8 after the first round
+     - partition +0.051; top +0.052 (the round's fast-corner sessions)
+     - 15 overflowed gcells at the top's global route
+     - partition 0 (sign-off's DRC); top 0 (router)
+     - partition 428,273
+
 .. toctree::
 
    link-place-1
@@ -1040,3 +1059,4 @@ the run did not reach. The record of each run follows the table.
    top-area
    closure
    mutants
+   fixes

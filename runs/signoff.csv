@@ -1,18 +1,18 @@
 name,figure,value
-bxtr_link,bench_retire_cycles,6.689
-bxtr_link,cell_area_um2,420828
+bxtr_link,bench_retire_cycles,6.55
+bxtr_link,cell_area_um2,428273
 bxtr_link,core_area_um2,991566
 bxtr_link,die_area_um2,1.02724e+06
-bxtr_link,excepted_endpoints,116
-bxtr_link,exceptions,12
-bxtr_link,hold_slack_ns,0.054138
+bxtr_link,excepted_endpoints,100
+bxtr_link,exceptions,8
+bxtr_link,hold_slack_ns,0.050554
 bxtr_link,max_delays_ns,16.666
 bxtr_link,period_ns,16.666
-bxtr_link,power_mw,5.15789
-bxtr_link,setup_slack_ns,0.889601
-bxtr_link,synth_cells,14119
-bxtr_link,timed_endpoints,23670
-bxtr_link,wire_length_um,1.81339e+06
+bxtr_link,power_mw,5.2936
+bxtr_link,setup_slack_ns,0.960675
+bxtr_link,synth_cells,14307
+bxtr_link,timed_endpoints,22510
+bxtr_link,wire_length_um,1.9063e+06
 bxtr_top,bench_retire_cycles,6.689
 bxtr_top,cell_area_um2,686787
 bxtr_top,core_area_um2,6.75137e+06

@@ -1,0 +1,198 @@
+fixes: frame CRC, table capacity, word FIFO resets and shift skew
+=================================================================
+
+Four faults were found against the requirements, the Fibre Channel
+standard and the specification after release 1.0. Each was mended at its
+cause, and the bench case or check named below fails before the mend and
+passes after it. All four went into one layout, the release run at
+``77cdf7c``.
+
+Frame CRC
+---------
+
+The checker fed each word from ``data[31]`` down to ``data[0]`` without
+reflection, while FC-FS uses the IEEE 802.3 CRC-32 over the bytes in
+transmission order, each byte least significant bit first. A frame with
+the standard's CRC was a CRC error, so no exchange of a real link was ever
+tracked. ``bxtr_crc32`` now takes the bits in wire order (``data[24]`` to
+``data[31]`` first); polynomial, seed and residue are unchanged. The
+bench's reference CRC is written in the reflected form, apart from the
+RTL's, and the basic run starts with the specification's worked example
+(CRC word ``0x07F0E36D``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench (``signoff run --only design,bench``)
+     - RTL before
+     - RTL after
+   * - worked example on link 0
+     - CRC_ERRORS 1, LINK_EVENT.CRC, no exchange opened
+     - good frame, exchange 040506/010203/1234 opened, record with three
+       sequences
+   * - the twelve runs, frames with the standard CRC
+     - 0 of 12 pass
+     - 12 of 12 pass
+
+Table capacity
+--------------
+
+An ended exchange stayed in its chain as a keyless link until a sweep
+operation unlinked it, and sweep operations ran only between descriptors.
+The table now keeps each hash's chain head in its home entry apart from the
+home entry's own slot, and an ended exchange is unlinked and freed at once
+(doc/engine.rst, Table entries and Free entries; doc/design_review.rst,
+A3). The capacity cases run in the bench's collide run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Engine before (UNTRACKED / OPENED / OPEN)
+     - Engine after
+   * - 300 open, 800 closing and opening pairs at line rate, SWEEP_EN 1
+     - 349 / 971 / 213
+     - 0 / 1,100 / 300
+   * - the same on 64 home entries, 400 pairs, SWEEP_EN 0
+     - 188 / 512 / 112
+     - 0 / 700 / 300
+   * - the same with four-frame exchanges
+     - 588 / 899 / 130
+     - 0 / 1,100 / 300
+   * - full table, one exchange closed, another hash 12 to 400 words later
+     - untracked in 5 of 6
+     - opened in 6 of 6
+
+The workload's mean retire time is 6.55 ``clk_core`` cycles a descriptor
+on the new table, against 6.689 on the old one with the same bench.
+
+The mutants check on the new RTL (bench of ``60cc66b``) caught 27 of 30
+(2 proved equivalent) and 19 of 20 in control logic. One survivor was new:
+``probe_home`` stuck at 0 where the walk keeps the home entry's view, under
+which a new exchange after chain steps never takes its free home entry.
+The basic run now has a case for it, which fails under that mutation made
+by hand (entry 257 instead of 0xA5) and passes on the design.
+
+Word FIFO resets
+----------------
+
+``rx_rst_n`` reset the ``clk_port`` synchronizer of the write side's alive
+flag, so the flag fell at no relation to ``clk_port`` and reached the D
+inputs of the read side's registers, and the entries, also cleared by
+``rx_rst_n``, fed ``word_data`` under a read. Each side now sees the other's
+reset only as a synchronized level, the Gray pointers cross through three
+stages so that the fallen alive flag arrives first, and the entries have no
+reset. This cannot be shown in a two-state simulation. The partition's
+crossing entries were rewritten for the new structure, and its crossings
+check passes (5 of 5) on link-fix-1 and on the release run.
+
+Shift skew of the partitions
+----------------------------
+
+The partition's shift constraints created both clocks at its pins with one
+waveform, so the word FIFO's crossings were repaired to 0.05 ns while the
+top may bring the two pins 0.2 ns apart. The partition now adds 0.2 ns of
+hold uncertainty between them, and flat timing judges the ``rx_wclk`` and
+``clk_port`` paths inside the partitions in shift at both corners.
+
+link-fix-1
+----------
+
+The partition at ``e9f2515`` (new CRC and word FIFO, the shift margin),
+flow and repair round, then sign-off's physical checks alone (``--only``,
+the bench then still on the old CRC). The shift hold session read the new
+margin on the crossings:
+
+::
+
+   worst slack min -0.129
+   [INFO RSZ-0046] Found 58 endpoints with hold violations.
+   ...
+   worst slack min 0.051
+
+Every physical check passed but one capacitance pin:
+
+::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout4702/X 322.6 fF (at most 300)
+
+``fanout4702`` is a buf_1 that the round's ``repair_design`` added for
+fanout; once routed, with three antenna diodes on its net, it drove more
+than its limit. The round's new buffers now take buf_4, as at the top
+(``ECO_NEW_BUFFER``), and the release run's partition passes the
+electrical check.
+
+Release run at ``77cdf7c``
+--------------------------
+
+One clean clone of ``77cdf7c`` with an empty build folder, 6 threads for
+the top's flow and 8 for the partition's. ``make -k signoff`` built the
+partition's flow and views; the partition's sign-off and the top's flow
+then ran side by side, the sign-offs with ``--record``, since the new
+design moves the record's figures (bench retire cycles, power, wire,
+exceptions).
+
+The partition (link-signoff-19): SIGNOFF PASS, 28 checks and the record
+renewed; setup +0.961 ns and hold +0.051 ns, the shift mode's hold with
+the new 0.2 ns between its clocks included, no slew or capacitance pin
+over a limit, IR drop 0.042%, power 5.29 mW, coverage 100% of lines and
+branches, every drawn mutant caught (30 of 30, 20 of 20).
+
+The top missed setup from the tree on. Each stage's repair ended short,
+on the same paths, in the flow's own view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-area-3 (the flow before, old table)
+     - release run at ``77cdf7c``
+   * - tree, after its repair
+     - -0.229 ns
+     - -1.107 ns on 50 endpoints (``u_ctx.u_home.update_valid``)
+   * - global route, after its repair
+     - -0.214 ns
+     - -1.462 ns, total -91.9 ns (15 overflowed gcells)
+   * - routed base on sign-off's extraction
+     - -0.243 ns (release 1.0's base)
+     - -1.806 ns, total -152.7 ns
+   * - first repair round, setup repair
+     - met after the second round
+     - -1.700 ns, 134 endpoints left
+   * - first round's result on sign-off's extraction
+     - -0.160 ns on 27 endpoints (top-signoff-18)
+     - -1.32 ns on 121 endpoints, total -81.8 ns
+
+On the routed base with sign-off's extraction the violating endpoints are
+stage D's decision and what it loads: the write-back queue's slots (94),
+the arbiter's descriptor register (58), the event register's lost count
+(15), the free list's head, the port register, and the home vector's
+update and search (``update_addr``, ``free_lowest``), plus 38 inputs of
+partitions 2 and 3 (``cfg_wdata``, ``cfg_addr``, ``scan_in``). The worst
+path starts at C0's read register, passes the key compare (25 cells, of
+which a ``nand4_1`` on a long net takes 1.27 ns), the hit and the new
+choice among the write fields, and ends at the home vector's update
+register 1.8 ns late:
+
+::
+
+   Startpoint: u_ctx.u_queue.read_c0[28]$_DFF_PN0_
+   Endpoint: u_ctx.u_home.update_addr[2]$_DFF_PN0_
+        1    0.083    1.269    5.868 v _18594_/Y (sg13g2_nand4_1)
+        ...
+                      0.057   11.390 v u_ctx.u_home.update_addr[2]$_DFF_PN0_/D
+                              -1.806   slack (VIOLATED)
+
+The new table puts more logic after the hit: the first and second write
+of a descriptor are each chosen among five field sets (the hit's update,
+the freed entry, a link, a HEAD, a new entry) by the hit, the end of the
+exchange and the place of a new one, and the walk's next address compares
+HEAD with the home entry. The partitions' inputs carry the hold delay cells
+that the global route's two-corner repair put in, which then cost setup:
+that repair read -2.1 ns of hold on ``u_link3/cfg_wdata``, where the
+tree's database, with placement estimates, reads +0.92 ns at fast alone
+and +0.47 ns with both corners defined. The first round brought these
+inputs to -0.06 ns.
+
+The second round and the top's sign-off were still running when this
+record was written; their figures are not claimed here.

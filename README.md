@@ -11,28 +11,109 @@ every exchange that ends. It is built in IHP SG13G2 at 120 MHz with
 OpenROAD-flow-scripts: four hardened `bxtr_link` partitions and the top
 `bxtr_top`, 14 SRAMs in all.
 
-**Release 1.0 is commit `cee56ab`.** Both levels end SIGNOFF PASS in one
-`make -k signoff` from a clean checkout with an empty build folder at that
-commit, and `signoff run --release` passes on both. Two of the project's
-own checks still miss targets (the clock report's skews and the top's
-starting utilization, listed below with their figures); the release is
-made on these layouts with those misses open.
+**Release 1.0 is commit `cee56ab`**, signed off at both levels (below).
+**The head is not signed off.** It mends four faults found after the
+release, in the frame CRC, the context table's capacity under turnover,
+the word FIFO's reset crossings and the partitions' shift-mode pin skew,
+and states seven behaviours at the ports exactly. Its release run at
+`77cdf7c` signs off the partition; the top misses setup, -1.32 ns on
+sign-off's extraction after its first repair round. Release 1.0 stays the
+signed-off design.
 
-![Top bxtr_top after its second repair round (the head's layout, top-area-3)](runs/bxtr_top_routed.png)
+![Top bxtr_top, routed base of the release run at 77cdf7c](runs/bxtr_top_routed.png)
 
-The picture is the head's final top (top-area-3 after its second repair
-round, `repair2`, in the clone of `1c8ff17`; the flow's own layout
-picture, reduced as `make picture` does): the four partitions in the
-south row, and above them the strip with the context table's two SRAMs
-stacked at the west of the middle, the statistics SRAMs at the ends, and
-the export port in the channel between partitions 1 and 2.
+The picture is the head's routed top before its repair rounds (the
+release run at `77cdf7c`, flow variant `base`; the flow's own layout
+picture, reduced as `make picture` does): the four partitions in the south row,
+and above them the strip with the context table's two SRAMs stacked at
+the west of the middle, the statistics SRAMs at the ends, and the export
+port in the channel between partitions 1 and 2.
 `runs/top_congestion_route14.png` shows where the global route of this
 flow overflows before repair, by net group, and `runs/bxtr_link_routed.png`
-the head's routed partition (link-signoff-18).
+a routed partition (link-signoff-18).
 
 ## Status
 
-Both levels are signed off. One `make -k signoff` from a clean checkout
+### At the head
+
+What changed since release 1.0, each at a cause that a bench case, a
+check or a run showed (runs/fixes.rst, doc/design_review.rst A3):
+
+- The frame CRC is Fibre Channel's: the IEEE 802.3 CRC-32 over the bytes
+  in transmission order, each byte least significant bit first. The
+  checker took each word from `data[31]` down without reflection, so every
+  frame of a real link was a CRC error and no exchange was ever tracked.
+  The basic run starts with the specification's worked example (CRC word
+  `0x07F0E36D`); with the old checker it and every bench run fail.
+- The context table keeps each hash's chain head in its home entry apart
+  from the home entry's own slot, and an exchange that closes, aborts or
+  times out leaves its chain and is freed at once. Before, it stayed in
+  its chain as a keyless link until the sweep removed it: with 300
+  exchanges kept open at line rate 349 of 1,100 new exchanges went
+  untracked, and with `SWEEP_EN` 0 the lost entries never came back. A
+  new exchange is now untracked only with all 512 entries in use; the
+  collide run's capacity cases read UNTRACKED 0 throughout. Each table
+  write carries only its fields under the SRAMs' bit masks, and the sweep
+  only retires timed-out exchanges.
+- The word FIFO: each side sees the other's reset only as the level of a
+  synchronizer clocked and reset on its own side, the Gray pointers cross
+  through three stages so that the fallen alive flag arrives before a
+  reset's jump of a pointer, and the entries have no reset. `rx_rst_n`
+  used to reach `clk_port` registers' inputs asynchronously.
+- The partitions keep 0.2 ns more hold margin between `rx_wclk` and
+  `clk_port` in shift (the specification's pin budget), and flat timing
+  judges those paths inside the partitions in shift at both corners.
+- The interface specification states the configuration port's edge, data
+  words outside frames, the timestamp origin, the first divided clock
+  edge, the time-out's errored frames, the records buffered in `STATUS`
+  and writes to read-only registers exactly.
+- The partition's repair round makes its new buffers buf_4, as the top's
+  does (link-fix-1: a buf_1 at 322.6 fF against 300 once its net had
+  antenna diodes).
+
+The release run at `77cdf7c`, in one clean clone with an empty build
+folder: `make -k signoff JOBS=8` built the partition and its views; its
+sign-off and the top's flow (`make top-final`) then ran side by side,
+each sign-off with `--record` (the design moved the record's figures),
+and `make -k -o signoff-link-run -o signoff-top-run own-checks
+signoff-link signoff-top` ran the own checks. Later commits change only
+documents, run records, the Murphi model, the mutant proofs, a bench
+comment and `runs/signoff.csv` (the renewed record).
+
+- The partition (link-signoff-19): SIGNOFF PASS, 28 checks; setup +0.961
+  ns, hold +0.051 ns in both modes (the shift mode with the new margin),
+  no slew or capacitance pin over a limit, IR drop 0.042%, power 5.29 mW,
+  100% of lines and branches, every drawn mutant caught.
+- The top: the routed base read -1.806 ns of setup on 286 endpoints on
+  sign-off's extraction (total -152.7 ns), and the first repair round's
+  result -1.32 ns on 121 endpoints (total -81.8 ns, by a timing session
+  on sign-off's extraction of that result); its hold sessions ended at
+  +0.052 ns at fast in both modes. The second round and the top's
+  sign-off (top-signoff-20) were still running when this was written, so
+  none of its figures is claimed here.
+- Own checks: not yet run on these layouts.
+
+Why the top misses: the new table puts more logic after the hit in the
+context engine's one-cycle decision (each of a descriptor's two writes is
+chosen among five field sets by the hit, the end of the exchange and the
+place of a new one). Those paths end at the write-back queue, the free
+list, the port register and the home vector, which placement spreads
+apart, and the arbiter's descriptor register misses with them. The tree's repair ended at -1.107 ns (-0.229 ns
+before the change), the global route's at -1.462 ns, and the routed base
+read -1.806 ns on sign-off's extraction; the first round's setup repair
+stopped at -1.700 ns. Inputs of partitions 2 and 3 also carry hold delay
+cells that the global route's two-corner hold repair put in, which cost
+setup. The next step is stage D's write selection restructured so that
+the hit selects among precomputed writes at the last level, and the home
+vector's update taken a cycle later: the next descriptor's decision reads
+the vector's search one cycle after the update lands, so one more
+register stage looks possible, to be checked in the pipeline model
+(runs/fixes.rst).
+
+### Release 1.0
+
+
+Release 1.0 is signed off at both levels. One `make -k signoff` from a clean checkout
 with an empty build folder was run at `cee56ab` (23:55 to 03:04 for both
 sign-offs, the own checks to 03:15, then `make handoff` to 04:39):
 
@@ -77,18 +158,14 @@ sign-offs:
   are the channels (39.84 um) and the hold buffers (5.01% of the top's
   cell area, 2,116).
 
-### At the head
+### Between release 1.0 and the fixes
 
-The head differs from release 1.0 in the partition's outline, the
-forwarded clock's delay cell and a second repair round at the top, and
-has had no release run. Its layouts come from one `make -k signoff
-JOBS=8` in a clean clone of `1c8ff17` with an empty build folder (the
-partition, its sign-off, and the top through its first repair round).
-The second round (`repair2`) was then run in that clone with the
-commands that `flow/top.mk` holds since `4692aea`, and both sign-offs
-and the own checks ran again there at `9ec643e`, once the record had
-been renewed from those layouts. A clean `make -k signoff` at the head
-runs the same commands, but has not been run.
+The partition's outline, the forwarded clock's delay cell and a second
+repair round at the top came after the release. Their layouts come from
+one `make -k signoff JOBS=8` in a clean clone of `1c8ff17` with an empty
+build folder, the second round (`repair2`) run in that clone with the
+commands that `flow/top.mk` holds since `4692aea`, and both sign-offs and
+the own checks run again there at `9ec643e`.
 
 - The partition core is seven rows shorter, 313 rows on a die of 857.28
   x 1,198.26 um (runs/top-area.rst, top-area-3), since it started 0.48
@@ -244,29 +321,38 @@ The figures of this table come from the release run at `cee56ab`
 ## What works and what does not
 
 - The bench runs twelve scenarios on Verilator, all passing: basic traffic
-  and registers, review cases, export drop, 512 colliding exchanges,
-  time-out, the sustained workload, three backlog draws, two random seeds,
-  and reset (with the reset sweep and a reset with rx_wclk stopped). CI runs
-  it with its coverage and mutants. The partition's sign-off reads 100% of
-  lines and branches and every drawn mutant caught.
-- Four mutants of the top's draw survive (runs/mutants.rst). Three are
-  proved equivalent by `tests/equiv/run.sh` (in CI), each with a negative
-  case that fails: an inverted clock gate of a word FIFO entry and a word
-  FIFO synchronizer stage without reset (k-induction), and a stuck bit of
-  the free-home-entry vector as the mutants check builds it (PDR). The
-  fourth, a synchronizer stage without reset in the bridge, changes only a
+  and registers (starting with the specification's worked CRC example),
+  review cases, export drop, 512 colliding exchanges followed by the
+  table's capacity cases (800 closing and opening pairs at line rate with
+  300 open, with SWEEP_EN 1 and 0, and a full table freeing one entry for
+  another hash), time-out, the sustained workload, three backlog draws, two
+  random seeds, and reset (with the reset sweep and a reset with rx_wclk
+  stopped). CI runs it with its coverage and mutants. The partition's
+  sign-off reads 100% of lines and branches and every drawn mutant caught.
+- On the head's RTL four mutants of the top's draw survived
+  (runs/mutants.rst, at `60cc66b`). Two are proved equivalent by
+  `tests/equiv/run.sh` (in CI), each with a negative case that fails: an
+  inverted clock gate of a word FIFO entry (k-induction, on the new
+  three-stage synchronizers) and a stuck bit of the free-home-entry
+  vector as the mutants check builds it (PDR). A stuck condition in the
+  walk, under which a new exchange after chain steps never takes its free
+  home entry, is caught by a basic-run case since `77cdf7c`. The fourth, a
+  synchronizer stage without reset in the bridge, changes only a
   wait-state count that the specification leaves free; it is listed, not
   answered by a test.
-- Both Murphi models pass (`make model`), and each removed safeguard gives
-  its counterexample (`make -C model faults`), among them the new ones for
-  the handoff (no wait on a half-written descriptor, one slot a link) and
-  the write-back order.
+- Both Murphi models pass (`make model`), the pipeline model on the table
+  with a HEAD in each home entry (7,710,902 states), and each removed
+  safeguard gives its counterexample (`make -C model faults`), among them
+  the handoff's (no wait on a half-written descriptor, one slot a link)
+  and the new table's (an ended exchange left in its chain, a whole-entry
+  bypass, no restart of the sweep's chain, no free home entry for another
+  hash).
 - The review run has directed cases for findings T1, T3 and T4 (keys
   chosen by the descriptor hash, the run failing if a key misses its
   planned home entry). The T3 and T4 cases fail on faulty copies of the
   engine; the T1 fault is hidden at the ports by the write-back bypass, and
   the engine's assertion of the 5-cycle write-back catches it in 11 of the
-  12 runs.
+  12 runs (all measured on the table before the head's change).
 - The stacked table makes a wall across the strip: a net from partition 0
   or the west statistics SRAMs to the arbiter passes over C0 or C1 on
   Metal5, through the engine's band or along the 20 um corridor under C1.
