@@ -93,12 +93,6 @@ reason = "the core reset clears the bridge's view of the core at once, so a tran
 
 [[crossing]]
 scheme = "other"
-from = ["u_clkgen.u_port_reset.stage2", "u_clkgen.u_rx_reset.stage2"]
-to = ["u_link*.rst_n", "u_link*.rx_rst_n"]
-reason = "each partition reset is released in its own clock, and inside the partition reaches the other clock only through the word FIFO's two-stage flags, which the partition's own crossing entries cover"
-
-[[crossing]]
-scheme = "other"
 from = ["scan_in", "u_link*.scan_out", "u_ahb.u_bridge.*"]
 to = ["u_link*.scan_in", "scan_out"]
 reason = "scan data moves only in the shift mode, where every clock is clk_core, and scan_en holds it in the functional mode; the stitching ends the hclk chain on a bridge flop with a reset, which placement chooses (hrdata[8] on top-route-3, the second stage of the core request synchronizer on top-route-4)"
