@@ -104,9 +104,14 @@ nothing. Its event carries the entry that it would have used.
 An exchange that closes, aborts or times out leaves its chain at once: its
 predecessor takes its NEXT_VALID and NEXT, and the entry goes on the free
 list or, for a home entry, gets its vector bit. An entry is therefore free
-exactly when it holds no exchange. A home entry loses its bit at the stage D
-edge at which a new exchange takes it and gets it back at the edge at which
-its exchange ends.
+exactly when it holds no exchange. A home entry loses its bit when a new
+exchange takes it and gets it back when its exchange ends. The decision's
+request is registered at its stage D edge and reaches the vector two edges
+later, and the vector's lowest marked entry is registered, so the change
+shows in the search at the fourth edge after stage D. The next descriptor's
+first stage D starts at that edge at the earliest, since a descriptor is
+taken at the edge after the previous one's stage D and reaches its own stage
+D 3 cycles later.
 
 Pipeline
 --------
@@ -151,9 +156,21 @@ done by the next descriptor's first stage D, so only a full event register
 makes stage D read again.
 
 The event register's fields load at every stage D while the register is
-empty, and only its valid flag follows the decision of stage D, so the
-decision drives a single flop. The fields are read only while the flag is
-set.
+empty, and only its valid flag follows the decision of stage D. The fields
+that the hit decides, the entry and the sequence check's results, are
+loaded as they are after a hit and after a miss, with a copy of the hit
+that chooses between them at the register's output. The fields are read
+only while the flag is set.
+
+The write-back queue's two slots likewise load at every stage D while the
+queue is empty, and only its valid flags follow the decision. Each slot
+keeps its write's address, fields and LINK data after a hit and after a
+miss, and a copy of the hit loaded with them chooses at the slots' output.
+The rest of each write is written by one version only: the first write's
+SLOT comes from a hit and its HEAD from a miss, the second write's SLOT from
+a miss and its HEAD from a hit. The key compare, which ends last in stage D,
+thus drives the valid flags and these copies, the stage A and free-list
+control, and the home vector's request register, but no data.
 
 Write-back bypass
 ~~~~~~~~~~~~~~~~~

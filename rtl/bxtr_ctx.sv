@@ -75,14 +75,22 @@ module bxtr_ctx
   logic        queue_empty;
   logic        push_first;
   logic [8:0]  first_addr;
-  logic [2:0]  first_fields;
+  logic [8:0]  first_addr_hit;
+  logic [8:0]  first_addr_miss;
+  logic [2:0]  first_fields_hit;
+  logic [2:0]  first_fields_miss;
   logic [63:0] first_c0;
   logic [63:0] first_c1;
+  logic [9:0]  first_link_miss;
   logic        push_second;
   logic [8:0]  second_addr;
-  logic [2:0]  second_fields;
+  logic [8:0]  second_addr_hit;
+  logic [8:0]  second_addr_miss;
+  logic [2:0]  second_fields_hit;
+  logic [2:0]  second_fields_miss;
   logic [63:0] second_c0;
   logic [63:0] second_c1;
+  logic [9:0]  second_link_miss;
 
   // stage d
   logic        d_valid;
@@ -100,27 +108,35 @@ module bxtr_ctx
   logic [8:0]  desc_read_addr;
   logic        desc_push_first;
   logic [8:0]  desc_first_addr;
-  logic [2:0]  desc_first_fields;
   logic [63:0] desc_first_c0;
-  logic [63:0] desc_first_c1;
   logic        desc_push_second;
   logic [8:0]  desc_second_addr;
-  logic [2:0]  desc_second_fields;
   logic [63:0] desc_second_c0;
-  logic [63:0] desc_second_c1;
+  logic [8:0]  desc_first_addr_hit;
+  logic [8:0]  desc_first_addr_miss;
+  logic [2:0]  desc_first_fields_hit;
+  logic [2:0]  desc_first_fields_miss;
+  logic [63:0] desc_first_c1_both;
+  logic [9:0]  desc_first_link_miss;
+  logic [8:0]  desc_second_addr_hit;
+  logic [8:0]  desc_second_addr_miss;
+  logic [2:0]  desc_second_fields_hit;
+  logic [2:0]  desc_second_fields_miss;
+  logic [63:0] desc_second_c1_both;
+  logic [9:0]  desc_second_link_miss;
+  logic [8:0]  desc_new_entry;
+  logic [15:0] desc_lost_hit;
+  logic        desc_out_of_order_hit;
+  logic        desc_new_seq_hit;
+  logic        desc_uses_home;
   logic        desc_free_push;
   logic        desc_home_set;
   logic [7:0]  desc_home_set_addr;
   logic        desc_home_clear;
   logic [7:0]  desc_home_clear_addr;
   logic        desc_event;
-  logic [8:0]  desc_entry;
-  logic        desc_first;
   logic [1:0]  desc_end;
-  logic [15:0] desc_lost;
-  logic        desc_out_of_order;
   logic        desc_errored;
-  logic        desc_new_seq;
   logic [63:0] desc_key;
   logic        desc_pair;
   logic [9:0]  desc_length;
@@ -172,9 +188,16 @@ module bxtr_ctx
   logic [7:0]  home_set_addr;
   logic        home_any;
   logic [7:0]  home_lowest;
+  logic        home_settled;
 
   logic        event_load;
   logic        event_fill;
+  logic        evt_hit;
+  logic [8:0]  evt_entry_hit;
+  logic [8:0]  evt_entry_miss;
+  logic [15:0] evt_lost_hit;
+  logic        evt_ooo_hit;
+  logic        evt_new_seq_hit;
 
   // Both clears end once after reset. The statistics flag comes from the far end of the
   // strip, so the engine starts a cycle later from a register of its own.
@@ -248,15 +271,26 @@ module bxtr_ctx
   end
 
   assign push_first    = desc_push_first | sweep_push_first;
-  assign first_addr    = sweep_active ? sweep_first_addr : desc_first_addr;
-  assign first_fields  = sweep_active ? sweep_first_fields : desc_first_fields;
-  assign first_c0      = sweep_active ? sweep_first_c0 : desc_first_c0;
-  assign first_c1      = sweep_active ? sweep_first_c1 : desc_first_c1;
+  // A sweep operation's write is the same after a hit and after a miss.
+  assign first_addr        = sweep_active ? sweep_first_addr : desc_first_addr;
+  assign first_addr_hit    = sweep_active ? sweep_first_addr : desc_first_addr_hit;
+  assign first_addr_miss   = sweep_active ? sweep_first_addr : desc_first_addr_miss;
+  assign first_fields_hit  = sweep_active ? sweep_first_fields : desc_first_fields_hit;
+  assign first_fields_miss = sweep_active ? sweep_first_fields : desc_first_fields_miss;
+  assign first_c0          = sweep_active ? sweep_first_c0 : desc_first_c0;
+  assign first_c1          = sweep_active ? sweep_first_c1 : desc_first_c1_both;
+  assign first_link_miss   = sweep_active ? {sweep_first_c1[C1_NEXT_VALID], sweep_first_c1[C1_NEXT_HI:C1_NEXT_LO]}
+                                          : desc_first_link_miss;
   assign push_second   = desc_push_second | sweep_push_second;
-  assign second_addr   = sweep_active ? sweep_second_addr : desc_second_addr;
-  assign second_fields = sweep_active ? sweep_second_fields : desc_second_fields;
-  assign second_c0     = sweep_active ? sweep_second_c0 : desc_second_c0;
-  assign second_c1     = sweep_active ? sweep_second_c1 : desc_second_c1;
+  assign second_addr        = sweep_active ? sweep_second_addr : desc_second_addr;
+  assign second_addr_hit    = sweep_active ? sweep_second_addr : desc_second_addr_hit;
+  assign second_addr_miss   = sweep_active ? sweep_second_addr : desc_second_addr_miss;
+  assign second_fields_hit  = sweep_active ? sweep_second_fields : desc_second_fields_hit;
+  assign second_fields_miss = sweep_active ? sweep_second_fields : desc_second_fields_miss;
+  assign second_c0          = sweep_active ? sweep_second_c0 : desc_second_c0;
+  assign second_c1          = sweep_active ? sweep_second_c1 : desc_second_c1_both;
+  assign second_link_miss   = sweep_active ? {sweep_second_c1[C1_NEXT_VALID], sweep_second_c1[C1_NEXT_HI:C1_NEXT_LO]}
+                                           : desc_second_link_miss;
 
   bxtr_ctx_queue u_queue (
     .clk          (clk),
@@ -270,15 +304,21 @@ module bxtr_ctx
     .probe_key    (desc_key),
     .probe_pair   (desc_pair),
     .push_first    (push_first),
-    .first_addr    (first_addr),
-    .first_fields  (first_fields),
-    .first_c0      (first_c0),
-    .first_c1      (first_c1),
+    .first_addr_hit     (first_addr_hit),
+    .first_addr_miss    (first_addr_miss),
+    .first_fields_hit   (first_fields_hit),
+    .first_fields_miss  (first_fields_miss),
+    .first_c0           (first_c0),
+    .first_c1           (first_c1),
+    .first_link_miss    (first_link_miss),
     .push_second   (push_second),
-    .second_addr   (second_addr),
-    .second_fields (second_fields),
-    .second_c0     (second_c0),
-    .second_c1     (second_c1),
+    .second_addr_hit    (second_addr_hit),
+    .second_addr_miss   (second_addr_miss),
+    .second_fields_hit  (second_fields_hit),
+    .second_fields_miss (second_fields_miss),
+    .second_c0          (second_c0),
+    .second_c1          (second_c1),
+    .second_link_miss   (second_link_miss),
     .queue_empty   (queue_empty),
     .port_enable   (port_enable),
     .port_write    (port_write),
@@ -324,14 +364,22 @@ module bxtr_ctx
     .read_addr          (desc_read_addr),
     .push_first         (desc_push_first),
     .first_addr         (desc_first_addr),
-    .first_fields       (desc_first_fields),
     .first_c0           (desc_first_c0),
-    .first_c1           (desc_first_c1),
     .push_second        (desc_push_second),
     .second_addr        (desc_second_addr),
-    .second_fields      (desc_second_fields),
     .second_c0          (desc_second_c0),
-    .second_c1          (desc_second_c1),
+    .first_addr_hit         (desc_first_addr_hit),
+    .first_addr_miss        (desc_first_addr_miss),
+    .first_fields_hit       (desc_first_fields_hit),
+    .first_fields_miss      (desc_first_fields_miss),
+    .first_c1_both          (desc_first_c1_both),
+    .first_link_miss        (desc_first_link_miss),
+    .second_addr_hit        (desc_second_addr_hit),
+    .second_addr_miss       (desc_second_addr_miss),
+    .second_fields_hit      (desc_second_fields_hit),
+    .second_fields_miss     (desc_second_fields_miss),
+    .second_c1_both         (desc_second_c1_both),
+    .second_link_miss       (desc_second_link_miss),
     .free_pop           (free_pop),
     .free_push          (desc_free_push),
     .home_set           (desc_home_set),
@@ -339,13 +387,12 @@ module bxtr_ctx
     .home_clear         (desc_home_clear),
     .home_clear_addr    (desc_home_clear_addr),
     .event_load         (desc_event),
-    .event_entry        (desc_entry),
-    .event_first        (desc_first),
+    .event_new_entry        (desc_new_entry),
+    .event_lost_hit         (desc_lost_hit),
+    .event_out_of_order_hit (desc_out_of_order_hit),
+    .event_new_seq_hit      (desc_new_seq_hit),
     .event_end          (desc_end),
-    .event_lost         (desc_lost),
-    .event_out_of_order (desc_out_of_order),
     .event_errored      (desc_errored),
-    .event_new_seq      (desc_new_seq),
     .key                (desc_key),
     .pair               (desc_pair),
     .length             (desc_length),
@@ -359,7 +406,8 @@ module bxtr_ctx
     .count_out_of_order (count_out_of_order),
     .count_errored      (count_errored),
     .open_up            (open_up),
-    .open_down          (open_down)
+    .open_down          (open_down),
+    .uses_home          (desc_uses_home)
   );
 
   // a sweep operation starts only with the engine empty and nothing waiting
@@ -401,9 +449,10 @@ module bxtr_ctx
     .timed_out       (sweep_timed_out)
   );
 
-  // a descriptor and a sweep operation never end an entry in one cycle
+  // a descriptor and a sweep operation never end an entry in one cycle, and a descriptor
+  // frees only the entry that it hit, at stage D's address
   assign free_push      = desc_free_push | sweep_free_push;
-  assign free_push_addr = sweep_active ? sweep_free_push_addr : desc_first_addr;
+  assign free_push_addr = sweep_active ? sweep_free_push_addr : d_addr;
 
   bxtr_ctx_free u_free (
     .clk            (clk),
@@ -441,7 +490,8 @@ module bxtr_ctx
     .clear_valid (desc_home_clear),
     .clear_addr  (desc_home_clear_addr),
     .free_any    (home_any),
-    .free_lowest (home_lowest)
+    .free_lowest (home_lowest),
+    .settled     (home_settled)
   );
 
   // event register, held until the statistics engine takes it
@@ -464,48 +514,59 @@ module bxtr_ctx
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      evt_entry        <= 9'd0;
-      evt_first        <= 1'b0;
+      evt_hit          <= 1'b0;
+      evt_entry_hit    <= 9'd0;
+      evt_entry_miss   <= 9'd0;
       evt_frame        <= 1'b0;
       evt_end          <= END_NONE;
       evt_length       <= 10'd0;
       evt_stamp        <= 16'd0;
-      evt_lost         <= 16'd0;
-      evt_out_of_order <= 1'b0;
+      evt_lost_hit     <= 16'd0;
+      evt_ooo_hit      <= 1'b0;
       evt_errored      <= 1'b0;
-      evt_new_seq      <= 1'b0;
+      evt_new_seq_hit  <= 1'b0;
       evt_key          <= 64'd0;
       evt_pair         <= 1'b0;
     end else if (event_fill) begin
       if (sweep_active) begin
-        evt_entry        <= d_addr;
-        evt_first        <= 1'b0;
+        evt_hit          <= 1'b1;
+        evt_entry_hit    <= d_addr;
+        evt_entry_miss   <= d_addr;
         evt_frame        <= 1'b0;
         evt_end          <= END_TIMEOUT;
         evt_length       <= 10'd0;
         evt_stamp        <= 16'd0;
-        evt_lost         <= 16'd0;
-        evt_out_of_order <= 1'b0;
+        evt_lost_hit     <= 16'd0;
+        evt_ooo_hit      <= 1'b0;
         evt_errored      <= 1'b0;
-        evt_new_seq      <= 1'b0;
+        evt_new_seq_hit  <= 1'b0;
         evt_key          <= d_c0;
         evt_pair         <= d_c1[C1_PAIR];
       end else begin
-        evt_entry        <= desc_entry;
-        evt_first        <= desc_first;
+        evt_hit          <= d_key_hit;
+        evt_entry_hit    <= d_addr;
+        evt_entry_miss   <= desc_new_entry;
         evt_frame        <= 1'b1;
         evt_end          <= desc_end;
         evt_length       <= desc_length;
         evt_stamp        <= desc_stamp;
-        evt_lost         <= desc_lost;
-        evt_out_of_order <= desc_out_of_order;
+        evt_lost_hit     <= desc_lost_hit;
+        evt_ooo_hit      <= desc_out_of_order_hit;
         evt_errored      <= desc_errored;
-        evt_new_seq      <= desc_new_seq;
+        evt_new_seq_hit  <= desc_new_seq_hit;
         evt_key          <= desc_key;
         evt_pair         <= desc_pair;
       end
     end
   end
+
+  // A descriptor's event keeps both entries, and a copy of the hit chooses. Only a hit checks
+  // the sequence, and a time-out is loaded as a hit that starts no sequence.
+  assign evt_entry        = evt_hit ? evt_entry_hit : evt_entry_miss;
+  assign evt_first        = ~evt_hit;
+  assign evt_lost         = evt_hit ? evt_lost_hit : 16'd0;
+  assign evt_out_of_order = evt_hit & evt_ooo_hit;
+  assign evt_new_seq      = ~evt_hit | evt_new_seq_hit;
 
   // counter pulses and open exchanges, the count a cycle after its pulse
   always_ff @(posedge clk or negedge rst_n) begin
@@ -576,6 +637,7 @@ module bxtr_ctx
   a_one_writer: assert property (@(posedge clk) disable iff (!rst_n) !((desc_push_first || desc_event) && sweep_active));
   a_one_entry_source: assert property (@(posedge clk) disable iff (!rst_n) !(init_write && (read_request || push_first)));
   a_probe_hit: assert property (@(posedge clk) disable iff (!rst_n) !probe_d || d_key_hit == (d_c1[C1_KEY_VALID] && d_c1[C1_PAIR] == desc_pair && d_c0 == desc_key));
+  a_home_settled: assert property (@(posedge clk) disable iff (!rst_n) !desc_uses_home || home_settled);
   a_open_range: assert property (@(posedge clk) disable iff (!rst_n) !(open_add && open_count == 10'd512) && !(open_sub && open_count == 10'd0));
 
 endmodule

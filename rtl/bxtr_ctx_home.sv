@@ -6,9 +6,13 @@ module bxtr_ctx_home (
   input  logic       clear_valid,
   input  logic [7:0] clear_addr,
   output logic       free_any,
-  output logic [7:0] free_lowest
+  output logic [7:0] free_lowest,
+  output logic       settled
 );
 
+  logic         request_valid;
+  logic         request_set;
+  logic [7:0]   request_addr;
   logic         update_valid;
   logic         update_set;
   logic [7:0]   update_addr;
@@ -18,16 +22,25 @@ module bxtr_ctx_home (
   logic [3:0]   group_index [16];
   logic [3:0]   lowest_group;
 
-  // one update a cycle, applied a cycle later
+  // One update a cycle. A request is registered as it is made and applied two cycles later, so
+  // that the decision that makes it and the vector, which stand apart, each have a cycle of
+  // their own. The search shows an update at the fourth edge after its request, and the next
+  // decision that reads the search comes no sooner than in that cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      update_valid <= 1'b0;
-      update_set   <= 1'b0;
-      update_addr  <= 8'd0;
+      request_valid <= 1'b0;
+      request_set   <= 1'b0;
+      request_addr  <= 8'd0;
+      update_valid  <= 1'b0;
+      update_set    <= 1'b0;
+      update_addr   <= 8'd0;
     end else begin
-      update_valid <= set_valid | clear_valid;
-      update_set   <= set_valid;
-      update_addr  <= set_valid ? set_addr : clear_addr;
+      request_valid <= set_valid | clear_valid;
+      request_set   <= set_valid;
+      request_addr  <= set_valid ? set_addr : clear_addr;
+      update_valid  <= request_valid;
+      update_set    <= request_set;
+      update_addr   <= request_addr;
     end
   end
 
@@ -67,6 +80,19 @@ module bxtr_ctx_home (
       free_lowest <= {lowest_group, group_index[lowest_group]};
     end
   end
+
+  // assertion state only: no request is on its way into the search
+  logic mark_changed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_changed <= 1'b0;
+    end else begin
+      mark_changed <= update_valid;
+    end
+  end
+
+  assign settled = ~request_valid & ~update_valid & ~mark_changed;
 
   a_one_update: assert property (@(posedge clk) disable iff (!rst_n) !(set_valid && clear_valid));
 

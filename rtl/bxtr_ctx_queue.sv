@@ -15,15 +15,21 @@ module bxtr_ctx_queue
   input  logic        probe_pair,
 
   input  logic        push_first,
-  input  logic [8:0]  first_addr,
-  input  logic [2:0]  first_fields,
+  input  logic [8:0]  first_addr_hit,
+  input  logic [8:0]  first_addr_miss,
+  input  logic [2:0]  first_fields_hit,
+  input  logic [2:0]  first_fields_miss,
   input  logic [63:0] first_c0,
   input  logic [63:0] first_c1,
+  input  logic [9:0]  first_link_miss,
   input  logic        push_second,
-  input  logic [8:0]  second_addr,
-  input  logic [2:0]  second_fields,
+  input  logic [8:0]  second_addr_hit,
+  input  logic [8:0]  second_addr_miss,
+  input  logic [2:0]  second_fields_hit,
+  input  logic [2:0]  second_fields_miss,
   input  logic [63:0] second_c0,
   input  logic [63:0] second_c1,
+  input  logic [9:0]  second_link_miss,
   output logic        queue_empty,
 
   output logic        port_enable,
@@ -46,6 +52,19 @@ module bxtr_ctx_queue
   logic        old_valid;
   logic        young_valid;
   logic        old_in_slot1;
+  logic        slots_hit;
+  logic [8:0]  slot0_addr_hit;
+  logic [8:0]  slot0_addr_miss;
+  logic [2:0]  slot0_fields_hit;
+  logic [2:0]  slot0_fields_miss;
+  logic [55:0] slot0_c1_both;
+  logic [9:0]  slot0_link_miss;
+  logic [8:0]  slot1_addr_hit;
+  logic [8:0]  slot1_addr_miss;
+  logic [2:0]  slot1_fields_hit;
+  logic [2:0]  slot1_fields_miss;
+  logic [55:0] slot1_c1_both;
+  logic [9:0]  slot1_link_miss;
   logic [8:0]  slot0_addr;
   logic [2:0]  slot0_fields;
   logic [63:0] slot0_c0;
@@ -121,28 +140,60 @@ module bxtr_ctx_queue
   end
 
   // The slots load in every cycle in which the queue is empty, so that their load does not
-  // wait for the decision of stage D. A write that leaves moves the head to slot 1.
+  // wait for the decision of stage D. They keep each write as it is after a hit and after a
+  // miss, and a copy of the hit chooses between the two. A write that leaves moves the head to
+  // slot 1.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot0_addr   <= 9'd0;
-      slot0_fields <= 3'd0;
-      slot0_c0     <= 64'd0;
-      slot0_c1     <= 56'd0;
-      slot1_addr   <= 9'd0;
-      slot1_fields <= 3'd0;
-      slot1_c0     <= 64'd0;
-      slot1_c1     <= 56'd0;
+      slots_hit         <= 1'b0;
+      slot0_addr_hit    <= 9'd0;
+      slot0_addr_miss   <= 9'd0;
+      slot0_fields_hit  <= 3'd0;
+      slot0_fields_miss <= 3'd0;
+      slot0_c0          <= 64'd0;
+      slot0_c1_both     <= 56'd0;
+      slot0_link_miss   <= 10'd0;
+      slot1_addr_hit    <= 9'd0;
+      slot1_addr_miss   <= 9'd0;
+      slot1_fields_hit  <= 3'd0;
+      slot1_fields_miss <= 3'd0;
+      slot1_c0          <= 64'd0;
+      slot1_c1_both     <= 56'd0;
+      slot1_link_miss   <= 10'd0;
     end else if (!old_valid) begin
-      slot0_addr   <= first_addr;
-      slot0_fields <= first_fields;
-      slot0_c0     <= first_c0;
-      slot0_c1     <= first_c1[63:8];
-      slot1_addr   <= second_addr;
-      slot1_fields <= second_fields;
-      slot1_c0     <= second_c0;
-      slot1_c1     <= second_c1[63:8];
+      slots_hit         <= d_key_hit;
+      slot0_addr_hit    <= first_addr_hit;
+      slot0_addr_miss   <= first_addr_miss;
+      slot0_fields_hit  <= first_fields_hit;
+      slot0_fields_miss <= first_fields_miss;
+      slot0_c0          <= first_c0;
+      slot0_c1_both     <= first_c1[63:8];
+      slot0_link_miss   <= first_link_miss;
+      slot1_addr_hit    <= second_addr_hit;
+      slot1_addr_miss   <= second_addr_miss;
+      slot1_fields_hit  <= second_fields_hit;
+      slot1_fields_miss <= second_fields_miss;
+      slot1_c0          <= second_c0;
+      slot1_c1_both     <= second_c1[63:8];
+      slot1_link_miss   <= second_link_miss;
     end
   end
+
+  // a control word without its low byte, with another LINK field
+  function automatic logic [55:0] with_link(input logic [55:0] c1, input logic [9:0] link);
+    logic [63:0] full;
+    full                        = {c1, 8'd0};
+    full[C1_NEXT_VALID]         = link[9];
+    full[C1_NEXT_HI:C1_NEXT_LO] = link[8:0];
+    return full[63:8];
+  endfunction
+
+  assign slot0_addr   = slots_hit ? slot0_addr_hit : slot0_addr_miss;
+  assign slot0_fields = slots_hit ? slot0_fields_hit : slot0_fields_miss;
+  assign slot0_c1     = slots_hit ? slot0_c1_both : with_link(slot0_c1_both, slot0_link_miss);
+  assign slot1_addr   = slots_hit ? slot1_addr_hit : slot1_addr_miss;
+  assign slot1_fields = slots_hit ? slot1_fields_hit : slot1_fields_miss;
+  assign slot1_c1     = slots_hit ? slot1_c1_both : with_link(slot1_c1_both, slot1_link_miss);
 
   assign old_addr     = old_in_slot1 ? slot1_addr : slot0_addr;
   assign old_fields   = old_in_slot1 ? slot1_fields : slot0_fields;
