@@ -466,14 +466,37 @@ module bxtr_ctx_desc
   decision_t  on_miss;
   decision_t  decision;
 
-  assign decide_in = '{chain_miss: chain_miss, probe_d: probe_d, go: go, desc_take: desc_take,
-                       desc_hash: desc_data[DESC_HASH_HI:DESC_HASH_LO], d_addr: d_addr,
-                       next_addr: next_addr, errored: errored, abts: abts, no_entry: no_entry,
-                       ends: ends, e_next_valid: e_next_valid, e_next: e_next, target: target,
-                       hit_c1: hit_c1, new_c1: new_c1, free_c1: free_c1, pred_head: pred_head,
-                       hash: hash, pred_addr: pred_addr, use_self: use_self,
-                       chain_empty: chain_empty, use_pop: use_pop, skipped: skipped,
-                       ahead: ahead, same_seq: same_seq, behind: behind, closes: closes};
+  always_comb begin
+    decide_in.chain_miss   = chain_miss;
+    decide_in.probe_d      = probe_d;
+    decide_in.go           = go;
+    decide_in.desc_take    = desc_take;
+    decide_in.desc_hash    = desc_data[DESC_HASH_HI:DESC_HASH_LO];
+    decide_in.d_addr       = d_addr;
+    decide_in.next_addr    = next_addr;
+    decide_in.errored      = errored;
+    decide_in.abts         = abts;
+    decide_in.no_entry     = no_entry;
+    decide_in.ends         = ends;
+    decide_in.e_next_valid = e_next_valid;
+    decide_in.e_next       = e_next;
+    decide_in.target       = target;
+    decide_in.hit_c1       = hit_c1;
+    decide_in.new_c1       = new_c1;
+    decide_in.free_c1      = free_c1;
+    decide_in.pred_head    = pred_head;
+    decide_in.hash         = hash;
+    decide_in.pred_addr    = pred_addr;
+    decide_in.use_self     = use_self;
+    decide_in.chain_empty  = chain_empty;
+    decide_in.use_pop      = use_pop;
+    decide_in.skipped      = skipped;
+    decide_in.ahead        = ahead;
+    decide_in.same_seq     = same_seq;
+    decide_in.behind       = behind;
+    decide_in.closes       = closes;
+  end
+
   assign on_hit    = decide(1'b1, decide_in);
   assign on_miss   = decide(1'b0, decide_in);
   assign decision  = hit ? on_hit : on_miss;
