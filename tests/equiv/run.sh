@@ -1,6 +1,7 @@
 #!/bin/sh
 set -u
 cd "$(dirname "$0")"
+here=$PWD
 work=${EQUIV_WORK:-/tmp/bxtr-equiv}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 rtl=../../rtl
@@ -88,6 +89,25 @@ witness() {
   fi
 }
 
+# the free list's mutant, written from the RTL: the pop branch leaves second_valid as it is
+free_task() {
+  name=$1
+  kind=$2
+  src=$work/ctx_free_src
+  if [ ! -d "$src" ]; then
+    mkdir -p "$src" || fail "cannot make $src"
+    cp $rtl/bxtr_pkg.sv $rtl/bxtr_ctx_free.sv ctx_free_equiv.sv ctx_free.sby "$src/" || fail "cannot copy the free list's files"
+    sed -e 's/^module bxtr_ctx_free$/module bxtr_ctx_free_mutant/' \
+      -e '/^    end else if (pop) begin$/,/^    end else if (push) begin$/{/^      second_valid   <= 1.b0;$/d}' \
+      $rtl/bxtr_ctx_free.sv > "$src/bxtr_ctx_free_mutant.sv"
+    changed=$(diff $rtl/bxtr_ctx_free.sv "$src/bxtr_ctx_free_mutant.sv" | grep -c '^[<>]')
+    [ "$changed" = 3 ] || fail "the free list's mutant changes $changed lines instead of the module name and one assignment"
+  fi
+  cd "$src" || fail "cannot enter $src"
+  task ctx_free "$name" "$kind"
+  cd "$here" || fail "cannot return to $here"
+}
+
 task word_fifo lemmas proof
 task word_fifo clock_gate proof
 task word_fifo clock_gate_enable negative
@@ -96,6 +116,8 @@ task ctx_home group_any_nonempty proof
 task ctx_home group_any_low negative
 task ctx_home group_any_netlist proof
 task ctx_home group_any_netlist_low negative
+free_task proof proof
+free_task pop_in_refill negative
 witness
 
 echo "equiv: $expected of $cases cases as expected, logs in $work"
