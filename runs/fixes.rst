@@ -194,5 +194,44 @@ tree's database, with placement estimates, reads +0.92 ns at fast alone
 and +0.47 ns with both corners defined. The first round brought these
 inputs to -0.06 ns.
 
-The second round and the top's sign-off were still running when this
-record was written; their figures are not claimed here.
+The second round's setup repair ended at -0.692 ns (the flow's final view:
+-0.57 ns, total -14.4 ns). The machine stopped during the top's sign-off
+(top-signoff-20), so it gave no verdict and the own checks did not run.
+Its checks that had reported by then:
+
+- failed: crossings (an entry for the partition resets' crossing into the
+  partitions matched no crossing of the new word FIFO; the entry is
+  removed), setup at slow (-0.925 ns on 81 endpoints, total -39.76 ns,
+  ``first_c0[51]`` into ``u_ctx.u_home.update_addr[1]``) and clocks (a
+  clock pin slew of 264 ps at ``u_ahb.u_bridge.state[2]``, 7 pins over
+  150 ps at the typical corner);
+- passed: design, size, structure, placement, antenna, parasitics,
+  electrical, corners, exceptions (20), constrained and sdc.
+
+Stage D: the key compare drives no write data
+---------------------------------------------
+
+The paths that missed all start at the key compare, which ends last in
+stage D, and end at registers that load data chosen by the hit. The
+decision is now formed once for a hit and once for a miss, and the
+registers that it loads keep both versions where the hit chooses data:
+
+- the write-back queue's slots keep each write's address, fields and
+  LINK data after a hit and after a miss, with a copy of the hit that
+  chooses at their output; of a write's other fields only one version
+  writes each (``a_write_fields``);
+- the event register keeps the entry and the sequence check's results
+  the same way;
+- the home vector registers each request where it is made and applies it
+  a cycle later. The search still shows an update by the next
+  descriptor's first stage D, which comes 4 cycles after the decision at
+  the earliest (``a_home_settled``; the Murphi pipeline model treats the
+  vector as updated at once and does not cover this).
+
+The restructured decision alone was proved equivalent to the one before
+it (yosys ``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``: 860 of
+860 cells). With the registers changed, the bench passes 17 of 17 with
+retire cycles 6.55 as before; its twelve runs also pass in a Verilator
+build with ``--assert``, which the sign-off's bench does not use, and
+that build with ``settled`` tied to 0 fails the collide run; the
+full-table run of the mutant proofs logs the same as before the change.

@@ -2,7 +2,38 @@ mutants: the survivors of the top's draw
 ========================================
 
 Sign-off's mutants check draws 30 mutants over the top's RTL and 20 more in
-its control logic. On the RTL of ``60cc66b`` (the new word FIFO, CRC and
+its control logic. On the RTL of ``1675e41`` (stage D's decision formed for a
+hit and a miss, the queue's and the event register's copies of the hit, the
+home vector's request register), with its bench, the benches catch 25 of 30,
+with 2 replaced as proved equivalent (``--only
+lock,design,bench,coverage,mutants``), under the bar of 26. The draw moved
+with the new expressions, and its five survivors are:
+
+- the word FIFO's entry-15 clock gate and ``free_mark[248]``, proved
+  equivalent below, and the bridge's synchronizer stage, as before;
+- ``rtl/bxtr_ctx_free.sv:36``: ``u_ctx.u_free.pop`` stuck at 0 where it
+  clears ``second_valid``. A pop always starts a refill, and while the refill
+  is pending the engine neither pops nor pushes, so ``second_valid`` is not
+  read before the refill writes it: proved equivalent below, with the free
+  list's own assertions as the proof's assumptions;
+- ``rtl/bxtr_ctx.sv:531``: ``evt_lost_hit[0]`` stuck at 1 where the event
+  register holds its fields. The fields hold only while an event waits for
+  room in the statistics engine's four-entry FIFO, and no event ever waits:
+  the engine makes at most one event in 4 ``clk_core`` cycles and the
+  statistics engine reads one every ``clk_stat`` cycle, 4 ``clk_core``
+  cycles. Argued, not proved. A Verilator build of the bench with
+  ``--assert`` and an assertion bound to ``bxtr_ctx`` that an event is taken
+  in the cycle after it is loaded (``evt_valid`` implies ``evt_ready``)
+  passed 8 of the 12 runs (basic, review, exportdrop, collide, timeout,
+  workload, backlog seed 4, random seed 1); with a statistics engine that
+  reads every other ``clk_stat`` cycle the same assertion fails in 4 of
+  them. The same mutation of the sweep's value, made by hand, fails the
+  timeout run.
+
+The mutants check therefore fails at the top on this RTL, and CI with it;
+no design change answers a survivor, so this stays a listed miss.
+
+On the RTL of ``60cc66b`` (the new word FIFO, CRC and
 table) with its bench, the benches catch 27 of 30, with 2 replaced as
 proved equivalent, and 19 of 20 in control logic. The survivors are the
 word FIFO's entry-15 clock gate, ``free_mark[248]`` and the bridge's
@@ -95,6 +126,15 @@ when a proof is not proved or a negative case passes.
        ``free_any`` is 1
      - proved
    * - the same bit stuck at 0 (negative)
+     - PDR (abc)
+     - fails
+   * - ``u_free.pop`` stuck at 0 for ``second_valid`` (``bxtr_ctx_free``,
+       the mutant written from the RTL with that assignment taken out)
+     - PDR (abc), the free list's assertions assumed: a pop only with a
+       head and no refill pending, a push alone, a refill only while one is
+       pending; outputs equal, ``read_addr`` wherever ``read_request`` is 1
+     - proved
+   * - the same with pops also during a refill (negative)
      - PDR (abc)
      - fails
    * - ``free_mark[248]`` stuck at 1 in the RTL as written
