@@ -235,3 +235,67 @@ retire cycles 6.55 as before; its twelve runs also pass in a Verilator
 build with ``--assert``, which the sign-off's bench does not use, and
 that build with ``settled`` tied to 0 fails the collide run; the
 full-table run of the mutant proofs logs the same as before the change.
+
+Release run at ``1675e41``
+--------------------------
+
+One clone of ``1675e41`` with an empty top build folder, 6 threads for the
+top's flow. The partition's flow databases and views are those of a clone
+of ``d5be645`` (the release run that the new stage D replaced, stopped in
+the top's synthesis), copied in: none of the partition's flow inputs
+differs between the two commits, and make found nothing to do for
+``link-abstract``. The partition's sign-off (link-signoff-20) and the top's
+flow (``make top-final``) then ran side by side at ``1675e41``, and the top's
+sign-off (top-signoff-21, ``--record``) at ``f6ae241``, whose later commits
+change only the mutant proofs and records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (setup at slow)
+     - release run at ``77cdf7c``
+     - release run at ``1675e41``
+   * - tree, after its repair
+     - -1.107 ns
+     - -0.053 ns (``u_ctx.u_queue.port_addr[3]``)
+   * - global route, after its repair
+     - -1.462 ns, 15 overflowed gcells
+     - -0.316 ns on 47 endpoints (``u_ctx.u_home.request_addr[4]``), 0
+       overflowed gcells
+   * - routed base on sign-off's extraction
+     - -1.806 ns
+     - -1.016 ns on 70 endpoints (``request_addr[4]``)
+   * - first round's result on sign-off's extraction
+     - -1.32 ns
+     - +0.013 ns
+   * - second round's result on sign-off's extraction
+     - (-0.925 ns at sign-off)
+     - +0.059 ns
+
+The partition (link-signoff-20): SIGNOFF PASS, 29 checks, the figures of
+link-signoff-19 (setup +0.961 ns, hold +0.051 ns, power 5.29 mW).
+
+A variant with both of the home vector's request addresses registered, so
+that the decision reaches only the request's two flags (a variant,
+not committed), read +0.027 ns after the tree but -2.366 ns at the global
+route (65 overflow, ``u_ctx.u_home.free_lowest[0]``), where the search had
+moved: it was stopped there and is not kept.
+
+The top's sign-off (top-signoff-21): SIGNOFF FAIL, 28 checks passed and
+only the mutants check failed (25 of 30 against 26, runs/mutants.rst):
+setup +0.059 ns at slow, hold +0.050 ns at fast, no slew or capacitance
+pin over a limit, clocks, crossings, antenna, DRC, LVS, IR drop,
+equivalence, gate-level simulation 24 of 24, power 57.66 mW. The record
+was renewed from it (``--record``).
+
+Own checks on these layouts: scan shift passes at both levels; flat
+timing passes on every related-clock pair (the partitions' ``rx_wclk``
+and ``clk_port`` paths in shift: worst hold +0.222 ns at fast); the area
+report passes (top 53.00%, partition 54.32%). Four-state fails: the
+partitions' ``rx_wclk`` chains end on a word FIFO entry
+(``u_fifo.g_entry[5].entry_word[32]`` on the partition), which has no
+reset since the word FIFO fix, so ``scan_out[2]``, ``[5]``, ``[8]`` and
+``[11]`` are unknown after reset. The clock report fails: ``clk_stat``
+insertion 3.245 ns against 3.0 and the skews within ``clk_core`` (1.379 ns,
+dividers apart) and ``clk_stat`` (0.709 ns) and from ``clk_core`` to
+``clk_stat`` (0.819 ns) against 0.6 ns (slow, func).

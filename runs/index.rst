@@ -1043,6 +1043,24 @@ the run did not reach. The record of each run follows the table.
      - 15 overflowed gcells at the top's global route
      - partition 0 (sign-off's DRC); top 0 (router)
      - partition 428,273
+   * - release run at ``1675e41`` (link-signoff-20, top-signoff-21)
+     - both
+     - the partition's flow databases from a clone of ``d5be645`` (same partition inputs), its sign-off beside ``make top-final``, the top's sign-off with ``--record`` at ``f6ae241``, the own checks; link-signoff-20 SIGNOFF PASS (29 checks); top-signoff-21 SIGNOFF FAIL on the mutants check alone (28 passed); four-state and clock report fail (runs/fixes.rst)
+     - partition +0.961; top -0.053 after the tree, -0.316 at the global route, -1.016 on the routed base, +0.059 (sign-off)
+     - -
+     - partition +0.051; top +0.050 (sign-off)
+     - 0 overflowed gcells at the top's global route
+     - 0 at both levels (sign-off's DRC)
+     - partition 428,273; top 693,710
+   * - top variant, home request addresses (not committed)
+     - bxtr_top
+     - ``1675e41`` with both home vector request addresses registered, through the global route; stopped
+     - +0.027 after the tree, -2.366 at the global route (``u_home.free_lowest[0]``)
+     - -264.5 (repair's start-point total)
+     - -
+     - 65
+     - -
+     - -
 
 .. toctree::
 

@@ -13,17 +13,17 @@ bxtr_link,setup_slack_ns,0.960675
 bxtr_link,synth_cells,14307
 bxtr_link,timed_endpoints,22510
 bxtr_link,wire_length_um,1.9063e+06
-bxtr_top,bench_retire_cycles,6.689
-bxtr_top,cell_area_um2,686787
+bxtr_top,bench_retire_cycles,6.55
+bxtr_top,cell_area_um2,693710
 bxtr_top,core_area_um2,6.75137e+06
 bxtr_top,die_area_um2,6.88353e+06
-bxtr_top,excepted_endpoints,11017
-bxtr_top,exceptions,24
-bxtr_top,hold_slack_ns,0.05098
-bxtr_top,max_delays_ns,103.822
+bxtr_top,excepted_endpoints,11295
+bxtr_top,exceptions,20
+bxtr_top,hold_slack_ns,0.050014
+bxtr_top,max_delays_ns,87.156
 bxtr_top,period_ns,8.333
-bxtr_top,power_mw,56.1509
-bxtr_top,setup_slack_ns,0.011769
-bxtr_top,synth_cells,21429
-bxtr_top,timed_endpoints,33864
-bxtr_top,wire_length_um,3.67755e+06
+bxtr_top,power_mw,57.6643
+bxtr_top,setup_slack_ns,0.059193
+bxtr_top,synth_cells,22037
+bxtr_top,timed_endpoints,34875
+bxtr_top,wire_length_um,3.73866e+06

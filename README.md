@@ -15,22 +15,25 @@ OpenROAD-flow-scripts: four hardened `bxtr_link` partitions and the top
 **The head is not signed off.** It mends four faults found after the
 release, in the frame CRC, the context table's capacity under turnover,
 the word FIFO's reset crossings and the partitions' shift-mode pin skew,
-and states seven behaviours at the ports exactly. Its release run at
-`77cdf7c` signs off the partition; the top misses setup, -1.32 ns on
-sign-off's extraction after its first repair round. Release 1.0 stays the
-signed-off design.
+states seven behaviours at the ports exactly, and gives the context
+engine's stage D a shape whose key compare drives no write data. Its
+release run at `1675e41` signs off the partition (SIGNOFF PASS) and meets
+every timing, electrical and physical check at the top, but the top's
+mutants check misses its bar (25 of 30 caught against 26) and the own
+four-state check finds the partitions' `scan_out[2]` unknown after reset
+(below). Release 1.0 stays the signed-off design.
 
-![Top bxtr_top, routed base of the release run at 77cdf7c](runs/bxtr_top_routed.png)
+![Top bxtr_top, final layout of the release run at 1675e41](runs/bxtr_top_routed.png)
 
-The picture is the head's routed top before its repair rounds (the
-release run at `77cdf7c`, flow variant `base`; the flow's own layout
-picture, reduced as `make picture` does): the four partitions in the south row,
-and above them the strip with the context table's two SRAMs stacked at
-the west of the middle, the statistics SRAMs at the ends, and the export
-port in the channel between partitions 1 and 2.
-`runs/top_congestion_route14.png` shows where the global route of this
-flow overflows before repair, by net group, and `runs/bxtr_link_routed.png`
-a routed partition (link-signoff-18).
+The picture is the head's final top (the release run at `1675e41`, flow
+variant `repair2`; the flow's own layout picture, reduced as `make
+picture` does): the four partitions in the south row, and above them the
+strip with the context table's two SRAMs stacked at the west of the
+middle, the statistics SRAMs at the ends, and the export port in the
+channel between partitions 1 and 2.
+`runs/top_congestion_route14.png` shows where the global route of an
+earlier flow overflowed before repair, by net group, and
+`runs/bxtr_link_routed.png` a routed partition (link-signoff-18).
 
 ## Status
 
@@ -71,44 +74,51 @@ check or a run showed (runs/fixes.rst, doc/design_review.rst A3):
   does (link-fix-1: a buf_1 at 322.6 fF against 300 once its net had
   antenna diodes).
 
-The release run at `77cdf7c`, in one clean clone with an empty build
-folder: `make -k signoff JOBS=8` built the partition and its views; its
-sign-off and the top's flow (`make top-final`) then ran side by side,
-each sign-off with `--record` (the design moved the record's figures),
-and `make -k -o signoff-link-run -o signoff-top-run own-checks
-signoff-link signoff-top` ran the own checks. Later commits change only
-documents, run records, the Murphi model, the mutant proofs, a bench
-comment and `runs/signoff.csv` (the renewed record).
+- The context engine's stage D forms its decision once for a hit and
+  once for a miss, and the hit, which comes last out of the key compare,
+  chooses at the last level. The write-back queue's slots and the event
+  register keep both versions of what the hit decides, with a copy of the
+  hit beside them, and the home vector registers each request where it is
+  made (doc/engine.rst, Pipeline). On the release run at `77cdf7c` these
+  paths missed setup by up to 1.8 ns on the routed base; the decision's
+  new form alone is proved equivalent to the old one, and the bench's
+  figures are unchanged (retire cycles 6.55).
 
-- The partition (link-signoff-19): SIGNOFF PASS, 28 checks; setup +0.961
-  ns, hold +0.051 ns in both modes (the shift mode with the new margin),
-  no slew or capacitance pin over a limit, IR drop 0.042%, power 5.29 mW,
-  100% of lines and branches, every drawn mutant caught.
-- The top: the routed base read -1.806 ns of setup on 286 endpoints on
-  sign-off's extraction (total -152.7 ns), and the first repair round's
-  result -1.32 ns on 121 endpoints (total -81.8 ns, by a timing session
-  on sign-off's extraction of that result); its hold sessions ended at
-  +0.052 ns at fast in both modes. The second round and the top's
-  sign-off (top-signoff-20) were still running when this was written, so
-  none of its figures is claimed here.
-- Own checks: not yet run on these layouts.
+The release run at `1675e41` (runs/fixes.rst): one clone with an empty
+top build folder; the partition's flow databases and views were copied
+from a clone of `d5be645`, whose partition inputs are the same (make had
+nothing to do for them). The partition's sign-off and `make top-final`
+ran side by side, the top's sign-off with `--record` (the design moved
+the record's figures) at `f6ae241`, whose later commits change only
+mutant proofs and records, and then the own checks.
 
-Why the top misses: the new table puts more logic after the hit in the
-context engine's one-cycle decision (each of a descriptor's two writes is
-chosen among five field sets by the hit, the end of the exchange and the
-place of a new one). Those paths end at the write-back queue, the free
-list, the port register and the home vector, which placement spreads
-apart, and the arbiter's descriptor register misses with them. The tree's repair ended at -1.107 ns (-0.229 ns
-before the change), the global route's at -1.462 ns, and the routed base
-read -1.806 ns on sign-off's extraction; the first round's setup repair
-stopped at -1.700 ns. Inputs of partitions 2 and 3 also carry hold delay
-cells that the global route's two-corner hold repair put in, which cost
-setup. The next step is stage D's write selection restructured so that
-the hit selects among precomputed writes at the last level, and the home
-vector's update taken a cycle later: the next descriptor's decision reads
-the vector's search one cycle after the update lands, so one more
-register stage looks possible, to be checked in the pipeline model
-(runs/fixes.rst).
+- The partition (link-signoff-20): SIGNOFF PASS, 29 checks; setup +0.961
+  ns, hold +0.051 ns in both modes, IR drop 0.042%, power 5.29 mW, 100% of
+  lines and branches, every drawn mutant caught.
+- The top (top-signoff-21): SIGNOFF FAIL on the mutants check alone, 28
+  checks passed: setup +0.059 ns at slow and hold +0.050 ns at fast, every
+  corner and mode met; electrical (no slew or capacitance pin over a
+  limit), clocks, crossings, antenna, DRC, LVS, IR drop, equivalence,
+  gate-level simulation (24 of 24), bench, coverage, power 57.66 mW. The
+  mutants check caught 25 of 30 against 26 (runs/mutants.rst); that row
+  now stands in `signoff/pending`, so the same layouts end SIGNOFF OPEN,
+  not PASS. The record was renewed from this run (`runs/signoff.csv`).
+- Own checks: scan shift passes at both levels; flat timing passes on
+  every related-clock pair, the partitions' `rx_wclk` and `clk_port`
+  paths in shift included (worst hold +0.222 ns at fast); the area report
+  passes (top 53.00% against 52 +- 1.5, partition 54.32% against 53 +-
+  1.5). Four-state fails: `scan_out[2]`, `[5]`, `[8]` and `[11]`, the
+  partitions' `rx_wclk` chains, are unknown after reset, because each
+  ends on a word FIFO entry, which has no reset since the word FIFO fix;
+  the partition's stitching must end each chain on a flop with a reset,
+  as the top's does (not done). The clock report fails as before:
+  `clk_stat` insertion 3.245 ns against 3.0, skew within `clk_core`
+  1.379 ns (divider flops apart) and `clk_stat` 0.709 ns, crossing skew
+  `clk_core` to `clk_stat` 0.819 ns, against 0.6 (slow, func).
+
+At `77cdf7c` the top missed setup from its tree on (-1.806 ns on the
+routed base, -0.925 ns at sign-off after two rounds); the machine stopped
+during that sign-off (runs/fixes.rst).
 
 ### Release 1.0
 
