@@ -441,7 +441,9 @@ The test command is `make ci` (run by `.ci/run`). It runs the bench, its
 coverage and its mutants through `signoff`, the partition flow through
 global placement with its constraint, supply and floorplan checks, the
 floorplan check on a known bad database, and the early sign-off of both
-levels.
+levels. `bash .ci/run` in a fresh clone of `75d0f7b` with an empty HOME
+gave 7 passed, 0 failed, the mutants check OPEN under its pending row;
+the later commit changes documents, the picture and the record only.
 
 | Target | Does |
 |---|---|
