@@ -81,6 +81,9 @@ export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(LINK_FLOW)/post_global_place.tcl
 export SCAN_CHAINS = 3
 export SCAN_CLOCKS = clk_port clk_port rx_wclk
+# A chain ends on a flop whose data input no memory and no flop without a
+# reset reaches within this many cells (scan_ends.tcl).
+export SCAN_END_DEPTH = 24
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supplies.tcl
 
 # clock tree

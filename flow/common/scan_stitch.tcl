@@ -4,6 +4,8 @@
 # place. A flop whose output feeds only the next flop of its domain (such as
 # a synchronizer's first stage) is kept right ahead of it, so no chain ends
 # on a synchronizer's first stage and no such stage drives anything else.
+# Each chain then ends on a run chosen as in scan_ends.tcl, so that its scan
+# output is known after reset (the word FIFO's entries have none).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -64,6 +66,7 @@ foreach inst [$block getInsts] {
   lassign [clock_source [$inst findITerm CLK]] clock inverted
   dict lappend domains [list $clock $inverted] $inst
   set ::scan_domain([$inst getName]) [list $clock $inverted]
+  set ::scan_clock([$inst getName]) $clock
 }
 foreach key [dict keys $domains] {
   lassign $key clock inverted
@@ -164,9 +167,33 @@ foreach clock [lsort -unique $chain_clocks] {
       incr part
     }
     set index [lindex $indices $part]
-    dict set chains $index [concat [dict get $chains $index] $run]
+    dict lappend chains $index $run
     incr filled [llength $run]
   }
+}
+
+source [file join [file dirname [info script]] scan_ends.tcl]
+
+# The last run whose last flop has a reset, feeds no other clock and reads
+# no memory or flop without a reset moves to the end. The last condition is
+# given up, with a note, where no flop meets it.
+dict for {index runs} $chains {
+  set last -1
+  foreach strict {1 0} {
+    for {set last [expr {[llength $runs] - 1}]} {$last >= 0} {incr last -1} {
+      set end [lindex $runs $last end]
+      if {![has_reset $end] || [feeds_other_clock $end]} continue
+      if {$strict && [reads_memory $end 1]} continue
+      break
+    }
+    if {$last >= 0} break
+    puts "scan chain $index: no end that reads only reset flops"
+  }
+  if {$last < 0} {
+    error "scan chain $index has no flop with a reset to end on"
+  }
+  set runs [concat [lreplace $runs $last $last] [list [lindex $runs $last]]]
+  dict set chains $index [concat {*}$runs]
 }
 
 proc q_net {block flop} {
