@@ -926,12 +926,13 @@ Scan chains are stitched after synthesis at each level and do not mix
 functional clock domains, so no lockup latches are needed. Each partition has
 three chains (two of ``clk_port`` flops and one of ``rx_wclk`` flops), and the
 top has four (two of ``clk_core``, one of ``clk_stat`` and one of ``hclk``).
-Within a domain the flops are split evenly between its chains. A top
-chain starts and ends on a register of its clock's ungated tree in the
-strip, so that its port registers arrive with the clock's mean, and ends
-on one that has a reset, feeds no other clock and reads no memory or
-partition output within 24 cells, so that its scan port is known once
-reset has acted. The numbering
+Within a domain the flops are split evenly between its chains. Every
+chain ends on a flop that has a reset, feeds no other clock and reads no
+memory or partition output within 24 cells, so that its scan port is
+known once reset has acted. In a partition the end must also read no flop
+without a reset within 24 cells, since the word FIFO's entries have none.
+A top chain also starts and ends on a register of its clock's ungated tree
+in the strip, so that its port registers arrive with the clock's mean. The numbering
 of the 16 chains at the top ports is given in the Top-level ports table of
 :doc:`interface`. The scan ports of both levels are declared in the RTL, with
 outputs tied low until stitching.
