@@ -118,6 +118,10 @@ task ctx_home group_any_netlist proof
 task ctx_home group_any_netlist_low negative
 free_task proof proof
 free_task pop_in_refill negative
+task ctx_event rules proof
+task ctx_event spacing_five negative
+task stat_fifo room proof
+task stat_fifo spacing_three negative
 witness
 
 echo "equiv: $expected of $cases cases as expected, logs in $work"
