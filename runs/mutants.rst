@@ -19,19 +19,15 @@ with the new expressions, and its five survivors are:
 - ``rtl/bxtr_ctx.sv:531``: ``evt_lost_hit[0]`` stuck at 1 where the event
   register holds its fields. The fields hold only while an event waits for
   room in the statistics engine's four-entry FIFO, and no event ever waits:
-  the engine makes at most one event in 4 ``clk_core`` cycles and the
-  statistics engine reads one every ``clk_stat`` cycle, 4 ``clk_core``
-  cycles. Argued, not proved. A Verilator build of the bench with
-  ``--assert`` and an assertion bound to ``bxtr_ctx`` that an event is taken
-  in the cycle after it is loaded (``evt_valid`` implies ``evt_ready``)
-  passed 8 of the 12 runs (basic, review, exportdrop, collide, timeout,
-  workload, backlog seed 4, random seed 1); with a statistics engine that
-  reads every other ``clk_stat`` cycle the same assertion fails in 4 of
-  them. The same mutation of the sweep's value, made by hand, fails the
-  timeout run.
+  proved below (``ctx_event`` and ``stat_fifo``). By those rules every event
+  is loaded with its fields in one cycle and taken in the next, so a held
+  field never reaches the FIFO. That last step is read from the RTL; the
+  mutant itself is not run against the original in a proof. The same
+  mutation of the sweep's value, made by hand, fails the timeout run.
 
-The mutants check therefore fails at the top on this RTL, and CI with it;
-no design change answers a survivor, so this stays a listed miss.
+The mutants check therefore misses its bar at the top on this RTL, and
+``signoff/pending`` lists it, so the top ends SIGNOFF OPEN. No design
+change answers a survivor, so this stays a listed miss.
 
 On the RTL of ``60cc66b`` (the new word FIFO, CRC and
 table) with its bench, the benches catch 27 of 30, with 2 replaced as
@@ -137,6 +133,26 @@ when a proof is not proved or a negative case passes.
    * - the same with pops also during a refill (negative)
      - PDR (abc)
      - fails
+   * - the event handshake at the context engine's ports
+       (``bxtr_ctx``): an event taken in a cycle is gone in the next, rises
+       come at least 4 cycles apart, an event only once the statistics are
+       cleared, and each event loads its fields in its own cycle
+     - PDR (abc), for any ``evt_ready``, descriptor stream and register
+       setting; the table SRAMs, home vector, tick counter and table clear
+       cut to free outputs; ``stat_init_done`` assumed to fall only during
+       the core reset (proved by the next case)
+     - proved
+   * - rises required 5 cycles apart (negative)
+     - PDR (abc)
+     - fails at step 10 (first-probe hits every 4 cycles)
+   * - the statistics engine's event FIFO has room whenever ``evt_valid``
+       is 1 (``bxtr_clkgen`` and ``bxtr_stat``)
+     - PDR (abc), multiclock, ``clk_core`` free, the handshake rules
+       above assumed, the statistics SRAMs cut and the clear's index free
+     - proved
+   * - rises allowed 3 cycles apart (negative)
+     - PDR (abc)
+     - fails at step 96 (the FIFO fills)
    * - ``free_mark[248]`` stuck at 1 in the RTL as written
      - PDR (abc), and a simulation of ``bxtr_ctx`` with a full table
        (Icarus, the kit's SRAM model): 512 exchanges on home entries 0xE0 to
