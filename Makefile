@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 SIGNOFF ?= signoff
 JOBS ?= 8
-LINK_FINAL := build/bxtr_link/results/ihp-sg13g2/bxtr_link/repair
+LINK_FINAL := build/bxtr_link/results/ihp-sg13g2/bxtr_link/repair2
 TOP_BASE := build/bxtr_top/results/ihp-sg13g2/bxtr_top/base
 TOP_FINAL := build/bxtr_top/results/ihp-sg13g2/bxtr_top/repair2
 

@@ -1,10 +1,10 @@
 include = "signoff/bxtr_link.limits.toml"
 design = "designs/bxtr_link.json"
 
-# the final layout is the routed base repaired once on sign-off's
-# parasitics of it (repair)
+# the final layout is the routed base repaired on sign-off's parasitics of
+# it (repair), then once more on those of that result (repair2)
 [vars]
-stage = "repair"
+stage = "repair2"
 
 # port budgets of the partition edge; the top's own budgets are the
 # specification's locked ones, and these split them across the edge

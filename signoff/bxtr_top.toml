@@ -2,12 +2,12 @@ include = "signoff/bxtr_top.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_port", "clk_stat", "exp_clk"]]
 
-# the partition's views come from its final repaired database (repair), and the
+# the partition's views come from its final repaired database (repair2), and the
 # top's layout from the flow variant named by top: the routed base repaired
 # on sign-off's parasitics of it (repair), then once more on those of that
 # result (repair2)
 [vars]
-link = "repair"
+link = "repair2"
 top = "repair2"
 
 [files]
