@@ -9,7 +9,7 @@ SRAM_HOME := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # partition views, written by the partition's abstract step
-LINK_VIEWS ?= $(TOP_ROOT)/build/bxtr_link/results/ihp-sg13g2/bxtr_link/repair
+LINK_VIEWS ?= $(TOP_ROOT)/build/bxtr_link/results/ihp-sg13g2/bxtr_link/repair2
 LINK_LEF ?= $(LINK_VIEWS)/bxtr_link.lef
 LINK_SLOW_LIB ?= $(LINK_VIEWS)/bxtr_link_slow.lib
 LINK_FAST_LIB ?= $(LINK_VIEWS)/bxtr_link_fast.lib
@@ -209,13 +209,19 @@ export CLOCK_DETOUR ?= 0
 # Latency matching (post_cts.tcl): the branches beside and below the
 # partitions delayed to the capture banks' target, and on clk_stat the
 # gated export slots and the ungated registers delayed apart, each to the
-# target; 0 leaves them as before. The three steps are off: routed
+# target; 0 leaves them as before. Routed together with a third step
 # (top-clock3-2, variant c2) they met the clk_stat skew and crossing skew
 # (0.517 and 0.512 ns) and brought the crossing skew to clk_port from 0.963
 # to 0.752 ns, but the routed base missed setup by 0.985 ns on 188
 # endpoints, at the enables of the event FIFO's clock gates, whose clock
-# pins stay early on the delay chain while the tree moves later.
-export CLOCK_BRANCH_MATCHED ?= 0
+# pins stay early on the delay chain while the tree moves later. The
+# branches alone are matched: their 204 registers, most of the home
+# vector, came at 1.78 to 2.04 ns against a target of 2.42 on the tree
+# (routed, 1.58 to 1.88 ns), and the worst paths into them had 0.12 ns of
+# setup slack where those out of them had 2.2. With the step the global
+# route read +0.041 ns after its repair, and 40 hold buffers, where the
+# same placement without it read -0.424 ns and took 105 (top-clock5).
+export CLOCK_BRANCH_MATCHED ?= 1
 export STAT_GATES_MATCHED ?= 0
 # Clock gates (patterns) taken off the gates' shared tree onto a leaf of
 # their own, fed from the latest delay stage of clk_core at which their
