@@ -299,3 +299,86 @@ reset since the word FIFO fix, so ``scan_out[2]``, ``[5]``, ``[8]`` and
 insertion 3.245 ns against 3.0 and the skews within ``clk_core`` (1.379 ns,
 dividers apart) and ``clk_stat`` (0.709 ns) and from ``clk_core`` to
 ``clk_stat`` (0.819 ns) against 0.6 ns (slow, func).
+
+Scan chain ends of the partition
+--------------------------------
+
+Cause: the partition's stitching ended each chain on whatever flop came
+last by place, and its ``rx_wclk`` chain ended on a word FIFO entry, which
+has no reset. The top's stitching already chose its ends. That choice now
+lives in ``flow/common/scan_ends.tcl`` and serves both levels, and in a
+partition the end must also read no flop without a reset within 24 cells.
+On the release run at ``c7865a8`` the chains end on
+``u_filter.g_filter[0].g_word[1].mask_word[13]``,
+``u_filter.g_filter[5].g_word[2].mask_word[1]`` and
+``u_fifo.input_word[32]``.
+
+The four-state simulation of the top netlist of the run at ``1675e41``
+with that run's partition netlist passes, which it did not with the
+partition of ``1675e41``::
+
+   FOURSTATE rst_n from clk_stat phase 3: exp_clk first rises 3 clk_core edges after the synchronized release (clk_port 3, clk_stat 3)
+   FOURSTATE PASS
+
+Release run at ``c7865a8``
+--------------------------
+
+One clone with an empty build folder. The partition's flow took 32
+minutes. Its sign-off (link-signoff-21) ended SIGNOFF FAIL on the
+electrical check alone, 28 checks passed (setup +1.150 ns, hold +0.051
+ns, power 5.32 mW)::
+
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst split_u_regs_read_data__4__/A 2.693 ns (at most 2.507), _17723_/Y 2.691 ns (at most 2.507)
+
+The repair round had split ``u_regs.read_data[4]`` for slew with a
+repeater at the middle of the net, and the legalizer put it 56 um further
+from its ``sg13g2_nand4_1`` driver, whose side of the net then carried
+about 215 um. The partition now gets a second round on sign-off's
+parasitics of the first one's result (``repair2``), as the top does. The
+top's flow of this run was stopped after its global route (-0.424 ns
+after repair, 0 overflow), since the partition's views change.
+
+top-clock5: the branches matched to the tree
+--------------------------------------------
+
+Cause, read on the routed top of the run at ``1675e41`` (sign-off's slow
+extraction, func mode, arrivals per register): of the 204 ``clk_core``
+registers under 2.0 ns, 195 are ``u_ctx.u_home.free_mark`` bits and the
+rest the home vector's ``free_lowest``, request and update registers. They
+hang on the branch chain (``clk_core_branch``, ``clk_core_west1`` to
+``west6``), which stays on the first stage, and arrive at 1.58 to 1.88
+ns, while the bulk of ``clk_core`` arrives at 2.2 to 2.7 ns. The worst
+setup paths into those registers had 0.12 ns of slack (``free_lowest[3]``)
+and 0.19 ns (``request_addr[4]``); the worst out of them to other
+registers 2.21 ns, and the worst hold into them 1.94 ns at slow.
+
+Fix: ``CLOCK_BRANCH_MATCHED = 1``, a step that the flow already had,
+delays the branch buffer by a chain of its own to the capture banks'
+target. The tree put five stages on it (2.406 ns against a target of
+2.424). On the placement of the run at ``c7865a8``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Without the step
+     - With it (top-clock5)
+   * - after the tree's repair, setup
+     - -0.053 ns
+     - -0.053 ns
+   * - global route after repair, setup
+     - -0.424 ns
+     - +0.041 ns
+   * - global route after repair, hold
+     - +0.040 ns
+     - +0.075 ns
+   * - hold buffers at the global route
+     - 105
+     - 40
+   * - overflow
+     - 0
+     - 0
+
+The step is on in the flow of record since ``1ee6566``. top-clock5 was
+routed on with the partition views of ``c7865a8``, for a look at the
+routed figures ahead of the release run.
