@@ -314,8 +314,8 @@ On the release run at ``c7865a8`` the chains end on
 ``u_fifo.input_word[32]``.
 
 The four-state simulation of the top netlist of the run at ``1675e41``
-with that run's partition netlist passes, which it did not with the
-partition of ``1675e41``::
+with the partition netlist of the run at ``c7865a8`` (below) passes,
+which it did not with the partition of ``1675e41``::
 
    FOURSTATE rst_n from clk_stat phase 3: exp_clk first rises 3 clk_core edges after the synchronized release (clk_port 3, clk_stat 3)
    FOURSTATE PASS
