@@ -452,11 +452,11 @@ the later commit changes documents, the picture and the record only.
 | `make model` | both Murphi models |
 | `make link-place`, `make top-place` | a level through global placement |
 | `make link-final` | the partition to routing and GDS (flow variant base) |
-| `make link-eco` | the one repair stage of the routed partition on sign-off's parasitics (variant repair, the final layout) |
+| `make link-eco` | the two repair rounds of the routed partition, each on sign-off's parasitics of the layout before it (variants repair and repair2, the final layout) |
 | `make link-abstract` | the partition's views from its final layout, one corner a session |
 | `make top-grt` | the top through the shift-mode hold session, global routing and its repair |
 | `make top-routed` | the top to GDS on the partition's views (flow variant base) |
-| `make top-final`, `make top-eco` | the one repair round of the routed top on sign-off's parasitics (variant repair, the final layout) |
+| `make top-final`, `make top-eco` | the two repair rounds of the routed top, each on sign-off's parasitics of the layout before it (variants repair and repair2, the final layout) |
 | `make top-abstract` | the top's views, one corner a session |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, the project's own checks on the layouts that the sign-offs read, then each level's verdict; the own checks run whatever the verdicts (`make -k signoff` also goes on past a failing own check) |
 | `make own-checks` | four-state and scan shift simulations, flat timing, clock trees and area on the final layouts |
