@@ -1078,3 +1078,21 @@ the run did not reach. The record of each run follows the table.
    closure
    mutants
    fixes
+   * - release run at ``c7865a8`` (link-signoff-21)
+     - both
+     - one clone with an empty build folder; the partition's flow, views and sign-off with ``--record``, the top's flow beside it, stopped after its global route once the partition failed; link-signoff-21 SIGNOFF FAIL on the electrical check alone (2 slew pins on ``u_regs.read_data[4]``, 2.693 ns against 2.507)
+     - partition +1.150 (sign-off); top -0.053 after the tree, -0.424 at the global route
+     - -
+     - partition +0.051 (sign-off); top +0.040 at the global route, 105 hold buffers
+     - 0 overflowed gcells at the top's global route
+     - partition 0 (sign-off's DRC)
+     - partition 429,490
+   * - top-clock5
+     - bxtr_top
+     - the top's placement of the run at ``c7865a8`` with ``CLOCK_BRANCH_MATCHED = 1``, through the global route, then into detailed routing, stopped there for the release run
+     - -0.053 after the tree, +0.041 at the global route
+     - -
+     - +0.075 at the global route, 40 hold buffers
+     - 0 overflowed gcells
+     - -
+     - -
