@@ -1062,22 +1062,6 @@ the run did not reach. The record of each run follows the table.
      - -
      - -
 
-.. toctree::
-
-   link-place-1
-   link-route
-   link-signoff
-   link-eco
-   top-place
-   top-route
-   own-checks
-   link-clock
-   top-clock
-   top-floorplan
-   top-area
-   closure
-   mutants
-   fixes
    * - release run at ``c7865a8`` (link-signoff-21)
      - both
      - one clone with an empty build folder; the partition's flow, views and sign-off with ``--record``, the top's flow beside it, stopped after its global route once the partition failed; link-signoff-21 SIGNOFF FAIL on the electrical check alone (2 slew pins on ``u_regs.read_data[4]``, 2.693 ns against 2.507)
@@ -1096,3 +1080,20 @@ the run did not reach. The record of each run follows the table.
      - 0 overflowed gcells
      - -
      - -
+
+.. toctree::
+
+   link-place-1
+   link-route
+   link-signoff
+   link-eco
+   top-place
+   top-route
+   own-checks
+   link-clock
+   top-clock
+   top-floorplan
+   top-area
+   closure
+   mutants
+   fixes
