@@ -382,3 +382,71 @@ target. The tree put five stages on it (2.406 ns against a target of
 The step is on in the flow of record since ``1ee6566``. top-clock5 was
 routed on with the partition views of ``c7865a8``, for a look at the
 routed figures ahead of the release run.
+
+Release run at ``1ee6566``
+--------------------------
+
+One clone. The partition's base flow and first round were copied from the
+run at ``c7865a8`` in the same session (same partition inputs); its second
+round, views and sign-off ran in the clone, the top's flow from an empty
+build folder beside the partition's sign-off, then the top's sign-off
+with ``--record`` and the own checks.
+
+The partition's second round found 2 pins over a limit, split one net and
+resized 3 buffers. link-signoff-22: SIGNOFF PASS, 29 checks, setup +1.162
+ns, hold +0.051 ns, power 5.32 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage
+     - Release run at ``1675e41``
+     - Release run at ``1ee6566``
+   * - after the tree's repair
+     - -0.053 ns
+     - -0.053 ns
+   * - global route after repair (hold buffers)
+     - -0.316 ns
+     - +0.021 ns (40)
+   * - routed base, sign-off's extraction
+     - -1.016 ns
+     - -0.519 ns
+   * - after the second round
+     - +0.059 ns
+     - +0.133 ns
+
+top-signoff-22: SIGNOFF OPEN, 29 checks passed, the mutants check open
+(25 of 30 against 26, listed in ``signoff/pending``)::
+
+   figures: bench_retire_cycles=6.55 synth_cells=22037 ... power_mw=57.829 period_ns=8.333 setup_slack_ns=0.13292 hold_slack_ns=0.05044
+   SIGNOFF OPEN bxtr_top (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+Own checks on these layouts: four-state PASS, scan shift PASS at both
+levels, flat timing PASS (worst +0.187 ns, ``rx_wclk`` to ``clk_port``
+hold in shift at fast), area report PASS (top 53.00%, partition 54.32%,
+hold buffers 3.96% of the top's cell area). The clock report fails at
+slow in func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (limit)
+     - ``1675e41``
+     - ``1ee6566``
+   * - ``clk_stat`` insertion at top (3.0)
+     - 3.245
+     - 3.262
+   * - ``clk_core`` skew, divider flops apart (0.6)
+     - 1.379
+     - 0.917
+   * - ``clk_stat`` skew (0.6)
+     - 0.709
+     - 0.699
+   * - ``clk_core`` to ``clk_stat`` crossing skew (0.6)
+     - 0.819
+     - 0.805
+
+The ``clk_core`` skew now runs from the home vector's earliest register
+(``free_mark[105]``) to the event FIFO's gated entries
+(``u_stat.fifo_entry``), and the ``clk_stat`` figures end at
+``u_stat.read_event``. Not mended in this run.

@@ -1080,6 +1080,15 @@ the run did not reach. The record of each run follows the table.
      - 0 overflowed gcells
      - -
      - -
+   * - release run at ``1ee6566`` (link-signoff-22, top-signoff-22)
+     - both
+     - the partition's base flow and first round from the run at ``c7865a8`` (same inputs), its second round, views and sign-off in the clone, the top's flow from an empty build folder, both sign-offs with ``--record``, the own checks; link-signoff-22 SIGNOFF PASS (29 checks); top-signoff-22 SIGNOFF OPEN (29 passed, mutants open); the clock report fails (runs/fixes.rst)
+     - partition +1.162; top -0.053 after the tree, +0.021 at the global route, -0.519 on the routed base, +0.133 (sign-off)
+     - -
+     - partition +0.051; top +0.050 (sign-off)
+     - 0 overflowed gcells at the top's global route
+     - 0 at both levels (sign-off's DRC)
+     - partition 429,557; top 691,967
 
 .. toctree::
 

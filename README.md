@@ -15,17 +15,16 @@ OpenROAD-flow-scripts: four hardened `bxtr_link` partitions and the top
 **The head is not signed off.** It mends four faults found after the
 release, in the frame CRC, the context table's capacity under turnover,
 the word FIFO's reset crossings and the partitions' shift-mode pin skew,
-states seven behaviours at the ports exactly, and gives the context
-engine's stage D a shape whose key compare drives no write data. Its
-release run at `1675e41` signs off the partition (SIGNOFF PASS) and meets
-every timing, electrical and physical check at the top, but the top's
-mutants check misses its bar (25 of 30 caught against 26) and the own
-four-state check finds the partitions' `scan_out[2]` unknown after reset
-(below). Release 1.0 stays the signed-off design.
+and states seven behaviours at the ports exactly. Its release run at
+`1ee6566` signs off the partition (SIGNOFF PASS) and passes every check
+at the top but the mutants check, which misses its bar (25 of 30 caught
+against 26) and stands in `signoff/pending`, so the top ends SIGNOFF
+OPEN. The own clock report still fails. Release 1.0 stays the signed-off
+design.
 
-![Top bxtr_top, final layout of the release run at 1675e41](runs/bxtr_top_routed.png)
+![Top bxtr_top, final layout of the release run at 1ee6566](runs/bxtr_top_routed.png)
 
-The picture is the head's final top (the release run at `1675e41`, flow
+The picture is the head's final top (the release run at `1ee6566`, flow
 variant `repair2`; the flow's own layout picture, reduced as `make
 picture` does): the four partitions in the south row, and above them the
 strip with the context table's two SRAMs stacked at the west of the
@@ -43,82 +42,69 @@ What changed since release 1.0, each at a cause that a bench case, a
 check or a run showed (runs/fixes.rst, doc/design_review.rst A3):
 
 - The frame CRC is Fibre Channel's: the IEEE 802.3 CRC-32 over the bytes
-  in transmission order, each byte least significant bit first. The
-  checker took each word from `data[31]` down without reflection, so every
-  frame of a real link was a CRC error and no exchange was ever tracked.
-  The basic run starts with the specification's worked example (CRC word
+  in transmission order, each byte least significant bit first. The basic
+  run starts with the specification's worked example (CRC word
   `0x07F0E36D`); with the old checker it and every bench run fail.
 - The context table keeps each hash's chain head in its home entry apart
   from the home entry's own slot, and an exchange that closes, aborts or
-  times out leaves its chain and is freed at once. Before, it stayed in
-  its chain as a keyless link until the sweep removed it: with 300
-  exchanges kept open at line rate 349 of 1,100 new exchanges went
-  untracked, and with `SWEEP_EN` 0 the lost entries never came back. A
-  new exchange is now untracked only with all 512 entries in use; the
-  collide run's capacity cases read UNTRACKED 0 throughout. Each table
-  write carries only its fields under the SRAMs' bit masks, and the sweep
-  only retires timed-out exchanges.
+  times out leaves its chain and is freed at once. A new exchange is
+  untracked only with all 512 entries in use; the collide run's capacity
+  cases read UNTRACKED 0 throughout.
 - The word FIFO: each side sees the other's reset only as the level of a
   synchronizer clocked and reset on its own side, the Gray pointers cross
-  through three stages so that the fallen alive flag arrives before a
-  reset's jump of a pointer, and the entries have no reset. `rx_rst_n`
-  used to reach `clk_port` registers' inputs asynchronously.
+  through three stages, and the entries have no reset.
 - The partitions keep 0.2 ns more hold margin between `rx_wclk` and
-  `clk_port` in shift (the specification's pin budget), and flat timing
-  judges those paths inside the partitions in shift at both corners.
+  `clk_port` in shift, and flat timing judges those paths inside the
+  partitions in shift at both corners.
 - The interface specification states the configuration port's edge, data
   words outside frames, the timestamp origin, the first divided clock
   edge, the time-out's errored frames, the records buffered in `STATUS`
   and writes to read-only registers exactly.
-- The partition's repair round makes its new buffers buf_4, as the top's
-  does (link-fix-1: a buf_1 at 322.6 fF against 300 once its net had
-  antenna diodes).
-
 - The context engine's stage D forms its decision once for a hit and
-  once for a miss, and the hit, which comes last out of the key compare,
-  chooses at the last level. The write-back queue's slots and the event
-  register keep both versions of what the hit decides, with a copy of the
-  hit beside them, and the home vector registers each request where it is
-  made (doc/engine.rst, Pipeline). On the release run at `77cdf7c` these
-  paths missed setup by up to 1.8 ns on the routed base; the decision's
-  new form alone is proved equivalent to the old one, and the bench's
-  figures are unchanged (retire cycles 6.55).
+  once for a miss, and the home vector registers each request where it is
+  made (doc/engine.rst, Pipeline).
+- Every scan chain ends on a flop with a reset that feeds no other clock
+  and reads no memory, in a partition also no flop without a reset, so
+  that every scan port is known after reset.
+- The partition gets a second repair round on sign-off's parasitics of
+  the first one's result, as the top does, and the top's clock branches
+  beside and below the partitions are delayed to the tree's target
+  (`CLOCK_BRANCH_MATCHED`).
 
-The release run at `1675e41` (runs/fixes.rst): one clone with an empty
-top build folder; the partition's flow databases and views were copied
-from a clone of `d5be645`, whose partition inputs are the same (make had
-nothing to do for them). The partition's sign-off and `make top-final`
-ran side by side, the top's sign-off with `--record` (the design moved
-the record's figures) at `f6ae241`, whose later commits change only
-mutant proofs and records, and then the own checks.
+The release run at `1ee6566` (runs/fixes.rst): one clone; the partition's
+base flow and first round were copied from the run at `c7865a8` in the
+same session, whose partition inputs are the same (make had nothing to do
+for them), and its second round, views and sign-off ran in the clone. The
+top's flow ran from an empty build folder, then both sign-offs with
+`--record` and the own checks.
 
-- The partition (link-signoff-20): SIGNOFF PASS, 29 checks; setup +0.961
-  ns, hold +0.051 ns in both modes, IR drop 0.042%, power 5.29 mW, 100% of
+- The partition (link-signoff-22): SIGNOFF PASS, 29 checks; setup +1.162
+  ns, hold +0.051 ns in both modes, IR drop 0.051%, power 5.32 mW, 100% of
   lines and branches, every drawn mutant caught.
-- The top (top-signoff-21): SIGNOFF FAIL on the mutants check alone, 28
-  checks passed: setup +0.059 ns at slow and hold +0.050 ns at fast, every
+- The top (top-signoff-22): SIGNOFF OPEN, 29 checks passed and the mutants
+  check open: setup +0.133 ns at slow and hold +0.050 ns at fast, every
   corner and mode met; electrical (no slew or capacitance pin over a
-  limit), clocks, crossings, antenna, DRC, LVS, IR drop, equivalence,
-  gate-level simulation (24 of 24), bench, coverage, power 57.66 mW. The
-  mutants check caught 25 of 30 against 26 (runs/mutants.rst); that row
-  now stands in `signoff/pending`, so the same layouts end SIGNOFF OPEN,
-  not PASS. The record was renewed from this run (`runs/signoff.csv`).
-- Own checks: scan shift passes at both levels; flat timing passes on
-  every related-clock pair, the partitions' `rx_wclk` and `clk_port`
-  paths in shift included (worst hold +0.222 ns at fast); the area report
-  passes (top 53.00% against 52 +- 1.5, partition 54.32% against 53 +-
-  1.5). Four-state fails: `scan_out[2]`, `[5]`, `[8]` and `[11]`, the
-  partitions' `rx_wclk` chains, are unknown after reset, because each
-  ends on a word FIFO entry, which has no reset since the word FIFO fix;
-  the partition's stitching must end each chain on a flop with a reset,
-  as the top's does (not done). The clock report fails as before:
-  `clk_stat` insertion 3.245 ns against 3.0, skew within `clk_core`
-  1.379 ns (divider flops apart) and `clk_stat` 0.709 ns, crossing skew
-  `clk_core` to `clk_stat` 0.819 ns, against 0.6 (slow, func).
-
-At `77cdf7c` the top missed setup from its tree on (-1.806 ns on the
-routed base, -0.925 ns at sign-off after two rounds); the machine stopped
-during that sign-off (runs/fixes.rst).
+  limit), clocks, crossings, antenna, DRC, LVS, IR drop (0.148%),
+  equivalence, gate-level simulation (24 of 24), bench, coverage, power
+  57.83 mW. The mutants check catches 25 of 30 against 26. Of the five
+  survivors three are proved equivalent and the event register's is shown
+  unreachable by a proof of its handshake (`tests/equiv`); the bridge
+  synchronizer's changes a wait-state count that the specification leaves
+  free (runs/mutants.rst). The record was renewed from this run
+  (`runs/signoff.csv`).
+- Own checks: four-state passes (every scan port known after reset, the
+  dividers in the same phase after every reset); scan shift passes at
+  both levels; flat timing passes on every related-clock pair, worst
+  +0.187 ns (`rx_wclk` to `clk_port` hold inside the partitions, shift,
+  fast); the area report passes (top 53.00% against 52 +- 1.5, partition
+  54.32% against 53 +- 1.5, hold buffers 3.96% of the top's cell area).
+  The clock report fails at slow in func: `clk_stat` insertion 3.262 ns
+  against 3.0, skew within `clk_core` 0.917 ns with the divider flops
+  apart (1.379 before the branch step) and within `clk_stat` 0.699 ns,
+  and the crossing skew from `clk_core` to `clk_stat` 0.805 ns, against
+  0.6. The latest registers are the event FIFO's gated entries
+  (`u_stat.fifo_entry`) and the export registers; runs/top-clock.rst
+  records what was tried.
 
 ### Release 1.0
 
@@ -339,17 +325,15 @@ The figures of this table come from the release run at `cee56ab`
   random seeds, and reset (with the reset sweep and a reset with rx_wclk
   stopped). CI runs it with its coverage and mutants. The partition's
   sign-off reads 100% of lines and branches and every drawn mutant caught.
-- On the head's RTL four mutants of the top's draw survived
-  (runs/mutants.rst, at `60cc66b`). Two are proved equivalent by
-  `tests/equiv/run.sh` (in CI), each with a negative case that fails: an
-  inverted clock gate of a word FIFO entry (k-induction, on the new
-  three-stage synchronizers) and a stuck bit of the free-home-entry
-  vector as the mutants check builds it (PDR). A stuck condition in the
-  walk, under which a new exchange after chain steps never takes its free
-  home entry, is caught by a basic-run case since `77cdf7c`. The fourth, a
-  synchronizer stage without reset in the bridge, changes only a
-  wait-state count that the specification leaves free; it is listed, not
-  answered by a test.
+- On the head's RTL five mutants of the top's draw survive, one more than
+  the bar allows (runs/mutants.rst). `tests/equiv/run.sh` (in CI) proves
+  three equivalent and proves the event register's handshake, which keeps
+  the fourth from any output, each proof with a negative case that fails.
+  The fifth, a synchronizer stage without reset in the bridge, changes
+  only a wait-state count that the specification leaves free; it is
+  listed, not answered by a test. A stuck condition in the walk, under
+  which a new exchange after chain steps never takes its free home entry,
+  is caught by a basic-run case since `77cdf7c`.
 - Both Murphi models pass (`make model`), the pipeline model on the table
   with a HEAD in each home entry (7,710,902 states), and each removed
   safeguard gives its counterexample (`make -C model faults`), among them
@@ -378,12 +362,13 @@ The figures of this table come from the release run at `cee56ab`
 - The flow's estimates take Metal4 and Metal5 from a fit to sign-off's
   extraction (Metal5 at 0.200 fF/um, the platform's 0.086), since the
   release run at ``625328d``.
-- The scan chains start and end on registers of the ungated tree, and end
-  on ones that read no memory; the four-state and scan shift runs pass on
-  the release run's netlists.
+- Every scan chain ends on a flop with a reset that reads no memory, and
+  the top's chains start and end on registers of the ungated tree; the
+  four-state and scan shift runs pass on the netlists of the release run
+  at `1ee6566`.
 - The clock structure meets sign-off's clocks check at the top and the
-  partition, and the clock report's insertion limits at every corner, but
-  not its skews at slow: within `clk_core` 2.530 ns (the divider flops at
+  partition, and the clock report's insertion limits at every corner on release 1.0, but
+  not its skews at slow there: within `clk_core` 2.530 ns (the divider flops at
   the first stage's tap against the latest leaves; 1.182 ns without them),
   within `clk_stat` 0.759 ns (the gated export slots against the
   statistics registers), and the crossing skews 0.962 ns to `clk_port`
@@ -441,9 +426,8 @@ The test command is `make ci` (run by `.ci/run`). It runs the bench, its
 coverage and its mutants through `signoff`, the partition flow through
 global placement with its constraint, supply and floorplan checks, the
 floorplan check on a known bad database, and the early sign-off of both
-levels. `bash .ci/run` in a fresh clone of `75d0f7b` with an empty HOME
-gave 7 passed, 0 failed, the mutants check OPEN under its pending row;
-the later commit changes documents, the picture and the record only.
+levels. `bash .ci/run` in a fresh clone of `0bc6ca3` with an empty HOME
+is given in the closing records (runs/fixes.rst).
 
 | Target | Does |
 |---|---|
