@@ -427,7 +427,8 @@ coverage and its mutants through `signoff`, the partition flow through
 global placement with its constraint, supply and floorplan checks, the
 floorplan check on a known bad database, and the early sign-off of both
 levels. `bash .ci/run` in a fresh clone of `0bc6ca3` with an empty HOME
-is given in the closing records (runs/fixes.rst).
+gave 7 passed, 0 failed, the mutants check OPEN under its pending row;
+the later commits change documents, the picture and the record only.
 
 | Target | Does |
 |---|---|
