@@ -304,9 +304,10 @@ The word FIFO is cleared on both sides by either reset. Its write side is
 reset by ``rst_n`` and ``rx_rst_n`` together, released on ``rx_wclk``, so a
 core reset clears it at once. Its read side is reset by ``rst_n`` and cleared
 by ``rx_rst_n`` through a two-stage synchronizer on ``clk_port``. Each side
-sees the other's reset only as the output of such a synchronizer, which its
-own reset sets to the other side's running state, so no reset reaches a flop
-of the other clock asynchronously. A reset sets a pointer to 0 in several bits
+sees the other's reset only as the output of a two-stage synchronizer on its
+own clock, so no reset reaches a flop of the other clock asynchronously. The
+read side's synchronizer is reset by ``rst_n``, and the write side's has no
+reset. A reset sets a pointer to 0 in several bits
 at once, and the pointers cross through three stages, so the other side sees
 the reset before that jump and never counts it as written or read entries.
 The entries have no reset, so none changes while it is read. Both pointers

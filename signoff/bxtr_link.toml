@@ -74,7 +74,7 @@ reason = "Gray-coded FIFO pointers, three stages on the reading side, so a reset
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.read_alive", "u_fifo.write_alive"]
-reason = "each side's out-of-reset flag, seen by the other side through two stages, which are reset by the receiving side's own reset, so a reset reaches the other clock only as a synchronized level"
+reason = "each side's out-of-reset flag, seen by the other side through two stages of its own clock (the read side's stages reset by rst_n, the write side's without reset), so a reset reaches the other clock only as a synchronized level"
 
 [[crossing]]
 scheme = "qualified"

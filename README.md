@@ -50,9 +50,10 @@ check or a run showed (runs/fixes.rst, doc/design_review.rst A3):
   times out leaves its chain and is freed at once. A new exchange is
   untracked only with all 512 entries in use; the collide run's capacity
   cases read UNTRACKED 0 throughout.
-- The word FIFO: each side sees the other's reset only as the level of a
-  synchronizer clocked and reset on its own side, the Gray pointers cross
-  through three stages, and the entries have no reset.
+- The word FIFO: each side sees the other's reset only as the output of a
+  two-stage synchronizer on its own clock (the read side's reset by `rst_n`,
+  the write side's without reset), the Gray pointers cross through three
+  stages, and the entries have no reset.
 - The partitions keep 0.2 ns more hold margin between `rx_wclk` and
   `clk_port` in shift, and flat timing judges those paths inside the
   partitions in shift at both corners.
