@@ -199,6 +199,22 @@ export CLOCK_NET_REACH ?= 500
 # three hclk nets the hclk skew rose from 0.492 to 0.639 ns against 0.6
 # (top-route-24).
 export CLOCK_NET_REACH_SKIP ?= *hclk*
+# 1 starts each far group's chain at the buffer of the same tree that
+# brings it closest to its driver's own arrival (post_cts.tcl); 0 starts
+# every chain at the group's own driver. With 0, the export output
+# registers and the event read registers hung on two-stage chains from
+# level-4 buffers 650 to 850 um away and were the latest of clk_stat (3.262
+# ns at slow against 3.0, 0.699 ns of skew, release run at 1ee6566).
+export CLOCK_NET_REACH_SOURCE ?= 1
+# A tree net's loads over the fanout limit of 8 move first to a buffer on
+# the same parent net with room within this many um (post_cts.tcl), and
+# only the rest is split under a new stage; 0 splits them all. Off: at 100
+# (top-clock6-4) 3 loads moved and 8 nets were split instead of 11, but
+# clk_stat's latest registers, now the export registers, kept their
+# arrival (2.858 ns against 2.857, estimated), and clk_core's delay chain
+# came out one stage shorter, which put both crossing skews over 0.6 ns
+# (0.896 and 0.669, against 0.781 and 0.533 on top-clock6-3).
+export CLOCK_FANOUT_SIBLINGS ?= 0
 # A tree builder's buffer that the legalizer left more than this (um) off
 # the way from its parent to its loads moves to a free site at its loads'
 # centre, and the steps' own leaf, repeater and split buffers take free
@@ -263,6 +279,12 @@ export CLOCK_INSERTION_LIMIT = 3.0
 # The tree is matched 0.2 ns below the limit, for the growth from estimated
 # to extracted wires.
 export CLOCK_INSERTION_MARGIN = 0.2
+# clk_stat's latest register grew by 0.30 ns from the tree's estimate after
+# its repair (2.963 ns) to sign-off's extraction of the routed top (3.262
+# ns, release run at 1ee6566), while clk_core's latest went from 3.068 ns
+# after the matching to 2.969 ns, so clk_stat's latest register bounds the
+# tree's target with a margin of its own.
+export CLOCK_STAT_INSERTION_MARGIN = 0.3
 export CLOCK_DELAY_CELL = sg13g2_buf_16
 # A margin of 0.03 ns left -0.049 ns at slow and -0.134 ns at fast at
 # sign-off (top-route-10); 0.08 left -0.012 and -0.102 (top-route-14).

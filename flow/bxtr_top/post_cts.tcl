@@ -424,8 +424,63 @@ puts "leaf buffers for registers on inner nets: $inner"
 # type, one per reach of the way, the last at the group's centre. The own
 # trunks and roots (clock_trunks.tcl) are left as built, and so are the
 # nets that CLOCK_NET_REACH_SKIP names (patterns).
+# Such a chain from the far group's own driver adds its stages to the
+# group's level: on the release run at 1ee6566 the export output registers
+# and the event read registers hung on two-stage chains from clk_stat's
+# level-4 buffers at x 1650, 650 to 850 um away, and arrived 0.3 ns after
+# the rest of clk_stat (3.26 ns at slow, against 3.0), while level-3
+# buffers of the same tree stood 100 to 250 um from them; the gated event
+# FIFO entries of clk_core hung on such chains too. With
+# CLOCK_NET_REACH_SOURCE = 1 each group's chain starts instead at the
+# buffer of the same tree (through buffers, not past a clock gate) that
+# brings the group closest to its driver's own arrival: that buffer's
+# estimated arrival plus one stage delay for each repeater, a stage being
+# the delay from the driver's parent to the driver, with at least one
+# repeater and one for each reach of the way, or one more, and room on that
+# buffer's net under the fanout limit of 8. The driver itself stays a
+# candidate. Chains of up to three more repeaters than the way needs were
+# allowed on the first tree with this step (top-clock6-1): four buf_16 in
+# 280 um gave far less than four stage delays, and the export registers
+# behind them became the earliest of clk_stat.
+proc tree_buffers {inst} {
+  set top $inst
+  while 1 {
+    set input [$top findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set up [net_driver [$input getNet]]
+    if {$up eq "NULL" || ![string match clkbuf_* [[$up getInst] getName]] ||
+        ![string match sg13g2_buf_* [[[$up getInst] getMaster] getName]]} break
+    set top [$up getInst]
+  }
+  set found {}
+  set queue [list $top]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend found $current
+    set net [[$current findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [input_loads $net] {
+      set load [$iterm getInst]
+      if {[string match clkbuf_* [$load getName]] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        lappend queue $load
+      }
+    }
+  }
+  return $found
+}
+
+proc output_arrival {inst} {
+  set value [get_property [get_pins "[$inst getName]/X"] arrival_max_rise]
+  if {![string is double -strict $value]} {
+    error "no clock arrival at [$inst getName]/X"
+  }
+  return $value
+}
+
 set reached 0
 set repeaters 0
+set resourced 0
 if {$::env(CLOCK_NET_REACH) > 0} {
   set reach [expr {$::env(CLOCK_NET_REACH) * $dbu}]
   set long_nets {}
@@ -451,19 +506,59 @@ if {$::env(CLOCK_NET_REACH) > 0} {
       lappend long_nets [list $net $driver $driver_x $driver_y $far]
     }
   }
+  if {$::env(CLOCK_NET_REACH_SOURCE) == 1 && [llength $long_nets]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+  }
   foreach entry $long_nets {
     lassign $entry net driver driver_x driver_y far
     set master [[$driver getInst] getMaster]
     set name [[$driver getInst] getName]
+    set candidates [list [$driver getInst]]
+    if {$::env(CLOCK_NET_REACH_SOURCE) == 1} {
+      set own [output_arrival [$driver getInst]]
+      set stage_delay 0.2
+      set input [[$driver getInst] findITerm A]
+      set parent [expr {[$input getNet] eq "NULL" ? "NULL" : [net_driver [$input getNet]]}]
+      if {$parent ne "NULL" && [string match sg13g2_buf_* [[[$parent getInst] getMaster] getName]]} {
+        set stage_delay [expr {min(0.4, max(0.1, $own - [output_arrival [$parent getInst]]))}]
+      }
+      set candidates [tree_buffers [$driver getInst]]
+    }
     set index 0
     foreach group [local_groups $far [expr {150 * $dbu}]] {
       set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
+      set source [$driver getInst]
+      set source_x $driver_x
+      set source_y $driver_y
       set stages [expr {int(ceil((abs($x - $driver_x) + abs($y - $driver_y)) / double($reach)))}]
-      set input $net
+      if {$::env(CLOCK_NET_REACH_SOURCE) == 1} {
+        set best ""
+        foreach candidate $candidates {
+          set out [[$candidate findITerm X] getNet]
+          if {$out eq "NULL"} continue
+          if {$candidate ne [$driver getInst] && [llength [input_loads $out]] >= 8} continue
+          lassign [[$candidate findITerm X] getAvgXY] found cx cy
+          set fewest [expr {max(1, int(ceil((abs($x - $cx) + abs($y - $cy)) / double($reach))))}]
+          set arrival [output_arrival $candidate]
+          for {set count $fewest} {$count <= $fewest + 1} {incr count} {
+            set cost [expr {abs($arrival + $count * $stage_delay - $own)}]
+            if {$best eq "" || $cost < [lindex $best 0] - 1e-6} {
+              set best [list $cost $candidate $count $cx $cy $arrival]
+            }
+          }
+        }
+        lassign $best cost source stages source_x source_y arrival
+        if {$source ne [$driver getInst]} { incr resourced }
+        puts [format "far group of %s (%d loads at %.0f %.0f): from %s at %.3f ns through %d repeaters, %.3f ns off its driver's %.3f" \
+          $name [llength $group] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$source getName] \
+          $arrival $stages $cost $own]
+      }
+      set input [[$source findITerm X] getNet]
       for {set stage 1} {$stage <= $stages} {incr stage} {
-        set at_x [expr {$driver_x + ($x - $driver_x) * $stage / $stages}]
-        set at_y [expr {$driver_y + ($y - $driver_y) * $stage / $stages}]
+        set at_x [expr {$source_x + ($x - $source_x) * $stage / $stages}]
+        set at_y [expr {$source_y + ($y - $source_y) * $stage / $stages}]
         set input [new_buffer $master ${name}_reach${index}_$stage \
           [expr {$at_x / double($dbu)}] [expr {$at_y / double($dbu)}] $input 1]
         $input setSigType CLOCK
@@ -477,13 +572,20 @@ if {$::env(CLOCK_NET_REACH) > 0} {
     incr reached
   }
 }
-puts "long tree nets given repeaters: $reached, $repeaters repeaters"
+puts "long tree nets given repeaters: $reached, $repeaters repeaters, $resourced groups fed from another buffer of their tree"
 
 # fanout of the tree
 # The tree builder can leave more than the kit's 8 loads on a tree buffer
 # (16 on the hclk root). Such loads are split by position under new
 # buffers of the driver's type, which adds one stage to every branch below.
+# Where CLOCK_FANOUT_SIBLINGS is above 0, the loads over 8 first move to
+# the nearest buffer on the same parent net (a sibling, at the same level)
+# that has room, if it stands within that many um of the load; only what
+# is left is split. Three clk_stat leaves with 9 registers each were split
+# so on top-clock6-1, and their statistics record registers beside the
+# west SRAMs were the latest of clk_stat, one stage after the rest.
 set split 0
+set shared 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getName] eq $::first_stage} continue
   set loads [input_loads $net]
@@ -493,6 +595,36 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
   if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+  set parent_net [[$driver findITerm A] getNet]
+  if {$::env(CLOCK_FANOUT_SIBLINGS) > 0 && $parent_net ne "NULL"} {
+    set siblings {}
+    foreach iterm [input_loads $parent_net] {
+      set sibling [$iterm getInst]
+      if {$sibling eq $driver || ![string match sg13g2_buf_* [[$sibling getMaster] getName]]} continue
+      if {[[$sibling findITerm X] getNet] eq "NULL"} continue
+      lappend siblings $sibling
+    }
+    while {[llength $loads] > 8} {
+      set best ""
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        foreach sibling $siblings {
+          set out [[$sibling findITerm X] getNet]
+          if {[llength [input_loads $out]] >= 8} continue
+          lassign [[$sibling findITerm X] getAvgXY] found sx sy
+          set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $iterm $out]
+          }
+        }
+      }
+      if {$best eq "" || [lindex $best 0] > $::env(CLOCK_FANOUT_SIBLINGS) * $dbu} break
+      move_load [lindex $best 1] [lindex $best 2]
+      incr shared
+      set loads [input_loads $net]
+    }
+    if {[llength $loads] <= 8} continue
+  }
   set placed {}
   foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
@@ -519,7 +651,7 @@ foreach net [$block getNets] {
   }
   incr split
 }
-puts "clock nets split for fanout: $split"
+puts "clock nets split for fanout: $split, loads moved to a sibling: $shared"
 
 # arrivals as built
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_report.tcl]
@@ -729,11 +861,18 @@ if {[llength $branch_pins]} {
 if {[llength $gated_pins]} {
   puts [format "registers behind clock gates: %d, latest %.3f ns" [llength $gated_pins] [slow_max $gated_pins]]
 }
+# clk_stat is delayed to the same target on average, so its latest register
+# bounds the target as clk_core's does, with a margin of its own: bounded by
+# clk_core alone, the target rose by 0.104 ns once the far groups were fed
+# from nearer buffers (long tree nets, above), and clk_stat's latest
+# registers came to 3.033 ns at slow, estimated, against 3.0 (top-clock6-1).
 set stat [slow_mean $stat_pins]
+set stat_spread [expr {[slow_max $stat_pins] - $stat}]
 set partition [expr {[slow_mean $partition_pins] + $port_latency}]
-set target [expr {min(max($core, $stat, $partition), $limit - $core_spread)}]
-puts [format "slow corner: capture banks %.3f, clk_stat %.3f, partition flops %.3f, target %.3f ns" \
-  $core $stat $partition $target]
+set stat_limit [expr {$::env(CLOCK_INSERTION_LIMIT) - $::env(CLOCK_STAT_INSERTION_MARGIN)}]
+set target [expr {min(max($core, $stat, $partition), $limit - $core_spread, $stat_limit - $stat_spread)}]
+puts [format "slow corner: capture banks %.3f, clk_stat %.3f, partition flops %.3f, target %.3f ns (clk_core latest %.3f, clk_stat latest %.3f after the mean)" \
+  $core $stat $partition $target $core_spread $stat_spread]
 
 set keep [lmap entry [concat $::early_pins $::shift_pins] {lrange $entry 0 1}]
 set branch_heads [list [list clk_core_branch A]]
