@@ -450,3 +450,118 @@ The ``clk_core`` skew now runs from the home vector's earliest register
 (``free_mark[105]``) to the event FIFO's gated entries
 (``u_stat.fifo_entry``), and the ``clk_stat`` figures end at
 ``u_stat.read_event``. Not mended in this run.
+
+top-clock6: the ``clk_stat`` tree
+---------------------------------
+
+Cause, read on the routed top of the release run at ``1ee6566``
+(sign-off's slow extraction, func mode, the clock path of every
+``clk_stat`` register traced back to the divider): the latest registers,
+``u_export.exp_data``, ``exported``, ``export_drops`` (x 2150 to 2350 um)
+and ``u_stat.read_event``, ``rec_key`` (x 710 to 930 um), hung on
+two-repeater chains that the flow's long-net step had hung from the tree
+builder's level-4 buffers ``clkbuf_4_4``, ``4_5`` and ``4_7`` at x 1650,
+650 to 850 um away. The chains' two stages put them at 3.17 to 3.43 ns
+(late) where the rest of the ungated registers arrived at 2.89 to 3.0 and
+the gated export slots at 2.69 to 2.77, while level-3 buffers of the same
+tree stood 100 to 250 um from them (``clkbuf_3_0_0`` at x 828,
+``clkbuf_3_6_0`` at x 2495). The same step had hung the event FIFO's
+gated entries of ``clk_core`` (``u_stat.g_entry``) and one home vector
+leaf on such chains.
+
+Fix (``fd6de34``, ``flow/bxtr_top/post_cts.tcl``):
+
+* ``CLOCK_NET_REACH_SOURCE = 1``: each far group's chain starts at the
+  buffer of its own tree (through buffers, never past a clock gate) whose
+  estimated arrival plus one stage for each repeater comes closest to the
+  far driver's own arrival, with the fewest repeaters the way needs or one
+  more, and room under the fanout limit. 14 of the 14 far groups of the
+  tree moved to another buffer, with 16 repeaters instead of 28.
+* ``CLOCK_STAT_INSERTION_MARGIN = 0.3``: ``clk_stat``'s latest register
+  bounds the matching target as ``clk_core``'s does. With the far groups
+  earlier, ``clk_core``'s latest no longer bound the target, which rose
+  by 0.104 ns and took ``clk_stat`` with it. The margin is the growth of
+  ``clk_stat``'s latest from the tree's estimate to sign-off's extraction
+  on the run at ``1ee6566`` (2.963 to 3.262 ns).
+
+Each tree ran on the placement of the release run at ``1ee6566`` (the
+inputs of placement are unchanged since), read by the clock report with
+``--top-odb`` (parasitics estimated from the placement), slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (limit)
+     - Before
+     - top-clock6-1
+     - top-clock6-2
+     - top-clock6-3
+     - top-clock6-4
+   * - ``clk_stat`` insertion at top flops (3.0)
+     - 3.171
+     - 3.033
+     - 2.936
+     - 2.857
+     - 2.858
+   * - skew within ``clk_stat`` (0.6)
+     - 0.691
+     - 0.490
+     - 0.490
+     - 0.464
+     - 0.464
+   * - ``clk_core`` insertion at top flops (3.0)
+     - 2.842
+     - 2.832
+     - 2.832
+     - 2.729
+     - 2.612
+   * - ``clk_core`` skew, dividers apart (0.6)
+     - 0.596
+     - 0.493
+     - 0.493
+     - 0.590
+     - 0.472
+   * - crossing ``clk_core`` to ``clk_port`` (0.6)
+     - 0.768
+     - 0.681
+     - 0.681
+     - 0.781
+     - 0.896
+   * - crossing ``clk_core`` to ``clk_stat`` (0.6)
+     - 0.667
+     - 0.577
+     - 0.480
+     - 0.533
+     - 0.669
+   * - crossing ``clk_core`` to ``clk_port``, shift (0.6)
+     - 0.600
+     - 0.508
+     - 0.508
+     - 0.611
+     - 0.729
+   * - crossing ``clk_core`` to ``clk_stat``, shift (0.6)
+     - 0.442
+     - 0.396
+     - 0.493
+     - 0.346
+     - 0.444
+
+* top-clock6-1: far groups from other buffers, chains of up to three
+  repeaters more than the way needs; target still bound by ``clk_core``
+  alone (2.528 ns, 0.104 above the run at ``1ee6566``). Two export groups
+  took four ``buf_16`` in 280 um from ``clkbuf_1_1_0``, which gave far
+  less than four stage delays: ``exported[9]`` became the earliest
+  ``clk_stat`` register.
+* top-clock6-2: ``clk_stat``'s latest bounding the target with the
+  common margin of 0.2 ns.
+* top-clock6-3: chains of the fewest repeaters or one more, and the
+  margin of 0.3 ns: target 2.350 ns. The flow of record.
+* top-clock6-4: as -3, with the loads of over-full nets moved first to a
+  sibling buffer (``CLOCK_FANOUT_SIBLINGS = 100``): ``clk_stat`` did not
+  move, and ``clk_core``'s delay chain came out one stage shorter. Off.
+
+On the estimate, the figures that the release run at ``1ee6566`` met after
+routing are within 0.013 ns of their value on that run's own tree
+(crossings to ``clk_port`` 0.781 and 0.611 against 0.768 and 0.600), and
+the tree's setup after its repair reads -0.045 ns (-0.053 before) with
+1,333 hold buffers (1,388).

@@ -1089,6 +1089,15 @@ the run did not reach. The record of each run follows the table.
      - 0 overflowed gcells at the top's global route
      - 0 at both levels (sign-off's DRC)
      - partition 429,557; top 691,967
+   * - top-clock6-1 to -4
+     - bxtr_top
+     - the tree on the placement of the run at ``1ee6566``: far groups of long tree nets fed from other buffers of their tree, ``clk_stat``'s latest bounding the matching target, the sibling step (runs/fixes.rst); -3, the flow of ``fd6de34``, reads ``clk_stat`` insertion 2.857 ns and skew 0.464 ns at slow, estimated, with 1,333 hold buffers after the tree
+     - -0.045 after the tree's repair (-3)
+     - -
+     - -
+     - -
+     - -
+     - -
 
 .. toctree::
 
