@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 LINK_FINAL := build/bxtr_link/results/ihp-sg13g2/bxtr_link/repair2
 TOP_BASE := build/bxtr_top/results/ihp-sg13g2/bxtr_top/base
-TOP_FINAL := build/bxtr_top/results/ihp-sg13g2/bxtr_top/repair2
+TOP_FINAL := build/bxtr_top/results/ihp-sg13g2/bxtr_top/repair3
 
 include flow/link.mk
 include flow/top.mk

@@ -125,7 +125,7 @@ define round_tail
 	$(TOP_MAKE) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds
 endef
 
-top-eco top-final: $(TOP_REPAIR2)/6_final.gds
+top-eco top-final: $(TOP_REPAIR3)/6_final.gds
 
 $(TOP_REPAIR)/6_final.gds: $(TOP_FINAL_GDS) $(TOP_ROOT)/flow/common/eco_hold.tcl \
     $(TOP_ROOT)/flow/common/eco_incremental.tcl $(TOP_ROOT)/flow/common/eco_edits.tcl $(TOP_ECO_EDITS) \
@@ -166,10 +166,30 @@ $(TOP_REPAIR2)/6_final.gds: $(TOP_REPAIR)/6_final.gds
 	  run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_incremental.tcl RUN_LOG_NAME_STEM=5_eco
 	$(call round_tail,repair2,$(TOP_ROUND2_PARASITICS))
 
+# The last repair, on sign-off's parasitics of the second round's result:
+# the edits that the rounds cannot make (eco_last.tcl says which), and the
+# changed nets routed. On the release run at fd6de34 the second round's
+# result failed sign-off on the rx_wclk reset's slew at two partition pins,
+# a net that the rounds keep as routed, and on one port buffer's antenna
+# ratio, which the rounds' diodes had not mended.
+TOP_REPAIR3 := $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/repair3
+TOP_LAST_PARASITICS ?= $(TOP_ROOT)/build/signoff/bxtr_top_repair2
+
+$(TOP_REPAIR3)/6_final.gds: $(TOP_REPAIR2)/6_final.gds $(TOP_ROOT)/flow/bxtr_top/eco_last.tcl
+	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/bxtr_top.toml --only parasitics -D top=repair2 \
+	  --out $(TOP_LAST_PARASITICS)
+	mkdir -p $(TOP_REPAIR3)
+	cp $(TOP_REPAIR2)/6_final.odb $(TOP_REPAIR3)/5_eco_start.odb
+	cp $(TOP_REPAIR2)/6_final.sdc $(TOP_REPAIR3)/5_eco_start.sdc
+	cp $(TOP_REPAIR2)/6_final.sdc $(TOP_REPAIR3)/5_route.sdc
+	$(TOP_MAKE) FLOW_VARIANT=repair3 ECO_PARASITICS=$(TOP_LAST_PARASITICS)/parasitics ECO_START=5_eco_start \
+	  run RUN_SCRIPT=$(TOP_ROOT)/flow/bxtr_top/eco_last.tcl RUN_LOG_NAME_STEM=5_eco
+	$(TOP_MAKE) FLOW_VARIANT=repair3 do-6_final.sdc do-6_report do-gds
+
 # timing views and the abstract of the final top, one corner a session
-top-abstract: $(TOP_REPAIR2)/6_final.gds
+top-abstract: $(TOP_REPAIR3)/6_final.gds
 	for corner in fast typ slow; do \
-	  $(TOP_MAKE) FLOW_VARIANT=repair2 run RUN_SCRIPT=$(TOP_ROOT)/flow/common/abstract.tcl \
+	  $(TOP_MAKE) FLOW_VARIANT=repair3 run RUN_SCRIPT=$(TOP_ROOT)/flow/common/abstract.tcl \
 	    CORNERS=$$corner RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \
 	done
 

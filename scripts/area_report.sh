@@ -6,7 +6,7 @@ top_results=build/bxtr_top/results/ihp-sg13g2/bxtr_top/base
 link_results=build/bxtr_link/results/ihp-sg13g2/bxtr_link/base
 top_floorplan=$top_results/2_floorplan.odb
 link_floorplan=$link_results/2_floorplan.odb
-top_final=build/bxtr_top/results/ihp-sg13g2/bxtr_top/repair2/6_final.odb
+top_final=build/bxtr_top/results/ihp-sg13g2/bxtr_top/repair3/6_final.odb
 link_final=build/bxtr_link/results/ihp-sg13g2/bxtr_link/repair2/6_final.odb
 out=build/measure/area_report
 

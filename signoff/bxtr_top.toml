@@ -5,10 +5,10 @@ related_clocks = [["clk_core", "clk_port", "clk_stat", "exp_clk"]]
 # the partition's views come from its final repaired database (repair2), and the
 # top's layout from the flow variant named by top: the routed base repaired
 # on sign-off's parasitics of it (repair), then once more on those of that
-# result (repair2)
+# result (repair2), then the last repair on those of that one (repair3)
 [vars]
 link = "repair2"
-top = "repair2"
+top = "repair3"
 
 [files]
 # the synthesized netlist is the flow's own (base); the variants after

@@ -416,6 +416,15 @@ export ECO_ANTENNA_ROUNDS = 2
 # The round's antenna repair works to 10% under the ratio (eco_incremental.tcl).
 export ECO_ANTENNA_MARGIN = 10
 export ECO_PARASITICS ?=
+# The last repair (eco_last.tcl, variant repair3): a reset tree net with a
+# pin over the slew limit gets a buffer for each group of loads (within
+# LAST_RESET_GROUP um) farther than LAST_RESET_REACH um from its driver; a
+# buffer whose input breaks an antenna ratio takes the smallest buffer
+# whose gate area brings it LAST_ANTENNA_MARGIN percent under the limit.
+export LAST_RESET_REACH = 1000
+export LAST_RESET_GROUP = 300
+export LAST_RESET_BUFFER = sg13g2_buf_16
+export LAST_ANTENNA_MARGIN = 20
 export ECO_PRE_TCL ?=
 # The round's own edits ahead of its repair (top.mk): the reset tree nets
 # kept as routed (eco_keep.tcl), and a buffer tree for each constant test

@@ -71,6 +71,13 @@ check or a run showed (runs/fixes.rst, doc/design_review.rst A3):
   the first one's result, as the top does, and the top's clock branches
   beside and below the partitions are delayed to the tree's target
   (`CLOCK_BRANCH_MATCHED`).
+- The top's clock tree feeds each far group of a long tree net from the
+  buffer of its own tree that brings it to its driver's arrival, instead
+  of a chain from the far driver, and `clk_stat`'s latest register bounds
+  the tree's target with a margin of its own (`CLOCK_NET_REACH_SOURCE`,
+  `CLOCK_STAT_INSERTION_MARGIN`; runs/fixes.rst, top-clock6). The export
+  and event read registers had hung on such chains and were the latest of
+  `clk_stat`.
 
 The release run at `1ee6566` (runs/fixes.rst): one clone; the partition's
 base flow and first round were copied from the run at `c7865a8` in the
@@ -442,7 +449,7 @@ the later commits change documents, the picture and the record only.
 | `make link-abstract` | the partition's views from its final layout, one corner a session |
 | `make top-grt` | the top through the shift-mode hold session, global routing and its repair |
 | `make top-routed` | the top to GDS on the partition's views (flow variant base) |
-| `make top-final`, `make top-eco` | the two repair rounds of the routed top, each on sign-off's parasitics of the layout before it (variants repair and repair2, the final layout) |
+| `make top-final`, `make top-eco` | the two repair rounds of the routed top, each on sign-off's parasitics of the layout before it (variants repair and repair2), then the last repair (`flow/bxtr_top/eco_last.tcl`, variant repair3, the final layout) |
 | `make top-abstract` | the top's views, one corner a session |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, the project's own checks on the layouts that the sign-offs read, then each level's verdict; the own checks run whatever the verdicts (`make -k signoff` also goes on past a failing own check) |
 | `make own-checks` | four-state and scan shift simulations, flat timing, clock trees and area on the final layouts |
