@@ -97,6 +97,8 @@ TOP_REPAIR := $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/repair
 TOP_PARASITICS ?= $(TOP_ROOT)/build/signoff/bxtr_top_base
 TOP_ROUND_PARASITICS ?= $(TOP_ROOT)/build/signoff/bxtr_top_round
 TOP_REPAIR2 := $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/repair2
+TOP_REPAIR3 := $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/repair3
+TOP_LAST_PARASITICS ?= $(TOP_ROOT)/build/signoff/bxtr_top_repair2
 TOP_FINAL_PARASITICS ?= $(TOP_ROOT)/build/signoff/bxtr_top_repair
 TOP_ROUND2_PARASITICS ?= $(TOP_ROOT)/build/signoff/bxtr_top_round2
 
@@ -172,9 +174,6 @@ $(TOP_REPAIR2)/6_final.gds: $(TOP_REPAIR)/6_final.gds
 # result failed sign-off on the rx_wclk reset's slew at two partition pins,
 # a net that the rounds keep as routed, and on one port buffer's antenna
 # ratio, which the rounds' diodes had not mended.
-TOP_REPAIR3 := $(TOP_WORK)/results/ihp-sg13g2/bxtr_top/repair3
-TOP_LAST_PARASITICS ?= $(TOP_ROOT)/build/signoff/bxtr_top_repair2
-
 $(TOP_REPAIR3)/6_final.gds: $(TOP_REPAIR2)/6_final.gds $(TOP_ROOT)/flow/bxtr_top/eco_last.tcl
 	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/bxtr_top.toml --only parasitics -D top=repair2 \
 	  --out $(TOP_LAST_PARASITICS)
