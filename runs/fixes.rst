@@ -565,3 +565,133 @@ routing are within 0.013 ns of their value on that run's own tree
 (crossings to ``clk_port`` 0.781 and 0.611 against 0.768 and 0.600), and
 the tree's setup after its repair reads -0.045 ns (-0.053 before) with
 1,333 hold buffers (1,388).
+
+Release run at ``fd6de34`` and the last repair
+----------------------------------------------
+
+One clone of ``fd6de34`` with an empty build folder, 6 threads for the
+top's flow. The partition's flow ran from 15:37 to 16:11 and its sign-off,
+link-signoff-23, ended SIGNOFF PASS with 29 checks and the figures of
+link-signoff-22 (setup +1.162 ns, hold +0.051 ns, power 5.32 mW). The
+top's flow ran from 16:32 to 18:29:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage
+     - Release run at ``1ee6566``
+     - Release run at ``fd6de34``
+   * - after the tree's repair (hold buffers)
+     - -0.053 ns (1,388)
+     - -0.045 ns (1,333)
+   * - global route after repair (hold buffers)
+     - +0.021 ns (40)
+     - -0.215 ns (121), 0 overflowed gcells
+   * - routed base, sign-off's extraction
+     - -0.519 ns
+     - -0.839 ns
+   * - first round's result, sign-off's extraction
+     - -
+     - +0.087 ns
+   * - after the second round (the round's view)
+     - -
+     - +0.105 ns
+
+The clock report on the routed base (sign-off's slow extraction of the
+base, ``--top-netlist``/``--top-spef``, slow corner only): ``clk_stat``
+insertion 2.887 ns and skew 0.420 ns, crossing skews 0.535 ns to
+``clk_port`` and 0.580 ns to ``clk_stat``, ``clk_core`` skew with the
+dividers apart 0.773 ns.
+
+The top's sign-off of the second round's result (top-signoff-23) was
+stopped in its DRC, after the other checks had reported: 24 passed (LVS,
+slack, clocks, crossings, IR drop, gate-level simulation among them), the
+mutants check open as before, and two failed::
+
+   fail nets: 1 nets break an antenna rule: net1757 on Metal2 at output1758/A (ratio 395.29, at most 200.00)
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst link_diode_728/A 2.853 ns (at most 2.507), link_diode_534/A 2.543 ns (at most 2.507)
+
+* The slew pins are the diodes beside partitions 3 and 2 on
+  ``rx_rst_tree_root_net``: the ``rx_wclk`` reset's root, a ``buf_16`` at
+  x 1786, drove the four partitions' ``rx_rst_n`` pins (0.26 pF each) over
+  0.88 pF of wire, 0.32 ns of slew at the driver and 2.86 ns at partition
+  3's pin. The rounds keep every reset tree net as routed
+  (``eco_keep.tcl``), so none of them split it.
+* ``net1757`` runs from partition 3's ``scan_out[0]`` to its port buffer,
+  a ``buf_1``. The rounds' antenna repair had put ten diodes on it, none
+  on the Metal2 piece that ends at the buffer's input, whose cumulative
+  area ratio stayed at 395.
+
+Fix (``0c97d4a``, ``f1556fa``): a last repair on sign-off's parasitics of
+the second round's result (``flow/bxtr_top/eco_last.tcl``, variant
+repair3, the final layout). A reset tree net with a pin over the slew
+limit gives each group of loads farther than 1,000 um from its driver a
+``buf_16`` at the group's centre; a buffer whose input breaks an antenna
+ratio in the router's own check takes the smallest buffer whose gate
+area brings the ratio 20% under the limit. On this layout it put three
+``buf_16`` on the reset net (at partitions 0, 2 and 3) and made
+``output1758`` a ``buf_8`` (gate area 0.7254 against 0.1807 um2); the
+changed nets routed clean in two passes and the router's antenna check
+found no net. A partial sign-off of that layout in a second clone
+(top-last-1: antenna, electrical, slack and parasitics) passed, setup
++0.106 ns and hold +0.050 ns. The release clone was then brought to
+``f1556fa``, and ``make top-final`` ran only the last repair, with the
+same edits, before the top's full sign-off. The first start of that part
+ran twice by a slip of the run script: one sign-off found the last
+repair's layout not yet written and failed, the other found its folder
+in use; both were stopped, the clone's ``runs/signoff.csv`` was restored
+from the commit, and the sign-off was started once more (top-signoff-24).
+
+top-signoff-24, on the last repair's layout: SIGNOFF OPEN, 29 checks
+passed and the mutants check open (25 of 30 caught against 26, listed in
+``signoff/pending``)::
+
+   SIGNOFF OPEN bxtr_top (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   figures: ... cell_area_um2=6.937e+05 wire_length_um=3.7291e+06 power_mw=57.753 period_ns=8.333 setup_slack_ns=0.1062 hold_slack_ns=0.050321 ...
+
+Setup +0.106 ns (slow, func), hold +0.050 ns (fast, func), no slew or
+capacitance pin over a limit, no antenna net, DRC 0 and LVS clean, IR drop
+0.150%, clock slew 41 ps, power 57.75 mW, gate-level simulation 24 of 24.
+The record was renewed from this run (``--record``).
+
+The clock report on these layouts (slow, func; runs/own-checks.rst has
+the whole table), against the release run at ``1ee6566``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (limit)
+     - ``1ee6566``
+     - ``f1556fa``
+   * - ``clk_stat`` insertion at top flops (3.0)
+     - 3.262
+     - 2.893
+   * - skew within ``clk_stat`` (0.6)
+     - 0.699
+     - 0.422
+   * - crossing skew ``clk_core`` to ``clk_stat`` (0.6)
+     - 0.805
+     - 0.589
+   * - crossing skew ``clk_core`` to ``clk_port`` (0.6)
+     - 0.513
+     - 0.548
+   * - ``clk_port`` insertion at the top's flops (3.0)
+     - 2.912
+     - 2.971
+   * - ``clk_core`` insertion at top flops (3.0)
+     - 2.969
+     - 2.696
+   * - ``clk_core`` skew, divider flops apart (0.6)
+     - 0.917
+     - 0.779
+   * - ``clk_core`` skew, divider flops counted (0.6)
+     - 2.809
+     - 2.538
+
+Every figure that the run at ``1ee6566`` met is met again, and the
+``clk_stat`` insertion, the ``clk_stat`` skew and the crossing skew to
+``clk_stat`` are met now, at both corners and in both modes. The two
+``clk_core`` skews still miss at slow: the earliest registers are the
+home vector's (``free_mark[105]``) and the latest the queue and sweep
+registers; with the divider flops, which stand at the first stage's tap,
+2.538 ns.

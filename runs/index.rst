@@ -1098,6 +1098,15 @@ the run did not reach. The record of each run follows the table.
      - -
      - -
      - -
+   * - release run at ``fd6de34`` and the last repair at ``f1556fa`` (link-signoff-23, top-signoff-23, top-last-1, top-signoff-24)
+     - both
+     - one clone from an empty build folder: the partition's flow and sign-off, link-signoff-23 SIGNOFF PASS (29 checks); the top's flow; top-signoff-23 of the second round's result stopped in its DRC with antenna and electrical failed; the last repair (repair3) tried in a second clone (top-last-1, partial sign-off passed), then run by make in the release clone; top-signoff-24 SIGNOFF OPEN (29 passed, mutants open); clock report: every ``clk_stat`` figure met (runs/fixes.rst)
+     - partition +1.162; top -0.045 after the tree, -0.215 at the global route, -0.839 on the routed base, +0.106 (sign-off)
+     - -
+     - partition +0.051; top +0.050 (sign-off)
+     - 0 overflowed gcells at the top's global route
+     - 0 at both levels (sign-off's DRC)
+     - partition 429,557; top 693,703
 
 .. toctree::
 

@@ -272,3 +272,38 @@ round's supply nets), and every figure below is the same as there.
   and skew are met.
 * Area report: FAIL on the top's starting utilization, 54.39% against
   52.0 +- 1.5%; hold buffers 5.81% of the top's cell area (2,545).
+
+Release run at ``fd6de34`` with the last repair of ``f1556fa``
+--------------------------------------------------------------
+
+The own checks, run by the release script after top-signoff-24 in the
+same clone: four-state PASS, scan shift PASS at both levels, area report
+PASS (top 53.00%, partition 54.32%, hold buffers 4.23% of the top's cell
+area), flat timing PASS (worst +0.164 ns, ``clk_stat`` to ``clk_core``
+hold in shift at fast), clock report FAIL. Excerpt of the clock report
+(``build/measure/clock_report/clock_report.rpt``, the top's ``clk_stat``
+and crossing figures and every miss)::
+
+   bxtr_top   func   slow  clk_stat insertion at top                 2.893    3.0 met          from
+   bxtr_top   func   slow  clk_stat skew                             0.422    0.6 met          u_ex
+   bxtr_top   func   slow  clk_core skew                             2.538    0.6 miss         u_cl
+   bxtr_top   func   slow  clk_core skew, divider flops apart        0.779    0.6 miss         u_ct
+   bxtr_top   func   slow  clk_core to clk_port crossing skew        0.548    0.6 met          u_ah
+   bxtr_top   func   slow  clk_core to clk_stat crossing skew        0.589    0.6 met          u_st
+   bxtr_top   func   fast  clk_stat insertion at top                 1.238    3.0 met          from
+   bxtr_top   func   fast  clk_stat skew                             0.211    0.6 met          u_ex
+   bxtr_top   func   fast  clk_core skew                             1.148    0.6 miss         u_cl
+   bxtr_top   func   fast  clk_core to clk_port crossing skew        0.314    0.6 met          u_ah
+   bxtr_top   func   fast  clk_core to clk_stat crossing skew        0.201    0.6 met          u_st
+   bxtr_top   shift  slow  clk_stat insertion at top                 2.628    3.0 met          from
+   bxtr_top   shift  slow  clk_stat skew                             0.422    0.6 met          u_ex
+   bxtr_top   shift  slow  clk_core skew                             2.538    0.6 miss         u_cl
+   bxtr_top   shift  slow  clk_core skew, divider flops apart        0.779    0.6 miss         u_ct
+   bxtr_top   shift  slow  clk_core to clk_port crossing skew        0.365    0.6 met          u_ah
+   bxtr_top   shift  slow  clk_core to clk_stat crossing skew        0.325    0.6 met          u_st
+   bxtr_top   shift  fast  clk_stat insertion at top                 1.141    3.0 met          from
+   bxtr_top   shift  fast  clk_stat skew                             0.211    0.6 met          u_ex
+   bxtr_top   shift  fast  clk_core skew                             1.148    0.6 miss         u_cl
+   bxtr_top   shift  fast  clk_core to clk_port crossing skew        0.245    0.6 met          u_ah
+   bxtr_top   shift  fast  clk_core to clk_stat crossing skew        0.196    0.6 met          u_st
+   clock report: FAIL

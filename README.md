@@ -16,17 +16,19 @@ OpenROAD-flow-scripts: four hardened `bxtr_link` partitions and the top
 release, in the frame CRC, the context table's capacity under turnover,
 the word FIFO's reset crossings and the partitions' shift-mode pin skew,
 and states seven behaviours at the ports exactly. Its release run at
-`1ee6566` signs off the partition (SIGNOFF PASS) and passes every check
-at the top but the mutants check, which misses its bar (25 of 30 caught
-against 26) and stands in `signoff/pending`, so the top ends SIGNOFF
-OPEN. The own clock report still fails. Release 1.0 stays the signed-off
-design.
+`fd6de34`, with the last repair of `f1556fa`, signs off the partition
+(SIGNOFF PASS) and passes every check at the top but the mutants check,
+which misses its bar (25 of 30 caught against 26) and stands in
+`signoff/pending`, so the top ends SIGNOFF OPEN. The own clock report
+meets every `clk_stat` figure now and fails only on the two `clk_core`
+skews. Release 1.0 stays the signed-off design.
 
-![Top bxtr_top, final layout of the release run at 1ee6566](runs/bxtr_top_routed.png)
+![Top bxtr_top, final layout of the release run at fd6de34 with the last repair of f1556fa](runs/bxtr_top_routed.png)
 
-The picture is the head's final top (the release run at `1ee6566`, flow
-variant `repair2`; the flow's own layout picture, reduced as `make
-picture` does): the four partitions in the south row, and above them the
+The picture is the head's final top (the release run at `fd6de34` with
+the last repair of `f1556fa`, flow variant `repair3`; the flow's own
+layout picture, reduced as `make picture` does): the four partitions in
+the south row, and above them the
 strip with the context table's two SRAMs stacked at the west of the
 middle, the statistics SRAMs at the ends, and the export port in the
 channel between partitions 1 and 2.
@@ -79,22 +81,25 @@ check or a run showed (runs/fixes.rst, doc/design_review.rst A3):
   and event read registers had hung on such chains and were the latest of
   `clk_stat`.
 
-The release run at `1ee6566` (runs/fixes.rst): one clone; the partition's
-base flow and first round were copied from the run at `c7865a8` in the
-same session, whose partition inputs are the same (make had nothing to do
-for them), and its second round, views and sign-off ran in the clone. The
-top's flow ran from an empty build folder, then both sign-offs with
-`--record` and the own checks.
+The release run at `fd6de34` (runs/fixes.rst): one clone with an empty
+build folder. The partition's flow and sign-off, then the top's flow to
+its second repair round. The top's sign-off of that round's result
+(top-signoff-23) was stopped in its DRC once two checks had failed: the
+`rx_wclk` reset's slew at two partition pins (2.853 ns against 2.507, a
+reset tree net that the rounds keep as routed) and one port buffer's
+antenna ratio (395 against 200). The last repair (`f1556fa`) mends both;
+`make top-final` in the same clone then ran only that stage, and the top
+was signed off again, then the own checks.
 
-- The partition (link-signoff-22): SIGNOFF PASS, 29 checks; setup +1.162
+- The partition (link-signoff-23): SIGNOFF PASS, 29 checks; setup +1.162
   ns, hold +0.051 ns in both modes, IR drop 0.051%, power 5.32 mW, 100% of
   lines and branches, every drawn mutant caught.
-- The top (top-signoff-22): SIGNOFF OPEN, 29 checks passed and the mutants
-  check open: setup +0.133 ns at slow and hold +0.050 ns at fast, every
+- The top (top-signoff-24): SIGNOFF OPEN, 29 checks passed and the mutants
+  check open: setup +0.106 ns at slow and hold +0.050 ns at fast, every
   corner and mode met; electrical (no slew or capacitance pin over a
-  limit), clocks, crossings, antenna, DRC, LVS, IR drop (0.148%),
+  limit), clocks, crossings, antenna, DRC, LVS, IR drop (0.150%),
   equivalence, gate-level simulation (24 of 24), bench, coverage, power
-  57.83 mW. The mutants check catches 25 of 30 against 26. Of the five
+  57.75 mW. The mutants check catches 25 of 30 against 26. Of the five
   survivors three are proved equivalent and the event register's is shown
   unreachable by a proof of its handshake (`tests/equiv`); the bridge
   synchronizer's changes a wait-state count that the specification leaves
@@ -102,17 +107,32 @@ top's flow ran from an empty build folder, then both sign-offs with
   (`runs/signoff.csv`).
 - Own checks: four-state passes (every scan port known after reset, the
   dividers in the same phase after every reset); scan shift passes at
-  both levels; flat timing passes on every related-clock pair, worst
-  +0.187 ns (`rx_wclk` to `clk_port` hold inside the partitions, shift,
-  fast); the area report passes (top 53.00% against 52 +- 1.5, partition
-  54.32% against 53 +- 1.5, hold buffers 3.96% of the top's cell area).
-  The clock report fails at slow in func: `clk_stat` insertion 3.262 ns
-  against 3.0, skew within `clk_core` 0.917 ns with the divider flops
-  apart (1.379 before the branch step) and within `clk_stat` 0.699 ns,
-  and the crossing skew from `clk_core` to `clk_stat` 0.805 ns, against
-  0.6. The latest registers are the event FIFO's gated entries
-  (`u_stat.fifo_entry`) and the export registers; runs/top-clock.rst
-  records what was tried.
+  both levels; flat timing passes on every related-clock pair, worst +0.164
+  ns (`clk_stat` to `clk_core` hold in shift at fast); the area report passes (top 53.00%
+  against 52 +- 1.5, partition 54.32% against 53 +- 1.5, hold buffers
+  4.23% of the top's cell area). The clock report fails on the two
+  `clk_core` skews alone: 0.779 ns with the divider flops apart at slow in
+  both modes (0.917 on the run at `1ee6566`; 0.344 at fast) and 2.538 ns
+  with them (1.148 at fast).
+  Every other figure is met at both corners and in both modes, among them
+  the `clk_stat` insertion (2.893 ns, from 3.262), the skew within
+  `clk_stat` (0.422 ns, from 0.699) and the crossing skews from `clk_core`
+  to `clk_stat` (0.589 ns, from 0.805) and to `clk_port` (0.548 ns).
+
+| Target (head) | Limit | Release run at `fd6de34` / `f1556fa` |
+|---|---|---|
+| Partition setup and hold | 0 | +1.162 and +0.051 ns (link-signoff-23) |
+| Top setup and hold, every corner and mode | 0 | +0.106 ns (slow, func) and +0.050 ns (fast, func) (top-signoff-24) |
+| Top slew, capacitance, antenna, DRC, LVS | clean | clean (top-signoff-24) |
+| Top static IR drop | 1.5% | 0.150% (top-signoff-24) |
+| Top cells | about 15,000 | 22,037 in the synthesized netlist as sign-off counts it |
+| Top power (workload, partitions included) | | 57.75 mW (top-signoff-24) |
+| Top insertion at top flops | at most 3.0 ns | clk_core 2.696, clk_stat 2.893, clk_port 2.971, rx_wclk 2.341, hclk 1.234 ns (slow, func) |
+| Skew within clk_stat; crossing skews clk_core to clk_stat and clk_port | at most 0.6 ns | 0.422; 0.589 and 0.548 ns (slow, func) |
+| Skew within clk_core | at most 0.6 ns | 0.779 ns with the divider flops apart, 2.538 ns with them (slow): missed |
+| Top and partition utilization at floorplan | 52%, 53% | 53.00%, 54.32% |
+| Hold buffers | under 10% of cell area | 4.23% on the top, 0.69% on the partition |
+| Mutants at the top | 26 of 30 | 25 of 30: missed |
 
 ### Release 1.0
 
@@ -374,6 +394,15 @@ The figures of this table come from the release run at `cee56ab`
   the top's chains start and end on registers of the ungated tree; the
   four-state and scan shift runs pass on the netlists of the release run
   at `1ee6566`.
+- On the head's layout (release run at `fd6de34`, last repair at
+  `f1556fa`) the clock report meets every insertion limit, the skews
+  within `clk_stat`, `clk_port`, `rx_wclk` and `hclk` and both crossing
+  skews at every corner and mode, and misses only the skew within
+  `clk_core` at slow (0.779 ns with the divider flops apart, from the home
+  vector's `free_mark[105]`; 2.538 ns with them). The far groups of the
+  tree builder's long nets now hang on nearer buffers of their own tree,
+  and `clk_stat`'s latest register bounds the tree's target
+  (runs/fixes.rst, top-clock6).
 - The clock structure meets sign-off's clocks check at the top and the
   partition, and the clock report's insertion limits at every corner on release 1.0, but
   not its skews at slow there: within `clk_core` 2.530 ns (the divider flops at
