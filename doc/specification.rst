@@ -736,17 +736,21 @@ limit, since the repeater chains to registers that placement leaves beside
 or below the partition row share one buffer of their own. The ``clk_port``
 and ``rx_wclk`` trunks, the roots of ``clk_stat`` and ``hclk``, and those
 repeater chains are placed by script on free sites. After the tree, chains of delay stages bring the ``clk_core``
-and ``clk_stat`` trees toward the partition flops, as far as the latest top
-register allows, and each synchronized reset gets a buffered tree of at most
+and ``clk_stat`` trees toward the partition flops, as far as the latest
+register of either clock allows (3.0 ns less 0.2 ns for ``clk_core`` and
+0.3 ns for ``clk_stat``, for the growth to the routed layout), and each synchronized reset gets a buffered tree of at most
 8 loads a buffer. A leaf net whose registers spread over more than 150 um
 (gated registers) or 500 um (any other) with its driver is split by position
 under leaf buffers of their own; the 500 um rule takes the three ``hclk``
 leaves to the bridge, which span 548 to 901 um. Where the tree builder
 leaves a net of its own with loads more than 500 um from its driver (up to
 1.3 mm on the ``clk_stat`` tree, whose registers stand at the four
-statistics SRAMs and in the export buffer), those loads are reached
-through chains of repeaters, about one each 500 um, except on ``hclk``,
-whose skew they raised over its limit. The clock gates share one small
+statistics SRAMs and in the export buffer), each group of those loads is
+reached through a chain of repeaters, about one each 500 um, except on
+``hclk``, whose skew they raised over its limit. The chain starts at the
+buffer of the same tree (never past a clock gate) that brings the group
+nearest its driver's own arrival, most often a buffer one level up that
+stands beside the group (``CLOCK_NET_REACH_SOURCE``). The clock gates share one small
 tree, which the delay stages would otherwise carry along; the event
 FIFO's four gates, whose registers spread over the strip's whole width
 and make the deepest branches of ``clk_core``, hang instead on a leaf
@@ -763,7 +767,12 @@ work in that two-corner view (``HOLD_FAST_SESSIONS = 0``), so they put in
 more hold buffers than the layout needs. A second round follows on
 sign-off's extraction of the first round's result, because the first
 round's incremental route can take a net that it opened the long way round
-an SRAM, and no later session repairs slew or setup.
+an SRAM, and no later session repairs slew or setup. A last repair on
+sign-off's extraction of the second round's result makes two edits that
+the rounds leave alone (``flow/bxtr_top/eco_last.tcl``): a reset tree net
+with a pin over the slew limit gets a buffer for each group of loads more
+than 1,000 um from its driver, and a buffer whose input breaks an antenna
+ratio takes the smallest buffer whose gate area brings it 20% under.
 
 As built in release 1.0 (``cee56ab``, clock report on its final layouts,
 slow corner, func), the tree meets its insertion limits but not every
@@ -784,6 +793,15 @@ on the delay chain, since their enables then lose what the tree gains
 the tree misses it by the figures above. Sign-off's own clock checks
 (clock-pin slew, fanout, port-register skew) and its timing, which uses
 the built trees, pass.
+
+On the head's final layout (the release run at ``fd6de34`` with the last
+repair of ``f1556fa``, same report and corner) every insertion limit and
+every skew budget is met but the skew within ``clk_core``: the
+``clk_core`` registers reach 2.696 ns and the ``clk_stat`` registers
+2.893 ns, the skew within ``clk_stat`` is 0.422 ns and the crossing skews
+0.548 ns to ``clk_port`` and 0.589 ns to ``clk_stat``, while the skew
+within ``clk_core`` is 0.779 ns among the registers that carry data (the
+home vector's registers come first) and 2.538 ns with the divider flops.
 
 Table read path
 ~~~~~~~~~~~~~~~
