@@ -425,6 +425,13 @@ export LAST_RESET_REACH = 1000
 export LAST_RESET_GROUP = 300
 export LAST_RESET_BUFFER = sg13g2_buf_16
 export LAST_ANTENNA_MARGIN = 20
+# ... and the clock branch buffer LAST_CLOCK_BRANCH gets stages ahead of it
+# until the middle of its registers' arrivals meets the middle of the rest
+# of LAST_CLOCK's, the divider flops before LAST_CLOCK_DIVIDER_PINS apart
+# (empty: none).
+export LAST_CLOCK_BRANCH = clk_core_branch
+export LAST_CLOCK = clk_core
+export LAST_CLOCK_DIVIDER_PINS = u_clkgen.u_*_mux.u_mux/A0
 export ECO_PRE_TCL ?=
 # The round's own edits ahead of its repair (top.mk): the reset tree nets
 # kept as routed (eco_keep.tcl), and a buffer tree for each constant test

@@ -1,6 +1,6 @@
 # The last repair of the routed top (variant repair3, top.mk), on sign-off's
-# parasitics of the second round's result: two edits that the rounds cannot
-# make, then the changed nets routed as in eco_incremental.tcl. It repairs
+# parasitics of the second round's result: three edits that the rounds
+# cannot make, then the changed nets routed as in eco_incremental.tcl. It repairs
 # nothing else.
 #
 # Reset tree nets. The rounds keep every reset tree net as routed
@@ -20,6 +20,21 @@
 # in the router's own antenna check takes the smallest buffer of the kit
 # whose gate area brings the ratio under the limit less LAST_ANTENNA_MARGIN
 # percent.
+#
+# The clock branch beside the partitions. The tree places the registers of
+# clk_core that stand west of partition 0 (195 of the home vector's
+# free_mark registers and nine more) on a branch of their own from the first
+# stage, delayed at the tree to the capture banks' target on the placement's
+# estimate (post_cts.tcl). On the routed layout of the release run at
+# fd6de34 that estimate did not hold: the branch's registers came to 2.01 to
+# 2.25 ns at slow and the rest of clk_core, the divider flops apart, to 2.37
+# to 2.83 ns, 0.44 ns later on average, so the clock report read 0.779 ns of
+# skew within clk_core against 0.6. Here the branch buffer named by
+# LAST_CLOCK_BRANCH gets as many more stages of CLOCK_DELAY_CELL ahead of it,
+# beside it, as bring the middle of its registers' arrivals to the middle of
+# the others', each stage taken as long as the branch buffer's own delay.
+# The divider flops (the start points of LAST_CLOCK_DIVIDER_PINS) are left
+# out, as the clock report leaves them out of its second figure.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 set common [file join [file dirname [info script]] .. common]
@@ -199,6 +214,104 @@ dict for {pin entry} $worst {
 }
 puts "eco_last: buffers over an antenna ratio resized: $resized"
 
+# the cells whose clock comes from a clock net, through buffers and clock
+# gates (a dict of their names)
+proc clock_sinks_below {net} {
+  set below [dict create]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend queue [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_slgcp* $master]} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } else {
+        dict set below [$inst getName] 1
+      }
+    }
+  }
+  return $below
+}
+
+proc arrival_range {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+set late_stages 0
+if {$::env(LAST_CLOCK_BRANCH) ne ""} {
+  set branch [$block findInst $::env(LAST_CLOCK_BRANCH)]
+  if {$branch eq "NULL"} {
+    error "eco_last: no clock branch buffer $::env(LAST_CLOCK_BRANCH)"
+  }
+  set below [clock_sinks_below [[$branch findITerm X] getNet]]
+  # (the fan-in's start points count the top itself, for its clock port)
+  set dividers {}
+  foreach cell [get_fanin -to [get_pins $::env(LAST_CLOCK_DIVIDER_PINS)] -flat -only_cells -startpoints_only] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL"} {
+      lappend dividers [$inst getName]
+    }
+  }
+  if {![llength $dividers]} {
+    error "eco_last: no divider flop before $::env(LAST_CLOCK_DIVIDER_PINS)"
+  }
+  # the clock pins of the clock's registers of the kit, by the database's
+  # names, behind the branch and elsewhere
+  set branch_pins {}
+  set other_pins {}
+  foreach pin [all_registers -clock [get_clocks $::env(LAST_CLOCK)] -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![string match sg13g2_* [[$inst getMaster] getName]] || [$inst getName] in $dividers} continue
+    if {[dict exists $below [$inst getName]]} {
+      lappend branch_pins $pin
+    } else {
+      lappend other_pins $pin
+    }
+  }
+  if {![llength $branch_pins] || ![llength $other_pins]} {
+    error "eco_last: [llength $branch_pins] clock pins behind $::env(LAST_CLOCK_BRANCH), [llength $other_pins] others"
+  }
+  lassign [arrival_range $branch_pins] branch_min branch_max
+  lassign [arrival_range $other_pins] other_min other_max
+  set lag [expr {($other_min + $other_max - $branch_min - $branch_max) / 2.0}]
+  set stage_delay [expr {[get_property [get_pins $::env(LAST_CLOCK_BRANCH)/X] arrival_max_rise]
+    - [get_property [get_pins $::env(LAST_CLOCK_BRANCH)/A] arrival_max_rise]}]
+  set late_stages [expr {max(0, int(round($lag / $stage_delay)))}]
+  puts [format "eco_last: %s: %d clock pins at %.3f to %.3f ns, %d others of %s at %.3f to %.3f ns; %.3f ns behind, %d stages of %.3f ns" \
+    $::env(LAST_CLOCK_BRANCH) [llength $branch_pins] $branch_min $branch_max [llength $other_pins] $::env(LAST_CLOCK) \
+    $other_min $other_max $lag $late_stages $stage_delay]
+  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+  set input [$branch findITerm A]
+  set net [$input getNet]
+  lassign [$branch getLocation] branch_x branch_y
+  for {set stage 0} {$stage < $late_stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $master $::env(LAST_CLOCK_BRANCH)_late$stage]
+    $buffer setLocation [expr {$branch_x - ($stage + 1) * 20 * $dbu}] $branch_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block $::env(LAST_CLOCK_BRANCH)_late${stage}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+  }
+  if {$late_stages > 0} {
+    set held [$branch isDoNotTouch]
+    $branch setDoNotTouch 0
+    $input disconnect
+    $input connect $net
+    $branch setDoNotTouch $held
+    lassign [arrival_range $branch_pins] branch_min branch_max
+    puts [format "eco_last: %s's clock pins now at %.3f to %.3f ns, before routing" $::env(LAST_CLOCK_BRANCH) \
+      $branch_min $branch_max]
+  }
+}
+
 eco_legalize
 eco_open_changed_nets
 global_route -end_incremental -allow_congestion \
@@ -207,6 +320,12 @@ estimate_parasitics -global_routing
 puts "eco_last: on the incremental global route"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+if {$late_stages > 0} {
+  lassign [arrival_range $branch_pins] branch_min branch_max
+  lassign [arrival_range $other_pins] other_min other_max
+  puts [format "eco_last: %s's clock pins at %.3f to %.3f ns, the others at %.3f to %.3f ns, on the global route's estimate" \
+    $::env(LAST_CLOCK_BRANCH) $branch_min $branch_max $other_min $other_max]
+}
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
