@@ -772,7 +772,12 @@ sign-off's extraction of the second round's result makes two edits that
 the rounds leave alone (``flow/bxtr_top/eco_last.tcl``): a reset tree net
 with a pin over the slew limit gets a buffer for each group of loads more
 than 1,000 um from its driver, and a buffer whose input breaks an antenna
-ratio takes the smallest buffer whose gate area brings it 20% under.
+ratio takes the smallest buffer whose gate area brings it 20% under. It
+also puts stages of the tree's delay cell ahead of the ``clk_core`` branch
+west of the partitions, as many as bring the middle of that branch's
+register arrivals to the middle of the rest of ``clk_core``'s on that
+extraction, the divider flops apart: the branch is matched to the tree's
+target on the placement's estimate, which routing does not keep.
 
 As built in release 1.0 (``cee56ab``, clock report on its final layouts,
 slow corner, func), the tree meets its insertion limits but not every
@@ -795,13 +800,13 @@ the tree misses it by the figures above. Sign-off's own clock checks
 the built trees, pass.
 
 On the head's final layout (the release run at ``fd6de34`` with the last
-repair of ``f1556fa``, same report and corner) every insertion limit and
-every skew budget is met but the skew within ``clk_core``: the
-``clk_core`` registers reach 2.696 ns and the ``clk_stat`` registers
-2.893 ns, the skew within ``clk_stat`` is 0.422 ns and the crossing skews
-0.548 ns to ``clk_port`` and 0.589 ns to ``clk_stat``, while the skew
-within ``clk_core`` is 0.779 ns among the registers that carry data (the
-home vector's registers come first) and 2.538 ns with the divider flops.
+repair of ``0fbb198``, same report and corner) every insertion limit and
+every skew budget is met among the registers that carry data: the
+``clk_core`` registers reach 2.697 ns and the ``clk_stat`` registers
+2.893 ns, the skew within ``clk_core`` is 0.443 ns and within ``clk_stat``
+0.422 ns, and the crossing skews 0.548 ns to ``clk_port`` and 0.589 ns to
+``clk_stat``. With the divider flops, which stand at the first stage's
+tap by design, the skew within ``clk_core`` is 2.539 ns.
 
 Table read path
 ~~~~~~~~~~~~~~~

@@ -695,3 +695,61 @@ Every figure that the run at ``1ee6566`` met is met again, and the
 home vector's (``free_mark[105]``) and the latest the queue and sweep
 registers; with the divider flops, which stand at the first stage's tap,
 2.538 ns.
+
+The ``clk_core`` branch west of the partitions (top-clock7)
+-----------------------------------------------------------
+
+Cause. The clock report's skew within ``clk_core`` with the divider flops
+apart read 0.779 ns at slow on the release layout. On sign-off's slow
+extraction of that layout (the arrival at each register's clock pin, read
+in a timing session of its own outside the flow), the 204 registers of the branch that the tree builds from its
+first stage to the column west of partition 0 (195 of the home vector's
+``free_mark`` registers, seven of ``free_lowest``, ``request_addr[4]`` and
+``update_addr[4]``) came at 2.013 to 2.251 ns, and the other 3,609 of
+``clk_core`` at 2.366 to 2.831 ns. The tree had delayed the branch to the
+capture banks' target of 2.350 ns on the placement's estimate
+(``CLOCK_BRANCH_MATCHED``, 4 delay stages); routed, the branch came 0.16
+ns sooner than that estimate and the rest of the tree 0.28 ns later.
+
+The paths that a later branch clock changes have room for it: on the same
+extraction the worst setup from a branch register to another ``clk_core``
+register is +3.101 ns at slow, and the worst hold into a branch register
+from another +0.486 ns at fast (a scan path into ``free_mark[114]``).
+
+Fix (``0fbb198``): the last repair (``eco_last.tcl``) puts stages of the
+tree's delay cell (``buf_16``) ahead of the branch buffer
+(``LAST_CLOCK_BRANCH = clk_core_branch``), as many as bring the middle of
+the branch registers' arrivals to the middle of the others', each stage
+taken as long as the branch buffer's own delay on sign-off's extraction.
+On the release layout it measured 0.467 ns to go and 0.114 ns a stage,
+and put four stages beside the branch buffer; the changed nets routed
+clean and the router's antenna check found no net.
+
+top-clock7, a partial sign-off of that layout in the release clone
+(``--only parasitics,slack,electrical,antenna,clocks``): all five passed,
+setup +0.106 ns and hold +0.050 ns as before. The clock report on its
+netlist and extraction (``--top-netlist``/``--top-spef``, once with each
+corner's extraction): the skew within ``clk_core`` with the divider flops
+apart 0.443 ns at slow in both modes (0.779 before) and 0.206 ns at fast
+(0.344); the latest registers are now the arbiter's slot registers. Every
+other figure is as it was; the skew with the divider flops counted reads
+2.539 ns at slow and 1.148 ns at fast, as before.
+
+The release clone was then brought to ``0fbb198``, and ``make
+top-final`` ran only the last repair again, with the same edits as
+top-clock7, before the top's full sign-off, top-signoff-25: SIGNOFF OPEN,
+29 checks passed and the mutants check open as before (25 of 30 caught
+against 26)::
+
+   SIGNOFF OPEN bxtr_top (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   figures: ... cell_area_um2=6.9388e+05 wire_length_um=3.7292e+06 power_mw=57.84 period_ns=8.333 setup_slack_ns=0.1062 hold_slack_ns=0.050322 ...
+
+Setup +0.106 ns (slow, func), hold +0.050 ns (fast, func), no slew or
+capacitance pin over a limit, no antenna net, DRC 0 and LVS clean, IR drop
+0.150%, power 57.84 mW, gate-level simulation 24 of 24. The record was
+renewed from this run (``--record``). The own checks that followed in the
+same clone: four-state PASS, scan shift PASS, area report PASS (hold
+buffers 4.23%), flat timing PASS (worst +0.163 ns), clock report FAIL on
+the skew within ``clk_core`` with the divider flops counted alone (2.539
+ns at slow, 1.148 ns at fast); without them 0.443 ns at slow and 0.206
+ns at fast, met (runs/own-checks.rst).

@@ -1107,6 +1107,15 @@ the run did not reach. The record of each run follows the table.
      - 0 overflowed gcells at the top's global route
      - 0 at both levels (sign-off's DRC)
      - partition 429,557; top 693,703
+   * - top-clock7 and the release clone's last repair at ``0fbb198`` (top-signoff-25)
+     - bxtr_top
+     - the last repair with delay stages ahead of the ``clk_core`` branch west of the partitions (four ``buf_16``), on sign-off's extraction of the second round's result; top-clock7, a partial sign-off (parasitics, slack, electrical, antenna, clocks), passed; top-signoff-25 SIGNOFF OPEN (29 passed, mutants open); clock report: ``clk_core`` skew with the divider flops apart 0.443 ns at slow (from 0.779), the figure with them still missed (runs/fixes.rst)
+     - +0.106 (sign-off)
+     - -
+     - +0.050 (sign-off)
+     - -
+     - 0 (sign-off's DRC)
+     - top 693,885
 
 .. toctree::
 

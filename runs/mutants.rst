@@ -29,6 +29,23 @@ The mutants check therefore misses its bar at the top on this RTL, and
 ``signoff/pending`` lists it, so the top ends SIGNOFF OPEN. No design
 change answers a survivor, so this stays a listed miss.
 
+Sign-off's own proof of each survivor (its log's command line) runs
+Yosys-ABC's ``dprove`` on the whole top under a CPU limit of 20 s, and
+the logs of survivors 15, 22, 28 and 31 are empty: the limit ended them.
+The mutants check alone was run twice on ``1e44392`` (``--only mutants``,
+its own output folder) with ``patience = 10`` in a trial copy of the
+top's configuration that was not committed. Both runs drew the same 30
+as top-signoff-24, gave the same five survivors, and ran the proofs under
+the same 20 s as that sign-off, so patience does not lengthen these
+proofs. The inputs of
+the second run's proofs were copied while it ran, and the logged command
+lines of survivors 15, 22 and 31 were run again by hand with a CPU limit
+of 1,200 s: 31 ended UNDECIDED after 732 s by ``dprove``'s own time-outs,
+and 15 and 22 reached the 1,200 s without a verdict. More time for the
+check's proof would therefore not have replaced these survivors, and the
+miss is a plain one, with the reasoning and the project's own proofs
+below.
+
 On the RTL of ``60cc66b`` (the new word FIFO, CRC and
 table) with its bench, the benches catch 27 of 30, with 2 replaced as
 proved equivalent, and 19 of 20 in control logic. The survivors are the

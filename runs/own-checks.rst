@@ -273,6 +273,40 @@ round's supply nets), and every figure below is the same as there.
 * Area report: FAIL on the top's starting utilization, 54.39% against
   52.0 +- 1.5%; hold buffers 5.81% of the top's cell area (2,545).
 
+Release run at ``fd6de34`` with the last repair of ``0fbb198``
+--------------------------------------------------------------
+
+The own checks, run by the release script after top-signoff-25 in the
+same clone, on the last repair's layout with the ``clk_core`` branch's
+delay stages: four-state PASS, scan shift PASS at both levels, area report
+PASS (top 53.00%, partition 54.32%, hold buffers 4.23% of the top's cell
+area), flat timing PASS (worst +0.163 ns, ``clk_stat`` to ``clk_core``
+hold in shift at fast), clock report FAIL. Excerpt of the clock report
+(``build/measure/clock_report/clock_report.rpt``, the ``clk_core``
+figures, the crossings and every miss)::
+
+   bxtr_top   func   slow  clk_core insertion at top                 2.697    3.0 met          from the clk_core
+   bxtr_top   func   slow  clk_core skew                             2.539    0.6 miss         u_clkgen.stat_phas
+   bxtr_top   func   slow  clk_core skew, divider flops apart        0.443    0.6 met          u_arb.link_slots[0
+   bxtr_top   func   slow  clk_core to clk_port crossing skew        0.548    0.6 met          u_ahb.u_regs.cfg_w
+   bxtr_top   func   slow  clk_core to clk_stat crossing skew        0.589    0.6 met          u_stat.fifo_entry[
+   bxtr_top   func   fast  clk_core insertion at top                 1.217    3.0 met          from the clk_core
+   bxtr_top   func   fast  clk_core skew                             1.148    0.6 miss         u_clkgen.stat_phas
+   bxtr_top   func   fast  clk_core skew, divider flops apart        0.206    0.6 met          u_arb.link_slots[1
+   bxtr_top   func   fast  clk_core to clk_port crossing skew        0.313    0.6 met          u_ahb.u_regs.cfg_w
+   bxtr_top   func   fast  clk_core to clk_stat crossing skew        0.201    0.6 met          u_stat.fifo_entry[
+   bxtr_top   shift  slow  clk_core insertion at top                 2.697    3.0 met          from the clk_core
+   bxtr_top   shift  slow  clk_core skew                             2.539    0.6 miss         u_clkgen.stat_phas
+   bxtr_top   shift  slow  clk_core skew, divider flops apart        0.443    0.6 met          u_arb.link_slots[0
+   bxtr_top   shift  slow  clk_core to clk_port crossing skew        0.364    0.6 met          u_ahb.u_regs.cfg_w
+   bxtr_top   shift  slow  clk_core to clk_stat crossing skew        0.324    0.6 met          u_stat.fifo_entry[
+   bxtr_top   shift  fast  clk_core insertion at top                 1.217    3.0 met          from the clk_core
+   bxtr_top   shift  fast  clk_core skew                             1.148    0.6 miss         u_clkgen.stat_phas
+   bxtr_top   shift  fast  clk_core skew, divider flops apart        0.206    0.6 met          u_arb.link_slots[1
+   bxtr_top   shift  fast  clk_core to clk_port crossing skew        0.245    0.6 met          u_ahb.u_regs.cfg_w
+   bxtr_top   shift  fast  clk_core to clk_stat crossing skew        0.197    0.6 met          u_stat.write_point
+   clock report: FAIL
+
 Release run at ``fd6de34`` with the last repair of ``f1556fa``
 --------------------------------------------------------------
 

@@ -16,17 +16,19 @@ OpenROAD-flow-scripts: four hardened `bxtr_link` partitions and the top
 release, in the frame CRC, the context table's capacity under turnover,
 the word FIFO's reset crossings and the partitions' shift-mode pin skew,
 and states seven behaviours at the ports exactly. Its release run at
-`fd6de34`, with the last repair of `f1556fa`, signs off the partition
+`fd6de34`, with the last repair of `0fbb198`, signs off the partition
 (SIGNOFF PASS) and passes every check at the top but the mutants check,
 which misses its bar (25 of 30 caught against 26) and stands in
 `signoff/pending`, so the top ends SIGNOFF OPEN. The own clock report
-meets every `clk_stat` figure now and fails only on the two `clk_core`
-skews. Release 1.0 stays the signed-off design.
+meets every figure among the registers that carry data now, and fails
+only on the skew within `clk_core` counted with the divider flops, which
+stand at the first stage's tap by design. Release 1.0 stays the
+signed-off design.
 
-![Top bxtr_top, final layout of the release run at fd6de34 with the last repair of f1556fa](runs/bxtr_top_routed.png)
+![Top bxtr_top, final layout of the release run at fd6de34 with the last repair of 0fbb198](runs/bxtr_top_routed.png)
 
 The picture is the head's final top (the release run at `fd6de34` with
-the last repair of `f1556fa`, flow variant `repair3`; the flow's own
+the last repair of `0fbb198`, flow variant `repair3`; the flow's own
 layout picture, reduced as `make picture` does): the four partitions in
 the south row, and above them the
 strip with the context table's two SRAMs stacked at the west of the
@@ -80,6 +82,11 @@ check or a run showed (runs/fixes.rst, doc/design_review.rst A3):
   `CLOCK_STAT_INSERTION_MARGIN`; runs/fixes.rst, top-clock6). The export
   and event read registers had hung on such chains and were the latest of
   `clk_stat`.
+- The top's last repair puts delay stages ahead of the `clk_core` branch
+  west of the partitions until its registers meet the rest of the tree
+  on sign-off's extraction (`LAST_CLOCK_BRANCH`; runs/fixes.rst,
+  top-clock7). Matched to the tree's target on the placement's estimate,
+  they had come 0.44 ns ahead once routed.
 
 The release run at `fd6de34` (runs/fixes.rst): one clone with an empty
 build folder. The partition's flow and sign-off, then the top's flow to
@@ -89,47 +96,58 @@ its second repair round. The top's sign-off of that round's result
 reset tree net that the rounds keep as routed) and one port buffer's
 antenna ratio (395 against 200). The last repair (`f1556fa`) mends both;
 `make top-final` in the same clone then ran only that stage, and the top
-was signed off again, then the own checks.
+was signed off again (top-signoff-24), then the own checks. Their clock
+report missed the skew within `clk_core` with the divider flops apart
+(0.779 ns): the tree's branch to the home vector's registers west of the
+partitions, matched to the tree's target on the placement's estimate,
+came 0.44 ns ahead of the rest once routed. The last repair now also puts
+delay stages ahead of that branch on sign-off's extraction (`0fbb198`,
+runs/fixes.rst, top-clock7); `make top-final` ran only that stage again
+in the same clone, and the top was signed off once more
+(top-signoff-25), then the own checks.
 
 - The partition (link-signoff-23): SIGNOFF PASS, 29 checks; setup +1.162
   ns, hold +0.051 ns in both modes, IR drop 0.051%, power 5.32 mW, 100% of
   lines and branches, every drawn mutant caught.
-- The top (top-signoff-24): SIGNOFF OPEN, 29 checks passed and the mutants
+- The top (top-signoff-25): SIGNOFF OPEN, 29 checks passed and the mutants
   check open: setup +0.106 ns at slow and hold +0.050 ns at fast, every
   corner and mode met; electrical (no slew or capacitance pin over a
   limit), clocks, crossings, antenna, DRC, LVS, IR drop (0.150%),
   equivalence, gate-level simulation (24 of 24), bench, coverage, power
-  57.75 mW. The mutants check catches 25 of 30 against 26. Of the five
+  57.84 mW. The mutants check catches 25 of 30 against 26. Of the five
   survivors three are proved equivalent and the event register's is shown
   unreachable by a proof of its handshake (`tests/equiv`); the bridge
   synchronizer's changes a wait-state count that the specification leaves
-  free (runs/mutants.rst). The record was renewed from this run
-  (`runs/signoff.csv`).
-- Own checks: four-state passes (every scan port known after reset, the
-  dividers in the same phase after every reset); scan shift passes at
-  both levels; flat timing passes on every related-clock pair, worst +0.164
-  ns (`clk_stat` to `clk_core` hold in shift at fast); the area report passes (top 53.00%
-  against 52 +- 1.5, partition 54.32% against 53 +- 1.5, hold buffers
-  4.23% of the top's cell area). The clock report fails on the two
-  `clk_core` skews alone: 0.779 ns with the divider flops apart at slow in
-  both modes (0.917 on the run at `1ee6566`; 0.344 at fast) and 2.538 ns
-  with them (1.148 at fast).
-  Every other figure is met at both corners and in both modes, among them
-  the `clk_stat` insertion (2.893 ns, from 3.262), the skew within
-  `clk_stat` (0.422 ns, from 0.699) and the crossing skews from `clk_core`
-  to `clk_stat` (0.589 ns, from 0.805) and to `clk_port` (0.548 ns).
+  free (runs/mutants.rst); sign-off's own proofs of the others stop at
+  their time limit, and longer runs of them did not decide either. The
+  record was renewed from this run (`runs/signoff.csv`).
+- Own checks, after top-signoff-25: four-state passes (every scan port
+  known after reset, the dividers in the same phase after every reset);
+  scan shift passes at both levels; flat timing passes on every
+  related-clock pair, worst +0.163 ns (`clk_stat` to `clk_core` hold in
+  shift at fast); the area report passes (top 53.00% against 52 +- 1.5,
+  partition 54.32% against 53 +- 1.5, hold buffers 4.23% of the top's
+  cell area). The clock report fails on one figure alone, the skew within
+  `clk_core` with the divider flops counted: 2.539 ns at slow and 1.148 ns
+  at fast. Without them it is 0.443 ns at slow (0.779 on top-signoff-24's
+  layout, 0.917 on the run at `1ee6566`) and 0.206 ns at fast. Every other
+  figure is met at both corners and in both modes, among them the
+  `clk_stat` insertion (2.893 ns, from 3.262 on the run at `1ee6566`),
+  the skew within `clk_stat` (0.422 ns, from 0.699) and the crossing
+  skews from `clk_core` to `clk_stat` (0.589 ns, from 0.805) and to
+  `clk_port` (0.548 ns).
 
-| Target (head) | Limit | Release run at `fd6de34` / `f1556fa` |
+| Target (head) | Limit | Release run at `fd6de34` / `0fbb198` |
 |---|---|---|
 | Partition setup and hold | 0 | +1.162 and +0.051 ns (link-signoff-23) |
-| Top setup and hold, every corner and mode | 0 | +0.106 ns (slow, func) and +0.050 ns (fast, func) (top-signoff-24) |
-| Top slew, capacitance, antenna, DRC, LVS | clean | clean (top-signoff-24) |
-| Top static IR drop | 1.5% | 0.150% (top-signoff-24) |
+| Top setup and hold, every corner and mode | 0 | +0.106 ns (slow, func) and +0.050 ns (fast, func) (top-signoff-25) |
+| Top slew, capacitance, antenna, DRC, LVS | clean | clean (top-signoff-25) |
+| Top static IR drop | 1.5% | 0.150% (top-signoff-25) |
 | Top cells | about 15,000 | 22,037 in the synthesized netlist as sign-off counts it |
-| Top power (workload, partitions included) | | 57.75 mW (top-signoff-24) |
-| Top insertion at top flops | at most 3.0 ns | clk_core 2.696, clk_stat 2.893, clk_port 2.971, rx_wclk 2.341, hclk 1.234 ns (slow, func) |
+| Top power (workload, partitions included) | | 57.84 mW (top-signoff-25) |
+| Top insertion at top flops | at most 3.0 ns | clk_core 2.697, clk_stat 2.893, clk_port 2.971, rx_wclk 2.341, hclk 1.234 ns (slow, func) |
 | Skew within clk_stat; crossing skews clk_core to clk_stat and clk_port | at most 0.6 ns | 0.422; 0.589 and 0.548 ns (slow, func) |
-| Skew within clk_core | at most 0.6 ns | 0.779 ns with the divider flops apart, 2.538 ns with them (slow): missed |
+| Skew within clk_core | at most 0.6 ns | 0.443 ns with the divider flops apart; 2.539 ns with them (slow): missed, since the divider flops stand at the first stage's tap by design |
 | Top and partition utilization at floorplan | 52%, 53% | 53.00%, 54.32% |
 | Hold buffers | under 10% of cell area | 4.23% on the top, 0.69% on the partition |
 | Mutants at the top | 26 of 30 | 25 of 30: missed |
@@ -395,14 +413,15 @@ The figures of this table come from the release run at `cee56ab`
   four-state and scan shift runs pass on the netlists of the release run
   at `1ee6566`.
 - On the head's layout (release run at `fd6de34`, last repair at
-  `f1556fa`) the clock report meets every insertion limit, the skews
-  within `clk_stat`, `clk_port`, `rx_wclk` and `hclk` and both crossing
-  skews at every corner and mode, and misses only the skew within
-  `clk_core` at slow (0.779 ns with the divider flops apart, from the home
-  vector's `free_mark[105]`; 2.538 ns with them). The far groups of the
-  tree builder's long nets now hang on nearer buffers of their own tree,
-  and `clk_stat`'s latest register bounds the tree's target
-  (runs/fixes.rst, top-clock6).
+  `0fbb198`) the clock report meets every insertion limit, the skews
+  within every clock among the registers that carry data and both
+  crossing skews at every corner and mode, and misses only the skew
+  within `clk_core` counted with the divider flops (2.539 ns at slow).
+  The far groups of the tree builder's long nets now hang on nearer
+  buffers of their own tree, `clk_stat`'s latest register bounds the
+  tree's target (runs/fixes.rst, top-clock6), and the last repair delays
+  the `clk_core` branch west of the partitions to the rest of the tree
+  on sign-off's extraction (top-clock7).
 - The clock structure meets sign-off's clocks check at the top and the
   partition, and the clock report's insertion limits at every corner on release 1.0, but
   not its skews at slow there: within `clk_core` 2.530 ns (the divider flops at
