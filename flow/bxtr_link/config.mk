@@ -114,8 +114,12 @@ export CAP_MARGIN = 35
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Before global routing, antenna diodes beside the inputs and the gates
+# that they drive, and beside the SRAMs' driven inputs outside their halo
+# (the flow unsets MACRO_PLACE_HALO at that stage), then the clock rule.
+export PRE_GLOBAL_ROUTE_TCL = $(LINK_FLOW)/pre_global_route.tcl
+export SRAM_DIODE_HALO = $(word 2,$(MACRO_PLACE_HALO))
 # the non-default rule stays on the port clocks' trees only
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/clock_rules.tcl
 export CLOCK_RULE_NETS = clk_port rx_wclk clknet_*_clk_port clknet_*_rx_wclk
 # the repair and antenna repair of the global route run in the hook
 export SKIP_INCREMENTAL_REPAIR = 1

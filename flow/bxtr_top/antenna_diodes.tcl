@@ -1,22 +1,19 @@
 # The partition's abstract carries no antenna values, so nets across its edge
 # can break the rule in the layout while check_antennas passes. Each
 # partition input gets a diode beside its pin, and each gate that a
-# partition drives gets one beside it.
+# partition drives gets one beside it; inside the partition its own flow
+# puts one beside each of its inputs and each gate that they drive. Each
+# SRAM input that a cell other than a tie cell drives gets one outside the
+# SRAM's halo (input_diodes.tcl).
+source [file join [file dirname [info script]] .. common input_diodes.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
+set ::diodes 0
 
 proc add_diode {net x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $::diode_master link_diode_$::diodes]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
+  bxtr_add_diode $net $x $y link_diode_$::diodes
   incr ::diodes
 }
-set ::diode_master $diode_master
-set ::diodes 0
 
 for {set link 0} {$link < 4} {incr link} {
   set partition [$block findInst u_link$link]
@@ -43,6 +40,7 @@ for {set link 0} {$link < 4} {incr link} {
   }
 }
 puts "partition antenna diodes: $::diodes"
+bxtr_sram_input_diodes $::env(SRAM_HALO)
 
 global_connect
 detailed_placement
