@@ -53,7 +53,7 @@ signoff-top: signoff-top-run
 # the project's own checks: four-state and scan shift simulations of the final
 # netlists, then flat timing across the hierarchy, clock trees and area, which
 # read each level's netlist and parasitics from its sign-off run
-own-checks: fourstate scanshift flat-timing clock-report area-report
+own-checks: fourstate scanshift flat-timing clock-report area-report antenna-report
 
 fourstate: top-final
 	scripts/fourstate/run.sh $(TOP_FINAL)/6_final.v $(LINK_FINAL)/6_final.v
@@ -75,7 +75,7 @@ picture:
 	convert $(subst results,reports,$(TOP_BASE))/3_3_place.png -resize 700x -colors 64 runs/bxtr_top_placed.png
 	convert $(subst results,reports,$(TOP_FINAL))/final_all.webp.png -resize 700x -colors 64 runs/bxtr_top_routed.png
 
-.PHONY: flat-timing clock-report area-report measure-bad-inputs
+.PHONY: flat-timing clock-report area-report antenna-report measure-bad-inputs
 .PHONY: measure-trial trial-flat-timing trial-clock-report trial-area-report
 
 flat-timing: signoff-link-run signoff-top-run
@@ -87,11 +87,17 @@ clock-report: signoff-link-run signoff-top-run
 area-report: top-final
 	scripts/area_report.sh
 
+# the stricter antenna deck on both levels' final GDS (over half an hour at
+# the top)
+antenna-report: top-final
+	scripts/antenna_report.sh
+
 # each measurement script must fail once on a bad input
 measure-bad-inputs: signoff-link-run signoff-top-run
 	sh tests/cases/area_report_bad.sh
 	sh tests/cases/clock_report_bad.sh
 	sh tests/cases/flat_timing_bad.sh
+	sh tests/cases/antenna_report_bad.sh
 
 # Until the top is routed, the scripts run on its clock tree database with
 # parasitics estimated from the placement, and on the routed partition.

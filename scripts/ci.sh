@@ -35,6 +35,10 @@ LINK_ODB=build/bxtr_link/floorplan_bad.odb openroad -exit -no_init scripts/check
 judged=$?
 record floorplan-check-fails-on-bad-input $(( built != 0 || judged == 0 ))
 
+# the antenna report must fail on a gate with a ratio of 500 and pass it with a diode
+sh tests/cases/antenna_report_bad.sh > "$out/antenna-bad.log" 2>&1
+record antenna-report-fails-on-bad-input $?
+
 # constraints of each level before routing
 signoff run signoff/bxtr_link.toml --early build/bxtr_link/results/ihp-sg13g2/bxtr_link/base/3_3_place_gp.odb \
   --out "$out/link-early" > "$out/link-early.log" 2>&1
