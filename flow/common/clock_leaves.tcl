@@ -12,7 +12,8 @@ proc clock_leaves_is_register {iterm} {
     && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]}]
 }
 
-# leaf buffers by tree: clkbuf_leaf_<n>_<tree>, the tree as in clknet_*_<tree>
+# leaf buffers by tree: clkbuf_leaf_<n>_<tree>, the tree as in the inner
+# nets clknet_<level>_<n>_<tree> and clknet_<level>_<n>__leaf_<tree>
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName] -> tree]} {
@@ -22,7 +23,8 @@ foreach inst [$block getInsts] {
 
 set moved 0
 foreach net [$block getNets] {
-  if {![regexp {^clknet_[0-9_]+_(.*)$} [$net getName] -> tree]} continue
+  if {![regexp {^clknet_[0-9]+_[0-9]+__leaf_(.*)$} [$net getName] -> tree]
+      && ![regexp {^clknet_[0-9_]+_(.*)$} [$net getName] -> tree]} continue
   set drives_buffers 0
   set registers {}
   foreach iterm [$net getITerms] {
