@@ -42,7 +42,10 @@ top-route: $(TOP_RESULTS)/5_1_grt.odb
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_2_shift.odb $(TOP_ROOT)/flow/bxtr_top/global_route.tcl
+TOP_GRT_HOOKS := $(addprefix $(TOP_ROOT)/flow/, bxtr_top/global_route.tcl bxtr_top/pre_global_route.tcl \
+  bxtr_top/antenna_diodes.tcl bxtr_top/link_gate_areas.tcl common/input_diodes.tcl common/clock_rules.tcl)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_2_shift.odb $(TOP_GRT_HOOKS)
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/bxtr_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # With HOLD_FAST_SESSIONS = 1 the tree's own repair and the global route's

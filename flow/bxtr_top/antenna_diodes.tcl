@@ -1,10 +1,13 @@
 # The partition's abstract carries no antenna values, so nets across its edge
-# can break the rule in the layout while check_antennas passes. Each
+# can break the rule in the layout while check_antennas passes. The
+# partition master's inputs get the gate areas behind them
+# (link_gate_areas.tcl), so that the repairs see those nets. Each
 # partition input gets a diode beside its pin, and each gate that a
 # partition drives gets one beside it; inside the partition its own flow
 # puts one beside each of its inputs and each gate that they drive. Each
 # SRAM input that a cell other than a tie cell drives gets one outside the
 # SRAM's halo (input_diodes.tcl).
+source [file join [file dirname [info script]] link_gate_areas.tcl]
 source [file join [file dirname [info script]] .. common input_diodes.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -15,6 +15,9 @@ LINK_SLOW_LIB ?= $(LINK_VIEWS)/bxtr_link_slow.lib
 LINK_FAST_LIB ?= $(LINK_VIEWS)/bxtr_link_fast.lib
 LINK_TYP_LIB ?= $(LINK_VIEWS)/bxtr_link_typ.lib
 LINK_GDS ?= $(LINK_VIEWS)/6_final.gds
+# the partition's final database, for the gate areas behind its inputs
+# (link_gate_areas.tcl)
+export LINK_FINAL_ODB ?= $(LINK_VIEWS)/6_final.odb
 
 # Runs repeat exactly only at one thread count. The top's runs of record
 # from top-route-5 to the release at 76b0f3c were made on 8 threads; the
