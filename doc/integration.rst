@@ -255,5 +255,11 @@ against 0.6; sign-off's timing, which uses the built trees, is met with
 them), and the top's starting utilization (54.39% against 52 +- 1.5). The
 stricter antenna deck finds 19 gate areas over the ratio of 200 on the
 release GDS, 3 of them over 300 (runs/top-route.rst); sign-off's antenna
-check passes. The chip's own clock tree, supply grid and IR drop
+check passes. The head's layouts (release run at ``bec3bf7``) carry
+diodes at the partition and SRAM inputs and the partition inputs' gate
+areas at the top, and that deck finds no gate over 200 on either level's
+GDS (runs/antenna.rst). The partition's abstract still states no antenna
+values, so a flow that places the partition elsewhere must protect its
+inputs as the top does (diodes beside the pins and the gate areas of the
+partition's final database). The chip's own clock tree, supply grid and IR drop
 above the block's pins are the chip's and were not checked here.

@@ -653,6 +653,30 @@ block. Because the drops of the two levels add, it is shared as 1.5% in a
 partition, measured from its TopMetal1 pins, and 1.5% at the top. The strap
 pitches are set to meet these shares, and the drop is measured on each level.
 
+Antenna protection
+~~~~~~~~~~~~~~~~~~
+
+The kit's antenna rule counts a diode or driver on a layer only where the
+metal up to that layer joins it, and counts the metal and gates inside the
+partitions and SRAMs. The router's check sees a macro only by its LEF, and
+the partition's abstract states no antenna values, so each level protects
+the gates behind the macro pins itself, before global routing:
+
+- the partition puts an ``sg13g2_antennanp`` beside each of its inputs and
+  beside each gate that an input drives;
+- both levels put one beside each SRAM input that a cell other than a tie
+  cell drives, outside the SRAM's halo (a tied input's own tie cell stands
+  beside it);
+- the top keeps one beside each partition input pin and beside each gate
+  that a partition output drives, and gives each partition input of its
+  database the gate area that it drives inside the partition, with no
+  diffusion area, so that the top's antenna repairs (jumpers, then diodes)
+  see those nets.
+
+The own antenna report runs the kit's deck made stricter in this way on
+both levels' final GDS; a cumulative metal ratio up to 220 may stand
+against the limit of 200.
+
 Clock distribution and budgets
 ------------------------------
 

@@ -1117,6 +1117,34 @@ the run did not reach. The record of each run follows the table.
      - 0 (sign-off's DRC)
      - top 693,885
 
+   * - link-signoff-24 (release clone at ``f7be081``)
+     - bxtr_link
+     - the flow with input and SRAM diodes to its views; sign-off SIGNOFF FAIL on clocks alone (153.39 ps of clock slew at typ on one register of an inner tree net, against 150); strict deck on its routed base and final GDS (antenna-1, -2): no gate over a ratio (runs/antenna.rst)
+     - +0.988 (sign-off)
+     - -
+     - +0.054 (sign-off)
+     - -
+     - 0 (sign-off's DRC)
+     - partition 429,580
+   * - antenna-3 (the same clone's top, routed base)
+     - bxtr_top
+     - the top with SRAM diodes on those views to its routed base; strict deck: ``output1758`` 397 and ``u_link3/input1145`` (``cfg_wdata[20]``) 291 on Metal2; the top's flow stopped in its second round (runs/antenna.rst)
+     - -0.162 at global route after repair
+     - -
+     - -
+     - 0 overflowed gcells
+     - -
+     - -
+   * - link-signoff-25, top-signoff-26 and -27, antenna-4 and -5 (release run at ``bec3bf7``)
+     - both
+     - partition's repair rounds with the inner-net registers moved, SIGNOFF PASS (29 checks); the top with the partition inputs' gate areas to its last repair; strict deck on the routed base: ``output1758`` alone, on both final GDS: no gate over a ratio; top sign-off: slack missed by 0.4 ps on one path, mutants open (runs/antenna.rst)
+     - partition +0.963, top -0.0004 (sign-off)
+     - -0.0004
+     - partition +0.055 (sign-off)
+     - 0 overflowed gcells at the top's global route
+     - 0 (sign-off's DRC)
+     - partition 429,600; top 697,980
+
 .. toctree::
 
    link-place-1
@@ -1133,3 +1161,4 @@ the run did not reach. The record of each run follows the table.
    closure
    mutants
    fixes
+   antenna

@@ -15,20 +15,19 @@ OpenROAD-flow-scripts: four hardened `bxtr_link` partitions and the top
 **The head is not signed off.** It mends four faults found after the
 release, in the frame CRC, the context table's capacity under turnover,
 the word FIFO's reset crossings and the partitions' shift-mode pin skew,
-and states seven behaviours at the ports exactly. Its release run at
-`fd6de34`, with the last repair of `0fbb198`, signs off the partition
-(SIGNOFF PASS) and passes every check at the top but the mutants check,
-which misses its bar (25 of 30 caught against 26) and stands in
-`signoff/pending`, so the top ends SIGNOFF OPEN. The own clock report
-meets every figure among the registers that carry data now, and fails
-only on the skew within `clk_core` counted with the divider flops, which
-stand at the first stage's tap by design. Release 1.0 stays the
+and states seven behaviours at the ports exactly. Its layouts now carry
+antenna diodes and gate areas at the partition and SRAM inputs, and the
+own antenna report (the kit's deck made stricter) passes on both final
+GDS. Its release run at `bec3bf7` signs off the partition (SIGNOFF PASS);
+the top misses setup by 0.4 ps on one output path at slow and keeps the
+mutants check open (25 of 30 caught against 26, in `signoff/pending`), so
+the top is not signed off. Release 1.0 stays the
 signed-off design.
 
-![Top bxtr_top, final layout of the release run at fd6de34 with the last repair of 0fbb198](runs/bxtr_top_routed.png)
+![Top bxtr_top, final layout of the release run at bec3bf7](runs/bxtr_top_routed.png)
 
-The picture is the head's final top (the release run at `fd6de34` with
-the last repair of `0fbb198`, flow variant `repair3`; the flow's own
+The picture is the head's final top (the release run at `bec3bf7`, flow
+variant `repair3`; the flow's own
 layout picture, reduced as `make picture` does): the four partitions in
 the south row, and above them the
 strip with the context table's two SRAMs stacked at the west of the
@@ -87,70 +86,70 @@ check or a run showed (runs/fixes.rst, doc/design_review.rst A3):
   on sign-off's extraction (`LAST_CLOCK_BRANCH`; runs/fixes.rst,
   top-clock7). Matched to the tree's target on the placement's estimate,
   they had come 0.44 ns ahead once routed.
+- Antennas where the kit's rule counts gates that sign-off's check does
+  not see (runs/antenna.rst): the partition puts a diode beside each of
+  its inputs and each gate that an input drives, both levels one beside
+  each SRAM input that a cell other than a tie cell drives
+  (`flow/common/input_diodes.tcl`), and at the top each partition input
+  carries the gate area that it drives inside the partition, so that the
+  top's antenna repairs see those nets (`flow/bxtr_top/link_gate_areas.tcl`).
+  The own antenna report runs the kit's deck made stricter on both
+  levels' final GDS (`make antenna-report`). The partition's repair round
+  also moves the registers on the tree's inner nets named
+  `clknet_*__leaf_*` to leaf nets, as it was meant to.
 
-The release run at `fd6de34` (runs/fixes.rst): one clone with an empty
-build folder. The partition's flow and sign-off, then the top's flow to
-its second repair round. The top's sign-off of that round's result
-(top-signoff-23) was stopped in its DRC once two checks had failed: the
-`rx_wclk` reset's slew at two partition pins (2.853 ns against 2.507, a
-reset tree net that the rounds keep as routed) and one port buffer's
-antenna ratio (395 against 200). The last repair (`f1556fa`) mends both;
-`make top-final` in the same clone then ran only that stage, and the top
-was signed off again (top-signoff-24), then the own checks. Their clock
-report missed the skew within `clk_core` with the divider flops apart
-(0.779 ns): the tree's branch to the home vector's registers west of the
-partitions, matched to the tree's target on the placement's estimate,
-came 0.44 ns ahead of the rest once routed. The last repair now also puts
-delay stages ahead of that branch on sign-off's extraction (`0fbb198`,
-runs/fixes.rst, top-clock7); `make top-final` ran only that stage again
-in the same clone, and the top was signed off once more
-(top-signoff-25), then the own checks.
+The release run at `bec3bf7` (runs/antenna.rst): one clone at `1e38bb3`
+with the partition's routed base copied from a clone at `f7be081` (its
+inputs are the same), brought to `bec3bf7` before the top's global route;
+the partition's repair rounds, views and sign-off, then the top's flow
+from synthesis to its last repair, the top's sign-off and the own checks,
+all in that clone. A setup edit for the last repair (`4419712`) ended its
+session on signal 11 there and was reverted (`a11abf2`), so the head's
+flow is that of `bec3bf7` and the final layouts are that run's.
 
-- The partition (link-signoff-23): SIGNOFF PASS, 29 checks; setup +1.162
-  ns, hold +0.051 ns in both modes, IR drop 0.051%, power 5.32 mW, 100% of
-  lines and branches, every drawn mutant caught.
-- The top (top-signoff-25): SIGNOFF OPEN, 29 checks passed and the mutants
-  check open: setup +0.106 ns at slow and hold +0.050 ns at fast, every
-  corner and mode met; electrical (no slew or capacitance pin over a
-  limit), clocks, crossings, antenna, DRC, LVS, IR drop (0.150%),
-  equivalence, gate-level simulation (24 of 24), bench, coverage, power
-  57.84 mW. The mutants check catches 25 of 30 against 26. Of the five
-  survivors three are proved equivalent and the event register's is shown
-  unreachable by a proof of its handshake (`tests/equiv`); the bridge
-  synchronizer's changes a wait-state count that the specification leaves
-  free (runs/mutants.rst); sign-off's own proofs of the others stop at
-  their time limit, and longer runs of them did not decide either. The
-  record was renewed from this run (`runs/signoff.csv`).
-- Own checks, after top-signoff-25: four-state passes (every scan port
-  known after reset, the dividers in the same phase after every reset);
-  scan shift passes at both levels; flat timing passes on every
-  related-clock pair, worst +0.163 ns (`clk_stat` to `clk_core` hold in
-  shift at fast); the area report passes (top 53.00% against 52 +- 1.5,
-  partition 54.32% against 53 +- 1.5, hold buffers 4.23% of the top's
-  cell area). The clock report fails on one figure alone, the skew within
-  `clk_core` with the divider flops counted: 2.539 ns at slow and 1.148 ns
-  at fast. Without them it is 0.443 ns at slow (0.779 on top-signoff-24's
-  layout, 0.917 on the run at `1ee6566`) and 0.206 ns at fast. Every other
-  figure is met at both corners and in both modes, among them the
-  `clk_stat` insertion (2.893 ns, from 3.262 on the run at `1ee6566`),
-  the skew within `clk_stat` (0.422 ns, from 0.699) and the crossing
-  skews from `clk_core` to `clk_stat` (0.589 ns, from 0.805) and to
-  `clk_port` (0.548 ns).
+- The partition (link-signoff-25): SIGNOFF PASS, 29 checks; setup +0.963
+  ns, hold +0.055 ns, power 5.31 mW, cell area 429,600 um2.
+- The top (top-signoff-27): SIGNOFF FAIL. The slack check misses on one
+  path, u_link3's `scan_out[2]` to the port `scan_out[11]` in func at
+  slow, by 0.4 ps (5.0004 ns against 5.000); every other setup group has
+  +0.093 ns or more. The mutants check stays open (25 of 30 against 26,
+  `signoff/pending`). Passed: design, size, structure, crossings,
+  placement, parasitics, electrical (no slew or capacitance pin over a
+  limit), corners, grid, equivalence, LVS, clocks, constraints, routing,
+  bench, coverage, power, antenna, macros, RTL, gate-level simulation (24
+  of 24), IR drop (0.150%), DRC and the levels check; hold +0.053 ns at
+  fast, power 57.90 mW, cell area 697,980 um2. The record check fails on
+  one figure, 11,299 excepted endpoints against 11,295 recorded; the record
+  was not renewed from this run. Verdict: SIGNOFF FAIL, 27 passed; failed:
+  slack, record; open: mutants.
+- Own checks on these layouts: the antenna report passes on both levels
+  (no gate over a ratio of 200 by the stricter deck, partition and top
+  GDS); four-state, scan shift and the area report pass (top 53.00% and
+  partition 54.32% at the floorplan, hold buffers 4.32% of the top's cell
+  area). Flat timing and the clock report, which read the top's sign-off
+  (ended 20:15), had not ended when this was written; their last figures
+  are from the run at `fd6de34` (runs/fixes.rst).
 
-| Target (head) | Limit | Release run at `fd6de34` / `0fbb198` |
+The previous release run at `fd6de34` with the last repair of `0fbb198`
+(runs/fixes.rst, top-signoff-25) had passed every top check but the
+mutants check (setup +0.106 ns, hold +0.050 ns); on its GDS the stricter
+deck broke the rule on two partition inputs (959 on Metal3 and 478 on
+Metal4 against 200), which sign-off's antenna check does not see. That
+GDS was not kept here.
+
+| Target (head) | Limit | Release run at `bec3bf7` |
 |---|---|---|
-| Partition setup and hold | 0 | +1.162 and +0.051 ns (link-signoff-23) |
-| Top setup and hold, every corner and mode | 0 | +0.106 ns (slow, func) and +0.050 ns (fast, func) (top-signoff-25) |
-| Top slew, capacitance, antenna, DRC, LVS | clean | clean (top-signoff-25) |
-| Top static IR drop | 1.5% | 0.150% (top-signoff-25) |
+| Partition setup and hold | 0 | +0.963 and +0.055 ns (link-signoff-25) |
+| Top setup and hold, every corner and mode | 0 | -0.0004 ns on one path (slow, func): missed (top-signoff-27); hold +0.053 ns (fast) |
+| Top slew, capacitance, antenna (sign-off), DRC, LVS | clean | clean: no slew or capacitance pin over, antenna, DRC and LVS passed (top-signoff-27) |
+| Antennas by the stricter deck, both levels' GDS | ratio 200 (220 may stand) | no gate over 200 (antenna report) |
+| Top static IR drop | 1.5% | 0.150% (top-signoff-27) |
 | Top cells | about 15,000 | 22,037 in the synthesized netlist as sign-off counts it |
-| Top power (workload, partitions included) | | 57.84 mW (top-signoff-25) |
-| Top insertion at top flops | at most 3.0 ns | clk_core 2.697, clk_stat 2.893, clk_port 2.971, rx_wclk 2.341, hclk 1.234 ns (slow, func) |
-| Skew within clk_stat; crossing skews clk_core to clk_stat and clk_port | at most 0.6 ns | 0.422; 0.589 and 0.548 ns (slow, func) |
-| Skew within clk_core | at most 0.6 ns | 0.443 ns with the divider flops apart; 2.539 ns with them (slow): missed, since the divider flops stand at the first stage's tap by design |
+| Top power (workload, partitions included) | | 57.90 mW (top-signoff-27) |
 | Top and partition utilization at floorplan | 52%, 53% | 53.00%, 54.32% |
-| Hold buffers | under 10% of cell area | 4.23% on the top, 0.69% on the partition |
+| Hold buffers | under 10% of cell area | 4.32% on the top, 0.43% on the partition |
 | Mutants at the top | 26 of 30 | 25 of 30: missed |
+| Clock insertion and skews (clock report) | 3.0 ns; 0.6 ns | not measured on this layout; on `fd6de34`'s all met but the skew within clk_core with the divider flops (runs/fixes.rst) |
 
 ### Release 1.0
 
@@ -445,9 +444,12 @@ The figures of this table come from the release run at `cee56ab`
   repeaters go halfway between driver and loads, and one that stood off
   its net's old way drove 451 fF (top-eco-18). Antennas are repaired on
   the global route, in up to two rounds after the detailed route and in
-  the repair round: sign-off finds no antenna net on the release run; the
-  stricter deck still finds gate areas over 220 on the top GDS
-  (runs/top-route.rst).
+  the repair round, and at the top with the gate areas behind the
+  partition inputs; the diodes at the partition and SRAM inputs go in
+  before global routing. Sign-off finds no antenna net, and the stricter
+  deck finds no gate over 200 on either level's GDS of the release run at
+  `bec3bf7` (runs/antenna.rst); on earlier layouts it found gates up to
+  1,241 (runs/top-route.rst).
 - Any OpenROAD session that defines the slow and the fast corner reads
   every hold check from `clk_core` into `clk_port` and `clk_stat` 0.47 ns
   short at fast (the timer takes the slow delays for the generated
@@ -464,27 +466,31 @@ The figures of this table come from the release run at `cee56ab`
   file with its level's verdict, PASS for both. It runs both sign-offs
   again first, and both gave SIGNOFF PASS again (29 and 30 checks).
 - `signoff` lists every check above; the project's own scripts measure
-  flat timing across the hierarchy, the clock trees and the area
-  (`make own-checks`), and each fails once on a bad input in
-  `tests/cases` (`make measure-bad-inputs`).
+  flat timing across the hierarchy, the clock trees, the area and the
+  antennas by the stricter deck (`make own-checks`), and each fails once
+  on a bad input in `tests/cases` (`make measure-bad-inputs`).
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`,
 OpenROAD, Yosys with its built-in slang front end, Verilator 5, Icarus
-Verilog 13, KLayout, ImageMagick (for the README picture) and the IHP SG13G2
-kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
+Verilog 13, KLayout (its antenna deck from the kit, and Python's `klayout`
+module for the antenna report's own case), ImageMagick (for the README
+picture) and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 
 ## Use
 
 The test command is `make ci` (run by `.ci/run`). It runs the bench, its
 coverage and its mutants through `signoff`, the partition flow through
 global placement with its constraint, supply and floorplan checks, the
-floorplan check on a known bad database, and the early sign-off of both
-levels. `bash .ci/run` in a fresh clone of `0bc6ca3` with an empty HOME
-gave 7 passed, 0 failed, the mutants check OPEN under its pending row;
-the later commits change documents, the picture and the record only.
+floorplan check on a known bad database, the antenna report on a gate
+that must fail it and its twin with a diode that must pass, and the early
+sign-off of both levels. `bash .ci/run` in a fresh clone of `bec3bf7` with an empty HOME gave 8
+passed, 0 failed, the mutants check OPEN under its pending row; of the
+later commits, one adds a last-repair edit and the next reverts it (the
+code is that of `bec3bf7`), and the rest change documents and the
+picture only.
 
 | Target | Does |
 |---|---|
@@ -500,7 +506,8 @@ the later commits change documents, the picture and the record only.
 | `make top-final`, `make top-eco` | the two repair rounds of the routed top, each on sign-off's parasitics of the layout before it (variants repair and repair2), then the last repair (`flow/bxtr_top/eco_last.tcl`, variant repair3, the final layout) |
 | `make top-abstract` | the top's views, one corner a session |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, the project's own checks on the layouts that the sign-offs read, then each level's verdict; the own checks run whatever the verdicts (`make -k signoff` also goes on past a failing own check) |
-| `make own-checks` | four-state and scan shift simulations, flat timing, clock trees and area on the final layouts |
+| `make own-checks` | four-state and scan shift simulations, flat timing, clock trees, area and the stricter antenna deck on the final layouts |
+| `make antenna-report` | the kit's antenna deck made stricter, on both levels' final GDS, each gate over a ratio named (`scripts/antenna_report.sh`, about 35 min) |
 | `make measure-bad-inputs` | the measurement scripts, each on a bad input that it must fail |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff`, with a manifest |
 
