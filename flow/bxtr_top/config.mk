@@ -428,6 +428,9 @@ export LAST_RESET_REACH = 1000
 export LAST_RESET_GROUP = 300
 export LAST_RESET_BUFFER = sg13g2_buf_16
 export LAST_ANTENNA_MARGIN = 20
+# ... the buffer with the longest stage on the worst path to each setup
+# endpoint within LAST_SETUP_MARGIN ns of a miss goes one size up ...
+export LAST_SETUP_MARGIN = 0.03
 # ... and the clock branch buffer LAST_CLOCK_BRANCH gets stages ahead of it
 # until the middle of its registers' arrivals meets the middle of the rest
 # of LAST_CLOCK's, the divider flops before LAST_CLOCK_DIVIDER_PINS apart

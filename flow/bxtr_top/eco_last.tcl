@@ -1,5 +1,5 @@
 # The last repair of the routed top (variant repair3, top.mk), on sign-off's
-# parasitics of the second round's result: three edits that the rounds
+# parasitics of the second round's result: four edits that the rounds
 # cannot make, then the changed nets routed as in eco_incremental.tcl. It repairs
 # nothing else.
 #
@@ -20,6 +20,9 @@
 # in the router's own antenna check takes the smallest buffer of the kit
 # whose gate area brings the ratio under the limit less LAST_ANTENNA_MARGIN
 # percent.
+#
+# Setup endpoints near a miss. A buffer on the worst path to an endpoint
+# within LAST_SETUP_MARGIN ns of a setup miss goes one size up (below).
 #
 # The clock branch beside the partitions. The tree places the registers of
 # clk_core that stand west of partition 0 (195 of the home vector's
@@ -213,6 +216,65 @@ dict for {pin entry} $worst {
   incr resized
 }
 puts "eco_last: buffers over an antenna ratio resized: $resized"
+
+# Setup endpoints within LAST_SETUP_MARGIN ns of a miss: on the worst path
+# to each, the buffer with the longest stage delay goes one size up in the
+# kit (1, 2, 4, 8, 16). On the release run at bec3bf7 the second round's
+# result missed by 0.4 ps at slow on one path, partition 3's scan_out[2] to
+# the top's scan_out[11], whose port buffer, a buf_2, took 0.558 ns on
+# 191 fF; every other endpoint had 0.09 ns or more.
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The paths are read in full before any cell changes: a path end that
+# find_timing_paths returned is not valid after an edit of the netlist or a
+# query of a pin's arrival, so a stage's delay comes from the arrivals
+# stored at the path's own points (from a buffer's input to its output).
+set choices {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $::env(LAST_SETUP_MARGIN) \
+                   -group_path_count 1000 -endpoint_path_count 1] {
+  set endpoint [get_full_name [get_property $path_end endpoint]]
+  set slack [get_property $path_end slack]
+  set best ""
+  set best_delay 0
+  set input_arrival ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[$pin is_top_level_port]} continue
+    if {![$pin is_driver]} {
+      set input_arrival $arrival
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set cell [[$inst getMaster] getName]
+    set index [lsearch -exact $sizes $cell]
+    if {$input_arrival ne "" && $index >= 0 && $index < [llength $sizes] - 1 && ![$inst isDoNotTouch]
+        && $arrival - $input_arrival > $best_delay} {
+      set best [$inst getName]
+      set best_delay [expr {$arrival - $input_arrival}]
+    }
+    set input_arrival ""
+  }
+  lappend choices [list $endpoint $slack $best $best_delay]
+}
+set upsized 0
+set done [dict create]
+foreach choice $choices {
+  lassign $choice endpoint slack name delay
+  if {$name eq ""} {
+    puts "eco_last: $endpoint within the setup margin, no buffer on its worst path to size; left"
+    continue
+  }
+  if {[dict exists $done $name]} continue
+  dict set done $name 1
+  set inst [$block findInst $name]
+  set cell [[$inst getMaster] getName]
+  set larger [lindex $sizes [expr {[lsearch -exact $sizes $cell] + 1}]]
+  $inst swapMaster [[ord::get_db] findMaster $larger]
+  puts [format "eco_last: %s (slack %.4f ns): %s %s to %s (its stage %.3f ns)" $endpoint $slack \
+    $name $cell $larger $delay]
+  incr upsized
+}
+puts "eco_last: buffers on paths within the setup margin sized up: $upsized"
 
 # the cells whose clock comes from a clock net, through buffers and clock
 # gates (a dict of their names)
