@@ -17,7 +17,7 @@ bxtr_top,bench_retire_cycles,6.55
 bxtr_top,cell_area_um2,693885
 bxtr_top,core_area_um2,6.75137e+06
 bxtr_top,die_area_um2,6.88353e+06
-bxtr_top,excepted_endpoints,11295
+bxtr_top,excepted_endpoints,11299
 bxtr_top,exceptions,20
 bxtr_top,hold_slack_ns,0.050322
 bxtr_top,max_delays_ns,87.156
