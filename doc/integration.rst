@@ -255,7 +255,7 @@ against 0.6; sign-off's timing, which uses the built trees, is met with
 them), and the top's starting utilization (54.39% against 52 +- 1.5). The
 stricter antenna deck finds 19 gate areas over the ratio of 200 on the
 release GDS, 3 of them over 300 (runs/top-route.rst); sign-off's antenna
-check passes. The head's layouts (release run at ``bec3bf7``) carry
+check passes. The head's layouts (release run at ``597b98f``) carry
 diodes at the partition and SRAM inputs and the partition inputs' gate
 areas at the top, and that deck finds no gate over 200 on either level's
 GDS (runs/antenna.rst). The partition's abstract still states no antenna

@@ -1144,6 +1144,24 @@ the run did not reach. The record of each run follows the table.
      - 0 overflowed gcells at the top's global route
      - 0 (sign-off's DRC)
      - partition 429,600; top 697,980
+   * - top-signoff-28 (release clone at ``bec3bf7``, last repair of ``af04f51``)
+     - bxtr_top
+     - the last repair with the setup edit (``output1749`` to a ``buf_4``) and its sign-off: every check passed but the record (excepted endpoints 11,299 against 11,295) and the mutants check (open) (runs/antenna.rst)
+     - +0.093 (sign-off)
+     - -
+     - +0.053 (sign-off)
+     - -
+     - 0 (sign-off's DRC)
+     - 697,985
+   * - link-signoff-26, top-signoff-29, antenna-6 (release run at ``597b98f``)
+     - both
+     - one clone from an empty build folder, its databases the same by digest as top-signoff-28's; partition SIGNOFF PASS (29 checks), top SIGNOFF OPEN (29 passed, mutants open); antenna report (antenna-6), four-state, scan shift, area and flat timing pass, clock report fails on two skews (runs/antenna.rst)
+     - partition +0.963, top +0.093 (sign-off)
+     - -
+     - partition +0.055, top +0.053 (sign-off)
+     - 0 overflowed gcells at the top's global route
+     - 0 (sign-off's DRC)
+     - partition 429,600; top 697,985
 
 .. toctree::
 

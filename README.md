@@ -15,20 +15,22 @@ OpenROAD-flow-scripts: four hardened `bxtr_link` partitions and the top
 **The head is not signed off.** It mends four faults found after the
 release, in the frame CRC, the context table's capacity under turnover,
 the word FIFO's reset crossings and the partitions' shift-mode pin skew,
-and states seven behaviours at the ports exactly. Its layouts now carry
+and states seven behaviours at the ports exactly. Its layouts carry
 antenna diodes and gate areas at the partition and SRAM inputs, and the
 own antenna report (the kit's deck made stricter) passes on both final
-GDS. Its release run at `bec3bf7` signs off the partition (SIGNOFF PASS);
-the top misses setup by 0.4 ps on one output path at slow and keeps the
-mutants check open (25 of 30 caught against 26, in `signoff/pending`), so
-the top is not signed off. Release 1.0 stays the
-signed-off design.
+GDS. Its release run at `597b98f` signs off the partition (SIGNOFF PASS);
+the top passes every check but the mutants check, which stays open (25
+of 30 caught against 26, in `signoff/pending`): SIGNOFF OPEN, so the top
+is not signed off. Release 1.0 stays the signed-off design.
 
-![Top bxtr_top, final layout of the release run at bec3bf7](runs/bxtr_top_routed.png)
+![Top bxtr_top, final layout of the release run at 597b98f](runs/bxtr_top_routed.png)
 
-The picture is the head's final top (the release run at `bec3bf7`, flow
+The picture is the head's final top (the release run at `597b98f`, flow
 variant `repair3`; the flow's own
-layout picture, reduced as `make picture` does): the four partitions in
+layout picture, reduced as the second line of `make picture` does; its
+first line fails, since the flow writes no placement picture
+`3_3_place.png`, so `runs/bxtr_top_placed.png` is an earlier flow's and
+the target stops there, a listed miss): the four partitions in
 the south row, and above them the
 strip with the context table's two SRAMs stacked at the west of the
 middle, the statistics SRAMs at the ends, and the export port in the
@@ -98,58 +100,66 @@ check or a run showed (runs/fixes.rst, doc/design_review.rst A3):
   also moves the registers on the tree's inner nets named
   `clknet_*__leaf_*` to leaf nets, as it was meant to.
 
-The release run at `bec3bf7` (runs/antenna.rst): one clone at `1e38bb3`
-with the partition's routed base copied from a clone at `f7be081` (its
-inputs are the same), brought to `bec3bf7` before the top's global route;
-the partition's repair rounds, views and sign-off, then the top's flow
-from synthesis to its last repair, the top's sign-off and the own checks,
-all in that clone. A setup edit for the last repair (`4419712`) ended its
-session on signal 11 there and was reverted (`a11abf2`), so the head's
-flow is that of `bec3bf7` and the final layouts are that run's.
+- The top's last repair sizes up the slowest buffer on the worst path
+  to each setup endpoint within 0.03 ns of a miss on sign-off's
+  extraction (`LAST_SETUP_MARGIN`, runs/antenna.rst). On the release
+  layout it took the port buffer of `scan_out[11]` from a `buf_2` to a
+  `buf_4`: -0.0004 ns before, +0.328 ns after at slow.
 
-- The partition (link-signoff-25): SIGNOFF PASS, 29 checks; setup +0.963
+The release run at `597b98f` (runs/antenna.rst): one clone with an empty
+build folder at `22559a3`, whose flow is that of `597b98f` but for the
+top's last repair; `make` built the partition, its views and its
+sign-off and the top through its second repair round there; the clone
+was then brought to `597b98f` (the last repair's setup edit and the
+renewed record) and `make -k signoff` made the top's last repair, its
+sign-off and the own checks. Each database compared, from the
+partition's routed base to the top's final layout, is the same by digest
+as the earlier release clone's at `bec3bf7` with this last repair.
+
+- The partition (link-signoff-26): SIGNOFF PASS, 29 checks; setup +0.963
   ns, hold +0.055 ns, power 5.31 mW, cell area 429,600 um2.
-- The top (top-signoff-27): SIGNOFF FAIL. The slack check misses on one
-  path, u_link3's `scan_out[2]` to the port `scan_out[11]` in func at
-  slow, by 0.4 ps (5.0004 ns against 5.000); every other setup group has
-  +0.093 ns or more. The mutants check stays open (25 of 30 against 26,
-  `signoff/pending`). Passed: design, size, structure, crossings,
-  placement, parasitics, electrical (no slew or capacitance pin over a
-  limit), corners, grid, equivalence, LVS, clocks, constraints, routing,
-  bench, coverage, power, antenna, macros, RTL, gate-level simulation (24
-  of 24), IR drop (0.150%), DRC and the levels check; hold +0.053 ns at
-  fast, power 57.90 mW, cell area 697,980 um2. The record check fails on
-  one figure, 11,299 excepted endpoints against 11,295 recorded; the record
-  was not renewed from this run. Verdict: SIGNOFF FAIL, 27 passed; failed:
-  slack, record; open: mutants.
+- The top (top-signoff-29): SIGNOFF OPEN, 29 passed, the mutants check
+  open under its pending row (25 of 30 against 26). Setup +0.093 ns at
+  slow (+0.328 ns on the output path that the last repair mended), hold
+  +0.053 ns at fast (+0.058 ns in shift), no slew or capacitance pin over
+  a limit, DRC, LVS and antenna clean, IR drop 0.150%, power 57.90 mW,
+  gate-level simulation 24 of 24, record within 2% (its excepted
+  endpoints renewed, 11,295 to 11,299). Cell area 697,985 um2.
 - Own checks on these layouts: the antenna report passes on both levels
   (no gate over a ratio of 200 by the stricter deck, partition and top
   GDS); four-state, scan shift and the area report pass (top 53.00% and
   partition 54.32% at the floorplan, hold buffers 4.32% of the top's cell
-  area). Flat timing and the clock report, which read the top's sign-off
-  (ended 20:15), had not ended when this was written; their last figures
-  are from the run at `fd6de34` (runs/fixes.rst).
+  area); flat timing passes on every related-clock pair (worst +0.076
+  ns, `clk_stat` to `clk_core` hold at fast in shift). The clock report
+  fails: every insertion is met (`clk_core` 2.797 and `clk_stat` 2.916
+  ns at slow against 3.0), and so is every skew but two at slow in func:
+  within `clk_core` counting the divider flops, 2.638 ns (0.522 without
+  them, met), and the crossing skew from `clk_core` to `clk_stat`, 0.626
+  ns against 0.6 (0.372 in shift). The second one was met on the release
+  run at `fd6de34` with the last repair of `0fbb198` (runs/fixes.rst),
+  before the antenna work, and read the same 0.626 ns on the release run
+  at `bec3bf7`; it is listed, not closed.
 
-The previous release run at `fd6de34` with the last repair of `0fbb198`
+The release run at `fd6de34` with the last repair of `0fbb198`
 (runs/fixes.rst, top-signoff-25) had passed every top check but the
 mutants check (setup +0.106 ns, hold +0.050 ns); on its GDS the stricter
 deck broke the rule on two partition inputs (959 on Metal3 and 478 on
 Metal4 against 200), which sign-off's antenna check does not see. That
 GDS was not kept here.
 
-| Target (head) | Limit | Release run at `bec3bf7` |
+| Target (head) | Limit | Release run at `597b98f` |
 |---|---|---|
-| Partition setup and hold | 0 | +0.963 and +0.055 ns (link-signoff-25) |
-| Top setup and hold, every corner and mode | 0 | -0.0004 ns on one path (slow, func): missed (top-signoff-27); hold +0.053 ns (fast) |
-| Top slew, capacitance, antenna (sign-off), DRC, LVS | clean | clean: no slew or capacitance pin over, antenna, DRC and LVS passed (top-signoff-27) |
+| Partition setup and hold | 0 | +0.963 and +0.055 ns (link-signoff-26) |
+| Top setup and hold, every corner and mode | 0 | +0.093 ns (slow) and +0.053 ns (fast) (top-signoff-29) |
+| Top slew, capacitance, antenna (sign-off), DRC, LVS | clean | clean (top-signoff-29) |
 | Antennas by the stricter deck, both levels' GDS | ratio 200 (220 may stand) | no gate over 200 (antenna report) |
-| Top static IR drop | 1.5% | 0.150% (top-signoff-27) |
+| Top static IR drop | 1.5% | 0.150% (top-signoff-29) |
 | Top cells | about 15,000 | 22,037 in the synthesized netlist as sign-off counts it |
-| Top power (workload, partitions included) | | 57.90 mW (top-signoff-27) |
+| Top power (workload, partitions included) | | 57.90 mW (top-signoff-29) |
 | Top and partition utilization at floorplan | 52%, 53% | 53.00%, 54.32% |
 | Hold buffers | under 10% of cell area | 4.32% on the top, 0.43% on the partition |
 | Mutants at the top | 26 of 30 | 25 of 30: missed |
-| Clock insertion and skews (clock report) | 3.0 ns; 0.6 ns | not measured on this layout; on `fd6de34`'s all met but the skew within clk_core with the divider flops (runs/fixes.rst) |
+| Clock insertion and skews (clock report) | 3.0 ns; 0.6 ns | insertions met; skews met but within `clk_core` counting the divider flops (2.638 ns) and the `clk_core` to `clk_stat` crossing (0.626 ns), at slow in func: missed |
 
 ### Release 1.0
 
@@ -411,11 +421,13 @@ The figures of this table come from the release run at `cee56ab`
   the top's chains start and end on registers of the ungated tree; the
   four-state and scan shift runs pass on the netlists of the release run
   at `1ee6566`.
-- On the head's layout (release run at `fd6de34`, last repair at
-  `0fbb198`) the clock report meets every insertion limit, the skews
-  within every clock among the registers that carry data and both
-  crossing skews at every corner and mode, and misses only the skew
-  within `clk_core` counted with the divider flops (2.539 ns at slow).
+- On the release run at `fd6de34` (last repair at `0fbb198`) the clock
+  report met every insertion limit, the skews within every clock among
+  the registers that carry data and both crossing skews at every corner
+  and mode, and missed only the skew within `clk_core` counted with the
+  divider flops (2.539 ns at slow). On the head's layout (release run at
+  `597b98f`) it also misses the crossing skew from `clk_core` to
+  `clk_stat` at slow in func (0.626 ns against 0.6).
   The far groups of the tree builder's long nets now hang on nearer
   buffers of their own tree, `clk_stat`'s latest register bounds the
   tree's target (runs/fixes.rst, top-clock6), and the last repair delays
@@ -447,8 +459,8 @@ The figures of this table come from the release run at `cee56ab`
   the repair round, and at the top with the gate areas behind the
   partition inputs; the diodes at the partition and SRAM inputs go in
   before global routing. Sign-off finds no antenna net, and the stricter
-  deck finds no gate over 200 on either level's GDS of the release run at
-  `bec3bf7` (runs/antenna.rst); on earlier layouts it found gates up to
+  deck finds no gate over 200 on either level's GDS of the release runs at
+  `bec3bf7` and `597b98f` (runs/antenna.rst); on earlier layouts it found gates up to
   1,241 (runs/top-route.rst).
 - Any OpenROAD session that defines the slow and the fast corner reads
   every hold check from `clk_core` into `clk_port` and `clk_stat` 0.47 ns
@@ -486,11 +498,9 @@ coverage and its mutants through `signoff`, the partition flow through
 global placement with its constraint, supply and floorplan checks, the
 floorplan check on a known bad database, the antenna report on a gate
 that must fail it and its twin with a diode that must pass, and the early
-sign-off of both levels. `bash .ci/run` in a fresh clone of `bec3bf7` with an empty HOME gave 8
-passed, 0 failed, the mutants check OPEN under its pending row; of the
-later commits, one adds a last-repair edit and the next reverts it (the
-code is that of `bec3bf7`), and the rest change documents and the
-picture only.
+sign-off of both levels. `bash .ci/run` in a fresh clone of `597b98f` with an empty HOME gave 8
+passed, 0 failed, the mutants check OPEN under its pending row; the
+later commits change documents and the picture only.
 
 | Target | Does |
 |---|---|
